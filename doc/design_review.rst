@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed by readers who had no part in it and were given only the
+requirements and the plan.
+They worked concrete cases through it and reported only faults that they could
+show.
+A second reading of the plan and the requirements added the cases R2-1 to
+R2-6.
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 8 27 20
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01 writeback tags
+     - Writebacks took link tags and waited in one request FIFO. At a 3:1
+       mix of reads to writebacks the 512-cycle loop gave 375 lines per
+       kcycle, and a writeback behind reads waiting for tags blocked a
+       matching snoop response for about 256 cycles. Ordered reads blocked
+       other reads while the order queue was full.
+     - high
+     - Writebacks take no tag, their table index is their link ID, and each
+       class has its own queue and credit pool.
+     - test=workload (writebacks and snoop responses mixed in, 500 lines per
+       kcycle), test=banks (order queue full, other reads flowing)
+   * - DR-02 CAM overflow
+     - Request credits were sized to the 128-entry queue, so with the table
+       full a writeback could arrive without an entry and a snoop response
+       could overtake it.
+     - high
+     - A writeback credit pool of 32, one credit for each table entry.
+     - test=writebacks
+   * - DR-03 credit slots
+     - Remote credits and writeback completions came back in header flits,
+       which take beat slots, so lines fell to 444 or 495 per kcycle.
+     - high
+     - Credits and completions travel on the receive sideband.
+     - test=workload (rx_flits_per_kcycle, lines_per_kcycle)
+   * - DR-04 release look-ahead
+     - The scheduler knew SRAM writes two cycles ahead, but a read command
+       takes two to three cycles to reach a bank, so a half-1 beat entering
+       after the pick wrote the SRAM in the cycle of the second read.
+     - high
+     - The write path is fixed at four cycles from the pin register, two more
+       than the read path, and the scheduler checks the beats in both band
+       registers.
+     - release model (Protocol models), bank assertion that no read meets a
+       write, test=banks (beats aimed at the SRAM being released)
+   * - DR-05 64x28 port
+     - Allocation notices write the single-port 64x28 while releases read it,
+       so every second release in bank 0 met a notice.
+     - medium
+     - Release reads win and notices wait in a two-entry buffer.
+     - bank assertion on the buffer, test=banks
+   * - DR-06 snoop address
+     - The allocation notice carried no address, so a snoop could not be
+       matched to a completed line and went out ahead of its data.
+     - medium
+     - The notice carries a 12-bit partial line address, kept per tag in
+       flops.
+     - test=snoops
+   * - DR-07 adapter stall
+     - pl_trdy passed two port registers before the packer saw it, so a
+       one-cycle stall lost a flit.
+     - high
+     - A four-flit output FIFO drives lp_data, and its head advances on the
+       unregistered pl_trdy (see R2-3).
+     - test=stalls
+   * - DR-08 core reset alone
+     - After a core reset alone the free map reused tags that the remote still
+       owed beats for, and credits restarted from stale counts.
+     - high
+     - A core reset is a link reset. Both ends drop tags and credits, and the
+       mesh clears its credit state with rst_core_n.
+     - test=core_reset
+   * - DR-09 configuration reset alone
+     - A configuration reset alone returned a credit limit from 8 to 32 under
+       traffic, and T overran the remote.
+     - high
+     - The core works from its own copies of the settings, loaded only while
+       the core is in reset or the link is not active.
+     - test=cfg_reset
+   * - DR-10 north band tracks
+     - With the release mux at the centre, the band over bank 1 carried two
+       release buses, about 640 wires against about 390 tracks.
+     - high
+     - A release mux tree and 16 um bands.
+     - global route of the top with no overflow, congestion map in runs/
+   * - DR-11 tag return
+     - Three band stages and T's port register made the tag return seven
+       cycles.
+     - high
+     - One band stage, so the tag is allocatable in cycle 4.
+     - release model, bench check of the tag return
+   * - DR-12 SRAM pin order
+     - Mirrored only in X, both 64x256 macros sent 512 read wires past the
+       write and control pins.
+     - medium
+     - Eastern macro MX, western R180.
+     - floorplan check of macro orientation, placed picture of tru_bank
+   * - DR-13 snoop races
+     - A snoop searched between its line's read and the last beat on
+       fab_rdata could pass the line, and one right behind the line's last
+       beat could be searched before the line was marked complete.
+     - medium
+     - The search follows every earlier beat's flag update by at least one
+       cycle, and a line stays held until its last beat has left fab_rdata.
+     - release model, test=snoops
+   * - R2-1 notice buffer
+     - With the other banks out of tags, all new tags come from bank 0, one a
+       cycle, while bank 0 releases every second cycle. The two-entry notice
+       buffer fills on the fifth notice and the notice is lost.
+     - high
+     - T allocates from any one bank at most once every two cycles.
+     - release model, test=banks
+   * - R2-2 snoop in two banks
+     - A snoop whose partial address matches completed lines in two banks, or
+       two in one bank, was held by one bank only and left when the first
+       line was released, or was sent twice.
+     - high
+     - One copy of the snoop waits in the top's queue. Every bank records
+       every matching line at the search, and the snoop is forwarded once,
+       after all of them are released.
+     - message model, test=snoops
+   * - R2-3 registered pl_trdy
+     - The output FIFO popped on a registered pl_trdy, so a flit was lost at
+       each stall and one repeated at each restart.
+     - high
+     - pl_trdy advances the FIFO head directly, with 535 ps of the cycle
+       available after its 380 ps budget and 28 ps of uncertainty.
+     - test=stalls
+   * - R2-4 snoop and ordered deadlock
+     - Ordered reads A and B, with B's line complete behind A, and a snoop
+       needed to answer A that matches B's partial address, wait on each
+       other for good.
+     - high
+     - The ordered class is restricted, in the interface specification, to
+       reads that the remote can answer without a snoop response from this
+       unit. The message model includes partial-address aliases.
+     - message model (counterexample without the restriction)
+   * - R2-5 read passes writeback
+     - A read of a line sent while an older writeback to that line waited for
+       credits could return the old memory copy.
+     - high
+     - Reads search the writeback table too, and wait while it holds an unsent
+       writeback to their line.
+     - message model, test=writebacks
+   * - R2-6 link drop
+     - A link drop without a core reset left tags and credits that never
+       recover, and a new credit grant was added to stale counts.
+     - high
+     - A drop sets a sticky error, holds lp_state_req at reset and stops every
+       transfer until the next core reset.
+     - test=link_drop

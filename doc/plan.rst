@@ -1,0 +1,302 @@
+Manakin-TRU implementation plan
+===============================
+
+Manakin-TRU is the transaction-layer ordering and tag reorder unit of one
+die-to-die coherent link.
+It gives each read from the coherent mesh a link tag, packs request and snoop
+response headers into 256-bit flits for the die-to-die adapter, reassembles
+the half-line beats that return out of order into 64-byte lines, and releases
+the lines to the mesh, ordered-class reads in request order and the rest in
+turn across four banks.
+It runs on clk_core at 943 ps (1.06 GHz) in ASAP7 and is built as a top level
+with two hardened partitions.
+This note is the specification of the implementation.
+What is seen at the ports and registers is in the interface specification
+(Manakin-TRU interface), and the partition ports and pipeline timing in
+Partition interfaces and pipeline timing.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - clk_core
+     - 943 ps, setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+   * - clk_cfg
+     - 1886 ps, clk_core divided by two outside the block, synchronous
+   * - Uncertainty
+     - setup 28 ps, hold 5 ps
+   * - Port budgets
+     - link 380 ps, fabric 470 ps, AXI4-Lite 850 ps, from the mean clock
+       arrival; 3 ns in scan shift at 100 MHz
+   * - Max transition
+     - 150 ps
+   * - SLVT share
+     - at most 35% of cells at each level
+   * - Utilization
+     - 53% in each partition
+   * - Channels between partitions
+     - at most 12 um
+   * - Routing layers
+     - M2 to M6 in partitions, M2 to M7 at the top
+   * - Static IR drop
+     - 3% in all, shared as 1.0% in each partition and 2.0% at the top
+   * - Throughput
+     - one flit a cycle each way, one line every two cycles, with tag round
+       trips up to twice the tag total in cycles
+   * - Tag return
+     - a tag is allocatable at most six cycles after its line's last beat
+       leaves fab_rdata
+   * - Ordered head advance
+     - one cycle
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+   * - tru_tx (partition T)
+     - u_tx
+     - 21,000
+     - fakeregfile_128x64 (request queues), fakeregfile_64x64 (snoop
+       response queue)
+   * - tru_bank (partition R)
+     - u_bank0 to u_bank3
+     - 19,000 each
+     - two fakeram7_64x256 (line halves), one fakeram7_64x28 (requester and
+       class)
+   * - tru_top
+     - top
+     - 12,000
+     - none of its own
+
+The sizing parameter is TAGS_PER_BANK in tru_pkg, planned at 64 and accepted
+from 48 to 64.
+It is a package constant, so the partitions are instantiated without parameter
+overrides and every bank is the same hardened block.
+Tags are {bank[1:0], index[5:0]}.
+
+Data flow
+---------
+
+Requests enter T from the mesh on fab_req, one header a cycle, and wait in one
+of three circular queues of the 128x64 regfile (32 ordered reads, 64 other
+reads, 32 writebacks), each with its own credit pool.
+Snoop responses wait in the 64x64 regfile.
+A read takes a tag from T's 256-bit free map as it leaves its queue, and T
+sends the owning bank an allocation notice with the requester, class and
+partial line address.
+A writeback takes no tag.
+It holds an entry of the 32-entry writeback table from its acceptance until its
+completion returns, and the entry's index is its link ID.
+Reads and snoop responses at the head of their queues wait while the table
+holds an unsent writeback to the same line.
+T's packer puts up to four headers a cycle into a flit, against per-class
+remote credits, into a four-flit FIFO whose head register drives lp_data.
+
+Received flits are registered at the pins in the middle of the south edge and
+broadcast along the south band.
+Each bank takes the beats of its own tags into two 64x256 SRAMs, one for each
+half, and keeps the beat flags, class and partial address of every tag in
+flops.
+Remote credits and writeback completions travel on the receive sideband and go
+to T.
+Snoops from header flits wait in the top's snoop queue.
+
+The top's release scheduler picks one line every two cycles, the head of the
+64-entry order queue when that line is complete and otherwise the banks' offers
+in turn.
+The two beats of a line leave on fab_rdata in consecutive cycles through a mux
+tree along the north band, and the line's tag returns to T.
+
+Sizes and margins
+-----------------
+
+SRAM port schedule.
+Each 64x256 has one port, and the receive stream cannot stall, so writes
+always win.
+A beat is written four cycles after it is held in the pin register, and a
+release reads its first half two cycles after the pick.
+The reads of a pick in cycle d are at the ends of cycles d+2 and d+3, and the
+only writes that can meet them come from beats held in the pin register in
+cycles d-2 and d-1, which the scheduler sees in the two south band registers in
+cycle d.
+With a write latency one cycle shorter, the beat of cycle d would write in
+cycle d+3 while it is still on the pins, where the scheduler cannot see it.
+So the write latency is at least the read latency plus two.
+When both half orders meet a write, the scheduler takes another line, or waits
+a cycle.
+The 64x28 is read at the end of R0 with the first half; allocation notices wait
+for a free cycle in a two-entry buffer.
+A bank is read at most once every two cycles and T allocates from a bank at
+most once every two cycles, so the buffer drains one notice in every two
+cycles and never holds more than two.
+
+Tag return.
+Cycle 0 has a line's last beat in the fab_rdata register, in the middle of
+the north band.
+The tag crosses about 280 um of the north band to T with one register stage
+(about 200 ps for a buffered M4 or M6 wire at SS), and is held in T's input
+register in cycle 2.
+The free map shows it in cycle 3 and T can allocate it in cycle 4, two cycles
+inside the limit of six.
+
+Tag loop.
+The round trip in the requirements is a tag's whole loop, from its allocation
+to the cycle in which it is allocatable again.
+With 256 tags and one line every two cycles, the loop can last 512 cycles at
+full bandwidth.
+The unit's own share is the allocation to lp_data (at most three cycles
+through the FIFO), pl_data to the SRAM write (four cycles), completion to pick
+(about three cycles through the done or offer registers, plus waiting for the
+scheduler), pick to the last beat on fab_rdata (seven cycles) and the tag return
+(four cycles), about 21 cycles without waiting and planned at no more than 32.
+The remote's turnaround is the rest of the 512 cycles.
+The workload of the testbench runs at that limit.
+
+Ordered head advance.
+The head pointer selects one of 64 done flags and the incremented pointer is
+written back in the same cycle.
+A 64-to-1 mux and a 6-bit increment are about eight gate levels, well inside a
+cycle, and the loop stays in one place beside the release mux.
+
+North band tracks.
+The band is 16 um tall, which gives about 333 M4 tracks at 48 nm and about
+250 M6 tracks at 64 nm, less the M6 straps.
+At any point it carries one 256-bit release bus with its requester, half and
+valid (284 wires), because the mux tree merges bank 0 into bank 1 above bank 1
+and bank 3 into bank 2 above bank 2, and about 130 other wires (notices,
+release commands, offers, done notices, snoop holds and the tag return).
+That is about 415 wires against about 560 tracks.
+
+South band tracks.
+The receive bus, tag, half, valid and search (about 280 wires) run east and
+west from the pins in the middle, and the sideband to T (about 15 wires) runs
+west, against the same track count.
+
+Partition size.
+The first estimate is 0.12 um2 a cell at 53% utilization, which gives T about
+67 x 86 um and each bank about 120 x 86 um, all partitions 86 um tall with
+channels of 8 um.
+The outline is fixed from the first synthesis and becomes a limit at RTL
+freeze.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - clk_core
+     - 943 ps
+     - west pin
+   * - clk_cfg
+     - 1886 ps
+     - west pin, clk_core divided by two outside the block, rising edges
+       aligned
+
+clk_cfg is its own port and is timed with clk_core as a synchronous pair.
+Configuration values cross to clk_core, and status crosses to clk_cfg, as
+ordinary timed paths.
+The partitions have only clk_core.
+
+rst_core_n and rst_cfg_n are asynchronous active-low inputs.
+Each is deasserted through a two-flop synchronizer in the top, and all other
+flops are reset synchronously.
+Partitions get the synchronized core reset and register it once at their
+edge.
+test_mode bypasses the synchronizers.
+
+The func mode has scan_en and test_mode at 0.
+The shift mode has both at 1 and runs clk_core and clk_cfg at 100 MHz with the
+same phase.
+Every flop except the reset synchronizers is a scan flop.
+Chains stay within one clock domain: four in T, four in each bank and four in
+the top, 24 at the top's pins.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the die-to-die adapter (south) and the
+coherent mesh (north), about 600 um by 120 um.
+The partitions stand in one row, T at the west end and banks 0 to 3 eastward,
+with channels of 8 um.
+A top-level band of 16 um runs along each long edge.
+Partitions route up to M6 and M7 runs vertically, so the top's long east-west
+buses run in the bands.
+
+.. code-block:: text
+
+    north pins: fab_req, fab_srsp (over T)        fab_out, fab_rdata (centre)
+   +----------------------------------------------------------------------+
+   | north band: order queue, release mux, snoop queue, tag return        |
+   +------+  +----------+  +----------+  +----------+  +----------+       |
+   |  T   |  |    R0    |  |    R1    |  |    R2    |  |    R3    |       |
+   +------+  +----------+  +----------+  +----------+  +----------+       |
+   | south band: receive registers and broadcast, sideband to T           |
+   +----------------------------------------------------------------------+
+    south pins: lp_* (under T)                    pl_* (centre)
+    west: axi_*, clk_core, clk_cfg, rst_*, scan_*
+
+The receive pins and the release port sit between banks 1 and 2, so no bank
+is more than about 190 um from them.
+In T the two regfiles stand against the west edge with their pins facing
+east, and the packer and output FIFO sit by the south edge, above the lp_*
+pins.
+In each bank the two 64x256 SRAMs face each other across a central logic
+column, with write data entering from the south and release data leaving
+north.
+Their pins lie on one edge in M4 with rd_out lowest, so the eastern macro is
+placed MX and the western one R180, which puts rd_out at the north end of both.
+Their pin edges keep room for about five hold buffers an input.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and supply pins on M6.
+The top adds M7 straps over the whole strip, landing on the partitions' M6
+pins, and M6 straps in the bands.
+Static IR drop is shared as 1.0% in each partition and 2.0% at the top.
+The top's drop is judged with the chip grid's feed points on the M7 straps,
+not with every strap as a source.
+Each SRAM instance adds its power from the requirements: 3 mW for a 64x256,
+0.5 mW for the 64x28 and 1.5 mW for each regfile.
+
+Memories
+--------
+
+Every SRAM is used through a wrapper (tru_sram_64x256, tru_sram_64x28,
+tru_rf_128x64, tru_rf_64x64).
+The kit ships no usable simulation model of these macros, so the project has
+its own behavioural models.
+The fakeram7 macros are single-port.
+The fakeregfiles have one write and one read port, both on clk_core.
+Their Liberty views are typical-only, so timing through them is derated by 10%
+and figures that rest on them are estimates.
+Clock gates use a wrapper around the kit's ICG cell with a test enable, and
+synchronizers a wrapper of two flops.
+
+Verification
+------------
+
+The interface specification and a Python reference model come before the
+RTL.
+Two Murphi models check the protocol: one of the messages and one of the
+release pipeline, cycle by cycle (Protocol models).
+The self-checking top-level testbench is written from the interface
+specification by an author other than the RTL's.
+The partitions are tested where they stand, inside the top.
+Its sustained workload runs the remote at the longest round trip that still
+gives full bandwidth and reports rx_flits_per_kcycle, tx_flits_per_kcycle and
+lines_per_kcycle over its measurement window.

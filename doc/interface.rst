@@ -41,8 +41,11 @@ Clocks and resets
      - asynchronous active-low configuration reset, synchronized to clk_cfg
 
 Both resets are asserted together at power-up.
-After rst_core_n is deasserted, the core's logic leaves reset on the third
-rising edge of clk_core.
+After rst_core_n is deasserted, the fourth rising edge of clk_core is the last
+one in reset, and every core input is sampled from the fifth on.
+After rst_cfg_n is deasserted, the second rising edge of clk_cfg is the last one
+in reset, and the AXI4-Lite inputs are sampled from the third on.
+No port accepts a transfer before then.
 
 Fabric inbound
 --------------

@@ -81,6 +81,7 @@ module tru_top
   logic core_sync_n;
   logic cfg_rst_n;
   logic rst_n;                         // synchronized core reset, registered once more
+  logic top_rst_n;                     // the top's own copy, one stage later like the partitions'
 
   tru_reset_sync u_core_reset_sync (
     .clk      (clk_core),
@@ -96,9 +97,12 @@ module tru_top
     .rst_out_n(cfg_rst_n)
   );
 
-  // The fan-out register follows the synchronizer and has no reset of its own.
+  // The fan-out registers follow the synchronizer and have no reset of their own.
+  // Partitions register rst_n once more at their edge, so the top's own logic takes
+  // a copy of the same depth and every pin leaves reset on the same edge.
   always_ff @(posedge clk_core) begin
     rst_n <= core_sync_n;
+    top_rst_n <= rst_n;
   end
 
   // CONFIGURATION
@@ -119,7 +123,7 @@ module tru_top
     .clk_cfg          (clk_cfg),
     .cfg_rst_n        (cfg_rst_n),
     .clk_core         (clk_core),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (top_rst_n),
     .scan_en          (scan_en),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
@@ -156,7 +160,7 @@ module tru_top
 
   tru_link_state u_link_state (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (top_rst_n),
     .link_enable    (copy_link_enable),
     .lp_state_req   (lp_state_req),
     .pl_state_sts   (pl_state_sts),
@@ -242,7 +246,7 @@ module tru_top
 
   tru_receive u_receive (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (top_rst_n),
     .scan_en         (scan_en),
     .link_active     (link_active),
     .pl_valid        (pl_valid),
@@ -282,7 +286,7 @@ module tru_top
 
   tru_snoop u_snoop (
     .clk_core            (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (top_rst_n),
     .scan_en             (scan_en),
     .link_active         (link_active),
     .link_up             (link_up),
@@ -311,7 +315,7 @@ module tru_top
 
   tru_notice_route u_notice_route (
     .clk_core             (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (top_rst_n),
     .notice_valid         (tx_notice_valid),
     .notice_tag           (tx_notice_tag),
     .notice_requester     (tx_notice_requester),
@@ -338,7 +342,7 @@ module tru_top
 
   tru_release_scheduler u_release_scheduler (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (top_rst_n),
     .link_active       (link_active),
     .order_push        (order_push),
     .order_push_tag    (order_push_tag),
@@ -518,7 +522,7 @@ module tru_top
 
   tru_release_stage u_release_west (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (top_rst_n),
     .scan_en       (scan_en),
     .near_valid    (rdata_valid[1]),
     .near_data     (rdata[1]),
@@ -536,7 +540,7 @@ module tru_top
 
   tru_release_stage u_release_east (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (top_rst_n),
     .scan_en       (scan_en),
     .near_valid    (rdata_valid[2]),
     .near_data     (rdata[2]),
@@ -554,7 +558,7 @@ module tru_top
 
   tru_release_stage u_release_centre (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (top_rst_n),
     .scan_en       (scan_en),
     .near_valid    (west_valid),
     .near_data     (west_data),
@@ -573,7 +577,7 @@ module tru_top
   // ERRORS AND COUNTS
   // Beats reach the banks one a cycle, and with them at most one drop a cycle.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!top_rst_n) begin
       drop_unallocated <= 1'b0;
       drop_duplicate <= 1'b0;
     end else begin

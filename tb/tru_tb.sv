@@ -1,0 +1,1594 @@
+`timescale 1ns / 1ps
+
+module tru_tb;
+  import tru_tb_pkg::*;
+  import tru_tb_remote_pkg::*;
+  import tru_tb_mesh_pkg::*;
+
+  // CLOCKS AND RESETS
+  real    period_ns;
+  int     period_ps;
+  logic   clk_core;
+  logic   clk_cfg;
+  logic   rst_core_n;
+  logic   rst_cfg_n;
+  longint cycle;
+  bit     started;
+  bit     ended;
+
+  // UNIT PORTS
+  logic         fab_req_valid;
+  logic [63:0]  fab_req_hdr;
+  logic [2:0]   fab_req_credit;
+  logic         fab_srsp_valid;
+  logic [63:0]  fab_srsp_hdr;
+  logic         fab_srsp_credit;
+  logic         fab_out_valid;
+  logic [63:0]  fab_out_hdr;
+  logic         fab_out_credit;
+  logic         fab_rdata_valid;
+  logic [255:0] fab_rdata;
+  logic [25:0]  fab_rdata_id;
+  logic         fab_rdata_half;
+  logic         fab_rdata_credit;
+  logic         lp_valid;
+  logic [255:0] lp_data;
+  logic         pl_trdy;
+  logic         pl_valid;
+  logic [255:0] pl_data;
+  logic         pl_beat;
+  logic [7:0]   pl_tag;
+  logic         pl_half;
+  logic         pl_crd_valid;
+  logic [1:0]   pl_crd_class;
+  logic [2:0]   pl_crd_count;
+  logic         pl_wbc_valid;
+  logic [4:0]   pl_wbc_id;
+  logic [3:0]   lp_state_req;
+  logic [3:0]   pl_state_sts;
+  logic         axi_awvalid;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bready;
+  logic         axi_arvalid;
+  logic [11:0]  axi_araddr;
+  logic         axi_rready;
+  logic         axi_awready;
+  logic         axi_wready;
+  logic         axi_bvalid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arready;
+  logic         axi_rvalid;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  tru_top dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .fab_req_valid   (fab_req_valid),
+    .fab_req_hdr     (fab_req_hdr),
+    .fab_req_credit  (fab_req_credit),
+    .fab_srsp_valid  (fab_srsp_valid),
+    .fab_srsp_hdr    (fab_srsp_hdr),
+    .fab_srsp_credit (fab_srsp_credit),
+    .fab_out_valid   (fab_out_valid),
+    .fab_out_hdr     (fab_out_hdr),
+    .fab_out_credit  (fab_out_credit),
+    .fab_rdata_valid (fab_rdata_valid),
+    .fab_rdata       (fab_rdata),
+    .fab_rdata_id    (fab_rdata_id),
+    .fab_rdata_half  (fab_rdata_half),
+    .fab_rdata_credit(fab_rdata_credit),
+    .lp_valid        (lp_valid),
+    .lp_data         (lp_data),
+    .pl_trdy         (pl_trdy),
+    .pl_valid        (pl_valid),
+    .pl_data         (pl_data),
+    .pl_beat         (pl_beat),
+    .pl_tag          (pl_tag),
+    .pl_half         (pl_half),
+    .pl_crd_valid    (pl_crd_valid),
+    .pl_crd_class    (pl_crd_class),
+    .pl_crd_count    (pl_crd_count),
+    .pl_wbc_valid    (pl_wbc_valid),
+    .pl_wbc_id       (pl_wbc_id),
+    .lp_state_req    (lp_state_req),
+    .pl_state_sts    (pl_state_sts),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bready      (axi_bready),
+    .axi_arvalid     (axi_arvalid),
+    .axi_araddr      (axi_araddr),
+    .axi_rready      (axi_rready),
+    .axi_awready     (axi_awready),
+    .axi_wready      (axi_wready),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bresp       (axi_bresp),
+    .axi_arready     (axi_arready),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  tru_tb_axi axi (
+    .clk    (clk_cfg),
+    .rst_n  (rst_cfg_n),
+    .awvalid(axi_awvalid),
+    .awaddr (axi_awaddr),
+    .wvalid (axi_wvalid),
+    .wdata  (axi_wdata),
+    .wstrb  (axi_wstrb),
+    .bready (axi_bready),
+    .arvalid(axi_arvalid),
+    .araddr (axi_araddr),
+    .rready (axi_rready),
+    .awready(axi_awready),
+    .wready (axi_wready),
+    .bvalid (axi_bvalid),
+    .bresp  (axi_bresp),
+    .arready(axi_arready),
+    .rvalid (axi_rvalid),
+    .rdata  (axi_rdata),
+    .rresp  (axi_rresp)
+  );
+
+  // BENCH STATE
+  random_source rnd;
+  random_source remote_random;
+  random_source mesh_random;
+  board         sb;
+  link_partner  remote;
+  mesh_model    mesh;
+  string        test_name;
+  int           seed;
+  longint       cycle_limit;
+  bit           request_reset_held;            // lp_state_req must read 0 (LINK_EN is 0)
+  int           tags_per_bank;
+
+  initial begin
+    clk_core = 0;
+    clk_cfg = 0;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    cycle = 0;
+    started = 0;
+    ended = 0;
+    request_reset_held = 0;
+    cycle_limit = 20000;
+    fab_req_valid = 0;
+    fab_req_hdr = 0;
+    fab_srsp_valid = 0;
+    fab_srsp_hdr = 0;
+    fab_out_credit = 0;
+    fab_rdata_credit = 0;
+    pl_trdy = 0;
+    pl_valid = 0;
+    pl_data = 0;
+    pl_beat = 0;
+    pl_tag = 0;
+    pl_half = 0;
+    pl_crd_valid = 0;
+    pl_crd_class = 0;
+    pl_crd_count = 0;
+    pl_wbc_valid = 0;
+    pl_wbc_id = 0;
+    pl_state_sts = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    remote_pending = '0;
+    mesh_pending = '0;
+  end
+
+  // CLOCK GENERATION
+  // clk_cfg toggles on every rising edge of clk_core, so its rising edges are aligned.
+  task automatic run_clocks();
+    int high_ps = period_ps / 2;
+    int low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk_core = 1;
+      clk_cfg = !clk_cfg;
+      #(high_ps * 1ps);
+      clk_core = 0;
+    end
+  endtask
+
+  // CYCLE STEP
+  // Outputs are judged at the rising edge, and the inputs for the next cycle are
+  // applied at the falling edge, clear of every clocked process of that edge.
+  remote_drive_t remote_pending;
+  mesh_drive_t   mesh_pending;
+
+  always @(posedge clk_core) begin
+    if (started && !ended) begin
+      step();
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (started && !ended) begin
+      pl_trdy = remote_pending.pl_trdy;
+      pl_valid = remote_pending.pl_valid;
+      pl_data = remote_pending.pl_data;
+      pl_beat = remote_pending.pl_beat;
+      pl_tag = remote_pending.pl_tag;
+      pl_half = remote_pending.pl_half;
+      pl_crd_valid = remote_pending.pl_crd_valid;
+      pl_crd_class = remote_pending.pl_crd_class;
+      pl_crd_count = remote_pending.pl_crd_count;
+      pl_wbc_valid = remote_pending.pl_wbc_valid;
+      pl_wbc_id = remote_pending.pl_wbc_id;
+      pl_state_sts = remote_pending.pl_state_sts;
+      fab_req_valid = mesh_pending.fab_req_valid;
+      fab_req_hdr = mesh_pending.fab_req_hdr;
+      fab_srsp_valid = mesh_pending.fab_srsp_valid;
+      fab_srsp_hdr = mesh_pending.fab_srsp_hdr;
+      fab_out_credit = mesh_pending.fab_out_credit;
+      fab_rdata_credit = mesh_pending.fab_rdata_credit;
+    end
+  end
+
+  task automatic step();
+    unit_outputs_t o;
+    remote_drive_t remote_next;
+    mesh_drive_t   mesh_next;
+
+    o.lp_valid = lp_valid;
+    o.lp_data = lp_data;
+    o.lp_state_req = lp_state_req;
+    o.fab_req_credit = fab_req_credit;
+    o.fab_srsp_credit = fab_srsp_credit;
+    o.fab_out_valid = fab_out_valid;
+    o.fab_out_hdr = fab_out_hdr;
+    o.fab_rdata_valid = fab_rdata_valid;
+    o.fab_rdata = fab_rdata;
+    o.fab_rdata_id = fab_rdata_id;
+    o.fab_rdata_half = fab_rdata_half;
+
+    report::cycle = cycle;
+    sb.now = cycle;
+    check_control(o);
+    remote.observe(o);
+    mesh.observe(o);
+    sb.check_deadlines();
+    remote.drive(remote_next, o);
+    mesh.drive(mesh_next);
+    sb.link_active = sb.link_active_next;
+
+    remote_pending = remote_next;
+    mesh_pending = mesh_next;
+
+    cycle++;
+    if (report::stop_requested) begin
+      end_run("too many failures");
+    end
+    if (cycle > cycle_limit) begin
+      report::fail($sformatf("watchdog: test %s still running after %0d cycles (%s)", test_name, cycle_limit, sb.summary()));
+      end_run("watchdog");
+    end
+  endtask
+
+  // Control outputs: known after reset, at their reset values during a core reset.
+  function automatic void check_control(unit_outputs_t o);
+    bit settled = !sb.in_core_reset || cycle >= sb.core_reset_from + RESET_SETTLE;
+    if (!settled) begin
+      return;
+    end
+    if ($isunknown({o.lp_valid, o.lp_state_req, o.fab_req_credit, o.fab_srsp_credit, o.fab_out_valid, o.fab_rdata_valid})) begin
+      report::fail($sformatf("control output unknown: lp_valid %b lp_state_req %b fab_req_credit %b fab_srsp_credit %b fab_out_valid %b fab_rdata_valid %b",
+                             o.lp_valid, o.lp_state_req, o.fab_req_credit, o.fab_srsp_credit, o.fab_out_valid, o.fab_rdata_valid));
+    end
+    if (o.lp_valid === 1'b1 && $isunknown(o.lp_data) || o.fab_out_valid === 1'b1 && $isunknown(o.fab_out_hdr)
+        || o.fab_rdata_valid === 1'b1 && $isunknown({o.fab_rdata, o.fab_rdata_id, o.fab_rdata_half})) begin
+      report::fail("data output unknown while its valid is high");
+    end
+    if (sb.in_core_reset) begin
+      if (o.lp_valid || o.lp_state_req != 0 || o.fab_req_credit != 0 || o.fab_srsp_credit || o.fab_out_valid || o.fab_rdata_valid) begin
+        report::fail($sformatf("output active during the core reset: lp_valid %0d lp_state_req %0d fab_req_credit %b fab_srsp_credit %0d fab_out_valid %0d fab_rdata_valid %0d",
+                               o.lp_valid, o.lp_state_req, o.fab_req_credit, o.fab_srsp_credit, o.fab_out_valid, o.fab_rdata_valid));
+      end
+      return;
+    end
+    if (o.lp_state_req != 4'd0 && o.lp_state_req != 4'd1) begin
+      report::fail($sformatf("lp_state_req is %0d, neither reset nor active", o.lp_state_req));
+    end
+    if (sb.link_active && !sb.link_stopped && o.lp_state_req != 4'd1) begin
+      report::fail($sformatf("lp_state_req is %0d while the link is active", o.lp_state_req));
+    end
+    if (sb.link_stopped && cycle > sb.stopped_at + LINK_DROP_BOUND && o.lp_state_req != 4'd0) begin
+      report::fail($sformatf("lp_state_req is %0d after the link drop of cycle %0d", o.lp_state_req, sb.stopped_at));
+    end
+    if (request_reset_held && o.lp_state_req != 4'd0) begin
+      report::fail("lp_state_req left reset while CTRL.LINK_EN is 0");
+    end
+  endfunction
+
+  // END OF A RUN
+  function automatic void end_run(string reason);
+    if (ended) begin
+      return;
+    end
+    ended = 1;
+    $display("summary: test %s seed %0d, %0d cycles, %0d reads, %0d writebacks, %0d snoop responses, %0d snoops, %0d flits taken",
+             test_name, seed, cycle, sb.total_reads, sb.total_writebacks, sb.total_responses, sb.total_snoops, sb.total_flits);
+    if (report::errors == 0 && reason == "") begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures (%s)", report::errors, (reason == "") ? "checks" : reason);
+    end
+    $finish;
+  endfunction
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi.read(address, value, response);
+    if (response !== RESP_OKAY) begin
+      report::fail($sformatf("AXI read of %h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi.write(address, value, strobe, response);
+    if (response !== RESP_OKAY) begin
+      report::fail($sformatf("AXI write of %h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      report::fail($sformatf("%s reads %h, expected %h (mask %h)", name, value, expected, mask));
+    end
+  endtask
+
+  // Settings written while the link is not active become the core's copies.
+  task automatic set_tag_limit(int value);
+    register_write(REG_TAG_LIMIT, value);
+    if (!sb.link_active) begin
+      sb.tag_limit = (value > tags_per_bank) ? tags_per_bank : value;
+    end
+  endtask
+
+  task automatic set_ctrl(logic [3:0] value);
+    register_write(REG_CTRL, {28'd0, value});
+    if (!sb.link_active) begin
+      sb.class_enable = value[3:1];
+    end
+  endtask
+
+  task automatic set_credit_limit(int credit_class, int value);
+    register_write(REG_CREDIT_LIMIT_ORDERED + 12'(4 * credit_class), value);
+    if (!sb.link_active) begin
+      sb.credit_limit[credit_class] = value;
+    end
+  endtask
+
+  // Errors expected since the last check, then clear them.
+  task automatic check_errors(string where);
+    logic [31:0] value;
+    wait_cycles(12);
+    register_read(REG_ERRORS, value);
+    if (value[7:0] !== sb.expected_errors) begin
+      report::fail($sformatf("%s: ERRORS reads %h, expected %h", where, value[7:0], sb.expected_errors));
+    end
+    if (value[7:0] != 0) begin
+      register_write(REG_ERRORS, value);
+      register_read(REG_ERRORS, value);
+      if (value[7:0] != 0) begin
+        report::fail($sformatf("%s: ERRORS reads %h after writing ones to clear it", where, value[7:0]));
+      end
+    end
+    sb.expected_errors = 0;
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] unallocated;
+    logic [31:0] duplicate;
+    logic [31:0] link_down;
+    logic [31:0] released;
+    wait_cycles(12);
+    register_read(REG_DROP_UNALLOCATED, unallocated);
+    register_read(REG_DROP_DUPLICATE, duplicate);
+    register_read(REG_DROP_LINK_DOWN, link_down);
+    register_read(REG_LINES_RELEASED, released);
+    if (unallocated[15:0] < sb.drops_unallocated || duplicate[15:0] < sb.drops_duplicate
+        || unallocated[15:0] + duplicate[15:0] != sb.drops_unallocated + sb.drops_duplicate + sb.drops_either) begin
+      report::fail($sformatf("%s: DROP_UNALLOCATED %0d and DROP_DUPLICATE %0d, expected %0d and %0d with %0d more of either kind",
+                             where, unallocated[15:0], duplicate[15:0], sb.drops_unallocated, sb.drops_duplicate, sb.drops_either));
+    end
+    if (link_down[15:0] != sb.drops_link_down) begin
+      report::fail($sformatf("%s: DROP_LINK_DOWN %0d, expected %0d", where, link_down[15:0], sb.drops_link_down));
+    end
+    if (released != 32'(sb.lines_released)) begin
+      report::fail($sformatf("%s: LINES_RELEASED %0d, expected %0d", where, released, sb.lines_released));
+    end
+  endtask
+
+  // RESETS
+  // The fourth rising edge after rst_core_n rises is the last one in reset; the
+  // bench drives its first access for the cycle that follows.
+  longint reset_end;
+
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1;
+    reset_end = cycle + 4;
+    while (cycle < reset_end - 1) begin
+      @(negedge clk_core);
+    end
+    sb.in_core_reset = 0;
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    #((rnd.range(0, period_ps / 2 - 1)) * 1ps);
+    rst_core_n = 0;
+    sb.in_core_reset = 1;
+    sb.core_reset_from = cycle;
+    sb.flush();
+    remote.flush();
+    mesh.flush();
+  endtask
+
+  task automatic core_reset(int hold);
+    assert_core_reset();
+    wait_cycles(hold);
+    release_core_reset();
+  endtask
+
+  task automatic power_up();
+    sb.in_core_reset = 1;
+    sb.core_reset_from = 0;
+    started = 1;
+    wait_cycles(10);
+    @(negedge clk_core);
+    rst_cfg_n = 1;
+    release_core_reset();
+  endtask
+
+  // LINK BRING-UP
+  task automatic bring_up(bit grant_fabric = 1);
+    longint start = cycle;
+    if (grant_fabric) begin
+      mesh.grant_rdata(FABRIC_CREDIT_MAX - sb.unit_rdata_credits - mesh.rdata_due.size(), cycle + 1);
+      mesh.grant_out(FABRIC_CREDIT_MAX - sb.unit_out_credits - mesh.out_due.size(), cycle + 1);
+    end
+    remote.ready = 1;
+    while (!(sb.link_active && mesh.credits_home() && remote.snoop_credits == SNOOP_CREDITS && remote_grants_done())) begin
+      @(negedge clk_core);
+      if (cycle - start > 400) begin
+        report::fail($sformatf("link bring-up incomplete after 400 cycles: active %0d, %s, snoop credits %0d, lp_state_req %0d",
+                               sb.link_active, mesh.credit_summary(), remote.snoop_credits, lp_state_req));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit remote_grants_done();
+    for (int c = 0; c < 4; c++) begin
+      if (remote.credit_due[c].size() != 0 && !remote.credit_hold[c]) return 0;
+    end
+    return remote.granted_initial;
+  endfunction
+
+  // DRAIN
+  task automatic stop_traffic();
+    mesh.generate_requests = 0;
+    mesh.generate_responses = 0;
+    remote.snoop_percent = 0;
+  endtask
+
+  task automatic drain(int limit, string where);
+    longint start = cycle;
+    longint last_out = cycle;
+    stop_traffic();
+    remote.hold_all = 0;
+    remote.hold_bank_mask = 0;
+    remote.hold_ordered = 0;
+    remote.release_held(remote.held_reads.size(), 1);
+    foreach (remote.credit_hold[c]) remote.credit_hold[c] = 0;
+    remote.completion_hold = 0;
+    remote.trdy_mode = 0;
+    mesh.rdata_hold = 0;
+    mesh.out_hold = 0;
+    while (1) begin
+      @(negedge clk_core);
+      if (fab_out_valid) begin
+        last_out = cycle;
+      end
+      // Snoops sent without a credit that never came out were dropped.
+      if (sb.snoops.size() > 0 && cycle - last_out > 100) begin
+        bit only_extra = 1;
+        foreach (sb.snoops[i]) if (!sb.snoops[i].without_credit) only_extra = 0;
+        if (only_extra) begin
+          sb.snoop_extra_dropped += sb.snoops.size();
+          sb.snoops.delete();
+        end
+      end
+      if (sb.quiet() && mesh.credits_home() && remote.beats.size() == 0 && remote.script.size() == 0
+          && remote.snoop_credits == SNOOP_CREDITS + sb.snoop_extra_forwarded && remote.completions.size() == 0
+          && mesh.request_script.size() == 0 && mesh.response_script.size() == 0) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        report::fail($sformatf("%s: not everything was released after %0d cycles: %s; %s; remote snoop credits %0d",
+                               where, limit, sb.summary(), mesh.credit_summary(), remote.snoop_credits));
+        foreach (sb.live_reads[id]) begin
+          read_record r = sb.live_reads[id];
+          report::note($sformatf("open read requester %h class %0d tag %0d link cycle %0d halves %0d%0d released %0d%0d",
+                                 r.requester, r.request_class, r.tag, r.link_cycle, r.received[0], r.received[1],
+                                 r.released[0], r.released[1]));
+          break;
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic final_checks(string where);
+    check_counters(where);
+    check_errors(where);
+    register_expect(REG_STATUS, sb.link_active ? 32'h1 : 32'h0, 32'h3, "STATUS");
+  endtask
+
+  // MEASUREMENTS
+  // Latency of one read from fab_req to lp_data in an idle unit; the tag return
+  // bound is six cycles plus the part of it after the fab_req pin register.
+  task automatic measure_idle_latency();
+    int best = 1000;
+    for (int n = 0; n < 3; n++) begin
+      read_record r;
+      longint start = cycle;
+      sb.last_read = null;
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(2);
+      r = sb.last_read;
+      while (r != null && r.link_cycle < 0 && cycle - start < 200) begin
+        @(negedge clk_core);
+      end
+      if (r == null || r.link_cycle < 0) begin
+        report::fail("idle read never reached lp_data");
+        return;
+      end
+      if (int'(r.link_cycle - r.fabric_cycle) < best) begin
+        best = int'(r.link_cycle - r.fabric_cycle);
+      end
+      drain(300, "idle latency");
+    end
+    sb.idle_latency = best;
+    sb.reuse_bound = 6 + best - 1;
+    $display("idle latency fab_req to lp_data %0d cycles; tag reuse bound %0d cycles after the last fab_rdata beat",
+             best, sb.reuse_bound);
+  endtask
+
+  function automatic int tags_in_use();
+    int count = 0;
+    foreach (sb.tag_owner[t]) if (sb.tag_owner[t] != null) count++;
+    return count;
+  endfunction
+
+  // Fill every tag with held reads and keep reads waiting behind them.
+  task automatic fill_tags(int extra_other);
+    longint start = cycle;
+    int capacity = 4 * sb.tag_limit;
+    remote.hold_all = 1;
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 100;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.generate_requests = 1;
+    while (!(tags_in_use() == capacity && sb.read_queue_other.size() >= extra_other)) begin
+      @(negedge clk_core);
+      if (cycle - start > 2000) begin
+        report::fail($sformatf("tags never all in use: %0d of %0d, %0d reads queued", tags_in_use(), capacity, sb.read_queue_other.size()));
+        break;
+      end
+    end
+    mesh.generate_requests = 0;
+    wait_cycles(sb.idle_latency + 4);
+  endtask
+
+  // Answer one held read at once and measure its tag's loop inside the unit:
+  // from the line's last beat on pl_data to the next read with that tag on lp_data.
+  task automatic measure_loop(output int unit_share);
+    read_record r = remote.release_oldest_held();
+    read_record next;
+    longint start = cycle;
+    unit_share = -1;
+    if (r == null) begin
+      report::fail("no held read to measure the tag loop with");
+      return;
+    end
+    remote.script_beat(r, 0, cycle + 1);
+    remote.script_beat(r, 1, cycle + 2);
+    while (cycle - start < 200) begin
+      @(negedge clk_core);
+      next = sb.tag_owner[r.tag];
+      if (r.last_out >= 0 && next != null && next != r) begin
+        unit_share = int'(next.link_cycle - r.complete_cycle());
+        $display("tag %0d: last beat on pl_data %0d, last beat on fab_rdata %0d, next read on lp_data %0d",
+                 r.tag, r.complete_cycle(), r.last_out, next.link_cycle);
+        return;
+      end
+    end
+    report::fail($sformatf("tag %0d was not used again by a waiting read", r.tag));
+  endtask
+
+  // DEFAULT TRAFFIC
+  task automatic mixed_traffic(int snoop_percent);
+    mesh.weight[CLASS_ORDERED] = 25;
+    mesh.weight[CLASS_OTHER] = 45;
+    mesh.weight[CLASS_WRITEBACK] = 30;
+    mesh.request_percent = 70;
+    mesh.response_percent = 40;
+    mesh.generate_requests = 1;
+    mesh.generate_responses = 1;
+    remote.snoop_percent = snoop_percent;
+  endtask
+
+  // ==========================================================================
+  // RUNS
+  // ==========================================================================
+
+  // WORKLOAD
+  task automatic test_workload();
+    int unit_share = 0;
+    int share;
+    longint window_cycles = 2000;
+    int rx;
+    int tx;
+    int lines;
+
+    bring_up();
+    measure_idle_latency();
+
+    // tag loop inside the unit, with every tag in use and reads waiting
+    fill_tags(8);
+    sb.reuse_check = 1;
+    for (int n = 0; n < 4; n++) begin
+      measure_loop(share);
+      if (share > unit_share) unit_share = share;
+      wait_cycles(10);
+    end
+    sb.reuse_check = 0;
+    $display("unit share of the tag loop %0d cycles; remote turnaround set to %0d cycles", unit_share, 512 - unit_share);
+    drain(3000, "calibration");
+
+    // sustained traffic at the longest round trip for full bandwidth
+    remote.turnaround = 512 - unit_share;
+    remote.credit_delay_min = 1;
+    remote.credit_delay_max = 3;
+    remote.completion_delay_min = 8;
+    remote.completion_delay_max = 24;
+    mesh.rdata_delay_min = 1;
+    mesh.rdata_delay_max = 2;
+    mesh.weight[CLASS_ORDERED] = 20;
+    mesh.weight[CLASS_OTHER] = 50;
+    mesh.weight[CLASS_WRITEBACK] = 30;
+    mesh.request_percent = 100;
+    mesh.response_percent = 100;
+    mesh.generate_requests = 1;
+    mesh.generate_responses = 1;
+    wait_cycles(remote.turnaround + 1100);
+
+    sb.count_rx = 0;
+    sb.count_tx = 0;
+    sb.count_lines = 0;
+    sb.window_open = 1;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    wait_cycles(int'(window_cycles));
+    sb.window_open = 0;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    rx = int'(sb.count_rx * 1000 / window_cycles);
+    tx = int'(sb.count_tx * 1000 / window_cycles);
+    lines = int'(sb.count_lines * 1000 / window_cycles);
+    $display("FIGURE rx_flits_per_kcycle %0d", rx);
+    $display("FIGURE tx_flits_per_kcycle %0d", tx);
+    $display("FIGURE lines_per_kcycle %0d", lines);
+    $display("FIGURE cycles %0d", window_cycles);
+    if (rx < 1000) report::fail($sformatf("rx_flits_per_kcycle %0d is below 1000", rx));
+    if (tx < 1000) report::fail($sformatf("tx_flits_per_kcycle %0d is below 1000", tx));
+    if (lines < 500) report::fail($sformatf("lines_per_kcycle %0d is below 500", lines));
+
+    drain(3000, "workload");
+    final_checks("workload");
+  endtask
+
+  // STALLS
+  task automatic test_stalls();
+    set_tag_limit(100);
+    bring_up();
+    mixed_traffic(4);
+    remote.zero_credit_percent = 5;
+    mesh.request_percent = 90;
+    mesh.response_percent = 60;
+
+    remote.trdy_mode = 1;
+    remote.trdy_low_percent = 30;
+    wait_cycles(1200);
+    remote.trdy_mode = 2;
+    remote.stall_run_min = 5;
+    remote.stall_run_max = 60;
+    remote.stall_length_min = 20;
+    remote.stall_length_max = 160;
+    wait_cycles(1500);
+    remote.trdy_mode = 3;
+    remote.trdy_low_percent = 50;
+    remote.stall_length_max = 40;
+    wait_cycles(1200);
+
+    drain(3000, "stalls");
+    final_checks("stalls");
+  endtask
+
+  // SNOOPS
+  task automatic test_snoops();
+    logic [11:0] partial_two_banks = 12'h3A5;
+    logic [11:0] partial_one_bank = 12'h5C3;
+    logic [11:0] partial_free = 12'h0F0;
+    int banks_seen [4];
+    int latency = 12;
+
+    // complete lines held behind zero fab_rdata credits
+    bring_up(0);
+    mesh.grant_out(FABRIC_CREDIT_MAX, cycle + 1);
+    for (int n = 0; n < 4; n++) begin
+      mesh.script_request(CLASS_OTHER, {rnd.next()[21:0], partial_two_banks}, cycle + 1, 0);
+    end
+    for (int n = 0; n < 8; n++) begin
+      mesh.script_request(n % 2 == 0 ? CLASS_OTHER : CLASS_ORDERED, {rnd.next()[21:0], partial_one_bank}, cycle + 1, 0);
+    end
+    remote.delay_min = 1;
+    remote.delay_max = 6;
+    wait_cycles(120);
+    foreach (sb.live_reads[id]) begin
+      read_record r = sb.live_reads[id];
+      if (!r.complete()) report::fail($sformatf("read of requester %h not complete before the snoops", r.requester));
+      if (r.line[11:0] == partial_one_bank) banks_seen[r.tag / 64]++;
+    end
+    $display("lines with partial %h per bank: %0d %0d %0d %0d", partial_one_bank, banks_seen[0], banks_seen[1], banks_seen[2], banks_seen[3]);
+    remote.snoop_pending.push_back(remote.new_snoop({rnd.next()[21:0], partial_free}));
+    remote.snoop_pending.push_back(remote.new_snoop({rnd.next()[21:0], partial_two_banks}));
+    remote.snoop_pending.push_back(remote.new_snoop({rnd.next()[21:0], partial_one_bank}));
+    remote.snoop_pending.push_back(remote.new_snoop({rnd.next()[21:0], partial_two_banks}));
+    wait_cycles(60);
+    if (sb.snoops.size() != 3) begin
+      report::fail($sformatf("%0d snoops waiting behind held lines, expected 3 (the free one forwarded)", sb.snoops.size()));
+    end
+    mesh.grant_rdata(FABRIC_CREDIT_MAX, cycle + 1);
+    drain(600, "held lines");
+
+    // a snoop in each cycle around its line's release
+    remote.hold_all = 1;
+    begin
+      read_record r;
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(40);
+      r = remote.release_oldest_held();
+      if (r != null) begin
+        remote.script_beat(r, 0, cycle + 2);
+        remote.script_beat(r, 1, cycle + 3);
+        wait_cycles(60);
+        latency = int'(r.last_out - r.complete_cycle());
+      end
+      $display("release latency from the last beat on pl_data to the last on fab_rdata: %0d cycles", latency);
+    end
+    for (int offset = -latency - 1; offset <= 4; offset++) begin
+      read_record r;
+      longint complete_at;
+      longint snoop_at;
+      logic [11:0] partial = 12'(12'h700 + offset);
+      mesh.script_request((offset % 2 == 0) ? CLASS_ORDERED : CLASS_OTHER, {rnd.next()[21:0], partial}, cycle + 1, 0);
+      wait_cycles(40);
+      r = remote.release_oldest_held();
+      if (r == null) begin
+        report::fail("sweep read was not sent");
+        continue;
+      end
+      complete_at = cycle + 3;
+      remote.script_beat(r, offset < 0, complete_at - 1);
+      remote.script_beat(r, offset >= 0, complete_at);
+      // Offsets count from the cycle of the line's last beat on fab_rdata.
+      snoop_at = complete_at + latency + offset;
+      if (snoop_at <= complete_at) begin
+        snoop_at = complete_at + 1;
+      end
+      remote.script_header(remote.new_snoop({rnd.next()[21:0], partial}), 0, 0, 0, snoop_at, 0, 0);
+      wait_cycles(latency + 30);
+      $display("snoop received in cycle %0d: line complete in %0d, last fab_rdata beat in %0d (%0d cycles from it)",
+               snoop_at, r.complete_cycle(), r.last_out, snoop_at - r.last_out);
+    end
+    remote.hold_all = 0;
+    drain(600, "release sweep");
+
+    // two lines with one partial address, the snoop right behind the second one's last beat
+    remote.hold_all = 1;
+    for (int n = 0; n < 6; n++) begin
+      mesh.script_request(CLASS_OTHER, {rnd.next()[21:0], 12'h444}, cycle + 1, 0);
+    end
+    wait_cycles(40);
+    for (int n = 0; n < 6; n++) begin
+      read_record r = remote.release_oldest_held();
+      if (r != null) begin
+        remote.script_beat(r, n % 2, cycle + 2 + 2 * n);
+        remote.script_beat(r, !(n % 2), cycle + 3 + 2 * n);
+        if (n % 2 == 1) begin
+          remote.script_header(remote.new_snoop({rnd.next()[21:0], 12'h444}), 0, 0, 0, cycle + 4 + 2 * n, 0, 0);
+        end
+      end
+    end
+    remote.hold_all = 0;
+    drain(600, "snoops behind beats");
+
+    // random snoops over few partial addresses, with fab_rdata credits throttled
+    mesh.partial_pool.delete();
+    remote.snoop_partials.delete();
+    for (int n = 0; n < 4; n++) begin
+      logic [11:0] partial = rnd.next()[11:0];
+      mesh.partial_pool.push_back(partial);
+      remote.snoop_partials.push_back(partial);
+    end
+    remote.delay_min = 2;
+    remote.delay_max = 30;
+    mixed_traffic(25);
+    mesh.rdata_delay_min = 1;
+    mesh.rdata_delay_max = 40;
+    mesh.out_delay_min = 1;
+    mesh.out_delay_max = 20;
+    wait_cycles(2000);
+    drain(3000, "random snoops");
+    final_checks("snoops");
+  endtask
+
+  // WRITEBACKS
+  task automatic test_writebacks();
+    logic [33:0] line = rnd.next()[33:0];
+    logic [33:0] other = rnd.next()[33:0];
+
+    // remote writeback credits at zero
+    remote.grant_total[CLASS_WRITEBACK] = 0;
+    bring_up();
+    mesh.script_request(CLASS_WRITEBACK, line, cycle + 1, 0);
+    mesh.script_request(CLASS_OTHER, line, cycle + 2, 0);
+    mesh.script_response(line, cycle + 3, 0);
+    mesh.script_request(CLASS_ORDERED, other, cycle + 4, 0);
+    mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 5, 0);
+    wait_cycles(80);
+    if (sb.writeback_queue.size() != 1 || sb.read_queue_other.size() != 2 || sb.response_queue.size() != 1) begin
+      report::fail($sformatf("with no writeback credit: %0d writebacks, %0d other reads, %0d responses still queued, expected 1, 2, 1",
+                             sb.writeback_queue.size(), sb.read_queue_other.size(), sb.response_queue.size()));
+    end
+    if (sb.read_queue_ordered.size() != 0) begin
+      report::fail("an ordered read to another line waited behind a writeback that has no credit");
+    end
+    // completions that name no sent writeback, one of them the unsent one's entry
+    for (int id = 0; id < WRITEBACK_IDS; id++) begin
+      remote.script_completion(id, cycle + 1, 0);
+    end
+    wait_cycles(40);
+    check_errors("completions while the only writeback is unsent");
+    for (int n = 0; n < 32; n += 7) begin
+      remote.script_credit(CLASS_WRITEBACK, (32 - n < 7) ? 32 - n : 7, cycle + 1, 0);
+    end
+    remote.grant_total[CLASS_WRITEBACK] = 32;
+    drain(600, "writeback credits at zero");
+
+    // a writeback and later requests to its line, one to three cycles apart
+    for (int n = 0; n < 24; n++) begin
+      logic [33:0] target = rnd.next()[33:0];
+      int gap = 1 + n % 3;
+      mesh.script_request(CLASS_WRITEBACK, target, cycle + 1, 0);
+      if (n % 2 == 0) begin
+        mesh.script_request(n % 4 == 0 ? CLASS_ORDERED : CLASS_OTHER, target, cycle + 1 + gap, 0);
+        mesh.script_response(target, cycle + 2 + gap, 0);
+      end else begin
+        mesh.script_response(target, cycle + 1 + gap, 0);
+        mesh.script_request(CLASS_OTHER, target, cycle + 2 + gap, 0);
+      end
+      wait_cycles(rnd.range(1, 12));
+    end
+    drain(1000, "writeback then read");
+
+    // writebacks until the pool is empty, completions held
+    remote.completion_hold = 1;
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 0;
+    mesh.weight[CLASS_WRITEBACK] = 100;
+    mesh.generate_requests = 1;
+    wait_cycles(150);
+    mesh.generate_requests = 0;
+    if (mesh.held[CLASS_WRITEBACK] != 0 || sb.writebacks_open != POOL_WRITEBACK) begin
+      report::fail($sformatf("writeback pool not empty with completions held: mesh holds %0d, %0d open",
+                             mesh.held[CLASS_WRITEBACK], sb.writebacks_open));
+    end
+    mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 1, 1);
+    wait_cycles(10);
+    check_errors("writeback with the table full");
+    // reads and responses to lines whose writebacks were sent and not completed may go
+    for (int id = 0; id < 4; id++) begin
+      if (sb.writeback_by_id[id * 8] != null) begin
+        mesh.script_request(CLASS_OTHER, sb.writeback_by_id[id * 8].line, cycle + 1, 0);
+        mesh.script_response(sb.writeback_by_id[id * 8].line, cycle + 1, 0);
+      end
+    end
+    wait_cycles(100);
+    if (sb.read_queue_other.size() != 0 || sb.response_queue.size() != 0) begin
+      report::fail("reads or responses to lines with sent writebacks waited for the completion");
+    end
+    remote.completion_hold = 0;
+    drain(800, "writeback pool");
+
+    // random mix over few lines, with writeback credits and completions throttled
+    mesh.address_pool.delete();
+    for (int n = 0; n < 6; n++) mesh.address_pool.push_back(rnd.next()[33:0]);
+    mesh.address_pool_percent = 70;
+    mixed_traffic(5);
+    remote.completion_delay_min = 1;
+    remote.completion_delay_max = 120;
+    for (int n = 0; n < 10; n++) begin
+      remote.credit_hold[CLASS_WRITEBACK] = rnd.chance(50);
+      remote.trdy_mode = rnd.chance(30) ? 1 : 0;
+      wait_cycles(rnd.range(50, 250));
+    end
+    remote.credit_hold[CLASS_WRITEBACK] = 0;
+    drain(2000, "writeback mix");
+    final_checks("writebacks");
+  endtask
+
+  // BANKS
+  task automatic test_banks();
+    int ordered_seen;
+    int ordered_last;
+    longint quiet_since;
+    longint other_before;
+    int other_released;
+
+    // order queue full, other reads still flowing
+    bring_up();
+    remote.hold_ordered = 1;
+    remote.delay_min = 2;
+    remote.delay_max = 30;
+    mesh.weight[CLASS_ORDERED] = 50;
+    mesh.weight[CLASS_OTHER] = 50;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.request_percent = 100;
+    mesh.generate_requests = 1;
+    ordered_last = -1;
+    quiet_since = cycle;
+    while (cycle - quiet_since < 120) begin
+      wait_cycles(10);
+      ordered_seen = remote.held_reads.size();
+      if (ordered_seen != ordered_last) begin
+        ordered_last = ordered_seen;
+        quiet_since = cycle;
+      end
+      if (cycle > 6000) break;
+    end
+    $display("ordered reads sent and held when they stopped: %0d", ordered_seen);
+    other_before = sb.lines_released;
+    wait_cycles(400);
+    other_released = int'(sb.lines_released - other_before);
+    $display("other lines released in 400 cycles with ordered reads stopped: %0d", other_released);
+    if (other_released < 100) begin
+      report::fail($sformatf("only %0d other lines released in 400 cycles while ordered reads were stopped", other_released));
+    end
+    mesh.generate_requests = 0;
+    remote.hold_ordered = 0;
+    remote.release_held(remote.held_reads.size(), 2);
+    drain(2000, "order queue full");
+
+    // no tags: reads wait while the other classes flow
+    set_tag_limit(0);
+    core_reset(8);
+    sb.tag_limit = 0;
+    bring_up();
+    mixed_traffic(0);
+    wait_cycles(300);
+    if (sb.total_reads == 0 || sb.read_queue_ordered.size() + sb.read_queue_other.size() != sb.live_reads.num()) begin
+      report::fail($sformatf("with TAG_LIMIT 0: %0d reads open, %0d still queued", sb.live_reads.num(), sb.queued_reads()));
+    end
+    if (sb.writeback_queue.size() > 8 || sb.response_queue.size() > 8) begin
+      report::fail("writebacks or snoop responses stopped while reads waited for tags");
+    end
+    stop_traffic();
+    wait_cycles(50);
+
+    // one tag a bank: the tag return bound
+    set_tag_limit(1);
+    core_reset(8);
+    sb.tag_limit = 1;
+    bring_up();
+    measure_idle_latency();
+    remote.hold_bank_mask = 4'b1110;
+    remote.delay_min = 1;
+    remote.delay_max = 8;
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 100;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.generate_requests = 1;
+    wait_cycles(60);
+    sb.reuse_check = 1;
+    wait_cycles(800);
+    sb.reuse_check = 0;
+    $display("tag reuse after the last fab_rdata beat: %0d samples, longest %0d cycles (bound %0d)",
+             sb.reuse_samples, sb.reuse_worst, sb.reuse_bound);
+    if (sb.reuse_samples < 20) begin
+      report::fail($sformatf("only %0d tag reuses measured", sb.reuse_samples));
+    end
+    drain(1000, "tag return");
+
+    // four tags a bank, banks 1 to 3 held by slow reads
+    set_tag_limit(4);
+    core_reset(8);
+    sb.tag_limit = 4;
+    bring_up();
+    remote.hold_bank_mask = 4'b1110;
+    remote.delay_min = 1;
+    remote.delay_max = 4;
+    for (int n = 0; n < 16; n++) begin
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+    end
+    wait_cycles(120);
+    if (remote.held_reads.size() != 12) begin
+      report::fail($sformatf("%0d reads held in banks 1 to 3, expected 12", remote.held_reads.size()));
+    end
+
+    // beats of one line aimed at each cycle of another line's release in bank 0
+    remote.hold_all = 1;
+    for (int offset = 0; offset <= 20; offset++) begin
+      read_record first;
+      read_record second;
+      longint complete_at;
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 2, 0);
+      wait_cycles(30);
+      first = remote.take_held_in_bank(0);
+      second = remote.take_held_in_bank(0);
+      if (first == null || second == null) begin
+        report::fail("two reads in bank 0 were not sent");
+        break;
+      end
+      complete_at = cycle + 3;
+      remote.script_beat(first, offset % 2, complete_at - 1);
+      remote.script_beat(first, !(offset % 2), complete_at);
+      remote.script_beat(second, (offset / 2) % 2, complete_at + offset);
+      remote.script_beat(second, !((offset / 2) % 2), complete_at + offset + 1);
+      wait_cycles(50);
+      if (first.last_out < 0 || second.last_out < 0) begin
+        report::fail($sformatf("lines aimed at a release (offset %0d) were not both released", offset));
+      end
+    end
+    remote.hold_all = 0;
+
+    // bursts into bank 0 while it releases
+    remote.delay_min = 1;
+    remote.delay_max = 14;
+    remote.duplicate_percent = 5;
+    mixed_traffic(0);
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 85;
+    mesh.weight[CLASS_WRITEBACK] = 15;
+    mesh.request_percent = 100;
+    wait_cycles(1500);
+    remote.duplicate_percent = 0;
+    drain(2000, "bank bursts");
+
+    final_checks("banks");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+
+    set_tag_limit(48);
+    bring_up();
+    mixed_traffic(6);
+    remote.trdy_mode = 1;
+    remote.trdy_low_percent = 15;
+    wait_cycles(700);
+
+    // reset in mid-traffic, then an access on every port in the first cycle after it
+    assert_core_reset();
+    stop_traffic();
+    wait_cycles(9);
+    remote.ready = 1;
+    remote.grant_delay = 0;
+    remote.probe_edges = 1;
+    remote.trdy_mode = 0;
+    fork
+      release_core_reset();
+      begin
+        // rst_core_n rises in this cycle, so the first cycle after the reset is three later.
+        @(negedge clk_core);
+        // The mesh holds no credit yet, and the empty queues take these.
+        mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 3, 1);
+        mesh.script_response(rnd.next()[33:0], cycle + 3, 1);
+        mesh.script_request(3, rnd.next()[33:0], cycle + 4, 1);
+        mesh.grant_out(1, cycle + 3);
+        mesh.grant_rdata(1, cycle + 3);
+        mesh.grant_rdata(1, cycle + 8);
+        remote.script_raw_beat(rnd.range(0, 255), 0, rnd.wide(), cycle + 3, 1);
+        remote.script_credit(CLASS_ORDERED, 3, cycle + 3, 1);
+        remote.script_completion(5, cycle + 3, 1);
+      end
+    join
+    @(negedge clk_core);
+    axi.read(REG_INFO, value, response, 0, 0, 1);
+    if (response !== RESP_OKAY || value[7:0] != 8'(tags_per_bank)) begin
+      report::fail($sformatf("INFO read in the first cycle after the core reset: %h, response %0d", value, response));
+    end
+    while (!sb.link_active && cycle < reset_end + 200) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(40);
+    $display("link edge probes: %0d flits dropped as link down, %0d beats for a free tag",
+             sb.drops_link_down, sb.drops_unallocated + sb.drops_either);
+
+    // exactly two fab_rdata credits and one fab_out credit so far, for the read of the first cycle and one snoop
+    remote.snoop_pending.push_back(remote.new_snoop(rnd.next()[33:0]));
+    wait_cycles(150);
+    if (sb.lines_released != 1 || sb.snoops.size() != 0 || sb.response_queue.size() != 0) begin
+      report::fail($sformatf("after the reset: %0d lines released, %0d snoops and %0d snoop responses waiting, expected 1, 0 and 0; an access of the first cycle was lost",
+                             sb.lines_released, sb.snoops.size(), sb.response_queue.size()));
+    end
+    mesh.grant_rdata(FABRIC_CREDIT_MAX - 2, cycle + 1);
+    mesh.grant_out(FABRIC_CREDIT_MAX - 1, cycle + 1);
+    check_counters("first cycles after the core reset");
+    check_errors("first cycles after the core reset");
+
+    // traffic again, then a second reset under stalls
+    remote.grant_delay = 3;
+    mixed_traffic(6);
+    remote.trdy_mode = 2;
+    wait_cycles(800);
+    assert_core_reset();
+    stop_traffic();
+    wait_cycles(12);
+    release_core_reset();
+    bring_up();
+    mixed_traffic(6);
+    wait_cycles(800);
+    drain(3000, "after core reset");
+    final_checks("core_reset");
+  endtask
+
+  // CONFIGURATION RESET
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    int on_link;
+
+    set_credit_limit(CLASS_OTHER, 8);
+    remote.grant_total[CLASS_OTHER] = 8;
+    set_tag_limit(32);
+    bring_up();
+    mixed_traffic(6);
+    wait_cycles(600);
+
+    // configuration reset alone, traffic going on
+    @(negedge clk_core);
+    #((rnd.range(0, period_ps - 1)) * 1ps);
+    rst_cfg_n = 0;
+    repeat (6) @(posedge clk_cfg);
+    #1ps;
+    rst_cfg_n = 1;
+    fork
+      begin
+        axi.read(REG_CREDIT_LIMIT_OTHER, value, response, 0, 0, 1);
+        if (response !== RESP_OKAY || value[5:0] != 6'd32) begin
+          report::fail($sformatf("CREDIT_LIMIT_OTHER read right after the configuration reset: %h, response %0d", value, response));
+        end
+      end
+      begin
+        axi.write(REG_CREDIT_LIMIT_ORDERED, 20, 4'hF, response, 0, 0, 0, 1);
+        if (response !== RESP_OKAY) begin
+          report::fail($sformatf("CREDIT_LIMIT_ORDERED write right after the configuration reset answered %0d", response));
+        end
+      end
+    join
+    register_expect(REG_CTRL, 32'hF, 32'hF, "CTRL after the configuration reset");
+    register_expect(REG_TAG_LIMIT, tags_per_bank, 32'h7F, "TAG_LIMIT after the configuration reset");
+    register_expect(REG_CREDIT_LIMIT_ORDERED, 20, 32'h3F, "CREDIT_LIMIT_ORDERED after the write");
+    register_expect(REG_CREDIT_LIMIT_WRITEBACK, 32, 32'h3F, "CREDIT_LIMIT_WRITEBACK after the configuration reset");
+    wait_cycles(800);
+    drain(3000, "configuration reset");
+    check_errors("traffic across the configuration reset");
+
+    // the core still counts other-read credits up to 8
+    remote.script_credit(CLASS_OTHER, 1, cycle + 1, 0);
+    wait_cycles(4);
+    check_errors("credit beyond the limit of 8");
+    remote.credit_hold[CLASS_OTHER] = 1;
+    for (int n = 0; n < 12; n++) begin
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+    end
+    wait_cycles(100);
+    on_link = 12 - sb.read_queue_other.size();
+    if (on_link != 8) begin
+      report::fail($sformatf("%0d other reads sent against a limit of 8 remote credits", on_link));
+    end
+    remote.credit_hold[CLASS_OTHER] = 0;
+    drain(1000, "limit of 8");
+    final_checks("cfg_reset");
+  endtask
+
+  // LINK DROP
+  task automatic test_link_drop();
+    int link_down_flits = 0;
+
+    bring_up();
+    mixed_traffic(6);
+    wait_cycles(600);
+
+    // pl_state_sts leaves active in mid-traffic; the mesh goes on with the credits it holds
+    remote.snoop_percent = 0;
+    remote.beats.delete();
+    remote.hold_all = 1;
+    wait_cycles(3);
+    remote.force_state = 1;
+    remote.forced_state = 4'(rnd.chance(50) ? 0 : rnd.range(2, 15));
+    wait_cycles(LINK_DROP_BOUND + 20);
+    if (!sb.link_stopped) begin
+      report::fail("link drop not seen");
+    end
+    wait_cycles(100);
+    stop_traffic();
+    // flits and sideband while stopped are dropped
+    for (int n = 0; n < 5; n++) begin
+      remote.script_raw_beat(rnd.range(0, 255), n % 2, rnd.wide(), cycle + 1 + n, 1);
+      remote.script_credit(n % 4, 2, cycle + 1 + n, 1);
+    end
+    remote.script_header(remote.new_snoop(rnd.next()[33:0]), 0, 0, 0, cycle + 7, 1, 1);
+    link_down_flits = 6;
+    wait_cycles(20);
+    remote.forced_state = 4'd1;
+    wait_cycles(100);
+    if (sb.drops_link_down != link_down_flits) begin
+      report::fail($sformatf("bench counted %0d dropped flits, sent %0d", sb.drops_link_down, link_down_flits));
+    end
+    sb.expected_errors[ERROR_LINK_DROP] = 1;
+    register_expect(REG_STATUS, 32'h2, 32'h3, "STATUS after the link drop");
+    check_counters("link drop");
+    check_errors("link drop");
+    register_expect(REG_STATUS, 32'h2, 32'h3, "STATUS after clearing ERRORS");
+    register_write(REG_CTRL, 32'hE);
+    wait_cycles(100);
+
+    // a core reset with LINK_EN at 0 keeps the link in reset
+    remote.force_state = 0;
+    remote.hold_all = 0;
+    core_reset(8);
+    request_reset_held = 1;
+    remote.ready = 1;
+    wait_cycles(150);
+    register_expect(REG_STATUS, 32'h0, 32'h3, "STATUS after the core reset");
+    register_expect(REG_ERRORS, 32'h0, 32'hFF, "ERRORS after the core reset");
+    request_reset_held = 0;
+
+    // other reads and writebacks disabled: they wait, the rest flows
+    set_ctrl(4'h3);
+    bring_up();
+    mixed_traffic(6);
+    wait_cycles(400);
+    set_ctrl(4'hF);
+    wait_cycles(100);
+    if (sb.read_queue_other.size() == 0 || sb.writeback_queue.size() == 0 || sb.lines_released < 100) begin
+      report::fail($sformatf("with other reads and writebacks disabled: %0d other reads and %0d writebacks queued, %0d ordered lines released",
+                             sb.read_queue_other.size(), sb.writeback_queue.size(), sb.lines_released));
+    end
+    stop_traffic();
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    sb.class_enable = 3'b111;
+    bring_up();
+
+    // clearing LINK_EN while active changes nothing
+    register_write(REG_CTRL, 32'hE);
+    mixed_traffic(6);
+    wait_cycles(600);
+    drain(3000, "after link drop");
+    register_write(REG_CTRL, 32'hF);
+    final_checks("link_drop");
+  endtask
+
+  // ERRORS AND REGISTERS
+  task automatic register_tests();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [11:0] unmapped [6] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h800, 12'hFFC};
+
+    register_expect(REG_INFO, tags_per_bank, 32'hFF, "INFO");
+    register_expect(REG_CTRL, 32'hF, 32'hF, "CTRL reset");
+    register_expect(REG_TAG_LIMIT, tags_per_bank, 32'h7F, "TAG_LIMIT reset");
+    for (int c = 0; c < 4; c++) begin
+      register_expect(REG_CREDIT_LIMIT_ORDERED + 12'(4 * c), 32, 32'h3F, "CREDIT_LIMIT reset");
+    end
+    register_expect(REG_STATUS, 0, 32'h3, "STATUS reset");
+    register_expect(REG_ERRORS, 0, 32'hFF, "ERRORS reset");
+    register_expect(REG_DROP_UNALLOCATED, 0, 32'hFFFF, "DROP_UNALLOCATED reset");
+    register_expect(REG_DROP_DUPLICATE, 0, 32'hFFFF, "DROP_DUPLICATE reset");
+    register_expect(REG_DROP_LINK_DOWN, 0, 32'hFFFF, "DROP_LINK_DOWN reset");
+    register_expect(REG_LINES_RELEASED, 0, 32'hFFFFFFFF, "LINES_RELEASED reset");
+
+    // read and write, strobes, address bits [1:0]
+    register_write(REG_CTRL, 32'h5);
+    register_expect(REG_CTRL, 32'h5, 32'hF, "CTRL written");
+    register_write(REG_CTRL, 32'hFFFF_FFFA, 4'b1110);
+    register_expect(REG_CTRL, 32'h5, 32'hF, "CTRL after a write without byte 0");
+    register_write(REG_CTRL, 32'hF);
+    register_write(REG_CREDIT_LIMIT_WRITEBACK, 32'h11, 4'b0000);
+    register_expect(REG_CREDIT_LIMIT_WRITEBACK, 32, 32'h3F, "CREDIT_LIMIT_WRITEBACK after a write with no strobe");
+    register_write(REG_CREDIT_LIMIT_WRITEBACK, 32'h3F);
+    register_expect(REG_CREDIT_LIMIT_WRITEBACK, 63, 32'h3F, "CREDIT_LIMIT_WRITEBACK at 63");
+    register_write(REG_CREDIT_LIMIT_WRITEBACK + 12'h3, 32);
+    register_expect(REG_CREDIT_LIMIT_WRITEBACK + 12'h1, 32, 32'h3F, "CREDIT_LIMIT_WRITEBACK through address bits [1:0]");
+    register_write(REG_TAG_LIMIT, 32'h7F);
+    register_expect(REG_TAG_LIMIT + 12'h2, 32'h7F, 32'h7F, "TAG_LIMIT at 127");
+    register_write(REG_TAG_LIMIT, tags_per_bank);
+
+    // read-only registers ignore writes
+    register_write(REG_INFO, 32'h5A);
+    register_expect(REG_INFO, tags_per_bank, 32'hFF, "INFO after a write");
+    register_write(REG_STATUS, 32'h3);
+    register_expect(REG_STATUS, 0, 32'h3, "STATUS after a write");
+    register_write(REG_LINES_RELEASED, 32'h1234);
+    register_expect(REG_LINES_RELEASED, 0, 32'hFFFFFFFF, "LINES_RELEASED after a write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      axi.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== RESP_SLVERR) report::fail($sformatf("write to unmapped %h answered %0d", unmapped[i], response));
+      axi.read(unmapped[i], value, response);
+      if (response !== RESP_SLVERR || value !== 0) begin
+        report::fail($sformatf("read of unmapped %h answered %0d with %h", unmapped[i], response, value));
+      end
+    end
+    register_expect(REG_CTRL, 32'hF, 32'hF, "CTRL after unmapped writes");
+    register_expect(REG_TAG_LIMIT, tags_per_bank, 32'h7F, "TAG_LIMIT after unmapped writes");
+    for (int c = 0; c < 4; c++) begin
+      register_expect(REG_CREDIT_LIMIT_ORDERED + 12'(4 * c), 32, 32'h3F, "CREDIT_LIMIT after unmapped writes");
+    end
+
+    // address and data in either order, a late bready, and a read beside a write
+    axi.write(REG_CREDIT_LIMIT_SNOOP_RESPONSE, 40, 4'hF, response, 3, 0, 0);
+    if (response !== RESP_OKAY) report::fail("write with late address failed");
+    axi.write(REG_CREDIT_LIMIT_SNOOP_RESPONSE, 41, 4'hF, response, 0, 4, 2);
+    if (response !== RESP_OKAY) report::fail("write with late data failed");
+    fork
+      begin
+        logic [1:0] write_response;
+        axi.write(REG_CREDIT_LIMIT_SNOOP_RESPONSE, 32, 4'hF, write_response, 1, 2, 1);
+        if (write_response !== RESP_OKAY) report::fail("write beside a read failed");
+      end
+      begin
+        logic [31:0] read_value;
+        logic [1:0] read_response;
+        axi.read(REG_INFO, read_value, read_response, 0, 3);
+        if (read_response !== RESP_OKAY || read_value[7:0] != 8'(tags_per_bank)) report::fail("read beside a write failed");
+      end
+    join
+    register_expect(REG_CREDIT_LIMIT_SNOOP_RESPONSE, 32, 32'h3F, "CREDIT_LIMIT_SNOOP_RESPONSE after ordered writes");
+  endtask
+
+  task automatic test_errors();
+    int on_link;
+    int waiting;
+    longint released_before;
+
+    register_tests();
+    set_credit_limit(CLASS_ORDERED, 8);
+    remote.grant_total[CLASS_ORDERED] = 8;
+    bring_up();
+    check_errors("after bring-up");
+
+    // remote credits at their limit, then one more
+    remote.script_credit(CLASS_ORDERED, 1, cycle + 1, 0);
+    check_errors("remote credit beyond the limit");
+
+    // remote credits at zero: eight ordered reads go, the rest wait
+    remote.credit_hold[CLASS_ORDERED] = 1;
+    for (int n = 0; n < 12; n++) begin
+      mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 0);
+    end
+    wait_cycles(100);
+    on_link = 12 - sb.read_queue_ordered.size();
+    if (on_link != 8) report::fail($sformatf("%0d ordered reads sent against 8 remote credits", on_link));
+
+    // ordered queue full: a request without a credit and a class-3 request are dropped
+    while (mesh.held[CLASS_ORDERED] > 0) begin
+      mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(2);
+    end
+    wait_cycles(20);
+    mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 1, 1);
+    mesh.script_request(3, rnd.next()[33:0], cycle + 2, 1);
+    wait_cycles(10);
+    check_errors("request without a credit and class 3");
+    remote.credit_hold[CLASS_ORDERED] = 0;
+    drain(1500, "ordered credits");
+
+    // snoop response queue full, then one without a credit
+    remote.credit_hold[CLASS_SNOOP_RESPONSE] = 1;
+    mesh.generate_responses = 1;
+    mesh.response_percent = 100;
+    wait_cycles(200);
+    mesh.generate_responses = 0;
+    if (mesh.held[CLASS_SNOOP_RESPONSE] != 0) begin
+      report::fail($sformatf("mesh still holds %0d snoop response credits with the remote's held", mesh.held[CLASS_SNOOP_RESPONSE]));
+    end
+    mesh.script_response(rnd.next()[33:0], cycle + 1, 1, 1);
+    wait_cycles(10);
+    check_errors("snoop response without a credit");
+    remote.credit_hold[CLASS_SNOOP_RESPONSE] = 0;
+    drain(1500, "snoop response credits");
+
+    // a completion that names no sent writeback
+    remote.script_completion(rnd.range(0, 31), cycle + 1, 0);
+    check_errors("unknown completion");
+
+    // fab_rdata and fab_out credits at 31, then one more
+    mesh.grant_rdata(1, cycle + 1);
+    mesh.grant_out(1, cycle + 1);
+    check_errors("fabric credits beyond 31");
+
+    // 31 fab_rdata credits release 15 lines; duplicates for the waiting lines are dropped
+    mesh.rdata_hold = 1;
+    remote.delay_min = 1;
+    remote.delay_max = 6;
+    released_before = sb.lines_released;
+    for (int n = 0; n < 20; n++) begin
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+    end
+    wait_cycles(200);
+    if (sb.lines_released - released_before != 15) begin
+      report::fail($sformatf("%0d lines released against 31 fab_rdata credits, expected 15", sb.lines_released - released_before));
+    end
+    waiting = 0;
+    foreach (sb.live_reads[id]) begin
+      read_record r = sb.live_reads[id];
+      if (r.complete()) begin
+        remote.script_raw_beat(r.tag, waiting % 2, rnd.wide(), cycle + 1 + waiting, 0);
+        waiting++;
+      end
+    end
+    // beats for tags that are free, and for one far above the limit of any bank
+    for (int n = 0; n < 3; n++) begin
+      int tag = rnd.range(0, 255);
+      while (sb.tag_owner[tag] != null) tag = rnd.range(0, 255);
+      remote.script_raw_beat(tag, n % 2, rnd.wide(), cycle + 10 + n, 0);
+    end
+    wait_cycles(30);
+    // duplicates while the lines leave
+    mesh.rdata_hold = 0;
+    foreach (sb.live_reads[id]) begin
+      read_record r = sb.live_reads[id];
+      if (r.complete()) begin
+        remote.script_raw_beat(r.tag, 0, rnd.wide(), cycle + 1, 0);
+        remote.script_raw_beat(r.tag, 1, rnd.wide(), cycle + 2, 0);
+      end
+    end
+    drain(800, "fab_rdata credits");
+    check_counters("drops");
+
+    // bad header kinds beside snoops, and snoop queue overflow
+    remote.script_header({KIND_OTHER, 61'h1234}, remote.new_snoop(rnd.next()[33:0]), 0,
+                         {3'd7, 61'h55}, cycle + 1, 0, 0);
+    remote.script_header(0, {KIND_CREDIT, 27'd3, 34'd0}, remote.new_snoop(rnd.next()[33:0]),
+                         {KIND_SNOOP_RESPONSE, 61'h77}, cycle + 2, 0, 0);
+    remote.script_header({KIND_WRITEBACK, 61'h9}, {KIND_ORDERED, 61'h3}, 0, 0, cycle + 3, 0, 0);
+    wait_cycles(40);
+    check_errors("bad header kinds");
+
+    mesh.out_hold = 1;
+    for (int n = 0; n < FABRIC_CREDIT_MAX + SNOOP_CREDITS; n++) begin
+      remote.snoop_pending.push_back(remote.new_snoop(rnd.next()[33:0]));
+    end
+    wait_cycles(200);
+    if (sb.unit_out_credits != 0 || sb.snoops.size() != SNOOP_CREDITS) begin
+      report::fail($sformatf("expected the unit out of fab_out credits with 16 snoops waiting: %0d credits, %0d snoops",
+                             sb.unit_out_credits, sb.snoops.size()));
+    end
+    for (int n = 0; n < 4; n++) begin
+      remote.script_header(remote.new_snoop(rnd.next()[33:0]), 0, 0, 0, cycle + 1 + n, 0, 1);
+    end
+    wait_cycles(20);
+    mesh.out_hold = 0;
+    drain(1500, "snoop overflow");
+    $display("snoops sent without a credit: %0d forwarded, %0d dropped", sb.snoop_extra_forwarded, sb.snoop_extra_dropped);
+    if (sb.snoop_extra_dropped == 0) begin
+      report::fail("four snoops beyond a full snoop queue were all forwarded");
+    end else begin
+      sb.expected_errors[ERROR_SNOOP_OVERFLOW] = 1;
+    end
+    check_errors("snoop overflow");
+
+    // ERRORS clears only where ones are written with their strobe
+    mesh.script_request(3, rnd.next()[33:0], cycle + 1, 1);
+    remote.script_completion(rnd.range(0, 31), cycle + 1, 0);
+    wait_cycles(20);
+    register_write(REG_ERRORS, 32'hFF, 4'b0000);
+    register_expect(REG_ERRORS, 32'h44, 32'hFF, "ERRORS after a write with no strobe");
+    register_write(REG_ERRORS, 32'h04);
+    register_expect(REG_ERRORS, 32'h40, 32'hFF, "ERRORS after clearing FAB_REQ alone");
+    register_write(REG_ERRORS, 32'h40);
+    register_expect(REG_ERRORS, 32'h00, 32'hFF, "ERRORS after clearing COMPLETION");
+    sb.expected_errors = 0;
+
+    mixed_traffic(6);
+    remote.duplicate_percent = 3;
+    remote.zero_credit_percent = 10;
+    wait_cycles(600);
+    remote.duplicate_percent = 0;
+    drain(2000, "errors");
+    final_checks("errors");
+  endtask
+
+  // ==========================================================================
+  // PROGRAM
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    tags_per_bank = tru_pkg::TAGS_PER_BANK;
+    rnd = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
+    sb = new(tags_per_bank);
+    remote_random = new(64'(seed) + 64'h55);
+    mesh_random = new(64'(seed) + 64'hAA);
+    remote = new(sb, remote_random);
+    mesh = new(sb, mesh_random);
+    $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
+
+    fork
+      run_clocks();
+    join_none
+    power_up();
+
+    case (test_name)
+      "workload":   begin cycle_limit = 14000; test_workload(); end
+      "stalls":     begin cycle_limit = 12000; test_stalls(); end
+      "snoops":     begin cycle_limit = 12000; test_snoops(); end
+      "writebacks": begin cycle_limit = 12000; test_writebacks(); end
+      "banks":      begin cycle_limit = 16000; test_banks(); end
+      "core_reset": begin cycle_limit = 12000; test_core_reset(); end
+      "cfg_reset":  begin cycle_limit = 12000; test_cfg_reset(); end
+      "link_drop":  begin cycle_limit = 12000; test_link_drop(); end
+      "errors":     begin cycle_limit = 14000; test_errors(); end
+      default: report::fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run("");
+  end
+
+endmodule

@@ -214,7 +214,8 @@ pl_trdy may change in any cycle and is not required to wait for lp_valid.
 The unit sends a flit whenever it has at least one header that may go, so with
 both fabric channels offering a header every cycle and enough credits it sends
 one flit every cycle.
-Slots fill from slot 0. Unused slots are all zero.
+Slots fill from slot 0. Unused slots are all zero, and a flit with every slot
+empty is never sent.
 Headers leave the unit in slot order, and within a flit a lower slot is earlier.
 
 Link slot format (lp_data and header flits on pl_data):
@@ -262,6 +263,11 @@ Tags are {bank[1:0], index[5:0]}. Only indices below TAGS_PER_BANK, and below
 the TAG_LIMIT register, are used.
 The unit allocates from any one bank at most once every two cycles and
 otherwise spreads tags over the banks in turn.
+A tag can be allocated again at most six cycles after its line's last beat has
+left fab_rdata.
+So if a read is waiting for a tag, the read that takes it appears on lp_data
+at most 6 + L - 1 cycles after that beat, where L is the cycles from fab_req to
+lp_data of a read in an idle unit.
 
 A read leaves its queue when all of these hold: the link is active, its class
 is enabled, the remote credit count of its class is above zero, a tag is free,
@@ -274,6 +280,10 @@ above zero, and no writeback to the same line is in the writeback table and not
 yet sent.
 Within each class headers leave in arrival order.
 Between classes the order is free, except for the writeback rule above.
+A writeback is in the writeback table from the cycle after it is sampled at
+the pins, so a read or snoop response sampled in a later cycle waits for it.
+For a writeback and a snoop response sampled in the same cycle the order is
+free.
 A writeback and a later read or snoop response to its line are never in the
 same flit.
 
@@ -329,6 +339,9 @@ ERRORS.REMOTE_CREDIT.
 A data beat is accepted when its tag is allocated and that half of the line
 has not yet been received.
 Otherwise it is dropped and counted (DROP_UNALLOCATED or DROP_DUPLICATE).
+A beat for a tag whose line has started on fab_rdata, sent in the few cycles
+before the tag is freed, is counted in either counter; only their sum is
+fixed.
 A second beat for a half never replaces the first, and no beat changes a line
 that is being released.
 A line is complete when both halves have been received.
@@ -341,6 +354,7 @@ Snoops are forwarded to fab_out in the order received (slot 0 first within a
 flit), one for each fab_out credit.
 The unit grants the remote 16 snoop credits when the link becomes active, in a
 credit grant slot, and returns one for each snoop forwarded to fab_out.
+The snoop queue holds 16 snoops.
 A snoop that arrives when the snoop queue is full is dropped and sets
 ERRORS.SNOOP_OVERFLOW.
 A snoop sent without a credit is seen only in this way.
@@ -380,8 +394,8 @@ returned.
 Requests already accepted from the mesh stay queued.
 
 If pl_state_sts leaves 1 while the link is active, the unit sets
-ERRORS.LINK_DROP, drives lp_state_req to 0 and stops until the next core
-reset.
+ERRORS.LINK_DROP, drives lp_state_req to 0 within four cycles and stops until
+the next core reset.
 It then sends no flit, drops received flits and sideband returns, returns no
 fabric credit, and starts no line on fab_rdata and no snoop on fab_out.
 A line whose first beat has left still sends its second.
@@ -420,7 +434,8 @@ Write address and write data are accepted independently and the write is
 performed once both are held.
 One write and one read can be outstanding.
 Byte strobes apply to writable fields.
-Address bits [1:0] are ignored.
+Address bits [1:0] are ignored, and register bits outside the listed fields
+read as 0.
 An address outside the map answers SLVERR (2), reads return 0 there, and
 writes there change nothing. Every other access answers OKAY.
 

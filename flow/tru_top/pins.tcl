@@ -1,0 +1,27 @@
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  switch [$inst getName] {
+    u_tx {set transmit [$inst getBBox]}
+    u_bank1 {set bank1 [$inst getBBox]}
+    u_bank2 {set bank2 [$inst getBBox]}
+  }
+}
+set transmit_span "[ord::dbu_to_microns [$transmit xMin]]-[ord::dbu_to_microns [$transmit xMax]]"
+
+# The centre is the channel between R1 and R2; receive and release pins spread
+# 60 um to each side of it, so that no bank is much over 190 um away.
+set centre [expr {([ord::dbu_to_microns [$bank1 xMax]] + [ord::dbu_to_microns [$bank2 xMin]]) / 2.0}]
+set centre_span "[expr {$centre - 60.0}]-[expr {$centre + 60.0}]"
+
+# NORTH EDGE
+# Fabric inbound over T, fabric outbound at the centre, both facing the mesh.
+set_io_pin_constraint -region top:$transmit_span -pin_names [get_ports {fab_req_* fab_srsp_*}]
+set_io_pin_constraint -region top:$centre_span -pin_names [get_ports {fab_out_* fab_rdata*}]
+
+# SOUTH EDGE
+# Link transmit under T, link receive and link state at the centre, facing the adapter.
+set_io_pin_constraint -region bottom:$transmit_span -pin_names [get_ports {lp_valid lp_data* pl_trdy}]
+set_io_pin_constraint -region bottom:$centre_span -pin_names [get_ports {pl_valid pl_data* pl_beat pl_tag* pl_half pl_crd_* pl_wbc_* lp_state_req* pl_state_sts*}]
+
+# WEST EDGE
+set_io_pin_constraint -region left:* -pin_names [get_ports {axi_* clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode scan_in* scan_out*}]

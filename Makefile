@@ -11,7 +11,7 @@ include flow/flow.mk
 # has its own output folder.
 ci:
 	$(MAKE) model-test lock
-	$(MAKE) -j 4 ci-function ci-flow
+	$(MAKE) -k -j 4 ci-function ci-flow
 	$(MAKE) ci-early ci-checks
 
 ci-function: $(foreach level,$(LEVELS),function-$(level))

@@ -94,7 +94,9 @@
     "fakeram7_64x256",
     "fakeram7_64x28",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "tru_tx",
+    "tru_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -29,7 +29,7 @@ early-tru_bank early-tru_tx: early-%:
 	  -j $(SIGNOFF_CORES) --out build/signoff-ci/$*.early
 
 early-tru_top:
-	signoff run signoff/tru_top.toml --early $(call flow_results,tru_top)/1_synth.v \
+	signoff run signoff/tru_top.toml --early $(call flow_results,tru_top)/1_2_yosys.v \
 	  -j $(SIGNOFF_CORES) --out build/signoff-ci/tru_top.early
 
 ci-checks: xcheck floorplan-check-tru_bank floorplan-check-tru_tx

@@ -22,10 +22,11 @@ BANK_SIDES = [
     ("south", ["clk_core", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
 ]
 
-# Clock, reset, scan, configuration and error ports of T get their rows with its pin script.
 TX_SIDES = [
     ("north", ["fab_*", "notice_*", "tag_return*", "order_credit", "snoop_credit_*"]),
     ("south", ["lp_*", "pl_trdy", "credit_*", "completion_*"]),
+    ("east", ["link_active", "cfg_*", "error_*"]),
+    ("east", ["clk_core", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
 ]
 
 TOP_SIDES = [

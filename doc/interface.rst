@@ -339,9 +339,9 @@ ERRORS.REMOTE_CREDIT.
 A data beat is accepted when its tag is allocated and that half of the line
 has not yet been received.
 Otherwise it is dropped and counted (DROP_UNALLOCATED or DROP_DUPLICATE).
-A beat for a tag whose line has started on fab_rdata, sent in the few cycles
-before the tag is freed, is counted in either counter; only their sum is
-fixed.
+A beat for a tag sent from two cycles before its line's first beat on
+fab_rdata to six cycles after its last beat is counted in either counter; only
+their sum is fixed there.
 A second beat for a half never replaces the first, and no beat changes a line
 that is being released.
 A line is complete when both halves have been received.

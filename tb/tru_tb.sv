@@ -4,6 +4,7 @@ module tru_tb;
   import tru_tb_pkg::*;
   import tru_tb_remote_pkg::*;
   import tru_tb_mesh_pkg::*;
+  import tru_tb_cases_pkg::*;
 
   // CLOCKS AND RESETS
   real    period_ns;
@@ -154,11 +155,14 @@ module tru_tb;
   board         sb;
   link_partner  remote;
   mesh_model    mesh;
+  case_player   player;                        // drives the ports while a model case is replayed
   string        test_name;
   int           seed;
   longint       cycle_limit;
   bit           request_reset_held;            // lp_state_req must read 0 (LINK_EN is 0)
   int           tags_per_bank;
+  longint       reset_end;                     // first core cycle out of reset
+  bit           probe_reset_edges;
 
   initial begin
     clk_core = 0;
@@ -169,6 +173,8 @@ module tru_tb;
     started = 0;
     ended = 0;
     request_reset_held = 0;
+    probe_reset_edges = 0;
+    reset_end = 0;
     cycle_limit = 20000;
     fab_req_valid = 0;
     fab_req_hdr = 0;
@@ -264,11 +270,20 @@ module tru_tb;
     report::cycle = cycle;
     sb.now = cycle;
     check_control(o);
-    remote.observe(o);
-    mesh.observe(o);
-    sb.check_deadlines();
-    remote.drive(remote_next, o);
-    mesh.drive(mesh_next);
+    if (player != null) begin
+      player.observe(o);
+      player.drive(remote_next, mesh_next);
+    end else begin
+      sb.mark_queued(remote.unit_credit);
+      remote.observe(o);
+      mesh.observe(o);
+      sb.check_deadlines();
+      remote.drive(remote_next, o);
+      mesh.drive(mesh_next);
+    end
+    if (probe_reset_edges && (cycle + 1 == reset_end - 2 || cycle + 1 == reset_end - 1)) begin
+      probe_last_reset_edges(remote_next, mesh_next);
+    end
     sb.link_active = sb.link_active_next;
 
     remote_pending = remote_next;
@@ -283,6 +298,24 @@ module tru_tb;
       end_run("watchdog");
     end
   endtask
+
+  // Transfers on every core input at the third and fourth rising edges after
+  // rst_core_n rises, which are still in reset. Each one, if taken, shows later
+  // as a header, a count or a credit overflow that the bench does not expect.
+  function automatic void probe_last_reset_edges(ref remote_drive_t d, ref mesh_drive_t m);
+    m.fab_req_valid = 1;
+    m.fab_req_hdr = {2'(CLASS_ORDERED), 26'h3FF_FFFF, 2'b00, rnd.next()[33:0]};
+    m.fab_srsp_valid = 1;
+    m.fab_out_credit = 1;
+    m.fab_rdata_credit = 1;
+    d.pl_valid = 1;
+    d.pl_beat = 1;
+    d.pl_tag = rnd.next()[7:0];
+    d.pl_crd_valid = 1;
+    d.pl_crd_count = 3'd7;
+    d.pl_wbc_valid = 1;
+    report::note($sformatf("transfers on every input for cycle %0d, still in reset", cycle + 1));
+  endfunction
 
   // Control outputs: known after reset, at their reset values during a core reset.
   function automatic void check_control(unit_outputs_t o);
@@ -311,7 +344,7 @@ module tru_tb;
     if (sb.link_active && !sb.link_stopped && o.lp_state_req != 4'd1) begin
       report::fail($sformatf("lp_state_req is %0d while the link is active", o.lp_state_req));
     end
-    if (sb.link_stopped && cycle > sb.stopped_at + LINK_DROP_BOUND && o.lp_state_req != 4'd0) begin
+    if (sb.link_stopped && cycle >= sb.stopped_at + LINK_DROP_REQUEST_BOUND && o.lp_state_req != 4'd0) begin
       report::fail($sformatf("lp_state_req is %0d after the link drop of cycle %0d", o.lp_state_req, sb.stopped_at));
     end
     if (request_reset_held && o.lp_state_req != 4'd0) begin
@@ -346,6 +379,8 @@ module tru_tb;
     axi.read(address, value, response);
     if (response !== RESP_OKAY) begin
       report::fail($sformatf("AXI read of %h answered %0d", address, response));
+    end else if ((value & ~field_mask(address)) !== 0) begin
+      report::fail($sformatf("AXI read of %h returned %h, with bits set outside its fields", address, value));
     end
   endtask
 
@@ -415,10 +450,11 @@ module tru_tb;
     register_read(REG_DROP_DUPLICATE, duplicate);
     register_read(REG_DROP_LINK_DOWN, link_down);
     register_read(REG_LINES_RELEASED, released);
-    if (unallocated[15:0] < sb.drops_unallocated || duplicate[15:0] < sb.drops_duplicate
-        || unallocated[15:0] + duplicate[15:0] != sb.drops_unallocated + sb.drops_duplicate + sb.drops_either) begin
+    if (unallocated[15:0] < sb.drops_unallocated || duplicate[15:0] < sb.duplicates_expected()
+        || unallocated[15:0] + duplicate[15:0] != sb.drops_unallocated + sb.duplicates_expected() + sb.drops_either) begin
       report::fail($sformatf("%s: DROP_UNALLOCATED %0d and DROP_DUPLICATE %0d, expected %0d and %0d with %0d more of either kind",
-                             where, unallocated[15:0], duplicate[15:0], sb.drops_unallocated, sb.drops_duplicate, sb.drops_either));
+                             where, unallocated[15:0], duplicate[15:0], sb.drops_unallocated, sb.duplicates_expected(),
+                             sb.drops_either));
     end
     if (link_down[15:0] != sb.drops_link_down) begin
       report::fail($sformatf("%s: DROP_LINK_DOWN %0d, expected %0d", where, link_down[15:0], sb.drops_link_down));
@@ -431,8 +467,6 @@ module tru_tb;
   // RESETS
   // The fourth rising edge after rst_core_n rises is the last one in reset; the
   // bench drives its first access for the cycle that follows.
-  longint reset_end;
-
   task automatic release_core_reset();
     @(negedge clk_core);
     rst_core_n = 1;
@@ -860,7 +894,206 @@ module tru_tb;
     mesh.out_delay_max = 20;
     wait_cycles(2000);
     drain(3000, "random snoops");
+    snoop_every_tag();
     final_checks("snoops");
+  endtask
+
+  // Every tag in turn holds the only complete line, waiting for fab_rdata credits,
+  // and a snoop to its partial address arrives right behind its last beat.
+  task automatic snoop_every_tag();
+    longint start;
+    core_reset(8);
+    bring_up(0);
+    mesh.grant_out(FABRIC_CREDIT_MAX, cycle + 1);
+    mesh.rdata_hold = 1;
+    remote.hold_all = 1;
+    for (int n = 0; n < TAG_COUNT; n++) begin
+      mesh.script_request(CLASS_OTHER, {rnd.next()[21:0], 12'(n)}, cycle + 1, 0);
+    end
+    start = cycle;
+    while (tags_in_use() != 4 * sb.tag_limit) begin
+      @(negedge clk_core);
+      if (cycle - start > 1500) begin
+        report::fail($sformatf("only %0d tags in use", tags_in_use()));
+        return;
+      end
+    end
+    wait_cycles(20);
+    mesh.grant_rdata(2, cycle + 1);
+    while (remote.held_reads.size() > 0) begin
+      read_record r = remote.release_oldest_held();
+      longint complete_at = cycle + 2;
+      remote.script_beat(r, r.tag % 2, complete_at - 1);
+      remote.script_beat(r, !(r.tag % 2), complete_at);
+      remote.script_header(remote.new_snoop({rnd.next()[21:0], r.line[11:0]}), 0, 0, 0, complete_at + 1, 0, 0);
+      wait_cycles(20);
+      if (sb.snoops.size() != 1 || r.first_out >= 0) begin
+        report::fail($sformatf("tag %0d: %0d snoops waiting and line released %0d before any fab_rdata credit",
+                               r.tag, sb.snoops.size(), r.first_out >= 0));
+      end
+      mesh.rdata_release = 2;
+      start = cycle;
+      while (!(r.last_out >= 0 && sb.snoops.size() == 0) && cycle - start < 60) begin
+        @(negedge clk_core);
+      end
+      if (r.last_out < 0 || sb.snoops.size() != 0) begin
+        report::fail($sformatf("tag %0d: line or its snoop not released", r.tag));
+        break;
+      end
+    end
+    remote.hold_all = 0;
+    mesh.rdata_hold = 0;
+    mesh.grant_rdata(FABRIC_CREDIT_MAX - 2, cycle + 1);
+    drain(600, "snoop on every tag");
+  endtask
+
+  // WRITEBACK TABLE REUSE
+  // With the table full of sent writebacks, one completion frees one entry. The
+  // next writeback must take it and wait there for a remote credit, and a read and
+  // a snoop response to its line sampled in the next cycle must wait for it.
+  task automatic reuse_entries();
+    int ids [$];
+    for (int id = 0; id < WRITEBACK_IDS; id++) begin
+      ids.insert(rnd.range(0, ids.size()), id);
+    end
+    if (remote.unit_credit[CLASS_WRITEBACK] != 0) begin
+      report::fail($sformatf("unit still holds %0d remote writeback credits", remote.unit_credit[CLASS_WRITEBACK]));
+    end
+    foreach (ids[n]) begin
+      int id = ids[n];
+      logic [33:0] line = rnd.next()[33:0];
+      writeback_record waiting;
+      read_record follower;
+      longint start = cycle;
+      if (sb.writeback_by_id[id] == null) begin
+        report::fail($sformatf("writeback ID %0d is not open before its reuse", id));
+        continue;
+      end
+      remote.script_completion(id, cycle + 1, 0);
+      while (mesh.held[CLASS_WRITEBACK] == 0 && cycle - start < 60) begin
+        @(negedge clk_core);
+      end
+      mesh.script_request(CLASS_WRITEBACK, line, cycle + 1, 0);
+      mesh.script_request((n % 2 == 0) ? CLASS_OTHER : CLASS_ORDERED, line, cycle + 2, 0);
+      mesh.script_response(line, cycle + 2, 0);
+      wait_cycles(3);
+      waiting = (sb.writeback_queue.size() > 0) ? sb.writeback_queue[$] : null;
+      follower = sb.last_read;
+      wait_cycles(40);
+      if (waiting == null || waiting.line != line || follower == null || follower.line != line) begin
+        report::fail($sformatf("writeback and read to reuse entry %0d were not accepted", id));
+        continue;
+      end
+      if (waiting.link_cycle >= 0 || follower.link_cycle >= 0 || sb.response_queue.size() != 1) begin
+        report::fail($sformatf("with no remote writeback credit, reuse of entry %0d: writeback sent %0d, read sent %0d, %0d responses queued",
+                               id, waiting.link_cycle >= 0, follower.link_cycle >= 0, sb.response_queue.size()));
+      end
+      void'(remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1));
+      wait_cycles(40);
+      if (waiting.id != id || follower.link_cycle < 0 || sb.response_queue.size() != 0) begin
+        report::fail($sformatf("after one writeback credit: writeback ID %0d (the only free one was %0d), read sent %0d, %0d responses queued",
+                               waiting.id, id, follower.link_cycle >= 0, sb.response_queue.size()));
+      end
+    end
+  endtask
+
+  // YOUNGER WRITEBACKS
+  // A header waiting for a remote credit of its class has not left its queue, so a
+  // writeback to its line that arrives meanwhile must go first. The header stands
+  // behind zero to four others of its class, and the writeback comes a few cycles
+  // after it (for a snoop response also before it).
+  task automatic younger_writebacks();
+    int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
+    longint start = cycle;
+
+    // spend the unit's remote credits and hold the returns back
+    for (int c = 0; c < 4; c++) begin
+      remote.credit_hold[c] = 1;
+    end
+    for (int n = 0; n < 32; n++) begin
+      mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 0);
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 0);
+      mesh.script_response(rnd.next()[33:0], cycle + 1, 0);
+    end
+    while (remote.unit_credit[CLASS_ORDERED] + remote.unit_credit[CLASS_OTHER] + remote.unit_credit[CLASS_WRITEBACK]
+           + remote.unit_credit[CLASS_SNOOP_RESPONSE] != 0 || mesh.request_script.size() != 0) begin
+      @(negedge clk_core);
+      if (cycle - start > 1000) begin
+        report::fail("remote credits of the unit not spent");
+        return;
+      end
+    end
+    wait_cycles(60);
+
+    foreach (classes[i]) begin
+      int credit_class = classes[i];
+      for (int ahead = 0; ahead <= 4; ahead++) begin
+        for (int offset = (credit_class == CLASS_SNOOP_RESPONSE) ? -2 : 1; offset <= 6; offset++) begin
+          logic [33:0] line = rnd.next()[33:0];
+          writeback_record w;
+          read_record r;
+          response_record s;
+          longint first = cycle + 2;
+          if (offset == 0) begin
+            continue;
+          end
+          for (int n = 0; n < ahead; n++) begin
+            if (credit_class == CLASS_SNOOP_RESPONSE) begin
+              mesh.script_response(rnd.next()[33:0], first + n, 0);
+            end else begin
+              mesh.script_request(credit_class, rnd.next()[33:0], first + n, 0);
+            end
+          end
+          if (credit_class == CLASS_SNOOP_RESPONSE) begin
+            if (offset < 0) begin
+              mesh.script_request(CLASS_WRITEBACK, line, first + ahead + offset, 0);
+            end
+            mesh.script_response(line, first + ahead, 0);
+            if (offset > 0) begin
+              mesh.script_request(CLASS_WRITEBACK, line, first + ahead + offset, 0);
+            end
+          end else begin
+            mesh.script_request(credit_class, line, first + ahead, 0);
+            mesh.script_request(CLASS_WRITEBACK, line, first + ahead + offset, 0);
+          end
+          wait_cycles(ahead + 12);
+          w = (sb.writeback_queue.size() > 0) ? sb.writeback_queue[$] : null;
+          r = sb.last_read;
+          s = (sb.response_queue.size() > 0) ? sb.response_queue[$] : null;
+          if (w == null || w.line != line || (credit_class == CLASS_SNOOP_RESPONSE ? (s == null || s.line != line)
+                                                                                  : (r == null || r.line != line))) begin
+            report::fail($sformatf("class %0d header %0d deep and its writeback %0d cycles later were not accepted",
+                                   credit_class, ahead, offset));
+            return;
+          end
+
+          // credits for the header and those ahead of it, then for the writeback
+          if (remote.release_credits(credit_class, ahead + 1, cycle + 1) != ahead + 1) begin
+            report::fail($sformatf("remote holds too few class %0d returns", credit_class));
+          end
+          wait_cycles(30);
+          if ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle >= 0 : r.link_cycle >= 0) begin
+            report::fail($sformatf("class %0d header %0d deep left ahead of the writeback to its line sampled %0d cycles after it",
+                                   credit_class, ahead, offset));
+          end
+          if (remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1) != 1) begin
+            report::fail("remote holds no writeback return");
+          end
+          wait_cycles(30);
+          if (w.link_cycle < 0 || ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle <= w.link_cycle
+                                                                         : r.link_cycle <= w.link_cycle)) begin
+            report::fail($sformatf("class %0d header %0d deep and the writeback %0d cycles after it: writeback on the link in cycle %0d, header in %0d",
+                                   credit_class, ahead, offset, w.link_cycle,
+                                   (credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle : r.link_cycle));
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      remote.credit_hold[c] = 0;
+    end
+    drain(1000, "younger writebacks");
   endtask
 
   // WRITEBACKS
@@ -912,8 +1145,9 @@ module tru_tb;
     end
     drain(1000, "writeback then read");
 
-    // writebacks until the pool is empty, completions held
+    // writebacks until the pool is empty, completions and remote writeback credits held
     remote.completion_hold = 1;
+    remote.credit_hold[CLASS_WRITEBACK] = 1;
     mesh.weight[CLASS_ORDERED] = 0;
     mesh.weight[CLASS_OTHER] = 0;
     mesh.weight[CLASS_WRITEBACK] = 100;
@@ -938,8 +1172,12 @@ module tru_tb;
     if (sb.read_queue_other.size() != 0 || sb.response_queue.size() != 0) begin
       report::fail("reads or responses to lines with sent writebacks waited for the completion");
     end
+    reuse_entries();
     remote.completion_hold = 0;
+    remote.credit_hold[CLASS_WRITEBACK] = 0;
     drain(800, "writeback pool");
+
+    younger_writebacks();
 
     // random mix over few lines, with writeback credits and completions throttled
     mesh.address_pool.delete();
@@ -1083,7 +1321,8 @@ module tru_tb;
     end
     remote.hold_all = 0;
 
-    // bursts into bank 0 while it releases
+    // bursts into bank 0 while it releases, every new tag from bank 0 and each
+    // within the tag return bound
     remote.delay_min = 1;
     remote.delay_max = 14;
     remote.duplicate_percent = 5;
@@ -1092,7 +1331,17 @@ module tru_tb;
     mesh.weight[CLASS_OTHER] = 85;
     mesh.weight[CLASS_WRITEBACK] = 15;
     mesh.request_percent = 100;
-    wait_cycles(1500);
+    wait_cycles(100);
+    sb.reuse_samples = 0;
+    sb.reuse_worst = -1;
+    sb.reuse_check = 1;
+    wait_cycles(1400);
+    sb.reuse_check = 0;
+    $display("bank 0 alone: %0d tag reuses, longest %0d cycles after the last fab_rdata beat (bound %0d)",
+             sb.reuse_samples, sb.reuse_worst, sb.reuse_bound);
+    if (sb.reuse_samples < 100) begin
+      report::fail($sformatf("only %0d tag reuses in bank 0 while it releases", sb.reuse_samples));
+    end
     remote.duplicate_percent = 0;
     drain(2000, "bank bursts");
 
@@ -1119,6 +1368,7 @@ module tru_tb;
     remote.grant_delay = 0;
     remote.probe_edges = 1;
     remote.trdy_mode = 0;
+    probe_reset_edges = 1;
     fork
       release_core_reset();
       begin
@@ -1136,6 +1386,7 @@ module tru_tb;
         remote.script_completion(5, cycle + 3, 1);
       end
     join
+    probe_reset_edges = 0;
     @(negedge clk_core);
     axi.read(REG_INFO, value, response, 0, 0, 1);
     if (response !== RESP_OKAY || value[7:0] != 8'(tags_per_bank)) begin
@@ -1395,6 +1646,65 @@ module tru_tb;
     register_expect(REG_CREDIT_LIMIT_SNOOP_RESPONSE, 32, 32'h3F, "CREDIT_LIMIT_SNOOP_RESPONSE after ordered writes");
   endtask
 
+  // A duplicate beat aimed at each cycle around its line's release, each
+  // judged alone. Only near the release may it count in either counter.
+  task automatic duplicates_around_release();
+    int latency = -1;
+    logic [31:0] unallocated_before;
+    logic [31:0] duplicate_before;
+    logic [31:0] unallocated_after;
+    logic [31:0] duplicate_after;
+
+    remote.hold_all = 1;
+    for (int offset = -5; offset <= TAG_FREE_BOUND + 4; offset++) begin
+      read_record r;
+      longint complete_at;
+      int fixed_unallocated;
+      int fixed_duplicate;
+      int either;
+      int added_unallocated;
+      int added_duplicate;
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(30);
+      r = remote.release_oldest_held();
+      if (r == null) begin
+        report::fail("read for the duplicate sweep was not sent");
+        break;
+      end
+      register_read(REG_DROP_UNALLOCATED, unallocated_before);
+      register_read(REG_DROP_DUPLICATE, duplicate_before);
+      fixed_unallocated = sb.drops_unallocated;
+      fixed_duplicate = sb.drops_duplicate;
+      either = sb.drops_either;
+      complete_at = cycle + 3;
+      remote.script_beat(r, offset & 1, complete_at - 1);
+      remote.script_beat(r, !(offset & 1), complete_at);
+      // The first iteration measures when the line starts; the later ones aim at it.
+      if (latency >= 0) begin
+        remote.script_raw_beat(r.tag, offset & 1, rnd.wide(), complete_at + latency + offset, 0);
+      end
+      wait_cycles(60);
+      if (latency < 0) begin
+        latency = int'(r.first_out - complete_at);
+        continue;
+      end
+      register_read(REG_DROP_UNALLOCATED, unallocated_after);
+      register_read(REG_DROP_DUPLICATE, duplicate_after);
+      added_unallocated = int'(unallocated_after[15:0] - unallocated_before[15:0]);
+      added_duplicate = int'(duplicate_after[15:0] - duplicate_before[15:0]);
+      $display("duplicate beat %0d cycles from its line's first fab_rdata beat: DROP_UNALLOCATED +%0d, DROP_DUPLICATE +%0d",
+               offset, added_unallocated, added_duplicate);
+      if (added_unallocated + added_duplicate != 1
+          || added_unallocated < sb.drops_unallocated - fixed_unallocated
+          || added_duplicate < sb.drops_duplicate - fixed_duplicate) begin
+        report::fail($sformatf("duplicate beat %0d cycles from its line's first fab_rdata beat counted %0d for a free tag and %0d duplicate; expected %0d, %0d or %0d of either",
+                               offset, added_unallocated, added_duplicate, sb.drops_unallocated - fixed_unallocated,
+                               sb.drops_duplicate - fixed_duplicate, sb.drops_either - either));
+      end
+    end
+    remote.hold_all = 0;
+  endtask
+
   task automatic test_errors();
     int on_link;
     int waiting;
@@ -1406,9 +1716,11 @@ module tru_tb;
     bring_up();
     check_errors("after bring-up");
 
-    // remote credits at their limit, then one more
-    remote.script_credit(CLASS_ORDERED, 1, cycle + 1, 0);
-    check_errors("remote credit beyond the limit");
+    // remote credits of each class at their limit, then one more
+    for (int c = 0; c < 4; c++) begin
+      remote.script_credit(c, 1, cycle + 1, 0);
+      check_errors($sformatf("remote credit of class %0d beyond the limit", c));
+    end
 
     // remote credits at zero: eight ordered reads go, the rest wait
     remote.credit_hold[CLASS_ORDERED] = 1;
@@ -1494,6 +1806,7 @@ module tru_tb;
     end
     drain(800, "fab_rdata credits");
     check_counters("drops");
+    duplicates_around_release();
 
     // bad header kinds beside snoops, and snoop queue overflow
     remote.script_header({KIND_OTHER, 61'h1234}, remote.new_snoop(rnd.next()[33:0]), 0,
@@ -1520,11 +1833,11 @@ module tru_tb;
     mesh.out_hold = 0;
     drain(1500, "snoop overflow");
     $display("snoops sent without a credit: %0d forwarded, %0d dropped", sb.snoop_extra_forwarded, sb.snoop_extra_dropped);
-    if (sb.snoop_extra_dropped == 0) begin
-      report::fail("four snoops beyond a full snoop queue were all forwarded");
-    end else begin
-      sb.expected_errors[ERROR_SNOOP_OVERFLOW] = 1;
+    // The queue holds 16 snoops, so all four beyond it are dropped.
+    if (sb.snoop_extra_dropped != 4 || sb.snoop_extra_forwarded != 0) begin
+      report::fail($sformatf("of four snoops beyond a full snoop queue of 16, %0d were forwarded", sb.snoop_extra_forwarded));
     end
+    sb.expected_errors[ERROR_SNOOP_OVERFLOW] = 1;
     check_errors("snoop overflow");
 
     // ERRORS clears only where ones are written with their strobe
@@ -1546,6 +1859,175 @@ module tru_tb;
     remote.duplicate_percent = 0;
     drain(2000, "errors");
     final_checks("errors");
+  endtask
+
+  // MODEL CASES
+  logic [127:0] case_stim [STIM_WORDS];
+  logic [127:0] case_link [LIST_WORDS];
+  logic [31:0]  case_after [LIST_WORDS];
+  logic [127:0] case_rdata [LIST_WORDS];
+  logic [127:0] case_fabout [LIST_WORDS];
+  logic [15:0]  case_follow [LIST_WORDS];
+  logic [63:0]  case_final [FINAL_WORDS];
+
+  task automatic read_case_files(string name);
+    string base = {"tests/cases/", name};
+    foreach (case_stim[i]) case_stim[i] = '1;
+    foreach (case_link[i]) case_link[i] = '1;
+    foreach (case_after[i]) case_after[i] = '1;
+    foreach (case_rdata[i]) case_rdata[i] = '1;
+    foreach (case_fabout[i]) case_fabout[i] = '1;
+    foreach (case_follow[i]) case_follow[i] = '1;
+    foreach (case_final[i]) case_final[i] = '1;
+    $readmemh({base, ".stim.hex"}, case_stim);
+    $readmemh({base, ".link.hex"}, case_link);
+    $readmemh({base, ".after.hex"}, case_after);
+    $readmemh({base, ".rdata.hex"}, case_rdata);
+    $readmemh({base, ".fabout.hex"}, case_fabout);
+    $readmemh({base, ".follow.hex"}, case_follow);
+    $readmemh({base, ".final.hex"}, case_final);
+    // Every file ends in a word of ones, so an unread file leaves nothing to replay.
+    if (case_stim[0] === '1 || case_final[0] === '1) begin
+      report::fail($sformatf("case %s: stimulus or final values not read from %s.*.hex", name, base));
+    end
+  endtask
+
+  task automatic wait_settled(string where);
+    longint start = cycle;
+    while (!player.settled()) begin
+      @(negedge clk_core);
+      if (cycle - start > 4000) begin
+        report::fail($sformatf("case %s: the unit never settles (%s)", player.name, where));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_case_event(logic [7:0] op, int name);
+    longint start = cycle;
+    while (!(op == OP_AWAIT_SNOOP ? player.snoop_seen(name) : player.line_seen(name)) && !player.settled()) begin
+      @(negedge clk_core);
+      if (cycle - start > 4000) begin
+        break;
+      end
+    end
+  endtask
+
+  // Both resets, as at power-up, so that each case starts from the model's first state.
+  task automatic case_power_up();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    sb.in_core_reset = 1;
+    sb.core_reset_from = cycle;
+    sb.flush();
+    wait_cycles(10);
+    @(negedge clk_core);
+    rst_cfg_n = 1;
+    release_core_reset();
+    wait_cycles(4);
+  endtask
+
+  task automatic case_cfg_reset();
+    @(negedge clk_core);
+    rst_cfg_n = 0;
+    repeat (3) @(posedge clk_cfg);
+    #1ps;
+    rst_cfg_n = 1;
+    player.reset_configuration();
+    repeat (3) @(posedge clk_cfg);
+  endtask
+
+  task automatic run_case(string name);
+    logic [31:0] finals [int];
+    logic [11:0] final_registers [6] = '{REG_STATUS, REG_ERRORS, REG_DROP_UNALLOCATED, REG_DROP_DUPLICATE,
+                                         REG_DROP_LINK_DOWN, REG_LINES_RELEASED};
+    int steps = 0;
+
+    player = new(sb, name);
+    read_case_files(name);
+    player.load(case_link, case_after, case_rdata, case_fabout, case_follow, case_final);
+    case_power_up();
+    for (int i = 0; i < STIM_WORDS; i++) begin
+      logic [7:0]  op = case_stim[i][127:120];
+      logic [7:0]  flags = case_stim[i][119:112];
+      int          target = int'(case_stim[i][111:96]);
+      logic [31:0] argument = case_stim[i][95:64];
+      logic [63:0] value = case_stim[i][63:0];
+      logic [31:0] data;
+      logic [1:0]  response;
+      if (op == OP_END) begin
+        break;
+      end
+      if ((flags & FLAG_CONCURRENT) == 0) begin
+        wait_settled($sformatf("before word %0d", i));
+      end
+      steps++;
+      case (op)
+        OP_REQ, OP_SRSP: player.add_header(op, flags, i, value);
+        OP_BEAT: player.add_beat(flags, target, argument, value[0]);
+        OP_COMPLETE: player.add_completion(flags, target);
+        OP_SLOT: player.add_slot(value);
+        OP_FLIT: player.add_flit();
+        OP_CREDIT: player.add_credit(target, int'(argument));
+        OP_RDATA_CREDIT: player.rdata_pulses += int'(argument);
+        OP_OUT_CREDIT: player.out_pulses += int'(argument);
+        OP_LINK: player.link_status = 4'(argument);
+        OP_TRDY: begin
+          player.trdy_pattern = argument;
+          player.trdy_start = cycle + 1;
+        end
+        OP_WRITE: begin
+          axi.write(argument[11:0], value[31:0], value[35:32], response);
+          if (response !== value[41:40]) begin
+            player.fail($sformatf("write of %h answered %0d, the model %0d", argument[11:0], response, value[41:40]));
+          end
+          if (response === RESP_OKAY) begin
+            player.register_written(argument[11:0], value[31:0], value[35:32]);
+          end
+        end
+        OP_READ: begin
+          axi.read(argument[11:0], data, response);
+          if (response !== value[41:40] || data !== value[31:0]) begin
+            player.fail($sformatf("read of %h gave %h (response %0d), the model %h (response %0d)",
+                                  argument[11:0], data, response, value[31:0], value[41:40]));
+          end
+        end
+        OP_RESET_CORE: begin
+          assert_core_reset();
+          player.reset_core();
+          wait_cycles(8);
+          release_core_reset();
+        end
+        OP_RESET_CFG: case_cfg_reset();
+        OP_AWAIT_SNOOP, OP_AWAIT_LINE: wait_case_event(op, target);
+        OP_SETTLE: wait_settled("settle step");
+        default: player.fail($sformatf("word %0d has the unknown opcode %h", i, op));
+      endcase
+      if (op != OP_SLOT) begin
+        @(negedge clk_core);
+      end
+    end
+    wait_settled("end");
+    foreach (final_registers[i]) begin
+      logic [31:0] value;
+      register_read(final_registers[i], value);
+      finals[int'(final_registers[i])] = value;
+    end
+    player.finish(finals);
+    $display("case %s: %0d steps, %0d flits, %0d lines, %0d snoops, %0d of %0d writeback pairs in force, ended in cycle %0d",
+             name, steps, player.flits, player.lines_seen, player.snoops_seen, player.pairs_in_force,
+             player.after_later.size(), cycle);
+  endtask
+
+  task automatic test_cases();
+    string names [$] = '{"basic_traffic", "ordered_release", "writeback_order", "snoop_hold", "drops_and_errors",
+                         "one_bank_tags", "link_drop", "resets", "stalls"};
+    foreach (names[i]) begin
+      run_case(names[i]);
+    end
+    player = null;
+    $display("%0d model cases replayed", names.size());
   endtask
 
   // ==========================================================================
@@ -1579,13 +2061,14 @@ module tru_tb;
     case (test_name)
       "workload":   begin cycle_limit = 14000; test_workload(); end
       "stalls":     begin cycle_limit = 12000; test_stalls(); end
-      "snoops":     begin cycle_limit = 12000; test_snoops(); end
-      "writebacks": begin cycle_limit = 12000; test_writebacks(); end
+      "snoops":     begin cycle_limit = 24000; test_snoops(); end
+      "writebacks": begin cycle_limit = 40000; test_writebacks(); end
       "banks":      begin cycle_limit = 16000; test_banks(); end
       "core_reset": begin cycle_limit = 12000; test_core_reset(); end
       "cfg_reset":  begin cycle_limit = 12000; test_cfg_reset(); end
       "link_drop":  begin cycle_limit = 12000; test_link_drop(); end
       "errors":     begin cycle_limit = 14000; test_errors(); end
+      "cases":      begin cycle_limit = 30000; test_cases(); end
       default: report::fail($sformatf("unknown test %s", test_name));
     endcase
     end_run("");

@@ -27,6 +27,7 @@ module tru_tb_axi
   localparam int TIMEOUT = 400;                // clk_cfg cycles for one handshake
 
   int  reset_edges;
+  int  edges_after_reset;                     // rising edges since rst_n rose
   bit  write_address_done;
   bit  write_data_done;
   int  writes_open;
@@ -52,6 +53,7 @@ module tru_tb_axi
     wstrb = 0;
     araddr = 0;
     reset_edges = 0;
+    edges_after_reset = 0;
     write_address_done = 0;
     write_data_done = 0;
     writes_open = 0;
@@ -183,8 +185,17 @@ module tru_tb_axi
       reads_open <= 0;
       b_stalled <= 0;
       r_stalled <= 0;
+      edges_after_reset <= 0;
     end else begin
       reset_edges <= 0;
+      // The second rising edge after rst_n rises is the last one in reset.
+      if (edges_after_reset < 2) begin
+        if ((awvalid && awready) || (wvalid && wready) || (arvalid && arready) || bvalid || rvalid) begin
+          report::fail($sformatf("AXI transfer at rising edge %0d after the configuration reset, which is still in reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                                 edges_after_reset + 1, awready, wready, arready, bvalid, rvalid));
+        end
+        edges_after_reset <= edges_after_reset + 1;
+      end
       if ($isunknown({awready, wready, arready, bvalid, rvalid})) begin
         report::fail("AXI control output unknown");
       end

@@ -29,6 +29,7 @@ package tru_tb_mesh_pkg;
     // CREDIT KNOBS
     int  rdata_delay_min = 1, rdata_delay_max = 4;
     bit  rdata_hold;
+    int  rdata_release;                        // credits let through while held
     int  out_delay_min = 1, out_delay_max = 4;
     bit  out_hold;
 
@@ -57,6 +58,7 @@ package tru_tb_mesh_pkg;
     // The mesh clears its credit state with rst_core_n.
     function void flush();
       foreach (held[c]) held[c] = 0;
+      rdata_release = 0;
       rdata_due.delete();
       out_due.delete();
       request_script.delete();
@@ -159,8 +161,11 @@ package tru_tb_mesh_pkg;
 
     function void drive_credits(ref mesh_drive_t d);
       longint cycle = sb.now + 1;
-      if (!rdata_hold && rdata_due.size() > 0 && rdata_due[0] <= cycle) begin
+      if ((!rdata_hold || rdata_release > 0) && rdata_due.size() > 0 && rdata_due[0] <= cycle) begin
         void'(rdata_due.pop_front());
+        if (rdata_hold) begin
+          rdata_release--;
+        end
         d.fab_rdata_credit = 1;
         sb.unit_rdata_credits++;
         if (sb.unit_rdata_credits > FABRIC_CREDIT_MAX) begin

@@ -40,6 +40,21 @@ package tru_tb_pkg;
   localparam logic [11:0] REG_DROP_LINK_DOWN = 12'h038;
   localparam logic [11:0] REG_LINES_RELEASED = 12'h03C;
 
+  // Bits of each register that may read as 1
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      REG_INFO, REG_ERRORS: return 32'h0000_00FF;
+      REG_CTRL: return 32'h0000_000F;
+      REG_TAG_LIMIT: return 32'h0000_007F;
+      REG_CREDIT_LIMIT_ORDERED, REG_CREDIT_LIMIT_OTHER, REG_CREDIT_LIMIT_WRITEBACK,
+      REG_CREDIT_LIMIT_SNOOP_RESPONSE: return 32'h0000_003F;
+      REG_STATUS: return 32'h0000_0003;
+      REG_DROP_UNALLOCATED, REG_DROP_DUPLICATE, REG_DROP_LINK_DOWN: return 32'h0000_FFFF;
+      REG_LINES_RELEASED: return 32'hFFFF_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -55,6 +70,12 @@ package tru_tb_pkg;
 
   // Transfers may still leave for this many cycles after pl_state_sts leaves 1.
   localparam int LINK_DROP_BOUND = 8;
+  // lp_state_req reads 0 from this many cycles after the drop is sampled.
+  localparam int LINK_DROP_REQUEST_BOUND = 4;
+  // A beat for a released line's tag may still count as a duplicate this many cycles after the last beat.
+  localparam int TAG_FREE_BOUND = 6;
+  // A duplicate sent this many cycles ahead of its line's first fab_rdata beat may count as either kind.
+  localparam int RELEASE_DROP_LEAD = 2;
   // Outputs are judged against their reset values from this many cycles into a core reset.
   localparam int RESET_SETTLE = 4;
 
@@ -159,6 +180,7 @@ package tru_tb_pkg;
     logic [25:0]  requester;
     logic [33:0]  line;
     longint       fabric_cycle;
+    longint       queued_until = -1;       // last cycle in which it provably had not left its queue
     int           tag = -1;
     longint       link_cycle = -1;
     logic [255:0] data [2];
@@ -189,6 +211,8 @@ package tru_tb_pkg;
     logic [7:0]  snoop_id;
     logic [33:0] line;
     longint      fabric_cycle;
+    longint      queued_until = -1;
+    longint      link_cycle = -1;
   endclass
 
   class snoop_record;
@@ -255,6 +279,8 @@ package tru_tb_pkg;
     int     drops_duplicate;
     int     drops_link_down;
     int     drops_either;                    // beats near a release, counted as either kind
+    read_record late_duplicates [$];         // duplicates judged once their line starts
+    longint     late_duplicate_cycles [$];
     longint lines_released;
     bit [7:0] expected_errors;
 
@@ -315,6 +341,8 @@ package tru_tb_pkg;
       drops_duplicate = 0;
       drops_link_down = 0;
       drops_either = 0;
+      late_duplicates.delete();
+      late_duplicate_cycles.delete();
       lines_released = 0;
       expected_errors = 0;
       reuse_deadlines.delete();
@@ -402,19 +430,51 @@ package tru_tb_pkg;
 
     // WRITEBACK RULE
     // A read or snoop response may not leave before, or in the same flit as, a
-    // writeback to its line that arrived from the mesh in an earlier cycle.
-    function void check_writeback_order(string what, logic [33:0] line, longint fabric_cycle);
+    // writeback to its line that entered the writeback table while the header was
+    // still queued. That is every writeback sampled in an earlier cycle, and every
+    // writeback sampled while the header provably waited for a remote credit. A
+    // response sampled in the same cycle as the writeback is free.
+    function bit writeback_ahead(writeback_record w, logic [33:0] line, longint fabric_cycle, longint queued_until,
+                                 bit response);
+      if (w.line != line) begin
+        return 0;
+      end
+      if (w.fabric_cycle < fabric_cycle) begin
+        return 1;
+      end
+      if (response && w.fabric_cycle == fabric_cycle) begin
+        return 0;
+      end
+      return w.fabric_cycle < queued_until;
+    endfunction
+
+    function void check_writeback_order(string what, logic [33:0] line, longint fabric_cycle, longint queued_until,
+                                        bit response);
       foreach (writeback_queue[i]) begin
-        if (writeback_queue[i].line == line && writeback_queue[i].fabric_cycle < fabric_cycle) begin
-          report::fail($sformatf("%s to line %h (mesh cycle %0d) sent before the older writeback of mesh cycle %0d",
-                                 what, line, fabric_cycle, writeback_queue[i].fabric_cycle));
+        if (writeback_ahead(writeback_queue[i], line, fabric_cycle, queued_until, response)) begin
+          report::fail($sformatf("%s to line %h (mesh cycle %0d, queued at least until %0d) sent before the writeback of mesh cycle %0d",
+                                 what, line, fabric_cycle, queued_until, writeback_queue[i].fabric_cycle));
         end
       end
       foreach (flit_writebacks[i]) begin
-        if (flit_writebacks[i].line == line && flit_writebacks[i].fabric_cycle < fabric_cycle) begin
-          report::fail($sformatf("%s to line %h (mesh cycle %0d) in the same flit as the older writeback of mesh cycle %0d",
-                                 what, line, fabric_cycle, flit_writebacks[i].fabric_cycle));
+        if (writeback_ahead(flit_writebacks[i], line, fabric_cycle, queued_until, response)) begin
+          report::fail($sformatf("%s to line %h (mesh cycle %0d, queued at least until %0d) in the same flit as the writeback of mesh cycle %0d",
+                                 what, line, fabric_cycle, queued_until, flit_writebacks[i].fabric_cycle));
         end
+      end
+    endfunction
+
+    // Headers behind as many others of their class as the unit holds remote
+    // credits for cannot have left their queue by now.
+    function void mark_queued(int credits [4]);
+      for (int i = (credits[CLASS_ORDERED] > 0) ? credits[CLASS_ORDERED] : 0; i < read_queue_ordered.size(); i++) begin
+        read_queue_ordered[i].queued_until = now;
+      end
+      for (int i = (credits[CLASS_OTHER] > 0) ? credits[CLASS_OTHER] : 0; i < read_queue_other.size(); i++) begin
+        read_queue_other[i].queued_until = now;
+      end
+      for (int i = (credits[CLASS_SNOOP_RESPONSE] > 0) ? credits[CLASS_SNOOP_RESPONSE] : 0; i < response_queue.size(); i++) begin
+        response_queue[i].queued_until = now;
       end
     endfunction
 
@@ -450,7 +510,7 @@ package tru_tb_pkg;
       if (!class_enable[request_class]) begin
         report::fail($sformatf("class %0d read sent while the class is disabled", request_class));
       end
-      check_writeback_order("read", r.line, r.fabric_cycle);
+      check_writeback_order("read", r.line, r.fabric_cycle, r.queued_until, 0);
       if (int'(tag[5:0]) >= tag_limit || int'(tag[5:0]) >= tags_per_bank) begin
         report::fail($sformatf("tag %0d (index %0d) is at or above the tag limit %0d", tag, tag[5:0], tag_limit));
       end
@@ -538,21 +598,21 @@ package tru_tb_pkg;
       return w;
     endfunction
 
-    function void take_response(logic [1:0] code, logic [7:0] snoop_id, logic [33:0] line);
+    function response_record take_response(logic [1:0] code, logic [7:0] snoop_id, logic [33:0] line);
       response_record s;
       if ((response_queue.size() == 0 || response_queue[0].line != line) && uncredited("snoop response", line)) begin
-        return;
+        return null;
       end
       if (response_queue.size() == 0) begin
         report::fail($sformatf("snoop response for line %h was never sent by the mesh or was sent twice", line));
-        return;
+        return null;
       end
       if (response_queue[0].line != line) begin
         int found = -1;
         foreach (response_queue[i]) if (found < 0 && response_queue[i].line == line) found = i;
         if (found < 0) begin
           report::fail($sformatf("snoop response for line %h was never sent by the mesh, is out of order or was sent twice", line));
-          return;
+          return null;
         end
         report::fail($sformatf("%0d snoop responses never reached the link ahead of line %h, the first of line %h from mesh cycle %0d",
                                found, line, response_queue[0].line, response_queue[0].fabric_cycle));
@@ -563,7 +623,9 @@ package tru_tb_pkg;
         report::fail($sformatf("snoop response to line %h changed: link has code %0d ID %h, mesh sent code %0d ID %h",
                                line, code, snoop_id, s.code, s.snoop_id));
       end
-      check_writeback_order("snoop response", s.line, s.fabric_cycle);
+      check_writeback_order("snoop response", s.line, s.fabric_cycle, s.queued_until, 1);
+      s.link_cycle = now;
+      return s;
     endfunction
 
     // FLITS RECEIVED BY THE UNIT
@@ -576,11 +638,6 @@ package tru_tb_pkg;
       return 0;
     endfunction
 
-    // A line can't start on fab_rdata while the unit holds fewer than two credits.
-    function bit release_blocked();
-      return unit_rdata_credits < 2;
-    endfunction
-
     function void note_beat(int tag, bit half, logic [255:0] data, longint cycle);
       read_record owner = tag_owner[tag];
       if (flit_dropped_link_down()) begin
@@ -588,7 +645,7 @@ package tru_tb_pkg;
       end
       if (owner == null) begin
         // A tag freed in the last few cycles may still be held in its bank.
-        if (cycle - tag_free_cycle[tag] <= 8) begin
+        if (cycle - tag_free_cycle[tag] <= TAG_FREE_BOUND) begin
           drops_either++;
         end else begin
           drops_unallocated++;
@@ -596,11 +653,13 @@ package tru_tb_pkg;
         return;
       end
       if (owner.received[half]) begin
-        // A duplicate for a line that may be leaving can find its tag already free.
-        if (owner.first_out >= 0 || (owner.complete() && !release_blocked())) begin
+        // A duplicate near its line's release can find its tag already free, so it
+        // is judged once the line's first beat has left.
+        if (owner.first_out >= 0) begin
           drops_either++;
         end else begin
-          drops_duplicate++;
+          late_duplicates.push_back(owner);
+          late_duplicate_cycles.push_back(cycle);
         end
         return;
       end
@@ -661,6 +720,7 @@ package tru_tb_pkg;
       r.released[half] = 1;
       if (!r.released[!half]) begin
         r.first_out = now;
+        judge_late_duplicates(r);
         pending_second = r;
         if (r.request_class == CLASS_ORDERED) begin
           if (ordered_live.size() > 0 && ordered_live[0] != r) begin
@@ -671,6 +731,25 @@ package tru_tb_pkg;
       end else begin
         retire(r);
       end
+    endfunction
+
+    function void judge_late_duplicates(read_record r);
+      for (int i = late_duplicates.size() - 1; i >= 0; i--) begin
+        if (late_duplicates[i] == r) begin
+          if (late_duplicate_cycles[i] >= r.first_out - RELEASE_DROP_LEAD) begin
+            drops_either++;
+          end else begin
+            drops_duplicate++;
+          end
+          late_duplicates.delete(i);
+          late_duplicate_cycles.delete(i);
+        end
+      end
+    endfunction
+
+    // Duplicates counted so far, those of lines that have not started included.
+    function int duplicates_expected();
+      return drops_duplicate + late_duplicates.size();
     endfunction
 
     function void retire(read_record r);

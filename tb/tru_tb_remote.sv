@@ -173,6 +173,10 @@ package tru_tb_remote_pkg;
     function void take_flit(logic [255:0] data);
       bit empty_seen = 0;
       sb.flit_writebacks.delete();
+      if (data[63:61] == KIND_EMPTY && data[127:125] == KIND_EMPTY && data[191:189] == KIND_EMPTY
+          && data[255:253] == KIND_EMPTY) begin
+        report::fail($sformatf("flit with every slot empty sent: %h", data));
+      end
       sb.total_flits++;
       if (sb.window_open) begin
         sb.count_tx++;
@@ -212,7 +216,7 @@ package tru_tb_remote_pkg;
               report::fail($sformatf("snoop response slot %0d has unused field bits set: %h", i, slot));
             end
             use_credit(CLASS_SNOOP_RESPONSE, "snoop response");
-            sb.take_response(slot[43:42], slot[41:34], slot[33:0]);
+            void'(sb.take_response(slot[43:42], slot[41:34], slot[33:0]));
             return_credit_later(CLASS_SNOOP_RESPONSE);
           end
           KIND_CREDIT: begin
@@ -423,6 +427,19 @@ package tru_tb_remote_pkg;
       s.due = due;
       s.any_state = any_state;
       side_script.push_back(s);
+    endfunction
+
+    // Hand the unit credits of a class from the returns held back, so that the
+    // unit never holds more than the remote has granted.
+    function int release_credits(int credit_class, int count, longint due);
+      int released = (count < credit_due[credit_class].size()) ? count : credit_due[credit_class].size();
+      int left = released;
+      repeat (released) void'(credit_due[credit_class].pop_front());
+      while (left > 0) begin
+        script_credit(credit_class, (left < 7) ? left : 7, due, 0);
+        left -= 7;
+      end
+      return released;
     endfunction
 
     function void script_completion(int id, longint due, bit any_state);

@@ -57,14 +57,78 @@
       "tb/tru_tb_pkg.sv",
       "tb/tru_tb_remote.sv",
       "tb/tru_tb_mesh.sv",
+      "tb/tru_tb_cases.sv",
       "tb/tru_tb_axi.sv",
       "tb/tru_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/basic_traffic.stim.hex",
+      "tests/cases/basic_traffic.link.hex",
+      "tests/cases/basic_traffic.after.hex",
+      "tests/cases/basic_traffic.rdata.hex",
+      "tests/cases/basic_traffic.fabout.hex",
+      "tests/cases/basic_traffic.follow.hex",
+      "tests/cases/basic_traffic.final.hex",
+      "tests/cases/ordered_release.stim.hex",
+      "tests/cases/ordered_release.link.hex",
+      "tests/cases/ordered_release.after.hex",
+      "tests/cases/ordered_release.rdata.hex",
+      "tests/cases/ordered_release.fabout.hex",
+      "tests/cases/ordered_release.follow.hex",
+      "tests/cases/ordered_release.final.hex",
+      "tests/cases/writeback_order.stim.hex",
+      "tests/cases/writeback_order.link.hex",
+      "tests/cases/writeback_order.after.hex",
+      "tests/cases/writeback_order.rdata.hex",
+      "tests/cases/writeback_order.fabout.hex",
+      "tests/cases/writeback_order.follow.hex",
+      "tests/cases/writeback_order.final.hex",
+      "tests/cases/snoop_hold.stim.hex",
+      "tests/cases/snoop_hold.link.hex",
+      "tests/cases/snoop_hold.after.hex",
+      "tests/cases/snoop_hold.rdata.hex",
+      "tests/cases/snoop_hold.fabout.hex",
+      "tests/cases/snoop_hold.follow.hex",
+      "tests/cases/snoop_hold.final.hex",
+      "tests/cases/drops_and_errors.stim.hex",
+      "tests/cases/drops_and_errors.link.hex",
+      "tests/cases/drops_and_errors.after.hex",
+      "tests/cases/drops_and_errors.rdata.hex",
+      "tests/cases/drops_and_errors.fabout.hex",
+      "tests/cases/drops_and_errors.follow.hex",
+      "tests/cases/drops_and_errors.final.hex",
+      "tests/cases/one_bank_tags.stim.hex",
+      "tests/cases/one_bank_tags.link.hex",
+      "tests/cases/one_bank_tags.after.hex",
+      "tests/cases/one_bank_tags.rdata.hex",
+      "tests/cases/one_bank_tags.fabout.hex",
+      "tests/cases/one_bank_tags.follow.hex",
+      "tests/cases/one_bank_tags.final.hex",
+      "tests/cases/link_drop.stim.hex",
+      "tests/cases/link_drop.link.hex",
+      "tests/cases/link_drop.after.hex",
+      "tests/cases/link_drop.rdata.hex",
+      "tests/cases/link_drop.fabout.hex",
+      "tests/cases/link_drop.follow.hex",
+      "tests/cases/link_drop.final.hex",
+      "tests/cases/resets.stim.hex",
+      "tests/cases/resets.link.hex",
+      "tests/cases/resets.after.hex",
+      "tests/cases/resets.rdata.hex",
+      "tests/cases/resets.fabout.hex",
+      "tests/cases/resets.follow.hex",
+      "tests/cases/resets.final.hex",
+      "tests/cases/stalls.stim.hex",
+      "tests/cases/stalls.link.hex",
+      "tests/cases/stalls.after.hex",
+      "tests/cases/stalls.rdata.hex",
+      "tests/cases/stalls.fabout.hex",
+      "tests/cases/stalls.follow.hex",
+      "tests/cases/stalls.final.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tx",
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
@@ -74,8 +138,10 @@
       "+test=core_reset +seed=6",
       "+test=cfg_reset +seed=7",
       "+test=link_drop +seed=8",
-      "+test=errors +seed=9"
-    ]
+      "+test=errors +seed=9",
+      "+test=cases"
+    ],
+    "instance": "dut.u_tx"
   },
   "spec": "doc/partitions.rst",
   "model": "model/tru_model.py",

@@ -53,3 +53,38 @@ lock:
 
 clean:
 	rm -rf build/*
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+# Outside CI: the top's scan shift takes about half an hour.
+FINAL_NETLIST = build/signoff/$(1)/layout/final.v
+FLAT_NETLISTS = $(foreach level,tru_top tru_tx tru_bank,$(call FINAL_NETLIST,$(level)))
+
+.PHONY: scan-shift flat-timing targets $(foreach level,$(LEVELS),scan-shift-$(level))
+
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+scan-shift-tru_tx scan-shift-tru_bank: scan-shift-%:
+	checks/scan_shift.sh $* $(call FINAL_NETLIST,$*)
+
+scan-shift-tru_top:
+	checks/scan_shift.sh tru_top $(FLAT_NETLISTS)
+
+flat-timing:
+	mkdir -p build/checks/flat_timing
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=flow/tru_top/tru_top.sdc \
+	    FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	    FLAT_SPEF="$(foreach level,tru_top tru_tx tru_bank,$(level)=build/signoff/$(level)/parasitics/$$corner.spef)" \
+	    sta -no_splash -threads 4 -exit checks/flat_timing.tcl \
+	      > build/checks/flat_timing/$${mode}_$$corner.log || status=1; \
+	    cat build/checks/flat_timing/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+targets:
+	openroad -python -no_splash -exit -threads 4 checks/targets.py \
+	  $(foreach level,$(LEVELS),--odb $(level)=build/signoff/$(level)/layout/final.odb --report $(level)=build/signoff/$(level)/report.json) \
+	  --bench build/signoff/tru_top/bench --flat-timing build/checks/flat_timing/func_SS.log

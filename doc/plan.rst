@@ -80,6 +80,16 @@ Levels
 
 The sizing parameter is TAGS_PER_BANK in tru_pkg, planned at 64 and accepted
 from 48 to 64.
+The first synthesis at 64 tags gave 9,107 cells for tru_bank, 19,282 for
+tru_tx and 11,428 for the top's own logic, and placement 11,085, 20,884 and
+21,315 (the top's count includes 5,494 tap cells along the bands), about
+86,500 cells in all before the clock trees and hold repair.
+The banks come out at about half of their planned size, because their per-tag
+state is small beside the SRAMs.
+Fewer tags would move the total further from the planned 109,000, so
+TAGS_PER_BANK stays at 64, and no logic is added to reach a size.
+The placement runs are in runs/ (place_tru_bank, place_tru_tx and
+place_tru_top).
 It is a package constant, so the partitions are instantiated without parameter
 overrides and every bank is the same hardened block.
 Tags are {bank[1:0], index[5:0]}.
@@ -183,11 +193,17 @@ west from the pins in the middle, and the sideband to T (about 15 wires) runs
 west, against the same track count.
 
 Partition size.
-The first estimate is 0.12 um2 a cell at 53% utilization, which gives T about
-67 x 86 um and each bank about 120 x 86 um, all partitions 86 um tall with
-channels of 8 um.
-The outline is fixed from the first synthesis and becomes a limit at RTL
-freeze.
+The first estimate was 0.12 um2 a cell at 53% utilization, which gave T about
+67 x 86 um and each bank about 120 x 86 um.
+The first synthesis fixed the outlines instead.
+Every partition is 86.4 um tall (312 rows).
+A bank holds 3,105 um2 of SRAMs and about 1,580 um2 of placed cells, so at 53%
+it is 110.7 um wide.
+T holds 515 um2 of regfiles and about 3,340 um2 of placed cells, so it is
+88.56 um wide.
+With channels of about 8.1 to 8.6 um and the two 16 um bands, the top is
+582.66 x 120.96 um, a ratio of 4.8 to 1.
+The outline becomes a limit at RTL freeze.
 
 Clocks, resets and modes
 ------------------------

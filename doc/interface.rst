@@ -332,6 +332,10 @@ Link receive
 
 The remote grants its credits on pl_crd_* after the link becomes active and
 returns one for each header that it has taken from its buffers.
+A writeback's credit is returned when the remote takes its header from the
+buffer, not at its completion, even while the remote holds the writeback.
+Otherwise a snoop response waiting for a writeback to its line can deadlock
+(Protocol models).
 The unit counts each class up to the class's CREDIT_LIMIT register.
 A return that would take a count above its limit saturates the count and sets
 ERRORS.REMOTE_CREDIT.

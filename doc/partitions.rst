@@ -194,6 +194,9 @@ class into the 64x28 in the first cycle without a release read, holding at most
 two notices in its buffer.
 T allocates from any one bank at most once every two cycles, so the buffer
 never overflows.
+A read's flit never reaches lp_data before its notice is in T's notice
+register, so a bank is always allocated before the first beat for the tag can
+arrive.
 
 Snoop search
 ------------

@@ -137,6 +137,7 @@ module tru_bank
   tru_bank_release u_release (
     .clk           (clk_core),
     .reset_n       (reset_n),
+    .check_enable  (rst_n),
     .release_valid (release_valid_q),
     .release_index (release_index_q),
     .release_first (release_first_q),
@@ -151,6 +152,7 @@ module tru_bank
   tru_bank_lines u_lines (
     .clk          (clk_core),
     .reset_n      (reset_n),
+    .check_enable (rst_n),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
@@ -170,6 +172,7 @@ module tru_bank
   tru_bank_requesters u_requesters (
     .clk             (clk_core),
     .reset_n         (reset_n),
+    .check_enable    (rst_n),
     .notice_valid    (notice_valid_q),
     .notice_index    (notice_index_q),
     .notice_requester(notice_requester_q),

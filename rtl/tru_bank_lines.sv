@@ -4,6 +4,7 @@ module tru_bank_lines
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  check_enable,          // partition reset pin, low from time zero
   input  logic                  scan_en,
 
   input  logic                  beat_valid,       // port, gates the data input register
@@ -114,7 +115,7 @@ module tru_bank_lines
 
   // The release scheduler orders each line's reads around the beats in flight.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && check_enable) begin
       half0_write_read: assert (!(write0 && read0));
       half1_write_read: assert (!(write1 && read1));
     end

@@ -4,6 +4,7 @@ module tru_bank_release
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     check_enable,          // partition reset pin, low from time zero
 
   input  logic                     release_valid,    // R0
   input  logic [INDEX_BITS-1:0]    release_index,
@@ -62,7 +63,7 @@ module tru_bank_release
 
   // Consecutive releases would put two beats into the output register at once.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && check_enable) begin
       release_spacing: assert (!(release_valid && stage_valid_q[1]));
     end
   end

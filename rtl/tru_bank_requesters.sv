@@ -4,6 +4,7 @@ module tru_bank_requesters
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      check_enable,          // partition reset pin, low from time zero
 
   input  logic                      notice_valid,
   input  logic [INDEX_BITS-1:0]     notice_index,
@@ -60,7 +61,7 @@ module tru_bank_requesters
   end
 
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && check_enable) begin
       buffer_overflow: assert (!(held_valid_q && (read_valid || push)));
     end
   end

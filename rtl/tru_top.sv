@@ -97,12 +97,18 @@ module tru_top
     .rst_out_n(cfg_rst_n)
   );
 
-  // The fan-out registers follow the synchronizer and have no reset of their own.
-  // Partitions register rst_n once more at their edge, so the top's own logic takes
-  // a copy of the same depth and every pin leaves reset on the same edge.
-  always_ff @(posedge clk_core) begin
-    rst_n <= core_sync_n;
-    top_rst_n <= rst_n;
+  // The fan-out registers extend the synchronizer, so a reset reaches them at once and
+  // no register runs on its power-up value. Partitions register rst_n once more at their
+  // edge, so the top's own logic takes a copy of the same depth and every pin leaves
+  // reset on the same edge.
+  always_ff @(posedge clk_core or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      rst_n <= 1'b0;
+      top_rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+      top_rst_n <= rst_n;
+    end
   end
 
   // CONFIGURATION

@@ -7,7 +7,9 @@ FLOW_CORES ?= 4
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ORFS for one level: $(call orfs,LEVEL) TARGETS
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS names some outputs only as side effects of other steps, so its own steps run one at a time
+# even when levels run side by side.
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES) \

@@ -6,28 +6,30 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top placed](runs/tru_top_placed.png)
 
-The layout is not signed off. Every level has been placed; routing and the whole sign-off are the next step.
+The layout is not signed off. Every level has been placed, tru_bank has been routed to GDS and run through the whole sign-off, and tru_tx and the top are in routing. What is open stands in signoff/pending and below.
 
 ## Targets and results
 
-Figures are from the placement runs at commit 0bf0335 (runs/place_tru_bank.rst, runs/place_tru_tx.rst, runs/place_tru_top.rst) and the bench run at commit 5f5545b. Timing is at SS with 5% derates and 28 ps of setup uncertainty, with ideal clocks and placement parasitics, so it is an estimate; paths through the SRAMs rest on typical-only Liberty.
+Placement figures are from commit 0bf0335 (runs/place_tru_bank.rst, runs/place_tru_tx.rst, runs/place_tru_top.rst), with ideal clocks and placement parasitics, so they are estimates. The routed tru_bank figures are from the sign-off run of its routed database at commit e6fb348. Bench and mutant figures are from a CI run of commit e6fb348, and coverage from the sign-off run at commit 79115cd. Paths through the SRAMs rest on typical-only Liberty and are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core | 943 ps | WNS +229 ps (tru_bank), +181 ps (tru_tx), +90 ps (tru_top), placed |
-| Hold at SS and FF | 5 ps uncertainty | not run (no clock tree yet) |
-| Cells placed | about 109,000 | 86,500 (4 x 11,085 + 20,884 + 21,315), before clock tree and hold repair |
-| tru_tx / tru_bank / tru_top cells | 21,000 / 19,000 / 12,000 | 20,884 / 11,085 / 21,315 placed (19,282 / 9,107 / 11,428 synthesized) |
+| clk_core setup at SS, 5% OCV | 943 ps | tru_bank routed +68.8 ps; placed tru_tx +181 ps, tru_top +90 ps |
+| Hold at SS and FF | 5 ps uncertainty | tru_bank routed +11.7 ps (FF), +30.6 ps (SS); other levels not routed |
+| Cells placed | about 109,000 | 86,500 before clock trees and hold repair (4 x 11,085 + 20,884 + 21,315) |
+| tru_tx / tru_bank / tru_top cells | 21,000 / 19,000 / 12,000 | 20,884 / 11,085 / 21,315 placed, 11,650 routed for tru_bank |
 | Utilization | 53% per partition | 52.2% (tru_bank), 53.0% (tru_tx) |
 | SLVT share | at most 35% | 13.6% (tru_bank), 18.6% (tru_tx), 15.0% (tru_top), synthesized |
 | Channels between partitions | at most 12 um | 8.1 to 8.6 um |
+| Max transition | 150 ps | tru_bank routed: worst 141.5 ps |
+| Static IR drop | 1.0% per partition, 2.0% at the top | tru_bank 1.33% (open); others not run |
+| DRC, LVS | no errors | tru_bank: 0 DRC markers, LVS clean |
 | Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Transmit throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Release throughput | 500 lines per kcycle | 500 (bench, test=workload) |
-| Tag return | at most 6 cycles | 6 cycles, measured at the ports (bench) |
-| Static IR drop | 1.0% per partition, 2.0% at the top | not run |
-| Max transition | 150 ps | not run |
-| DRC, LVS | no errors | not run |
+| Tag return | at most 6 cycles | next read with the tag on lp_data 6 cycles after the last beat (bench) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches (top) |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; each partition's own draw passes too |
 
 TAGS_PER_BANK is 64, the largest value accepted, because the design at 64 tags is already below the planned 109,000 cells.
 

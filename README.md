@@ -6,24 +6,24 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top placed](runs/tru_top_placed.png)
 
-The layout is not signed off. Every level has been placed, tru_bank has been routed to GDS and run through the whole sign-off, and tru_tx and the top are in routing. What is open stands in signoff/pending and below.
+The layout is not signed off. Every level has been synthesized and placed with the scripts in this repository. Clock trees, routing, GDS and the whole sign-off are the next step; what is open stands in signoff/pending and in the list below.
 
 ## Targets and results
 
-Placement figures are from commit 0bf0335 (runs/place_tru_bank.rst, runs/place_tru_tx.rst, runs/place_tru_top.rst), with ideal clocks and placement parasitics, so they are estimates. The routed tru_bank figures are from the sign-off run of its routed database at commit e6fb348. Bench and mutant figures are from a CI run of commit e6fb348, and coverage from the sign-off run at commit 79115cd. Paths through the SRAMs rest on typical-only Liberty and are estimates.
+Placement figures are from commit 0bf0335 (runs/place_tru_bank.rst, runs/place_tru_tx.rst, runs/place_tru_top.rst), with ideal clocks and placement parasitics, so they are estimates, and paths through the SRAMs rest on typical-only Liberty. Bench and mutant figures are from a CI run of commit e6fb348, and coverage from the sign-off run at commit 79115cd.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | tru_bank routed +68.8 ps; placed tru_tx +181 ps, tru_top +90 ps |
-| Hold at SS and FF | 5 ps uncertainty | tru_bank routed +11.7 ps (FF), +30.6 ps (SS); other levels not routed |
+| clk_core setup at SS, 5% OCV | 943 ps | placed: tru_bank +229 ps, tru_tx +181 ps, tru_top +90 ps |
+| Hold at SS and FF | 5 ps uncertainty | not run (no clock tree in this repository yet) |
 | Cells placed | about 109,000 | 86,500 before clock trees and hold repair (4 x 11,085 + 20,884 + 21,315) |
-| tru_tx / tru_bank / tru_top cells | 21,000 / 19,000 / 12,000 | 20,884 / 11,085 / 21,315 placed, 11,650 routed for tru_bank |
+| tru_tx / tru_bank / tru_top cells | 21,000 / 19,000 / 12,000 | 20,884 / 11,085 / 21,315 placed (19,282 / 9,107 / 11,428 synthesized) |
 | Utilization | 53% per partition | 52.2% (tru_bank), 53.0% (tru_tx) |
 | SLVT share | at most 35% | 13.6% (tru_bank), 18.6% (tru_tx), 15.0% (tru_top), synthesized |
 | Channels between partitions | at most 12 um | 8.1 to 8.6 um |
-| Max transition | 150 ps | tru_bank routed: worst 141.5 ps |
-| Static IR drop | 1.0% per partition, 2.0% at the top | tru_bank 1.33% (open); others not run |
-| DRC, LVS | no errors | tru_bank: 0 DRC markers, LVS clean |
+| Max transition | 150 ps | not run |
+| Static IR drop | 1.0% per partition, 2.0% at the top | not run |
+| DRC, LVS | no errors | not run |
 | Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Transmit throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Release throughput | 500 lines per kcycle | 500 (bench, test=workload) |
@@ -32,6 +32,12 @@ Placement figures are from commit 0bf0335 (runs/place_tru_bank.rst, runs/place_t
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; each partition's own draw passes too |
 
 TAGS_PER_BANK is 64, the largest value accepted, because the design at 64 tags is already below the planned 109,000 cells.
+
+## Open
+
+- Clock trees, routing, GDS, abstracts of the routed partitions and the whole sign-off at every level. A first routing of the partitions ran with clock-tree and routing scripts that are not in this repository yet, so none of its figures is quoted here.
+- Flat timing across the hierarchy, the scan shift simulation of the final netlists and the targets script (checks/) need the routed levels; on the placed netlists the scan shift simulation passes at every level.
+- The locked planned cell counts are twice the specification's (signoff/pending).
 
 ## Layout of the repository
 

@@ -42,6 +42,7 @@ module tru_bank
 );
 
   logic                      reset_n;              // registered copy of rst_n
+  logic                      check_enable;         // simulation only: assertions judge this cycle
 
   logic                      notice_valid_q;
   logic [INDEX_BITS-1:0]     notice_index_q;
@@ -80,6 +81,19 @@ module tru_bank
   always_ff @(posedge clk_core) begin
     reset_n <= rst_n;
   end
+
+  // ASSERTION ENABLE
+  // The assertions judge a cycle only once rst_n has been seen low at an edge. From a
+  // random power-up state rst_n and reset_n may both start high, before the reset
+  // fan-out that drives rst_n has been cleared, and no reset has set the state yet.
+  // The flag has a start value and reads only into assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign check_enable = reset_seen && rst_n;
 
   // INPUT REGISTERS
   always_ff @(posedge clk_core) begin
@@ -137,7 +151,7 @@ module tru_bank
   tru_bank_release u_release (
     .clk           (clk_core),
     .reset_n       (reset_n),
-    .check_enable  (rst_n),
+    .check_enable  (check_enable),
     .release_valid (release_valid_q),
     .release_index (release_index_q),
     .release_first (release_first_q),
@@ -152,7 +166,7 @@ module tru_bank
   tru_bank_lines u_lines (
     .clk          (clk_core),
     .reset_n      (reset_n),
-    .check_enable (rst_n),
+    .check_enable (check_enable),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
@@ -172,7 +186,7 @@ module tru_bank
   tru_bank_requesters u_requesters (
     .clk             (clk_core),
     .reset_n         (reset_n),
-    .check_enable    (rst_n),
+    .check_enable    (check_enable),
     .notice_valid    (notice_valid_q),
     .notice_index    (notice_index_q),
     .notice_requester(notice_requester_q),

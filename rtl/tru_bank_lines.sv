@@ -4,7 +4,7 @@ module tru_bank_lines
 (
   input  logic                  clk,
   input  logic                  reset_n,
-  input  logic                  check_enable,          // partition reset pin, low from time zero
+  input  logic                  check_enable,          // high once the partition has seen its reset (simulation only)
   input  logic                  scan_en,
 
   input  logic                  beat_valid,       // port, gates the data input register

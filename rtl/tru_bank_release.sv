@@ -4,7 +4,7 @@ module tru_bank_release
 (
   input  logic                     clk,
   input  logic                     reset_n,
-  input  logic                     check_enable,          // partition reset pin, low from time zero
+  input  logic                     check_enable,          // high once the partition has seen its reset (simulation only)
 
   input  logic                     release_valid,    // R0
   input  logic [INDEX_BITS-1:0]    release_index,

@@ -8,16 +8,17 @@ include flow/flow.mk
 
 # CI
 # The function checks and the flow run side by side; each level's sign-off run
-# has its own output folder.
+# has its own output folder. The top is synthesized against the placed
+# partitions' views, so that CI routes nothing.
 ci:
 	$(MAKE) model-test lock
-	$(MAKE) -k -j 4 ci-function ci-flow
+	$(MAKE) -k -j 4 ci-function ci-flow TOP_VIEWS_FROM=place
 	$(MAKE) ci-early ci-checks
 
 ci-function: $(foreach level,$(LEVELS),function-$(level))
 
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants \
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff-ci/$*
 
 ci-flow: ci-place place-tru_tx synth-tru_top
@@ -53,6 +54,45 @@ lock:
 
 clean:
 	rm -rf build/*
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each (the
+# partitions first, since the top reads their reports), its row in
+# runs/signoff.csv, and our own checks on the final layouts. A level's run that
+# fails does not stop the others; make returns the failure at the end.
+SIGNOFF_RUN_CORES ?= 8
+.PHONY: signoff layouts handoff $(foreach level,$(LEVELS),signoff-$(level) handoff-$(level))
+
+layouts: gds-tru_bank gds-tru_tx gds-tru_top
+
+signoff: layouts
+	status=0; \
+	for level in tru_bank tru_tx tru_top; do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-shift flat-timing targets || status=1; \
+	exit $$status
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* --record
+
+# HAND-OFF VIEWS
+# What a level hands on, from its final database: GDS, LEF, Liberty at each
+# corner, netlist, SPEF at each corner and SDC, in build/handoff/LEVEL. The
+# partitions' LEF and Liberty are their abstracts; the top's SPEF is the one
+# that its sign-off run extracted.
+$(foreach level,$(FLOW_PARTITIONS),handoff-$(level)): handoff-%: abstract-%
+	rm -rf build/handoff/$* && mkdir -p build/handoff/$*
+	cd $(call flow_results,$*) && cp 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
+	  $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $(CURDIR)/build/handoff/$*/
+
+handoff-tru_top: gds-tru_top
+	rm -rf build/handoff/tru_top && mkdir -p build/handoff/tru_top
+	cd $(call flow_results,tru_top) && cp 6_final.gds 6_final.v 6_final.sdc \
+	  $(CURDIR)/build/handoff/tru_top/
+	cp build/signoff/tru_top/parasitics/*.spef build/handoff/tru_top/
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 # Outside CI: the top's scan shift takes about half an hour.

@@ -1,7 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_LEVELS := tru_bank tru_tx tru_top
 FLOW_PARTITIONS := tru_bank tru_tx
+# Threads of each level's runs, fixed, since a run repeats exactly only at the same count.
+# tru_tx and the top route longest and take eight; tru_bank runs beside them on four.
 FLOW_CORES ?= 4
+FLOW_CORES_tru_tx ?= 8
+FLOW_CORES_tru_top ?= 8
+flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -12,7 +17,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(call flow_cores,$(1)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # One of our scripts in the ORFS environment of a level: $(call orfs_script,LEVEL,SCRIPT)
@@ -22,33 +27,135 @@ flow_results = build/$(1)/results/asap7/$(1)/base
 flow_reports = build/$(1)/reports/asap7/$(1)/base
 flow_logs = build/$(1)/logs/asap7/$(1)/base
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) image-$(level))
-.PHONY: $(foreach level,$(FLOW_PARTITIONS),abstract-$(level)) ci-place
+# STAGES
+# Each stage target runs its run- target only when the content of its inputs
+# has changed since that stage last passed: its ORFS settings, the files they
+# name, the results of the stage before it and the scripts listed after the
+# stage's name. The manifests are in build/LEVEL/stamps. A run- target runs
+# its stage unconditionally. Reports are left out of the stamps, since they
+# change no result.
+# $(call stage,LEVEL,STAGE,SCRIPTS)
+stage = python3 flow/common/stage.py $(1) $(2) $(3) -- $(MAKE) --no-print-directory run-$(2)-$(1)
+
+FLOW_STAGES := synth floorplan place
+PARTITION_STAGES := cts grt route final gds abstract
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),settings-$(level) image-$(level))
+.PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach step,$(FLOW_STAGES),$(step)-$(level) run-$(step)-$(level)))
+.PHONY: $(foreach level,$(FLOW_PARTITIONS),$(foreach step,$(PARTITION_STAGES),$(step)-$(level) run-$(step)-$(level)))
+.PHONY: $(foreach level,$(FLOW_PARTITIONS),routed-image-$(level)) ci-place
+
+# The settings of a level, written once for each invocation of make.
+$(foreach level,$(FLOW_LEVELS),settings-$(level)): settings-%:
+	@$(call orfs,$*) vars > /dev/null
 
 # SYNTHESIS
-# The top reads its partitions as abstracts of their placed databases.
-synth-tru_top: $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
+# The top reads its partitions as abstracts (see PARTITION VIEWS).
 
-$(foreach level,$(FLOW_LEVELS),synth-$(level)): synth-%:
-	$(call orfs,$*) synth
+$(foreach level,$(FLOW_LEVELS),synth-$(level)): synth-%: settings-%
+	@$(call stage,$*,synth,flow/common/synth_report.py)
+
+$(foreach level,$(FLOW_LEVELS),run-synth-$(level)): run-synth-%:
+	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
 	python3 flow/common/synth_report.py $(call flow_reports,$*)/synth_stat.txt \
 	  | tee $(call flow_reports,$*)/synth_cells.txt
 
 # FLOORPLAN
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: synth-%
-	$(call orfs,$*) floorplan
+	@$(call stage,$*,floorplan)
+
+$(foreach level,$(FLOW_LEVELS),run-floorplan-$(level)): run-floorplan-%:
+	$(call orfs,$*) do-floorplan
 
 # PLACEMENT
 # Global placement, port buffering and repair_design, detailed placement, then
 # the placed timing report at SS.
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: floorplan-%
-	$(call orfs,$*) place
-	python3 flow/common/synth_report.py $(call flow_reports,$*)/synth_stat.txt \
-	  > $(call flow_reports,$*)/synth_cells.txt
+	@$(call stage,$*,place,flow/common/place_report.tcl)
+
+$(foreach level,$(FLOW_LEVELS),run-place-$(level)): run-place-%:
+	$(call orfs,$*) do-place
 	$(call orfs_script,$*,place_report)
 	cp $(call flow_logs,$*)/place_report.log $(call flow_reports,$*)/place_timing.rpt
 
-# LAYOUT PICTURE
+# CLOCK TREE
+# The tree, then setup and hold repair at both corners against the SDC read
+# again (cts_repair.tcl), and the timing report of the tree.
+$(foreach level,$(FLOW_PARTITIONS),cts-$(level)): cts-%: place-%
+	@$(call stage,$*,cts)
+
+$(foreach level,$(FLOW_PARTITIONS),run-cts-$(level)): run-cts-%:
+	$(call orfs,$*) do-cts
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_cts REPORT_STAGE=4_cts CORNERS='slow typical fast'
+	cp $(call flow_logs,$*)/timing_cts.log $(call flow_reports,$*)/timing_cts.rpt
+
+# GLOBAL ROUTE
+# Routing is judged here, on the congestion report and the paths with global
+# route parasitics, before detailed routing starts.
+$(foreach level,$(FLOW_PARTITIONS),grt-$(level)): grt-%: cts-%
+	@$(call stage,$*,grt)
+
+$(foreach level,$(FLOW_PARTITIONS),run-grt-$(level)): run-grt-%:
+	$(call orfs,$*) do-5_1_grt
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_grt REPORT_STAGE=5_1_grt CORNERS='slow typical fast'
+	cp $(call flow_logs,$*)/timing_grt.log $(call flow_reports,$*)/timing_grt.rpt
+
+# DETAILED ROUTE
+# Detailed routing and the filler cells.
+$(foreach level,$(FLOW_PARTITIONS),route-$(level)): route-%: grt-%
+	@$(call stage,$*,route)
+
+$(foreach level,$(FLOW_PARTITIONS),run-route-$(level)): run-route-%:
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE
+# 6_final.odb, its DEF, netlist and extracted SPEF, and the timing report on
+# that SPEF, read for each corner.
+$(foreach level,$(FLOW_PARTITIONS),final-$(level)): final-%: route-%
+	@$(call stage,$*,final)
+
+$(foreach level,$(FLOW_PARTITIONS),run-final-$(level)): run-final-%:
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_final REPORT_STAGE=6_final CORNERS='slow typical fast'
+	cp $(call flow_logs,$*)/timing_final.log $(call flow_reports,$*)/timing_final.rpt
+
+# GDS
+$(foreach level,$(FLOW_PARTITIONS),gds-$(level)): gds-%: final-%
+	@$(call stage,$*,gds)
+
+$(foreach level,$(FLOW_PARTITIONS),run-gds-$(level)): run-gds-%:
+	$(call orfs,$*) do-gds
+
+# ABSTRACTS
+# LEF and Liberty of the routed database for the top, one corner a session,
+# from the SDC without a driving cell.
+$(foreach level,$(FLOW_PARTITIONS),abstract-$(level)): abstract-%: gds-%
+	@$(call stage,$*,abstract,flow/common/abstract.tcl)
+
+$(foreach level,$(FLOW_PARTITIONS),run-abstract-$(level)): run-abstract-%:
+	for corner in slow typical fast; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner SDC_DRIVING_CELL= || exit 1; \
+	done
+
+# PLACED ABSTRACTS
+# Views of the placed partitions, in results/placed, for CI's top synthesis
+# (TOP_VIEWS_FROM=place), which then needs no routing.
+.PHONY: $(foreach level,$(FLOW_PARTITIONS),abstract-placed-$(level) run-abstract-placed-$(level))
+$(foreach level,$(FLOW_PARTITIONS),abstract-placed-$(level)): abstract-placed-%: place-%
+	@$(call stage,$*,abstract-placed,flow/common/abstract.tcl)
+
+$(foreach level,$(FLOW_PARTITIONS),run-abstract-placed-$(level)): run-abstract-placed-%:
+	for corner in slow typical fast; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_placed_$$corner CORNERS=$$corner SDC_DRIVING_CELL= \
+	    ABSTRACT_FROM=place ABSTRACT_DIR=$(CURDIR)/$(call flow_results,$*)/placed || exit 1; \
+	done
+
+# LAYOUT PICTURES
 $(foreach level,$(FLOW_LEVELS),image-$(level)): image-%:
 	lef_files="$$($(call orfs,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
 	klayout -zz -r flow/common/layout_image.py \
@@ -56,16 +163,107 @@ $(foreach level,$(FLOW_LEVELS),image-$(level)): image-%:
 	  -rd lef_files="$$lef_files" \
 	  -rd image=runs/$*_placed.png
 
-# ABSTRACTS
-# One corner a session, from the placed database and an SDC without a driving cell.
-$(foreach level,$(FLOW_PARTITIONS),abstract-$(level)): abstract-%: place-%
-	for corner in slow typical fast; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner SDC_DRIVING_CELL= || exit 1; \
-	done
+$(foreach level,$(FLOW_PARTITIONS),routed-image-$(level)): routed-image-%: final-%
+	lef_files="$$($(call orfs,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	klayout -zz -r flow/common/layout_image.py \
+	  -rd layout_def=$(call flow_results,$*)/6_final.def \
+	  -rd lef_files="$$lef_files" -rd wires=1 \
+	  -rd image=runs/$*_routed.png
 
 # CI
 # tru_bank through placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
 ci-place: place-tru_bank
 	$(call orfs_script,tru_bank,place_check)
+
+# TOP LEVEL FROM THE TREE TO GDS
+# The top's stages after placement, stamped like the partitions'. The top reads
+# a copy of the partitions' views, taken by views-tru_top before its synthesis,
+# so that a partition run that writes new views changes nothing under a top run
+# in progress.
+TOP_STAGES := cts grt route final gds
+TOP_VIEWS := build/tru_top/views
+
+.PHONY: views-tru_top run-views-tru_top congestion-image-tru_top routed-image-tru_top
+.PHONY: $(foreach step,$(TOP_STAGES),$(step)-tru_top run-$(step)-tru_top)
+
+# PARTITION VIEWS
+# The top reads the routed partitions' views. CI sets TOP_VIEWS_FROM=place and
+# takes the placed ones, to synthesize the top without routing anything.
+TOP_VIEWS_FROM ?= final
+top_views_stage = $(if $(filter place,$(TOP_VIEWS_FROM)),abstract-placed,abstract)
+top_views_dir = build/$(1)/results/asap7/$(1)/base$(if $(filter place,$(TOP_VIEWS_FROM)),/placed)
+
+synth-tru_top: views-tru_top
+
+views-tru_top: $(foreach level,$(FLOW_PARTITIONS),$(top_views_stage)-$(level))
+	@$(MAKE) --no-print-directory run-views-tru_top
+
+run-views-tru_top:
+	rm -rf $(TOP_VIEWS)
+	for level in $(FLOW_PARTITIONS); do \
+	  results=$(call top_views_dir,$$level); \
+	  mkdir -p $(TOP_VIEWS)/$$level; \
+	  cp -p $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
+	    $$results/$${level}_fast.lib $(TOP_VIEWS)/$$level/ || exit 1; \
+	  if [ -f $$results/6_final.gds ]; then cp -p $$results/6_final.gds $(TOP_VIEWS)/$$level/$$level.gds; fi; \
+	done
+
+# CLOCK TREE
+# Both trees, the clk_cfg root delay and the repair at both corners
+# (flow/tru_top/cts_repair.tcl), then the timing report of the tree.
+cts-tru_top: place-tru_top
+	@$(call stage,tru_top,cts)
+
+run-cts-tru_top:
+	$(call orfs,tru_top) do-cts
+	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_cts REPORT_STAGE=4_cts CORNERS='slow typical fast'
+	cp $(call flow_logs,tru_top)/timing_cts.log $(call flow_reports,tru_top)/timing_cts.rpt
+
+# GLOBAL ROUTE
+# The bands are judged here, on the congestion report and map, before
+# detailed routing starts.
+grt-tru_top: cts-tru_top
+	@$(call stage,tru_top,grt)
+
+run-grt-tru_top:
+	$(call orfs,tru_top) do-5_1_grt
+	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_grt REPORT_STAGE=5_1_grt CORNERS='slow typical fast'
+	cp $(call flow_logs,tru_top)/timing_grt.log $(call flow_reports,tru_top)/timing_grt.rpt
+
+congestion-image-tru_top: grt-tru_top
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(call flow_cores,tru_top) \
+	  flow/tru_top/congestion_image.tcl
+
+# DETAILED ROUTE
+route-tru_top: grt-tru_top
+	@$(call stage,tru_top,route)
+
+run-route-tru_top:
+	$(call orfs,tru_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE
+final-tru_top: route-tru_top
+	@$(call stage,tru_top,final)
+
+run-final-tru_top:
+	$(call orfs,tru_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_final REPORT_STAGE=6_final CORNERS='slow typical fast'
+	cp $(call flow_logs,tru_top)/timing_final.log $(call flow_reports,tru_top)/timing_final.rpt
+
+# GDS
+gds-tru_top: final-tru_top
+	@$(call stage,tru_top,gds)
+
+run-gds-tru_top:
+	$(call orfs,tru_top) do-gds
+
+routed-image-tru_top: final-tru_top
+	lef_files="$$($(call orfs,tru_top) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	klayout -zz -r flow/common/layout_image.py \
+	  -rd layout_def=$(call flow_results,tru_top)/6_final.def \
+	  -rd lef_files="$$lef_files" -rd wires=1 \
+	  -rd image=runs/tru_top_routed.png

@@ -2,21 +2,42 @@
 # SDC_DRIVING_CELL empty: with several corners loaded the fast view takes the
 # slow clock-to-output, and a driving cell on the clock port would be counted
 # into every arc.
+#
+# ABSTRACT_FROM=place writes the views of the placed database instead, with
+# placement parasitics, into ABSTRACT_DIR. CI's top synthesis reads those, so
+# that CI routes nothing; the top's layout always reads the routed views.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set from [expr {[info exists ::env(ABSTRACT_FROM)] ? $::env(ABSTRACT_FROM) : "final"}]
+set out_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
+if {$from eq "final"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+
+  # The port delays count from the registers' mean arrival, so the SDC is read
+  # with the extracted parasitics in place, and these are read again after it,
+  # since its set_load is timed wrongly until then.
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$from eq "place"} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  error "ABSTRACT_FROM is $from; it must be final or place"
+}
+file mkdir $out_dir
 set block [ord::get_db_block]
 
 # VIEWS
 set corner [lindex $::env(CORNERS) 0]
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $out_dir/$::env(DESIGN_NAME)_$corner.lib
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $view
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
 }
 
 # CONSTANT OUTPUTS

@@ -33,7 +33,9 @@ for name in ("M4.PIN", "M5.PIN"):
         top.shapes(port).insert(pya.Region(top.shapes(index)).sized(int(0.2 / layout.dbu)))
 
 # LAYERS
-# Standard cells, macros, blockages, M5 straps and ports.
+# Standard cells, macros, blockages, M5 straps and ports. A routed picture
+# (-rd wires=1) shows the wires of M3 to M6 over the cells instead of the
+# blockages; the M2 rails would cover every row.
 view.clear_layers()
 styles = [
     ("OUTLINE", 0x6f9f6f, 0),
@@ -43,6 +45,17 @@ styles = [
     ("PORT", 0xc00000, 0),
     ("DIE", 0x202020, 1),
 ]
+if globals().get("wires"):
+    styles = [
+        ("OUTLINE", 0xc8dcc8, 0),
+        ("MACRO", 0x9fb4d8, 0),
+        ("M3", 0xd08020, 0),
+        ("M4", 0x2f6fcf, 0),
+        ("M5", 0xa03fa0, 0),
+        ("M6", 0xa0a0a0, 9),
+        ("PORT", 0xc00000, 0),
+        ("DIE", 0x202020, 1),
+    ]
 for name, color, pattern in styles:
     index = layout.find_layer(pya.LayerInfo(name))
     if index is None:

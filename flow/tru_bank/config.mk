@@ -1,5 +1,6 @@
 export DESIGN_NAME = tru_bank
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 export LEVEL_DIR = $(FLOW_DIR)/tru_bank
 
 export VERILOG_FILES = $(RTL_DIR)/tru_pkg.sv \

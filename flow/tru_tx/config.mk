@@ -1,5 +1,6 @@
 export DESIGN_NAME = tru_tx
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 export LEVEL_DIR = $(FLOW_DIR)/tru_tx
 
 export VERILOG_FILES = $(RTL_DIR)/tru_pkg.sv \

@@ -1,4 +1,4 @@
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -14,11 +14,13 @@ set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 5 [get_clocks clk_core]
 
 # MODE
-# Scan enable and test mode are static within a mode, so each is held by case analysis.
+# Scan enable and test mode are static within each sign-off mode, so each is
+# held by case analysis. The flow leaves both free, so that placement and
+# repair see the shift paths and their hold too.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }

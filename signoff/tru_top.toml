@@ -1,6 +1,13 @@
 include = "signoff/tru_top.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_core divided by two outside the block, rising edges aligned,
+# and the SDC times the two as one synchronous pair.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# A top of 25,000 cells over five partitions takes longer than the checks expect.
+patience = 2
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
@@ -25,15 +32,22 @@ sdc = ["flow/tru_top/tru_top.sdc"]
 name = "shift"
 sdc = ["flow/tru_top/tru_top.sdc"]
 
+# The partitions' views and GDS are the copies that the top was built with
+# (make views-tru_top), and their own sign-off runs are read from where the
+# partition flow writes them.
 [[macro]]
 name = "tru_tx"
-lef = "build/tru_tx/results/asap7/tru_tx/base/tru_tx.lef"
-lib = { slow = "build/tru_tx/results/asap7/tru_tx/base/tru_tx_slow.lib", typical = "build/tru_tx/results/asap7/tru_tx/base/tru_tx_typical.lib", fast = "build/tru_tx/results/asap7/tru_tx/base/tru_tx_fast.lib" }
+lef = "build/tru_top/views/tru_tx/tru_tx.lef"
+lib = { slow = "build/tru_top/views/tru_tx/tru_tx_slow.lib", typical = "build/tru_top/views/tru_tx/tru_tx_typical.lib", fast = "build/tru_top/views/tru_tx/tru_tx_fast.lib" }
+gds = "build/tru_top/views/tru_tx/tru_tx.gds"
+report = "build/signoff/tru_tx/report.json"
 
 [[macro]]
 name = "tru_bank"
-lef = "build/tru_bank/results/asap7/tru_bank/base/tru_bank.lef"
-lib = { slow = "build/tru_bank/results/asap7/tru_bank/base/tru_bank_slow.lib", typical = "build/tru_bank/results/asap7/tru_bank/base/tru_bank_typical.lib", fast = "build/tru_bank/results/asap7/tru_bank/base/tru_bank_fast.lib" }
+lef = "build/tru_top/views/tru_bank/tru_bank.lef"
+lib = { slow = "build/tru_top/views/tru_bank/tru_bank_slow.lib", typical = "build/tru_top/views/tru_bank/tru_bank_typical.lib", fast = "build/tru_top/views/tru_bank/tru_bank_fast.lib" }
+gds = "build/tru_top/views/tru_bank/tru_bank.gds"
+report = "build/signoff/tru_bank/report.json"
 
 [[timing.port]]
 name = "scan_*"
@@ -42,3 +56,46 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[files]
+synth = "build/tru_top/results/asap7/tru_top/base/1_2_yosys.v"
+odb = "build/tru_top/results/asap7/tru_top/base/6_final.odb"
+gds = "build/tru_top/results/asap7/tru_top/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the top's four chains are stitched after global placement"
+
+# RESETS
+# Each reset port is deasserted through its two-flop synchronizer. In shift
+# mode test_mode takes the resets around the synchronizers, and they are timed
+# as ports.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each deasserted through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan modes, and the resets are timed as ports"
+
+# SUPPLY FEEDS
+# The chip grid feeds the top through bumps on a 50 um lattice for each rail,
+# VSS offset from VDD by 25 um in both directions. A bump's pad covers the M7
+# straps of its rail within 8 um of its centre, and each such strap is fed at
+# the bump's height.
+[power.sources]
+VDD = [
+  ["M7", 25.352, 35.0], ["M7", 68.552, 35.0], ["M7", 79.352, 35.0], ["M7", 122.552, 35.0], ["M7", 176.552, 35.0], ["M7", 219.752, 35.0], ["M7", 230.552, 35.0], ["M7", 273.752, 35.0], ["M7", 327.752, 35.0], ["M7", 370.952, 35.0], ["M7", 381.752, 35.0], ["M7", 424.952, 35.0], ["M7", 468.152, 35.0], ["M7", 478.952, 35.0], ["M7", 522.152, 35.0], ["M7", 532.952, 35.0], ["M7", 576.152, 35.0],
+  ["M7", 25.352, 85.0], ["M7", 68.552, 85.0], ["M7", 79.352, 85.0], ["M7", 122.552, 85.0], ["M7", 176.552, 85.0], ["M7", 219.752, 85.0], ["M7", 230.552, 85.0], ["M7", 273.752, 85.0], ["M7", 327.752, 85.0], ["M7", 370.952, 85.0], ["M7", 381.752, 85.0], ["M7", 424.952, 85.0], ["M7", 468.152, 85.0], ["M7", 478.952, 85.0], ["M7", 522.152, 85.0], ["M7", 532.952, 85.0], ["M7", 576.152, 85.0],
+]
+VSS = [
+  ["M7", 46.28, 10.0], ["M7", 57.08, 10.0], ["M7", 100.28, 10.0], ["M7", 143.48, 10.0], ["M7", 154.28, 10.0], ["M7", 197.48, 10.0], ["M7", 251.48, 10.0], ["M7", 294.68, 10.0], ["M7", 305.48, 10.0], ["M7", 348.68, 10.0], ["M7", 402.68, 10.0], ["M7", 445.88, 10.0], ["M7", 456.68, 10.0], ["M7", 499.88, 10.0], ["M7", 543.08, 10.0], ["M7", 553.88, 10.0],
+  ["M7", 46.28, 60.0], ["M7", 57.08, 60.0], ["M7", 100.28, 60.0], ["M7", 143.48, 60.0], ["M7", 154.28, 60.0], ["M7", 197.48, 60.0], ["M7", 251.48, 60.0], ["M7", 294.68, 60.0], ["M7", 305.48, 60.0], ["M7", 348.68, 60.0], ["M7", 402.68, 60.0], ["M7", 445.88, 60.0], ["M7", 456.68, 60.0], ["M7", 499.88, 60.0], ["M7", 543.08, 60.0], ["M7", 553.88, 60.0],
+  ["M7", 46.28, 110.0], ["M7", 57.08, 110.0], ["M7", 100.28, 110.0], ["M7", 143.48, 110.0], ["M7", 154.28, 110.0], ["M7", 197.48, 110.0], ["M7", 251.48, 110.0], ["M7", 294.68, 110.0], ["M7", 305.48, 110.0], ["M7", 348.68, 110.0], ["M7", 402.68, 110.0], ["M7", 445.88, 110.0], ["M7", 456.68, 110.0], ["M7", 499.88, 110.0], ["M7", 543.08, 110.0], ["M7", 553.88, 110.0],
+]

@@ -1,8 +1,11 @@
 export DESIGN_NAME = tru_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 export LEVEL_DIR = $(FLOW_DIR)/tru_top
-export PARTITION_DIRS = $(PROJECT_DIR)/build/tru_tx/results/asap7/tru_tx/base \
-                        $(PROJECT_DIR)/build/tru_bank/results/asap7/tru_bank/base
+
+# The partitions' views are read from a copy that views-tru_top takes, so that
+# a partition run that writes new views changes nothing under a top run.
+export PARTITION_DIRS = $(PROJECT_DIR)/build/tru_top/views/tru_tx \
+                        $(PROJECT_DIR)/build/tru_top/views/tru_bank
 
 # The partitions and their SRAM wrappers are left out: synthesis takes the
 # partitions from their Liberty views as black boxes.
@@ -33,5 +36,33 @@ export MAX_ROUTING_LAYER = M7
 # The bands are meant to be full of the long buses, so the routability mode of
 # global placement sees overflow there throughout and spreads the top's logic
 # along the whole strip. It is off; the bands are judged at global routing.
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/release_tree.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions_clear.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# CLOCK TREE
+# The tree builder balances the partitions' clock pins by the insertion delay
+# in their views. Timing is repaired after the tree in cts_repair.tcl, against
+# the SDC read again; TOP_SDC_FILE keeps its path, since the flow unsets
+# SDC_FILE by then.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+# A few nets whose pins line up across a partition are left on blocked edges
+# by the global router whatever the number of passes; the detailed router,
+# which sees the real obstructions, routes them, so congestion is reported and
+# does not stop the flow.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/channel_buffers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FINISH
+# The partitions' GDS come from their copies beside the views. The fakeram and
+# fakeregfile macros inside them have no layout.
+export ADDITIONAL_GDS = $(foreach dir,$(PARTITION_DIRS),$(wildcard $(dir)/*.gds))
+export GDS_ALLOW_EMPTY = fake.*

@@ -13,10 +13,18 @@ set transmit_span "[ord::dbu_to_microns [$transmit xMin]]-[ord::dbu_to_microns [
 set centre [expr {([ord::dbu_to_microns [$bank1 xMax]] + [ord::dbu_to_microns [$bank2 xMin]]) / 2.0}]
 set centre_span "[expr {$centre - 60.0}]-[expr {$centre + 60.0}]"
 
+# The fab_rdata pins stand over the centre stage of the release mux tree and no
+# wider, so that the buses from the two sides of the tree do not overlap in the
+# north band. The fab_out wires come up the channel from the snoop queue in the
+# south band, and their pins stand just west of the fab_rdata pins.
+set rdata_span "[expr {$centre - 15.0}]-[expr {$centre + 15.0}]"
+set snoop_span "[expr {$centre - 26.0}]-[expr {$centre - 16.0}]"
+
 # NORTH EDGE
 # Fabric inbound over T, fabric outbound at the centre, both facing the mesh.
 set_io_pin_constraint -region top:$transmit_span -pin_names [get_ports {fab_req_* fab_srsp_*}]
-set_io_pin_constraint -region top:$centre_span -pin_names [get_ports {fab_out_* fab_rdata*}]
+set_io_pin_constraint -region top:$rdata_span -pin_names [get_ports fab_rdata*]
+set_io_pin_constraint -region top:$snoop_span -pin_names [get_ports fab_out_*]
 
 # SOUTH EDGE
 # Link transmit under T, link receive and link state at the centre, facing the adapter.

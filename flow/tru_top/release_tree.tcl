@@ -1,0 +1,108 @@
+# RELEASE PATH
+# Left to itself, global placement pulls both first stages of the mux tree to
+# the centre stage, and the release scheduler into the band over R1, so that
+# the north band there carries two 256-bit buses and the scheduler's logic side
+# by side, and overflows. Each stage is held in a region of the north band: the
+# west stage over R1's rdata pins, the east stage over R2's, and the centre
+# stage over the channel between R1 and R2, around the span of the fab_rdata
+# pins (pins.tcl). The scheduler and its logic are held in the band from the
+# middle of T to R0's rdata pins, where it carries no bus; held any tighter,
+# the scheduler alone overflows the band.
+# A region holds the unit's flops, its clock gates and the gate that drives
+# each flop's D pin, but never a partition that drives one directly.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc pin_span {block inst_name pattern} {
+  set left {}
+  set right {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$left eq {} || [$box xMin] < $left} {
+      set left [$box xMin]
+    }
+    if {$right eq {} || [$box xMax] > $right} {
+      set right [$box xMax]
+    }
+  }
+  return [list $left $right]
+}
+
+# The region's sides are put on the site grid, since the detailed placer's
+# check finds a cell that crosses a side that lies between sites. With cones
+# set, the region also takes the whole combinational fan-in of the unit's
+# flops, up to other flops, ports and partitions.
+proc hold_in_region {block unit left right bottom top {cones 0}} {
+  set origin [[$block getCoreArea] xMin]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set left [expr {$origin + (($left - $origin + $site - 1) / $site) * $site}]
+  set right [expr {$origin + (($right - $origin) / $site) * $site}]
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $unit]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![string match "$unit.*" [$inst getName]]} {
+      continue
+    }
+    $group addInst $inst
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      lappend pending [$data getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {!$cones && [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$driver getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      $group addInst $driver
+      if {$cones} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  puts [format "Region %s: %d cells in x %.1f to %.1f um" $unit [llength [$group getInsts]] \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
+}
+
+# The regions span the band's height.
+set margin [ord::microns_to_dbu 3.0]
+set band_bottom [[[$block findInst u_bank1] getBBox] yMax]
+set band_top [$core yMax]
+
+lassign [pin_span $block u_bank1 rdata*] left right
+hold_in_region $block u_release_west [expr {$left - $margin}] [expr {$right + $margin}] $band_bottom $band_top
+lassign [pin_span $block u_bank2 rdata*] left right
+hold_in_region $block u_release_east [expr {$left - $margin}] [expr {$right + $margin}] $band_bottom $band_top
+
+set width [ord::microns_to_dbu 40.0]
+set centre [expr {([[[$block findInst u_bank1] getBBox] xMax] + [[[$block findInst u_bank2] getBBox] xMin]) / 2}]
+hold_in_region $block u_release_centre [expr {$centre - $width / 2}] [expr {$centre + $width / 2}] $band_bottom $band_top
+
+# The west end of the band stays free for the configuration unit, which would
+# otherwise be pushed into the channel at the west edge and block the wires
+# that run down it.
+set transmit [[$block findInst u_tx] getBBox]
+set west [expr {([$transmit xMin] + [$transmit xMax]) / 2 - [ord::microns_to_dbu 5.0]}]
+lassign [pin_span $block u_bank0 rdata*] left right
+hold_in_region $block u_release_scheduler $west [expr {$left - $margin}] $band_bottom $band_top 1

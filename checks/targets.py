@@ -86,6 +86,22 @@ def check_utilization(report, level, block, source):
                 f"of {square_microns(core_area, dbu):.0f} um2, fill and decaps left out), band {low:.0f}% "
                 f"to {high:.0f}%, read from {source}")
 
+    # The outline that the target gives: the same cells over a core of
+    # used / target, at the same height and core margins, so that the outline
+    # can become a limit.
+    die = block.getDieArea()
+    die_width = (die.xMax() - die.xMin()) / dbu
+    die_height = (die.yMax() - die.yMin()) / dbu
+    core_height = (core.yMax() - core.yMin()) / dbu
+    margin_x = die_width - (core.xMax() - core.xMin()) / dbu
+    target_core = square_microns(used, dbu) / (UTILIZATION_TARGET / 100.0)
+    target_width = target_core / core_height + margin_x
+    report.note(f"outline {level}",
+                f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.0f} um2); at "
+                f"{UTILIZATION_TARGET:.0f}% the same cells need a core of {target_core:.0f} um2, a die of "
+                f"{target_width:.2f} x {die_height:.2f} um ({target_width * die_height:.0f} um2) at the same "
+                f"height, read from {source}")
+
 
 def check_channels(report, block, source):
     dbu = block.getDbUnitsPerMicron()

@@ -30,7 +30,11 @@ STAGES = {
 # Names that carry no setting: file lists of the results folder, and the
 # variables of one invocation.
 IGNORED = {"FLOW_HOME", "DESIGN_CONFIG", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V",
-           "RUN_SCRIPT", "RUN_LOG_NAME_STEM", "NUM_CORES", "OPENROAD_ARGS"}
+           "RUN_SCRIPT", "RUN_LOG_NAME_STEM", "NUM_CORES", "OPENROAD_ARGS", "TOP_VIEWS_FROM"}
+
+# Our own make variables that choose threads, which make passes on to ORFS
+# when they are given on its command line.
+IGNORED_PREFIXES = ("FLOW_CORES", "SIGNOFF_")
 
 TOOLS = [["openroad", "-version"], ["yosys", "-V"], ["klayout", "-v"]]
 
@@ -49,7 +53,7 @@ def stage_variables(values, orfs_stage, flow_home):
         known = yaml.safe_load(file)
     chosen = {}
     for name, value in values.items():
-        if name in IGNORED:
+        if name in IGNORED or name.startswith(IGNORED_PREFIXES):
             continue
         stages = known.get(name, {}).get("stages")
         if stages is None or "All stages" in stages or orfs_stage in stages:

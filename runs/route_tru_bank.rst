@@ -1,0 +1,231 @@
+tru_bank from placement to GDS
+==============================
+
+We took tru_bank through the clock tree, global and detailed routing, fill,
+GDS and its abstract views with ``make abstract-tru_bank`` (ORFS, asap7, 4
+threads), and signed it off with ``signoff run signoff/tru_bank.toml -j 8``.
+Each stage runs again only when the content of its inputs changes. Three full
+runs were made: the second started at synthesis because the RTL gained
+assertion ports, the third at the floorplan for the power grid. The last run
+took 46 min from the floorplan, 31 min of it in detailed routing, and
+its sign-off run 12 min.
+
+Clock tree and repair
+---------------------
+
+The tree is the stock one with clock wires estimated on M5. After it,
+cts_repair.tcl reads the SDC again with the tree built, so that the port
+budgets count from the registers' mean arrival, and repairs setup and hold at
+SS and FF with a 20 ps setup and a 15 ps hold margin. The flow's SDC leaves
+scan_en and test_mode free, so the shift paths get their hold repair too.
+
+The first trial of this repair on the placed database stopped::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 2270 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Below the 15 ps margin at FF were 558 D pins (among them the 330 port inputs,
+whose -min 0 delay counts from the reference register's early arrival while
+the capturing register takes its late one), 291 scan inputs and 342 SRAM
+inputs (50 ps of hold). Each BUFx2 covered only a few picoseconds. The
+platform bars the HB delay cells along with the weak ``*xp*`` cells; freed for
+this repair they cover the same endpoints with 1,132 cells (1,024 at a 10 ps
+margin), mostly HB4xp67. The 15 ps margin stays, since stepping B adds 5 ps
+of hold uncertainty.
+
+The SRAMs stayed on the tree builder's macro tree. Its delay buffers put
+their clock pins at 158 to 167 ps at FF, within the registers' 152 to 170 ps, so
+hanging them on a register leaf gains nothing, and an earlier tap would cost
+the request queue's read address in tru_tx its setup margin.
+
+Two electrical faults were found on the way. The BUFx2 that the SDC puts on
+clk_core drove the wire to both tree roots with 155.9 ps of slew at SS, over
+the 150 ps limit, so a BUFx12 now stands at the pin (``clkbuf_port``). The
+scan ports had no buffer, because ORFS buffers the ports before the chains are
+stitched; cts_repair.tcl adds one to each.
+
+.. list-table:: Clock tree of the last run
+   :header-rows: 1
+
+   * - Corner
+     - Mean latency
+     - Register spread
+     - Port registers from the mean
+   * - SS
+     - 252.0 ps
+     - 242.2 to 262.7 ps
+     - -9.5 to +10.7 ps
+   * - TT
+     - 192.3 ps
+     - 184.8 to 202.3 ps
+     - -7.1 to +6.8 ps
+   * - FF
+     - 158.9 ps
+     - 151.9 to 169.6 ps
+     - -5.9 to +5.8 ps
+
+Clock slew at the registers is at most 22.4 ps at TT (limit 60 ps).
+
+Routing
+-------
+
+Global routing had no overflow in any run. The last run's congestion report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              161503         40214           24.90%             0 /  0 /  0
+    M3              217022         51243           23.61%             0 /  0 /  0
+    M4              167219         27845           16.65%             0 /  0 /  0
+    M5              177752         17747            9.98%             0 /  0 /  0
+    M6              100292          7796            7.77%             0 /  0 /  0
+
+Setup at global route was +20 ps at SS on scan_en into the clock gates'
+test enables, a path that only the flow times, since both sign-off modes hold
+scan_en constant. Detailed routing started with 3,526 violations, mostly
+end-of-line keep-outs and shorts on M2 and M3 by the cell pins, and ended with
+none after four more passes (338, 209, 9, 0). Fill and decap cells went in
+after routing, and sign-off's router check found no marker near them.
+
+Static IR drop
+--------------
+
+The limit at a partition is 1.0%. The top feeds a partition only where its
+M7 straps, 10.8 um apart, cross the partition's M6 straps, so those crossings
+are the sources in the configuration. The first run dropped 1.33% on VDD and
+1.30% on VSS, at the centre of the 64x28::
+
+    fail drop/VDD: 1.3271 % (at most 1), 9.29 mV at u_requesters.u_store.u_macro (55.321, 68.208)
+
+Its supply pins are M4 bars 0.096 um wide, and the core's M5 straps, 5.4 um
+apart, left its centre up to 2.7 um of bar from a via. M5 straps 1.08 um
+apart over every macro brought it to 1.21%. The current file of that run then
+showed where the rest went: the one M6 strap over the 64x28 carried up to
+1.85 mA from the M7 crossings 5 to 6 um either side, about 6.3 of the 8.4 mV.
+The M6 straps became 0.544 um wide, the widest the layer allows, and 2.7 um
+apart, which took M6's routing resource from 155k to 100k tracks at 8% use.
+
+Results
+-------
+
+.. list-table:: Sign-off figures by run
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2 (M5 over macros)
+     - Run 3 (wide M6)
+   * - Setup WNS, SS (func)
+     - +68.8 ps
+     - +70.8 ps
+     - +84.4 ps
+   * - Setup WNS, FF (func)
+     - +240.1 ps
+     - +243.5 ps
+     - +253.4 ps
+   * - Hold WNS, FF
+     - +11.7 ps
+     - +10.7 ps
+     - +13.2 ps
+   * - Hold WNS, SS
+     - +30.6 ps
+     - +34.0 ps
+     - +37.3 ps
+   * - TNS, setup and hold
+     - 0
+     - 0
+     - 0
+   * - IR drop VDD, VSS
+     - 1.33%, 1.30%
+     - 1.21%, 1.17%
+     - 0.90%, 0.63%
+   * - Clock skew, latency (SS)
+     - 38 ps, 246 ps
+     - 29 ps, 246 ps
+     - 20 ps, 252 ps
+   * - Router and DRC violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Cells placed, cell area
+     - 11,650, 1,764 um2
+     - 11,630, 1,759 um2
+     - 11,637, 1,761 um2
+   * - Utilization
+     - 54.6%
+     - 54.6%
+     - 54.6%
+   * - Power
+     - 21.0 mW
+     - 20.9 mW
+     - 20.9 mW
+
+No TNS remained at any corner in either mode. Shift mode's setup slack is
+over 6.5 ns and its hold equals functional mode's. The flow's own final
+report, with the SPEF read for each corner, gave the same hold slack at FF as
+sign-off to within 0.1 ps.
+
+Run 3 passed every check but record, which had no row yet in
+runs/signoff.csv. A second sign-off run of the same layout with ``--record``
+wrote that row and ended ``SIGNOFF PASS tru_bank: 27 passed``. Run 1 also
+failed structure, on test_mode, which the partition never reads and which is
+now allowed with that reason, and gatesim, on an assertion of the release
+scheduler that fired from random starts before reset; the RTL change behind
+run 2 made the assertions wait for reset, and gatesim has passed since.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The databases of runs 1 to 3 were lost with the build folder, so the level
+was built again from the sources at commit 4aaa612 (RTL e123eed, whose only
+change from run 3's is a simulation-only flag of the assertions) with
+``make abstract-tru_bank`` on 4 threads, and signed off with
+``make signoff-tru_bank`` (6 threads). Synthesis to the views took about an hour, 39 min
+of it in detailed routing (3,526 violations in run 3's first pass; here the
+passes ended at 245, 141, 1, 6, 6 and 0). Global routing again had no
+overflow (M2 24.6%, M3 22.7%, M4 17.3%).
+
+.. list-table:: Sign-off figures of the rebuild (run 4)
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+   * - Setup WNS, SS / TT / FF (func)
+     - +71.4 / +181.9 / +242.7 ps
+   * - Hold WNS, SS / TT / FF
+     - +32.1 / +20.3 / +12.4 ps
+   * - Shift mode setup WNS, SS
+     - +6,598 ps
+   * - TNS, setup and hold
+     - 0
+   * - IR drop
+     - 0.94% (6.57 mV)
+   * - Clock skew, latency (SS), port skew
+     - 27 ps, 249 ps, 13 ps
+   * - Clock slew at the registers
+     - 21.2 ps
+   * - Router and DRC violations
+     - 0, 0
+   * - Synthesized cells, placed cells, cell area
+     - 9,057, 11,602, 1,756 um2 (macros 3,200 um2)
+   * - Utilization
+     - 54.5%
+   * - Power
+     - 20.9 mW
+   * - Lines and branches covered, mutants caught
+     - 100%, 100%, 86.7% (control 90%)
+
+The run ended::
+
+    SIGNOFF PASS tru_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+and wrote tru_bank's row of runs/signoff.csv.
+
+Not run
+-------
+
+The scan shift simulation and flat timing are the own checks of another
+owner and were not run here. No global-route layer adjustment was tried,
+since nothing overflowed. Stepping B's 10 ps of hold uncertainty was not run;
+it would take the 13.2 ps of hold slack at FF to about 8 ps. Paths through the SRAMs
+rest on the typical-only fakeram Liberty with a 10% derate, so their slack is
+an estimate.

@@ -2,10 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_LEVELS := tru_bank tru_tx tru_top
 FLOW_PARTITIONS := tru_bank tru_tx
 # Threads of each level's runs, fixed, since a run repeats exactly only at the same count.
-# tru_tx and the top route longest and take eight; tru_bank runs beside them on four.
+# tru_tx routes longest of the partitions and takes eight, tru_bank runs beside it on four,
+# and the top, which runs after both, takes fourteen of the fifteen cores.
 FLOW_CORES ?= 4
 FLOW_CORES_tru_tx ?= 8
-FLOW_CORES_tru_top ?= 8
+FLOW_CORES_tru_top ?= 14
 flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -196,6 +197,10 @@ top_views_dir = build/$(1)/results/asap7/$(1)/base$(if $(filter place,$(TOP_VIEW
 
 synth-tru_top: views-tru_top
 
+# The top's settings name the view files that are present, so they are read
+# after the views are copied.
+settings-tru_top: views-tru_top
+
 views-tru_top: $(foreach level,$(FLOW_PARTITIONS),$(top_views_stage)-$(level))
 	@$(MAKE) --no-print-directory run-views-tru_top
 
@@ -213,7 +218,7 @@ run-views-tru_top:
 # Both trees, the clk_cfg root delay and the repair at both corners
 # (flow/tru_top/cts_repair.tcl), then the timing report of the tree.
 cts-tru_top: place-tru_top
-	@$(call stage,tru_top,cts)
+	@$(call stage,tru_top,cts,flow/tru_top/hold_refit.tcl)
 
 run-cts-tru_top:
 	$(call orfs,tru_top) do-cts

@@ -46,6 +46,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # in their views. Timing is repaired after the tree in cts_repair.tcl, against
 # the SDC read again; TOP_SDC_FILE keeps its path, since the flow unsets
 # SDC_FILE by then.
+# The tree's nets get no non-default rule: with the root nets at double
+# spacing, global routing of the centre of the south band turned one root rule
+# off after another and ran its congestion passes again each time, without
+# end (over 100 passes in 50 minutes).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl

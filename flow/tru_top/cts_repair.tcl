@@ -287,6 +287,8 @@ foreach inst [$block getInsts] {
 # limit (RSZ-0060) at 4,426, so it may use the HB cells.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
+source $::env(LEVEL_DIR)/hold_refit.tcl
+hold_refit::run $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

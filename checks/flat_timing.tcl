@@ -298,6 +298,85 @@ if {$mode eq "func"} {
   }
 }
 
+# CLOCK AT THE PORT REGISTERS
+# Each level's run balances its own tree to its own mean, and the top balances
+# a partition by the insertion delay in its view; only the flat netlists show
+# where the levels' port registers really land. The port registers are the
+# registers and macros whose paths start or end at a partition pin, on both
+# sides of it. Their clock arrival is reported by level, with the spread from
+# the mean of them all, judged against 5% of the clock period, the share that
+# the sign-off clocks check allows each level's own port registers.
+proc clock_pins_of {pins} {
+  set found {}
+  foreach pin $pins {
+    set instance [get_cells -quiet -of_objects $pin]
+    if {$instance eq ""} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $instance -filter "direction==input"] {
+      if {[regexp {/(CLK|clk)$} [get_full_name $clock_pin]]} {
+        dict set found [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+if {$clocks eq "propagated" && $mode eq "func"} {
+  set port_clock_pins {}
+  dict for {name master} $partitions {
+    set boundary {}
+    foreach pin [get_pins $name/*] {
+      if {![regexp {/(clk_\w+|scan_\w+|test_mode)$} [get_full_name $pin]]} {
+        lappend boundary $pin
+      }
+    }
+    foreach path_end [find_timing_paths -through $boundary -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      foreach end [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        if {[$end is_top_level_port]} {
+          continue
+        }
+        foreach clock_pin [clock_pins_of [list $end]] {
+          dict set port_clock_pins $clock_pin 1
+        }
+      }
+    }
+  }
+  set by_level {}
+  set all {}
+  foreach clock_pin [dict keys $port_clock_pins] {
+    set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} {
+      continue
+    }
+    set level top
+    regexp {^(u_tx|u_bank\d)/} $clock_pin -> level
+    dict lappend by_level $level $arrival
+    lappend all $arrival
+  }
+  if {[llength $all] == 0} {
+    item "port clock/$corner" 0 "no clocked register found at a partition pin"
+  } else {
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set period [get_property [get_clocks clk_core] period]
+    set allowed [expr {0.05 * $period}]
+    foreach level [lsort [dict keys $by_level]] {
+      set values [dict get $by_level $level]
+      set level_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      puts [format "     %-8s %5d port registers, arrival %.1f to %.1f ps, mean %.1f ps (%+.1f ps from the mean of all)" \
+        $level [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        $level_mean [expr {$level_mean - $mean}]]
+    }
+    set low [expr {[tcl::mathfunc::min {*}$all] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$all] - $mean}]
+    item "port clock/$corner" [expr {-$low <= $allowed && $high <= $allowed}] \
+      "[llength $all] port registers of all levels at a mean clock arrival of [format %.1f $mean] ps,\
+      [picoseconds $low] to [picoseconds $high] ps from it (skew [format %.1f [expr {$high - $low}]] ps),\
+      against +/-[format %.1f $allowed] ps"
+  }
+}
+
 # PATHS ACROSS PARTITION BOUNDARIES
 # The top's own sign-off sees each partition as its abstract, so the paths
 # through a partition's pins are timed here from register to register.

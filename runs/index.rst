@@ -58,3 +58,43 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not run
      - not run
      - 2,632 own cells
+   * - route_tru_bank (rebuild, sign-off)
+     - tru_bank
+     - 4aaa612
+     - GDS and sign-off (SIGNOFF PASS)
+     - +71.4
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,956 (1,756 cells)
+   * - route_tru_tx (rebuild, sign-off)
+     - tru_tx
+     - 4aaa612
+     - GDS and sign-off (SIGNOFF PASS)
+     - +73.7
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 4,256 (3,741 cells)
+   * - route_tru_top, first tree (rebuild)
+     - tru_top
+     - 386a8c3
+     - global route, stopped (not converging)
+     - -113.8 (sign-off reading of the tree)
+     - not recorded
+     - +62.9 (FF, flow report)
+     - over 100 passes, not converging
+     - not run
+     - 3,109 own cells
+   * - route_tru_top, second tree (rebuild)
+     - tru_top
+     - 34fd0ca
+     - global route
+     - -104.4 (flow report of the tree)
+     - -611.6 (flow report)
+     - +62.9 (FF, flow report)
+     - 468 after 30 passes
+     - not run
+     - 3,109 own cells

@@ -12,7 +12,7 @@ RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change need
 
 ## Targets and results
 
-Partition figures are from the sign-off runs of the rebuild at commit 4aaa612 (RTL e123eed; runs/route_tru_bank.rst, runs/route_tru_tx.rst), top figures from the run at commit 34fd0ca (runs/route_tru_top.rst), and bench, coverage and mutant figures from the same sign-off runs. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Partition figures are from the sign-off runs of the rebuild at commit 4aaa612 (RTL e123eed; runs/route_tru_bank.rst, runs/route_tru_tx.rst), top figures from the run at commit 34fd0ca (runs/route_tru_top.rst), and bench figures from the same sign-off runs. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -30,9 +30,9 @@ Partition figures are from the sign-off runs of the rebuild at commit 4aaa612 (R
 | Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Transmit throughput | 1000 flits per kcycle | 1000 (bench, test=workload) |
 | Release throughput | 500 lines per kcycle | 500 (bench, test=workload) |
-| Tag return | at most 6 cycles | next read with the tag on lp_data 6 cycles after the last beat (bench) |
-| Coverage | 90% of lines and branches | tru_bank 100% / 100%, tru_tx 100% / 98.8% (sign-off runs); top 100% / 99.1% (earlier run, commit 79115cd) |
-| Mutants | 85% of 30, 70% of 20 in control | tru_bank 86.7% / 90%, tru_tx 93.3% / 100%; top 29 of 30 and 19 of 20 (CI) |
+| Tag return | at most 6 cycles | at most 6 cycles from a line's last beat to its tag's next read on lp_data (targets script on the top's bench logs at e123eed: 31 samples in test=banks, 4 with every tag in use in test=workload) |
+| Coverage | 90% of lines and branches | top 100% / 99.2%, tru_tx 100% / 98.8%, tru_bank 100% / 100% (`make ci` in a clean clone of commit 34fd0ca) |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, tru_tx 28 of 30 and 20 of 20, tru_bank 26 of 30 and 18 of 20 (`make ci` in a clean clone of commit 34fd0ca) |
 
 TAGS_PER_BANK is 64, the largest value accepted, because the design at 64 tags is already below the planned 109,000 cells.
 

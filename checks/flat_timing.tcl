@@ -303,14 +303,16 @@ if {$mode eq "func"} {
 # a partition by the insertion delay in its view; only the flat netlists show
 # where the levels' port registers really land. The port registers are the
 # registers and macros whose paths start or end at a partition pin, on both
-# sides of it. Their clock arrival is reported by level, with the spread from
+# sides of it, clock gates aside. Their clock arrival is reported by level, with the spread from
 # the mean of them all, judged against 5% of the clock period, the share that
 # the sign-off clocks check allows each level's own port registers.
 proc clock_pins_of {pins} {
   set found {}
   foreach pin $pins {
     set instance [get_cells -quiet -of_objects $pin]
-    if {$instance eq ""} {
+    # A clock gate's enable is timed against its clock pin, which sits
+    # earlier in the tree than any register's: it is no port register.
+    if {$instance eq "" || [string match ICG* [get_property $instance ref_name]]} {
       continue
     }
     foreach clock_pin [get_pins -quiet -of_objects $instance -filter "direction==input"] {
@@ -345,7 +347,16 @@ if {$clocks eq "propagated" && $mode eq "func"} {
   }
   set by_level {}
   set all {}
+  set other_clock 0
+  set named {}
   foreach clock_pin [dict keys $port_clock_pins] {
+    # clk_core's registers alone: clk_cfg's are balanced to its mean at the
+    # top's root, and judged apart by each level's own run.
+    set names [lmap clock [get_property [get_pins $clock_pin] clocks] {get_name $clock}]
+    if {"clk_core" ni $names} {
+      incr other_clock
+      continue
+    }
     set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e20} {
       continue
@@ -354,6 +365,7 @@ if {$clocks eq "propagated" && $mode eq "func"} {
     regexp {^(u_tx|u_bank\d)/} $clock_pin -> level
     dict lappend by_level $level $arrival
     lappend all $arrival
+    lappend named [list $clock_pin $arrival]
   }
   if {[llength $all] == 0} {
     item "port clock/$corner" 0 "no clocked register found at a partition pin"
@@ -368,12 +380,16 @@ if {$clocks eq "propagated" && $mode eq "func"} {
         $level [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         $level_mean [expr {$level_mean - $mean}]]
     }
+    set named [lsort -real -index 1 $named]
+    foreach entry [concat [lrange $named 0 2] [lrange $named end-2 end]] {
+      puts [format "     %+7.1f ps  %s" [expr {[lindex $entry 1] - $mean}] [lindex $entry 0]]
+    }
     set low [expr {[tcl::mathfunc::min {*}$all] - $mean}]
     set high [expr {[tcl::mathfunc::max {*}$all] - $mean}]
     item "port clock/$corner" [expr {-$low <= $allowed && $high <= $allowed}] \
       "[llength $all] port registers of all levels at a mean clock arrival of [format %.1f $mean] ps,\
       [picoseconds $low] to [picoseconds $high] ps from it (skew [format %.1f [expr {$high - $low}]] ps),\
-      against +/-[format %.1f $allowed] ps"
+      against +/-[format %.1f $allowed] ps; $other_clock registers of other clocks left out"
   }
 }
 

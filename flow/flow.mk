@@ -230,7 +230,7 @@ run-cts-tru_top:
 # The bands are judged here, on the congestion report and map, before
 # detailed routing starts.
 grt-tru_top: cts-tru_top
-	@$(call stage,tru_top,grt)
+	@$(call stage,tru_top,grt,flow/tru_top/channel_buffers.tcl)
 
 run-grt-tru_top:
 	$(call orfs,tru_top) do-5_1_grt

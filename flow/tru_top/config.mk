@@ -63,8 +63,18 @@ export HOLD_SLACK_MARGIN = 15
 # by the global router whatever the number of passes; the detailed router,
 # which sees the real obstructions, routes them, so congestion is reported and
 # does not stop the flow.
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/channel_buffers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair is not run again on global route parasitics: the tree stage has
+# repaired design and timing at both corners, and on the top's global route
+# repair_design had worked through half of its 21,000 nets after more than
+# 40 minutes. What is left is repaired by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair is left to the detailed route stage: at global routing,
+# on the top's congested route, it found no violation and then left the
+# design without global routes (EST-0005 at the next parasitics estimate).
+# The platform has no diode cell.
+export SKIP_ANTENNA_REPAIR = 1
 
 # FINISH
 # The partitions' GDS come from their copies beside the views. The fakeram and

@@ -266,8 +266,9 @@ foreach {side check} {max setup min hold} {
 
 # ORDERED HEAD ADVANCE
 # The head pointer, through the done flags and the pop, to the next pointer is
-# a loop that must close in one cycle of clk_core. A required time beyond one
-# and a half periods would mean an exception has made it a multicycle path.
+# a loop that must close in one cycle of clk_core. The capture cycle is the
+# required time less the capture clock's network delay; beyond one and a half
+# periods, an exception has made it a multicycle path.
 if {$mode eq "func"} {
   set starts {}
   set ends {}
@@ -290,9 +291,12 @@ if {$mode eq "func"} {
     set worst [get_property $path_end slack]
     set period [get_property [get_clocks clk_core] period]
     set required [sta::time_sta_ui [$path_end data_required_time]]
+    set capture_delay [sta::time_sta_ui [$path_end target_clk_delay]]
+    set cycle [expr {$required - $capture_delay}]
     set cells [llength [lsearch -all -regexp [lmap pin [[$path_end path] pins] {get_property $pin direction}] output]]
-    item "head advance/$mode/$corner" [expr {$worst >= 0 && $required < 1.5 * $period}] \
-      "worst [picoseconds $worst] ps against a required time of [format %.1f $required] ps in a\
+    item "head advance/$mode/$corner" [expr {$worst >= 0 && $cycle < 1.5 * $period}] \
+      "worst [picoseconds $worst] ps against a required time of [format %.1f $required] ps\
+      ([format %.1f $cycle] ps after the capture clock's [format %.1f $capture_delay] ps) in a\
       [format %.0f $period] ps cycle, $cells cell outputs,\
       [get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
   }

@@ -98,3 +98,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 468 after 30 passes
      - not run
      - 3,109 own cells
+   * - route_tru_top, to GDS and sign-off
+     - tru_top
+     - ef5375a (sign-off at f8ad308)
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -1,883.6
+     - -185,200 (558 endpoints)
+     - -271.3 (FF)
+     - 468 after 30 passes; 13 router markers after detailed routing
+     - 6 (M6.AUX.3)
+     - 2,953 own cells (sign-off)

@@ -224,14 +224,205 @@ Global routing then ended after its 30 passes in 22 minutes, with overflow::
 
 The global route is told to go on with congestion, for the detailed router.
 
-Not run
-~~~~~~~
+Global routing to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing, GDS and the top's sign-off run did not finish within the
-session, so the top has no routed layout picture and no sign-off figures, and
-flat timing and the top's scan shift simulation, which read the top's final
-netlist, were not run on it. What closure has to fix, from this run: the
-reset synchronizers' clock slew, the congestion at the centre of the south
-band (the link receive pins, their hold cells and the beat buses), and the
-setup of the link receive inputs, which the two readings of the port budgets
-judge differently.
+At commit ef5375a (this record's third run) the stage ran to its end. On the
+way it stopped twice after the full route, after 24 and 30 minutes:
+
+- the stage's incremental route after power recovery is called without
+  ``-allow_congestion`` and stopped it (``[ERROR GRT-0116] Global routing
+  finished with congestion``); pre_global_route.tcl now gives every later
+  ``global_route`` call of the stage that option;
+- antenna repair found nothing (``Found 0 net violations``) and left the
+  design without global routes (``[ERROR EST-0005] Run global_route before
+  estimating parasitics for global routing``); it is skipped at the top
+  (SKIP_ANTENNA_REPAIR), and the detailed route stage, which found no antenna
+  violation either, keeps its own.
+
+Repair on global route parasitics (SKIP_INCREMENTAL_REPAIR) is skipped too:
+in the run before, repair_design had worked through half of the 21,000 nets
+after more than 40 minutes. That was a mistake for this placement, as the
+timing below shows: it leaves the detours of the global route unrepaired.
+
+The same stage gives the core reset synchronizer a clock buffer of its own:
+its two flops stand at the west edge 89.5 um from their leaf driver::
+
+    Reset synchronizer u_core_reset_sync: 2 clock pins 89.5 um from clkbuf_leaf_66_clk_core_regs, buffered by u_core_reset_sync_clock_buffer17799 on clknet_leaf_66_clk_core_regs_u_core_reset_sync17794
+
+In the sign-off run's path reports, the clock slew at
+u_core_reset_sync.u_sync.q is now 14.6 ps at SS and 9.9 ps at TT, behind that
+buffer (84.7 ps at TT before, on placement parasitics).
+
+The route took 28.9 minutes on 14 threads (25.7 of them in the 30
+congestion passes) and ended as before, with 468 gcells of overflow. The
+congestion map (runs/tru_top_congestion.png, from the global route database)
+shows both bands crowded over most of their length and darkest between about
+x = 220 and 350 um, over u_bank1 and the channel east of it.
+
+With global route parasitics the flow's timing report read::
+
+    slow     setup WNS -2367.0 ps  TNS -218792.3 ps  failing 443
+    fast     hold  WNS  -379.0 ps  TNS -173325.3 ps  failing 1007
+    slow     mean  901.8 ps, all  785.5 to 1252.1 (skew 466.6), port registers -115.3 to +208.2 of the mean
+    Clock slew at registers, typical: worst 1353.4 ps at u_release_east.out_valid$_SDFF_PN0_/CLK
+
+against a mean of 741.0 ps and a skew of 60.5 ps after the tree on placement
+parasitics. Two causes were read from the database:
+
+- Long detours. The worst setup path is a beat data bit from u_receive to
+  u_bank3: one INVx4 drives a net of 145.0 fF, and the buffer at its end
+  arrives 2,744.5 ps later. The global router can pass over a partition on
+  no layer, and in the full bands such nets go far round.
+- Clock nets across the channels. clknet_leaf_44_clk_core_regs, 82.5 um of
+  half-perimeter, has route guides whose lengths add up to 456 um over all
+  layers: its driver and three port
+  registers of u_snoop sit in the 8.1 um channel between u_bank1 and u_bank2,
+  and its fifth sink is u_release_east.out_valid in the north band.
+  clknet_leaf_42_clk_core_regs carries u_snoop.fab_out_hdr[0] from the same
+  channel, 88 um from its driver in the north band, where cts_repair.tcl had
+  moved it as a port register near the mean. delaynet_19_clk_core runs from
+  the south band to the north band. The tree builder and cts_repair.tcl
+  judge distance with no regard to the partitions between the bands.
+
+Detailed routing, fill and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing went on from that global route, since this pass is to show
+every failure. It took 67 minutes on 14 threads (4,019 s), from 10,930
+violations after the first pass through 2,957, 2,187, 190, 108 and 74 to
+13, where it stayed over its last passes (the 57th was the last to start)::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 10930 violations.
+    ...
+        Completing 100% with 13 violations.
+
+Twelve of the 13 are shorts of two nets, net10497 and
+clknet_3_5_0_clk_core_regs, routed on M6 over u_bank1's east end (x = 317 to
+334 um, y = 81 to 97 um) into the bank's obstruction and the top's VDD and
+VSS straps; the last is a cut spacing on V6 of net10497. Post-route antenna
+repair found nothing. Fill, the final database with its extraction, and the
+GDS merge with the partitions' GDS followed (``make gds-tru_top``).
+
+The flow's report on the extracted final database::
+
+    Standard cells 24388 (flops 3546, clock buffers 538, hold cells 2359, other buffers 5223, taps 5494), 3113.6 um2; fill and decap 73099
+    Utilization 71.1% (standard cells and macros over the core)
+    slow     setup WNS -1883.6 ps  TNS -181455.0 ps  failing 385
+    slow     hold  WNS  -237.6 ps  TNS -133380.0 ps  failing 838
+    fast     hold  WNS  -271.3 ps  TNS -146784.9 ps  failing 964
+    slow     mean  858.4 ps, all  764.2 to 1127.4 (skew 363.2), port registers  -93.0 to +187.0 of the mean
+    Clock slew at registers, typical: worst 1050.1 ps at u_release_east.out_valid$_SDFF_PN0_/CLK
+
+The routed layout is runs/tru_top_routed.png.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-tru_top SIGNOFF_RUN_CORES=11`` at commit f8ad308 (this commit's
+configuration), 55 minutes, 50 of them in drc::
+
+    FAIL  routing      3 of 6 items passed, 783 s
+    FAIL  ir           0 of 2 items passed, 1071 s
+            fail drop/VDD: 5.5431 % (at most 2), 38.8 mV at place11196 (337.068, 18.63)
+            fail drop/VSS: 55.494 % (at most 2), 388 mV at place10780 (281.853, 16.2)
+    FAIL  drc          2 of 4 items passed, 2997 s
+            fail gds/cells: 1 cells differ between the GDS and the database: tru_bank is not drawn as in its library
+            fail rule/M6.AUX.3: 6 of 'M6 may not bend' at (544.81, 54.34) in tru_top, (544.91, 54.34) in tru_top, (550.21, 54.34) in tru_top and 3 more; stock blocks have none
+    FAIL  lvs          1 of 3 items passed, 751 s
+            fail gds/cells: 1 cells differ between the GDS and the database: tru_bank is not drawn as in its library
+    FAIL  slack        22 of 42 items passed, 146 s
+            fail setup/func/SS: -1.8836 ns (at least 0), u_receive.beat_data[2]$_DFF_P_/QN to u_bank3/beat_data[2]; 558 of 8651 endpoints miss, by 185.2 ns in all
+            fail hold/func/FF: -0.27128 ns (at least 0), u_bank2/rdata_valid to u_release_east.out_valid$_SDFF_PN0_/D; 963 of 8649 endpoints miss, by 146.8 ns in all
+    FAIL  clocks       11 of 16 items passed, 558 s
+            fail port_skew/func/SS/clk_core: 0.18699 ns (at most 0.04715), u_release_centre.out_data[77]$_DFF_P_/CLK at 1.045, mean 0.8584; 607 of 620 port registers over
+            fail slew/func/TT: 1050.1 ps (at most 60), u_release_east.out_valid$_SDFF_PN0_/CLK; 8 of 3546 pins over
+    FAIL  electrical   1 of 13 items passed, 146 s
+            fail slew/func/SS: 5249 pins over; worst u_release_centre.out_data[64]$_DFF_P_/SE 270.4 ns (at most 0.15), ...
+            fail capacitance/func/SS: 15 pins over; worst place14331/Y 146.9 fF (at most 92.16), place14326/Y 138.7 fF (at most 92.16)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail tru_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL tru_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lock, placement, size, structure, grid, design, crossings, equiv, parasitics,
+corners, macros, coverage, bench, gatesim, exceptions, constrained, sdc,
+power, mutants, rtl and goals passed. Its figures are in runs/signoff.csv.
+
+What each miss comes from, as far as it was read:
+
+- slack, clocks, electrical (capacitance): the detours and the clock nets
+  across the channels above; the worst hold paths are bank read data into
+  the release stages, whose capture clocks are now late.
+- electrical (slew): the top's scan_en port drives 3,568 pins with no buffer;
+  in tru_tx's placed timing report, the worst scan enable paths pass through
+  four buffers. The partitions' SDC has a flow mode, its default, that leaves
+  scan_en free; the top's defaults to func, which holds scan_en at 0 by case
+  analysis. On the top's global placement (3_3_place_gp.odb), repair_design
+  as the place stage runs it inserted 146 buffers in 101 nets and left the
+  3,568 pins on scan_en; with the case analysis on scan_en and test_mode
+  taken off first, it inserted 842 buffers in 104 nets and left 2 pins on
+  scan_en. The top's SDC needs the partitions' flow mode.
+- ir: the VSS rail at y = 16.2 um, the last row below u_bank1, has M1 and M2
+  followpins along the whole strip and no via to an M5 strap between
+  x = 270 and 295 um, where the M5 straps end at the partitions' grid halo;
+  VDD's rail at y = 15.9 um has its vias. The rest of the band was not
+  inspected.
+- routing: the 12 shorts and the cut spacing that detailed routing left.
+- drc M6.AUX.3: six markers over u_bank3, cause not traced.
+- levels: tru_bank's GDS had been streamed again by its gds stage after
+  the sign-off run that judged it, so no run had judged the file that the
+  top merged. Its sign-off ran again on that file (``make
+  signoff-tru_bank``, SIGNOFF PASS, the same figures in runs/signoff.csv).
+- drc and lvs gds/cells: both partitions' GDS carry a generated via cell
+  named VIA_VIA56_2_2_66_58, with an M6 box 0.648 um tall in tru_bank and
+  0.712 um tall in tru_tx. The top's GDS merge joins same-named cells, so
+  the merged cell holds both boxes (12 shapes against 6 in each partition),
+  and tru_bank's copy is no longer drawn as its own GDS draws it (read with
+  KLayout's Python module from the three GDS files). The partitions' own
+  cells need names of their own before the merge.
+
+After tru_bank's sign-off had run again, ``signoff run signoff/tru_top.toml
+--only lvs,levels,drc -j 10`` on the same layout gave::
+
+    FAIL  lvs          1 of 3 items passed, 515 s
+            fail gds/cells: 1 cells differ between the GDS and the database: tru_bank is not drawn as in its library
+    FAIL  drc          2 of 4 items passed, 2644 s
+            fail gds/cells: 1 cells differ between the GDS and the database: tru_bank is not drawn as in its library
+            fail rule/M6.AUX.3: 6 of 'M6 may not bend' at (544.81, 54.34) in tru_top, (544.91, 54.34) in tru_top, (550.21, 54.34) in tru_top and 3 more; stock blocks have none
+    PASS  levels       2 of 2 items passed, 0 s
+
+so levels is met, and lvs and drc stay open for the merged via cell and the
+M6 markers (signoff/pending).
+
+Own checks on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-tru_top`` on the three levels' final netlists passed::
+
+    SCAN SHIFT PASS tru_top: 24 chains, 2354 shifts
+
+``make flat-timing`` (each level's final netlist and extracted SPEF, every
+bank copy by -path) failed in both modes at SS and FF, with these figures in
+functional mode::
+
+    FAIL setup/func/SS: WNS -2383.8 ps, TNS -230661.6 ps
+    FAIL hold/func/SS: WNS -254.8 ps, TNS -142905.9 ps
+    PASS head advance/func/SS: worst +82.1 ps against a required time of 1715.2 ps (982.9 ps after the capture clock's 732.3 ps) in a 943 ps cycle, 43 cell outputs
+    FAIL port clock/SS: 2913 port registers of all levels at a mean clock arrival of 890.4 ps, -82.5 to +304.7 ps from it (skew 387.2 ps), against +/-47.2 ps
+    FAIL setup/func/FF: WNS -1618.1 ps, TNS -120582.7 ps
+    FAIL hold/func/FF: WNS -276.4 ps, TNS -152059.6 ps
+    FAIL port clock/FF: 2909 port registers of all levels at a mean clock arrival of 580.2 ps, -67.8 to +325.7 ps from it (skew 393.5 ps), against +/-47.2 ps
+
+In shift mode setup passes (+4,571.8 ps at SS) and hold fails as in
+functional mode. The worst setup path flat runs into u_bank1 (-2,383.8 ps,
+against -1,883.6 ps at the top's own run, which times the banks by their
+views). The first flat run had failed the head advance on this same path;
+its rule counted the capture clock's latency into the cycle, and commit
+989aa25 takes it out (a two-cycle exception added to the SDC now fails it at
+1,925.9 ps).
+
+``make targets`` failed on tru_tx's utilization (58.9%) and on the top's IR
+drop (55.49%, and 56.18% and 56.43% with tru_tx's and tru_bank's own); the
+channels (8.10 to 8.11 um), the top's SLVT share (7.4%), the tag return (at
+most 6 cycles) and the head advance passed.

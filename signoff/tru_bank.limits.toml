@@ -26,3 +26,7 @@ top_layer = "M6"
 [power.macro_mw]
 fakeram7_64x256 = 3.0
 fakeram7_64x28 = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 9750.0

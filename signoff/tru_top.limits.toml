@@ -85,3 +85,7 @@ min = 1000
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 84000.0

@@ -26,3 +26,7 @@ top_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 1.5
 fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 7800.0

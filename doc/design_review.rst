@@ -7,6 +7,9 @@ They worked concrete cases through it and reported only faults that they could
 show.
 A second reading of the plan and the requirements added the cases R2-1 to
 R2-6.
+After the first full build the floorplan and clocking of the plan changed, and
+the changed plan was read again by one reviewer who had only the requirements
+and the changed plan (FR-1 to FR-3, under Floorplan and clock change).
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 Bench runs are named by their plusargs.
@@ -92,7 +95,8 @@ Bench runs are named by their plusargs.
      - With the release mux at the centre, the band over bank 1 carried two
        release buses, about 640 wires against about 390 tracks.
      - high
-     - A release mux tree and 16 um bands.
+     - A release mux tree and 16 um bands, widened to 22.95 um by the
+       floorplan change (FR-1).
      - global route of the top with no overflow, congestion map in runs/
    * - DR-11 tag return
      - Three band stages and T's port register made the tag return seven
@@ -160,3 +164,68 @@ Bench runs are named by their plusargs.
      - A drop sets a sticky error, holds lp_state_req at reset and stops every
        transfer until the next core reset.
      - test=link_drop
+
+Floorplan and clock change
+--------------------------
+
+The first full build (the partitions at commit 4aaa612, the top at commit
+ef5375a) had 16.2 um bands about 70% full of long nets, and global routing
+overflowed in both of them.
+The top's clock insertion was 741 ps at SS after the tree and 858 ps on the
+routed database, and the top needed 2,359 hold cells.
+The plan then changed to wider bands, shorter and wider partitions, a designed
+clock distribution and a hold budget.
+One reviewer who had only the requirements and the changed plan read it again
+and reported the cases below.
+Where a test or run that covers a case has not been made yet, the last column
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 8 27 20
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1 strip size
+     - Reshaped to 81 um at the same 45,910 um2, the partitions gave a die of
+       about 618 x 129 um, a ratio of 4.79 to 1. The plan reached 643 um only
+       by making T larger, at 48% utilization, which left 0.8 um a band under
+       the strip's die-area limit.
+     - medium
+     - Partitions 78.84 um tall (292 rows) at the first build's core areas, a
+       bank 121.5 um and T 97.2 um wide, bands of 22.95 um (85 rows) and
+       channels of 8.1 um. The strip is 633.96 x 126.9 um (80,450 um2, 5.0 to
+       1), inside the die-area limits of 9,750, 7,800 and 84,000 um2.
+     - floorplan check of the outline, its ratio, the channels and the rows,
+       and sign-off's die_area_um2 goal at every level. Both are still to be
+       run on the new outline.
+   * - FR-2 hold budget
+     - Five buffers on each of the 264 inputs of both 64x256 make 2,640 BUFx2
+       in a bank, 10.9% of its cell area before any port path is repaired.
+       With A's hold margin cut to the correlation between the flow and
+       sign-off, about a third of the repaired endpoints keep less than 5 ps
+       and fail in B, whose fixes must fit in 3% of the instances together
+       with the slew fixes.
+     - high
+     - Hold cells are budgeted as a count at each level. The SRAM pin edges
+       leave room for about two buffers an input, and A repairs hold with a
+       15 ps margin, so that B's extra 5 ps leaves few endpoints to fix.
+     - targets script's count of hold cells and their share of cell area at
+       each level, in A and after B's ECO, and B's count of touched instances
+       against 3%. Still to be run, on a build of the new floorplan and on
+       B's ECO.
+   * - FR-3 insertion aim
+     - Equal-delay taps make every register as late as the farthest tap, about
+       560 um from the west pin. At the plan's own wire speed the trunk takes
+       400 to 475 ps to get there, and with partition trees of 250 ps the
+       insertion is 650 to 725 ps, so the plan's aim of 500 ps could not be
+       met.
+     - medium
+     - The aim is set from a timing of the trunk alone on the new floorplan,
+       and the partitions' trees are shortened if the trunk takes more than
+       about 250 ps.
+     - a run of the trunk alone, with its insertion at SS and FF, recorded in
+       runs/. Still to be made.

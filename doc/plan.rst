@@ -37,7 +37,11 @@ Targets
    * - SLVT share
      - at most 35% of cells at each level
    * - Utilization
-     - 53% in each partition
+     - 53% in each partition, standard cells and macros over the core area
+       at placement
+   * - Die area
+     - at most 9,750 um2 for tru_bank, 7,800 um2 for tru_tx and 84,000 um2
+       for tru_top
    * - Channels between partitions
      - at most 12 um
    * - Routing layers
@@ -61,38 +65,59 @@ Levels
 
    * - Level
      - Instances
-     - Planned cells
+     - First estimate
+     - Synthesized
+     - In layout
      - Macros
    * - tru_tx (partition T)
      - u_tx
      - 21,000
+     - 19,282
+     - 22,505
      - fakeregfile_128x64 (request queues), fakeregfile_64x64 (snoop
        response queue)
    * - tru_bank (partition R)
      - u_bank0 to u_bank3
      - 19,000 each
+     - 9,057 each
+     - 11,602 each
      - two fakeram7_64x256 (line halves), one fakeram7_64x28 (requester and
        class)
    * - tru_top
      - top
      - 12,000
+     - 11,434
+     - 24,388
      - none of its own
+   * - All levels
+     -
+     - 109,000
+     - 66,944
+     - 93,301
+     - 14
 
 The sizing parameter is TAGS_PER_BANK in tru_pkg, planned at 64 and accepted
 from 48 to 64.
-The first synthesis at 64 tags gave 9,107 cells for tru_bank, 19,282 for
-tru_tx and 11,428 for the top's own logic, and placement 11,085, 20,884 and
-21,315 (the top's count includes 5,494 tap cells along the bands), about
-86,500 cells in all before the clock trees and hold repair.
-The banks come out at about half of their planned size, because their per-tag
-state is small beside the SRAMs.
-Fewer tags would move the total further from the planned 109,000, so
-TAGS_PER_BANK stays at 64, and no logic is added to reach a size.
-The placement runs are in runs/ (place_tru_bank, place_tru_tx and
-place_tru_top).
 It is a package constant, so the partitions are instantiated without parameter
 overrides and every bank is the same hardened block.
 Tags are {bank[1:0], index[5:0]}.
+
+Our first estimate was 109,000 cells.
+At 64 tags per bank, the largest value accepted, synthesis gives about 67,000
+cells, and the layout about 93,000 with taps, clock trees and hold cells (fill
+left out).
+The partitions' counts come from their sign-off runs of the rebuild at commit
+4aaa612, and the top's from its layout built at commit ef5375a.
+The bank estimate was high because a bank keeps its lines in the SRAMs, and
+its per-tag state in flops is small (two beat flags, the ordered and completed
+flags and a 12-bit partial address a tag).
+T and the top came out close to their estimates.
+The planned size is corrected to these figures, and no logic is added to
+reach the first estimate.
+The locked sign-off limits still carry planned cell counts of 42,000 for
+tru_tx, 38,000 for tru_bank and 24,000 for tru_top, twice each level's first
+estimate.
+The size check uses them as a ceiling, not as a target.
 
 Data flow
 ---------
@@ -153,9 +178,9 @@ cycles and never holds more than two.
 Tag return.
 Cycle 0 has a line's last beat in the fab_rdata register, in the middle of
 the north band.
-The tag crosses about 280 um of the north band to T with one register stage
-(about 200 ps for a buffered M4 or M6 wire at SS), and is held in T's input
-register in cycle 2.
+The tag crosses about 300 um of the north band to T with one register stage
+(at most about 250 ps for a buffered M4 or M6 wire at SS), and is held in T's
+input register in cycle 2.
 The free map shows it in cycle 3 and T can allocate it in cycle 4, two cycles
 inside the limit of six.
 
@@ -178,32 +203,77 @@ written back in the same cycle.
 A 64-to-1 mux and a 6-bit increment are about eight gate levels, well inside a
 cycle, and the loop stays in one place beside the release mux.
 
-North band tracks.
-The band is 16 um tall, which gives about 333 M4 tracks at 48 nm and about
-250 M6 tracks at 64 nm, less the M6 straps.
-At any point it carries one 256-bit release bus with its requester, half and
-valid (284 wires), because the mux tree merges bank 0 into bank 1 above bank 1
-and bank 3 into bank 2 above bank 2, and about 130 other wires (notices,
-release commands, offers, done notices, snoop holds and the tag return).
-That is about 415 wires against about 560 tracks.
+Band width.
+Partitions route only up to M6 and M7 runs vertically, so every long
+east-west wire of the top runs in one of the two bands, on M4 (48 nm pitch)
+and M6 (64 nm pitch).
+At any point the north band carries one 256-bit release bus with its
+requester, half and valid (284 wires), because the mux tree merges bank 0 into
+bank 1 above bank 1 and bank 3 into bank 2 above bank 2, and about 130 other
+wires (notices, release commands, offers, done notices, snoop holds and the
+tag return).
+The south band carries the receive bus with its tag, half, valid and search
+(about 280 wires) east and west from the pins in the middle, and the sideband
+to T (about 15 wires).
 
-South band tracks.
-The receive bus, tag, half, valid and search (about 280 wires) run east and
-west from the pins in the middle, and the sideband to T (about 15 wires) runs
-west, against the same track count.
+The first build had bands of 16.2 um, about 560 M4 and M6 tracks after the M6
+straps.
+On its placement the north band carried up to about 390 long nets at a point,
+70% of the tracks, before the top's own logic took its share.
+Global routing overflowed in the centre of both bands (468 gcells at commit
+ef5375a), the beat buses went far round, and the top missed setup by
+1,883.6 ps at sign-off (run record tru_top from placement to GDS).
+A band that also holds logic should be at most about half full of long nets.
+At 22.95 um (85 rows) a band has about 478 M4 and 358 M6 tracks, about 800
+after the straps, and 390 long nets fill 49% of them.
+This width is to be confirmed by a global route of the top with the present
+partitions before the partitions are rebuilt in the new shape.
 
-Partition size.
-The first estimate was 0.12 um2 a cell at 53% utilization, which gave T about
-67 x 86 um and each bank about 120 x 86 um.
+Partition and strip size.
+The first estimate was 0.12 um2 a cell at 53% utilization.
 The first synthesis fixed the outlines instead.
-Every partition is 86.4 um tall (312 rows).
-A bank holds 3,105 um2 of SRAMs and about 1,580 um2 of placed cells, so at 53%
-it is 110.7 um wide.
-T holds 515 um2 of regfiles and about 3,340 um2 of placed cells, so it is
-88.56 um wide.
-With channels of about 8.1 to 8.6 um and the two 16 um bands, the top is
-582.66 x 120.96 um, a ratio of 4.8 to 1.
-The outline becomes a limit at RTL freeze.
+In the first build every partition was 86.4 um tall, a bank 110.7 um wide and
+T 88.56 um wide, which put the placed cells and macros at about 53% of a core
+1.08 um inside the die (52.2% in the bank's placement run).
+To keep the 5:1 outline with the taller bands, the partitions become shorter
+and wider at the same core areas.
+At 78.84 um (292 rows) and with the same margin, the core is 76.68 um tall.
+A bank then needs a core 119.24 um wide for its 9,143 um2, so it is 121.5 um
+wide (2,250 sites), and T needs 94.92 um for its 7,278 um2, so it is 97.2 um
+wide (1,800 sites).
+The strip has a margin of 1.08 um at each end, six channels of 8.1 um (west of
+T, between the partitions and east of bank 3), T and four banks, so it is
+633.96 um long.
+It is 126.9 um tall (the margins, two bands and a partition), which gives
+80,450 um2 and a ratio of 5.0 to 1.
+
+At RTL freeze the die areas became the specification's limits (Targets), with
+2% for rounding to rows and sites over what 53% at placement gives.
+The outlines above are inside them (9,579 um2 for a bank, 7,663 um2 for T),
+and the strip has about 3,550 um2 (4.4%) to spare.
+
+Hold budget.
+Stepping B keeps hold cells within 10% of cell area and may touch at most 3%
+of the instances of a level, so A's hold cells must stay well under 10% of
+cell area, and A must leave few endpoints that B's extra 5 ps of hold
+uncertainty breaks.
+We therefore budget hold cells as a count at each level, and the targets
+script reports that count and its share of cell area, in A and after B's ECO.
+
+- Every SRAM input needs about 50 ps of hold at each corner, and the SRAM pin
+  edges leave room for about two buffers an input.
+  Two BUFx2 (0.073 um2 each) on each of the 264 inputs of both 64x256 make
+  1,056 cells in a bank, about 77 um2 or 4.4% of the bank's 1,756 um2 of cell
+  area at commit 4aaa612, where five would make about 11%.
+- A's hold repair keeps a margin of 15 ps, 10 ps over A's uncertainty, so an
+  endpoint repaired in A keeps about 10 ps in B, less the difference between
+  the flow's reading and sign-off's.
+  The partitions signed off with +12.4 ps (tru_bank) and +11.8 ps (tru_tx) at
+  FF.
+- At the top (2,359 hold cells at commit ef5375a) the 5% derates on the whole
+  clock insertion were most of the hold that the port inputs needed at FF, so
+  the shorter insertion of the designed clock distribution is part of the
+  budget.
 
 Clocks, resets and modes
 ------------------------
@@ -227,6 +297,33 @@ Configuration values cross to clk_core, and status crosses to clk_cfg, as
 ordinary timed paths.
 The partitions have only clk_core.
 
+Clock distribution.
+The top's clock is a distribution of our own, not the stock tree alone.
+clk_core enters at the west pin and runs east along the north band as a trunk
+of large clock buffers, on a wide, double-spaced routing rule.
+The trunk has taps at equal delay to each partition's clock pin, on the
+partition's north edge, and to a local tree for each band segment between two
+channels.
+No leaf net crosses a channel or joins the two bands.
+Each local tree is as long as a partition's own tree, so the top's registers
+and the partitions' registers see the same arrival.
+
+In the first build the stock tree put the top's registers at a mean of 741 ps
+at SS after the tree and 858 ps on the routed database (commit ef5375a), and
+the partitions' own trees took 252 ps (tru_bank) and 255 ps (tru_tx) at SS.
+The 5% derates act on the whole insertion at both ends of a port path, with
+no common path to credit, so at that insertion they are most of the hold that
+the port paths need and most of the spread at the port registers.
+The insertion must come well below the first build's.
+Equal-delay taps make every register as late as the farthest tap, bank 3's
+clock pin about 560 um from the west pin.
+The insertion aim is therefore set from a timing of the trunk alone on the
+new floorplan, at SS and FF, and if the trunk takes more than about 250 ps
+the partitions' trees are shortened.
+The aim is to be filled in from that run, which has not been made yet.
+Until then the plan holds only the first build's figures above and the aim to
+come well below them.
+
 rst_core_n and rst_cfg_n are asynchronous active-low inputs.
 Each is deasserted through a two-flop synchronizer in the top, and all other
 flops are reset synchronously.
@@ -245,12 +342,12 @@ Floorplan
 ---------
 
 The block is a 5:1 strip between the die-to-die adapter (south) and the
-coherent mesh (north), about 600 um by 120 um.
+coherent mesh (north), 633.96 um by 126.9 um.
 The partitions stand in one row, T at the west end and banks 0 to 3 eastward,
-with channels of 8 um.
-A top-level band of 16 um runs along each long edge.
-Partitions route up to M6 and M7 runs vertically, so the top's long east-west
-buses run in the bands.
+all 78.84 um tall, with channels of 8.1 um (the limit is 12 um).
+A top-level band of 22.95 um runs along each long edge and carries the top's
+long east-west buses.
+The sizes are derived under Sizes and margins.
 
 .. code-block:: text
 
@@ -265,8 +362,8 @@ buses run in the bands.
     south pins: lp_* (under T)                    pl_* (centre)
     west: axi_*, clk_core, clk_cfg, rst_*, scan_*
 
-The receive pins and the release port sit between banks 1 and 2, so no bank
-is more than about 190 um from them.
+The receive pins and the release port sit between banks 1 and 2, so no bank's
+centre is more than about 195 um from them.
 In T the two regfiles stand against the west edge with their pins facing
 east, and the packer and output FIFO sit by the south edge, above the lp_*
 pins.
@@ -275,7 +372,7 @@ column, with write data entering from the south and release data leaving
 north.
 Their pins lie on one edge in M4 with rd_out lowest, so the eastern macro is
 placed MX and the western one R180, which puts rd_out at the north end of both.
-Their pin edges keep room for about five hold buffers an input.
+Their pin edges keep room for about two hold buffers an input (Hold budget).
 
 Power
 -----
@@ -283,9 +380,11 @@ Power
 Partitions have M1 and M2 rails, M5 and M6 straps, and supply pins on M6.
 The top adds M7 straps over the whole strip, landing on the partitions' M6
 pins, and M6 straps in the bands.
-Static IR drop is shared as 1.0% in each partition and 2.0% at the top.
+The drops of the levels add, so the 3% limit on static IR drop is shared as
+1.0% in each partition and 2.0% at the top.
 The top's drop is judged with the chip grid's feed points on the M7 straps,
-not with every strap as a source.
+not with every strap as a source, since a grid fed from every strap shows
+little of its drop.
 Each SRAM instance adds its power from the requirements: 3 mW for a 64x256,
 0.5 mW for the 64x28 and 1.5 mW for each regfile.
 

@@ -8,8 +8,9 @@ show.
 A second reading of the plan and the requirements added the cases R2-1 to
 R2-6.
 After the first full build the floorplan and clocking of the plan changed, and
-the changed plan was read again by one reviewer who had only the requirements
-and the changed plan (FR-1 to FR-3, under Floorplan and clock change).
+the changed plan was read again by two reviewers, one after the other, who
+had only the requirements and the changed plan (FR-1 to FR-9, under
+Floorplan and clock change).
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 Bench runs are named by their plusargs.
@@ -175,8 +176,9 @@ The top's clock insertion was 741 ps at SS after the tree and 858 ps on the
 routed database, and the top needed 2,359 hold cells.
 The plan then changed to wider bands, shorter and wider partitions, a designed
 clock distribution and a hold budget.
-One reviewer who had only the requirements and the changed plan read it again
-and reported the cases below.
+Two reviewers who had only the requirements and the changed plan read it
+again, one after the other, and reported the cases below (FR-1 to FR-3 and
+FR-4 to FR-9).
 Where a test or run that covers a case has not been made yet, the last column
 says so.
 
@@ -229,3 +231,108 @@ says so.
        about 250 ps.
      - a run of the trunk alone, with its insertion at SS and FF, recorded in
        runs/. Still to be made.
+   * - FR-4 south band taps
+     - The trunk runs in the north band and no leaf net may join the bands,
+       so each south band segment needs its own branch across the partition
+       row, about 102 um (half of each band and a partition). The farthest tap
+       is then the south segment under bank 3, about 666 um from the west pin,
+       not bank 3's clock pin at 560 um. At the plan's figure for a buffered
+       wire at SS (250 ps for 300 um) the trunk takes about 555 ps, so with
+       any partition tree the insertion stays near the first build's 741 ps.
+       Even at half that speed the trunk passes the 250 ps point at which the
+       partitions' trees must be shortened, and those trees are built in the
+       partition rebuild, which the plan starts after the band route only.
+     - medium
+     - Split clk_core at the west end into a north and a south trunk, each in
+       its own band, so the farthest tap is about 615 um with the pin at
+       mid-height. Time both trunks before the partitions are rebuilt and give
+       the partitions' tree target with the rebuild. Over 615 um the 250 ps
+       point needs about 0.4 ps/um, which sets the trunk's buffer spacing and
+       wire rule.
+     - the run of the trunk alone (FR-3), extended to the south trunk, with
+       the insertion at SS and FF and the partitions' tree target recorded in
+       runs/ before the rebuild. Still to be made.
+   * - FR-5 clk_cfg skew
+     - The plan gives clk_cfg no distribution, only a pin beside clk_core.
+       Every clk_core register is at the trunk's delay plus a tree as long as
+       a partition's, at least about 500 ps at SS with the trunk at its 250 ps
+       point and the 252 ps trees. A stock tree for the few clk_cfg registers
+       near the west pin is of the order of 100 ps, so the synchronous pair is
+       about 400 ps apart at the crossing registers. Each configuration bit
+       into clk_core then needs that skew, less its path delay, as added hold
+       delay at both corners (tens of hold cells a bit, and B adds 5 ps to
+       each). Status into clk_cfg loses the same 400 ps from its 943 ps
+       between a clk_core edge and the next clk_cfg edge.
+     - high
+     - Give clk_cfg a tree with the insertion of the clk_core local tree of
+       the band segment that holds the crossing registers, fed through a delay
+       matched to that segment's trunk tap, and keep every configuration and
+       status crossing in that segment. State the allowed skew of the pair at
+       the crossing registers (for example 20 ps at SS and FF) and check it.
+     - sign-off setup and hold of the paths between clk_cfg and clk_core at
+       SS and FF, with the pair's skew at the crossing registers and the count
+       of hold cells on those paths. Still to be run.
+   * - FR-6 B slew fixes
+     - B lowers the max transition from 150 to 100 ps, and its fixes share
+       the 3% touch limit with the hold fixes (FR-2), but the plan budgets
+       only hold. A's repair stops at 150 ps. In a bank the 512 read-data nets
+       of the two 64x256 are driven by macro pins that cannot be resized, so
+       any of them over 100 ps needs an added buffer, and 512 is more than the
+       bank's whole limit of 348 (3% of 11,602). At the top, one buffer on
+       each of the 564 wires of the two band buses (284 and 280) is 77% of its
+       731 (3% of 24,388). The trunk's clock buffers may only be resized in B,
+       so a trunk net over 100 ps that already has the largest clock buffer
+       cannot be fixed at all.
+     - high
+     - Build A to B's transition. The flow's max transition for clock tree
+       synthesis and repair is 100 ps at every level, the trunk is designed
+       to it, and the read-data nets are buffered at the SRAM pin edge in A.
+       A's sign-off limit stays 150 ps, and B's ECO is left with the few nets
+       that the flow and sign-off read differently.
+     - a count of nets over 100 ps at SS on A's routed database at every
+       level, with clock nets listed apart, and B's count of touched instances
+       against 3%. Still to be run.
+   * - FR-7 top cell ceiling
+     - The top's layout count at commit ef5375a, 24,388 cells with taps, clock
+       trees and hold cells, is already 388 over the locked ceiling of 24,000.
+       The changed floorplan adds to it. The bands' row length grows from
+       about 69,600 to 107,400 um (54%), with the taps in proportion, and the
+       designed clock adds a trunk and ten local trees.
+     - medium
+     - Budget the top's layout count by kind against 24,000 before the rebuild
+       (synthesized logic 11,434, taps from the new row length, clock buffers,
+       hold cells and repair buffers), with the repair buffers of the first
+       build's detours as the part that has to come down. If the count stays
+       over, it stands as a pending miss with its figure.
+     - the size check on the top's placed count in the global route run of the
+       new floorplan. Still to be run.
+   * - FR-8 north band count
+     - The plan's own count for the north band at one point is 284 wires of
+       the release bus and about 130 others, 414 in all, but the width is
+       sized on the 390 long nets of the first placement. 414 of about 800
+       tracks is 52%, over the plan's rule of about half, before the trunk's
+       double-spaced tracks.
+     - low
+     - Move about 30 of the other wires, such as the allocation notices, to
+       the south band, which carries about 295 (37%). Otherwise widen both
+       bands to 88 rows (23.76 um, about 829 tracks, 50%). With 286-row
+       partitions the strip then stays 126.9 um tall and is 645.84 um long
+       (5.1 to 1, 81,957 um2), with dies of 9,574 and 7,656 um2, inside every
+       limit if the 64x256 still fits the 75.06 um core.
+     - the planned global route of the top, with the count of long nets at the
+       fullest point of each band. Still to be run.
+   * - FR-9 partition IR sources
+     - The top is judged from the chip's feed points because a grid fed from
+       every strap shows little of its drop, but each partition is judged from
+       its own M6 supply pins. A bank cell midway between two of the top's M7
+       straps is then fed from the M6 right above it in the bank's analysis,
+       while its current runs along half an M7 pitch of M6 from the nearest
+       landing. The top's analysis ends at that landing, so the drop along the
+       partitions' M6 is in neither the 1.0% nor the 2.0%.
+     - medium
+     - Judge each partition with sources only at the landing points of the
+       top's M7 straps on its M6 pins, and state that pitch and the chip's
+       feed points in the plan (Power).
+     - static IR drop of each partition with sources at the landing points,
+       and of the top from the feed points, at the sign-off power figures.
+       Still to be run.

@@ -42,14 +42,16 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
-# The tree builder balances the partitions' clock pins by the insertion delay
-# in their views. Timing is repaired after the tree in cts_repair.tcl, against
-# the SDC read again; TOP_SDC_FILE keeps its path, since the flow unsets
-# SDC_FILE by then.
-# The tree's nets get no non-default rule: with the root nets at double
-# spacing, global routing of the centre of the south band turned one root rule
-# off after another and ran its congestion passes again each time, without
-# end (over 100 passes in 50 minutes).
+# clock_trunk.tcl builds the trunk of clk_core, its equal taps and a root in
+# each band segment, and adds the roots to CTS_ARGS as -clk_nets, so that the
+# tree builder builds only the local trees below them. Timing is repaired
+# after the tree in cts_repair.tcl, against the SDC read again; TOP_SDC_FILE
+# keeps its path, since the flow unsets SDC_FILE by then.
+# The local trees get no non-default rule: with the stock tree's root nets at
+# double spacing, global routing of the centre of the south band turned one
+# root rule off after another and ran its congestion passes again each time,
+# without end (over 100 passes in 50 minutes).
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -70,7 +70,7 @@ signoff: layouts
 	for level in tru_bank tru_tx tru_top; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift flat-timing targets || status=1; \
+	$(MAKE) --no-print-directory -k scan-chains scan-shift flat-timing targets || status=1; \
 	exit $$status
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
@@ -99,7 +99,12 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 FINAL_NETLIST = build/signoff/$(1)/layout/final.v
 FLAT_NETLISTS = $(foreach level,tru_top tru_tx tru_bank,$(call FINAL_NETLIST,$(level)))
 
-.PHONY: scan-shift flat-timing targets $(foreach level,$(LEVELS),scan-shift-$(level))
+.PHONY: scan-chains scan-shift flat-timing targets $(foreach level,$(LEVELS),scan-shift-$(level))
+
+# Flops and wire of every chain at every level, from the final netlists and DEFs.
+scan-chains:
+	python3 checks/scan_chains.py $(FLAT_NETLISTS) \
+	  --placement $(foreach level,tru_top tru_tx tru_bank,build/signoff/$(level)/layout/final.def)
 
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 

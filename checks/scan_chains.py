@@ -10,6 +10,8 @@ REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_TO_OUTPUT_NS = 0.1               # annotated on every scan flop, all else has no delay
 SHOWN = 8                              # offending objects listed for each failed item
+PLAY = 0.05                            # share of the die's long side below which a turn is not counted
+DEF_POINT = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
 
 
 class Report:
@@ -277,6 +279,7 @@ class Chain:
         self.end = None
         self.problem = None
         self.through = []
+        self.path = []                     # ("flop", name) or ("block", name, cell, scan_in, scan_out)
 
 
 class Tracer:
@@ -354,6 +357,7 @@ class Tracer:
                 on_chain.add(target)
                 instance = module.instances[target]
                 chain.flops += 1
+                chain.path.append(("flop", instance.name))
                 output = "QN" if "QN" in instance.connections else "Q"
                 chain.parity ^= output == "QN"
                 net = nets.pins.get((target, output))
@@ -374,6 +378,7 @@ class Tracer:
             chain.inverters += part.inverters
             chain.parity ^= part.parity
             chain.through.append(f"{instance.name}/{pin}->{part.end}")
+            chain.path.append(("block", instance.name, instance.cell, pin, part.end))
             net = nets.pins.get((index, part.end))
             if net is None:
                 chain.problem = f"{instance.name}/{part.end} drives no net"
@@ -388,6 +393,173 @@ class Tracer:
             return f"{module.instances[target].name}/SI"
         index, pin = target
         return f"{module.instances[index].name}/{pin}"
+
+
+# PLACEMENT
+# Chain lengths come from each level's DEF: the Manhattan distances between
+# successive chain elements, from the scan_in pin to the scan_out pin, at cell
+# origins and pin positions. A partition counts at its parent from its scan_in
+# pin to its scan_out pin, and its own chain is added from its own DEF; a block
+# placed in N, S, FN or FS keeps the Manhattan length of its chain. The run
+# along the die's long side counts how often a chain goes from end to end: it
+# adds up the distances between the chain's turns along that side, leaving out
+# turns of less than PLAY of it, which a chain makes between neighbouring flops.
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+class Placement:
+    def __init__(self, path):
+        self.path = path
+        self.design = None
+        self.dbu = None
+        self.die = None
+        self.components = {}               # name: x, y, orientation
+        self.pins = {}                     # name: x, y
+        section = None
+        current = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif section is None and words[0] == "DESIGN":
+                self.design = words[1]
+            elif section is None and words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.dbu = int(words[3])
+            elif section is None and words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                xs, ys = numbers[0::2], numbers[1::2]
+                self.die = (min(xs), min(ys), max(xs), max(ys))
+            elif section is not None:
+                if words[0] == "-":
+                    current = plain(words[1])
+                point = DEF_POINT.search(line)
+                if point and current is not None:
+                    x, y, orientation = int(point[1]), int(point[2]), point[3]
+                    if section == "COMPONENTS":
+                        self.components[current] = (x, y, orientation)
+                    else:
+                        self.pins.setdefault(current, (x, y))
+                if section == "COMPONENTS" and line.rstrip().endswith(";"):
+                    current = None
+        if self.design is None or self.dbu is None or self.die is None:
+            raise ValueError(f"{path} has no DESIGN, UNITS or DIEAREA line")
+
+    def size(self):
+        return self.die[2] - self.die[0], self.die[3] - self.die[1]
+
+    def component(self, name):
+        if name not in self.components:
+            raise ValueError(f"{name} is not placed in {self.path}")
+        return self.components[name][:2]
+
+    def pin(self, name):
+        if name not in self.pins:
+            raise ValueError(f"pin {name} is not placed in {self.path}")
+        return self.pins[name]
+
+    def block_pin(self, name, block, pin):
+        if name not in self.components:
+            raise ValueError(f"{name} is not placed in {self.path}")
+        x, y, orientation = self.components[name]
+        pin_x, pin_y = block.pin(pin)
+        pin_x -= block.die[0]
+        pin_y -= block.die[1]
+        width, height = block.size()
+        if orientation not in ("N", "S", "FN", "FS"):
+            raise ValueError(f"{name} stands in orientation {orientation}, which the trace does not turn")
+        if orientation in ("S", "FN"):
+            pin_x = width - pin_x
+        if orientation in ("S", "FS"):
+            pin_y = height - pin_y
+        return x + pin_x, y + pin_y
+
+
+class Length:
+    def __init__(self):
+        self.wire = 0                      # at this level, in database units
+        self.along = 0                     # run along the die's long side, in database units
+        self.inside = 0.0                  # inside partitions, in um
+
+
+def travel(values, play):
+    """The distance between the turning points of a walk, turns within play left out."""
+    turn = extreme = values[0]
+    direction = 0
+    distance = 0
+    for value in values[1:]:
+        if direction == 0:
+            if abs(value - turn) > play:
+                direction = 1 if value > turn else -1
+                extreme = value
+        elif (value - extreme) * direction > 0:
+            extreme = value
+        elif (extreme - value) * direction > play:
+            distance += abs(extreme - turn)
+            turn = extreme
+            extreme = value
+            direction = -direction
+    return distance + abs(extreme - turn) + abs(values[-1] - extreme)
+
+
+def measure(tracer, placements, module, start, chain):
+    """The wire of a traced chain at its level and inside its partitions."""
+    place = placements[module]
+    width, height = place.size()
+    length = Length()
+    points = [[place.pin(start)]]
+    for element in chain.path:
+        if element[0] == "flop":
+            points[-1].append(place.component(element[1]))
+            continue
+        _, name, cell, scan_in, scan_out = element
+        if cell not in placements:
+            raise ValueError(f"{name} ({cell}) has no DEF")
+        block = placements[cell]
+        points[-1].append(place.block_pin(name, block, scan_in))
+        points.append([place.block_pin(name, block, scan_out)])
+        inner = measure(tracer, placements, cell, scan_in, tracer.traced[cell][0][scan_in])
+        length.inside += inner.wire / block.dbu + inner.inside
+    points[-1].append(place.pin(chain.end))
+    for run in points:
+        for (x0, y0), (x1, y1) in zip(run, run[1:]):
+            length.wire += abs(x1 - x0) + abs(y1 - y0)
+    axis = 0 if width >= height else 1
+    length.along = travel([point[axis] for run in points for point in run], PLAY * max(width, height))
+    return length
+
+
+def report_lengths(report, tracer, placements, order):
+    for module in order:
+        place = placements[module]
+        width, height = place.size()
+        long_side = max(width, height)
+        print(f"level {module}: die {width / place.dbu:.2f} x {height / place.dbu:.2f} um, "
+              f"placement from {place.path}")
+        chains, _ = tracer.trace_module(module)
+        for start, chain in sorted(chains.items(), key=lambda item: chain_index(item[0])):
+            name = f"{module} chain {chain_index(start)} length"
+            expected = start.replace("scan_in", "scan_out")
+            if chain.problem is not None or chain.end != expected:
+                report.item(name, False, f"not traced: {chain.problem or f'ends at {chain.end}'}")
+                continue
+            try:
+                length = measure(tracer, placements, module, start, chain)
+            except ValueError as error:
+                report.item(name, False, str(error))
+                continue
+            wire = length.wire / place.dbu
+            figure = (f"{chain.flops} flops, {wire:.0f} um, "
+                      f"{length.along / long_side:.2f} lengths of the die run along its long side")
+            if chain.through:
+                figure += (f", through {' '.join(chain.through)}, {length.inside:.0f} um inside, "
+                           f"{wire + length.inside:.0f} um in all")
+            report.item(name, True, figure)
 
 
 # SIMULATION INPUTS
@@ -454,14 +626,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlists", nargs="+", type=Path,
                         help="the level's netlist, then the netlists of its partitions")
-    parser.add_argument("--out", type=Path, required=True,
+    parser.add_argument("--out", type=Path,
                         help="folder for the renamed netlists, the SDF and the bench's plusargs")
+    parser.add_argument("--placement", nargs="+", type=Path, default=[],
+                        help="DEF of each level, for the length of every chain")
     args = parser.parse_args()
     report = Report()
 
     try:
         modules = read_netlists(args.netlists)
         top = next(iter(modules))
+        placements = {}
+        for path in args.placement:
+            place = Placement(path)
+            if place.design not in modules:
+                raise ValueError(f"{path} places {place.design}, which no netlist defines")
+            placements[place.design] = place
     except (OSError, ValueError) as error:
         report.item("netlists", False, str(error))
         sys.exit(1)
@@ -497,7 +677,17 @@ def main():
     report.item("flops off the chains", not stray_names,
                 f"{len(stray_names)} flops on no chain, reset synchronizers aside", stray_names)
 
+    # LENGTHS
+    if args.placement:
+        order = [top] + sorted(name for name in placements if name != top)
+        if top not in placements:
+            report.item("lengths", False, f"no DEF of {top} among the placements")
+        else:
+            report_lengths(report, tracer, placements, order)
+
     # SIMULATION INPUTS
+    if args.out is None:
+        sys.exit(1 if report.failed else 0)
     netlist_folder = args.out / "renamed"
     netlist_folder.mkdir(parents=True, exist_ok=True)
     renamed = write_renamed(modules, netlist_folder)

@@ -3,7 +3,7 @@ SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks model model-test lock xcheck clean
+.PHONY: ci ci-function ci-flow ci-early ci-checks model model-test lock xcheck band-tracks clean
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level) floorplan-check-$(level))
 
 # CI
@@ -41,6 +41,10 @@ xcheck:
 
 $(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%:
 	openroad -python -no_splash -exit -threads 4 checks/floorplan_check.py $*
+
+# Long nets across each band of the placed top against the tracks left by the straps.
+band-tracks:
+	openroad -python -no_splash -exit -threads 2 checks/band_tracks.py $(call flow_results,tru_top)/3_place.odb
 
 # MODELS
 model-test:
@@ -132,4 +136,5 @@ flat-timing:
 targets:
 	openroad -python -no_splash -exit -threads 4 checks/targets.py \
 	  $(foreach level,$(LEVELS),--odb $(level)=build/signoff/$(level)/layout/final.odb --report $(level)=build/signoff/$(level)/report.json) \
+	  $(foreach level,$(LEVELS),--placed $(level)=$(call flow_results,$(level))/3_place.odb) \
 	  --bench build/signoff/tru_top/bench --flat-timing build/checks/flat_timing/func_SS.log

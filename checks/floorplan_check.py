@@ -1,8 +1,10 @@
 import argparse
+import bisect
 import fnmatch
 import os
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 from openroad import Design, Tech
@@ -13,6 +15,8 @@ UTILIZATION_TARGET = 53.0              # percent, standard cells and macros over
 UTILIZATION_BAND = 2.0                 # percentage points either side
 CHANNEL_LIMIT_UM = 12.0
 MIN_ROUTING_LAYER = "M2"
+OUTLINE_RATIO = (4.8, 5.2)             # top die, width over height
+PARTITION_ROWS = 292
 
 # PORT EDGES
 # First matching pattern wins. A port that matches none fails the check.
@@ -297,6 +301,279 @@ def check_top_blocks(report, block):
                 + f" um (limit {CHANNEL_LIMIT_UM} um)", problems)
 
 
+def die_area_goal(level):
+    """The largest die area in the level's locked limits, in um2."""
+    path = ROOT / "signoff" / f"{level}.limits.toml"
+    with path.open("rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise RuntimeError(f"{path} has {len(goals)} die_area_um2 goals with a max, expected 1")
+    return float(goals[0]["max"]), path
+
+
+def check_die_area(report, block, level):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width = microns(die.dx(), dbu)
+    height = microns(die.dy(), dbu)
+    try:
+        goal, path = die_area_goal(level)
+    except (OSError, ValueError, RuntimeError) as error:
+        report.item("die area", False, f"no die area goal read: {error}")
+        return
+    report.item("die area", width * height <= goal,
+                f"{width:.2f} x {height:.2f} um, {width * height:.0f} um2 (the specification's goal is at most "
+                f"{goal:.0f} um2, read from {path.relative_to(ROOT)})")
+
+
+def check_outline(report, block):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    ratio = die.dx() / die.dy()
+    low, high = OUTLINE_RATIO
+    report.item("outline ratio", low <= ratio <= high,
+                f"{microns(die.dx(), dbu):.2f} x {microns(die.dy(), dbu):.2f} um, {ratio:.2f}:1 "
+                f"(band {low} to {high})")
+
+
+def check_rows(report, block):
+    dbu = block.getDbUnitsPerMicron()
+    rows = block.getRows()
+    if not rows:
+        report.item("rows", False, "the database has no rows")
+        return
+    row_height = rows[0].getSite().getHeight()
+    core = block.getCoreArea()
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() in ("tru_tx", "tru_bank")]
+    if not partitions:
+        report.item("rows", False, "no partition placed")
+        return
+    problems = []
+    for inst in partitions:
+        height = inst.getBBox().getDY()
+        if height != PARTITION_ROWS * row_height:
+            problems.append(f"{inst.getName()} is {microns(height, dbu):.2f} um tall, "
+                            f"{height / row_height:.2f} rows")
+    bottom = min(inst.getBBox().yMin() for inst in partitions)
+    top = max(inst.getBBox().yMax() for inst in partitions)
+    bands = {"south": bottom - core.yMin(), "north": core.yMax() - top}
+    for band, height in bands.items():
+        if height % row_height:
+            problems.append(f"the {band} band is {microns(height, dbu):.3f} um, {height / row_height:.2f} rows")
+    figure = (f"partitions {', '.join(sorted({f'{inst.getBBox().getDY() / row_height:g}' for inst in partitions}))} "
+              f"rows tall (expected {PARTITION_ROWS}), bands "
+              + ", ".join(f"{band} {microns(height, dbu):.2f} um ({height / row_height:g} rows)"
+                          for band, height in bands.items())
+              + f" from the core edge, rows of {microns(row_height, dbu):.2f} um")
+    report.item("rows", not problems, figure, problems)
+
+
+# POWER GRID
+
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getBottomLayer().getRoutingLevel(), via.getTopLayer().getRoutingLevel()
+
+
+class Buckets:
+    """Boxes looked up by the x buckets that they cover."""
+
+    def __init__(self, size):
+        self.size = size
+        self.cells = {}
+
+    def add(self, box, item):
+        for key in range(box[0] // self.size, box[2] // self.size + 1):
+            self.cells.setdefault(key, []).append((box, item))
+
+    def touching(self, box):
+        found = []
+        for key in range(box[0] // self.size, box[2] // self.size + 1):
+            found += [item for other, item in self.cells.get(key, []) if overlaps_or_abuts(box, other)]
+        return found
+
+
+def overlaps_or_abuts(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def supply_geometry(net):
+    """Followpin rails by level, straps by level, and vias by their bottom level."""
+    rails = {1: [], 2: []}
+    straps = {}
+    vias = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                # The via's outline stands for its boxes on both layers: a
+                # rail's via arrays hold thousands of cuts each.
+                bottom, top = via_layers(box)
+                vias.setdefault(bottom, []).append(((box.xMin(), box.yMin(), box.xMax(), box.yMax()), top))
+                continue
+            level = box.getTechLayer().getRoutingLevel()
+            shape = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if box.getWireShapeType() == "FOLLOWPIN" and level in rails:
+                rails[level].append(shape)
+            elif box.getWireShapeType() == "STRIPE":
+                straps.setdefault(level, []).append(shape)
+    return rails, straps, vias
+
+
+def via_pitch(points):
+    """The most common distance between neighbouring via stacks on one rail, and one stack's x."""
+    by_rail = {}
+    for y, x in points:
+        by_rail.setdefault(y, set()).add(x)
+    steps = []
+    for xs in by_rail.values():
+        xs = sorted(xs)
+        steps += [b - a for a, b in zip(xs, xs[1:])]
+    if not steps:
+        return None, None
+    return max(set(steps), key=steps.count), min(x for _, x in points)
+
+
+def supported_points(net, rails, straps, vias):
+    """X of every via stack that leads from an M2 rail up to a strap of the net."""
+    indexes = {}
+    for bottom, entries in vias.items():
+        index = Buckets(2000)
+        for box, top in entries:
+            index.add(box, (box, top))
+        indexes[bottom] = index
+    strap_index = {}
+    for level, boxes in straps.items():
+        index = Buckets(2000)
+        for box in boxes:
+            index.add(box, True)
+        strap_index[level] = index
+
+    points = []
+    for rail in rails[2]:
+        for upper, top in indexes.get(2, Buckets(2000)).touching(rail):
+            reached = False
+            frontier = [(upper, top)]
+            while frontier and not reached:
+                box, level = frontier.pop()
+                if level in strap_index and strap_index[level].touching(box):
+                    reached = True
+                    break
+                if level in indexes:
+                    frontier += indexes[level].touching(box)
+            if reached:
+                points.append((rail[1], (upper[0] + upper[2]) // 2))
+    return points
+
+
+def rail_windows(rail, pitch, origin):
+    """Windows of one strap pitch, centred on the strap grid, that the rail covers by half or more."""
+    first = (rail[0] - origin + pitch // 2) // pitch
+    last = (rail[2] - origin + pitch // 2) // pitch
+    windows = []
+    for k in range(first, last + 1):
+        low = max(rail[0], origin + k * pitch - pitch // 2)
+        high = min(rail[2], origin + k * pitch + pitch - pitch // 2)
+        if 2 * (high - low) >= pitch:
+            windows.append((low, high))
+    return windows
+
+
+def region_of(y, x, partitions):
+    if not partitions:
+        return "core"
+    bottom = min(box[1] for box in partitions)
+    top = max(box[3] for box in partitions)
+    if y <= bottom:
+        return "south band"
+    if y >= top:
+        return "north band"
+    if any(box[0] > x for box in partitions) and any(box[2] < x for box in partitions):
+        return "channel"
+    return "end"
+
+
+def check_power_grid(report, block, judged):
+    """Rail stretches of one via pitch with no via stack up to a strap, for each supply net."""
+    dbu = block.getDbUnitsPerMicron()
+    partitions = [box_tuple(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()
+                  and inst.getMaster().getName() in ("tru_tx", "tru_bank")]
+    supplies = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND") and net.isSpecial()]
+    if not supplies:
+        report.item("power grid", False, "no special supply net in the database")
+        return
+    figures = []
+    details = []
+    failed = False
+    for net in supplies:
+        rails, straps, vias = supply_geometry(net)
+        if not rails[2] and not rails[1]:
+            failed = True
+            details.append(f"{net.getName()} has no followpin rails")
+            continue
+        # The rails' own via pitch sets the window, since grids over macros
+        # may have straps closer together.
+        points = supported_points(net, rails, straps, vias)
+        pitch, origin = via_pitch(points)
+        if pitch is None:
+            failed = True
+            details.append(f"{net.getName()} has no via stack from a rail up to a strap")
+            continue
+        by_rail = {}
+        for y, x in points:
+            by_rail.setdefault(y, []).append(x)
+        windows = 0
+        bare = []
+        for rail in rails[2]:
+            xs = sorted(by_rail.get(rail[1], []))
+            for low, high in rail_windows(rail, pitch, origin):
+                windows += 1
+                index = bisect.bisect_left(xs, low)
+                if index == len(xs) or xs[index] >= high:
+                    bare.append((rail[1], low, high))
+        # M1 rails reach M2 through the via arrays along them.
+        loose = []
+        joins = Buckets(2000)
+        for box, top in vias.get(1, []):
+            if top == 2:
+                joins.add(box, True)
+        for rail in rails[1]:
+            if not joins.touching(rail):
+                loose.append(rail)
+        # Neighbouring bare windows on one rail form one stretch.
+        stretches = []
+        for y, low, high in sorted(bare):
+            if stretches and stretches[-1][0] == y and stretches[-1][2] >= low:
+                stretches[-1][2] = high
+            else:
+                stretches.append([y, low, high])
+        stretches.sort(key=lambda item: item[1] - item[2])
+        rail_half = (rails[2][0][3] - rails[2][0][1]) // 2 if rails[2] else 0
+        figures.append(f"{net.getName()} {len(bare)} of {windows} windows bare in {len(stretches)} stretches"
+                       + (f", {len(loose)} M1 rails not joined to M2" if loose else ""))
+        if bare or loose:
+            failed = True
+        for y, low, high in stretches:
+            centre = (low + high) // 2
+            details.append(f"{net.getName()} M2 rail at y = {microns(y + rail_half, dbu):.3f} um, x = {microns(low, dbu):.2f} "
+                           f"to {microns(high, dbu):.2f} um ({microns(high - low, dbu):.1f} um, "
+                           f"{region_of(y, centre, partitions)}): no via stack to a strap")
+        details += [f"{net.getName()} M1 rail at y = {microns(rail[1], dbu):.3f} um, x = "
+                    f"{microns(rail[0], dbu):.2f} to {microns(rail[2], dbu):.2f} um has no via to an M2 rail"
+                    for rail in loose]
+    figure = "rail windows of one via pitch with no via stack up to a strap: " + "; ".join(figures)
+    if judged:
+        report.item("power grid", not failed, figure, details)
+        return
+    # A partition's rails are judged by its own sign-off drop, so they are
+    # reported here and not judged.
+    report.note("power grid", figure)
+    for line in details[:SHOWN]:
+        print(f"     {line}")
+    if len(details) > SHOWN:
+        print(f"     ... and {len(details) - SHOWN} more")
+
+
 def clock_root(iterm, cache):
     """The port that a clock pin leads back to, through buffers and clock gates."""
     net = iterm.getNet()
@@ -471,6 +748,11 @@ def main():
         block = design.getBlock()
 
         check_utilization(report, block, rules["partition"])
+        check_die_area(report, block, level)
+        if not rules["partition"]:
+            check_outline(report, block)
+            check_rows(report, block)
+        check_power_grid(report, block, not rules["partition"])
         try:
             halo_x = float(settings["MACRO_ROWS_HALO_X"])
             halo_y = float(settings["MACRO_ROWS_HALO_Y"])

@@ -10,8 +10,9 @@ import odb
 PARTITIONS = ("tru_tx", "tru_bank")
 LEVELS = PARTITIONS + ("tru_top",)
 
-UTILIZATION_TARGET = 53.0              # percent, standard cells, taps and macros over the core
+UTILIZATION_TARGET = 53.0              # percent, standard cells, taps and macros over the core, at placement
 UTILIZATION_BAND = 2.0                 # percentage points either side
+HOLD_LIMIT_PCT = 10.0                  # hold cells over standard cell area
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 35.0
 IR_BUDGET_PCT = {"tru_tx": 1.0, "tru_bank": 1.0, "tru_top": 2.0}
@@ -65,30 +66,69 @@ def read_block(path):
     return database, chip.getBlock()
 
 
+def open_level(report, level, path, what):
+    """The database and block of one level, or None after a failed item."""
+    if path is None or not path.is_file():
+        report.item(f"{what} {level}", False, f"no {what} given or found ({path})")
+        return None
+    try:
+        database, block = read_block(path)
+    except RuntimeError as error:
+        report.item(f"{what} {level}", False, str(error))
+        return None
+    if block.getName() != level:
+        report.item(f"{what} {level}", False, f"{path} holds {block.getName()}, not {level}")
+        return None
+    return database, block
+
+
 def square_microns(value, dbu):
     return value / dbu / dbu
 
 
-def check_utilization(report, level, block, source):
-    dbu = block.getDbUnitsPerMicron()
+def is_fill(master):
+    return master.isFiller() or master.getName().startswith(("FILLER", "DECAP"))
+
+
+def utilization(block):
+    """Standard cells and macros over the core, fill and decaps left out, and the area used."""
     core = block.getCoreArea()
     core_area = (core.xMax() - core.xMin()) * (core.yMax() - core.yMin())
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not master.isFiller():
+        if not is_fill(master):
             used += master.getWidth() * master.getHeight()
-    percent = 100.0 * used / core_area
+    return 100.0 * used / core_area, used, core_area
+
+
+def check_utilization(report, level, placed, placed_source, final, final_source):
+    name = f"utilization {level}"
     low = UTILIZATION_TARGET - UTILIZATION_BAND
     high = UTILIZATION_TARGET + UTILIZATION_BAND
-    report.item(f"utilization {level}", low <= percent <= high,
-                f"{percent:.1f}% ({square_microns(used, dbu):.0f} um2 of cells, taps and macros over a core "
-                f"of {square_microns(core_area, dbu):.0f} um2, fill and decaps left out), band {low:.0f}% "
-                f"to {high:.0f}%, read from {source}")
+    if final is not None:
+        percent, used, core_area = utilization(final)
+        report.note(name, f"final {percent:.1f}% ({square_microns(used, final.getDbUnitsPerMicron()):.0f} um2 "
+                          f"of cells and macros over a core of "
+                          f"{square_microns(core_area, final.getDbUnitsPerMicron()):.0f} um2), "
+                          f"not judged, read from {final_source}")
+    if placed is None:
+        report.item(name, False, "no placed database given, so utilization at placement is not measured")
+        return
+    block = placed
+    dbu = block.getDbUnitsPerMicron()
+    percent, used, core_area = utilization(block)
+    figure = (f"{percent:.1f}% at placement ({square_microns(used, dbu):.0f} um2 of cells, taps and macros "
+              f"over a core of {square_microns(core_area, dbu):.0f} um2), read from {placed_source}")
+    if level not in PARTITIONS:
+        report.note(name, figure + ", the target applies to partitions")
+        return
+    report.item(name, low <= percent <= high, f"{figure}, band {low:.0f}% to {high:.0f}%")
 
     # The outline that the target gives: the same cells over a core of
     # used / target, at the same height and core margins, so that the outline
     # can become a limit.
+    core = block.getCoreArea()
     die = block.getDieArea()
     die_width = (die.xMax() - die.xMin()) / dbu
     die_height = (die.yMax() - die.yMin()) / dbu
@@ -100,7 +140,42 @@ def check_utilization(report, level, block, source):
                 f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.0f} um2); at "
                 f"{UTILIZATION_TARGET:.0f}% the same cells need a core of {target_core:.0f} um2, a die of "
                 f"{target_width:.2f} x {die_height:.2f} um ({target_width * die_height:.0f} um2) at the same "
-                f"height, read from {source}")
+                f"height, read from {placed_source}")
+
+
+def is_hold_cell(inst):
+    """repair_timing names its hold buffers hold<N>, hold_refit.tcl names its own
+    hold_refit_<N>, and only hold repair may use the HB delay cells."""
+    return inst.getName().startswith("hold") or inst.getMaster().getName().startswith("HB")
+
+
+def check_hold_cells(report, level, block, source, limit):
+    dbu = block.getDbUnitsPerMicron()
+    cells = 0
+    cell_area = 0
+    holds = 0
+    hold_area = 0
+    masters = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_fill(master):
+            continue
+        area = master.getWidth() * master.getHeight()
+        cells += 1
+        cell_area += area
+        if is_hold_cell(inst):
+            holds += 1
+            hold_area += area
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+    if cells == 0:
+        report.item(f"hold cells {level}", False, f"no standard cell in {source}")
+        return
+    share = 100.0 * hold_area / cell_area
+    kinds = ", ".join(f"{count} {name}" for name, count in sorted(masters.items(), key=lambda item: -item[1]))
+    report.item(f"hold cells {level}", share <= limit,
+                f"{holds} of {cells} cells ({kinds or 'none'}), {square_microns(hold_area, dbu):.1f} of "
+                f"{square_microns(cell_area, dbu):.1f} um2 of standard cells ({share:.1f}%, fill, decaps and "
+                f"macros left out), limit {limit:.0f}%, read from {source}")
 
 
 def check_channels(report, block, source):
@@ -326,7 +401,11 @@ def check_head_advance(report, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", action="append", metavar="LEVEL=PATH",
-                        help="each level's placed or final database")
+                        help="each level's final database")
+    parser.add_argument("--placed", action="append", metavar="LEVEL=PATH",
+                        help="each level's placed database (3_place.odb)")
+    parser.add_argument("--hold-limit", type=float, default=HOLD_LIMIT_PCT,
+                        help="largest share of standard cell area in hold cells, percent")
     parser.add_argument("--report", action="append", metavar="LEVEL=PATH",
                         help="each level's sign-off report.json")
     parser.add_argument("--bench", type=Path, help="the folder of the top's sign-off bench logs")
@@ -334,28 +413,27 @@ def main():
     args = parser.parse_args()
     report = Report()
     databases = pairs(report, args.odb, "--odb")
+    placements = pairs(report, args.placed, "--placed")
     reports = pairs(report, args.report, "--report")
 
     # DATABASES
     for level in LEVELS:
+        placed = None
+        path = placements.get(level)
+        if path is not None:
+            placed = open_level(report, level, path, "placed database")
         path = databases.get(level)
-        if path is None or not path.is_file():
-            report.item(f"database {level}", False, f"no database given or found ({path})")
+        final = open_level(report, level, path, "database")
+        check_utilization(report, level, placed and placed[1], placements.get(level),
+                          final and final[1], path)
+        if final is None:
             continue
-        try:
-            database, block = read_block(path)
-        except RuntimeError as error:
-            report.item(f"database {level}", False, str(error))
-            continue
-        if block.getName() != level:
-            report.item(f"database {level}", False, f"{path} holds {block.getName()}, not {level}")
-            continue
-        if level in PARTITIONS:
-            check_utilization(report, level, block, path)
-        else:
+        database, block = final
+        if level not in PARTITIONS:
             check_channels(report, block, path)
         check_flavors(report, level, block, path)
         check_layers(report, level, database, block, path)
+        check_hold_cells(report, level, block, path, args.hold_limit)
 
     # SIGN-OFF FIGURES
     check_ir(report, reports)

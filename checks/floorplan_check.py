@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 UTILIZATION_TARGET = 53.0              # percent, standard cells and macros over the core
 UTILIZATION_BAND = 2.0                 # percentage points either side
 CHANNEL_LIMIT_UM = 12.0
+TRACK_SNAP_UM = 0.048                  # M4 pitch: place_macro's largest lift of a partition onto the tracks
 MIN_ROUTING_LAYER = "M2"
 OUTLINE_RATIO = (4.8, 5.2)             # top die, width over height
 PARTITION_ROWS = 292
@@ -289,9 +290,11 @@ def check_top_blocks(report, block):
     problems = []
     if masters != ["tru_tx"] + ["tru_bank"] * 4:
         problems.append("west to east: " + " ".join(masters))
-    rows = {inst.getBBox().yMin() for inst in blocks}
-    if len(rows) > 1:
-        problems.append(f"partitions stand at {len(rows)} different heights")
+    snap = round(TRACK_SNAP_UM * dbu)
+    bottoms = [inst.getBBox().yMin() for inst in blocks]
+    if max(bottoms) - min(bottoms) >= snap:
+        problems.append(f"partitions stand at heights {microns(min(bottoms), dbu):.3f} to "
+                        f"{microns(max(bottoms), dbu):.3f} um, more than a track apart")
     channels = [microns(b.getBBox().xMin() - a.getBBox().xMax(), dbu)
                 for a, b in zip(blocks, blocks[1:])]
     problems += [f"channel of {width:.2f} um east of {blocks[k].getName()}"
@@ -355,9 +358,18 @@ def check_rows(report, block):
         if height != PARTITION_ROWS * row_height:
             problems.append(f"{inst.getName()} is {microns(height, dbu):.2f} um tall, "
                             f"{height / row_height:.2f} rows")
+    # Bands are counted from the partition row, taken to the nearest row edge,
+    # since place_macro may lift a partition by less than a track to put its
+    # side pins on the tracks.
+    snap = round(TRACK_SNAP_UM * dbu)
     bottom = min(inst.getBBox().yMin() for inst in partitions)
     top = max(inst.getBBox().yMax() for inst in partitions)
-    bands = {"south": bottom - core.yMin(), "north": core.yMax() - top}
+    row_bottom = core.yMin() + round((bottom - core.yMin()) / row_height) * row_height
+    row_top = row_bottom + round((top - row_bottom) / row_height) * row_height
+    if bottom - row_bottom >= snap or top - row_top >= snap or bottom < row_bottom:
+        problems.append(f"the partitions span {microns(bottom, dbu):.3f} to {microns(top, dbu):.3f} um, "
+                        f"off the row edges {microns(row_bottom, dbu):.3f} and {microns(row_top, dbu):.3f} um")
+    bands = {"south": row_bottom - core.yMin(), "north": core.yMax() - row_top}
     for band, height in bands.items():
         if height % row_height:
             problems.append(f"the {band} band is {microns(height, dbu):.3f} um, {height / row_height:.2f} rows")

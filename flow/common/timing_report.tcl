@@ -1,6 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
+
+# CONSTRAINTS
+# Once the tree is built, the level's SDC is read again in functional mode, as
+# sign-off reads it, so that the port budgets count from this stage's mean
+# clock arrival and not from the one written with the stage's SDC.
+set level_sdc ""
+foreach name {LEVEL_SDC_FILE TOP_SDC_FILE} {
+  if {[info exists ::env($name)]} {
+    set level_sdc $::env($name)
+  }
+}
+if {$stage ne "3_place" && $level_sdc ne ""} {
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  source $level_sdc
+  puts "Constraints: $level_sdc in functional mode, read again after the tree"
+}
 set_propagated_clock [all_clocks]
 set corners $::env(CORNERS)
 set block [ord::get_db_block]

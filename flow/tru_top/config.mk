@@ -24,10 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach dir,$(PARTITION_DIRS),$(w
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach dir,$(PARTITION_DIRS),$(wildcard $(dir)/*_typical.lib))
 
 # FLOORPLAN
-# A 16.2 um band runs along each long edge, and the partitions stand in one row
-# between them with channels of 8.1 um, T at the west end.
-export DIE_AREA = 0 0 582.66 120.96
-export CORE_AREA = 1.08 1.08 581.58 119.88
+# A 22.95 um band (85 rows) runs along each long edge, and the partitions stand
+# in one row between them with channels of 8.1 um, T at the west end.
+export DIE_AREA = 0 0 582.66 134.46
+export CORE_AREA = 1.08 1.08 581.58 133.38
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
@@ -61,22 +61,8 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
-# A few nets whose pins line up across a partition are left on blocked edges
-# by the global router whatever the number of passes; the detailed router,
-# which sees the real obstructions, routes them, so congestion is reported and
-# does not stop the flow.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair is not run again on global route parasitics: the tree stage has
-# repaired design and timing at both corners, and on the top's global route
-# repair_design had worked through half of its 21,000 nets after more than
-# 40 minutes. What is left is repaired by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair is left to the detailed route stage: at global routing,
-# on the top's congested route, it found no violation and then left the
-# design without global routes (EST-0005 at the next parasitics estimate).
-# The platform has no diode cell.
-export SKIP_ANTENNA_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # FINISH
 # The partitions' GDS come from their copies beside the views. The fakeram and

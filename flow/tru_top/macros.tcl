@@ -6,9 +6,9 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 # PARTITION ROW
 # T stands at the west end and the four banks follow eastward in instance order,
 # every partition in R0, so that all banks share one view. The south band is
-# 16.2 um deep and the channels 8.1 um wide, before place_macro moves each
+# 22.95 um deep and the channels 8.1 um wide, before place_macro moves each
 # partition onto the routing tracks; the north band takes what is left above.
-set band 16.2
+set band 22.95
 set channel 8.1
 set banks {}
 foreach inst [$block getInsts] {

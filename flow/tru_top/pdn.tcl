@@ -22,6 +22,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PARTITIONS
 # Each partition's supply pins are its M6 straps, which the M7 straps cross.
+# The rows stop 1.08 um from every partition, and the core grid's straps stop
+# about half a micron short of their halo. With a halo of a whole row, the last
+# row below or above a partition lost its rail's vias to the M5 straps, so the
+# halo is a single row at the long edges and two sites more at the channels.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tru_tx tru_bank} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

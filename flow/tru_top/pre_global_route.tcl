@@ -1,21 +1,5 @@
 # BEFORE GLOBAL ROUTING
-# The channel buffers (channel_buffers.tcl), then every later call of
-# global_route in the stage allowed to end with congestion. The stage's own
-# incremental route after power recovery is called without -allow_congestion,
-# and on the top, whose last congestion pass leaves overflow that the detailed
-# router clears (see config.mk), it stopped the stage with GRT-0116 after the
-# full route had ended.
 source [file join [file dirname [info script]] channel_buffers.tcl]
-
-if {[info commands ::global_route_without_congestion] eq ""} {
-  rename ::global_route ::global_route_without_congestion
-  proc ::global_route {args} {
-    if {[lsearch -exact $args -allow_congestion] < 0 && [lsearch -exact $args -start_incremental] < 0} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::global_route_without_congestion {*}$args]
-  }
-}
 
 # RESET SYNCHRONIZER CLOCKS
 # Each reset synchronizer stands at the west edge beside its reset pin, and

@@ -1,4 +1,4 @@
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -20,11 +20,13 @@ set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_cfg}]
 
 # MODE
-# Scan enable and test mode are static within a mode, so each is held by case analysis.
+# Scan enable and test mode are static within each sign-off mode, so each is
+# held by case analysis. The flow leaves both free, as the partitions' flow
+# does, so that repair buffers the scan enable tree and sees the shift paths.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -85,6 +87,14 @@ foreach {ports budget} [list $link_outputs $link_budget $fabric_outputs $fabric_
   set_output_delay {*}$core_outside -max $budget $ports
   set_output_delay {*}$core_outside -min 0 $ports
 }
+# In the flow, scan enable and test mode are free, and they change only
+# between shift and capture, with the clocks at the shift mode's 100 MHz. Their
+# paths get the shift mode's budget, so that repair builds their trees for slew
+# and does not shorten them for a period they never see.
+if {$mode eq "flow"} {
+  set_max_delay 3000 -from [get_ports {scan_en test_mode}]
+}
+
 set_input_delay {*}$cfg_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max $axi_budget $axi_outputs

@@ -124,11 +124,22 @@ $(foreach level,$(FLOW_PARTITIONS),run-final-$(level)): run-final-%:
 	cp $(call flow_logs,$*)/timing_final.log $(call flow_reports,$*)/timing_final.rpt
 
 # GDS
+# The partition's own cells (its generated vias and the tech LEF's) take its
+# name as a prefix, since vias of one name can differ between partitions and
+# the top's merge would join them. Its sign-off judges the renamed file.
+# A setting of a level as ORFS resolves it: $(call orfs_value,LEVEL,NAME)
+orfs_value = $$($(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
+gds_python = $(or $(PYTHON_EXE),python3)
+
 $(foreach level,$(FLOW_PARTITIONS),gds-$(level)): gds-%: final-%
-	@$(call stage,$*,gds)
+	@$(call stage,$*,gds,flow/common/gds_names.py)
 
 $(foreach level,$(FLOW_PARTITIONS),run-gds-$(level)): run-gds-%:
 	$(call orfs,$*) do-gds
+	$(gds_python) flow/common/gds_names.py $(call flow_results,$*)/6_final.gds --top $* \
+	  --platform "$(call orfs_value,$*,PLATFORM_DIR)" \
+	  --gds "$(call orfs_value,$*,GDS_FILES)" \
+	  --lef "$(call orfs_value,$*,SC_LEF) $(call orfs_value,$*,ADDITIONAL_LEFS)"
 
 # ABSTRACTS
 # LEF and Liberty of the routed database for the top, one corner a session,
@@ -260,11 +271,25 @@ run-final-tru_top:
 	cp $(call flow_logs,tru_top)/timing_final.log $(call flow_reports,tru_top)/timing_final.rpt
 
 # GDS
+# Our own merge in place of ORFS's, which reads every GDS into one layout, so
+# that the platform's and each partition's copy of a standard cell were all
+# drawn. Platform cells come from the platform alone, and each partition's
+# other cells from its own file.
 gds-tru_top: final-tru_top
-	@$(call stage,tru_top,gds)
+	@$(call stage,tru_top,gds,flow/tru_top/gds_merge.py flow/common/gds_names.py)
 
 run-gds-tru_top:
-	$(call orfs,tru_top) do-gds
+	$(call orfs,tru_top) do-klayout_tech do-klayout
+	$(gds_python) flow/tru_top/gds_merge.py --top tru_top \
+	  --def $(call flow_results,tru_top)/6_final.def \
+	  --tech "$(call orfs_value,tru_top,OBJECTS_DIR)/klayout.lyt" \
+	  --layer-map "$(call orfs_value,tru_top,GDS_LAYER_MAP)" \
+	  --platform "$(call orfs_value,tru_top,PLATFORM_DIR)" \
+	  --gds "$(call orfs_value,tru_top,GDS_FILES)" \
+	  --lef "$(call orfs_value,tru_top,SC_LEF) $(call orfs_value,tru_top,ADDITIONAL_LEFS)" \
+	  --allow-empty "$(call orfs_value,tru_top,GDS_ALLOW_EMPTY)" \
+	  --out $(call flow_results,tru_top)/6_1_merged.gds
+	cp $(call flow_results,tru_top)/6_1_merged.gds $(call flow_results,tru_top)/6_final.gds
 
 routed-image-tru_top: final-tru_top
 	lef_files="$$($(call orfs,tru_top) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \

@@ -233,15 +233,20 @@ proc clock_trunk::channel_for {channels k x} {
 }
 
 # GATED CLOCKS
-# A gate's registers get a root in each region they lie in, driven by the gate.
+# A gate's registers get a root in each region they lie in. A buffer beside the
+# gate drives the roots, since the gate is the smallest cell of its kind and
+# would take the wire to them slowly.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
-  dict for {place feed} [clock_trunk::split_by_region $gated clock_gate${gates}] {
-    clock_trunk::join_feed [lindex $feed 0] $gated
+  set gate_roots [clock_trunk::split_by_region $gated clock_gate${gates}]
+  lassign [clock_trunk::iterm_xy [$inst findITerm GCLK]] x y
+  set driver [clock_trunk::buffer_at $gated $clock_trunk::root_cell $x $y clock_gate${gates}_driver]
+  dict for {place feed} $gate_roots {
+    clock_trunk::join_feed [lindex $feed 0] $driver
   }
   incr gates
 }

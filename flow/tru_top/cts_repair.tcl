@@ -80,9 +80,9 @@ proc root_means {} {
   return [dict map {key values} $found {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-proc add_delay {load_pins count location name} {
+proc add_delay {load_pins count location name {cell BUFx4_ASAP7_75t_L}} {
   for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location $location \
+    insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
       -buffer_name ${name}_delay -net_name ${name}_delay
   }
 }
@@ -97,20 +97,110 @@ proc location_of {inst} {
 # below their pins, while the top's registers hang only a local tree below
 # their roots, whose depth the tree builder sets by the number of registers.
 # So the trunk's equal taps leave the top's registers early, by an amount that
-# is known only now. Each root gets buffers in front until its registers'
-# mean meets the latest partition's registers (pin plus the middle of the
-# view's tree), and each partition pin gets buffers until it meets the same
-# target. The first pass times one buffer; the second fills in the rest.
-set step 20.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set means [root_means]
-  set partitions {}
-  foreach inst [$block getInsts] {
+# is known only now. The target is the latest partition's registers (pin plus
+# the middle of the view's tree). Each tap first gets a chain of buffers in
+# front of all its runs but the partition pin's, short of what its latest root
+# allows, since the chain's last buffer drives the runs' wires. Then each root,
+# and each partition pin, gets buffers in front until its registers meet the
+# target, to within half a buffer. A pass times one buffer before the rest go
+# in.
+proc partition_targets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set pin [get_pins [$inst getName]/clk_core]
-      dict set partitions $inst [expr {[clock_arrival_at $pin clk_core] + [view_insertion [[$inst getMaster] getName]]}]
+      dict set found $inst [expr {[clock_arrival_at $pin clk_core] + [view_insertion [[$inst getMaster] getName]]}]
     }
   }
+  return $found
+}
+
+# Each partition's trunk tap, the net that drives the run to its pin.
+proc tap_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set first [$block findInst clock_pin_[$inst getName]_1]
+      if {$first eq "NULL"} {
+        error "no clock trunk run to [$inst getName]"
+      }
+      dict set found [[[$first findITerm A] getNet] getName] [$inst getName]
+    }
+  }
+  return $found
+}
+
+# The trunk tap above a root, by its drivers.
+proc tap_of {root taps} {
+  set net [[[[ord::get_db_block] findInst $root] findITerm A] getNet]
+  for {set depth 0} {$depth < 80 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $taps [$net getName]]} {
+      return [dict get $taps [$net getName]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set means [root_means]
+set target [tcl::mathfunc::max {*}[dict values [partition_targets]]]
+set step 20.0
+set taps [tap_nets]
+set room {}
+dict for {key mean} $means {
+  lassign $key name clock
+  if {$clock eq "clk_core"} {
+    set partition [tap_of $name $taps]
+    set slack [expr {$target - $mean}]
+    if {![dict exists $room $partition] || $slack < [dict get $room $partition]} {
+      dict set room $partition $slack
+    }
+  }
+}
+set shared 0
+dict for {partition slack} $room {
+  set count [expr {int(floor($slack / $step)) - 1}]
+  if {$partition eq "" || $count < 1} {
+    continue
+  }
+  set tap [$block findNet [lindex [dict keys [dict filter $taps value $partition]] 0]]
+  set loads {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_pin_* [[$iterm getInst] getName]]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [location_of [$iterm getInst]]
+    }
+  }
+  add_delay $loads [expr {$count - 1}] $location clock_tap_${partition}
+  add_delay $loads 1 $location clock_tap_${partition} BUFx12f_ASAP7_75t_L
+  incr shared $count
+  puts [format "Root balance: %d buffers at the tap of %s, whose latest root has %.1f ps to the target" \
+    $count $partition $slack]
+}
+estimate_parasitics -placement
+puts [format "Root balance: target %.1f ps at SS, %d buffers shared at the taps" $target $shared]
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [root_means]
+  set partitions [partition_targets]
   set target [tcl::mathfunc::max {*}[dict values $partitions]]
   set added 0
   dict for {key mean} $means {

@@ -71,8 +71,11 @@ $(foreach level,$(FLOW_LEVELS),run-floorplan-$(level)): run-floorplan-%:
 # PLACEMENT
 # Global placement, port buffering and repair_design, detailed placement, then
 # the placed timing report at SS.
+# The top's own stitch sources the common one, which its settings then do not name.
+PLACE_SCRIPTS_tru_top := flow/common/scan_stitch.tcl
+
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: floorplan-%
-	@$(call stage,$*,place,flow/common/place_report.tcl)
+	@$(call stage,$*,place,flow/common/place_report.tcl $(PLACE_SCRIPTS_$*))
 
 $(foreach level,$(FLOW_LEVELS),run-place-$(level)): run-place-%:
 	$(call orfs,$*) do-place

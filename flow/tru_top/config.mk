@@ -24,10 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach dir,$(PARTITION_DIRS),$(w
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach dir,$(PARTITION_DIRS),$(wildcard $(dir)/*_typical.lib))
 
 # FLOORPLAN
-# A 22.95 um band (85 rows) runs along each long edge, and the partitions stand
-# in one row between them with channels of 8.1 um, T at the west end.
-export DIE_AREA = 0 0 582.66 134.46
-export CORE_AREA = 1.08 1.08 581.58 133.38
+# A 22.95 um band (85 rows) runs along each long edge, and the 78.84 um
+# partitions stand in one row between them with channels of 8.1 um, T at the
+# west end: 8.1 + 97.2 + 4 x (8.1 + 121.5) + 8.1 um across the core.
+export DIE_AREA = 0 0 633.96 126.9
+export CORE_AREA = 1.08 1.08 632.88 125.82
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
@@ -39,6 +40,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/release_tree.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions_clear.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE

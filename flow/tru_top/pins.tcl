@@ -29,7 +29,20 @@ set_io_pin_constraint -region top:$snoop_span -pin_names [get_ports fab_out_*]
 # SOUTH EDGE
 # Link transmit under T, link receive and link state at the centre, facing the adapter.
 set_io_pin_constraint -region bottom:$transmit_span -pin_names [get_ports {lp_valid lp_data* pl_trdy}]
-set_io_pin_constraint -region bottom:$centre_span -pin_names [get_ports {pl_valid pl_data* pl_beat pl_tag* pl_half pl_crd_* pl_wbc_* lp_state_req* pl_state_sts*}]
+set_io_pin_constraint -region bottom:$centre_span -pin_names [get_ports {pl_valid pl_beat pl_tag* pl_half pl_crd_* pl_wbc_* lp_state_req* pl_state_sts*}]
+
+# Left to the pin placer, the 256 data pins gathered in 27 um at the west end
+# of their span, and the receive registers and the south band there with them.
+# Each byte of 32 data bits gets an equal slice of the span, in bit order.
+set slice [expr {120.0 / 8}]
+for {set part 0} {$part < 8} {incr part} {
+  set left [expr {$centre - 60.0 + $part * $slice}]
+  set names {}
+  for {set bit [expr {$part * 32}]} {$bit < ($part + 1) * 32} {incr bit} {
+    lappend names "pl_data\[$bit\]"
+  }
+  set_io_pin_constraint -region bottom:$left-[expr {$left + $slice}] -pin_names [get_ports $names]
+}
 
 # WEST EDGE
 set_io_pin_constraint -region left:* -pin_names [get_ports {axi_* clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode scan_in* scan_out*}]

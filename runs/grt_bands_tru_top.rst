@@ -1,0 +1,103 @@
+Top global route on 22.95 um bands
+==================================
+
+The first routed top had 16.2 um bands and ended global routing with 468
+of total overflow in the centre of both bands, with the beat buses detoured
+(runs/route_tru_top.rst). Before the partitions were rebuilt in their new
+shape, we placed and globally routed the top alone with the old partitions
+(86.4 um tall) on a die of 582.66 x 134.46 um, so that both bands are 22.95
+um (85 rows). These runs were made in the working tree of commit dd4ef49
+(trial 1 and trial 2) with the stock tree builder and the old cts_repair.tcl;
+none of them went past global routing.
+
+What changed from the first routed top in every trial:
+
+- scan_en and test_mode are free in the flow (the SDC's flow mode), so repair
+  buffers the scan enable; placement repair inserted 255 buffers in 129 nets,
+  against none on scan_en before,
+- the partitions' grid halo is one row at the long edges, and no rail of the
+  bands is left without a via to a strap (floorplan check, power grid item),
+- global routing runs without -allow_congestion, with repair on its
+  parasitics and antenna repair back on.
+
+Trial 1: the stock layer adjustment
+-----------------------------------
+
+Global routing ran its 30 congestion passes in 34 minutes and stopped the
+stage::
+
+    M4              878949        303432           34.52%             2 /  0 / 23
+    M6              544126        119418           21.95%             2 /  0 /  8
+    Total          4836570       1234334           25.52%             6 /  3 / 55
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+A total overflow of 55 is left, against 468 on the 16.2 um bands. The
+congestion report of pass 25 (193 congested gcells) puts them in three places: the south
+band at x = 300 to 320 um (beat_data, pl_data, the snoop queue's clock
+gates), and the north band at the two channels where the release tree merges
+(x = 210 to 230 and 450 to 460 um: u_release_west.far_data and
+u_release_east.far_data beside beat_data). Beat data nets in the north band
+are detours: the router took them up a channel and back.
+
+The cell density of the placed top, in 20 um slices of the south band, reads
+81% at x = 280 um, 91% at 300 um and 82% at 320 um (u_receive and u_snoop
+together), and under 4% everywhere else in that band. The 256 pl_data pins,
+free to move anywhere in their 120 um span, had been put in 27 um at its west
+end (x = 279.8 to 306.8 um), and the receive registers and the snoop queue
+followed them.
+
+Trial 2: more tracks for the global router
+------------------------------------------
+
+The same database with the global router's layer adjustment at 0.15 on M4 to
+M7 in place of the platform's 0.25. The hot spot did not go: the congested gcells fell
+faster in the first passes (718 at pass 10 against 1,110) and then
+rose again (739 at pass 25), with the beat data detoured through the north
+band at the centre channel (x = 320 to 350 um). It ended with a total overflow of 91. The adjustment was set back to the platform's.
+
+Diagnosis and fix
+-----------------
+
+The overflow is local: the receive unit and the snoop queue crowd into 60 um
+of the south band, where the pins, the receive registers, the beat broadcast
+and the header path to T all meet. The band as a whole carries about 60% of
+its M4 and M6 tracks in long nets (runs/band_tracks.rst), and the rest of it is
+nearly empty. The next run spreads that logic instead of widening the bands:
+
+- each byte of 32 pl_data pins gets an equal slice of the 120 um span
+  (pins.tcl),
+- global placement holds u_receive over that span and u_snoop over the 80 um
+  of the south band east of it, where the band carries only the beats for R2
+  and R3 (release_tree.tcl); the regions are cleared before repair, as those
+  of the release tree are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bands
+     - Layer adjustment M4 to M7
+     - Congested gcells at pass 10
+     - Total overflow at the end
+     - Global route time
+   * - first routed top (ef5375a)
+     - 16.2 um
+     - 0.25
+     - not recorded
+     - 468 (with -allow_congestion)
+     - 26 min
+   * - trial 1
+     - 22.95 um
+     - 0.25
+     - 1,110
+     - 55, GRT-0116
+     - 34 min
+   * - trial 2
+     - 22.95 um
+     - 0.15
+     - 718
+     - 91, GRT-0116
+     - 21 min
+
+Setup at global routing was not reached in either trial, since the stage
+stopped before its timing report.

@@ -9,27 +9,40 @@ namespace eval clock_trunk {
   variable pitch 90.0
   variable block
   variable cuts
-  variable middle
   variable channel_edges
   variable row
+  variable spans
   variable made_cells 0
   variable trunk_nets {}
   variable roots {}
 }
 
 # REGIONS
-# A region is one band segment: north or south of the partition row, and
-# between two channels, whose centre lines split the strip.
+# A region is one band segment, north or south of the partition row and
+# between the centre lines of two channels, or one gap in the row itself: a
+# channel, or an end of the strip. A gap is numbered by the partitions west
+# of it.
 proc clock_trunk::region {x y} {
   variable cuts
-  variable middle
+  variable row
+  variable spans
+  lassign $row row_bottom row_top
+  if {$y >= $row_bottom && $y <= $row_top} {
+    set gap 0
+    foreach span $spans {
+      if {$x > [lindex $span 1]} {
+        incr gap
+      }
+    }
+    return row$gap
+  }
   set segment 0
   foreach cut $cuts {
     if {$x > $cut} {
       incr segment
     }
   }
-  return [expr {$y > $middle ? "north" : "south"}]$segment
+  return [expr {$y > $row_top ? "north" : "south"}]$segment
 }
 
 proc clock_trunk::iterm_xy {iterm} {
@@ -59,6 +72,7 @@ proc clock_trunk::crossing_leaf_nets {} {
   variable block
   variable channel_edges
   variable row
+  variable spans
   lassign $row row_bottom row_top
   set crossing {}
   foreach net [$block getNets] {
@@ -203,8 +217,8 @@ foreach inst [$block getInsts] {
 set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
 set row_bottom [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
 set row_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
-set clock_trunk::middle [expr {($row_bottom + $row_top) / 2}]
 set clock_trunk::row [list $row_bottom $row_top]
+set clock_trunk::spans [lmap inst $partitions {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]
 set channels {}
 set clock_trunk::channel_edges {}
 for {set k 1} {$k < [llength $partitions]} {incr k} {
@@ -309,7 +323,8 @@ foreach inst $partitions centre $centres {
 # TAPS TO PARTITIONS AND REGIONS
 # From each tap, one run of buffers goes to the partition's clock pin and one to
 # the root of each of its regions. A run to the south band comes down the
-# nearest channel beside the partition, so no clock net crosses a partition.
+# nearest channel beside the partition, and one to registers in the row drops
+# straight to them, so no clock net crosses a partition.
 proc clock_trunk::run_to {tap k x y channels trunk_y row_bottom row_top name with_end} {
   variable pitch
   variable trunk_cell
@@ -318,7 +333,7 @@ proc clock_trunk::run_to {tap k x y channels trunk_y row_bottom row_top name wit
       set tap_x [lindex [iterm_xy $iterm] 0]
     }
   }
-  if {$y > $row_top} {
+  if {$y >= $row_bottom} {
     set points [list [list $tap_x $trunk_y] [list $x $trunk_y] [list $x $y]]
   } else {
     set channel [channel_for $channels $k $x]
@@ -361,6 +376,7 @@ foreach inst $partitions tap $taps {
 dict for {place root} $core_roots {
   lassign $root feed x y
   regexp {[0-9]+$} $place k
+  set k [expr {min($k, [llength $partitions] - 1)}]
   set net [clock_trunk::run_to [lindex $taps $k] $k $x $y $channels $trunk_y $row_bottom $row_top \
     clock_run_$place 0]
   clock_trunk::join_feed $feed $net

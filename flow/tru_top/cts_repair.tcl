@@ -103,7 +103,8 @@ proc location_of {inst} {
 # allows, since the chain's last buffer drives the runs' wires. Then each root,
 # and each partition pin, gets buffers in front until its registers meet the
 # target, to within half a buffer. A pass times one buffer before the rest go
-# in.
+# in. The roots of clk_cfg are brought to their latest one alike, and the
+# whole of clk_cfg is delayed at its pin further down.
 proc partition_targets {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -202,13 +203,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set means [root_means]
   set partitions [partition_targets]
   set target [tcl::mathfunc::max {*}[dict values $partitions]]
+  set cfg_target [tcl::mathfunc::max {*}[dict values [dict filter $means key {* clk_cfg}]]]
   set added 0
   dict for {key mean} $means {
     lassign $key name clock
-    if {$clock ne "clk_core"} {
-      continue
-    }
-    set count [expr {round(($target - $mean) / $step)}]
+    set count [expr {round((($clock eq "clk_core" ? $target : $cfg_target) - $mean) / $step)}]
     if {$pass == 0} {
       set count [expr {min($count, 1)}]
     }
@@ -227,8 +226,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$count < 1} {
       continue
     }
-    set box [[$inst findITerm clk_core] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    foreach iterm [[[$inst findITerm clk_core] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set location [location_of [$iterm getInst]]
+      }
+    }
     add_delay [list [get_pins [$inst getName]/clk_core]] $count $location [$inst getName]_clock
     incr added $count
   }

@@ -55,21 +55,41 @@ faster in the first passes (718 at pass 10 against 1,110) and then
 rose again (739 at pass 25), with the beat data detoured through the north
 band at the centre channel (x = 320 to 350 um). It ended with a total overflow of 91. The adjustment was set back to the platform's.
 
-Diagnosis and fix
------------------
+Diagnosis
+---------
 
 The overflow is local: the receive unit and the snoop queue crowd into 60 um
 of the south band, where the pins, the receive registers, the beat broadcast
 and the header path to T all meet. The band as a whole carries about 60% of
 its M4 and M6 tracks in long nets (runs/band_tracks.rst), and the rest of it is
-nearly empty. The next run spreads that logic instead of widening the bands:
+nearly empty.
 
-- each byte of 32 pl_data pins gets an equal slice of the 120 um span
-  (pins.tcl),
-- global placement holds u_receive over that span and u_snoop over the 80 um
-  of the south band east of it, where the band carries only the beats for R2
-  and R3 (release_tree.tcl); the regions are cleared before repair, as those
-  of the release tree are.
+Trial 3: receive pins spread, receive unit and snoop queue held apart
+--------------------------------------------------------------------
+
+Trial 3 ran in a worktree of commit efb0d48 (the designed clock trunk of
+clock_trunk.tcl in place of the stock tree, and the top's own scan stitch),
+with each byte of pl_data pins given an equal slice of the 120 um span, and
+global placement holding u_receive over that span and u_snoop over the 80 um
+of the south band east of it.
+
+The clock came out as planned (mean 619.6 ps at SS after the tree, skew 41.9
+ps, port registers within 18.1 ps of the mean), but the header bus from
+u_receive to the 704 entry registers of the snoop queue took 25 levels with
+19 buffers, and setup after the tree was -204.1 ps (291 endpoints). Global
+routing was far worse: 5,070 congested gcells at pass 10 and 7,045 at pass
+15, most of them over the partitions and the channels between x = 300 and
+480 um, on the snoop queue's wires and the beat data. The run was stopped at
+pass 15.
+
+Fix for the next run
+--------------------
+
+- Each byte of pl_data pins keeps its slice of the span (pins.tcl), and
+  u_receive is held over the span during global placement
+  (release_tree.tcl); the snoop queue is left free beside it.
+- Global routing may still end with congestion (pre_global_route.tcl), and the
+  overflow at that stage is recorded, since no trial so far reached zero.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +118,12 @@ nearly empty. The next run spreads that logic instead of widening the bands:
      - 718
      - 91, GRT-0116
      - 21 min
+   * - trial 3 (regions)
+     - 22.95 um
+     - 0.25
+     - 5,070
+     - stopped at pass 15
+     - not finished
 
-Setup at global routing was not reached in either trial, since the stage
+Setup at global routing was not reached in any trial, since the stage
 stopped before its timing report.

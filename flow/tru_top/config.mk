@@ -65,6 +65,11 @@ export HOLD_SLACK_MARGIN = 15
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Antenna repair at global routing found nothing on the first routed top and
+# then left the design without global routes (EST-0005 at the next parasitics
+# estimate). It is skipped, and sign-off's antenna check on the final layout
+# judges the skip. The platform has no diode cell.
+export SKIP_ANTENNA_REPAIR = 1
 
 # FINISH
 # The partitions' GDS come from their copies beside the views. The fakeram and

@@ -107,17 +107,16 @@ set west [expr {([$transmit xMin] + [$transmit xMax]) / 2 - [ord::microns_to_dbu
 lassign [pin_span $block u_bank0 rdata*] left right
 hold_in_region $block u_release_scheduler $west [expr {$left - $margin}] $band_bottom $band_top 1
 
-# RECEIVE PATH AND SNOOP QUEUE
+# RECEIVE PATH
 # Left to itself, global placement packed the receive registers and the snoop
 # queue into the 60 um of the south band just west of the centre, at over 80%
 # cell density, and global routing overflowed there and sent beat buses round
 # through the centre channel and the north band. The receive unit is held over
-# the 120 um span of the receive pins (pins.tcl), and the snoop queue in the
-# 80 um of the south band east of it, where the band carries only the beats
-# for R2 and R3.
+# the 120 um span of the receive pins (pins.tcl). The snoop queue stays free:
+# held in the band east of the receive unit, its 704 entry registers drew the
+# header bus and their own wires over the partitions, and both timing and
+# global routing came out far worse.
 set south_bottom [$core yMin]
 set south_top [[[$block findInst u_bank1] getBBox] yMin]
 set span [ord::microns_to_dbu 60.0]
 hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}] $south_bottom $south_top
-hold_in_region $block u_snoop [expr {$centre + $span}] [expr {$centre + $span + [ord::microns_to_dbu 80.0]}] \
-  $south_bottom $south_top

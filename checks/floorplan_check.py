@@ -18,15 +18,17 @@ MIN_ROUTING_LAYER = "M2"
 # First matching pattern wins. A port that matches none fails the check.
 BANK_SIDES = [
     ("north", ["notice_*", "release_*", "rdata*", "offer_*", "done_*", "snoop_hold", "drop_*"]),
+    ("north", ["clk_core"]),
     ("south", ["beat_*", "search_*"]),
-    ("south", ["clk_core", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
+    ("south", ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
 ]
 
 TX_SIDES = [
     ("north", ["fab_*", "notice_*", "tag_return*", "order_credit", "snoop_credit_*"]),
     ("south", ["lp_*", "pl_trdy", "credit_*", "completion_*"]),
+    ("north", ["clk_core"]),
     ("east", ["link_active", "cfg_*", "error_*"]),
-    ("east", ["clk_core", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
+    ("east", ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
 ]
 
 TOP_SIDES = [

@@ -46,12 +46,10 @@ set requester_bottom [expr {floor(($core_top - 14.0 - $requester_height) / $row_
 place_macro -macro_name [lindex $requesters 0] -location [list $requester_left $requester_bottom] -orientation R0
 
 # HOLD BUFFER ROOM
-# Each line SRAM needs about 50 ps of hold on its 264 inputs, about five BUFx2
-# (0.073 um2) an input or 96 um2 an SRAM. A soft blockage 2.16 um wide along
-# each pin edge, beyond the halo where the rows end, keeps global placement out
-# of about 100 um2 there, which the later legalizations and hold repair may use.
+# A soft blockage along each pin edge, beyond the halo where the rows end, keeps
+# global placement out of room that the later legalizations and hold repair use.
 set halo $::env(MACRO_ROWS_HALO_X)
-set strip 2.16
+set strip 0.864 ;# 40 um2, two BUFx2 for each of 264 inputs, since the hold budget allows no more
 set west_box [[$block findInst $west_half] getBBox]
 set east_box [[$block findInst $east_half] getBBox]
 set west_edge [expr {[ord::dbu_to_microns [$west_box xMax]] + $halo}]

@@ -17,11 +17,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # FLOORPLAN
-# Every partition is 86.4 um tall, with a core of 312 rows. The width puts the
-# standard cells (synthesized, plus the scan swap, taps and repair buffers of
-# placement, 3 to 8% more) and the two register files at 53% of the core.
-export DIE_AREA = 0 0 88.56 86.4
-export CORE_AREA = 1.08 1.08 87.48 85.32
+# Every partition is 78.84 um tall (292 rows), with a core of 284 rows. The
+# width puts the standard cells (synthesized, plus the scan swap, taps and
+# repair buffers of placement, 3 to 8% more) and the two register files at 53%
+# of the core.
+export DIE_AREA = 0 0 97.2 78.84
+export CORE_AREA = 1.08 1.08 96.12 77.76
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6

@@ -30,11 +30,9 @@ place_macro -macro_name $request_queue -location [list $core_left $request_botto
 place_macro -macro_name $response_queue -location [list $core_left $response_bottom] -orientation MY
 
 # HOLD BUFFER ROOM
-# The register files need about 50 ps of hold on their inputs, and about 140 of
-# them switch, which is five BUFx2 (0.073 um2) an input or 51 um2 a macro. A
-# soft blockage 2.16 um wide along each pin edge, beyond the halo where the
-# rows end, keeps global placement out of 60 to 70 um2 there.
-set strip 2.16
+# A soft blockage along each pin edge, beyond the halo where the rows end, keeps
+# global placement out of room that the later legalizations and hold repair use.
+set strip 0.648 ;# 18 to 22 um2, two BUFx2 for each of about 140 switching inputs, as the hold budget allows
 foreach queue [list $request_queue $response_queue] {
   set box [[$block findInst $queue] getBBox]
   set edge [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]

@@ -7,7 +7,7 @@ set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk_core -location [list $pin_x $pin_y] \
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net clk_core -location [list $pin_x $pin_y] \
   -buffer_name clkbuf_port -net_name clk_core_tree
 
 # SCAN PORT BUFFERS

@@ -19,7 +19,53 @@ foreach inst [$block getInsts] {
 lassign $lines first second
 set column_left [expr {min([$first xMax], [$second xMax])}]
 set column_right [expr {max([$first xMin], [$second xMin])}]
-set clock_x [ord::dbu_to_microns [expr {($column_left + $column_right) / 2}]]
+set middle [expr {($column_left + $column_right) / 2}]
+
+# The middle of the column may fall on an M5 supply strap that runs up to the
+# core's top edge, and the router then can't leave the pin without breaking the
+# strap's spacing (seen at x = 60.72 um). The pin takes the middle itself when
+# it clears every such strap by 1 um, else the middle of the nearest gap between
+# them that is at least 2 um wide.
+set top_rows [expr {[[$block getCoreArea] yMax] - [$block getDbUnitsPerMicron]}]
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $::env(IO_PLACER_V) && [$box yMax] > $top_rows} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set straps [lsort -integer -index 0 [lsort -unique $straps]]
+set clearance [expr {[$block getDbUnitsPerMicron] * 1.0}]
+set candidates {}
+set clear 1
+set previous_right ""
+foreach strap $straps {
+  lassign $strap left right
+  if {$middle > $left - $clearance && $middle < $right + $clearance} {
+    set clear 0
+  }
+  if {$previous_right ne "" && $left - $previous_right > 2 * $clearance} {
+    lappend candidates [expr {($previous_right + $left) / 2}]
+  }
+  if {$previous_right eq "" || $right > $previous_right} {
+    set previous_right $right
+  }
+}
+if {$clear} {
+  set clock_x $middle
+} else {
+  set clock_x [lindex $candidates 0]
+  foreach candidate $candidates {
+    if {abs($candidate - $middle) < abs($clock_x - $middle)} {
+      set clock_x $candidate
+    }
+  }
+}
+set clock_x [ord::dbu_to_microns $clock_x]
+puts "Clock pin at x = $clock_x um, column middle at [ord::dbu_to_microns $middle] um"
 place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) \
   -location [list $clock_x [ord::dbu_to_microns [$die yMax]]] -force_to_die_boundary
 

@@ -2,6 +2,7 @@ LEVELS := tru_tx tru_bank tru_top
 SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks model model-test lock xcheck clean
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level) floorplan-check-$(level))

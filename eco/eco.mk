@@ -1,0 +1,145 @@
+# STEPPING B
+# B is an ECO on each level's routed A database, which make rebuilds from A's
+# sources and scripts as they are. B's results are the FLOW_VARIANT b of the
+# level's ORFS build (build/LEVEL/results/asap7/LEVEL/b), and B's own stages
+# are stamped like A's, in build/LEVEL/stamps/b-STAGE.inputs.
+ECO_LEVELS := tru_bank tru_tx tru_top
+ECO_CORES ?= 3
+ECO_SIGNOFF_CORES ?= 3
+
+eco_results = build/$(1)/results/asap7/$(1)/b
+eco_sdc = $(call eco_results,$(1))/$(1)_b.sdc
+eco_stamp = python3 eco/stamp.py build/$(1)/stamps/b-$(2).inputs
+
+# The top is built against B's views of the partitions.
+ECO_TOP_VIEWS := build/tru_top/views_b
+eco_partition_dirs = $(if $(filter tru_top,$(1)),PARTITION_DIRS='$(CURDIR)/$(ECO_TOP_VIEWS)/tru_tx $(CURDIR)/$(ECO_TOP_VIEWS)/tru_bank')
+
+# ORFS for B of one level: $(call eco_orfs,LEVEL) TARGETS
+eco_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) \
+	FLOW_VARIANT=b \
+	NUM_CORES=$(ECO_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SDC_FILE=$(CURDIR)/$(call eco_sdc,$(1)) \
+	$(call eco_partition_dirs,$(1))
+
+.PHONY: eco signoff-b $(foreach level,$(ECO_LEVELS),eco-$(level) run-eco-$(level) eco-gds-$(level) signoff-$(level)_b)
+.PHONY: $(foreach level,$(FLOW_PARTITIONS),eco-abstract-$(level)) eco-views-tru_top
+
+eco: $(foreach level,$(ECO_LEVELS),eco-gds-$(level))
+
+# B'S SDC
+# A's SDC with the override of eco/stepping_b.sdc read after it.
+define eco_sdc_rule
+$(call eco_sdc,$(1)): flow/$(1)/$(1).sdc eco/stepping_b.sdc
+	mkdir -p $$(dir $$@)
+	cat $$^ > $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_sdc_rule,$(level))))
+
+# ECO
+# Slew and hold repair to B's limits on A's final database, with the
+# parasitics of A's sign-off run on it, then incremental routing, fill, and
+# B's database, netlist and SPEF. The partitions' A sign-off runs must be on
+# that database; eco/start_check.py stops the ECO otherwise.
+ECO_SCRIPTS := eco/eco.tcl
+ECO_HOLD_MARGIN ?= 3
+ECO_SLEW_MARGIN ?= 5
+eco_spef_dir = build/signoff/$(1)/parasitics
+eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
+	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*))
+
+eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
+eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
+eco-tru_top: final-tru_top eco-views-tru_top $(call eco_sdc,tru_top)
+
+$(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
+	@$(call eco_stamp,$*,eco) --inputs $(call eco_inputs,$*) \
+	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(ECO_SLEW_MARGIN) \
+	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
+	  -- $(MAKE) --no-print-directory run-eco-$*
+
+$(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
+	python3 eco/start_check.py build/signoff/$*/report.json $(call flow_results,$*)/6_final.odb
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(CURDIR)/$(call flow_results,$*)/6_final.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(call eco_spef_dir,$*) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
+
+# GDS
+$(foreach level,$(ECO_LEVELS),eco-gds-$(level)): eco-gds-%: eco-%
+	@$(call eco_stamp,$*,gds) --inputs $(call eco_results,$*)/6_final.def \
+	  $(if $(filter tru_top,$*),$(wildcard $(ECO_TOP_VIEWS)/*/*.gds)) \
+	  --outputs $(call eco_results,$*)/6_final.gds \
+	  -- $(call eco_orfs,$*) do-gds
+
+# PARTITION VIEWS
+# LEF and Liberty of B's database, one corner a session, from B's SDC without
+# a driving cell, as A's are written.
+$(foreach level,$(FLOW_PARTITIONS),eco-abstract-$(level)): eco-abstract-%: eco-gds-%
+	@$(call eco_stamp,$*,abstract) --inputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.spef) \
+	  $(call eco_sdc,$*) flow/common/abstract.tcl \
+	  --outputs $(addprefix $(call eco_results,$*)/,$*.lef $*_slow.lib $*_typical.lib $*_fast.lib) \
+	  -- $(MAKE) --no-print-directory run-eco-abstract-$*
+
+.PHONY: $(foreach level,$(FLOW_PARTITIONS),run-eco-abstract-$(level))
+$(foreach level,$(FLOW_PARTITIONS),run-eco-abstract-$(level)): run-eco-abstract-%:
+	for corner in slow typical fast; do \
+	  $(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner SDC_DRIVING_CELL= || exit 1; \
+	done
+
+# The top's copy of B's partition views, taken before its ECO, so that a
+# partition run that writes new views changes nothing under a top run.
+eco-views-tru_top: $(foreach level,$(FLOW_PARTITIONS),eco-abstract-$(level))
+	rm -rf $(ECO_TOP_VIEWS)
+	for level in $(FLOW_PARTITIONS); do \
+	  results=$(call eco_results,$$level); \
+	  mkdir -p $(ECO_TOP_VIEWS)/$$level; \
+	  cp -p $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
+	    $$results/$${level}_fast.lib $(ECO_TOP_VIEWS)/$$level/ || exit 1; \
+	  cp -p $$results/6_final.gds $(ECO_TOP_VIEWS)/$$level/$$level.gds || exit 1; \
+	done
+
+# SIGN-OFF
+# B's configuration includes A's supply feeds, taken from A's configuration.
+# The partitions are run first, since the top reads their B reports.
+define eco_power_rule
+$(call eco_results,$(1))/power.toml: signoff/$(1).toml eco/power_sources.py
+	python3 eco/power_sources.py $$< $$@
+
+signoff-$(1)_b: eco-gds-$(1) $(call eco_results,$(1))/power.toml
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_power_rule,$(level))))
+
+signoff-tru_top_b: signoff-tru_bank_b signoff-tru_tx_b
+
+$(foreach level,$(ECO_LEVELS),signoff-$(level)_b): signoff-%_b:
+	signoff run signoff/$*_b.toml -j $(ECO_SIGNOFF_CORES) --out build/signoff/$*_b --record
+
+signoff-b: signoff-tru_top_b
+	openroad -python -no_splash -exit -threads $(ECO_CORES) checks/eco_touch.py \
+	  $(foreach level,$(ECO_LEVELS),$(level)=$(call flow_results,$(level))/6_final.odb,$(call eco_results,$(level))/6_final.odb)
+
+# HAND-OFF VIEWS
+# B's GDS, netlist, SDC and SPEF of each level in build/handoff/LEVEL_b, the
+# partitions' LEF and Liberty too, and eco_touch.py's count of the instances
+# that the ECO touched.
+.PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
+
+handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
+
+handoff-tru_bank_b handoff-tru_tx_b: handoff-%_b: eco-abstract-%
+handoff-tru_top_b: eco-gds-tru_top
+
+$(foreach level,$(ECO_LEVELS),handoff-$(level)_b): handoff-%_b:
+	rm -rf build/handoff/$*_b && mkdir -p build/handoff/$*_b
+	cd $(call eco_results,$*) && cp 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
+	  $(if $(filter tru_top,$*),,$*.lef $*_slow.lib $*_typical.lib $*_fast.lib) $(CURDIR)/build/handoff/$*_b/
+	openroad -python -no_splash -exit -threads 1 checks/eco_touch.py \
+	  $*=$(call flow_results,$*)/6_final.odb,$(call eco_results,$*)/6_final.odb \
+	  > build/handoff/$*_b/touched.txt; status=$$?; cat build/handoff/$*_b/touched.txt; exit $$status

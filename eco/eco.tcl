@@ -1,0 +1,225 @@
+# Runs in the level's ORFS environment with FLOW_VARIANT=b, so RESULTS_DIR is
+# B's results folder. ECO_START is A's routed database, ECO_SPEF_DIR holds the
+# parasitics that A's sign-off extracted, and SDC_FILE is B's SDC.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+
+# A'S DATABASE
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+# The port delays count from the registers' mean arrival, so the SDC is read
+# with A's parasitics in place, and these are read again after it, since its
+# set_load is timed wrongly until then.
+proc read_parasitics {folder} {
+  foreach {corner name} {slow SS fast FF} {
+    if {$corner in $::env(CORNERS)} {
+      read_spef -corner $corner $folder/$name.spef
+    }
+  }
+}
+read_parasitics $::env(ECO_SPEF_DIR)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics $::env(ECO_SPEF_DIR)
+
+# FIGURES
+# Worst setup and hold slack at each corner, and the pins over the SDC's
+# transition limit.
+proc timing_figures {label} {
+  foreach corner $::env(CORNERS) {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack]
+    puts [format "ECO %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $hold]
+  }
+  puts [format "ECO %s: %d pins over the transition limit, %d over capacitance" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+timing_figures before
+
+# START STATE
+# Every cell that A placed, with its master and place, so that only new,
+# resized and moved cells are legalized and rerouted.
+set fill_masters [find_physical_only_masters]
+proc is_fill {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+}
+set start {}
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# REPAIR
+# Slew first, then hold at B's uncertainty, then setup, which the hold
+# buffers may have cut. Clock buffers are left alone: the tree is frozen.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform bars the HB delay cells with the weak *xp* cells; hold repair
+# may use them, as A's did.
+unset_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin $slew_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
+
+# LEGALIZATION
+# Unchanged cells stay locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED CELLS AND NETS
+set added 0
+set resized 0
+set moved 0
+set touched {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $start $name]} {
+    incr added
+  } elseif {[lindex [dict get $start $name] 0] ne [lindex $now 0]} {
+    incr resized
+  } elseif {[dict get $start $name] ne $now} {
+    incr moved
+  } else {
+    continue
+  }
+  lappend touched $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name state} $start {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO touched: added $added, removed $removed, resized $resized, moved $moved of [dict size $start] instances"
+
+# ROUTING
+# The wires of every net whose pins changed or moved are destroyed, and those
+# nets alone are routed again. The router finds access points only on the pins
+# of the nets that it routes, and stops with DRT-1231 when it rips up a
+# neighbour's net near a new cell, so the nets of the cells beside every
+# touched cell are routed again too.
+set halo [ord::microns_to_dbu 1.0]
+set rows {}
+foreach inst [$block getInsts] {
+  if {![is_fill $inst] && ![[$inst getMaster] isBlock]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours 0
+foreach touched_inst $touched {
+  set area [$touched_inst getBBox]
+  foreach inst [dict get $rows [$area yMin]] {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "ECO neighbours' nets to route: $neighbours"
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets to route: [dict size $nets]"
+global_route -end_incremental
+
+# Should the router still stop with DRT-1231 on a pin farther away, that
+# pin's net is destroyed too, and the router runs again on its old guides.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $round == 4} {
+    error $message
+  }
+  flush stdout
+  after 2000
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "DRT-1231 again on nets that are already to be routed"
+  }
+  puts "ECO routing round $round stopped with DRT-1231: $count more nets to route"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# B'S VIEWS
+write_db $results/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/6_final.def
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+file copy -force $::env(SDC_FILE) $results/6_final.sdc
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/6_final.spef
+}
+timing_figures after

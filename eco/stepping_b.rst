@@ -1,0 +1,96 @@
+Stepping B
+==========
+
+Stepping B raises the hold uncertainty to 10 ps at both corners and lowers the
+transition limit to 100 ps. Both steppings are delivered, so A's RTL, SDC and
+scripts stay as they are and make rebuilds A's databases from them. B is an ECO
+on each level's routed A database, with its own SDC, its own sign-off
+configuration (signoff/LEVEL_b.toml, which includes the locked B limits) and
+its own results in the FLOW_VARIANT ``b`` of the level's ORFS build.
+
+Building B
+----------
+
+The rules are in eco/eco.mk. Each of B's stages is stamped like A's and runs
+again only when the content of its inputs changes (eco/stamp.py, manifests in
+build/LEVEL/stamps/b-STAGE.inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it makes
+   * - ``eco-LEVEL``
+     - B's database, DEF, netlist, SPEF and SDC from A's 6_final.odb
+   * - ``eco-gds-LEVEL``
+     - B's GDS (ORFS ``do-gds`` on B's DEF)
+   * - ``eco-abstract-LEVEL``
+     - a partition's B views: LEF and Liberty at slow, typical and fast, one
+       corner a session
+   * - ``eco-views-tru_top``
+     - the top's copy of the partitions' B views and GDS, in build/tru_top/views_b
+   * - ``signoff-LEVEL_b``
+     - the sign-off run of B, in build/signoff/LEVEL_b, recorded in runs/signoff.csv
+   * - ``signoff-b``
+     - every level's B sign-off run, then checks/eco_touch.py on all three levels
+
+``eco-LEVEL`` depends on A's final stage, so A is rebuilt first where its
+sources changed. The ECO reads the parasitics that A's own sign-off run
+extracted (build/signoff/LEVEL/parasitics), and eco/start_check.py stops it
+when that run was not on the current A database. The ECO uses 3 threads
+(ECO_CORES) and sign-off 3 (ECO_SIGNOFF_CORES).
+
+B's SDC is A's SDC followed by eco/stepping_b.sdc, which sets the hold
+uncertainty of every clock to 10 ps and the transition limit to 100 ps. Make
+writes it as build/LEVEL/results/asap7/LEVEL/b/LEVEL_b.sdc, and the ECO, B's
+views and B's sign-off modes all read that copy. B's configuration takes A's
+supply feeds, which eco/power_sources.py copies from A's configuration into
+the same folder.
+
+The ECO
+-------
+
+eco/eco.tcl runs in the level's ORFS environment:
+
+1. A's database is read, with A's sign-off parasitics at SS and FF, and B's SDC.
+2. Fill is removed and global routing is opened for incremental changes.
+3. ``repair_design`` fixes slew against 100 ps (5% margin), then
+   ``repair_timing -hold`` repairs hold at 10 ps of uncertainty (3 ps margin,
+   at most 2% of the instances as buffers, HB delay cells allowed as in A),
+   and ``repair_timing -setup`` recovers setup without new buffers.
+4. Every cell that A placed and the repair left alone is locked for
+   ``detailed_placement``, so that only new and resized cells move.
+5. The wires of every net on a new, resized or moved cell are destroyed,
+   incremental global routing routes those nets, and ``detailed_route`` the
+   rest. When the router stops with DRT-1231 on a pin of an untouched net, that
+   net's wires are destroyed as well and the router runs again.
+6. Fill is placed, supplies are connected, and B's database, DEF, netlist and
+   SPEF are written. The log gives the worst slack and the pins over the
+   transition limit before and after, and the touched instances.
+
+Clock buffers are left alone, since ``repair_design`` and ``repair_timing`` do
+not size the clock nets, and no flop, macro or pin is edited.
+
+Frozen design
+-------------
+
+Each B configuration freezes, against A's 6_final.odb, the ports and their
+pins and order, the outline, the logic (so only sizes, buffers and like swaps
+may differ, and every register keeps its name) and the clock tree. Placement,
+the base layers and the netlist are not frozen, since the ECO adds cells and
+moves new ones.
+
+Limits of the ECO
+-----------------
+
+checks/eco_touch.py compares A's and B's databases of each level and fails when
+more than 3% of A's instances (fill and decap aside) were added, removed,
+resized or moved, when SLVT is over 35% of the kit cells with a flavor, or when
+hold buffers (hold repair's ``hold*`` cells and every HB cell) take over 10% of
+the standard cell area, taps aside::
+
+    openroad -python -no_splash -exit checks/eco_touch.py \
+      tru_bank=build/tru_bank/results/asap7/tru_bank/base/6_final.odb,build/tru_bank/results/asap7/tru_bank/b/6_final.odb
+
+A limit can be tightened with ``--touch-limit``, ``--slvt-limit`` and
+``--hold-limit``, never loosened.

@@ -64,11 +64,12 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $slew_margin -verbose
 
 # The platform bars the HB delay cells with the weak *xp* cells; hold repair
-# may use them, as A's did.
+# may use them, as A's did. Freed before repair_design in the first trial, they
+# became 58 of its slew buffers.
 unset_dont_use [get_lib_cells */HB*]
-repair_design -slew_margin $slew_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
 
@@ -131,7 +132,8 @@ puts "ECO touched: added $added, removed $removed, resized $resized, moved $move
 # nets alone are routed again. The router finds access points only on the pins
 # of the nets that it routes, and stops with DRT-1231 when it rips up a
 # neighbour's net near a new cell, so the nets of the cells beside every
-# touched cell are routed again too.
+# touched cell are routed again too. Clock nets are left as the tree was
+# routed: rerouted in the first trial, they kept 34 of the router's markers.
 set halo [ord::microns_to_dbu 1.0]
 set rows {}
 foreach inst [$block getInsts] {
@@ -149,7 +151,8 @@ foreach touched_inst $touched {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+          && ![dict exists $nets [$net getName]]} {
         dict set nets [$net getName] $net
         incr neighbours
       }

@@ -60,10 +60,13 @@ eco/eco.tcl runs in the level's ORFS environment:
    and ``repair_timing -setup`` recovers setup without new buffers.
 4. Every cell that A placed and the repair left alone is locked for
    ``detailed_placement``, so that only new and resized cells move.
-5. The wires of every net on a new, resized or moved cell are destroyed,
-   incremental global routing routes those nets, and ``detailed_route`` the
-   rest. When the router stops with DRT-1231 on a pin of an untouched net, that
-   net's wires are destroyed as well and the router runs again.
+5. The wires of every net on a new, resized or moved cell are destroyed, and
+   so are those of the cells within 1 um of such a cell in its row, because the
+   router finds access points only on the pins of the nets that it routes and
+   otherwise stops with DRT-1231 when it rips up a neighbour's net. Incremental
+   global routing routes the changed nets, and ``detailed_route`` all of them.
+   When the router still stops with DRT-1231, the named pin's net is destroyed
+   as well and the router runs again.
 6. Fill is placed, supplies are connected, and B's database, DEF, netlist and
    SPEF are written. The log gives the worst slack and the pins over the
    transition limit before and after, and the touched instances.
@@ -94,3 +97,11 @@ the standard cell area, taps aside::
 
 A limit can be tightened with ``--touch-limit``, ``--slvt-limit`` and
 ``--hold-limit``, never loosened.
+
+Run time
+--------
+
+In the first trials (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst) the repair
+took a few minutes, but the router passes over the whole partition however
+few nets changed: about 10 minutes a pass for tru_bank and over 20 for tru_tx
+on 3 threads, as long as A's own detailed routing.

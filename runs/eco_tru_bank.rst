@@ -1,0 +1,120 @@
+tru_bank stepping B, first ECO trial
+===================================
+
+We ran ``make eco-tru_bank`` at 8d4e7e7 (ORFS, asap7, 3 threads) on the
+routed A database of the route_tru_bank rebuild (sign-off PASS), with the
+parasitics that its sign-off run extracted. A's stages were all kept
+(``inputs unchanged, kept``), so the ECO started from that database as make
+rebuilds it.
+
+Repair
+------
+
+B's SDC puts 458 pins over the 100 ps transition limit at SS, all on data
+nets, the worst at 145.6 ps. Hold at 10 ps of uncertainty was already met
+(+6.9 ps at FF in the ECO's own timing). The tool's lines::
+
+    ECO before slow: setup WNS 56.6 ps, hold WNS 10.5 ps
+    ECO before fast: setup WNS 220.4 ps, hold WNS 6.9 ps
+    ECO before: 458 pins over the transition limit, 0 over capacitance
+    [INFO RSZ-0034] Found 79 slew violations.
+    [INFO RSZ-0039] Resized 10 instances.
+    [INFO RSZ-0038] Inserted 125 buffers in 77 nets.
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    ECO touched: added 126, removed 0, resized 10, moved 0 of 12638 instances
+
+The legalizer moved all 136 new and resized cells (diamond moves, at most
+3.6 um), with every other cell locked.
+
+Routing
+-------
+
+The first attempt destroyed only the wires of the 223 nets on touched cells.
+The router's second iteration stopped with::
+
+    [ERROR DRT-1231] Pin u_tags.partial\[164\]$_DFFE_PP_/SI does not have access point
+    [ERROR DRT-1231] Pin u_snoop.recorded_q\[32\]$_SDFF_PN0_/SI does not have access point
+
+Both are scan inputs of untouched flops whose nets the router ripped up near
+new buffers. In an ECO the router computes access points only on the pins of
+the nets that it routes, so eco.tcl now also reroutes the nets of every cell
+within 1 um of a touched cell in its row (983 more nets, 1,206 in all), and
+when DRT-1231 still stops the router, it destroys the named pin's net and runs
+the router again. The DRT-1231 handler of that attempt also failed, since the
+router prints instance names with escaped brackets and the handler looked them
+up unescaped; it now tries both.
+
+With the halo, u_tags.partial[164] routed, and the router stopped once more on
+u_snoop.recorded_q[32] in its second pass (after 2,705 and then 152
+violations). The second round started again from its first pass (2,865
+violations) and ended with 152 markers that no further pass removed::
+
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0198] Complete detail routing.
+
+48 are metal spacing, 40 end-of-line keep-out, 37 recheck, 17 shorts. 34 of
+them lie on clock nets (clk_core, clk_core_tree3907, u_lines.beat_clk), whose
+wires the halo had destroyed because a clock pin sits beside a new buffer; the
+rest are signal nets against VSS and each other. eco.tcl now leaves clock nets
+out of the halo, so that the tree keeps A's wiring. That change has not been
+run yet.
+
+The trial also showed that ``repair_design`` takes the HB delay cells, once
+they are freed for hold repair, as slew buffers: 58 of the 125 new buffers
+are HB1xp67, and it resized three of A's HB4xp67 hold cells. HB cells drive
+weakly, which left 32 pins over the limit after routing. eco.tcl now frees the
+HB cells only after ``repair_design``. That change has not been run yet either.
+
+Figures
+-------
+
+The B column is from the ECO's own timing on B's extracted SPEF and from
+checks/eco_touch.py on the two databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (B's SDC)
+     - B, first trial
+   * - Hold WNS at FF, 10 ps uncertainty
+     - +6.9 ps
+     - +5.9 ps
+   * - Pins over 100 ps at SS
+     - 458
+     - 32
+   * - Setup WNS at SS
+     - +56.6 ps (+71.4 ps in A's sign-off)
+     - +53.9 ps
+   * - Instances touched
+     - the start
+     - 136 of 12,638 (1.08%): 126 added, 10 resized, 0 moved
+   * - Hold buffer share of cell area
+     - 6.74% (1,214 cells)
+     - 6.90% (1,273 cells, the 58 HB slew buffers among them)
+   * - SLVT share
+     - 5.6%
+     - 5.6%
+   * - Router markers
+     - 0
+     - 152
+   * - Sign-off verdict
+     - SIGNOFF PASS (A's limits)
+     - not finished (see below)
+
+The ECO's setup figure reads 15 ps below sign-off's on the same A database
+(54 ps for tru_tx). Sign-off reads its own corrected copies of the SEQ views,
+and the cause was not traced further.
+
+Sign-off
+--------
+
+``signoff run signoff/tru_bank_b.toml -j 3 --out build/signoff/tru_bank_b
+--record`` (through ``make signoff-tru_bank_b``) was still running when this
+record was written. lock, placement, grid, size, structure, frozen (6 of 6
+items), crossings, design, lvs and equiv had passed. It is bound to fail
+routing on the 152 markers and electrical on the slew misses. Its rows in
+runs/signoff.csv are not committed, since B's database will be rebuilt with
+the two fixes above.

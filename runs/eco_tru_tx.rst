@@ -1,0 +1,74 @@
+tru_tx stepping B, first ECO trial
+=================================
+
+We ran ``make eco-tru_tx`` at 8d4e7e7 (ORFS, asap7, 3 threads) on the routed
+A database of the route_tru_tx rebuild (sign-off PASS), with the parasitics
+that its sign-off run extracted. A's stages were all kept, so the ECO started
+from that database as make rebuilds it. The script already rerouted the nets
+beside every touched cell (see the tru_bank record for why).
+
+Repair
+------
+
+B's SDC puts 992 pins over the 100 ps transition limit at SS, the worst at
+141.8 ps in A's sign-off. Hold at 10 ps of uncertainty was met already (+5.8
+ps at FF in the ECO's own timing). Setup at SS has the least room of the two
+partitions (+19.3 ps in the ECO's timing), and repair_timing found no setup
+violation after the slew and hold repair. The tool's lines::
+
+    ECO before slow: setup WNS 19.3 ps, hold WNS 23.9 ps
+    ECO before fast: setup WNS 164.8 ps, hold WNS 5.8 ps
+    ECO before: 992 pins over the transition limit, 0 over capacitance
+    [INFO RSZ-0034] Found 211 slew violations.
+    [INFO RSZ-0039] Resized 17 instances.
+    [INFO RSZ-0038] Inserted 365 buffers in 207 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    ECO touched: added 366, removed 0, resized 17, moved 0 of 23603 instances
+    ECO neighbours' nets to route: 2724
+    ECO nets to route: 3330
+
+The legalizer moved the new and resized cells at most 2.3 um.
+
+Routing
+-------
+
+The router's first pass left 7,431 violations, against 2,705 in tru_bank,
+since nearly three times as many nets were rerouted. Its second pass took over
+30 minutes on 3 threads and stood at 2,257 violations at 90%, when we stopped
+the run: the tru_bank trial had by then shown that the halo rerouted clock
+nets and that ``repair_design`` used HB delay cells as slew buffers, and this
+run had both faults. No B database was written.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (B's SDC)
+     - B, first trial
+   * - Hold WNS at FF, 10 ps uncertainty
+     - +5.8 ps (ECO's timing on A's SPEF)
+     - not measured, run stopped
+   * - Pins over 100 ps at SS
+     - 992
+     - not measured, run stopped
+   * - Setup WNS at SS
+     - +19.3 ps (ECO's timing), +73.7 ps (A's sign-off)
+     - not measured, run stopped
+   * - Instances touched
+     - the start
+     - 383 of 23,603 (1.62%): 366 added, 17 resized (ECO's count before routing)
+   * - Hold buffer share of cell area
+     - 4.68% (1,759 cells, checks/eco_touch.py)
+     - not measured, run stopped
+   * - SLVT share
+     - 12.0%
+     - not measured, run stopped
+   * - Sign-off verdict
+     - SIGNOFF PASS (A's limits)
+     - not run
+
+No sign-off run of B was made, and no row of runs/signoff.csv was written.

@@ -132,8 +132,7 @@ puts "ECO touched: added $added, removed $removed, resized $resized, moved $move
 # nets alone are routed again. The router finds access points only on the pins
 # of the nets that it routes, and stops with DRT-1231 when it rips up a
 # neighbour's net near a new cell, so the nets of the cells beside every
-# touched cell are routed again too. Clock nets are left as the tree was
-# routed: rerouted in the first trial, they kept 34 of the router's markers.
+# touched cell are routed again too. Clock nets keep the tree's wiring.
 set halo [ord::microns_to_dbu 1.0]
 set rows {}
 foreach inst [$block getInsts] {

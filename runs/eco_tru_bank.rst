@@ -56,15 +56,16 @@ violations) and ended with 152 markers that no further pass removed::
 
 48 are metal spacing, 40 end-of-line keep-out, 37 recheck, 17 shorts. 34 of
 them lie on clock nets (clk_core, clk_core_tree3907, u_lines.beat_clk), whose
-wires the halo had destroyed because a clock pin sits beside a new buffer; the
-rest are signal nets against VSS and each other. eco.tcl now leaves clock nets
-out of the halo, so that the tree keeps A's wiring. That change has not been
-run yet.
+wires the halo had destroyed because a clock pin sits beside a new buffer.
+Sign-off's own routing check found none of them (see below). eco.tcl now
+leaves clock nets out of the halo all the same, so that the frozen tree keeps
+A's wiring. That change has not been run yet.
 
 The trial also showed that ``repair_design`` takes the HB delay cells, once
 they are freed for hold repair, as slew buffers: 58 of the 125 new buffers
 are HB1xp67, and it resized three of A's HB4xp67 hold cells. HB cells drive
-weakly, which left 32 pins over the limit after routing. eco.tcl now frees the
+weakly, and sign-off found 32 pins over the limit at SS, the worst on the HB
+slew buffer wire5196 and the gate it drives. eco.tcl now frees the
 HB cells only after ``repair_design``. That change has not been run yet either.
 
 Figures
@@ -99,10 +100,10 @@ checks/eco_touch.py on the two databases.
      - 5.6%
    * - Router markers
      - 0
-     - 152
+     - 152 (the router's), 0 (sign-off's routing check)
    * - Sign-off verdict
      - SIGNOFF PASS (A's limits)
-     - not finished (see below)
+     - not finished; electrical fails (see below)
 
 The ECO's setup figure reads 15 ps below sign-off's on the same A database
 (54 ps for tru_tx). Sign-off reads its own corrected copies of the SEQ views,
@@ -113,8 +114,19 @@ Sign-off
 
 ``signoff run signoff/tru_bank_b.toml -j 3 --out build/signoff/tru_bank_b
 --record`` (through ``make signoff-tru_bank_b``) was still running when this
-record was written. lock, placement, grid, size, structure, frozen (6 of 6
-items), crossings, design, lvs and equiv had passed. It is bound to fail
-routing on the 152 markers and electrical on the slew misses. Its rows in
-runs/signoff.csv are not committed, since B's database will be rebuilt with
-the two fixes above.
+record was written. These checks had ended::
+
+    PASS  frozen       6 of 6 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 225 s
+    PASS  slack        36 of 36 items passed, 311 s
+    PASS  routing      5 of 5 items passed, 353 s
+    FAIL  electrical   9 of 13 items passed, 311 s
+            fail slew/func/SS: 32 pins over; worst _14954_/A 0.1514 ns (at most 0.1), wire5196/Y 0.151 ns (at most 0.1)
+            fail slew/func/TT: 1 pins over; worst _14954_/A 0.1 ns (at most 0.1)
+
+lock, placement, grid, size, structure, crossings, design, lvs, parasitics and
+corners passed too. So hold at 10 ps of uncertainty and setup are met in every
+mode and corner, the frozen table holds, and B is proved equal to A's
+synthesized netlist; only the slew misses stand in the way so far. The run's
+rows in runs/signoff.csv are not committed, since B's database will be rebuilt
+with the two fixes above.

@@ -124,8 +124,10 @@ record was written. These checks had ended::
             fail slew/func/SS: 32 pins over; worst _14954_/A 0.1514 ns (at most 0.1), wire5196/Y 0.151 ns (at most 0.1)
             fail slew/func/TT: 1 pins over; worst _14954_/A 0.1 ns (at most 0.1)
 
-lock, placement, grid, size, structure, crossings, design, lvs, parasitics and
-corners passed too. So hold at 10 ps of uncertainty and setup are met in every
+lock, placement, grid, size, structure, crossings, design, lvs, parasitics,
+corners, rtl, macros, exceptions, clocks, constrained, sdc (with B's SDC as
+make writes it), bench and power passed too; coverage, mutants, gatesim, ir
+and drc had not ended. So hold at 10 ps of uncertainty and setup are met in every
 mode and corner, the frozen table holds, and B is proved equal to A's
 synthesized netlist; only the slew misses stand in the way so far. The run's
 rows in runs/signoff.csv are not committed, since B's database will be rebuilt

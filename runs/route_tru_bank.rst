@@ -220,12 +220,150 @@ The run ended::
 
 and wrote tru_bank's row of runs/signoff.csv.
 
+Rebuild in the shorter, wider shape
+-----------------------------------
+
+The top's bands grew to 23 um, so every partition became 78.84 um tall (292
+rows, a core of 284) at its old placement area, and tru_bank 121.5 um wide
+(die 9,579 um2 against the goal of 9,750 um2). The SRAMs keep their places
+against the core's top corners and their orientations, and the hold buffer
+strips along the 64x256 pin edges shrank from 2.16 to 0.864 um, room for two
+BUFx2 an input, because five an input would be 11% of the bank's cell area.
+clk_core moved to the north edge for the top's clock trunk. It was first put
+at the exact middle of the central column, x = 60.73 um, right on top of a VSS
+M5 strap that runs to the core's top edge, and detailed routing stalled on
+the pin's wire::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M5
+    Metal Spacing        1
+
+The run was stopped in its 19th stubborn-tiles iteration. pins.tcl now keeps
+the pin 1 um clear of such straps and otherwise takes the middle of the
+nearest gap between them, x = 58.19 um (the pin spans 58.176 to 58.200 um on
+M5 at y = 78.84 um), 2.6 um west of the column's middle.
+
+The trees were made as short as the tree builder allows here. Trials of the
+tree alone on the first placement in this shape (tree, port buffer and
+legalization, placement parasitics, mean register arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean at SS
+     - Mean at FF
+     - Clock buffers
+   * - stock (LVT BUFx24), BUFx12 at the port
+     - 241.9 ps
+     - 149.8 ps
+     - 154
+   * - SLVT BUFx24 throughout
+     - 214.8 ps
+     - 144.5 ps
+     - 152
+   * - the same, clusters of 30 within 50 um
+     - 217.1 ps
+     - 145.7 ps
+     - 108
+   * - the same without the port buffer
+     - 231.1 ps
+     - 144.7 ps
+     - 107
+   * - clusters of 30, SLVT ICGx2 for the RTL's RVT ICGx1
+     - 196.1 ps
+     - 133.9 ps
+     - 104
+
+The tree builder balances the free registers to the gated ones, adding delay
+buffers ahead of the register tree, so the clock gate sets the whole tree's
+insertion. The flow now builds the last of these (CTS_ARGS in partition.mk,
+clock_gates.tcl before the tree, an SLVT BUFx24 at the port). Cluster size
+alone changed nothing but the buffer count. Larger clusters also lengthen
+the leaf wires: the worst clock slew at the registers at TT was 35.5 ps at
+global route and 32.7 ps in the flow's final report (21.2 ps before), against
+sign-off's limit of 60 ps.
+
+The flow's timing reports after global routing now hold scan_en and
+test_mode at 0, as sign-off's func mode does (signoff_mode.tcl, after the
+last repair). Before, their worst setup path was scan_en into the scan flops'
+SE pins, which no sign-off mode times, and the flow read 58.2 ps where
+sign-off read 71.4 ps.
+
+Hold repair after the tree found 1,094 endpoints under the 15 ps margin at
+FF on the first placement and inserted 1,071 cells; on the final placement::
+
+    [INFO RSZ-0032] Inserted 1046 hold buffers.
+
+and global route added 96. Global routing had no overflow (M2 26.4%, M3
+24.0%, M4 20.6%, M6 10.7%), and detailed routing ended clean in 38 min, its
+passes ending at 3,571, 366, 293, 6 and 0 violations.
+
+.. list-table:: Before (run 4) and after the rebuild
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Outline, die area
+     - 110.7 x 86.4 um, 9,564 um2
+     - 121.5 x 78.84 um, 9,579 um2
+   * - Utilization at placement, final
+     - 52.3%, 54.5%
+     - 52.3%, 54.1%
+   * - Cells placed at the end (cell area)
+     - 11,602 (1,756 um2)
+     - 11,367 (1,721 um2)
+   * - Insertion at SS, min / mean / max
+     - 235.6 / 248.6 / 263.0 ps
+     - 176.1 / 193.9 / 205.6 ps
+   * - Insertion at FF, min / mean / max
+     - 144.5 / 157.0 / 167.7 ps
+     - 118.5 / 133.3 / 144.6 ps
+   * - Setup WNS at SS (func), sign-off / flow
+     - +71.4 / +58.2 ps
+     - +104.2 / +104.2 ps
+   * - Hold WNS at FF, sign-off / flow
+     - +12.4 / +11.2 ps
+     - +7.4 / +7.4 ps
+   * - Hold cells, area, share of cell area
+     - 1,214, 118.4 um2, 6.7%
+     - 1,142, 111.7 um2, 6.5%
+   * - IR drop, worst rail
+     - 0.94%
+     - 0.75% (VDD; VSS 0.48%)
+   * - Router and DRC violations
+     - 0, 0
+     - 0 (routing check passed)
+
+Insertion is the flow's final report on the extracted SPEF (register clock
+pins, the mean of early and late arrival). Hold cells are the HB cells and
+the BUFx2 named hold* that hold repair inserted; cell area leaves out taps,
+fill and decap. The flow's final report now equals sign-off to 0.1 ps in
+setup at SS and hold at FF, since both read the func mode.
+
+Sign-off (``signoff run signoff/tru_bank.toml -j 3 --out build/signoff/tru_bank
+--record``) ran on commit e48c908's layout. Its slack came out::
+
+    timing/func/SS/setup.rpt:     0.1042   slack (MET)
+    timing/func/FF/hold.rpt:      0.0074   slack (MET)
+
+and the IR drop, with the M7 crossings kept at the first top floorplan's
+phase, 5.23 mV (0.75%) on VDD and 0.48% on VSS.
+
+The shorter tree did not bring the hold slack up: the worst hold endpoints at
+FF are now scan inputs in u_tags (SI, +7.4 to +9.5 ps), which sat above the
+15 ps margin with global route parasitics and lost 5 to 8 ps once extracted.
+Stepping B's 5 ps more uncertainty leaves +2.4 ps there, but not the 4 to 6 ps
+that flat timing can take as well, so B's ECO may need a few of these.
+
 Not run
 -------
 
 The scan shift simulation and flat timing are the own checks of another
-owner and were not run here. No global-route layer adjustment was tried,
-since nothing overflowed. Stepping B's 10 ps of hold uncertainty was not run;
-it would take the 13.2 ps of hold slack at FF to about 8 ps. Paths through the SRAMs
+owner and were not run here, for the rebuild either. The top has not been
+placed with the new partitions yet, so the IR sources keep the M7 straps' old
+phase. No global-route layer adjustment was tried, since nothing overflowed.
+Stepping B's 10 ps of hold uncertainty was not run. Paths through the SRAMs
 rest on the typical-only fakeram Liberty with a 10% derate, so their slack is
 an estimate.

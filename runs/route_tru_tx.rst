@@ -209,11 +209,88 @@ With the row removed, the second ended::
 The slack, IR, skew and area figures equal run 3's to the last digit given,
 though detailed routing ran on 8 threads here and on 4 there.
 
+Rebuild in the shorter, wider shape
+-----------------------------------
+
+The top's bands grew to 23 um, so every partition became 78.84 um tall (292
+rows, a core of 284) at its old placement area, and tru_tx 97.2 um wide (die
+7,663 um2 against the goal of 7,800 um2). The register files stand against
+the west edge as before, stacked from the core's top, and the hold buffer
+strips along their pin edges shrank from 2.16 to 0.648 um, room for two BUFx2
+on each of the about 140 inputs that switch. clk_core moved from the east
+edge to the north edge for the top's clock trunk, above the mean x of the
+4,396 flops after global placement without pins: the pin spans 51.216 to
+51.240 um on M5 at y = 78.84 um, 1 um clear of the nearest M5 strap.
+
+The tree settings are tru_bank's (see its record): SLVT BUFx24 throughout,
+clusters of up to 30 flops within 50 um, an SLVT BUFx24 at the port and SLVT
+ICGx2 cells in place of the RTL's 37 RVT ICGx1 gates. A trial of the tree
+alone on the first placement, without the gate swap, gave a mean of 224.3 ps
+at SS and 151.1 ps at FF against 251.8 and 156.4 ps for the stock tree.
+
+The flow's timing reports after global routing now hold scan_en and
+test_mode at 0, as sign-off's func mode does. Before, their worst setup path
+at SS was scan_en into the clock gates' test enables, which no sign-off mode
+times, and the flow read 16.2 ps where sign-off read 73.7 ps.
+
+Global routing had no overflow (M2 42.9%, M3 39.1%, M4 17.8%). Detailed
+routing took 1 h 42 min on 4 threads beside other runs, its passes ending at
+7,851, 1,037, 865, 30, 2, 2 and 0 violations.
+
+Hold repair after the tree inserted 1,300 cells (1,616 before) and global
+route 149 more.
+
+.. list-table:: Before (run 4) and after the rebuild
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Outline, die area
+     - 88.56 x 86.4 um, 7,652 um2
+     - 97.2 x 78.84 um, 7,663 um2
+   * - Utilization at placement, final
+     - 53.4%, 58.9%
+     - 53.2%, 57.7%
+   * - Cells placed at the end (cell area)
+     - 22,505 (3,741 um2)
+     - 21,978 (3,659 um2)
+   * - Insertion at SS, min / mean / max
+     - 234.0 / 255.0 / 267.6 ps
+     - 189.7 / 199.7 / 216.8 ps
+   * - Insertion at FF, min / mean / max
+     - 142.9 / 160.9 / 173.5 ps
+     - 129.3 / 138.3 / 155.2 ps
+   * - Setup WNS at SS (func), sign-off / flow
+     - +73.7 / +16.2 ps
+     - not finished / +124.7 ps
+   * - Hold WNS at FF, sign-off / flow
+     - +11.8 / +12.0 ps
+     - not finished / +7.7 ps
+   * - Hold cells, area, share of cell area
+     - 1,759, 174.9 um2, 4.7%
+     - 1,449, 143.5 um2, 3.9%
+   * - IR drop, worst rail
+     - 0.68%
+     - not finished
+   * - Router and DRC violations
+     - 0, 0
+     - not finished
+
+Insertion is the flow's final report on the extracted SPEF, and hold cells
+are counted as in tru_bank's record. The worst hold endpoints at FF in the
+flow's final report are the fab_req and fab_srsp header input registers
+(+7.7 to +8.3 ps), which met the 15 ps margin at global route.
+
+Sign-off of this layout was still running when this record was written.
+
 Not run
 -------
 
 The scan shift simulation and flat timing are the own checks of another
-owner and were not run here. No global-route layer adjustment was tried to
-speed up detailed routing. Stepping B's 10 ps of hold uncertainty was not
-run. Paths through the register files rest on the typical-only fakeregfile
-Liberty with a 10% derate, so their slack is an estimate.
+owner and were not run here, for the rebuild either. The top has not been
+placed with the new partitions yet, so the IR sources keep the M7 straps' old
+phase. No global-route layer adjustment was tried to speed up detailed
+routing. Stepping B's 10 ps of hold uncertainty was not run. Paths through
+the register files rest on the typical-only fakeregfile Liberty with a 10%
+derate, so their slack is an estimate.

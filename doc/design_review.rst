@@ -249,6 +249,11 @@ says so.
        the partitions' tree target with the rebuild. Over 615 um the 250 ps
        point needs about 0.4 ps/um, which sets the trunk's buffer spacing and
        wire rule.
+       Not taken: the trunk stays in the north band and folds back so that
+       every tap has the same wire and buffers, and each south root is fed
+       down its nearest channel and balanced at its root. On the 22.95 um
+       band placement the taps arrived at 257 to 275 ps at SS, and the top's
+       registers at 603 to 635 ps (runs/grt_bands_tru_top.rst, trial 3).
      - the run of the trunk alone (FR-3), extended to the south trunk, with
        the insertion at SS and FF and the partitions' tree target recorded in
        runs/ before the rebuild. Still to be made.
@@ -269,6 +274,10 @@ says so.
        matched to that segment's trunk tap, and keep every configuration and
        status crossing in that segment. State the allowed skew of the pair at
        the crossing registers (for example 20 ps at SS and FF) and check it.
+       Taken in part: cts_repair.tcl balances clk_cfg's roots to the mean of
+       clk_core with a delay at the clk_cfg pin, tuned at SS (clk_cfg spread
+       17 ps at SS on the 22.95 um band placement); the skew at FF and a
+       check of it are not made yet.
      - sign-off setup and hold of the paths between clk_cfg and clk_core at
        SS and FF, with the pair's skew at the crossing registers and the count
        of hold cells on those paths. Still to be run.
@@ -289,6 +298,10 @@ says so.
        to it, and the read-data nets are buffered at the SRAM pin edge in A.
        A's sign-off limit stays 150 ps, and B's ECO is left with the few nets
        that the flow and sign-off read differently.
+       Not taken for this build: A is repaired to 150 ps. On the previous
+       tru_bank layout, B's ECO took 458 pins over 100 ps at SS down to 32
+       with 136 instances touched (1.08%), so the slew fixes fit the limit
+       there (runs/eco_tru_bank.rst).
      - a count of nets over 100 ps at SS on A's routed database at every
        level, with clock nets listed apart, and B's count of touched instances
        against 3%. Still to be run.
@@ -304,6 +317,8 @@ says so.
        hold cells and repair buffers), with the repair buffers of the first
        build's detours as the part that has to come down. If the count stays
        over, it stands as a pending miss with its figure.
+       No fault: the size check compares the synthesized count (11,434 at
+       the top) with 1.5 times the locked count, not the count in layout.
      - the size check on the top's placed count in the global route run of the
        new floorplan. Still to be run.
    * - FR-8 north band count
@@ -319,6 +334,10 @@ says so.
        partitions the strip then stays 126.9 um tall and is 645.84 um long
        (5.1 to 1, 81,957 um2), with dies of 9,574 and 7,656 um2, inside every
        limit if the 64x256 still fits the 75.06 um core.
+       Not taken: the count of long nets on the 22.95 um placement reads 59%
+       in the south band and 63% in the north (runs/band_tracks.rst), and the
+       overflow that is left lies at three local points, not along the bands
+       (runs/grt_bands_tru_top.rst).
      - the planned global route of the top, with the count of long nets at the
        fullest point of each band. Still to be run.
    * - FR-9 partition IR sources
@@ -333,6 +352,9 @@ says so.
      - Judge each partition with sources only at the landing points of the
        top's M7 straps on its M6 pins, and state that pitch and the chip's
        feed points in the plan (Power).
+       Taken: each partition's sources are the crossings of the top's M7
+       straps with its M6 straps, at the place of its first instance in the
+       top's floorplan (flow/common/partition_sources.py).
      - static IR drop of each partition with sources at the landing points,
        and of the top from the feed points, at the sign-off power figures.
        Still to be run.

@@ -82,22 +82,75 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* --record
 
 # HAND-OFF VIEWS
-# What a level hands on, from its final database: GDS, LEF, Liberty at each
-# corner, netlist, SPEF at each corner and SDC, in build/handoff/LEVEL. The
-# partitions' LEF and Liberty are their abstracts; the top's SPEF is the one
-# that its sign-off run extracted.
+# What each level hands on, from its final database, in build/handoff/LEVEL
+# for stepping A and build/handoff/LEVEL_b for B (eco/eco.mk): GDS, LEF,
+# Liberty at SS, TT and FF, netlist, the SPEF that its sign-off run extracted
+# at each corner, and an SDC for each mode and corner, written with that SPEF.
+# The SPEF holds only for the layout that the run read, so the rule stops
+# unless the run's digests of the database and GDS match. The partitions' LEF
+# and Liberty are the abstracts that the top reads, and the top's are written
+# by the same script. MANIFEST.csv lists every file with its digest and runs.
+HANDOFF := build/handoff
+HANDOFF_CORES ?= 2
+handoff_corners := slow:SS typical:TT fast:FF
+
+# GDS, netlist, SPEF and the SDC of each mode and corner, one session each:
+# $(call handoff_views,LEVEL,ORFS,RESULTS,SIGNOFF,OUT), where ORFS is orfs or eco_orfs
+define handoff_views
+rm -f $(HANDOFF)/MANIFEST.csv
+python3 flow/common/handoff_manifest.py check $(4) $(3)/6_final.odb $(3)/6_final.gds
+rm -rf $(5) && mkdir -p $(5)
+cp $(3)/6_final.gds $(5)/$(1).gds
+cp $(3)/6_final.v $(5)/$(1).v
+for pair in $(handoff_corners); do \
+  corner=$${pair%:*}; name=$${pair#*:}; \
+  cp $(4)/parasitics/$$name.spef $(5)/$(1)_$$name.spef || exit 1; \
+  for mode in func shift; do \
+    $(call $(2),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+      RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$name NUM_CORES=$(HANDOFF_CORES) \
+      CORNERS=$$corner SIGNOFF_MODE=$$mode HANDOFF_SPEF=$(CURDIR)/$(5)/$(1)_$$name.spef \
+      HANDOFF_SDC=$(CURDIR)/$(5)/$(1)_$${mode}_$$name.sdc || exit 1; \
+  done; \
+done
+endef
+
+# A partition's abstracts: $(call handoff_abstracts,LEVEL,RESULTS,OUT)
+define handoff_abstracts
+cp $(2)/$(1).lef $(3)/
+for pair in $(handoff_corners); do \
+  cp $(2)/$(1)_$${pair%:*}.lib $(3)/$(1)_$${pair#*:}.lib || exit 1; \
+done
+endef
+
+# The top's LEF and Liberty, one corner a session and without a driving cell,
+# as the partitions' are written: $(call handoff_top_abstracts,ORFS,OUT)
+define handoff_top_abstracts
+for pair in $(handoff_corners); do \
+  corner=$${pair%:*}; \
+  $(call $(1),tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+    RUN_LOG_NAME_STEM=handoff_abstract_$$corner NUM_CORES=$(HANDOFF_CORES) \
+    CORNERS=$$corner SDC_DRIVING_CELL= ABSTRACT_DIR=$(CURDIR)/$(2) || exit 1; \
+  mv $(2)/tru_top_$$corner.lib $(2)/tru_top_$${pair#*:}.lib || exit 1; \
+done
+endef
+
 $(foreach level,$(FLOW_PARTITIONS),handoff-$(level)): handoff-%: abstract-%
-	rm -rf build/handoff/$* && mkdir -p build/handoff/$*
-	cd $(call flow_results,$*) && cp 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
-	  $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $(CURDIR)/build/handoff/$*/
+	$(call handoff_views,$*,orfs,$(call flow_results,$*),build/signoff/$*,$(HANDOFF)/$*)
+	$(call handoff_abstracts,$*,$(call flow_results,$*),$(HANDOFF)/$*)
 
 handoff-tru_top: gds-tru_top
-	rm -rf build/handoff/tru_top && mkdir -p build/handoff/tru_top
-	cd $(call flow_results,tru_top) && cp 6_final.gds 6_final.v 6_final.sdc \
-	  $(CURDIR)/build/handoff/tru_top/
-	cp build/signoff/tru_top/parasitics/*.spef build/handoff/tru_top/
+	$(call handoff_views,tru_top,orfs,$(call flow_results,tru_top),build/signoff/tru_top,$(HANDOFF)/tru_top)
+	$(call handoff_top_abstracts,orfs,$(HANDOFF)/tru_top)
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# MANIFEST
+# Written last, from both steppings' folders; a missing or unexpected file, or
+# a layout that its sign-off run did not read, fails it.
+handoff_entry = $(1),$(2),$(HANDOFF)/$(3),build/signoff/$(3),$(4)/6_final.odb,$(4)/6_final.gds
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-b
+	python3 flow/common/handoff_manifest.py write $(HANDOFF)/MANIFEST.csv \
+	  $(foreach level,$(LEVELS),$(call handoff_entry,$(level),A,$(level),$(call flow_results,$(level)))) \
+	  $(foreach level,$(ECO_LEVELS),$(call handoff_entry,$(level),B,$(level)_b,$(call eco_results,$(level))))
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 # Outside CI: the top's scan shift takes about half an hour.

@@ -454,27 +454,29 @@ The table gives what the target builds today.
      - tru_bank, tru_tx
      - tru_top
    * - GDS
-     - 6_final.gds
-     - 6_final.gds, merged with the partitions' GDS
+     - final layout
+     - final layout, merged with the partitions' GDS
    * - Netlist
-     - 6_final.v
-     - 6_final.v
+     - final netlist
+     - final netlist
    * - LEF
      - abstract
-     - not built yet
+     - abstract
    * - Liberty
-     - abstract at slow (SS), typical (TT) and fast (FF)
-     - not built yet
+     - abstract at SS, TT and FF
+     - abstract at SS, TT and FF, written as the partitions' are
    * - SPEF
-     - 6_final.spef, one file
+     - SS, TT and FF from the sign-off run's extraction
      - SS, TT and FF from the sign-off run's extraction
    * - SDC
-     - 6_final.sdc, the flow's
-     - 6_final.sdc, the flow's
+     - func and shift at SS, TT and FF
+     - func and shift at SS, TT and FF
 
-The constraints by mode are the level's SDC in flow/LEVEL, which selects func
-or shift by SIGNOFF_MODE.
-A separate SDC for each mode is not built yet.
+Each SDC is the level's own SDC read in one mode at one corner with that
+corner's SPEF and written out by OpenSTA, so its port delays name the register
+nearest the mean clock arrival and it needs none of our scripts.
+The target does the same for stepping B and writes a manifest of every file
+with its digest, commit and sign-off verdict.
 Stepping B's views do not exist yet, because no ECO has been run.
 Timing through the SRAMs and register files rests on the kit's typical-only
 Liberty with a 10% derate, so those paths in every view are estimates.

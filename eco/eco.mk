@@ -126,20 +126,28 @@ signoff-b: signoff-tru_top_b
 	  $(foreach level,$(ECO_LEVELS),$(level)=$(call flow_results,$(level))/6_final.odb,$(call eco_results,$(level))/6_final.odb)
 
 # HAND-OFF VIEWS
-# B's GDS, netlist, SDC and SPEF of each level in build/handoff/LEVEL_b, the
-# partitions' LEF and Liberty too, and eco_touch.py's count of the instances
-# that the ECO touched.
+# B's views of each level in build/handoff/LEVEL_b, made as A's are (see the
+# Makefile) from B's database, SDC and sign-off run, with the ECO's scripts
+# and eco_touch.py's count of the instances that the ECO touched.
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
+ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 
-handoff-tru_bank_b handoff-tru_tx_b: handoff-%_b: eco-abstract-%
-handoff-tru_top_b: eco-gds-tru_top
+# The scripts and the touch count: $(call handoff_eco,LEVEL)
+define handoff_eco
+cp $(ECO_HANDOFF_SCRIPTS) $(HANDOFF)/$(1)_b/
+openroad -python -no_splash -exit -threads 1 checks/eco_touch.py \
+  $(1)=$(call flow_results,$(1))/6_final.odb,$(call eco_results,$(1))/6_final.odb \
+  > $(HANDOFF)/$(1)_b/touched.txt; status=$$?; cat $(HANDOFF)/$(1)_b/touched.txt; exit $$status
+endef
 
-$(foreach level,$(ECO_LEVELS),handoff-$(level)_b): handoff-%_b:
-	rm -rf build/handoff/$*_b && mkdir -p build/handoff/$*_b
-	cd $(call eco_results,$*) && cp 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
-	  $(if $(filter tru_top,$*),,$*.lef $*_slow.lib $*_typical.lib $*_fast.lib) $(CURDIR)/build/handoff/$*_b/
-	openroad -python -no_splash -exit -threads 1 checks/eco_touch.py \
-	  $*=$(call flow_results,$*)/6_final.odb,$(call eco_results,$*)/6_final.odb \
-	  > build/handoff/$*_b/touched.txt; status=$$?; cat build/handoff/$*_b/touched.txt; exit $$status
+handoff-tru_bank_b handoff-tru_tx_b: handoff-%_b: eco-abstract-%
+	$(call handoff_views,$*,eco_orfs,$(call eco_results,$*),build/signoff/$*_b,$(HANDOFF)/$*_b)
+	$(call handoff_abstracts,$*,$(call eco_results,$*),$(HANDOFF)/$*_b)
+	$(call handoff_eco,$*)
+
+handoff-tru_top_b: eco-gds-tru_top
+	$(call handoff_views,tru_top,eco_orfs,$(call eco_results,tru_top),build/signoff/tru_top_b,$(HANDOFF)/tru_top_b)
+	$(call handoff_top_abstracts,eco_orfs,$(HANDOFF)/tru_top_b)
+	$(call handoff_eco,tru_top)

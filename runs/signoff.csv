@@ -5,18 +5,18 @@ tru_bank,bench_rx_flits_per_kcycle,1000
 tru_bank,bench_tx_flits_per_kcycle,1000
 tru_bank,bench_window_end_ns,4503
 tru_bank,bench_window_start_ns,2617
-tru_bank,cell_area_um2,1756.19
-tru_bank,core_area_um2,9143.41
-tru_bank,die_area_um2,9564.48
+tru_bank,cell_area_um2,1720.89
+tru_bank,core_area_um2,9150.99
+tru_bank,die_area_um2,9579.06
 tru_bank,excepted_endpoints,0
 tru_bank,exceptions,4
-tru_bank,hold_slack_ns,0.012361
+tru_bank,hold_slack_ns,0.007393
 tru_bank,period_ns,0.943
-tru_bank,power_mw,20.9474
-tru_bank,setup_slack_ns,0.07136
+tru_bank,power_mw,20.6525
+tru_bank,setup_slack_ns,0.104224
 tru_bank,synth_cells,9057
 tru_bank,timed_endpoints,10492
-tru_bank,wire_length_um,84056.2
+tru_bank,wire_length_um,88929.7
 tru_top,bench_cycles,2000
 tru_top,bench_lines_per_kcycle,500
 tru_top,bench_rx_flits_per_kcycle,1000
@@ -42,15 +42,15 @@ tru_tx,bench_rx_flits_per_kcycle,1000
 tru_tx,bench_tx_flits_per_kcycle,1000
 tru_tx,bench_window_end_ns,4503
 tru_tx,bench_window_start_ns,2617
-tru_tx,cell_area_um2,3741.2
-tru_tx,core_area_um2,7278.34
-tru_tx,die_area_um2,7651.58
+tru_tx,cell_area_um2,3659.1
+tru_tx,core_area_um2,7287.67
+tru_tx,die_area_um2,7663.25
 tru_tx,excepted_endpoints,0
 tru_tx,exceptions,4
-tru_tx,hold_slack_ns,0.01175
+tru_tx,hold_slack_ns,0.009021
 tru_tx,period_ns,0.943
-tru_tx,power_mw,27.3376
-tru_tx,setup_slack_ns,0.073732
+tru_tx,power_mw,26.9084
+tru_tx,setup_slack_ns,0.122927
 tru_tx,synth_cells,19282
 tru_tx,timed_endpoints,18466
-tru_tx,wire_length_um,125528
+tru_tx,wire_length_um,124183

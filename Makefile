@@ -76,6 +76,7 @@ signoff: layouts
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k scan-chains scan-shift flat-timing targets || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:

@@ -127,3 +127,29 @@ Fix for the next run
 
 Setup at global routing was not reached in any trial, since the stage
 stopped before its timing report.
+
+The top in its new shape
+------------------------
+
+The partitions were rebuilt 78.84 um tall (runs/route_tru_bank.rst,
+runs/route_tru_tx.rst; both SIGNOFF PASS on their renamed GDS), and the top
+was built on its new floorplan, 633.96 x 126.9 um with 22.95 um bands, from
+commit 126c70c (the designed clock trunk of clock_trunk.tcl, the receive pins
+by byte and the receive unit's region, the top's own scan stitch, global
+routing allowed to end with congestion). Cell density in 20 um slices of the
+bands now peaks at 49% in the south band (u_receive and u_snoop at x = 300 um)
+and 58% in the north band over T (the release scheduler).
+
+Global routing ended its congestion passes with no overflow on any layer, in
+11 minutes::
+
+    M4              932356        277682           29.78%             0 /  0 /  0
+    M6              576579        147428           25.57%             0 /  0 /  0
+    Total          5130847       1002734           19.54%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 624530 um
+
+The pass reports listed 522 congested gcells at pass 5, 122 at pass 10 and
+35 at pass 25, and none at the end. The count of long nets (checks/band_tracks.py
+on this 3_place.odb) still reads 85% of the M4 and M6 tracks at the south
+band's fullest point and 100% at the north band's, so the router carries part
+of the long nets on M2, which that count leaves out.

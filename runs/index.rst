@@ -108,3 +108,63 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 468 after 30 passes; 13 router markers after detailed routing
      - 6 (M6.AUX.3)
      - 2,953 own cells (sign-off)
+   * - grt_bands_tru_top, trial 1 (22.95 um bands, old partitions)
+     - tru_top
+     - dd4ef49 (working tree)
+     - global route, stopped by GRT-0116
+     - not reached
+     - not reached
+     - -13.5 (SS, flow report of the stock tree)
+     - 55 after 30 passes
+     - not run
+     - not recorded
+   * - grt_bands_tru_top, trial 2 (layer adjustment 0.15)
+     - tru_top
+     - dd4ef49 (working tree)
+     - global route, stopped by GRT-0116
+     - not reached
+     - not reached
+     - not reached
+     - 91 after 30 passes
+     - not run
+     - not recorded
+   * - grt_bands_tru_top, trial 3 (snoop queue region, trunk)
+     - tru_top
+     - efb0d48 (worktree)
+     - global route, stopped at pass 15
+     - -204.1 (flow report of the tree)
+     - -20,436.7
+     - +36.1 (FF)
+     - 7,045 congested gcells at pass 15
+     - not run
+     - 3,583 cells
+   * - route_tru_bank, 78.84 um rebuild
+     - tru_bank
+     - e48c908 (sign-off at 29b06e1)
+     - GDS and sign-off (SIGNOFF PASS)
+     - +104.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 4,921 (1,721 cells)
+   * - route_tru_tx, 78.84 um rebuild
+     - tru_tx
+     - e48c908 (sign-off at 29b06e1)
+     - GDS and sign-off (SIGNOFF PASS)
+     - +122.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 4,174 (3,659 cells)
+   * - grt_bands_tru_top, new shape
+     - tru_top
+     - 126c70c
+     - global route with repair, stopped in hold repair
+     - -278.9 (after repair at global routing, 31 endpoints)
+     - -685.5 (endpoints)
+     - -132 (into repair at global routing)
+     - 0 after 30 passes
+     - not run
+     - 3,428 cells after the tree

@@ -14,10 +14,11 @@ What each port means, cycle by cycle, is in the interface specification
 (Manakin-TRU interface), and the notes do not repeat it.
 
 The block is not signed off.
-The partitions pass sign-off, the top does not, and the plan's changed
-floorplan (633.96 x 126.9 um) has not been built yet.
-Every layout figure below is from the first build, whose outline is
-582.66 x 120.96 um, and will change with the rebuild.
+The partitions, rebuilt 78.84 um tall, pass sign-off.
+The top has been rebuilt on its changed floorplan (633.96 x 126.9 um) only as
+far as global routing, so every top-level layout figure below is from its
+first build, whose outline is 582.66 x 120.96 um, and will change with the
+rebuild.
 
 Figures and their runs
 ----------------------
@@ -31,13 +32,11 @@ Figures and their runs
      - Verdict
    * - tru_bank sign-off
      - build/signoff/tru_bank
-     - layout built at 4aaa612; the report is a second run on the same
-       layout, with the same figures (run record tru_top from placement to
-       GDS, Sign-off)
+     - layout of the 78.84 um rebuild (e48c908), signed off at 29b06e1
      - SIGNOFF PASS
    * - tru_tx sign-off
      - build/signoff/tru_tx
-     - layout built and signed off at 4aaa612
+     - layout of the 78.84 um rebuild (e48c908), signed off at 29b06e1
      - SIGNOFF PASS
    * - tru_top sign-off
      - build/signoff/tru_top
@@ -393,14 +392,14 @@ A chip grid with other bumps needs the top's sign-off run again.
      - Run
    * - tru_bank
      - 1.0%
-     - 0.94% (6.57 mV)
-     - 0.63%
-     - build/signoff/tru_bank, 4aaa612
+     - 0.75% (5.23 mV)
+     - 0.45% (3.18 mV)
+     - build/signoff/tru_bank, 29b06e1
    * - tru_tx
      - 1.0%
-     - 0.68% (4.78 mV)
-     - 0.61%
-     - build/signoff/tru_tx, 4aaa612
+     - 0.52% (3.66 mV)
+     - 0.54% (3.76 mV)
+     - build/signoff/tru_tx, 29b06e1
    * - tru_top
      - 2.0%
      - 5.54% (38.8 mV)
@@ -423,20 +422,21 @@ power figure is an estimate.
      - Power
      - Run
    * - tru_bank, each
-     - 20.95 mW
-     - build/signoff/tru_bank, 4aaa612
+     - 20.65 mW
+     - build/signoff/tru_bank, 29b06e1
    * - tru_tx
-     - 27.34 mW
-     - build/signoff/tru_tx, 4aaa612
+     - 26.91 mW
+     - build/signoff/tru_tx, 29b06e1
    * - tru_top
      - 44.65 mW
      - build/signoff/tru_top, f8ad308 on ef5375a
 
 The top's 44.65 mW is its own 17.31 mW plus tru_tx's 27.34 mW from that
-partition's run.
+partition's run of the first build.
 The four banks count 0 W in it, and the run notes that tru_bank's power there
 is only what its Liberty states.
-Adding the bank's own figure four times gives about 128 mW for the block.
+Adding the rebuilt bank's own figure four times gives about 127 mW for the
+block, with the top's figure from its first build.
 That sum has not been measured as one run.
 
 Views handed over

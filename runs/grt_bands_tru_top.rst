@@ -153,3 +153,14 @@ The pass reports listed 522 congested gcells at pass 5, 122 at pass 10 and
 on this 3_place.odb) still reads 85% of the M4 and M6 tracks at the south
 band's fullest point and 100% at the north band's, so the router carries part
 of the long nets on M2, which that count leaves out.
+
+The setup misses at global routing all lay on the snoop queue. A second run of
+the new shape (79d6434) held u_receive and u_snoop together in one region of
+the south band, 180 um wide, so that the queue would stay in one place.
+Placement spread the queue over the whole region instead: the header bus into
+its entry gates took 28 levels with 20 buffers, setup at placement read
+-718.4 ps, and after the tree the setup repair was still at -649.1 ps on 858
+endpoints after 910 passes, so the run was stopped in the tree stage. The
+region was taken back out (release_tree.tcl as at 126c70c). Holding the queue
+compact beside the header registers, with its output registers, is the next
+change to try.

@@ -35,25 +35,18 @@ proc pin_span {block inst_name pattern} {
 # check finds a cell that crosses a side that lies between sites. With cones
 # set, the region also takes the whole combinational fan-in of the unit's
 # flops, up to other flops, ports and partitions.
-proc hold_in_region {block units left right bottom top {cones 0}} {
-  set name [lindex $units 0]
+proc hold_in_region {block unit left right bottom top {cones 0}} {
   set origin [[$block getCoreArea] xMin]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set left [expr {$origin + (($left - $origin + $site - 1) / $site) * $site}]
   set right [expr {$origin + (($right - $origin) / $site) * $site}]
-  set region [odb::dbRegion_create $block $name]
+  set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
-  set group [odb::dbGroup_create $region $name]
+  set group [odb::dbGroup_create $region $unit]
   set pending {}
   foreach inst [$block getInsts] {
-    set member 0
-    foreach unit $units {
-      if {[string match "$unit.*" [$inst getName]]} {
-        set member 1
-      }
-    }
-    if {!$member} {
+    if {![string match "$unit.*" [$inst getName]]} {
       continue
     }
     $group addInst $inst
@@ -88,7 +81,7 @@ proc hold_in_region {block units left right bottom top {cones 0}} {
       }
     }
   }
-  puts [format "Region %s: %d cells in x %.1f to %.1f um" [join $units {, }] [llength [$group getInsts]] \
+  puts [format "Region %s: %d cells in x %.1f to %.1f um" $unit [llength [$group getInsts]] \
     [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
 }
 
@@ -114,20 +107,16 @@ set west [expr {([$transmit xMin] + [$transmit xMax]) / 2 - [ord::microns_to_dbu
 lassign [pin_span $block u_bank0 rdata*] left right
 hold_in_region $block u_release_scheduler $west [expr {$left - $margin}] $band_bottom $band_top 1
 
-# RECEIVE PATH AND SNOOP QUEUE
+# RECEIVE PATH
 # Left to itself, global placement packed the receive registers and the snoop
 # queue into the 60 um of the south band just west of the centre, at over 80%
-# cell density, and global routing overflowed there. Held apart, the snoop
-# queue drew the header bus across 80 um (setup -204 ps after the tree); left
-# free beside a spread receive unit, it split between the south band, the
-# centre channel and the north band, its output registers far from its
-# entries (setup -279 ps at global routing) and its gated clocks in three
-# segments. Both units are held in one region of the south band, over the
-# receive pins' 120 um span (pins.tcl) and 60 um west of it, so that the
-# queue's output registers and its gated clocks stay in the south band and
-# its output runs up the centre channel to the fab_out pins.
+# cell density, and global routing overflowed there and sent beat buses round
+# through the centre channel and the north band. The receive unit is held over
+# the 120 um span of the receive pins (pins.tcl). The snoop queue stays free:
+# held in the band east of the receive unit, its 704 entry registers drew the
+# header bus and their own wires over the partitions, and both timing and
+# global routing came out far worse.
 set south_bottom [$core yMin]
 set south_top [[[$block findInst u_bank1] getBBox] yMin]
 set span [ord::microns_to_dbu 60.0]
-hold_in_region $block {u_receive u_snoop} [expr {$centre - 2 * $span}] [expr {$centre + $span}] \
-  $south_bottom $south_top
+hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}] $south_bottom $south_top

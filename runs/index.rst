@@ -168,3 +168,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 after 30 passes
      - not run
      - 3,428 cells after the tree
+   * - grt_bands_tru_top, new shape, joint receive and snoop region
+     - tru_top
+     - 79d6434
+     - clock tree repair, stopped
+     - -649.1 (repair pass 910 of the tree stage)
+     - -58,665 (start points)
+     - not reached
+     - not reached
+     - not run
+     - not recorded

@@ -331,7 +331,7 @@ passes ending at 3,571, 366, 293, 6 and 0 violations.
      - 1,142, 111.7 um2, 6.5%
    * - IR drop, worst rail
      - 0.94%
-     - 0.75% (VDD; VSS 0.48%)
+     - 0.75% (VDD; VSS 0.45%)
    * - Router and DRC violations
      - 0, 0
      - 0 (routing check passed)
@@ -348,8 +348,11 @@ Sign-off (``signoff run signoff/tru_bank.toml -j 3 --out build/signoff/tru_bank
     timing/func/SS/setup.rpt:     0.1042   slack (MET)
     timing/func/FF/hold.rpt:      0.0074   slack (MET)
 
-and the IR drop, with the M7 crossings kept at the first top floorplan's
-phase, 5.23 mV (0.75%) on VDD and 0.48% on VSS.
+and the IR drop 5.23 mV (0.75%) on VDD and 0.48% on VSS, with the M7
+crossings kept at the first top floorplan's phase. It ran again on the GDS
+renamed per partition, with the crossings at u_bank0's place in the top's new
+floorplan (``make signoff-tru_bank`` at commit 29b06e1): SIGNOFF PASS, the same
+slack, and 0.75% on VDD and 0.45% on VSS.
 
 The shorter tree did not bring the hold slack up: the worst hold endpoints at
 FF are now scan inputs in u_tags (SI, +7.4 to +9.5 ps), which sat above the
@@ -360,10 +363,8 @@ that flat timing can take as well, so B's ECO may need a few of these.
 Not run
 -------
 
-The scan shift simulation and flat timing are the own checks of another
-owner and were not run here, for the rebuild either. The top has not been
-placed with the new partitions yet, so the IR sources keep the M7 straps' old
-phase. No global-route layer adjustment was tried, since nothing overflowed.
+The scan shift simulation and flat timing were not run on the rebuild. The IR sources are the top's M7 crossings at u_bank0 in the top's new
+floorplan; the other three banks stand at other phases of the M7 pitch. No global-route layer adjustment was tried, since nothing overflowed.
 Stepping B's 10 ps of hold uncertainty was not run. Paths through the SRAMs
 rest on the typical-only fakeram Liberty with a 10% derate, so their slack is
 an estimate.

@@ -263,34 +263,36 @@ route 149 more.
      - 129.3 / 138.3 / 155.2 ps
    * - Setup WNS at SS (func), sign-off / flow
      - +73.7 / +16.2 ps
-     - not finished / +124.7 ps
+     - +122.9 / +124.7 ps
    * - Hold WNS at FF, sign-off / flow
      - +11.8 / +12.0 ps
-     - not finished / +7.7 ps
+     - +9.0 / +7.7 ps
    * - Hold cells, area, share of cell area
      - 1,759, 174.9 um2, 4.7%
      - 1,449, 143.5 um2, 3.9%
    * - IR drop, worst rail
      - 0.68%
-     - not finished
+     - 0.54% (VSS)
    * - Router and DRC violations
      - 0, 0
-     - not finished
+     - 0, 0
 
 Insertion is the flow's final report on the extracted SPEF, and hold cells
 are counted as in tru_bank's record. The worst hold endpoints at FF in the
 flow's final report are the fab_req and fab_srsp header input registers
 (+7.7 to +8.3 ps), which met the 15 ps margin at global route.
 
-Sign-off of this layout was still running when this record was written.
+Sign-off ran on this layout with its GDS renamed per partition
+(``make signoff-tru_tx`` at commit 29b06e1): SIGNOFF PASS, 28 checks passed.
+The flow's final figures and sign-off's differ by 1.8 ps in setup and 1.3 ps
+in hold.
 
 Not run
 -------
 
-The scan shift simulation and flat timing are the own checks of another
-owner and were not run here, for the rebuild either. The top has not been
-placed with the new partitions yet, so the IR sources keep the M7 straps' old
-phase. No global-route layer adjustment was tried to speed up detailed
+The scan shift simulation and flat timing were not run on the rebuild. The IR sources are the top's M7 crossings at u_tx in the top's new
+floorplan (flow/common/partition_sources.py), which for tru_tx are the same
+as in the old one. No global-route layer adjustment was tried to speed up detailed
 routing. Stepping B's 10 ps of hold uncertainty was not run. Paths through
 the register files rest on the typical-only fakeregfile Liberty with a 10%
 derate, so their slack is an estimate.

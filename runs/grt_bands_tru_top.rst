@@ -154,6 +154,24 @@ on this 3_place.odb) still reads 85% of the M4 and M6 tracks at the south
 band's fullest point and 100% at the north band's, so the router carries part
 of the long nets on M2, which that count leaves out.
 
+The congestion map (runs/tru_top_congestion.png) is of this route: the stage
+was stopped in its hold repair, so the route was made again from the same
+4_cts.odb with the channel buffers and the same global_route arguments, and
+gave the same demand (1,002,734) and no overflow. The bands run at 60 to 90%
+of their capacity over R1 and R2, and the centre channel is the fullest
+vertical path.
+
+After the route, repair on global route parasitics buffered 974 nets
+(repair_design) and took setup from 438 failing endpoints to 31, worst
+-278.9 ps at u_snoop.fab_out_hdr[33]; hold repair then started on 862
+endpoints, worst -132 ps into the snoop queue's entries, and was stopped
+after 25 minutes. The register latencies after the tree
+(timing_cts.rpt of this run) explain the hold: the snoop queue's entries
+hang on gated branches at 678 to 682 ps at SS, about 120 ps after the mean of
+562 ps, and the root balance of cts_repair.tcl only delays roots that are
+early. The queue's output registers stand in the north band by the fab_out
+pins while its entries lie in the south band and the centre channel.
+
 The setup misses at global routing all lay on the snoop queue. A second run of
 the new shape (79d6434) held u_receive and u_snoop together in one region of
 the south band, 180 um wide, so that the queue would stay in one place.

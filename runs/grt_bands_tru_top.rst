@@ -161,11 +161,11 @@ gave the same demand (1,002,734) and no overflow. The bands run at 60 to 90%
 of their capacity over R1 and R2, and the centre channel is the fullest
 vertical path.
 
-After the route, repair on global route parasitics buffered 974 nets
+After the route, repair on global route parasitics put 974 buffers in 389 nets
 (repair_design) and took setup from 438 failing endpoints to 31, worst
 -278.9 ps at u_snoop.fab_out_hdr[33]; hold repair then started on 862
 endpoints, worst -132 ps into the snoop queue's entries, and was stopped
-after 25 minutes. The register latencies after the tree
+after about ten minutes. The register latencies after the tree
 (timing_cts.rpt of this run) explain the hold: the snoop queue's entries
 hang on gated branches at 678 to 682 ps at SS, about 120 ps after the mean of
 562 ps, and the root balance of cts_repair.tcl only delays roots that are

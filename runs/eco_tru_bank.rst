@@ -132,3 +132,24 @@ mode and corner, the frozen table holds, and B is proved equal to A's
 synthesized netlist; only the slew misses stand in the way so far. The run's
 rows in runs/signoff.csv are not committed, since B's database will be rebuilt
 with the two fixes above.
+
+On the rebuilt tru_bank
+-----------------------
+
+The ECO ran again, with both fixes, on the routed A database of the 78.84 um
+rebuild, after A's sign-off at commit 29b06e1 (``make signoff-tru_bank_b``,
+3 threads). Its own figures, with B's SDC and A's sign-off parasitics before,
+and its own extraction after::
+
+    ECO before slow: setup WNS 59.3 ps, hold WNS 28.5 ps
+    ECO before fast: setup WNS 214.2 ps, hold WNS 2.4 ps
+    ECO before: 410 pins over the transition limit, 0 over capacitance
+    ECO touched: added 153, removed 0, resized 29, moved 0 of 12366 instances
+    ECO after slow: setup WNS 41.3 ps, hold WNS 28.5 ps
+    ECO after fast: setup WNS 211.3 ps, hold WNS 3.9 ps
+    ECO after: 5 pins over the transition limit, 0 over capacitance
+
+182 of 12,366 instances were touched (1.5%, against 3%). The router stopped
+once with DRT-1231 on u_release.second_half_q's scan input and routed again
+with that net's wires destroyed. Five pins stay over 100 ps after routing,
+so B's electrical check is expected to fail on them.

@@ -72,3 +72,20 @@ Figures
      - not run
 
 No sign-off run of B was made, and no row of runs/signoff.csv was written.
+
+On the rebuilt tru_tx
+---------------------
+
+The ECO ran again, with both fixes, on the routed A database of the 78.84 um
+rebuild, after A's sign-off at commit 29b06e1 (``make signoff-tru_tx_b``, 3
+threads)::
+
+    ECO before slow: setup WNS 49.8 ps, hold WNS 26.7 ps
+    ECO before fast: setup WNS 195.2 ps, hold WNS 4.0 ps
+    ECO before: 1093 pins over the transition limit, 0 over capacitance
+    ECO touched: added 389, removed 0, resized 15, moved 0 of 22978 instances
+
+404 of 22,978 instances were touched before routing (1.8%). The router
+stopped once with DRT-1231 on a scan input in u_tags and started its second
+round; that round had not ended when this record was written, so B of tru_tx
+has no database, timing after routing or sign-off yet.

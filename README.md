@@ -42,11 +42,13 @@ TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 c
 
 B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by an ECO on each level's routed A database (eco/, `make eco-LEVEL`, `make signoff-LEVEL_b`). checks/eco_touch.py reports the instances touched against 3%, the SLVT share against 35% and the hold buffers' share of cell area against 10%.
 
-| Level | Pins over 100 ps before the ECO | Instances touched | B sign-off |
-|---|---|---|---|
-| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | running |
-| tru_tx | running | running | running |
-| tru_top | not run: the top in the new shape is not routed | | |
+| Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
+|---|---|---|---|---|
+| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | setup +41.3 ps at SS, hold +3.9 ps at FF, 5 pins over 100 ps | BANK_B |
+| tru_tx | 1,093 at SS | 404 of 22,978 (1.8%): 389 added, 15 resized, before routing | routing not finished at landing | not run |
+| tru_top | not run: the top in the new shape is not routed | | | |
+
+The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst).
 
 ## Open
 

@@ -153,3 +153,19 @@ and its own extraction after::
 once with DRT-1231 on u_release.second_half_q's scan input and routed again
 with that net's wires destroyed. Five pins stay over 100 ps after routing,
 so B's electrical check is expected to fail on them.
+
+Its sign-off (``signoff run signoff/tru_bank_b.toml -j 3 --out
+build/signoff/tru_bank_b --record``) had these results when this record was
+written; coverage, mutants, gatesim, crossings, ir, drc and the rest had not
+ended, so its rows in runs/signoff.csv are not committed::
+
+    PASS  frozen       6 of 6 items passed, 93 s
+    PASS  lvs
+    PASS  equiv
+    PASS  routing
+    PASS  slack        36 of 36 items passed, 223 s
+    FAIL  electrical   11 of 13 items passed, 222 s
+            fail slew/func/SS: 5 pins over; worst _12217_/B 0.1009 ns (at most 0.1), _11538_/B 0.1009 ns (at most 0.1)
+
+So hold with 10 ps of uncertainty and setup are met at every corner, and the
+five slew pins, 0.9 ps over, are the miss (signoff/pending).

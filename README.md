@@ -44,7 +44,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 
 | Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
 |---|---|---|---|---|
-| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | setup +41.3 ps at SS, hold +3.9 ps at FF, 5 pins over 100 ps | BANK_B |
+| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | setup +41.3 ps at SS, hold +3.9 ps at FF, 5 pins over 100 ps | electrical fails on those 5 pins (100.9 ps at SS); slack (hold with 10 ps), frozen, equivalence, LVS and routing pass; the run had not ended at landing |
 | tru_tx | 1,093 at SS | 404 of 22,978 (1.8%): 389 added, 15 resized, before routing | routing not finished at landing | not run |
 | tru_top | not run: the top in the new shape is not routed | | | |
 
@@ -52,12 +52,13 @@ The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/
 
 ## Open
 
-- The top in its new shape: global routing has no overflow, but setup misses by 278.9 ps and hold by up to 132 ps at global routing, all on the snoop queue. Placement split the queue between the south band, the centre channel and the north band, so its output registers sit far from its entries, and the entries' gated clocks arrive about 120 ps after the register mean (port registers up to +101.2 ps from the mean). The next run holds the snoop queue with its output registers in one place and balances the gated branches in the trunk's root balance; then detailed routing, sign-off, the scan shift, flat timing and targets scripts.
+- The top in its new shape: global routing has no overflow, but setup misses by 278.9 ps and hold by up to 132 ps at global routing, all on the snoop queue. Placement split the queue between the south band, the centre channel and the north band, so its output registers sit far from its entries, and the entries' gated clocks arrive about 120 ps after the register mean (port registers up to +101.2 ps from the mean). A run that held the receive unit and the snoop queue in one 180 um region spread the queue further (setup -718.4 ps at placement) and was stopped. The next run holds the snoop queue compact beside the header registers with its output registers, and balances the gated branches in the trunk's root balance; then detailed routing, sign-off, and the scan shift, flat timing and targets scripts, none of which has run on the rebuild.
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage still allows congestion in its incremental routes and skips antenna repair; the rebuild's first route needed neither, and they come out once an incremental route is seen clean.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
 - Stepping B's top ECO has not been run, and B's partition GDS are not yet given the partition's own cell names, so the top's B merge would meet the via cells of one name again.
 - `make handoff` builds both steppings' views with a manifest, but needs every level's sign-off run on its current layout, which the top does not have.
+- Stepping B of tru_tx had not finished its routing at landing, and no release is tagged, since no level of the top is signed off.
 
 ## Layout of the repository
 

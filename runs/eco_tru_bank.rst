@@ -155,17 +155,13 @@ with that net's wires destroyed. Five pins stay over 100 ps after routing,
 so B's electrical check is expected to fail on them.
 
 Its sign-off (``signoff run signoff/tru_bank_b.toml -j 3 --out
-build/signoff/tru_bank_b --record``) had these results when this record was
-written; coverage, mutants, gatesim, crossings, ir, drc and the rest had not
-ended, so its rows in runs/signoff.csv are not committed::
+build/signoff/tru_bank_b --record``) ended::
 
-    PASS  frozen       6 of 6 items passed, 93 s
-    PASS  lvs
-    PASS  equiv
-    PASS  routing
-    PASS  slack        36 of 36 items passed, 223 s
+    SIGNOFF FAIL tru_bank_b (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
     FAIL  electrical   11 of 13 items passed, 222 s
             fail slew/func/SS: 5 pins over; worst _12217_/B 0.1009 ns (at most 0.1), _11538_/B 0.1009 ns (at most 0.1)
 
-So hold with 10 ps of uncertainty and setup are met at every corner, and the
-five slew pins, 0.9 ps over, are the miss (signoff/pending).
+Slack (hold with 10 ps of uncertainty and setup at every corner), frozen,
+equivalence, LVS, DRC, routing, IR, clocks, bench, coverage, mutants and
+gatesim passed. The five slew pins, 0.9 ps over, are the one miss
+(signoff/pending).

@@ -44,7 +44,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 
 | Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
 |---|---|---|---|---|
-| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | setup +41.3 ps at SS, hold +3.9 ps at FF, 5 pins over 100 ps | electrical fails on those 5 pins (100.9 ps at SS); slack (hold with 10 ps), frozen, equivalence, LVS and routing pass; the run had not ended at landing |
+| tru_bank | 410 at SS | 182 of 12,366 (1.5%): 153 added, 29 resized | setup +41.3 ps at SS, hold +3.9 ps at FF, 5 pins over 100 ps | SIGNOFF FAIL: 28 checks pass (slack with 10 ps of hold uncertainty, frozen, equivalence, LVS, DRC, IR among them); electrical fails on those 5 pins at 100.9 ps |
 | tru_tx | 1,093 at SS | 404 of 22,978 (1.8%): 389 added, 15 resized, before routing | routing not finished at landing | not run |
 | tru_top | not run: the top in the new shape is not routed | | | |
 

@@ -4,7 +4,7 @@
 # level's ORFS build (build/LEVEL/results/asap7/LEVEL/b), and B's own stages
 # are stamped like A's, in build/LEVEL/stamps/b-STAGE.inputs.
 ECO_LEVELS := tru_bank tru_tx tru_top
-ECO_CORES ?= 3
+ECO_CORES ?= 4
 ECO_SIGNOFF_CORES ?= 3
 
 eco_results = build/$(1)/results/asap7/$(1)/b
@@ -46,7 +46,9 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_sdc_rule,$(level))))
 # that database; eco/start_check.py stops the ECO otherwise.
 ECO_SCRIPTS := eco/eco.tcl
 ECO_HOLD_MARGIN ?= 3
-ECO_SLEW_MARGIN ?= 5
+# The slew margin is a share of B's 100 ps: with 5%, repair on the ECO's own
+# parasitics left tru_bank's routed B with 5 pins at 100.9 ps in sign-off.
+ECO_SLEW_MARGIN ?= 10
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
@@ -71,11 +73,37 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
 
 # GDS
+# Made as A's are: a partition's own cells take its name as a prefix, and the
+# top merges platform cells from the platform and each partition's other cells
+# from its own file.
+eco_orfs_value = $$($(call eco_orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
+
 $(foreach level,$(ECO_LEVELS),eco-gds-$(level)): eco-gds-%: eco-%
 	@$(call eco_stamp,$*,gds) --inputs $(call eco_results,$*)/6_final.def \
-	  $(if $(filter tru_top,$*),$(wildcard $(ECO_TOP_VIEWS)/*/*.gds)) \
+	  $(if $(filter tru_top,$*),$(wildcard $(ECO_TOP_VIEWS)/*/*.gds) flow/tru_top/gds_merge.py,flow/common/gds_names.py) \
 	  --outputs $(call eco_results,$*)/6_final.gds \
-	  -- $(call eco_orfs,$*) do-gds
+	  -- $(MAKE) --no-print-directory run-eco-gds-$*
+
+.PHONY: $(foreach level,$(ECO_LEVELS),run-eco-gds-$(level))
+$(foreach level,$(FLOW_PARTITIONS),run-eco-gds-$(level)): run-eco-gds-%:
+	$(call eco_orfs,$*) do-gds
+	$(gds_python) flow/common/gds_names.py $(call eco_results,$*)/6_final.gds --top $* \
+	  --platform "$(call eco_orfs_value,$*,PLATFORM_DIR)" \
+	  --gds "$(call eco_orfs_value,$*,GDS_FILES)" \
+	  --lef "$(call eco_orfs_value,$*,SC_LEF) $(call eco_orfs_value,$*,ADDITIONAL_LEFS)"
+
+run-eco-gds-tru_top:
+	$(call eco_orfs,tru_top) do-klayout_tech do-klayout
+	$(gds_python) flow/tru_top/gds_merge.py --top tru_top \
+	  --def $(call eco_results,tru_top)/6_final.def \
+	  --tech "$(call eco_orfs_value,tru_top,OBJECTS_DIR)/klayout.lyt" \
+	  --layer-map "$(call eco_orfs_value,tru_top,GDS_LAYER_MAP)" \
+	  --platform "$(call eco_orfs_value,tru_top,PLATFORM_DIR)" \
+	  --gds "$(call eco_orfs_value,tru_top,GDS_FILES)" \
+	  --lef "$(call eco_orfs_value,tru_top,SC_LEF) $(call eco_orfs_value,tru_top,ADDITIONAL_LEFS)" \
+	  --allow-empty "$(call eco_orfs_value,tru_top,GDS_ALLOW_EMPTY)" \
+	  --out $(call eco_results,tru_top)/6_1_merged.gds
+	cp $(call eco_results,tru_top)/6_1_merged.gds $(call eco_results,tru_top)/6_final.gds
 
 # PARTITION VIEWS
 # LEF and Liberty of B's database, one corner a session, from B's SDC without

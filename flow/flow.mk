@@ -3,10 +3,11 @@ FLOW_LEVELS := tru_bank tru_tx tru_top
 FLOW_PARTITIONS := tru_bank tru_tx
 # Threads of each level's runs, fixed, since a run repeats exactly only at the same count.
 # tru_tx routes longest of the partitions and takes eight, tru_bank runs beside it on four,
-# and the top, which runs after both, takes fourteen of the fifteen cores.
+# and the top takes eleven of the fifteen cores, so that a stepping B run of
+# four threads fits beside it.
 FLOW_CORES ?= 4
 FLOW_CORES_tru_tx ?= 8
-FLOW_CORES_tru_top ?= 14
+FLOW_CORES_tru_top ?= 11
 flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.

@@ -249,7 +249,10 @@ proc clock_trunk::channel_for {channels k x} {
 # GATED CLOCKS
 # A gate's registers get a root in each region they lie in. A buffer beside the
 # gate drives the roots, since the gate is the smallest cell of its kind and
-# would take the wire to them slowly.
+# would take the wire to them slowly. The gates are the partitions' SLVT
+# ICGx2: with the RTL's RVT ICGx1, a gate took 127.8 ps at SS in the run of
+# 126c70c, and its registers came 70 to 120 ps after the others.
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {

@@ -98,7 +98,7 @@ proc location_of {inst} {
 # their roots, whose depth the tree builder sets by the number of registers.
 # So the trunk's equal taps leave the top's registers early, by an amount that
 # is known only now. The target is the latest partition's registers (pin plus
-# the middle of the view's tree). Each tap first gets a chain of buffers in
+# the middle of the view's tree) or the latest of the top's roots, if later. Each tap first gets a chain of buffers in
 # front of all its runs but the partition pin's, short of what its latest root
 # allows, since the chain's last buffer drives the runs' wires. Then each root,
 # and each partition pin, gets buffers in front until its registers meet the
@@ -157,8 +157,26 @@ proc tap_of {root taps} {
   return ""
 }
 
+# The target is the latest of the partitions' registers and the top's own
+# roots. The gated roots hang a gate and its driver below the feed that the
+# other roots hang on, and buffers can only delay: in the run of 126c70c, with
+# the partitions alone setting the target, the snoop queue's gated registers
+# stayed 120 ps after the mean of 562 ps at SS.
+proc core_target {means partitions} {
+  set latest [dict values $partitions]
+  dict for {key mean} $means {
+    if {[lindex $key 1] eq "clk_core"} {
+      lappend latest $mean
+    }
+  }
+  return [tcl::mathfunc::max {*}$latest]
+}
+
 set means [root_means]
-set target [tcl::mathfunc::max {*}[dict values [partition_targets]]]
+set partitions [partition_targets]
+set target [core_target $means $partitions]
+puts [format "Root balance: partitions' latest %.1f ps, target %.1f ps at SS" \
+  [tcl::mathfunc::max {*}[dict values $partitions]] $target]
 set step 20.0
 set taps [tap_nets]
 set room {}
@@ -202,7 +220,7 @@ puts [format "Root balance: target %.1f ps at SS, %d buffers shared at the taps"
 for {set pass 0} {$pass < 3} {incr pass} {
   set means [root_means]
   set partitions [partition_targets]
-  set target [tcl::mathfunc::max {*}[dict values $partitions]]
+  set target [core_target $means $partitions]
   set cfg_target [tcl::mathfunc::max {*}[dict values [dict filter $means key {* clk_cfg}]]]
   set added 0
   dict for {key mean} $means {
@@ -259,7 +277,7 @@ dict for {key mean} [root_means] {
     lappend core_means $mean
   }
 }
-puts [format "Roots of clk_core at SS: %d, register means %.1f to %.1f ps, partition target %.1f ps" \
+puts [format "Roots of clk_core at SS: %d, register means %.1f to %.1f ps, target %.1f ps" \
   [llength $core_means] [tcl::mathfunc::min {*}$core_means] [tcl::mathfunc::max {*}$core_means] $target]
 
 # CONFIGURATION CLOCK LATENCY

@@ -9,3 +9,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# The channel blockages of release_tree.tcl are the design's only placement
+# blockages, and they too guide global placement only.
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "Channel blockages removed: [llength $blockages]"

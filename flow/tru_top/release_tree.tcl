@@ -120,3 +120,35 @@ set south_bottom [$core yMin]
 set south_top [[[$block findInst u_bank1] getBBox] yMin]
 set span [ord::microns_to_dbu 60.0]
 hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}] $south_bottom $south_top
+
+# CHANNELS
+# Left open, global placement put 414 of the snoop queue's 704 registers in
+# the 8.1 um channel between R1 and R2, with the rest in the south band and a
+# few in the north band (run of 126c70c). The queue's read mux then spanned
+# the channel and both bands, and global routing took its nets round the
+# crowded centre: a 37 um net read 72.9 fF, and setup at global routing was
+# -1,442 ps before repair and -279 ps after it. The channels carry the buses
+# and clock runs between the bands, so every gap in the partition row, the
+# strip's two ends included, is blocked for global placement. The blockages go
+# with the regions before repair (release_regions_clear.tcl), so that buffers
+# may still stand in the channels.
+set row_bottom [[[$block findInst u_bank1] getBBox] yMin]
+set row_top [[[$block findInst u_bank1] getBBox] yMax]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set edges [lsort -integer -index 0 $edges]
+set left [$core xMin]
+set blocked 0
+foreach edge [concat $edges [list [list [$core xMax] [$core xMax]]]] {
+  lassign $edge xmin xmax
+  if {$xmin > $left} {
+    odb::dbBlockage_create $block $left $row_bottom $xmin $row_top
+    incr blocked
+  }
+  set left $xmax
+}
+puts "Channel blockages for global placement: $blocked"

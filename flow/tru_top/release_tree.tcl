@@ -128,27 +128,44 @@ hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}
 # the channel and both bands, and global routing took its nets round the
 # crowded centre: a 37 um net read 72.9 fF, and setup at global routing was
 # -1,442 ps before repair and -279 ps after it. The channels carry the buses
-# and clock runs between the bands, so every gap in the partition row, the
-# strip's two ends included, is blocked for global placement. The blockages go
-# with the regions before repair (release_regions_clear.tcl), so that buffers
-# may still stand in the channels.
+# and clock runs between the bands, so the rows in every gap of the partition
+# row, the strip's two ends included, are taken out for global placement and
+# put back as they were before repair (release_regions_clear.tcl), so that
+# buffers may still stand in the channels. Placement blockages would not
+# serve: global placement counted their whole area into every region and
+# diverged (GPL-0305).
 set row_bottom [[[$block findInst u_bank1] getBBox] yMin]
 set row_top [[[$block findInst u_bank1] getBBox] yMax]
+set gaps {}
+set left [$core xMin]
 set edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
-set edges [lsort -integer -index 0 $edges]
-set left [$core xMin]
-set blocked 0
-foreach edge [concat $edges [list [list [$core xMax] [$core xMax]]]] {
+foreach edge [concat [lsort -integer -index 0 $edges] [list [list [$core xMax] [$core xMax]]]] {
   lassign $edge xmin xmax
   if {$xmin > $left} {
-    odb::dbBlockage_create $block $left $row_bottom $xmin $row_top
-    incr blocked
+    lappend gaps [list $left $xmin]
   }
   set left $xmax
 }
-puts "Channel blockages for global placement: $blocked"
+set taken {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} {
+    continue
+  }
+  foreach gap $gaps {
+    lassign $gap xmin xmax
+    if {[$box xMin] >= $xmin && [$box xMax] <= $xmax} {
+      lappend taken [list [$row getName] [[$row getSite] getName] {*}[$row getOrigin] \
+        [$row getOrient] [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+odb::dbStringProperty_create $block channel_rows $taken
+puts "Channel rows taken out for global placement: [llength $taken] in [llength $gaps] gaps"

@@ -104,7 +104,9 @@ proc location_of {inst} {
 # and each partition pin, gets buffers in front until its registers meet the
 # target, to within half a buffer. A pass times one buffer before the rest go
 # in. The roots of clk_cfg are brought to their latest one alike, and the
-# whole of clk_cfg is delayed at its pin further down.
+# whole of clk_cfg is delayed at its pin further down. The target stays as
+# first measured: taken again after each pass, it followed the latest root's
+# overshoot from 697.2 to 767.8 ps in the run of 7b94735.
 proc partition_targets {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -177,6 +179,13 @@ set partitions [partition_targets]
 set target [core_target $means $partitions]
 puts [format "Root balance: partitions' latest %.1f ps, target %.1f ps at SS" \
   [tcl::mathfunc::max {*}[dict values $partitions]] $target]
+set order {}
+dict for {key mean} $means {
+  lappend order [list $key $mean]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $order] 0 4] {
+  puts [format "Root balance: latest root %s %.1f ps" {*}$entry]
+}
 set step 20.0
 set taps [tap_nets]
 set room {}
@@ -220,7 +229,6 @@ puts [format "Root balance: target %.1f ps at SS, %d buffers shared at the taps"
 for {set pass 0} {$pass < 3} {incr pass} {
   set means [root_means]
   set partitions [partition_targets]
-  set target [core_target $means $partitions]
   set cfg_target [tcl::mathfunc::max {*}[dict values [dict filter $means key {* clk_cfg}]]]
   set added 0
   dict for {key mean} $means {

@@ -165,3 +165,40 @@ Slack (hold with 10 ps of uncertainty and setup at every corner), frozen,
 equivalence, LVS, DRC, routing, IR, clocks, bench, coverage, mutants and
 gatesim passed. The five slew pins, 0.9 ps over, are the one miss
 (signoff/pending).
+
+Second round: slew margin 10%
+-----------------------------
+
+Commit 1adb490 raised the ECO's slew margin from 5% to 10% of B's 100 ps
+(eco/eco.mk), since the routed wires had added the last picosecond to
+pins that the ECO had left just under the limit on its own parasitics. The
+ECO ran again from the same A database and the same A sign-off parasitics
+(`make eco-gds-tru_bank`, four threads); its log reads::
+
+    ECO before: 410 pins over the transition limit, 0 over capacitance
+    ECO touched: added 321, removed 0, resized 43, moved 0 of 12366 instances
+    ECO neighbours' nets to route: 2031
+    ECO nets to route: 2612
+    ECO after slow: setup WNS 32.8 ps, hold WNS 24.2 ps
+    ECO after fast: setup WNS 201.6 ps, hold WNS 3.7 ps
+    ECO after: 0 pins over the transition limit, 0 over capacitance
+
+B's GDS is now made as A's is, with the partition's own cells renamed
+(15 cells with the prefix tru_bank_; 151 platform cells as the platform
+draws them). checks/eco_touch.py on A's and B's final databases::
+
+    PASS touched tru_bank: 364 of 12366 instances, 2.94% (limit 3%): added 321, removed 0, resized 43, moved 0
+    PASS slvt tru_bank: 7.1% SLVT in B (825 of 11688 cells; A 6.4%), limit 35%
+    PASS hold tru_bank: hold buffers 6.36% of cell area in B (1144 cells; A 6.49%, 1142 cells), limit 10%
+
+The first sign-off run of this round failed only on the pending row
+tru_bank_b:electrical, which no longer had a miss under it; with the row
+removed, `make signoff-tru_bank_b` (three threads) ended::
+
+    SIGNOFF PASS tru_bank_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +97.4 ps at SS and hold +3.7 ps at FF, both with B's 10 ps of hold
+uncertainty; IR drop 0.75%. The round used 2.94% of the 3% touch budget, where
+the first used 1.5%. Sign-off's own figures list 10 cells as moved
+(cells_moved), where eco_touch.py counts none; with them the count would be
+374 (3.02%). The difference was not traced.

@@ -89,3 +89,24 @@ threads)::
 stopped once with DRT-1231 on a scan input in u_tags and started its second
 round; that round had not ended when this record was written, so B of tru_tx
 has no database, timing after routing or sign-off yet.
+
+Second round: slew margin 10%
+-----------------------------
+
+With the slew margin at 10% (1adb490), the ECO on the same A database and
+parasitics (`make eco-gds-tru_tx`, four threads) reported::
+
+    ECO before: 1093 pins over the transition limit, 0 over capacitance
+    ECO touched: added 659, removed 0, resized 34, moved 0 of 22978 instances
+    ECO neighbours' nets to route: 4017
+    ECO nets to route: 5082
+
+693 of 22,978 instances is 3.02%, over B's budget of 3%, where the 5% margin
+had touched 404 (1.8%). Detailed routing then stopped with DRT-1231 twice,
+the second time on u_fifo.g_store[2].data_q[20]$_DFF_P_/SE, a scan enable
+pin that the ECO had not touched; each round took about an hour on four
+threads, and the third had 9,822 violations at 40% of its first pass when it
+was stopped. tru_tx has no B layout. Two changes are indicated: a slew margin
+for tru_tx between 5% and 10%, within the touch budget, and, after the first
+DRT-1231, a routing round that destroys every signal wire and keeps the
+guides, as the sign-off command's notes describe for this router.

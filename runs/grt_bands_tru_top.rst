@@ -182,3 +182,124 @@ endpoints after 910 passes, so the run was stopped in the tree stage. The
 region was taken back out (release_tree.tcl as at 126c70c). Holding the queue
 compact beside the header registers, with its output registers, is the next
 change to try.
+
+Closing runs of the new shape
+-----------------------------
+
+Three changes went into the run of 1adb490 and 7b94735, each from the
+findings above:
+
+- The channels were taken out of global placement. Placement blockages made
+  global placement diverge (GPL-0305): it counted the blockages' whole area
+  into every region's fixed area (u_release_west: 3,852.9 um2 fixed in a
+  region of 998.9 um2, utilization -5.1%). The rows inside the six gaps of
+  the partition row were taken out instead and put back, as they were, before
+  repair (7b94735).
+- The top's clock gates became the partitions' SLVT ICGx2 (clock_gates.tcl),
+  since one RVT ICGx1 took 127.8 ps at SS in the run of 126c70c.
+- The root balance aimed at the latest of the top's roots as well as the
+  partitions, so that the gated branches stop arriving after the rest.
+
+With the channels closed, the snoop queue went into the south band on both
+sides of the receive unit's region (463 of its registers at x = 280 to
+320 um, 244 at x = 400 to 460 um) with its output registers in the north
+band, and setup at placement read -219.1 ps (u_snoop.queue_head to
+fab_out_hdr, 43 endpoints). After the tree the register means spread only
+from 760.8 to 800.1 ps at SS and the port registers from -15.5 to +8.9 ps of
+the mean, but the mean had grown to 777.1 ps: the target was set by gated
+roots of two registers each at the east end (clock_gate7_south4_root,
+697.2 ps), and taken again after each pass it crept to 767.8 ps. Hold repair
+then put 3,353 cells into the tree stage, 9.6% of the cell area, 1,355 of
+them on paths into the snoop queue and 997 into the receive unit. Global
+routing did not end: after 30 passes it turned the trunk's rule off
+(GRT-0273) and began 30 more, and the run was stopped. A route of the same
+tree database with 3 passes located the overflow (2,673 in total): 1,748 in
+the south band at x = 300 to 320 and 420 to 460 um, the snoop queue's two
+halves, and 585 in the north band at x = 360 to 400 um. The bands' horizontal
+layers are the scarce ones (M5 held 6.7% and M7 0.1% of their capacity), and
+in the centre channel the queue had used the vertical layers.
+
+Two side trials on the same scripts (in a build of their own, at four
+threads) were not adopted:
+
+- The snoop queue with the whole fan-in of its registers held in the middle
+  40 um of the receive span, and the receive unit on both sides of it: setup
+  at placement -335.4 ps, the entry gates' enables 20 cells deep with 11
+  buffers, and 704 entry registers at -267.2 ps.
+- Delay shared on each region's feed before the roots' own (so that the
+  roots of one region share more of their clock path): one feed chain landed
+  inside another, and the register means spread from 695.9 to 1,215.9 ps.
+
+The run of 4e46ef5 opens the channels again (placement as at 126c70c) and
+keeps the SLVT gates and the balance to the latest root, with the target
+held as first measured. At placement setup reads +44.9 ps at SS. After the
+tree the target was 652.0 ps (the latest root, clock_gate8_north3_root, at
+649.5 ps before balance), and the flow's tree report reads::
+
+    Standard cells 27421 (flops 3546, clock buffers 500, hold cells 2564, other buffers 7605, taps 6009), 3441.9 um2
+      slow     setup WNS   652.3 ps  TNS       0.0 ps  failing 0
+      slow     hold  WNS    75.2 ps  TNS       0.0 ps  failing 0
+      fast     hold  WNS    31.9 ps  TNS       0.0 ps  failing 0
+      slow     mean  658.6 ps, all  639.1 to  677.0 (skew  37.9), port registers  -10.5 to  +16.1 of the mean
+      fast     mean  426.4 ps, all  399.3 to  471.9 (skew  72.5), port registers  -25.1 to  +37.3 of the mean
+    Clock slew at registers, typical: worst 28.7 ps at u_snoop.search_age[1]$_SDFFE_PP0P_/CLK
+
+(the setup WNS line shows the asynchronous group's slack when nothing fails,
+as noted before). Hold cells are 8.0% of the cell area, against 9.6% in the
+run of 7b94735. Global routing ended with no overflow on any layer after 28
+passes, in 13 minutes::
+
+    Total          5130847       1046948           20.40%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 653246 um
+
+Repair on global route parasitics then put 1,338 buffers in 448 nets
+(repair_design) and started setup repair on 768 endpoints. After 1,235
+passes it stood at -477.1 ps (u_snoop.fab_out_hdr[33]) with 676 endpoints
+failing, unchanged for the last 700 passes, and the run was stopped: detailed
+routing was not started.
+
+The cause, read from a global route of the same tree database (the same
+demand and wirelength, 653,246 um), with global route parasitics before any
+repair: the worst path, u_snoop.queue_head[0] to fab_out_hdr[33], reads
+-1,455.5 ps. Its read-mux net _06858_ joins two cells in the north band,
+x = 377 to 414 um at y = 106 um, 37 um apart, but its route guides reach
+from (372.8, 14.3) to (496.5, 118.0) um: down the centre channel, east along
+the south band and back up at x = 496 um, mostly on M2 and M3, for 74.9 fF.
+The north band over the channel between R1 and R2 holds the release unit's
+centre stage and the fab_rdata pins, and its horizontal tracks are full there,
+so the router sends the snoop queue's read mux, whose output registers stand
+by the fab_out pins in the same stretch, round the partitions. The global
+route has no overflow because of these detours.
+
+Two placements that keep the queue's read mux out of that stretch were taken
+to placement or global routing in a build of their own (four threads):
+
+- The snoop queue's registers (flops, clock gates and the gates that feed
+  them) held in the centre channel: setup at placement -1,106.6 ps, the
+  header bus into the entries 42 cells deep with 36 buffers. Stopped.
+- Only the queue's 45 output registers held in the top 23 um of the centre
+  channel: setup at placement -189.6 ps (fab_out_hdr, 44 endpoints), and
+  after the tree no setup or hold miss and register means of 640.3 to
+  676.6 ps at SS. Global routing did not clear its overflow in 30 passes,
+  turned the rule of clock_tap_u_bank1_6_net off (GRT-0273) and began again,
+  and was stopped.
+- The fab_out pins moved 74 um west along the north edge, to x = 269.6 to
+  279.6 um (pins.tcl), west of the release unit's west stage, so that the
+  queue's output no longer meets the fab_rdata bus: the queue placed compact
+  in the south band at x = 240 to 320 um (777 of its registers), setup at
+  placement read +48.7 ps with no snoop path among the worst, and after the
+  tree the target fell to 602.8 ps, the register means spread from 593.4 to
+  621.1 ps at SS (port registers -8.4 to +17.4 ps, -20.5 to +26.4 ps at FF),
+  hold cells were 2,350 and setup missed at one endpoint by 12.3 ps. But
+  global routing ended its 30 passes with an overflow of 5,700 (M2 2,524,
+  M3 2,630), nearly all of it in and beside the centre channel between the
+  bands (x = 320 to 400 um, y = 24 to 103 um), and was stopped in its repair.
+
+So no placement tried so far gives both a global route without overflow and
+setup near met at global routing. What the runs show: the centre channel and
+the north band over it are the top's narrowest passage; the snoop queue in
+the channel keeps the channel's vertical layers busy but leaves the north
+band over it full, and the queue anywhere else leaves the channel full with
+what crosses between the bands. The committed flow is that of 4e46ef5 (no
+overflow, setup -477.1 ps after repair at global routing), and detailed
+routing was not started in this session.

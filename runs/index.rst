@@ -178,3 +178,63 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not reached
      - not run
      - not recorded
+   * - grt_bands_tru_top, channels closed to placement
+     - tru_top
+     - 7b94735
+     - global route, stopped (overflow after 30 passes)
+     - -219.1 (placement); -136.3 after the tree
+     - -1,915.7 after the tree
+     - -39.2 (FF, after the tree)
+     - 2,673 after 3 passes (a route of its own)
+     - not run
+     - 3,708 cells after the tree
+   * - grt_bands_tru_top, channels open, balance to the latest root
+     - tru_top
+     - 4e46ef5
+     - global route with repair, stopped in setup repair
+     - +44.9 (placement); met after the tree; -477.1 (after 1,235 repair passes at global routing)
+     - 0 after the tree
+     - +31.9 (FF, after the tree)
+     - 0 after 28 passes
+     - not run
+     - 3,442 cells after the tree
+   * - grt_bands_tru_top, snoop registers in the centre channel
+     - tru_top
+     - 4e46ef5 with a trial region
+     - placement
+     - -1,106.6
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - grt_bands_tru_top, snoop output registers in the centre channel
+     - tru_top
+     - 4e46ef5 with a trial region
+     - global route, stopped (overflow after 30 passes)
+     - -189.6 (placement); met after the tree
+     - not recorded
+     - met after the tree
+     - not cleared after 30 passes
+     - not run
+     - not recorded
+   * - eco_tru_bank, second round (slew margin 10%)
+     - tru_bank B
+     - 1adb490
+     - B GDS and sign-off (SIGNOFF PASS)
+     - +97.4
+     - 0
+     - +3.7 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 364 of 12,366 instances touched
+   * - grt_bands_tru_top, fab_out pins 74 um west
+     - tru_top
+     - 4e46ef5 with pins.tcl changed
+     - global route, stopped in repair (overflow)
+     - +48.7 (placement); -12.3 after the tree (1 endpoint)
+     - -12.3 after the tree
+     - +26.0 (FF, after the tree)
+     - 5,700 after 30 passes
+     - not run
+     - 3,294 cells after the tree

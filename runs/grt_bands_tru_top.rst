@@ -233,8 +233,9 @@ threads) were not adopted:
 The run of 4e46ef5 opens the channels again (placement as at 126c70c) and
 keeps the SLVT gates and the balance to the latest root, with the target
 held as first measured. At placement setup reads +44.9 ps at SS. After the
-tree the target was 652.0 ps (the latest root, clock_gate8_north3_root, at
-649.5 ps before balance), and the flow's tree report reads::
+tree the target was 652.0 ps (the latest roots, clock_gate19_north3_root and
+clock_gate12_north3_root of the snoop queue's entry gates, at 652.0 ps before
+balance, against 499.1 ps for the partitions), and the flow's tree report reads::
 
     Standard cells 27421 (flops 3546, clock buffers 500, hold cells 2564, other buffers 7605, taps 6009), 3441.9 um2
       slow     setup WNS   652.3 ps  TNS       0.0 ps  failing 0
@@ -255,7 +256,7 @@ passes, in 13 minutes::
 Repair on global route parasitics then put 1,338 buffers in 448 nets
 (repair_design) and started setup repair on 768 endpoints. After 1,235
 passes it stood at -477.1 ps (u_snoop.fab_out_hdr[33]) with 676 endpoints
-failing, unchanged for the last 700 passes, and the run was stopped: detailed
+failing; the worst slack had not moved since pass 566, and the run was stopped: detailed
 routing was not started.
 
 The cause, read from a global route of the same tree database (the same
@@ -278,9 +279,10 @@ to placement or global routing in a build of their own (four threads):
   them) held in the centre channel: setup at placement -1,106.6 ps, the
   header bus into the entries 42 cells deep with 36 buffers. Stopped.
 - Only the queue's 45 output registers held in the top 23 um of the centre
-  channel: setup at placement -189.6 ps (fab_out_hdr, 44 endpoints), and
-  after the tree no setup or hold miss and register means of 640.3 to
-  676.6 ps at SS. Global routing did not clear its overflow in 30 passes,
+  channel: setup at placement -189.6 ps (fab_out_hdr, 44 endpoints); after
+  the tree, the stage's own hold refit found no endpoint missing setup or
+  hold, and the register means spread from 640.3 to 676.6 ps at SS. Global
+  routing did not clear its overflow in 30 passes,
   turned the rule of clock_tap_u_bank1_6_net off (GRT-0273) and began again,
   and was stopped.
 - The fab_out pins moved 74 um west along the north edge, to x = 269.6 to

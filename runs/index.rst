@@ -212,9 +212,9 @@ clocks and placement parasitics. Area is standard cells and macros.
      - tru_top
      - 4e46ef5 with a trial region
      - global route, stopped (overflow after 30 passes)
-     - -189.6 (placement); met after the tree
+     - -189.6 (placement); no miss after the tree (the hold refit's count)
      - not recorded
-     - met after the tree
+     - no miss after the tree (the hold refit's count)
      - not cleared after 30 passes
      - not run
      - not recorded

@@ -154,7 +154,8 @@ on this 3_place.odb) still reads 85% of the M4 and M6 tracks at the south
 band's fullest point and 100% at the north band's, so the router carries part
 of the long nets on M2, which that count leaves out.
 
-The congestion map (runs/tru_top_congestion.png) is of this route: the stage
+The congestion map committed with this record was of this route (it has since been
+replaced by the map of 4e46ef5's route, below): the stage
 was stopped in its hold repair, so the route was made again from the same
 4_cts.odb with the channel buffers and the same global_route arguments, and
 gave the same demand (1,002,734) and no overflow. The bands run at 60 to 90%
@@ -271,6 +272,12 @@ centre stage and the fab_rdata pins, and its horizontal tracks are full there,
 so the router sends the snoop queue's read mux, whose output registers stand
 by the fab_out pins in the same stretch, round the partitions. The global
 route has no overflow because of these detours.
+
+runs/tru_top_congestion.png is the congestion map of that route (made by
+flow/tru_top/congestion_image.tcl from the same route of the tree database,
+since the stage was stopped before it wrote its own). It is close to the map
+of 126c70c: the bands run at 60 to 90% and more of their capacity over R1 and
+R2, and the centre channel and the north band over it are the fullest.
 
 Two placements that keep the queue's read mux out of that stretch were taken
 to placement or global routing in a build of their own (four threads):

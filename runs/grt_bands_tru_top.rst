@@ -304,6 +304,15 @@ to placement or global routing in a build of their own (four threads):
   M3 2,630), nearly all of it in and beside the centre channel between the
   bands (x = 320 to 400 um, y = 24 to 103 um), and was stopped in its repair.
 
+- The fab_out pins moved west as above, and the channels closed to global
+  placement as in 7b94735: setup at placement +29.0 ps; after the tree setup
+  and hold met at every corner, register means 596.4 to 627.3 ps at SS (skew
+  30.9 ps), port registers -13.3 to +10.7 ps at SS and -24.0 to +29.0 ps at
+  FF, clock slew 26.4 ps at TT and 2,426 hold cells (7.4% of the cell area).
+  Global routing did not clear its overflow in 30 passes, turned the rule of
+  clock_trunk_5_net off (GRT-0273) and began again, and was stopped, so where
+  its overflow lay was not reported.
+
 So no placement tried so far gives both a global route without overflow and
 setup near met at global routing. What the runs show: the centre channel and
 the north band over it are the top's narrowest passage; the snoop queue in

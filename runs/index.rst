@@ -238,3 +238,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 5,700 after 30 passes
      - not run
      - 3,294 cells after the tree
+   * - grt_bands_tru_top, fab_out pins west and channels closed
+     - tru_top
+     - 4e46ef5 with pins.tcl and the channel rows of 7b94735
+     - global route, stopped (overflow after 30 passes)
+     - +29.0 (placement); met after the tree
+     - 0 after the tree
+     - +71.1 (FF, after the tree)
+     - not cleared after 30 passes
+     - not run
+     - 3,493 cells after the tree

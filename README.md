@@ -52,12 +52,12 @@ The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/
 
 ## Open
 
-- The top in its new shape is not routed in detail. With the snoop queue's output registers by fab_out pins at the centre of the north edge (4e46ef5), global routing has no overflow but the north band over the channel between R1 and R2 is full with the release unit's centre stage and the fab_rdata pins, and the queue's read-mux nets there are routed round the partitions: setup on global route parasitics misses by 477.1 ps after repair. Closing the channels to placement, holding the queue or its output registers in the centre channel, or holding it inside the receive span each made placement timing or global routing worse (runs/grt_bands_tru_top.rst). With the fab_out pins moved 74 um west, the queue placed compact in the south band and setup after the tree missed by 12.3 ps at one endpoint, but global routing overflowed by 5,700 in and beside the centre channel. No placement tried so far gives both.
+- The top in its new shape is not routed in detail. With the snoop queue's output registers by fab_out pins at the centre of the north edge (4e46ef5), global routing has no overflow but the north band over the channel between R1 and R2 is full with the release unit's centre stage and the fab_rdata pins, and the queue's read-mux nets there are routed round the partitions: setup on global route parasitics misses by 477.1 ps after repair. Closing the channels to placement, holding the queue or its output registers in the centre channel, or holding it inside the receive span each made placement timing or global routing worse (runs/grt_bands_tru_top.rst). With the fab_out pins moved 74 um west, the queue placed compact in the south band and setup after the tree missed by 12.3 ps at one endpoint, but global routing overflowed by 5,700 in and beside the centre channel; with the channels closed to placement as well, the tree met setup and hold with 7.4% hold cells, but global routing again did not clear its overflow in 30 passes. No placement tried so far gives both.
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage still allows congestion in its incremental routes and skips antenna repair; its first route needs neither, and they come out once an incremental route is seen clean.
 - Hold cells at the top are 8.0% of the cell area after the tree; the gated branches of the snoop queue set the clock target (652.0 ps before balance against 499.1 ps for the partitions, in the run of 4e46ef5), so the top's registers wait about 150 ps for them.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B: tru_bank is signed off; tru_tx's ECO with the 10% slew margin touched 693 of 22,978 instances (3.02%, over the 3% budget) and its routing stopped three times on pins without access points (DRT-1231, the last on a scan enable pin), about an hour a round, so it was stopped and tru_tx has no B layout; a margin between 5% and 10% for tru_tx, and a routing round that destroys every wire and keeps the guides after the first DRT-1231, are next; the top's B needs a routed A top.
+- Stepping B: tru_bank is signed off; tru_tx's ECO with the 10% slew margin touched 693 of 22,978 instances (3.02%, over the 3% budget) and its routing stopped twice on pins without access points (DRT-1231, the second on a scan enable pin that the ECO had not touched), about an hour a round, so the third round was stopped and tru_tx has no B layout; a margin between 5% and 10% for tru_tx, and a routing round that destroys every wire and keeps the guides after the first DRT-1231, are next; the top's B needs a routed A top.
 - `make handoff` builds both steppings' views with a manifest, but needs every level's sign-off run on its current layout, which the top does not have. No release is tagged.
 
 ## Layout of the repository

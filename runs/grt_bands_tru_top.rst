@@ -228,8 +228,9 @@ threads) were not adopted:
   at placement -335.4 ps, the entry gates' enables 20 cells deep with 11
   buffers, and 704 entry registers at -267.2 ps.
 - Delay shared on each region's feed before the roots' own (so that the
-  roots of one region share more of their clock path): one feed chain landed
-  inside another, and the register means spread from 695.9 to 1,215.9 ps.
+  roots of one region share more of their clock path): the register means
+  spread from 695.9 to 1,215.9 ps. The cause was not traced; a feed chain
+  inserted on a net that also drives another region's feed would do it.
 
 The run of 4e46ef5 opens the channels again (placement as at 126c70c) and
 keeps the SLVT gates and the balance to the latest root, with the target

@@ -321,4 +321,4 @@ the channel keeps the channel's vertical layers busy but leaves the north
 band over it full, and the queue anywhere else leaves the channel full with
 what crosses between the bands. The committed flow is that of 4e46ef5 (no
 overflow, setup -477.1 ps after repair at global routing), and detailed
-routing was not started in this session.
+routing was not started.

@@ -48,7 +48,10 @@ ECO_SCRIPTS := eco/eco.tcl
 ECO_HOLD_MARGIN ?= 3
 # The slew margin is a share of B's 100 ps: with 5%, repair on the ECO's own
 # parasitics left tru_bank's routed B with 5 pins at 100.9 ps in sign-off.
+# On tru_tx, 10% touched 693 of 22,978 instances (3.02%) and 5% touched 404.
 ECO_SLEW_MARGIN ?= 10
+ECO_SLEW_MARGIN_tru_tx ?= 7
+eco_slew_margin = $(or $(ECO_SLEW_MARGIN_$(1)),$(ECO_SLEW_MARGIN))
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
@@ -60,7 +63,7 @@ eco-tru_top: final-tru_top eco-views-tru_top $(call eco_sdc,tru_top)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	@$(call eco_stamp,$*,eco) --inputs $(call eco_inputs,$*) \
-	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(ECO_SLEW_MARGIN) \
+	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) \
 	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
@@ -69,7 +72,7 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(CURDIR)/$(call flow_results,$*)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(call eco_spef_dir,$*) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*)
 	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
 
 # GDS

@@ -168,41 +168,24 @@ dict for {name net} $nets {
 puts "ECO nets to route: [dict size $nets]"
 global_route -end_incremental
 
-# Should the router still stop with DRT-1231 on a pin farther away, that
-# pin's net is destroyed too, and the router runs again on its old guides.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $round == 4} {
+# Should the router stop with DRT-1231 on a pin that it was not given, the
+# wires of every signal net are destroyed and the router runs once more on
+# the guides that it has. Destroying the named nets one round at a time took
+# about an hour a round on tru_tx and did not end.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  flush stdout
-  after 2000
-  set file [open $log]
-  set text [read $file]
-  close $file
   set count 0
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
     }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
-  if {$count == 0} {
-    error "DRT-1231 again on nets that are already to be routed"
-  }
-  puts "ECO routing round $round stopped with DRT-1231: $count more nets to route"
+  puts "ECO routing stopped with DRT-1231: the wires of all $count signal nets destroyed"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
 # FILL

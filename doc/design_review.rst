@@ -358,3 +358,50 @@ says so.
      - static IR drop of each partition with sources at the landing points,
        and of the top from the feed points, at the sign-off power figures.
        Still to be run.
+
+Snoop queue placement
+---------------------
+
+On the rebuilt floorplan the snoop queue settled in the channel between banks
+1 and 2 and in the north band over it, beside the last stage of the release
+mux and the fab_rdata pins, and global routing sent its read-mux nets round
+the partitions.
+The plan then put the queue and the fab_out pins at the east end of the north
+band, over bank 3.
+One reviewer with only the requirements and the changed plan read it again
+and reported the cases below.
+The timing cases that the reviewer worked (the header bus, the fab_out
+budget, the search and hold answers, snoop credits to T, the tag return and
+the pin count) passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 8 27 20
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-10 header bus
+     - The 176 header wires run 195 to 263 um east from the receive
+       registers to the queue, inside a band. In the north band over bank 2
+       and the west half of bank 3 they join 414 nets, 590 of about 800
+       tracks (74%). In the south band they join the receive bus, 456 (57%).
+       Either is over the plan's rule of about half.
+     - high
+     - The header bits are the receive register's own bits, which already
+       run along the south band to bank 3, so the global router takes them
+       up the channel between banks 2 and 3 and on to the queue. The stage
+       runs 100 congestion passes, since the overflow at the channel's north
+       end was still falling after 30.
+     - the global route of the top with the queue at the east end (run
+       record of the band trials).
+   * - FR-11 other long nets
+     - The header bus is not the only long route the move adds. Snoop
+       credits to T now run 464 to 527 um (about 264 before), bank 0's hold
+       answer up to 518 um, and all cross the north band.
+     - low
+     - These are a few single-bit nets, each from one register to the next,
+       and each fits a cycle by the reviewer's own figures.
+     - setup on the routed top.

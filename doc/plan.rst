@@ -351,9 +351,9 @@ The sizes are derived under Sizes and margins.
 
 .. code-block:: text
 
-    north pins: fab_req, fab_srsp (over T)        fab_out, fab_rdata (centre)
+    north pins: fab_req, fab_srsp (over T)   fab_rdata (centre)   fab_out (R3)
    +----------------------------------------------------------------------+
-   | north band: order queue, release mux, snoop queue, tag return        |
+   | north band: order queue, release mux, tag return         snoop queue |
    +------+  +----------+  +----------+  +----------+  +----------+       |
    |  T   |  |    R0    |  |    R1    |  |    R2    |  |    R3    |       |
    +------+  +----------+  +----------+  +----------+  +----------+       |
@@ -364,6 +364,14 @@ The sizes are derived under Sizes and margins.
 
 The receive pins and the release port sit between banks 1 and 2, so no bank's
 centre is more than about 195 um from them.
+The snoop queue and the fab_out pins sit at the east end of the north band,
+over bank 3 and east of its rdata pins, where no release bus runs.
+The north band over the centre channel is full with the last stage of the
+release mux and the fab_rdata pins, and a snoop queue there had its read-mux
+nets routed round the partitions.
+The header bus from the receive registers to the queue (176 wires) is then the
+one long route that the queue adds, and it runs from one register to the next
+in a cycle.
 In T the two regfiles stand against the west edge with their pins facing
 east, and the packer and output FIFO sit by the south edge, above the lp_*
 pins.

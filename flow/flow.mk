@@ -2,12 +2,13 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_LEVELS := tru_bank tru_tx tru_top
 FLOW_PARTITIONS := tru_bank tru_tx
 # Threads of each level's runs, fixed, since a run repeats exactly only at the same count.
-# tru_tx routes longest of the partitions and takes eight, tru_bank runs beside it on four,
-# and the top takes eleven of the fifteen cores, so that a stepping B run of
-# four threads fits beside it.
+# tru_tx routes longest of the partitions and takes eight, tru_bank runs beside it on four.
+# The top takes six up to global routing, so that two placements can be judged side by
+# side, and eight for detailed routing and the final stage, beside a stepping B run of four.
 FLOW_CORES ?= 4
 FLOW_CORES_tru_tx ?= 8
-FLOW_CORES_tru_top ?= 11
+FLOW_CORES_tru_top ?= 6
+FLOW_CORES_tru_top_route ?= 8
 flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -262,14 +263,14 @@ route-tru_top: grt-tru_top
 	@$(call stage,tru_top,route)
 
 run-route-tru_top:
-	$(call orfs,tru_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE
 final-tru_top: route-tru_top
 	@$(call stage,tru_top,final)
 
 run-final-tru_top:
-	$(call orfs,tru_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_final REPORT_STAGE=6_final CORNERS='slow typical fast'
 	cp $(call flow_logs,tru_top)/timing_final.log $(call flow_reports,tru_top)/timing_final.rpt

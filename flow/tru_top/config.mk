@@ -64,7 +64,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Antenna repair at global routing found nothing on the first routed top and
 # then left the design without global routes (EST-0005 at the next parasitics
 # estimate). It is skipped, and sign-off's antenna check on the final layout

@@ -4,6 +4,7 @@ foreach inst [$block getInsts] {
     u_tx {set transmit [$inst getBBox]}
     u_bank1 {set bank1 [$inst getBBox]}
     u_bank2 {set bank2 [$inst getBBox]}
+    u_bank3 {set bank3 [$inst getBBox]}
   }
 }
 set transmit_span "[ord::dbu_to_microns [$transmit xMin]]-[ord::dbu_to_microns [$transmit xMax]]"
@@ -15,13 +16,13 @@ set centre_span "[expr {$centre - 60.0}]-[expr {$centre + 60.0}]"
 
 # The fab_rdata pins stand over the centre stage of the release mux tree and no
 # wider, so that the buses from the two sides of the tree do not overlap in the
-# north band. The fab_out wires come up the channel from the snoop queue in the
-# south band, and their pins stand just west of the fab_rdata pins.
+# north band. The fab_out pins stand over the east end of R3, beside the snoop
+# queue (release_tree.tcl), where the north band carries no release bus.
 set rdata_span "[expr {$centre - 15.0}]-[expr {$centre + 15.0}]"
-set snoop_span "[expr {$centre - 26.0}]-[expr {$centre - 16.0}]"
+set snoop_span "[expr {[ord::dbu_to_microns [$bank3 xMax]] - 30.0}]-[expr {[ord::dbu_to_microns [$bank3 xMax]] - 5.0}]"
 
 # NORTH EDGE
-# Fabric inbound over T, fabric outbound at the centre, both facing the mesh.
+# Fabric inbound over T, read data at the centre and snoops over R3, all facing the mesh.
 set_io_pin_constraint -region top:$transmit_span -pin_names [get_ports {fab_req_* fab_srsp_*}]
 set_io_pin_constraint -region top:$rdata_span -pin_names [get_ports fab_rdata*]
 set_io_pin_constraint -region top:$snoop_span -pin_names [get_ports fab_out_*]

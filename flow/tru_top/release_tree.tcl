@@ -112,11 +112,19 @@ hold_in_region $block u_release_scheduler $west [expr {$left - $margin}] $band_b
 # queue into the 60 um of the south band just west of the centre, at over 80%
 # cell density, and global routing overflowed there and sent beat buses round
 # through the centre channel and the north band. The receive unit is held over
-# the 120 um span of the receive pins (pins.tcl). The snoop queue stays free:
-# held in the band east of the receive unit, its 704 entry registers drew the
-# header bus and their own wires over the partitions, and both timing and
-# global routing came out far worse.
+# the 120 um span of the receive pins (pins.tcl).
 set south_bottom [$core yMin]
 set south_top [[[$block findInst u_bank1] getBBox] yMin]
 set span [ord::microns_to_dbu 60.0]
 hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}] $south_bottom $south_top
+
+# SNOOP QUEUE
+# Left free, the snoop queue settled in the centre channel and the north band
+# over it, beside the release unit's centre stage and the fab_rdata pins, and
+# global routing sent its read-mux nets round the partitions (477 ps of setup
+# missed). It is held with its whole fan-in in the north band east of R3's
+# rdata pins, under the fab_out pins, where no release bus runs. The header bus
+# from the receive registers is the one long route it adds, with a register at
+# each end.
+lassign [pin_span $block u_bank3 rdata*] left right
+hold_in_region $block u_snoop [expr {$right + $margin}] [$core xMax] $band_bottom $band_top 1

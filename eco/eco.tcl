@@ -43,17 +43,158 @@ proc timing_figures {label} {
 timing_figures before
 
 # START STATE
-# Every cell that A placed, with its master and place, so that only new,
-# resized and moved cells are legalized and rerouted.
+# Every cell with its master and place, so that only new, resized and moved
+# cells are legalized and rerouted.
 set fill_masters [find_physical_only_masters]
 proc is_fill {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
 }
-set start {}
-foreach inst [$block getInsts] {
-  if {![is_fill $inst]} {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc cell_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $state
+}
+set start [cell_state $block]
+
+# LEGALIZATION
+# Unchanged cells stay locked, so that only new and resized cells move.
+proc legalize {block state} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state $name] && [lindex [dict get $state $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# TOUCHED CELLS
+proc touched_cells {block state label} {
+  set added 0
+  set resized 0
+  set moved 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $state $name]} {
+      incr added
+    } elseif {[lindex [dict get $state $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } elseif {[dict get $state $name] ne $now} {
+      incr moved
+    } else {
+      continue
+    }
+    lappend touched $inst
+  }
+  set removed 0
+  dict for {name cell} $state {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "ECO $label: added $added, removed $removed, resized $resized, moved $moved of [dict size $state] instances"
+  return $touched
+}
+
+# ROUTING
+# The wires of every net whose pins changed or moved are destroyed, and those
+# nets alone are routed again. The router finds access points only on the pins
+# of the nets that it routes, and stops with DRT-1231 when it rips up a
+# neighbour's net near a new cell, so the nets of the cells beside every
+# touched cell are routed again too. Clock nets keep the tree's wiring.
+# Should the router still stop with DRT-1231 on a pin that it was not given,
+# the wires of every signal net are destroyed and the router runs once more on
+# the guides that it has. Destroying the named nets one round at a time took
+# about an hour a round on tru_tx and did not end.
+proc route_touched {block touched} {
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set halo [ord::microns_to_dbu 1.0]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst] && ![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set neighbours 0
+  foreach touched_inst $touched {
+    set area [$touched_inst getBBox]
+    foreach inst [dict get $rows [$area yMin]] {
+      set box [$inst getBBox]
+      if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+            && ![dict exists $nets [$net getName]]} {
+          dict set nets [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+  puts "ECO neighbours' nets to route: $neighbours"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets to route: [dict size $nets]"
+  global_route -end_incremental
+
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+    puts "ECO routing stopped with DRT-1231: the wires of all $count signal nets destroyed"
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+}
+
+# EXTRACTION
+proc read_routes {file} {
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $file
   }
 }
 
@@ -72,120 +213,36 @@ repair_design -slew_margin $slew_margin -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
+legalize $block $start
+route_touched $block [touched_cells $block $start touched]
 
-# LEGALIZATION
-# Unchanged cells stay locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# SECOND PASS
+# Routed in full after DRT-1231, tru_tx's B left 5 pins at up to 116 ps and
+# one hold miss of 2.4 ps in sign-off. So where the extracted routes still
+# break B's limits, slew and hold are repaired once more, and only what this
+# pass touches is routed again.
+read_routes $results/eco_first_pass.spef
+timing_figures routed
+set misses [sta::max_slew_violation_count]
+foreach corner $::env(CORNERS) {
+  if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack] < 0} {
+    incr misses
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED CELLS AND NETS
-set added 0
-set resized 0
-set moved 0
-set touched {}
-set nets {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $start $name]} {
-    incr added
-  } elseif {[lindex [dict get $start $name] 0] ne [lindex $now 0]} {
-    incr resized
-  } elseif {[dict get $start $name] ne $now} {
-    incr moved
+set routed [cell_state $block]
+if {$misses} {
+  global_route -start_incremental
+  set_dont_use [get_lib_cells */HB*]
+  repair_design -slew_margin $slew_margin -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+  legalize $block $routed
+  set second [touched_cells $block $routed "second pass touched"]
+  if {[llength $second]} {
+    route_touched $block $second
   } else {
-    continue
+    global_route -end_incremental
   }
-  lappend touched $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name state} $start {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "ECO touched: added $added, removed $removed, resized $resized, moved $moved of [dict size $start] instances"
-
-# ROUTING
-# The wires of every net whose pins changed or moved are destroyed, and those
-# nets alone are routed again. The router finds access points only on the pins
-# of the nets that it routes, and stops with DRT-1231 when it rips up a
-# neighbour's net near a new cell, so the nets of the cells beside every
-# touched cell are routed again too. Clock nets keep the tree's wiring.
-set halo [ord::microns_to_dbu 1.0]
-set rows {}
-foreach inst [$block getInsts] {
-  if {![is_fill $inst] && ![[$inst getMaster] isBlock]} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set neighbours 0
-foreach touched_inst $touched {
-  set area [$touched_inst getBBox]
-  foreach inst [dict get $rows [$area yMin]] {
-    set box [$inst getBBox]
-    if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-          && ![dict exists $nets [$net getName]]} {
-        dict set nets [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-puts "ECO neighbours' nets to route: $neighbours"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO nets to route: [dict size $nets]"
-global_route -end_incremental
-
-# Should the router stop with DRT-1231 on a pin that it was not given, the
-# wires of every signal net are destroyed and the router runs once more on
-# the guides that it has. Destroying the named nets one round at a time took
-# about an hour a round on tru_tx and did not end.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  puts "ECO routing stopped with DRT-1231: the wires of all $count signal nets destroyed"
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
 # FILL
@@ -199,12 +256,6 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $results/6_final.def
 write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
+read_routes $results/6_final.spef
 file copy -force $::env(SDC_FILE) $results/6_final.sdc
-
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_final.spef
-}
 timing_figures after

@@ -322,3 +322,128 @@ band over it full, and the queue anywhere else leaves the channel full with
 what crosses between the bands. The committed flow is that of 4e46ef5 (no
 overflow, setup -477.1 ps after repair at global routing), and detailed
 routing was not started.
+
+The snoop queue at the east end
+-------------------------------
+
+The queue's read mux and output registers belong beside the fab_out pins, and
+the north band over the centre channel has no room for them, so the pins and
+the queue were moved where the north band is nearly empty. On the placement of
+4e46ef5 the north band east of bank 3's rdata pins held 1 to 3% of its area
+in cells, against 13 to 21% over the centre channel. The queue itself is 810
+cells and 293.6 um2.
+
+Four placements were taken in builds of their own at six threads, on the same
+floorplan and views as 4e46ef5. The fab_out pins stand at x = 594.8 to
+619.8 um on the north edge in all four, and the queue is held with the whole
+combinational fan-in of its registers (2,200 cells) in:
+
+- E: the north band east of bank 3's rdata pins, x = 590.4 to 632.9 um.
+- Y: the south band east of bank 3's beat pins, x = 589.1 to 632.9 um.
+- C: the two boxes of E and Y joined by the channel east of bank 3.
+- C2: the box of E and the channel east of bank 3.
+
+Without the fan-in, E's timing-driven global placement stopped on the scan
+enable's input buffer::
+
+    [CRITICAL RSZ-2008] buffering pin input494/Y: wire step options empty
+
+and a queue held in the south band next to the receive unit (x = 429.7 to
+503.3 um) placed at -547.6 ps, or -470.8 ps with its fan-in, since its cells
+spread to x = 584 um. Both were dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E
+     - Y
+     - C
+     - C2
+   * - setup at placement (ps)
+     - -49.4
+     - -116.9
+     - -69.3
+     - -98.6
+   * - setup after the tree, SS (ps)
+     - met
+     - -13.1 (1 end)
+     - -11.4 (1 end)
+     - -40.1 (16 ends)
+   * - hold after the tree, FF (ps)
+     - +43.6
+     - +27.5
+     - +56.4
+     - -21.6 (1 end)
+   * - register mean at SS (ps), skew
+     - 554.3, 27.0
+     - 559.3, 27.6
+     - 578.4, 32.7
+     - 596.8, 29.3
+   * - port registers from the mean, SS (ps)
+     - -15.7 to +8.7
+     - -10.6 to +17.0
+     - -11.7 to +12.1
+     - -8.9 to +14.1
+   * - hold cells
+     - 1,930
+     - 1,941
+     - 1,888
+     - 1,816
+   * - global route overflow after 5, 10, 15 passes
+     - 164, 119, 105
+     - 706, 656, 667
+     - 3,876, 3,423, -
+     - 637, 318, 280
+
+Y, C and C2 were stopped in global routing. Their overflow stayed where the
+header bus meets other traffic: in the south band at the east end of the
+receive unit (Y), in the south-east corner that C filled with the queue's
+cells, and in the channel east of bank 3 (C2).
+
+E's overflow moved from the receive unit's east end (x = 420 to 440 um, south
+band) to the north end of the channel between banks 2 and 3, where the header
+bits, which are the receive register's own beat_data bits, climb the channel
+and turn east::
+
+    Horizontal congestion 503.8800 103.7400 22 beat_data\[206\] beat_data\[215\] ...
+    Vertical congestion 499.3200 104.3100 25 beat_data\[138\] beat_data\[141\] ...
+
+After 30 passes 20 remained, and repair on the global route's parasitics then
+took 25 minutes for 17,000 of 23,537 nets, since every incremental route ran
+its congestion passes again; it was stopped. The overflow was still falling,
+so the stage now runs up to 100 passes: the same tree database then routed
+with no overflow after 30.5 minutes (19 after 30 passes, 13 after 35, 2
+after 40)::
+
+    Total          5130942       1151941           22.45%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 715191 um
+
+Repair on the global route's parasitics then took the worst setup path from
+-485.6 to -163.1 ps in its first passes and no further (stage's own report,
+run of the E placement)::
+
+    slow     setup WNS  -191.7 ps  TNS   -3804.8 ps  failing 51
+    slow     hold  WNS   100.4 ps  TNS       0.0 ps  failing 0
+    fast     hold  WNS    43.4 ps  TNS       0.0 ps  failing 0
+    slow     mean  587.1 ps, all  566.7 to  603.0 (skew  36.4), port registers  -14.5 to   +4.9 of the mean
+
+The snoop queue's paths are gone from the worst. The worst is now the
+receive register to bank 0, u_receive.beat_data[140] to u_bank0/beat_data[140]:
+813 ps of data path, 13 BUFx12f in a row. Read from the guides of the
+path's nets, the route leaves the receive unit at x = 408 um, runs east along
+the south band to the east edge (x = 627 um), up the channel east of bank 3,
+west along the north band to the centre channel (x = 369 um), down it, and
+west along the south band to bank 0's pin at x = 164 um, and repair buffered
+it along that way. The first passes of this global route had their overflow
+at the receive unit's east end (x = 420 to 440 um, south band), where the
+header bus for the queue leaves the receive registers eastward beside the
+receive bus, and the router cleared it by sending beat nets round the strip.
+So E moves the snoop queue's problem from the north band over the centre
+channel to the south band at the receive unit's east end. Of the top's
+figures after the tree, hold cells fell from 2,564 to 1,930 and the register
+mean from 652.0 to 554.3 ps at SS, since the queue's gated branches no longer
+set the target.
+
+E is the committed flow (pins.tcl and release_tree.tcl), and the top's
+placement, tree and global route stages run on six threads.

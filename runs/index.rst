@@ -248,3 +248,43 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not cleared after 30 passes
      - not run
      - 3,493 cells after the tree
+   * - grt_bands_tru_top, snoop queue at the east end of the north band (E)
+     - tru_top
+     - 29a7961 (run in a build of its own before the commit, same scripts)
+     - global route with repair
+     - -49.4 (placement); met after the tree; -191.7 after repair at global routing (51 endpoints)
+     - -3,804.8 at global routing
+     - +43.4 (FF, global routing)
+     - 0 after 100 passes (20 after 30)
+     - not run
+     - 3,705.6 cells at global routing
+   * - grt_bands_tru_top, snoop queue in the south band east of bank 3 (Y)
+     - tru_top
+     - 29a7961 with release_tree.tcl changed
+     - global route, stopped (overflow)
+     - -116.9 (placement); -13.1 after the tree (1 endpoint)
+     - -13.1 after the tree
+     - +27.5 (FF, after the tree)
+     - 654 after 20 passes
+     - not run
+     - 3,304.0 cells after the tree
+   * - grt_bands_tru_top, snoop queue round the east end of bank 3 (C)
+     - tru_top
+     - 29a7961 with release_tree.tcl changed
+     - global route, stopped (overflow)
+     - -69.3 (placement); -11.4 after the tree (1 endpoint)
+     - -11.4 after the tree
+     - +56.4 (FF, after the tree)
+     - 3,423 after 10 passes
+     - not run
+     - 3,319.4 cells after the tree
+   * - grt_bands_tru_top, snoop queue in the north band and the east channel (C2)
+     - tru_top
+     - 29a7961 with release_tree.tcl changed
+     - global route, stopped (overflow)
+     - -98.6 (placement); -40.1 after the tree (16 endpoints)
+     - -432.0 after the tree
+     - -21.6 (FF, after the tree)
+     - 280 after 15 passes
+     - not run
+     - 3,363.2 cells after the tree

@@ -6,29 +6,29 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top placed in its new shape](runs/tru_top_placed.png)
 
-The layout is not signed off. Both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` in the sign-off command on their own GDS, and stepping B of tru_bank ends `SIGNOFF PASS` too. The top has been rebuilt on its new floorplan (633.96 x 126.9 um) with the designed clock trunk as far as global routing: after the tree it meets setup and hold with a register skew of 37.9 ps at SS, and global routing ends with no overflow, but setup on global route parasitics misses by 477.1 ps after repair, on the snoop queue's read mux (below), so it has not been routed in detail or signed off in this shape. The top's last sign-off run is of its first build (16.2 um bands), which ended `SIGNOFF FAIL`. What is open stands in signoff/pending and in the list below.
+The layout is not signed off. Both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` in the sign-off command on their own GDS, and stepping B of tru_bank ends `SIGNOFF PASS` too. The top has been rebuilt on its new floorplan (633.96 x 126.9 um) with the designed clock trunk, and with the snoop queue and the fab_out pins at the east end of the north band (commit 29a7961). After the tree it meets setup and hold with a register skew of 27.0 ps at SS and 1,930 hold cells, and global routing ends with no overflow, but setup on global route parasitics misses by 191.7 ps after repair, on receive beat nets that the router sent round the strip (below), so it is not signed off in this shape. The top's last sign-off run is of its first build (16.2 um bands), which ended `SIGNOFF FAIL`. What is open stands in signoff/pending and in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Partition figures are from their sign-off runs at commit 29b06e1 on the layouts of the rebuild (runs/route_tru_bank.rst, runs/route_tru_tx.rst). Top figures marked "first build" are from the top's sign-off run at f8ad308 on the layout built at ef5375a (runs/route_tru_top.rst); those marked "rebuild" are from the flow's own reports of the top built from commit 4e46ef5 to global routing (runs/grt_bands_tru_top.rst, section "Closing runs of the new shape"), which are not sign-off figures. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Partition figures are from their sign-off runs at commit 29b06e1 on the layouts of the rebuild (runs/route_tru_bank.rst, runs/route_tru_tx.rst). Top figures marked "first build" are from the top's sign-off run at f8ad308 on the layout built at ef5375a (runs/route_tru_top.rst); those marked "rebuild" are from the flow's own reports of the top built from commit 29a7961 to global routing (runs/grt_bands_tru_top.rst, section "The snoop queue at the east end"), which are not sign-off figures. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps; top, first build -1,883.6 ps; top, rebuild: met after the tree, -477.1 ps after repair at global routing (676 endpoints, the snoop queue's output registers) |
-| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top, first build -271.3 ps at FF; top, rebuild: +75.2 ps at SS and +31.9 ps at FF after the tree; not reached at global routing |
-| Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 27,421 after the tree in the rebuild |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps; top, first build -1,883.6 ps; top, rebuild: met after the tree, -191.7 ps after repair at global routing (51 endpoints, receive beat nets to bank 0) |
+| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top, first build -271.3 ps at FF; top, rebuild: +100.4 ps at SS and +43.4 ps at FF at global routing |
+| Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 28,963 at global routing in the rebuild |
 | tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,434 |
 | Utilization at placement | 53% per partition | 52.3% (tru_bank), 53.2% (tru_tx); 54.1% and 57.7% in the final layouts |
 | Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,663 um2 (tru_tx, 97.2 x 78.84 um), 80,450 um2 (top rebuild, 633.96 x 126.9 um, 5.0 to 1) |
 | Channels between partitions | at most 12 um | 8.1 um in the rebuild's floorplan |
 | Max transition | 150 ps | sign-off electrical passes at both partitions; top, first build: 5,249 pins over, most on its unbuffered scan enable, which the flow now buffers |
-| Clock slew at registers | 60 ps at TT | 32.7 ps (tru_bank), 32.6 ps (tru_tx); top, rebuild: 28.7 ps after the tree |
-| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.8 ps (tru_bank), 14.2 ps (tru_tx); top, rebuild: -10.5 to +16.1 ps at SS and -25.1 to +37.3 ps at FF after the tree |
+| Clock slew at registers | 60 ps at TT | 32.7 ps (tru_bank), 32.6 ps (tru_tx); top, rebuild: 36.6 ps at global routing |
+| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.8 ps (tru_bank), 14.2 ps (tru_tx); top, rebuild: -14.5 to +4.9 ps at SS and -13.4 to +19.0 ps at FF at global routing |
 | Static IR drop | 1.0% per partition, 2.0% at the top | 0.75% (tru_bank), 0.54% (tru_tx), fed at the top's M7 crossings; top, first build 55.5% (a band rail with no via, fixed in the grid), rebuild not analysed |
 | DRC, LVS | no errors | 0 and clean at both partitions; top not checked in the rebuild |
-| Hold cells | well under 10% of cell area | 1,142 (6.5%) in tru_bank, 1,449 (3.9%) in tru_tx (flow final reports of the rebuild); top, rebuild: 2,564 (8.0%) after the tree |
+| Hold cells | well under 10% of cell area | 1,142 (6.5%) in tru_bank, 1,449 (3.9%) in tru_tx (flow final reports of the rebuild); top, rebuild: 1,930 (6.1%) after the tree, 1,996 (5.7%) at global routing |
 | Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload, in each partition's sign-off run) |
 | Transmit throughput | 1000 flits per kcycle | 1000 |
 | Release throughput | 500 lines per kcycle | 500 |
@@ -52,10 +52,9 @@ The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/
 
 ## Open
 
-- The top in its new shape is not routed in detail. With the snoop queue's output registers by fab_out pins at the centre of the north edge (4e46ef5), global routing has no overflow but the north band over the channel between R1 and R2 is full with the release unit's centre stage and the fab_rdata pins, and the queue's read-mux nets there are routed round the partitions: setup on global route parasitics misses by 477.1 ps after repair. Closing the channels to placement, holding the queue or its output registers in the centre channel, or holding it inside the receive span each made placement timing or global routing worse (runs/grt_bands_tru_top.rst). With the fab_out pins moved 74 um west, the queue placed compact in the south band and setup after the tree missed by 12.3 ps at one endpoint, but global routing overflowed by 5,700 in and beside the centre channel; with the channels closed to placement as well, the tree met setup and hold with 7.4% hold cells, but global routing again did not clear its overflow in 30 passes. No placement tried so far gives both.
+- The top in its new shape is not signed off. With the snoop queue beside its fab_out pins at the centre of the north edge (4e46ef5), the queue's read-mux nets were routed round the partitions (setup -477.1 ps after repair at global routing). With the queue and the pins at the east end of the north band (29a7961), the queue's paths are met, but the header bus that it needs leaves the receive registers eastward in the south band, and global routing clears its overflow there by sending receive beat nets round the strip: setup -191.7 ps after repair at global routing, on u_receive.beat_data[140] to bank 0 (runs/grt_bands_tru_top.rst). Three other places for the queue (the south band east of bank 3, round bank 3's east end, the north band with the east channel) overflowed in global routing.
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage still allows congestion in its incremental routes and skips antenna repair; its first route needs neither, and they come out once an incremental route is seen clean.
-- Hold cells at the top are 8.0% of the cell area after the tree; the gated branches of the snoop queue set the clock target (652.0 ps before balance against 499.1 ps for the partitions, in the run of 4e46ef5), so the top's registers wait about 150 ps for them.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
 - Stepping B: tru_bank is signed off; tru_tx's ECO with the 10% slew margin touched 693 of 22,978 instances (3.02%, over the 3% budget) and its routing stopped twice on pins without access points (DRT-1231, the second on a scan enable pin that the ECO had not touched), about an hour a round, so the third round was stopped and tru_tx has no B layout; a margin between 5% and 10% for tru_tx, and a routing round that destroys every wire and keeps the guides after the first DRT-1231, are next; the top's B needs a routed A top.
 - `make handoff` builds both steppings' views with a manifest, but needs every level's sign-off run on its current layout, which the top does not have. No release is tagged.

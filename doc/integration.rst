@@ -15,10 +15,10 @@ What each port means, cycle by cycle, is in the interface specification
 
 The block is not signed off.
 The partitions, rebuilt 78.84 um tall, pass sign-off.
-The top has been rebuilt on its changed floorplan (633.96 x 126.9 um) only as
-far as global routing, so every top-level layout figure below is from its
-first build, whose outline is 582.66 x 120.96 um, and will change with the
-rebuild.
+The top has been rebuilt on its changed floorplan (633.96 x 126.9 um) but is
+not signed off, so every top-level layout figure below except the pin
+positions is from its first build, whose outline is 582.66 x 120.96 um, and
+will change with the rebuild.
 
 Figures and their runs
 ----------------------
@@ -53,9 +53,9 @@ Pins
 Every port is registered next to its pin, except pl_trdy, which enables the
 transmit head register in the same cycle (Manakin-TRU interface, first
 section).
-In the first build the north and south pins are on M5 and the west pins on M4.
-The positions are from that layout's DEF (x from the west edge of the 582.66 um
-strip).
+The north and south pins are on M5 and the west pins on M4.
+The positions are from the placed database of the rebuild at commit 29a7961
+(x from the west edge of the 633.96 um strip).
 
 .. list-table::
    :header-rows: 1
@@ -65,32 +65,37 @@ strip).
      - Ports
      - In
      - Out
-     - Position in the first build
+     - Position
    * - north
      - Fabric inbound
      - fab_req_*, fab_srsp_*
      - 130
      - 4
-     - over T, x = 14.5 to 75.0 um
+     - over T, x = 15.9 to 83.3 um
    * - north
-     - Fabric outbound
-     - fab_out_*, fab_rdata*
-     - 2
-     - 349
-     - centre, x = 313.5 to 354.3 um (fab_rdata over the last stage of the
-       release mux, fab_out just west of it)
+     - Fabric outbound, read data
+     - fab_rdata*
+     - 1
+     - 284
+     - centre, x = 354.7 to 384.6 um, over the last stage of the release mux
+   * - north
+     - Fabric outbound, snoops
+     - fab_out_*
+     - 1
+     - 65
+     - over bank 3, x = 594.9 to 601.2 um, beside the snoop queue
    * - south
      - Link transmit
      - lp_valid, lp_data, pl_trdy
      - 1
      - 257
-     - under T, x = 63.2 to 97.7 um
+     - under T, x = 74.9 to 106.4 um
    * - south
      - Link receive
      - pl_valid, pl_data, pl_beat, pl_tag, pl_half, pl_crd_*, pl_wbc_*
      - 279
      - 0
-     - centre, x = 279.6 to 316.7 um
+     - centre, x = 309.7 to 417.7 um
    * - south
      - Link state
      - lp_state_req, pl_state_sts

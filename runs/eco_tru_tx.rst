@@ -110,3 +110,29 @@ was stopped. tru_tx has no B layout. Two changes are indicated: a slew margin
 for tru_tx between 5% and 10%, within the touch budget, and, after the first
 DRT-1231, a routing round that destroys every signal wire and keeps the
 guides, as the sign-off command's notes describe for this router.
+
+Third round: slew margin 7%, full reroute after DRT-1231
+--------------------------------------------------------
+
+With the slew margin at 7% for tru_tx alone and the new routing fallback
+(9c819ce), the ECO on the same A database reported::
+
+    ECO touched: added 498, removed 0, resized 22, moved 0 of 22978 instances
+    [ERROR DRT-1231] Pin u_tags.free_q\[3\]\[7\]$_DFFE_PP_/SI does not have access point
+    ECO routing stopped with DRT-1231: the wires of all 18203 signal nets destroyed
+    ECO after slow: setup WNS -43.8 ps, hold WNS 16.3 ps
+    ECO after fast: setup WNS 159.5 ps, hold WNS -2.4 ps
+    ECO after: 5 pins over the transition limit, 0 over capacitance
+
+520 of 22,978 instances (2.26%) were touched, and the full reroute on four
+threads took about an hour. Sign-off (``make signoff-tru_tx_b``) passed 27
+checks and failed two::
+
+    fail slew/func/SS: 5 pins over; worst place6126/A 0.116 ns (at most 0.1), place6199/A 0.1118 ns (at most 0.1)
+    fail hold/func/FF: -0.002418 ns (at least 0), u_responses.loaded_q[21]$_DFF_P_/QN to u_cam.g_line[5].line_q[29]$_DFF_P_/SI; 1 of 8987 endpoints miss
+    SIGNOFF FAIL tru_tx_b (not signed off): 27 passed; failed: slack, electrical
+
+Setup passed in sign-off, where the ECO's own figure read -43.8 ps. The
+router's new wiring slowed a few nets past B's limits, so the ECO now
+extracts its routes and, where B's slew or hold limits are still broken,
+repairs once more and routes only what that pass touches (6bd07cb).

@@ -72,8 +72,13 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(CURDIR)/$(call flow_results,$*)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(call eco_spef_dir,$*) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) ECO_PASS=1
 	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_second \
+	  ECO_START=$(CURDIR)/$(call eco_results,$*)/6_final.odb \
+	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) ECO_PASS=2
+	grep -q "^ECO second pass\|^ECO after" build/$*/logs/asap7/$*/b/eco_second.log
 
 # GDS
 # Made as A's are: a partition's own cells take its name as a prefix, and the

@@ -1,13 +1,17 @@
 # Runs in the level's ORFS environment with FLOW_VARIANT=b, so RESULTS_DIR is
-# B's results folder. ECO_START is A's routed database, ECO_SPEF_DIR holds the
-# parasitics that A's sign-off extracted, and SDC_FILE is B's SDC.
+# B's results folder, and SDC_FILE is B's SDC. In the first pass ECO_START is
+# A's routed database and ECO_SPEF_DIR holds the parasitics that A's sign-off
+# extracted; in the second, ECO_START is the first pass's database and
+# ECO_SPEF its extracted parasitics.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 
-# A'S DATABASE
+set pass $::env(ECO_PASS)
+
+# START DATABASE
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
@@ -15,18 +19,22 @@ source $::env(LAYER_PARASITICS_FILE)
 # The port delays count from the registers' mean arrival, so the SDC is read
 # with A's parasitics in place, and these are read again after it, since its
 # set_load is timed wrongly until then.
-proc read_parasitics {folder} {
+proc read_parasitics {} {
   foreach {corner name} {slow SS fast FF} {
     if {$corner in $::env(CORNERS)} {
-      read_spef -corner $corner $folder/$name.spef
+      if {[info exists ::env(ECO_SPEF)]} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+      } else {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+      }
     }
   }
 }
-read_parasitics $::env(ECO_SPEF_DIR)
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $::env(ECO_SPEF_DIR)
+read_parasitics
 
 # FIGURES
 # Worst setup and hold slack at each corner, and the pins over the SDC's
@@ -185,16 +193,25 @@ proc route_touched {block touched} {
   }
 }
 
-# EXTRACTION
-proc read_routes {file} {
-  if {![info exists ::process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
+# SECOND PASS
+# Routed in full after DRT-1231, tru_tx's B left 5 pins at up to 116 ps and
+# one hold miss of 2.4 ps in sign-off. So the first pass's routes are
+# extracted, and where they still break B's limits, slew and hold are
+# repaired once more and only what the second pass touches is routed again.
+# tru_bank's database written after an extraction in the same session failed
+# sign-off's routing rules by the thousand, where the same routes written
+# before it had passed, so the second pass is a run of its own on the first
+# pass's written database and parasitics.
+if {$pass == 2} {
+  set misses [sta::max_slew_violation_count]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $file
+    if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack] < 0} {
+      incr misses
+    }
+  }
+  if {$misses == 0} {
+    puts "ECO second pass: B's limits are met on the first pass's routes, nothing to repair"
+    exit
   }
 }
 
@@ -212,37 +229,15 @@ repair_design -slew_margin $slew_margin -verbose
 # became 58 of its slew buffers.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
-legalize $block $start
-route_touched $block [touched_cells $block $start touched]
-
-# SECOND PASS
-# Routed in full after DRT-1231, tru_tx's B left 5 pins at up to 116 ps and
-# one hold miss of 2.4 ps in sign-off. So where the extracted routes still
-# break B's limits, slew and hold are repaired once more, and only what this
-# pass touches is routed again.
-read_routes $results/eco_first_pass.spef
-timing_figures routed
-set misses [sta::max_slew_violation_count]
-foreach corner $::env(CORNERS) {
-  if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack] < 0} {
-    incr misses
-  }
+if {$pass == 1} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
 }
-set routed [cell_state $block]
-if {$misses} {
-  global_route -start_incremental
-  set_dont_use [get_lib_cells */HB*]
-  repair_design -slew_margin $slew_margin -verbose
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
-  legalize $block $routed
-  set second [touched_cells $block $routed "second pass touched"]
-  if {[llength $second]} {
-    route_touched $block $second
-  } else {
-    global_route -end_incremental
-  }
+legalize $block $start
+set touched [touched_cells $block $start [expr {$pass == 1 ? "touched" : "second pass touched"}]]
+if {[llength $touched]} {
+  route_touched $block $touched
+} else {
+  global_route -end_incremental
 }
 
 # FILL
@@ -256,6 +251,12 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $results/6_final.def
 write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
-read_routes $results/6_final.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
 file copy -force $::env(SDC_FILE) $results/6_final.sdc
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/6_final.spef
+}
 timing_figures after

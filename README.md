@@ -45,7 +45,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 | Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized (second round, 10% slew margin) | setup +32.8 ps at SS, hold +3.7 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.4 ps at SS, hold +3.7 ps at FF with 10 ps of uncertainty, IR 0.75%) |
-| tru_tx | 1,093 at SS | 404 of 22,978 (1.8%) with a 5% slew margin; 693 (3.02%, over 3%) with 10% | routing not finished in either round (DRT-1231 on pins that the ECO did not touch) | not run |
+| tru_tx | 1,093 at SS | 520 of 22,978 (2.26%): 498 added, 22 resized (third round, 7% slew margin; the router stopped with DRT-1231 and every signal net was routed again) | setup -43.8 ps at SS, hold -2.4 ps at FF, 5 pins over 100 ps | SIGNOFF FAIL, 27 checks passed; slew (5 pins, worst 116 ps) and hold (-2.4 ps at FF, 1 endpoint) failed; setup passed |
 | tru_top | not run: the top in the new shape is not routed | | | |
 
 The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst); tru_bank's row is its second round, from commit 1adb490. B's sign-off figures count 10 cells of tru_bank as moved where checks/eco_touch.py counts none; with them the count is 374 (3.02%), and the difference was not traced.
@@ -56,7 +56,7 @@ The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage still allows congestion in its incremental routes and skips antenna repair; its first route needs neither, and they come out once an incremental route is seen clean.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B: tru_bank is signed off; tru_tx's ECO with the 10% slew margin touched 693 of 22,978 instances (3.02%, over the 3% budget) and its routing stopped twice on pins without access points (DRT-1231, the second on a scan enable pin that the ECO had not touched), about an hour a round, so the third round was stopped and tru_tx has no B layout; a margin between 5% and 10% for tru_tx, and a routing round that destroys every wire and keeps the guides after the first DRT-1231, are next; the top's B needs a routed A top.
+- Stepping B: tru_tx's third round (7% slew margin, 2.26% touched) routed in full after DRT-1231 and left 5 pins over 100 ps and one hold miss of 2.4 ps in sign-off. The ECO now has a second pass, a run of its own on the first pass's database and parasitics, that repairs only where B's limits are still broken; it has not yet run on tru_tx. The top's B needs a routed A top.
 - `make handoff` builds both steppings' views with a manifest, but needs every level's sign-off run on its current layout, which the top does not have. No release is tagged.
 
 ## Layout of the repository

@@ -202,3 +202,23 @@ uncertainty; IR drop 0.75%. The round used 2.94% of the 3% touch budget, where
 the first used 1.5%. Sign-off's own figures list 10 cells as moved
 (cells_moved), where eco_touch.py counts none; with them the count would be
 374 (3.02%). The difference was not traced.
+
+Third run: the second pass in the same session
+----------------------------------------------
+
+With 6bd07cb's script, which extracted the first pass's routes in the same
+session to decide on a second pass, the ECO on the same A database repeated
+the second round's first pass exactly (321 added, 43 resized, 0 router
+violations), found B's limits met on its routes (0 pins over 100 ps, hold
++3.7 ps at FF) and repaired nothing more. Its database, written after that
+extraction, then failed sign-off's routing rules across the block, where the
+same routes written before the extraction had passed::
+
+    fail rules/Min_Area/M2: 8059 in .../tru_bank_b/routing/violations.txt
+    fail rules/Corner_Spacing/M3: 742 in .../tru_bank_b/routing/violations.txt
+    fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 5.283 um
+
+The run was stopped before its summary. The second pass is now a run of its
+own on the first pass's written database and SPEF (fbb60ad), so no database
+is written after an extraction in its session. The rerun with that script
+had not finished when this record was written.

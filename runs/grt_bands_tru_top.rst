@@ -447,3 +447,18 @@ set the target.
 
 E is the committed flow (pins.tcl and release_tree.tcl), and the top's
 placement, tree and global route stages run on six threads.
+
+Detailed routing of E's global route (the same database in the project's
+build, route stage on eight threads) was started to see how the new shape
+routes, knowing that setup misses. Its first pass ended with 10,020
+violations, the fifth with 48, and from the tenth stubborn-tile pass on 29
+stayed (report 5_route_drc.rpt-10.rpt, about 1 hour 50 minutes in)::
+
+    27 violation type: Rect Only      (M5, on clock_trunk_6_net and clock_tap_u_bank1_6_net)
+     2 violation type: Metal Spacing  (M4, clk_core beside scan_en and axi_wstrb[3] at the west edge, y = 123 um)
+
+The Rect Only markers lie on the clock trunk's wide wires where they turn on
+M5, and the two spacing markers on the clock pin's neighbours at the west
+edge. Neither is crowding: the trunk's rule and the west pin spacing are the
+causes to fix. The run was still in its stubborn-tile passes when this record
+was written, so it has no final database, GDS or sign-off.

@@ -251,7 +251,7 @@ clocks and placement parasitics. Area is standard cells and macros.
    * - grt_bands_tru_top, snoop queue at the east end of the north band (E)
      - tru_top
      - 29a7961 (run in a build of its own before the commit, same scripts)
-     - global route with repair
+     - global route with repair; detailed routing at 29 violations after 10 stubborn-tile passes, not finished
      - -49.4 (placement); met after the tree; -191.7 after repair at global routing (51 endpoints)
      - -3,804.8 at global routing
      - +43.4 (FF, global routing)

@@ -48,11 +48,11 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 | tru_tx | 1,093 at SS | 520 of 22,978 (2.26%): 498 added, 22 resized (third round, 7% slew margin; the router stopped with DRT-1231 and every signal net was routed again) | setup -43.8 ps at SS, hold -2.4 ps at FF, 5 pins over 100 ps | SIGNOFF FAIL, 27 checks passed; slew (5 pins, worst 116 ps) and hold (-2.4 ps at FF, 1 endpoint) failed; setup passed |
 | tru_top | not run: the top in the new shape is not routed | | | |
 
-The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst); tru_bank's row is its second round, from commit 1adb490. B's sign-off figures count 10 cells of tru_bank as moved where checks/eco_touch.py counts none; with them the count is 374 (3.02%), and the difference was not traced.
+The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst); tru_bank's row is its second round, from commit 1adb490. The ECO script has changed since (fbb60ad): a run of 6bd07cb's script on tru_bank repeated that first pass but wrote its database after an in-session extraction and failed sign-off's routing rules, and the rerun with the present script had not finished, so tru_bank's B is not signed off on the present script (signoff/pending). B's sign-off figures count 10 cells of tru_bank as moved where checks/eco_touch.py counts none; with them the count is 374 (3.02%), and the difference was not traced.
 
 ## Open
 
-- The top in its new shape is not signed off. With the snoop queue beside its fab_out pins at the centre of the north edge (4e46ef5), the queue's read-mux nets were routed round the partitions (setup -477.1 ps after repair at global routing). With the queue and the pins at the east end of the north band (29a7961), the queue's paths are met, but the header bus that it needs leaves the receive registers eastward in the south band, and global routing clears its overflow there by sending receive beat nets round the strip: setup -191.7 ps after repair at global routing, on u_receive.beat_data[140] to bank 0 (runs/grt_bands_tru_top.rst). Three other places for the queue (the south band east of bank 3, round bank 3's east end, the north band with the east channel) overflowed in global routing.
+- The top in its new shape is not signed off. With the snoop queue beside its fab_out pins at the centre of the north edge (4e46ef5), the queue's read-mux nets were routed round the partitions (setup -477.1 ps after repair at global routing). With the queue and the pins at the east end of the north band (29a7961), the queue's paths are met, but the header bus that it needs leaves the receive registers eastward in the south band, and global routing clears its overflow there by sending receive beat nets round the strip: setup -191.7 ps after repair at global routing, on u_receive.beat_data[140] to bank 0 (runs/grt_bands_tru_top.rst). Three other places for the queue (the south band east of bank 3, round bank 3's east end, the north band with the east channel) overflowed in global routing. Detailed routing of that placement came down to 29 markers, on the clock trunk's wide M5 turns and beside the west clock pin, and had not finished.
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage still allows congestion in its incremental routes and skips antenna repair; its first route needs neither, and they come out once an incremental route is seen clean.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

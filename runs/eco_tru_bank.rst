@@ -221,4 +221,14 @@ same routes written before the extraction had passed::
 The run was stopped before its summary. The second pass is now a run of its
 own on the first pass's written database and SPEF (fbb60ad), so no database
 is written after an extraction in its session. The rerun with that script
-had not finished when this record was written.
+repeated the first pass, and its second pass found nothing to repair::
+
+    ECO before: 0 pins over the transition limit, 0 over capacitance
+    ECO second pass: B's limits are met on the first pass's routes, nothing to repair
+
+Its sign-off run passed 20 checks (lock, placement, grid, size, structure,
+frozen, design, crossings, lvs, equiv, macros, parasitics, electrical, slack,
+corners, power, exceptions, clocks, constrained, sdc) and failed routing
+only on the pending row tru_bank_b:routing, under which nothing failed; the
+row was removed. Its other checks had not finished when this record was
+written.

@@ -232,3 +232,15 @@ corners, power, exceptions, clocks, constrained, sdc) and failed routing
 only on the pending row tru_bank_b:routing, under which nothing failed; the
 row was removed. Its other checks had not finished when this record was
 written.
+
+The sign-off run was then made again in full at 6d1ed11 on the same B
+database (``make signoff-tru_bank_b``; every A and B stage kept, its inputs
+unchanged)::
+
+    PASS  routing      5 of 5 items passed, 512 s
+    PASS  ir           2 of 2 items passed, 1050 s
+    figures: ... setup_slack_ns=0.097375 hold_slack_ns=0.00372 timed_endpoints=10492 ...
+    SIGNOFF PASS tru_bank_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So tru_bank's B is signed off on the present ECO script: setup +97.4 ps at
+SS, hold +3.7 ps at FF with B's 10 ps of uncertainty.

@@ -48,7 +48,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 | tru_tx | 1,093 at SS | 520 of 22,978 (2.26%): 498 added, 22 resized (third round, 7% slew margin; the router stopped with DRT-1231 and every signal net was routed again) | setup -43.8 ps at SS, hold -2.4 ps at FF, 5 pins over 100 ps | SIGNOFF FAIL, 27 checks passed; slew (5 pins, worst 116 ps) and hold (-2.4 ps at FF, 1 endpoint) failed; setup passed |
 | tru_top | not run: the top in the new shape is not routed | | | |
 
-The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst); tru_bank's row is its second round, from commit 1adb490. The ECO script has changed since (fbb60ad): a run of 6bd07cb's script on tru_bank repeated that first pass but wrote its database after an in-session extraction and failed sign-off's routing rules, and the rerun with the present script (first pass as before, second pass with nothing to repair) passed 20 of sign-off's checks, routing, LVS, slack and electrical among them, and failed routing only on the pending row that its own result made stale (now removed); its remaining checks (IR, DRC, the benches and mutants) had not finished at the stop, so tru_bank's B is not signed off on the present script. B's sign-off figures count 10 cells of tru_bank as moved where checks/eco_touch.py counts none; with them the count is 374 (3.02%), and the difference was not traced.
+The partitions' B runs are on the rebuilt A layouts signed off at 29b06e1 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst). tru_bank's row is from the present ECO script (fbb60ad: the first pass as in the second round, then a second pass, a run of its own on the first pass's routes, which found nothing to repair); its sign-off run at 6d1ed11 ended SIGNOFF PASS with 29 checks passed. B's sign-off figures count 10 cells of tru_bank as moved where checks/eco_touch.py counts none; with them the count is 374 (3.02%), and the difference was not traced.
 
 ## Open
 

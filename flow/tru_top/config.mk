@@ -71,6 +71,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # judges the skip. The platform has no diode cell.
 export SKIP_ANTENNA_REPAIR = 1
 
+# DETAILED ROUTE
+# The clock trunk's rule is narrowed on M5 and taken off the pin net first
+# (pre_detail_route.tcl gives the markers that called for it).
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/pre_detail_route.tcl
+
 # FINISH
 # The partitions' GDS come from their copies beside the views. The fakeram and
 # fakeregfile macros inside them have no layout.

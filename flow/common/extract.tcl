@@ -1,0 +1,11 @@
+# EXTRACTION OF ONE DATABASE
+# Reads RESULTS_DIR/EXTRACT_DB.odb and writes RESULTS_DIR/EXTRACT_DB.spef
+# with the platform's extraction rules. It is a session of its own, since a
+# database written after an extraction in the same session once failed
+# sign-off's routing rules across a block (stepping B of tru_bank).
+set name $::env(EXTRACT_DB)
+read_db $::env(RESULTS_DIR)/$name.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$name.spef
+puts "Extracted $name.odb to $name.spef"

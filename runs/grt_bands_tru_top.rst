@@ -462,3 +462,44 @@ M5, and the two spacing markers on the clock pin's neighbours at the west
 edge. Neither is crowding: the trunk's rule and the west pin spacing are the
 causes to fix. The run was still in its stubborn-tile passes when this record
 was written, so it has no final database, GDS or sign-off.
+
+The detailed route of E, restarted with the trunk's rule narrowed on M5 and
+taken off clk_core (flow/tru_top/pre_detail_route.tcl; the ten markers read
+from 5_route_drc.rpt-10.rpt were 24 Rect Only on M5 at clock_trunk_4_net,
+clock_trunk_6_net and clock_tap_u_bank1_6_net, and 3 Rect Only and 2 spacing
+on M4 at clk_core's pin), reached 1,269 violations after its second pass and
+was stopped for G below; it gives no figure on whether the markers went.
+
+G: less held back on M4 to M7
+-----------------------------
+
+The platform's global route holds back 25% of every layer. The bands' long
+nets and the clock trunk run on M4 to M7, where no standard cell has a pin,
+so trial G held back 15% on M4 to M7 alone (a line in
+pre_global_route.tcl) and ran only the global route stage from E's tree
+database, in a build of its own on three threads (worktree at 9c819ce with
+29a7961's top scripts). From timing_grt.rpt and 5_1_grt.log::
+
+    E  (25%):  100 passes, 30.5 min; WL 715,191 um; after repair -191.7 ps SS (51 endpoints, TNS -3,804.8 ps)
+    G  (15%):    9 passes,  2.5 min; WL 613,207 um; after repair  -57.6 ps SS (17 endpoints, TNS   -660.9 ps)
+
+    G  slow   hold  WNS   100.3 ps;  fast  hold WNS  43.3 ps
+    G  slow   mean  584.1 ps, all 565.3 to 595.9 (skew 30.7), port registers -13.3 to +5.7 of the mean
+    G  fast   mean  374.1 ps, all 355.7 to 393.1 (skew 37.4), port registers -14.9 to +13.9 of the mean
+    G  clock slew at registers, typical: worst 36.6 ps
+    G  27,948 standard cells (hold cells 1,986), utilization 62.7%
+
+    Final congestion report (G): no overflow on any layer; usage M2 30.0%, M3 14.1%,
+    M4 29.1%, M5 7.3%, M6 23.0%, M7 1.4%
+
+The stage ended 20 minutes after it started, where E's took 71. The beat
+nets are no longer sent round the strip: the worst paths now run from
+u_receive.header_data to the snoop queue's entry clock gates at the east end
+of the north band (u_snoop.g_entry[14].u_entry_gate.u_icg/ENA, -57.6 ps):
+300 ps of buffers along the header bus, the queue's match logic, and the
+gate's clock 219 ps earlier than the launching register's, as at every
+clock gate at the root of a gated branch.
+
+G is the committed flow (pre_global_route.tcl). Its global route database was
+stamped into the project's build with stage.py, as E's was, and detailed
+routing of it started on eight threads.

@@ -80,3 +80,15 @@ if {$sync_buffers} {
   detailed_placement
   global_connect
 }
+
+# LAYER ADJUSTMENT
+# The platform holds back 25% of every layer from global routing. With that,
+# the first route of 29a7961's placement needed 100 congestion passes (30.5
+# minutes) to clear the south band at the receive unit's east end, and it did
+# so by sending receive beat nets round the strip: -191.7 ps after repair, on
+# 715,191 um of wire. On M4 to M7, which carry the bands' long nets and the
+# clock trunk and hold no standard cell pins, 15% is held back instead: the
+# same tree then routed with no overflow after 9 passes in 2.5 minutes, on
+# 613,207 um, and missed setup by 57.6 ps after repair
+# (runs/grt_bands_tru_top.rst).
+set_global_routing_layer_adjustment M4-M7 0.15

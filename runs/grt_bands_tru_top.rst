@@ -274,9 +274,10 @@ so the router sends the snoop queue's read mux, whose output registers stand
 by the fab_out pins in the same stretch, round the partitions. The global
 route has no overflow because of these detours.
 
-runs/tru_top_congestion.png is the congestion map of that route (made by
+The congestion map of that route (then runs/tru_top_congestion.png, since
+replaced by G's, below) was made by
 flow/tru_top/congestion_image.tcl from the same route of the tree database,
-since the stage was stopped before it wrote its own). It is close to the map
+since the stage was stopped before it wrote its own. It was close to the map
 of 126c70c: the bands run at 60 to 90% and more of their capacity over R1 and
 R2, and the centre channel and the north band over it are the fullest.
 
@@ -499,6 +500,13 @@ of the north band (u_snoop.g_entry[14].u_entry_gate.u_icg/ENA, -57.6 ps):
 300 ps of buffers along the header bus, the queue's match logic, and the
 gate's clock 219 ps earlier than the launching register's, as at every
 clock gate at the root of a gated branch.
+
+runs/tru_top_congestion.png is now G's map (flow/tru_top/congestion_image.tcl
+on G's 5_1_grt.odb). Against the 15% hold-back, both bands run at 80 to 100%
+from about x = 130 um to the east end, with the north band fullest over R1 to
+R3 and the south band over R2 and at the receive unit's east end (x = 420 to
+440 um), where a darker upright stripe marks the header and beat buses
+leaving the receive registers; the channels stay below 60%.
 
 G is the committed flow (pre_global_route.tcl). Its global route database was
 stamped into the project's build with stage.py, as E's was, and detailed

@@ -57,6 +57,21 @@ proc timing_figures {label} {
 timing_figures before
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
 
+# Where the routes break nothing, the database is left as the fill step wrote it.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach corner $::env(CORNERS) {
+  foreach delay {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    if {[get_property $path_end slack] < 0} {
+      incr misses
+    }
+  }
+}
+if {$misses == 0} {
+  puts "Route ECO: the routes meet setup, hold, slew and capacitance; nothing to repair"
+  exit
+}
+
 # REPAIR
 # Electrical misses first, then setup with the flow's margin, then hold with
 # the flow's margin, which setup repair may have cut. Clock nets are left

@@ -508,6 +508,17 @@ R3 and the south band over R2 and at the receive unit's east end (x = 420 to
 440 um), where a darker upright stripe marks the header and beat buses
 leaving the receive registers; the channels stay below 60%.
 
+The stage's global routes no longer need -allow_congestion, which
+pre_global_route.tcl had added to every one of them since the trial
+placement's route ended with 55 of overflow. G's stage was run again without
+it, from the same tree database on the same three threads: no GRT-0116 and a
+5_1_grt.log equal line by line apart from run times and the database's
+digest, and the same timing_grt.rpt figures. The wrapper is gone from the
+flow; the project's build keeps the database of the first G run, stamped
+against the script without the wrapper.
+
 G is the committed flow (pre_global_route.tcl). Its global route database was
 stamped into the project's build with stage.py, as E's was, and detailed
-routing of it started on eight threads.
+routing of it started on eight threads. G's stage ran on three threads, where
+the flow runs the top's stages to global routing on six, so a rebuild from
+the committed files may route differently in detail.

@@ -1,22 +1,6 @@
 # BEFORE GLOBAL ROUTING
 source [file join [file dirname [info script]] channel_buffers.tcl]
 
-# CONGESTION
-# Global routing of the 22.95 um bands still ended with an overflow of 55 on
-# the trial placement (runs/grt_bands_tru_top.rst), and the stage's
-# incremental routes after repair stop it with GRT-0116 on any overflow. So
-# every global_route of the stage may end with congestion; the overflow is read
-# from this stage's report, and the detailed router meets the real tracks.
-if {[info commands ::global_route_without_congestion] eq ""} {
-  rename ::global_route ::global_route_without_congestion
-  proc ::global_route {args} {
-    if {[lsearch -exact $args -allow_congestion] < 0 && [lsearch -exact $args -start_incremental] < 0} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::global_route_without_congestion {*}$args]
-  }
-}
-
 # RESET SYNCHRONIZER CLOCKS
 # Each reset synchronizer stands at the west edge beside its reset pin, and
 # the tree builder hangs it on a leaf whose driver can be 90 um away: after

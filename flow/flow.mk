@@ -3,11 +3,13 @@ FLOW_LEVELS := tru_bank tru_tx tru_top
 FLOW_PARTITIONS := tru_bank tru_tx
 # Threads of each level's runs, fixed, since a run repeats exactly only at the same count.
 # tru_tx routes longest of the partitions and takes eight, tru_bank runs beside it on four.
-# The top takes six up to global routing, so that two placements can be judged side by
-# side, and eight for detailed routing and the final stage, beside a stepping B run of four.
+# The top takes six for placement and the tree, so that two placements can be judged side by
+# side, three for global routing (the count of the route in the project's build), and eight
+# for detailed routing and the final stage, beside a stepping B run of four.
 FLOW_CORES ?= 4
 FLOW_CORES_tru_tx ?= 8
 FLOW_CORES_tru_top ?= 6
+FLOW_CORES_tru_top_grt ?= 3
 FLOW_CORES_tru_top_route ?= 8
 flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
 
@@ -249,7 +251,7 @@ grt-tru_top: cts-tru_top
 	@$(call stage,tru_top,grt,flow/tru_top/channel_buffers.tcl)
 
 run-grt-tru_top:
-	$(call orfs,tru_top) do-5_1_grt
+	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_grt) do-5_1_grt
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_grt REPORT_STAGE=5_1_grt CORNERS='slow typical fast'
 	cp $(call flow_logs,tru_top)/timing_grt.log $(call flow_reports,tru_top)/timing_grt.rpt

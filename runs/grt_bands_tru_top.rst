@@ -519,6 +519,6 @@ against the script without the wrapper.
 
 G is the committed flow (pre_global_route.tcl). Its global route database was
 stamped into the project's build with stage.py, as E's was, and detailed
-routing of it started on eight threads. G's stage ran on three threads, where
-the flow runs the top's stages to global routing on six, so a rebuild from
-the committed files may route differently in detail.
+routing of it started on eight threads. G's stage ran on three threads, and
+the flow now runs the top's global route stage on three (FLOW_CORES_tru_top_grt
+in flow.mk), so that a rebuild repeats it.

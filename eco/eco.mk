@@ -44,7 +44,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_sdc_rule,$(level))))
 # parasitics of A's sign-off run on it, then incremental routing, fill, and
 # B's database, netlist and SPEF. The partitions' A sign-off runs must be on
 # that database; eco/start_check.py stops the ECO otherwise.
-ECO_SCRIPTS := eco/eco.tcl
+ECO_SCRIPTS := eco/eco.tcl eco/procs.tcl
 ECO_HOLD_MARGIN ?= 3
 # The slew margin is a share of B's 100 ps: with 5%, repair on the ECO's own
 # parasitics left tru_bank's routed B with 5 pins at 100.9 ps in sign-off.

@@ -51,147 +51,11 @@ proc timing_figures {label} {
 timing_figures before
 
 # START STATE
-# Every cell with its master and place, so that only new, resized and moved
-# cells are legalized and rerouted.
+# Cell state, legalization, the count of touched cells and incremental routing
+# are the procedures of eco/procs.tcl.
+source [file join [file dirname [info script]] procs.tcl]
 set fill_masters [find_physical_only_masters]
-proc is_fill {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
-}
-proc cell_state {block} {
-  set state {}
-  foreach inst [$block getInsts] {
-    if {![is_fill $inst]} {
-      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-  }
-  return $state
-}
 set start [cell_state $block]
-
-# LEGALIZATION
-# Unchanged cells stay locked, so that only new and resized cells move.
-proc legalize {block state} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $state $name] && [lindex [dict get $state $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# TOUCHED CELLS
-proc touched_cells {block state label} {
-  set added 0
-  set resized 0
-  set moved 0
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[is_fill $inst]} {
-      continue
-    }
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $state $name]} {
-      incr added
-    } elseif {[lindex [dict get $state $name] 0] ne [lindex $now 0]} {
-      incr resized
-    } elseif {[dict get $state $name] ne $now} {
-      incr moved
-    } else {
-      continue
-    }
-    lappend touched $inst
-  }
-  set removed 0
-  dict for {name cell} $state {
-    if {[$block findInst $name] eq "NULL"} {
-      incr removed
-    }
-  }
-  puts "ECO $label: added $added, removed $removed, resized $resized, moved $moved of [dict size $state] instances"
-  return $touched
-}
-
-# ROUTING
-# The wires of every net whose pins changed or moved are destroyed, and those
-# nets alone are routed again. The router finds access points only on the pins
-# of the nets that it routes, and stops with DRT-1231 when it rips up a
-# neighbour's net near a new cell, so the nets of the cells beside every
-# touched cell are routed again too. Clock nets keep the tree's wiring.
-# Should the router still stop with DRT-1231 on a pin that it was not given,
-# the wires of every signal net are destroyed and the router runs once more on
-# the guides that it has. Destroying the named nets one round at a time took
-# about an hour a round on tru_tx and did not end.
-proc route_touched {block touched} {
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set halo [ord::microns_to_dbu 1.0]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![is_fill $inst] && ![[$inst getMaster] isBlock]} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  set neighbours 0
-  foreach touched_inst $touched {
-    set area [$touched_inst getBBox]
-    foreach inst [dict get $rows [$area yMin]] {
-      set box [$inst getBBox]
-      if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-            && ![dict exists $nets [$net getName]]} {
-          dict set nets [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-  puts "ECO neighbours' nets to route: $neighbours"
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO nets to route: [dict size $nets]"
-  global_route -end_incremental
-
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-    puts "ECO routing stopped with DRT-1231: the wires of all $count signal nets destroyed"
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  }
-}
 
 # SECOND PASS
 # Routed in full after DRT-1231, tru_tx's B left 5 pins at up to 116 ps and

@@ -1,8 +1,8 @@
 # ECO PROCEDURES
 # Cell state, legalization of new and resized cells, the count of touched
 # cells and incremental routing of their nets, for an ECO on a routed
-# database. Stepping B's eco/eco.tcl holds its own copy of these procedures,
-# from which this file was taken, until B's ECOs are next run.
+# database, for stepping B's eco/eco.tcl and the top's route ECO
+# (flow/tru_top/route_eco.tcl).
 
 # START STATE
 # Every cell with its master and place, so that only new, resized and moved

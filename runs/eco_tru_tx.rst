@@ -136,3 +136,40 @@ Setup passed in sign-off, where the ECO's own figure read -43.8 ps. The
 router's new wiring slowed a few nets past B's limits, so the ECO now
 extracts its routes and, where B's slew or hold limits are still broken,
 repairs once more and routes only what that pass touches (6bd07cb).
+
+Fourth round: the second pass
+-----------------------------
+
+The same ECO with its second pass (fbb60ad's script, ``make
+signoff-tru_tx_b`` at 6d1ed11, four threads) on the same A database repeated
+the third round's first pass exactly (498 added, 22 resized, DRT-1231 on
+u_tags.free_q[3][7]/SI, every signal net routed again; ECO after: setup
+-43.8 ps SS, hold -2.4 ps FF, 5 pins over 100 ps). Its second pass, a session
+of its own on the first pass's database and SPEF::
+
+    ECO before fast: setup WNS 160.1 ps, hold WNS -2.4 ps
+    ECO before: 5 pins over the transition limit, 0 over capacitance
+    RSZ-0034 Found 18 slew violations; RSZ-0038 Inserted 33 buffers in 18 nets; RSZ-0032 Inserted 1 hold buffers
+    ECO second pass touched: added 34, removed 0, resized 1, moved 0 of 23476 instances
+    ECO nets to route: 392 (338 of them neighbours')
+    ECO after fast: setup WNS 143.8 ps, hold WNS -1.3 ps
+    ECO after: 0 pins over the transition limit, 0 over capacitance
+
+Its routes needed no full reroute. checks/eco_touch.py on A's and B's final
+databases::
+
+    PASS touched tru_tx: 554 of 22978 instances, 2.41% (limit 3%): added 532, removed 0, resized 22, moved 0
+    PASS slvt tru_tx: 14.1% SLVT in B (3179 of 22510 cells; A 13.9%), limit 35%
+    PASS hold tru_tx: hold buffers 3.87% of cell area in B (1451 cells; A 3.92%, 1449 cells), limit 10%
+
+Sign-off failed only on the two pending rows that this round made stale
+(tru_tx_b:electrical and tru_tx_b:slack: "nothing fails under the pending
+row"); every other check passed, 27 in all, with setup +121.6 ps at SS and
+hold +3.2 ps at FF::
+
+    SIGNOFF FAIL tru_tx_b (not signed off): 27 passed; failed: slack, electrical
+
+The rows were removed and the sign-off command run again on the same layout
+(``signoff run signoff/tru_tx_b.toml``, the recipe of make's target, since
+the ECO's procedures had meanwhile moved to eco/procs.tcl and make would run
+the ECO again).

@@ -426,3 +426,42 @@ its rule counted the capture clock's latency into the cycle, and commit
 drop (55.49%, and 56.18% and 56.43% with tru_tx's and tru_bank's own); the
 channels (8.10 to 8.11 um), the top's SLVT share (7.4%), the tag return (at
 most 6 cycles) and the head advance passed.
+
+The rebuild: detailed routing, route ECO and final database
+-----------------------------------------------------------
+
+The rebuild's top (snoop queue at the east end of the north band, 29a7961's
+placement and tree) was routed globally as run G of runs/grt_bands_tru_top.rst
+(15% of M4 to M7 held back), and then in detail, on eight threads, with
+flow/tru_top/pre_detail_route.tcl narrowing the clock trunk's rule to the
+default width on M5 and taking it off clk_core. From 5_2_route.log::
+
+    pass 0: 10,839 violations (Rect Only: 6 M2, 7 M3, 158 M4, 0 M5, 5 M6)
+    pass 1:  1,422     pass 2: 1,015     pass 3: 128     pass 4: 20
+    pass 5:      6     pass 6:     6     pass 7 (stubborn tiles): 0
+    Total wire length = 569060 um, 275,610 vias; 0 antenna violations (check_antennas)
+    Elapsed time: 1:10:44
+
+No Rect Only marker stood on M5 in any pass, where E's route had 151 in its
+first pass and 24 to the end; the M4 ones cleared by the fifth pass.
+
+The final stage then ran the route ECO (flow/tru_top/route_eco.tcl) on the
+fill step's database and its own extraction (flow/common/extract.tcl, a
+session of its own). From the stage's log, before repair, with the flow's SDC
+(scan enable and test mode free)::
+
+    Route ECO before slow: setup WNS -49.3 ps, hold WNS 20.7 ps
+    Route ECO before fast: setup WNS 248.3 ps, hold WNS -12.5 ps
+    Route ECO before: 348 pins over the transition limit, 0 over capacitance
+    tns max -575.8   (34 endpoints, the snoop queue's entry clock gates and bank 0's search_partial)
+
+Repair inserted 189 buffers on 191 nets for slew, 12 buffers and 26 resized
+cells for setup (the resizer's own figure after it: +2.0 ps, with new nets
+estimated from placement) and 8 hold buffers (+2.7 ps at its end, under the
+flow's 15 ps margin): 293 cells added and 20 resized of 27,953, none moved.
+Detailed routing of the 1,942 nets of those cells and their neighbours stopped
+with DRT-1231 on u_release_east.out_data[154]$_DFF_P_/SE, a pin that the ECO
+did not touch, on a net that it rerouted, so the script destroyed the wires of
+all 21,536 signal nets and routed them again on their guides::
+
+    pass 0: 10,645    pass 1: 906    pass 2: 489    pass 3: 93

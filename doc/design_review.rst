@@ -396,7 +396,16 @@ the pin count) passed.
        runs 100 congestion passes, since the overflow at the channel's north
        end was still falling after 30.
      - the global route of the top with the queue at the east end (run
-       record of the band trials).
+       record of the band trials). With the platform's 25% held back on
+       every layer the router cleared the south band at the receive unit's
+       east end by sending beat nets round the strip (-191.7 ps after
+       repair). With 15% held back on M4 to M7 (run G of the same record) it
+       routed with no overflow in 9 passes, and the worst paths at global
+       routing (-57.6 ps) and on the extracted detailed route (-49.3 ps) are
+       the header bus into the queue's entry clock gates. The finding
+       stands open: the header bus still crosses both bands' fullest
+       stretches, and a separate header register copy at the receive
+       unit's east end was not tried.
    * - FR-11 other long nets
      - The header bus is not the only long route the move adds. Snoop
        credits to T now run 464 to 527 um (about 264 before), bank 0's hold

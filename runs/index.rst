@@ -251,7 +251,7 @@ clocks and placement parasitics. Area is standard cells and macros.
    * - grt_bands_tru_top, snoop queue at the east end of the north band (E)
      - tru_top
      - 29a7961 (run in a build of its own before the commit, same scripts)
-     - global route with repair; detailed routing at 29 violations after 10 stubborn-tile passes, not finished
+     - global route with repair; detailed routing at 29 violations after 10 stubborn-tile passes, not finished; restarted with the trunk's M5 rule narrowed, stopped at 1,269 after its second pass for G
      - -49.4 (placement); met after the tree; -191.7 after repair at global routing (51 endpoints)
      - -3,804.8 at global routing
      - +43.4 (FF, global routing)
@@ -288,3 +288,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 280 after 15 passes
      - not run
      - 3,363.2 cells after the tree
+   * - grt_bands_tru_top, 15% held back on M4 to M7 (G)
+     - tru_top
+     - 61bd397 (global route stage run in a build of its own on E's tree database before the commit, same scripts)
+     - global route with repair
+     - -57.6 after repair at global routing (17 endpoints)
+     - -660.9 at global routing
+     - +43.3 (FF, global routing)
+     - 0 after 9 passes
+     - not run
+     - 3,436.0 cells at global routing
+   * - route_tru_top, rebuild (G's global route)
+     - tru_top
+     - f098b12 (route stage, eight threads)
+     - detailed route; final stage's route ECO rerouting after DRT-1231, not finished
+     - -49.3 on its own extraction before the route ECO (34 endpoints)
+     - -575.8 before the route ECO
+     - -12.5 (FF) before the route ECO
+     - 0 (global route)
+     - 0 router violations after 7 passes
+     - 3,436.0 cells at global routing

@@ -465,3 +465,35 @@ did not touch, on a net that it rerouted, so the script destroyed the wires of
 all 21,536 signal nets and routed them again on their guides::
 
     pass 0: 10,645    pass 1: 906    pass 2: 489    pass 3: 93
+    pass 4 onward: 72, 41, 41, 14, 14, 7, 7, 7, 26, 9 ... 3 from pass 27, 0 at pass 35 (stubborn tiles)
+    detailed_route: elapsed time = 02:06:48 (eight threads)
+
+Fill, check_placement and global_connect followed, and the stage's report
+(6_report, its own extraction) and our timing report (timing_final.rpt) read::
+
+    slow     setup WNS  -180.5 ps  TNS   -3662.9 ps  failing 41
+    slow     hold  WNS    -4.8 ps  TNS      -7.8 ps  failing 2
+    fast     hold  WNS   -15.0 ps  TNS    -255.5 ps  failing 44
+    slow     mean  559.0 ps, all  510.1 to  586.8 (skew  76.7), port registers  -33.1 to  +23.6 of the mean
+    fast     mean  367.7 ps, all  322.9 to  399.5 (skew  76.6), port registers  -33.8 to  +23.9 of the mean
+    Clock slew at registers, typical: worst 30.0 ps
+    Standard cells 28241 (flops 3546, clock buffers 411, hold cells 2078, other buffers 8971, taps 6009), 3471.9 um2
+    Utilization 62.7% (standard cells and macros over the core)
+
+So the route ECO left the top worse than it found it: -180.5 ps against
+-49.3 ps before it. The worst path is again the header bus into the snoop
+queue (u_receive.header_data[87] to u_snoop.g_entry[1].entry[23]), where a
+BUFx2 now drives 54.6 fF with a 346 ps slew and the next buffer takes
+489.9 ps: the full reroute on the old guides laid that net far longer than
+the repair had estimated it. The register skew rose from 30.7 ps at global
+routing to 76.7 ps; whether the reroute or the extraction of the real clock
+wires moved it was not traced (the ECO printed no skew before it). Each
+extraction of this top also warns 153 times (STA-1652 in 6_report.log) that
+a SPEF pin is not found, on clock nets whose name is also an instance's name
+(clock_tap_u_tx_delay23403, clock_core_north3_root_delay23477), so a few
+clock nets' parasitics are read only in part; not traced either.
+
+What this says for the next run: the route ECO needs what B's ECO has, a
+second pass on its own routes (extract, repair what still breaks, route only
+what that touches), and a way past DRT-1231 that does not reroute the whole
+top on its old guides.

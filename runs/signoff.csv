@@ -78,15 +78,15 @@ tru_tx_b,bench_rx_flits_per_kcycle,1000
 tru_tx_b,bench_tx_flits_per_kcycle,1000
 tru_tx_b,bench_window_end_ns,4503
 tru_tx_b,bench_window_start_ns,2617
-tru_tx_b,cell_area_um2,3705.89
+tru_tx_b,cell_area_um2,3709.37
 tru_tx_b,core_area_um2,7287.67
 tru_tx_b,die_area_um2,7663.25
 tru_tx_b,excepted_endpoints,0
 tru_tx_b,exceptions,4
-tru_tx_b,hold_slack_ns,-0.002418
+tru_tx_b,hold_slack_ns,0.003236
 tru_tx_b,period_ns,0.943
-tru_tx_b,power_mw,26.9521
-tru_tx_b,setup_slack_ns,0.121526
+tru_tx_b,power_mw,26.9549
+tru_tx_b,setup_slack_ns,0.121558
 tru_tx_b,synth_cells,19282
 tru_tx_b,timed_endpoints,18466
-tru_tx_b,wire_length_um,123693
+tru_tx_b,wire_length_um,123705

@@ -75,14 +75,18 @@ proc touched_cells {block state label} {
 
 # ROUTING
 # The wires of every net whose pins changed or moved are destroyed, and those
-# nets alone are routed again. The router finds access points only on the pins
-# of the nets that it routes, and stops with DRT-1231 when it rips up a
-# neighbour's net near a new cell, so the nets of the cells beside every
-# touched cell are routed again too. Clock nets keep the tree's wiring.
-# Should the router still stop with DRT-1231 on a pin that it was not given,
-# the wires of every signal net are destroyed and the router runs once more on
-# the guides that it has. Destroying the named nets one round at a time took
-# about an hour a round on tru_tx and did not end.
+# nets alone are routed again. In a session that starts from a routed
+# database the router finds access points only on the pins of the nets that it
+# is given, and stopped with DRT-1231 when it ripped up a neighbour's net near
+# a new cell (scan inputs and scan enables of untouched flops, on tru_bank,
+# tru_tx and the top). So the nets of the cells beside every touched cell, in
+# its row and the rows above and below, are routed again too, and pin_access
+# gives every pin of the block its access points before the router runs on
+# them alone (-no_pin_access). Clock nets keep the tree's wiring.
+# Should the router still stop with DRT-1231, the wires of every signal net
+# are destroyed and the router runs once more on the guides that it has.
+# Destroying the named nets one round at a time took about an hour a round on
+# tru_tx and did not end.
 proc route_touched {block touched} {
   set nets {}
   foreach inst $touched {
@@ -101,9 +105,16 @@ proc route_touched {block touched} {
     }
   }
   set neighbours 0
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach touched_inst $touched {
     set area [$touched_inst getBBox]
-    foreach inst [dict get $rows [$area yMin]] {
+    set near {}
+    foreach y [list [expr {[$area yMin] - $row_height}] [$area yMin] [expr {[$area yMin] + $row_height}]] {
+      if {[dict exists $rows $y]} {
+        lappend near {*}[dict get $rows $y]
+      }
+    }
+    foreach inst $near {
       set box [$inst getBBox]
       if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
         continue
@@ -128,7 +139,8 @@ proc route_touched {block touched} {
   puts "ECO nets to route: [dict size $nets]"
   global_route -end_incremental
 
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  pin_access -verbose 0
+  if {[catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }

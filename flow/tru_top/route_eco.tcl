@@ -3,8 +3,12 @@
 # 6_1_fill.odb and the parasitics that flow/common/extract.tcl extracted from
 # it in a session of its own, repairs what the routes still break, legalizes
 # only new and resized cells, routes again only their nets and their
-# neighbours' (eco/procs.tcl), fills and writes 6_1_fill.odb in place. The
-# database before it is kept as 6_1_fill_pre_eco.odb.
+# neighbours' (eco/procs.tcl), fills and writes 6_1_fill.odb in place.
+# It runs twice (ECO_PASS 1 and 2), each time on a fresh extraction of
+# 6_1_fill.odb made in a session of its own: the first pass estimates the
+# nets that it makes from placement, and the second repairs what their routes
+# still break, or exits at once where nothing breaks. The database before each
+# pass is kept as 6_1_fill_pre_eco.odb and 6_1_fill_pass1.odb.
 # On global route parasitics the rebuild missed setup by 191.7 ps after
 # repair (u_receive beat nets sent round the strip), which repair before
 # detailed routing could not mend; here repair sees the routes themselves.
@@ -12,7 +16,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/eco/procs.tcl
 set results $::env(RESULTS_DIR)
-file copy -force $results/6_1_fill.odb $results/6_1_fill_pre_eco.odb
+set pass $::env(ECO_PASS)
+if {$pass ni {1 2}} {
+  error "route ECO: ECO_PASS is $pass; it must be 1 or 2"
+}
+set ::eco_label [expr {$pass == 1 ? "Route ECO" : "Route ECO second pass"}]
+file copy -force $results/6_1_fill.odb $results/[expr {$pass == 1 ? "6_1_fill_pre_eco" : "6_1_fill_pass1"}].odb
 
 read_db $results/6_1_fill.odb
 set block [ord::get_db_block]
@@ -37,7 +46,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_parasitics
 
-proc timing_figures {label} {
+proc timing_figures {when} {
   foreach corner $::env(CORNERS) {
     set slacks {}
     foreach delay {max min} {
@@ -48,10 +57,10 @@ proc timing_figures {label} {
       }
       lappend slacks [get_property $path_end slack]
     }
-    puts [format "Route ECO %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner {*}$slacks]
+    puts [format "%s %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $::eco_label $when $corner {*}$slacks]
   }
-  puts [format "Route ECO %s: %d pins over the transition limit, %d over capacitance" \
-    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "%s %s: %d pins over the transition limit, %d over capacitance" \
+    $::eco_label $when [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_tns -digits 1
 }
 timing_figures before
@@ -68,7 +77,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 if {$misses == 0} {
-  puts "Route ECO: the routes meet setup, hold, slew and capacitance; nothing to repair"
+  puts "$::eco_label: the routes meet setup, hold, slew and capacitance; nothing to repair"
   exit
 }
 
@@ -95,14 +104,14 @@ if {[catch {legalize $block $start} message]} {
   # Where new cells find no room between locked neighbours, the neighbours
   # move too; touched_cells then counts them as moved and their nets are
   # routed again.
-  puts "Route ECO: legalization with unchanged cells locked failed ($message); legalized again with them free"
+  puts "$::eco_label: legalization with unchanged cells locked failed ($message); legalized again with them free"
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
   detailed_placement
   check_placement -verbose
 }
-set touched [touched_cells $block $start "after routing, touched"]
+set touched [touched_cells $block $start "route pass $pass, touched"]
 if {[llength $touched]} {
   route_touched $block $touched
 } else {
@@ -114,4 +123,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $results/6_1_fill.odb
-puts "Route ECO: 6_1_fill.odb written"
+puts "$::eco_label: 6_1_fill.odb written"

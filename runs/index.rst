@@ -301,10 +301,10 @@ clocks and placement parasitics. Area is standard cells and macros.
    * - route_tru_top, rebuild (G's global route)
      - tru_top
      - f098b12 (route stage, eight threads)
-     - detailed route; final stage's route ECO rerouting after DRT-1231, not finished
-     - -49.3 on its own extraction before the route ECO (34 endpoints)
-     - -575.8 before the route ECO
-     - -12.5 (FF) before the route ECO
+     - detailed route; final stage's route ECO, whose router stopped with DRT-1231 and rerouted every signal net
+     - -49.3 on its own extraction before the route ECO (34 endpoints); -180.5 after it (41 endpoints)
+     - -575.8 before the route ECO; -3,662.9 after it
+     - -12.5 (FF) before the route ECO; -15.0 (FF) after it
      - 0 (global route)
-     - 0 router violations after 7 passes
-     - 3,436.0 cells at global routing
+     - 0 router violations after 7 passes; 0 after the ECO's full reroute (35 passes)
+     - 3,471.9 cells after the route ECO

@@ -244,3 +244,42 @@ unchanged)::
 
 So tru_bank's B is signed off on the present ECO script: setup +97.4 ps at
 SS, hold +3.7 ps at FF with B's 10 ps of uncertainty.
+
+From an empty build at d759bd7
+------------------------------
+
+The machine's build folder was empty at the start of this run, so A and B
+were made again from the committed files (``make abstract-tru_bank`` on four
+threads, 35 minutes to the views; ``make signoff-tru_bank``; then ``make
+signoff-tru_bank_b``). A repeated itself: the flow's final report gave setup
++104.2 ps at SS and hold +7.4 ps at FF, A's sign-off ended SIGNOFF PASS with
+28 checks passed and its row of runs/signoff.csv did not change.
+
+d759bd7 changed the ECO's routing (eco/procs.tcl): the nets of cells beside a
+touched cell are now taken from the rows above and below as well, and
+pin_access gives every pin its access points before the router runs with
+-no_pin_access. The first pass repeated its repair and the router ended with
+no violation and no DRT-1231, on more nets than before::
+
+    ECO touched: added 321, removed 0, resized 43, moved 0 of 12366 instances
+    ECO neighbours' nets to route: 4000     (983 with the row alone)
+    ECO nets to route: 4581
+    pass 0: 3,762 violations    pass 1: 309  ...  0
+    ECO after slow: setup WNS 27.5 ps, hold WNS 24.1 ps
+    ECO after fast: setup WNS 203.4 ps, hold WNS 3.6 ps
+    ECO after: 0 pins over the transition limit, 0 over capacitance
+    ECO second pass: B's limits are met on the first pass's routes, nothing to repair
+
+checks/eco_touch.py on A's and B's final databases::
+
+    PASS touched tru_bank: 364 of 12366 instances, 2.94% (limit 3%): added 321, removed 0, resized 43, moved 0
+    PASS slvt tru_bank: 7.1% SLVT in B (825 of 11688 cells; A 6.4%), limit 35%
+    PASS hold tru_bank: hold buffers 6.36% of cell area in B (1144 cells; A 6.49%, 1142 cells), limit 10%
+
+B's sign-off (three threads, 17 minutes)::
+
+    figures: ... setup_slack_ns=0.097078 hold_slack_ns=0.003573 ... wire_length_um=89242.1 ...
+    SIGNOFF PASS tru_bank_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So tru_bank's B is signed off at d759bd7: setup +97.1 ps at SS, hold +3.6 ps
+at FF with B's 10 ps of uncertainty.

@@ -28,13 +28,13 @@ tru_bank_b,core_area_um2,9150.99
 tru_bank_b,die_area_um2,9579.06
 tru_bank_b,excepted_endpoints,0
 tru_bank_b,exceptions,4
-tru_bank_b,hold_slack_ns,0.00372
+tru_bank_b,hold_slack_ns,0.003573
 tru_bank_b,period_ns,0.943
-tru_bank_b,power_mw,20.6715
-tru_bank_b,setup_slack_ns,0.097375
+tru_bank_b,power_mw,20.6708
+tru_bank_b,setup_slack_ns,0.097078
 tru_bank_b,synth_cells,9057
 tru_bank_b,timed_endpoints,10492
-tru_bank_b,wire_length_um,89281.9
+tru_bank_b,wire_length_um,89242.1
 tru_top,bench_cycles,2000
 tru_top,bench_lines_per_kcycle,500
 tru_top,bench_rx_flits_per_kcycle,1000

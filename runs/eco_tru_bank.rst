@@ -276,7 +276,7 @@ checks/eco_touch.py on A's and B's final databases::
     PASS slvt tru_bank: 7.1% SLVT in B (825 of 11688 cells; A 6.4%), limit 35%
     PASS hold tru_bank: hold buffers 6.36% of cell area in B (1144 cells; A 6.49%, 1142 cells), limit 10%
 
-B's sign-off (three threads, 17 minutes)::
+B's sign-off (three threads, 15 minutes; the ECO's two passes took 23)::
 
     figures: ... setup_slack_ns=0.097078 hold_slack_ns=0.003573 ... wire_length_um=89242.1 ...
     SIGNOFF PASS tru_bank_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -173,3 +173,48 @@ The rows were removed and the sign-off command run again on the same layout
 (``signoff run signoff/tru_tx_b.toml``, the recipe of make's target, since
 the ECO's procedures had meanwhile moved to eco/procs.tcl and make would run
 the ECO again).
+
+That rerun was cut short when the machine stopped, so it gave no verdict.
+
+From an empty build at d759bd7
+------------------------------
+
+The machine's build folder was empty at the start of this run, so A and B
+were made again from the committed files. ``make abstract-tru_tx`` on eight
+threads took 48 minutes to the views, and the flow's final report read setup
++118.9 ps at SS and hold +9.3 ps at FF; A's sign-off (``make signoff-tru_tx``,
+three threads, 20 minutes) ended SIGNOFF PASS with 28 checks passed and left
+its row of runs/signoff.csv unchanged (setup +122.9 ps, hold +9.0 ps).
+
+``make signoff-tru_tx_b`` (four threads for the ECO) then ran the ECO with
+d759bd7's routing (neighbours' nets from the rows above and below as well,
+pin_access before the router). The first pass repeated its repair, and the
+router, now on 7,362 nets (6,561 of them neighbours'), still stopped at the
+start of its first pass on the same pin::
+
+    ECO touched: added 498, removed 0, resized 22, moved 0 of 22978 instances
+    [ERROR DRT-1231] Pin u_tags.free_q\[3\]\[7\]$_DFFE_PP_/SI does not have access point
+    ECO routing stopped with DRT-1231: the wires of all 14845 signal nets destroyed
+    ECO after slow: setup WNS -74.8 ps ...   (first pass, its own figures)
+
+So pin_access before the router does not give that pin an access point: the
+full reroute ran as before (the first pass took 71 minutes in all). The
+second pass found 5 pins over 100 ps and a hold miss of 2.4 ps at FF, added
+34 cells and resized one, and routed its 884 nets without DRT-1231::
+
+    ECO second pass touched: added 34, removed 0, resized 1, moved 0 of 23476 instances
+    ECO after slow: setup WNS -74.8 ps, hold WNS 25.0 ps
+    ECO after fast: setup WNS 143.2 ps, hold WNS -0.9 ps
+    ECO after: 0 pins over the transition limit, 0 over capacitance
+
+checks/eco_touch.py on A's and B's final databases gave the fourth round's
+counts again (554 of 22,978 touched, 2.41%; SLVT 14.1%; hold buffers 3.87% of
+cell area). B's sign-off (three threads, 20 minutes)::
+
+    figures: ... cell_area_um2=3709.4 wire_length_um=1.2371e+05 power_mw=26.954 ... setup_slack_ns=0.12331 hold_slack_ns=0.0035 ...
+    SIGNOFF PASS tru_tx_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So tru_tx's B is signed off at d759bd7: setup +123.3 ps at SS and hold
++3.5 ps at FF with B's 10 ps of uncertainty. The ECO's own figures (setup
+-74.8 ps, hold -0.9 ps at FF) read below sign-off's on the same database, as
+in every earlier round; the gap was not traced.

@@ -83,10 +83,10 @@ tru_tx_b,core_area_um2,7287.67
 tru_tx_b,die_area_um2,7663.25
 tru_tx_b,excepted_endpoints,0
 tru_tx_b,exceptions,4
-tru_tx_b,hold_slack_ns,0.003236
+tru_tx_b,hold_slack_ns,0.0035
 tru_tx_b,period_ns,0.943
-tru_tx_b,power_mw,26.9549
-tru_tx_b,setup_slack_ns,0.121558
+tru_tx_b,power_mw,26.9544
+tru_tx_b,setup_slack_ns,0.123311
 tru_tx_b,synth_cells,19282
 tru_tx_b,timed_endpoints,18466
-tru_tx_b,wire_length_um,123705
+tru_tx_b,wire_length_um,123707

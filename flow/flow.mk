@@ -270,16 +270,18 @@ run-route-tru_top:
 # FINAL DATABASE
 # The fill step's database is extracted in a session of its own, and the
 # route ECO (flow/tru_top/route_eco.tcl) repairs on those parasitics what the
-# routes still break and writes the fill step's database again; a second
-# extraction and pass repair what the first pass's new routes break, before
-# the final report.
+# routes still break and writes the fill step's database again, before the
+# final report. route_eco.tcl has a second pass (ECO_PASS=2) for what the
+# first pass's routes break, but on the rebuild its router stopped with
+# DRT-0206 (checkConnectivity on two clock trunk nets), so the stage runs the
+# first pass alone until that is mended (runs/route_tru_top.rst).
 TOP_ECO_SCRIPTS := flow/common/extract.tcl flow/tru_top/route_eco.tcl eco/procs.tcl
 final-tru_top: route-tru_top
 	@$(call stage,tru_top,final,$(TOP_ECO_SCRIPTS))
 
 run-final-tru_top:
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_1_fill do-6_1_fill.sdc
-	for pass in 1 2; do \
+	for pass in 1; do \
 	  $(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	    RUN_LOG_NAME_STEM=6_1_extract_$$pass EXTRACT_DB=6_1_fill || exit 1; \
 	  grep -q "^Extracted 6_1_fill" $(call flow_logs,tru_top)/6_1_extract_$$pass.log || exit 1; \

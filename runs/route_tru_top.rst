@@ -497,3 +497,92 @@ What this says for the next run: the route ECO needs what B's ECO has, a
 second pass on its own routes (extract, repair what still breaks, route only
 what that touches), and a way past DRT-1231 that does not reroute the whole
 top on its old guides.
+
+From an empty build: the route ECO with retries, and a second pass
+-------------------------------------------------------------------
+
+The machine's build folder was empty at the start of this run, so every
+level was made again from the committed files (3a417bf for the top's stages
+to detailed routing). Both partitions repeated their figures and sign-off
+verdicts. The top repeated G: the same global route (9 passes) and the same
+figures after repair at global routing (-57.6 ps, 17 endpoints; hold
++100.3 ps at SS and +43.3 ps at FF; 27,948 cells). Its detailed route, again
+on eight threads, took 34 minutes on this machine where it had taken 1 h 11
+min, with the same violation counts (10,839 after the first pass, 0 after
+the seventh).
+
+The final stage's route ECO (d759bd7, 3a417bf) then ran with three changes:
+pin_access before the router, the neighbours' nets of the rows above and
+below, and a wrapper round the router that, on DRT-1231, destroys the wires
+of the named pin's nets and of the nets of every cell within 2 um and runs
+the router again with its own pin access. Its first pass repaired exactly as
+before (the same before figures, 293 added and 20 resized) and routed 3,632
+nets::
+
+    Route ECO: router attempt 1 stopped with DRT-1231 after 177 s   (u_release_east.out_data[154]/SE, as before)
+    Route ECO: DRT-1231 on 1 pins; the wires of 557 nets of their cells and those within 2 um destroyed
+    pass 0: 13,083   then 747, 385, 117, 79, 50, 40, 40, 7 ... 0
+    Route ECO: router attempt 2 ended after 2789 s
+
+So the retry got past DRT-1231 without a full reroute. The second extraction
+of that database read::
+
+    Route ECO second pass before slow: setup WNS -161.3 ps, hold WNS -8.2 ps
+    Route ECO second pass before fast: setup WNS 203.9 ps, hold WNS -8.3 ps
+    Route ECO second pass before: 48 pins over the transition limit, 0 over capacitance
+
+The worst path is the one the full reroute had broken before, now read in
+full (sta on the first pass's database and its extraction)::
+
+    u_receive.header_data[87]/QN   2 fanout    7.8 fF  107.1 ps slew   671.3 ps
+    place18666/Y (BUFx2)           1 fanout   53.2 fF  338.5 ps slew   754.2 ps
+    place18665/A (BUFx3)                               872.3 ps slew  1040.7 ps   (286.5 ps of wire)
+    ... five buffers, OA222, OAI21
+    u_snoop.g_entry[1].entry[23]/D                                    1588.9 ps   required 1427.6, slack -161.3
+
+place18666 is a buffer from placement on the header bus, and the wire that it
+drives to the next buffer now holds 53.2 fF and takes 286.5 ps; the router
+laid that net anew, since its pins or a neighbour's were among the nets that
+the ECO or the retry gave it. Repair had estimated such nets from placement
+with the platform's signal layer values, so it saw none of this. The same
+bit fans out to all 16 entries, and 37 endpoints fail in all.
+
+The second pass, on that extraction, stopped in repair_design with EST-0104
+(inconsistent parasitics state) after estimate_parasitics -placement; run
+again with the extracted parasitics alone (as stepping B's second pass reads
+them), it inserted 27 slew buffers, resized 72 cells for setup (its own
+estimate -22.1 ps after) and inserted 60 hold buffers: 87 added and 39
+resized, 1,701 nets to route. Its router stopped twice::
+
+    Route ECO second pass: router attempt 1 stopped with DRT-1231 after 1245 s   (u_receive.beat_data[198]/SE)
+    Route ECO second pass: DRT-1231 on 1 pins; the wires of 178 nets of their cells and those within 2 um destroyed
+    Route ECO second pass: router attempt 2 stopped with DRT-0206 after 1428 s
+    Error: checkConnectivity break, net clock_trunk_4_net
+    Error: checkConnectivity break, net clock_tap_u_bank0_5_net
+
+Both are clock trunk nets (signal type CLOCK, rule clock_trunk), which the
+ECO never destroys; the router had changed their wiring itself and left them
+open. The second pass wrote nothing, so the final stage now runs the first
+pass alone (flow.mk) and the final database is the first pass's. The stage
+was finished by hand with the recipe's remaining steps (6_final.sdc,
+6_report, timing_report.tcl) and stamped with stage.py. timing_final.rpt::
+
+    slow     setup WNS  -161.3 ps  TNS   -3083.6 ps  failing 37
+    slow     hold  WNS    -8.2 ps  TNS     -12.4 ps  failing 2
+    fast     hold  WNS    -8.3 ps  TNS     -13.5 ps  failing 2
+    slow     mean  539.2 ps, all  512.0 to  557.2 (skew  45.2), port registers  -14.2 to  +11.2 of the mean
+    fast     mean  352.6 ps, all  327.0 to  371.5 (skew  44.5), port registers  -15.2 to  +14.3 of the mean
+    Clock slew at registers, typical: worst 29.9 ps
+    Standard cells 28241 (flops 3546, clock buffers 411, hold cells 2078, other buffers 8971, taps 6009), 3471.9 um2
+    Utilization 62.7% (standard cells and macros over the core)
+
+What this says: every DRT-1231 seen, at every level, named a scan input or
+scan enable of a flop that the ECO had not touched, and pin_access did not
+prevent it. Retrying on the named nets works but costs a router run each,
+and any net that the ECO hands the router may be laid far worse than repair
+estimated, since the resizer's estimate does not know the layers the router
+will use. A route ECO on this top therefore trades the misses it repairs for
+new ones on the long header nets. The fix at the cause stays the one named in
+the design review's FR-10: a header register copy for the snoop queue at the
+receive unit's east end, so that the long wire lies ahead of a register and
+the entry paths are short. It was not made in this run.

@@ -117,8 +117,13 @@ set_propagated_clock [all_clocks]
 # Nets that repair makes or changes are estimated from placement (else the
 # resizer falls back to wire load models, EST-0027); every other net keeps its
 # extracted parasitics, read again after the estimate.
-estimate_parasitics -placement
-read_parasitics
+# In the second pass, on the first pass's database, repair_design then stopped
+# with EST-0104 (inconsistent parasitics state), so that pass keeps the
+# extracted parasitics alone, as stepping B's second pass does.
+if {$pass == 1} {
+  estimate_parasitics -placement
+  read_parasitics
+}
 
 proc timing_figures {when} {
   foreach corner $::env(CORNERS) {

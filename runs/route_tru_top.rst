@@ -502,7 +502,7 @@ From an empty build: the route ECO with retries, and a second pass
 -------------------------------------------------------------------
 
 The machine's build folder was empty at the start of this run, so every
-level was made again from the committed files (3a417bf for the top's stages
+level was made again from the committed files (d759bd7 for the top's stages
 to detailed routing). Both partitions repeated their figures and sign-off
 verdicts. The top repeated G: the same global route (9 passes) and the same
 figures after repair at global routing (-57.6 ps, 17 endpoints; hold

@@ -275,7 +275,9 @@ run-route-tru_top:
 # first pass's routes break, but on the rebuild its router stopped with
 # DRT-0206 (checkConnectivity on two clock trunk nets), so the stage runs the
 # first pass alone until that is mended (runs/route_tru_top.rst).
-TOP_ECO_SCRIPTS := flow/common/extract.tcl flow/tru_top/route_eco.tcl eco/procs.tcl
+# flow/tru_top/net_names.tcl then renames the nets that the tree's delay
+# buffers left with an instance's name.
+TOP_ECO_SCRIPTS := flow/common/extract.tcl flow/tru_top/route_eco.tcl eco/procs.tcl flow/tru_top/net_names.tcl
 final-tru_top: route-tru_top
 	@$(call stage,tru_top,final,$(TOP_ECO_SCRIPTS))
 
@@ -289,6 +291,8 @@ run-final-tru_top:
 	    RUN_LOG_NAME_STEM=6_1_eco_$$pass ECO_PASS=$$pass || exit 1; \
 	  grep -q "written\|nothing to repair" $(call flow_logs,tru_top)/6_1_eco_$$pass.log || exit 1; \
 	done
+	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/tru_top/net_names.tcl RUN_LOG_NAME_STEM=6_1_net_names
+	grep -q "^Net names: " $(call flow_logs,tru_top)/6_1_net_names.log
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_final.sdc do-6_report
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_final REPORT_STAGE=6_final CORNERS='slow typical fast'

@@ -268,29 +268,17 @@ run-route-tru_top:
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE
-# The fill step's database is extracted in a session of its own, and the
-# route ECO (flow/tru_top/route_eco.tcl) repairs on those parasitics what the
-# routes still break and writes the fill step's database again, before the
-# final report. route_eco.tcl has a second pass (ECO_PASS=2) for what the
-# first pass's routes break, but on the rebuild its router stopped with
-# DRT-0206 (checkConnectivity on two clock trunk nets), so the stage runs the
-# first pass alone until that is mended (runs/route_tru_top.rst).
-# flow/tru_top/net_names.tcl then renames the nets that the tree's delay
-# buffers left with an instance's name.
-TOP_ECO_SCRIPTS := flow/common/extract.tcl flow/tru_top/route_eco.tcl eco/procs.tcl flow/tru_top/net_names.tcl
+# The fill step's database, with the nets that the tree's delay buffers left
+# with an instance's name renamed (flow/tru_top/net_names.tcl), then the final
+# report. The route ECO (flow/tru_top/route_eco.tcl) is not run: on the
+# rebuild its first pass left two clock trunk nets open and setup at
+# -161.3 ps against -49.3 ps before it (runs/route_tru_top.rst).
+TOP_FINAL_SCRIPTS := flow/tru_top/net_names.tcl
 final-tru_top: route-tru_top
-	@$(call stage,tru_top,final,$(TOP_ECO_SCRIPTS))
+	@$(call stage,tru_top,final,$(TOP_FINAL_SCRIPTS))
 
 run-final-tru_top:
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_1_fill do-6_1_fill.sdc
-	for pass in 1; do \
-	  $(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
-	    RUN_LOG_NAME_STEM=6_1_extract_$$pass EXTRACT_DB=6_1_fill || exit 1; \
-	  grep -q "^Extracted 6_1_fill" $(call flow_logs,tru_top)/6_1_extract_$$pass.log || exit 1; \
-	  $(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) run RUN_SCRIPT=$(CURDIR)/flow/tru_top/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_$$pass ECO_PASS=$$pass || exit 1; \
-	  grep -q "written\|nothing to repair" $(call flow_logs,tru_top)/6_1_eco_$$pass.log || exit 1; \
-	done
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/tru_top/net_names.tcl RUN_LOG_NAME_STEM=6_1_net_names
 	grep -q "^Net names: " $(call flow_logs,tru_top)/6_1_net_names.log
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_final.sdc do-6_report

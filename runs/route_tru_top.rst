@@ -576,6 +576,27 @@ was finished by hand with the recipe's remaining steps (6_final.sdc,
     Standard cells 28241 (flops 3546, clock buffers 411, hold cells 2078, other buffers 8971, taps 6009), 3471.9 um2
     Utilization 62.7% (standard cells and macros over the core)
 
+Sign-off on that database (two runs, both stopped before their end) showed
+two things more. The first run stopped in yosys on every netlist read
+(equiv, rtl, structure, crossings, power)::
+
+    ERROR: Cannot add cell `\clock_core_north2_root_delay23456' because a signal with the same name was already created
+
+insert_buffer numbers a buffer and the net it is given from one count, and
+cts_repair.tcl gives both the same stem, so four nets of the tree carried an
+instance's name (the same clash as the STA-1652 warnings above). The final
+stage now renames such nets (flow/tru_top/net_names.tcl: 4 nets). The second
+run then passed equiv, structure, crossings and the rest that had ended, and
+failed parasitics::
+
+    fail SS: 2 of 24059 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_4_net, clock_tap_u_bank0_5_net
+
+the two trunk nets of the second pass's DRT-0206. So the first pass's router
+had already left them open, without a message. The route ECO is taken out of
+the final stage (flow.mk; route_eco.tcl stays for the next attempt), and the
+final database is again the fill step's, with the nets renamed; its sign-off
+follows.
+
 What this says: every DRT-1231 seen, at every level, named a scan input or
 scan enable of a flop that the ECO had not touched, and pin_access did not
 prevent it. Retrying on the named nets works but costs a router run each,

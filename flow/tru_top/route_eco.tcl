@@ -1,4 +1,11 @@
 # SETUP AND HOLD ECO ON THE ROUTED TOP
+# Not run by the flow at present: on the rebuild its first pass left two
+# clock trunk nets open (clock_trunk_4_net, clock_tap_u_bank0_5_net, found by
+# sign-off's parasitics check) and setup at -161.3 ps against -49.3 ps before
+# it (runs/route_tru_top.rst). It is kept for the next attempt, which has to
+# keep the router off the clock trunk and the ECO's long nets on the layers
+# that repair assumed; it ran in the final stage after the fill step and
+# flow/common/extract.tcl, as described below.
 # Runs in the final stage between the fill step and the report: reads
 # 6_1_fill.odb and the parasitics that flow/common/extract.tcl extracted from
 # it in a session of its own, repairs what the routes still break, legalizes

@@ -308,3 +308,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (global route)
      - 0 router violations after 7 passes; 0 after the ECO's full reroute (35 passes)
      - 3,471.9 cells after the route ECO
+   * - route_tru_top, rebuild from an empty build, route ECO with retries (two passes)
+     - tru_top
+     - 3a417bf to 5439d49 (final stage by hand after the second pass stopped)
+     - route ECO: first pass routed after one DRT-1231 retry; second pass stopped with DRT-0206
+     - -161.3 after the first pass (37 endpoints)
+     - -3,083.6
+     - -8.3 (FF)
+     - 0 (global route)
+     - two clock trunk nets open (sign-off's parasitics check); database not kept as final
+     - 3,471.9 cells after the first pass
+   * - route_tru_top, sign-off of the rebuild without the route ECO
+     - tru_top
+     - 4afd856
+     - final database, GDS, sign-off (SIGNOFF FAIL, 22 checks passed)
+     - -49.3 (19 endpoints)
+     - -575.8
+     - -16.6 (FF); removal -83.4 in shift mode
+     - 0 (global route)
+     - 16 markers (M4.W.3, M6.W.3) on 167 of 832 windows; LVS passes
+     - 3,436.0 cells

@@ -607,3 +607,40 @@ new ones on the long header nets. The fix at the cause stays the one named in
 the design review's FR-10: a header register copy for the snoop queue at the
 receive unit's east end, so that the long wire lies ahead of a register and
 the entry paths are short. It was not made in this run.
+
+Sign-off of the rebuild without the route ECO
+---------------------------------------------
+
+The final stage at 4afd856 (fill step's database, 4 nets renamed, then the
+final report) gave, in timing_final.rpt::
+
+    slow     setup WNS   -49.3 ps  TNS    -575.8 ps  failing 19
+    slow     hold  WNS    85.2 ps
+    fast     hold  WNS   -16.6 ps  TNS     -64.0 ps  failing 14
+    slow     mean  584.3 ps, all  560.2 to  602.6 (skew  42.4), port registers  -22.6 to  +10.4 of the mean
+    fast     mean  391.2 ps, all  373.8 to  406.4 (skew  32.6), port registers  -14.7 to   +8.5 of the mean
+    Clock slew at registers, typical: worst 30.1 ps
+    Standard cells 27948 (flops 3546, clock buffers 411, hold cells 1986, other buffers 8770, taps 6009), 3436.0 um2
+
+``make gds-tru_top`` and ``make signoff-tru_top`` (twelve threads, about 10
+minutes) then gave the top's first sign-off in this shape::
+
+    PASS  parasitics, equiv, structure, crossings, grid, placement, size, design, corners, bench, macros,
+          gatesim, power, coverage, constrained, exceptions, sdc, rtl, mutants, lock (and clocks, routing, lvs
+          but for their pending rows)
+    FAIL  clocks / routing / lvs: nothing fails under the pending row ...: remove the row
+    OPEN  slack: setup/func/SS -0.049289 ns, u_receive.header_data[61]/QN to u_snoop.g_entry[14].u_entry_gate.u_icg/ENA, 19 of 8651 endpoints
+          hold/func/FF -0.016611 ns, u_config.write_word[3] to u_config.errors_clear_seen, 10 endpoints
+          removal/shift/SS -0.083377 ns, rst_cfg_n to u_cfg_reset_sync.u_sync.first_stage/RESETN, 6 endpoints
+    OPEN  electrical: slew/func/SS 348 pins over; worst scan_out[23] 0.3304 ns (at most 0.15)
+    OPEN  ir: drop/VDD 3.6881 % (at most 2) at place16826 (435.456, 21.87); drop/VSS 2.6696 % at place17374 (372.33, 26.46)
+    OPEN  drc: rule/M4.W.3 6 and rule/M6.W.3 10 'width may not be an even integer multiple of its minimum width',
+          at (386.10, 115.12), (133.20, 113.94) ...; the deck ran on 167 of the die's 832 windows
+    SIGNOFF FAIL tru_top (not signed off): 22 passed; failed: routing, lvs, clocks; open: ir, drc, slack, electrical
+
+The three stale rows were removed. The width markers lie in the north band,
+where the clock trunk runs; its non-default rule (clock_trunk in the DEF) is
+48 nm wide on M4 and 64 nm on M6, twice each layer's minimum, which the deck
+forbids; 24 nm on M5 (narrowed by pre_detail_route.tcl) gives none. The
+removal miss is new in this shape and was not traced. Power reads 127.8 mW
+against 44.6 mW in the first build's run; not traced either.

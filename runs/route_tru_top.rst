@@ -644,3 +644,20 @@ where the clock trunk runs; its non-default rule (clock_trunk in the DEF) is
 forbids; 24 nm on M5 (narrowed by pre_detail_route.tcl) gives none. The
 removal miss is new in this shape and was not traced. Power reads 127.8 mW
 against 44.6 mW in the first build's run; not traced either.
+
+Own checks on the finals of 4afd856
+-----------------------------------
+
+``make flat-timing``, ``make targets``, ``make scan-chains`` and ``make
+scan-shift`` on the final netlists, DEFs and SPEF of the three levels'
+sign-off runs (tru_tx and tru_bank at d759bd7, tru_top at 4afd856)::
+
+    FLAT TIMING FAIL func SS: setup/func/SS (WNS -49.3 ps), setup across u_bank0 (-37.6 ps), setup across u_bank3 (-11.1 ps)
+    FLAT TIMING FAIL func FF: hold/func/FF (WNS -16.6 ps)
+    FLAT TIMING FAIL shift SS / FF: hold/shift (WNS -83.4 ps at SS, -53.3 ps at FF)
+    PASS port clock/SS: 2942 port registers of all levels, -23.1 to +25.7 ps from the mean (skew 48.8 ps), against +/-47.2 ps
+    PASS head advance/func/SS: worst +71.9 ps
+    TARGETS FAIL: ir tru_top (3.69% against 2.0%), ir tru_top+tru_tx (4.22%), ir tru_top+tru_bank (4.43%)
+    PASS hold cells tru_top: 1986 of 27948 cells, 5.8% of standard cell area
+    PASS tru_top chain 23 length: 1145 flops, 2615 um (the longest), 1.99 lengths of the die
+    SCAN SHIFT PASS tru_top: 24 chains, 2354 shifts     (and tru_tx: 4 chains, 2262; tru_bank: 4 chains, 1158)

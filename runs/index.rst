@@ -328,3 +328,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (global route)
      - 16 markers (M4.W.3, M6.W.3) on 167 of 832 windows; LVS passes
      - 3,436.0 cells
+   * - route_tru_top, trial: clock trunk rule at three times the minimum width on M4 and M6
+     - tru_top
+     - a702869 with pre_detail_route.tcl changed (build copy, not adopted)
+     - detailed route, final, GDS, partial sign-off
+     - -47.2 (19 endpoints)
+     - -546.5
+     - -23.6 (FF)
+     - 0 (global route)
+     - no marker on the 167 windows judged
+     - 3,436.0 cells

@@ -661,3 +661,35 @@ sign-off runs (tru_tx and tru_bank at d759bd7, tru_top at 4afd856)::
     PASS hold cells tru_top: 1986 of 27948 cells, 5.8% of standard cell area
     PASS tru_top chain 23 length: 1145 flops, 2615 um (the longest), 1.99 lengths of the die
     SCAN SHIFT PASS tru_top: 24 chains, 2354 shifts     (and tru_tx: 4 chains, 2262; tru_bank: 4 chains, 1158)
+
+Trial: the clock trunk's rule at three times the minimum width on M4 and M6
+---------------------------------------------------------------------------
+
+The 16 width markers of 4afd856's sign-off lie where the clock trunk's rule
+is twice the minimum width (48 nm on M4, 64 nm on M6), which the deck's
+M4.W.3 and M6.W.3 forbid. A trial, not adopted in the flow, routed the same
+global route (a copy of the build in a folder of its own, eight threads)
+with pre_detail_route.tcl given these lines before its M5 change::
+
+    foreach name {M4 M6} {
+      set layer [$tech findLayer $name]
+      set rule [$trunk_rule getLayerRule $layer]
+      $rule setWidth [expr {3 * [$layer getWidth]}]
+    }
+
+and then ran this commit's final stage, GDS merge and ``signoff run
+signoff/tru_top.toml --only drc,routing,parasitics,slack,clocks,electrical``
+(its own --out) in a worktree whose build folder was that copy::
+
+    detailed route: pass 0 10,818, pass 1 1,446 ... 0 violations (about 24 minutes)
+    PASS  routing, parasitics, clocks (16 of 16)
+    FAIL  drc: nothing fails under the pending row tru_top:drc (the same 167 of 832 windows)
+    OPEN  slack: setup/func/SS -47.2 ps (19 endpoints); hold/func/FF -23.6 ps (25 endpoints); removal/shift/SS -84.5 ps
+    OPEN  electrical: 352 pins over at SS
+    timing_final.rpt: slow mean 591.9 ps (skew 41.7), against 584.3 ps (skew 42.4) with the double-width rule
+
+So the wider rule clears the width markers in the windows judged and routes
+as cleanly, for 2.1 ps more setup slack and 7.0 ps less hold slack at FF
+(the registers' clock is 7.6 ps later at SS). It is the change to make in
+the flow with the next top run; this run had no time left to sign off the
+whole top on it.

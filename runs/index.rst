@@ -330,7 +330,7 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 3,436.0 cells
    * - route_tru_top, trial: clock trunk rule at three times the minimum width on M4 and M6
      - tru_top
-     - a702869 with pre_detail_route.tcl changed (build copy, not adopted)
+     - fa18571 with pre_detail_route.tcl changed (build copy, not adopted)
      - detailed route, final, GDS, partial sign-off
      - -47.2 (19 endpoints)
      - -546.5

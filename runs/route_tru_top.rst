@@ -677,7 +677,7 @@ with pre_detail_route.tcl given these lines before its M5 change::
       $rule setWidth [expr {3 * [$layer getWidth]}]
     }
 
-and then ran this commit's final stage, GDS merge and ``signoff run
+and then ran fa18571's final stage, GDS merge and ``signoff run
 signoff/tru_top.toml --only drc,routing,parasitics,slack,clocks,electrical``
 (its own --out) in a worktree whose build folder was that copy::
 

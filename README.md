@@ -17,7 +17,7 @@ Partition figures are from their sign-off runs at commit d759bd7 on layouts made
 | Target | Specification | Measured |
 |---|---|---|
 | clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps; top, first build -1,883.6 ps; top, rebuild: met after the tree, -57.6 ps after repair at global routing (17 endpoints), -49.3 ps on the final database (19 endpoints, the worst at the snoop queue's entry clock gates); sign-off: -49.3 ps (19 of 8,651 endpoints) |
-| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top, first build -271.3 ps at FF; top, rebuild: +100.3 ps at SS and +43.3 ps at FF at global routing, -16.6 ps at FF on the final database (14 endpoints); sign-off: -16.6 ps at FF (10 endpoints in u_config), and removal -83.4 ps at SS in shift mode on rst_cfg_n into the clk_cfg reset synchronizer |
+| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top, first build -271.3 ps at FF; top, rebuild: +100.3 ps at SS and +43.3 ps at FF at global routing, -16.6 ps at FF on the final database (14 endpoints); sign-off: -16.6 ps at FF (10 endpoints, the worst in u_config), and removal -83.4 ps at SS in shift mode on rst_cfg_n into the clk_cfg reset synchronizer |
 | Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 27,948 in the rebuild's final database |
 | tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,434 |
 | Utilization at placement | 53% per partition | 52.3% (tru_bank), 53.2% (tru_tx); 54.1% and 57.7% in the final layouts |
@@ -53,7 +53,7 @@ Both partitions' B runs are from an empty build at d759bd7 (`make signoff-tru_ba
 ## Open
 
 - The top in its new shape is not signed off. With the snoop queue and its fab_out pins at the east end of the north band (29a7961), the header bus that the queue needs leaves the receive registers eastward in the south band. With 15% of M4 to M7 held back at global routing (61bd397) the beat nets are no longer sent round the strip: -57.6 ps after repair at global routing, on the header bus's paths into the queue's entry clock gates, whose clock is about 220 ps earlier than the receive registers'. The detailed route ends with no violation (34 min on eight threads on this machine), and the final database misses setup by 49.3 ps at SS and hold by 16.6 ps at FF (sign-off at 4afd856; it also misses removal by 83.4 ps in shift mode, has 348 pins over the transition limit, 3.69% of static IR drop on VDD, and 16 DRC markers where the clock trunk's rule is twice the minimum width on M4 and M6 (M4.W.3, M6.W.3); a trial with the rule at three times the width routed clean and left no marker in the windows judged, for 7 ps less hold slack at FF, and is not yet in the flow (runs/route_tru_top.rst)). The route ECO that was to mend the last misses (flow/tru_top/route_eco.tcl) is out of the flow: with a retry on the nets that DRT-1231 names it routed without a full reroute, but its routes left setup at -161.3 ps (a header bus net behind a placement buffer, rerouted with 286.5 ps of wire) and two clock trunk nets open (runs/route_tru_top.rst, last section). A separate header register copy for the queue at the receive unit's east end (an RTL change, FR-10 of the design review) is the fix at the cause that was not tried.
-- Own checks on the finals of 4afd856's sign-off runs: flat timing fails setup at SS (-49.3 ps, and -37.6 ps and -11.1 ps on paths across u_bank0 and u_bank3), hold at FF (-16.6 ps) and hold in shift mode (-83.4 ps at SS, -53.3 ps at FF, the clk_cfg reset synchronizer's removal), and passes the port registers of all levels (-23.1 to +25.7 ps from the mean at SS) and the head advance (+71.9 ps); the targets script fails only the top's IR drop (3.69%, and 4.22% and 4.43% with each partition's own against 3%); the scan chain report passes at every level (the longest top chain 2,615 um); the scan shift simulation passes at both partitions, and at the top on all three levels' final netlists (24 chains, 2,354 shifts).
+- Own checks on the finals of 4afd856's sign-off runs: flat timing fails setup at SS (-49.3 ps, and -37.6 ps and -11.1 ps on paths across u_bank0 and u_bank3), hold at FF (-16.6 ps) and hold in shift mode (-83.4 ps at SS, the clk_cfg reset synchronizer's removal as in sign-off, and -53.3 ps at FF), and passes the port registers of all levels (-23.1 to +25.7 ps from the mean at SS) and the head advance (+71.9 ps); the targets script fails only the top's IR drop (3.69%, and 4.22% and 4.43% with each partition's own against 3%); the scan chain report passes at every level (the longest top chain 2,615 um); the scan shift simulation passes at both partitions, and at the top on all three levels' final netlists (24 chains, 2,354 shifts).
 - The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
 - The global route stage no longer allows congestion (5e5e193: its stage run again without it gave the same log and timing); it still skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit, and check_antennas after detailed routing found 0 violations on the rebuild.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

@@ -41,8 +41,8 @@ read_parasitics
 # transition limit.
 proc timing_figures {label} {
   foreach corner $::env(CORNERS) {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
     puts [format "ECO %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $hold]
   }
   puts [format "ECO %s: %d pins over the transition limit, %d over capacitance" $label \
@@ -69,7 +69,7 @@ set start [cell_state $block]
 if {$pass == 2} {
   set misses [sta::max_slew_violation_count]
   foreach corner $::env(CORNERS) {
-    if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner] 0] slack] < 0} {
+    if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack] < 0} {
       incr misses
     }
   }

@@ -174,11 +174,28 @@ module tru_receive
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      snoop_valid[j] = band1_header && band1_data[j*HDR_BITS + SLOT_KIND_LSB +: KIND_BITS] == KIND_SNOOP;
       bad_slot[j] = band1_header && band1_data[j*HDR_BITS + SLOT_KIND_LSB +: KIND_BITS] != KIND_SNOOP
                  && band1_data[j*HDR_BITS + SLOT_KIND_LSB +: KIND_BITS] != KIND_EMPTY;
     end
   end
+
+  // SNOOP SLOTS
+  // The slot kinds are decoded from the pin register and registered beside
+  // band1_data, so the snoop queue's entry enables start at a register of
+  // their own instead of at header bits that cross both bands to the queue.
+  logic [SLOTS-1:0] band1_snoop;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      band1_snoop <= '0;
+    end else begin
+      for (int j = 0; j < SLOTS; j++)
+        band1_snoop[j] <= flit_accepted && !pin_beat
+                       && pin_data[j*HDR_BITS + SLOT_KIND_LSB +: KIND_BITS] == KIND_SNOOP;
+    end
+  end
+
+  assign snoop_valid = band1_snoop;
 
   assign header_data = band1_data;
 

@@ -95,8 +95,9 @@ proc slack_summary {corner delay} {
     set total [expr {$total + $slack}]
     incr count
   }
+  # Unsorted, the first path is the worst of the first path group only.
   if {$worst eq ""} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
     set worst [get_property $path_end slack]
   }
   return [format "WNS %7.1f ps  TNS %9.1f ps  failing %d" $worst $total $count]

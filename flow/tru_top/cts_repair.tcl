@@ -80,10 +80,13 @@ proc root_means {} {
   return [dict map {key values} $found {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
+# insert_buffer numbers the buffer and its net from one count, so the two
+# names differ in more than the number: a net named as another instance
+# cannot be written to Verilog or read from SPEF.
 proc add_delay {load_pins count location name {cell BUFx4_ASAP7_75t_L}} {
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
-      -buffer_name ${name}_delay -net_name ${name}_delay
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
   }
 }
 

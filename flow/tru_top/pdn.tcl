@@ -13,7 +13,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# The M7 straps carry the partitions' current from the feed points, and at
+# 0.544 um every 10.8 um they gave most of the 3.69% drop of the rebuild. At
+# 1.184 um (37 minimum widths, since an even multiple breaks the deck's width
+# rule) every 5.4 um they take 47% of M7, which the signals hardly use.
+add_pdn_stripe -grid core -layer M7 -width 1.184 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

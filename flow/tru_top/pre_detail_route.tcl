@@ -17,6 +17,18 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL" || $trunk_rule eq ""} {
   error "pre_detail_route: no non-default rule clock_trunk in the database"
 }
+# M4 and M6 take three times the minimum width. The deck forbids a width
+# that is an even multiple of the minimum on them (M4.W.3, M6.W.3), and the
+# rule's double width gave 16 such markers in the north band at sign-off.
+foreach name {M4 M6} {
+  set layer [$tech findLayer $name]
+  set rule [$trunk_rule getLayerRule $layer]
+  if {$rule eq "NULL" || $rule eq ""} {
+    error "pre_detail_route: the rule clock_trunk has no $name entry"
+  }
+  $rule setWidth [expr {3 * [$layer getWidth]}]
+}
+
 set m5 [$tech findLayer M5]
 set m5_rule [$trunk_rule getLayerRule $m5]
 if {$m5_rule eq "NULL" || $m5_rule eq ""} {

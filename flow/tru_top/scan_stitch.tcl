@@ -168,3 +168,43 @@ dict for {k order} $orders {
   puts [format "Scan chain %d ordered: %d flops, %.0f um from scan_in to scan_out" \
     $k [llength $order] [ord::dbu_to_microns [scan_path_length $points]]]
 }
+
+# SCAN PORT BUFFERS
+# Repair does not judge the slew at an output port, so a chain that ends far
+# from its scan_out pin leaves the whole wire on the port: at global routing
+# on the rebuild, scan_out[23] had 622 ps of slew over 230 um. Each scan port
+# gets a buffer at its pin here, and the long wire becomes an inner net that
+# repair buffers.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> kind k]} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $block $buffer_master scan_${kind}_${k}_port_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set chain_net [$port getNet]
+  if {[$chain_net getName] eq [$port getName]} {
+    $chain_net rename scan_${kind}_${k}_chain
+  } elseif {[$block findNet [$port getName]] ne "NULL"} {
+    error "Scan port buffers: a net named [$port getName] is not the port's"
+  }
+  set port_net [odb::dbNet_create $block [$port getName]]
+  $port disconnect
+  $port connect $port_net
+  if {$kind eq "out"} {
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $chain_net
+  }
+  incr port_buffers
+}
+global_connect
+puts "Scan port buffers: $port_buffers"

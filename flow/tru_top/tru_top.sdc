@@ -19,6 +19,15 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_cfg}]
 
+# The flow's hold repair on clk_cfg to clk_core paths gets 40 ps of
+# uncertainty in place of 5. From global routing to the extracted routes of
+# the rebuild these paths lost about 32 ps at FF, because the routed trunk of
+# clk_core is later than its estimate and the delay chain of clk_cfg is not,
+# and sign-off then found 10 of them short by up to 16.6 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 40 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+}
+
 # MODE
 # Scan enable and test mode are static within each sign-off mode, so each is
 # held by case analysis. The flow leaves both free, as the partitions' flow
@@ -105,6 +114,9 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 # synchronizer, so in functional mode its path to the synchronizer only needs a
 # bound of one period of its clock, and no hold check. In shift mode test_mode
 # routes the resets around the synchronizers, and they are timed as ports.
+# The flow keeps the shift mode's removal checks, with which sign-off found
+# rst_cfg_n 83.4 ps short at the clk_cfg synchronizer, so that hold repair
+# delays the resets to the synchronizers.
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_core_n]
   set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
@@ -115,5 +127,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
   set_max_delay -ignore_clock_latency $cfg_period -from [get_ports rst_cfg_n]
-  set_false_path -hold -from $reset_inputs
+  if {$mode eq "func"} {
+    set_false_path -hold -from $reset_inputs
+  }
 }

@@ -128,37 +128,54 @@ reason = "tru_tx ties these outputs: the zero field bits of the link slots and t
 # from the top's floorplan database.
 [power.sources]
 VDD = [
-  ["M7", 20.592, 35], ["M7", 25.992, 35], ["M7", 31.392, 35], ["M7", 69.192, 35], ["M7", 74.592, 35], ["M7", 79.992, 35],
-  ["M7", 117.792, 35], ["M7", 123.192, 35], ["M7", 128.592, 35], ["M7", 171.792, 35], ["M7", 177.192, 35], ["M7", 182.592, 35],
-  ["M7", 220.392, 35], ["M7", 225.792, 35], ["M7", 231.192, 35], ["M7", 268.992, 35], ["M7", 274.392, 35], ["M7", 279.792, 35],
-  ["M7", 317.592, 35], ["M7", 322.992, 35], ["M7", 328.392, 35], ["M7", 371.592, 35], ["M7", 376.992, 35], ["M7", 382.392, 35],
-  ["M7", 420.192, 35], ["M7", 425.592, 35], ["M7", 430.992, 35], ["M7", 468.792, 35], ["M7", 474.192, 35], ["M7", 479.592, 35],
-  ["M7", 517.392, 35], ["M7", 522.792, 35], ["M7", 528.192, 35], ["M7", 571.392, 35], ["M7", 576.792, 35], ["M7", 582.192, 35],
-  ["M7", 619.992, 35], ["M7", 625.392, 35], ["M7", 630.792, 35], ["M7", 20.592, 85], ["M7", 25.992, 85], ["M7", 31.392, 85],
-  ["M7", 69.192, 85], ["M7", 74.592, 85], ["M7", 79.992, 85], ["M7", 117.792, 85], ["M7", 123.192, 85], ["M7", 128.592, 85],
-  ["M7", 171.792, 85], ["M7", 177.192, 85], ["M7", 182.592, 85], ["M7", 220.392, 85], ["M7", 225.792, 85], ["M7", 231.192, 85],
-  ["M7", 268.992, 85], ["M7", 274.392, 85], ["M7", 279.792, 85], ["M7", 317.592, 85], ["M7", 322.992, 85], ["M7", 328.392, 85],
-  ["M7", 371.592, 85], ["M7", 376.992, 85], ["M7", 382.392, 85], ["M7", 420.192, 85], ["M7", 425.592, 85], ["M7", 430.992, 85],
-  ["M7", 468.792, 85], ["M7", 474.192, 85], ["M7", 479.592, 85], ["M7", 517.392, 85], ["M7", 522.792, 85], ["M7", 528.192, 85],
-  ["M7", 571.392, 85], ["M7", 576.792, 85], ["M7", 582.192, 85], ["M7", 619.992, 85], ["M7", 625.392, 85], ["M7", 630.792, 85],
+  ["M7", 18.152, 35], ["M7", 21.752, 35], ["M7", 25.352, 35], ["M7", 28.952, 35], ["M7", 32.552, 35], ["M7", 68.552, 35],
+  ["M7", 72.152, 35], ["M7", 75.752, 35], ["M7", 79.352, 35], ["M7", 82.952, 35], ["M7", 118.952, 35], ["M7", 122.552, 35],
+  ["M7", 126.152, 35], ["M7", 129.752, 35], ["M7", 169.352, 35], ["M7", 172.952, 35], ["M7", 176.552, 35], ["M7", 180.152, 35],
+  ["M7", 219.752, 35], ["M7", 223.352, 35], ["M7", 226.952, 35], ["M7", 230.552, 35], ["M7", 270.152, 35], ["M7", 273.752, 35],
+  ["M7", 277.352, 35], ["M7", 280.952, 35], ["M7", 320.552, 35], ["M7", 324.152, 35], ["M7", 327.752, 35], ["M7", 331.352, 35],
+  ["M7", 367.352, 35], ["M7", 370.952, 35], ["M7", 374.552, 35], ["M7", 378.152, 35], ["M7", 381.752, 35], ["M7", 417.752, 35],
+  ["M7", 421.352, 35], ["M7", 424.952, 35], ["M7", 428.552, 35], ["M7", 432.152, 35], ["M7", 468.152, 35], ["M7", 471.752, 35],
+  ["M7", 475.352, 35], ["M7", 478.952, 35], ["M7", 482.552, 35], ["M7", 518.552, 35], ["M7", 522.152, 35], ["M7", 525.752, 35],
+  ["M7", 529.352, 35], ["M7", 532.952, 35], ["M7", 568.952, 35], ["M7", 572.552, 35], ["M7", 576.152, 35], ["M7", 579.752, 35],
+  ["M7", 619.352, 35], ["M7", 622.952, 35], ["M7", 626.552, 35], ["M7", 630.152, 35], ["M7", 18.152, 85], ["M7", 21.752, 85],
+  ["M7", 25.352, 85], ["M7", 28.952, 85], ["M7", 32.552, 85], ["M7", 68.552, 85], ["M7", 72.152, 85], ["M7", 75.752, 85],
+  ["M7", 79.352, 85], ["M7", 82.952, 85], ["M7", 118.952, 85], ["M7", 122.552, 85], ["M7", 126.152, 85], ["M7", 129.752, 85],
+  ["M7", 169.352, 85], ["M7", 172.952, 85], ["M7", 176.552, 85], ["M7", 180.152, 85], ["M7", 219.752, 85], ["M7", 223.352, 85],
+  ["M7", 226.952, 85], ["M7", 230.552, 85], ["M7", 270.152, 85], ["M7", 273.752, 85], ["M7", 277.352, 85], ["M7", 280.952, 85],
+  ["M7", 320.552, 85], ["M7", 324.152, 85], ["M7", 327.752, 85], ["M7", 331.352, 85], ["M7", 367.352, 85], ["M7", 370.952, 85],
+  ["M7", 374.552, 85], ["M7", 378.152, 85], ["M7", 381.752, 85], ["M7", 417.752, 85], ["M7", 421.352, 85], ["M7", 424.952, 85],
+  ["M7", 428.552, 85], ["M7", 432.152, 85], ["M7", 468.152, 85], ["M7", 471.752, 85], ["M7", 475.352, 85], ["M7", 478.952, 85],
+  ["M7", 482.552, 85], ["M7", 518.552, 85], ["M7", 522.152, 85], ["M7", 525.752, 85], ["M7", 529.352, 85], ["M7", 532.952, 85],
+  ["M7", 568.952, 85], ["M7", 572.552, 85], ["M7", 576.152, 85], ["M7", 579.752, 85], ["M7", 619.352, 85], ["M7", 622.952, 85],
+  ["M7", 626.552, 85], ["M7", 630.152, 85],
 ]
 VSS = [
-  ["M7", 46.28, 10], ["M7", 51.68, 10], ["M7", 57.08, 10], ["M7", 94.88, 10], ["M7", 100.28, 10], ["M7", 105.68, 10],
-  ["M7", 143.48, 10], ["M7", 148.88, 10], ["M7", 154.28, 10], ["M7", 192.08, 10], ["M7", 197.48, 10], ["M7", 202.88, 10],
-  ["M7", 246.08, 10], ["M7", 251.48, 10], ["M7", 256.88, 10], ["M7", 294.68, 10], ["M7", 300.08, 10], ["M7", 305.48, 10],
-  ["M7", 343.28, 10], ["M7", 348.68, 10], ["M7", 354.08, 10], ["M7", 397.28, 10], ["M7", 402.68, 10], ["M7", 445.88, 10],
-  ["M7", 451.28, 10], ["M7", 456.68, 10], ["M7", 494.48, 10], ["M7", 499.88, 10], ["M7", 505.28, 10], ["M7", 543.08, 10],
-  ["M7", 548.48, 10], ["M7", 553.88, 10], ["M7", 597.08, 10], ["M7", 602.48, 10], ["M7", 607.88, 10], ["M7", 46.28, 60],
-  ["M7", 51.68, 60], ["M7", 57.08, 60], ["M7", 94.88, 60], ["M7", 100.28, 60], ["M7", 105.68, 60], ["M7", 143.48, 60],
-  ["M7", 148.88, 60], ["M7", 154.28, 60], ["M7", 192.08, 60], ["M7", 197.48, 60], ["M7", 202.88, 60], ["M7", 246.08, 60],
-  ["M7", 251.48, 60], ["M7", 256.88, 60], ["M7", 294.68, 60], ["M7", 300.08, 60], ["M7", 305.48, 60], ["M7", 343.28, 60],
-  ["M7", 348.68, 60], ["M7", 354.08, 60], ["M7", 397.28, 60], ["M7", 402.68, 60], ["M7", 445.88, 60], ["M7", 451.28, 60],
-  ["M7", 456.68, 60], ["M7", 494.48, 60], ["M7", 499.88, 60], ["M7", 505.28, 60], ["M7", 543.08, 60], ["M7", 548.48, 60],
-  ["M7", 553.88, 60], ["M7", 597.08, 60], ["M7", 602.48, 60], ["M7", 607.88, 60], ["M7", 46.28, 110], ["M7", 51.68, 110],
-  ["M7", 57.08, 110], ["M7", 94.88, 110], ["M7", 100.28, 110], ["M7", 105.68, 110], ["M7", 143.48, 110], ["M7", 148.88, 110],
-  ["M7", 154.28, 110], ["M7", 192.08, 110], ["M7", 197.48, 110], ["M7", 202.88, 110], ["M7", 246.08, 110], ["M7", 251.48, 110],
-  ["M7", 256.88, 110], ["M7", 294.68, 110], ["M7", 300.08, 110], ["M7", 305.48, 110], ["M7", 343.28, 110], ["M7", 348.68, 110],
-  ["M7", 354.08, 110], ["M7", 397.28, 110], ["M7", 402.68, 110], ["M7", 445.88, 110], ["M7", 451.28, 110], ["M7", 456.68, 110],
-  ["M7", 494.48, 110], ["M7", 499.88, 110], ["M7", 505.28, 110], ["M7", 543.08, 110], ["M7", 548.48, 110], ["M7", 553.88, 110],
-  ["M7", 597.08, 110], ["M7", 602.48, 110], ["M7", 607.88, 110],
+  ["M7", 42.68, 10], ["M7", 46.28, 10], ["M7", 49.88, 10], ["M7", 53.48, 10], ["M7", 57.08, 10], ["M7", 93.08, 10],
+  ["M7", 96.68, 10], ["M7", 100.28, 10], ["M7", 103.88, 10], ["M7", 107.48, 10], ["M7", 143.48, 10], ["M7", 147.08, 10],
+  ["M7", 150.68, 10], ["M7", 154.28, 10], ["M7", 157.88, 10], ["M7", 193.88, 10], ["M7", 197.48, 10], ["M7", 201.08, 10],
+  ["M7", 204.68, 10], ["M7", 244.28, 10], ["M7", 247.88, 10], ["M7", 251.48, 10], ["M7", 255.08, 10], ["M7", 294.68, 10],
+  ["M7", 298.28, 10], ["M7", 301.88, 10], ["M7", 305.48, 10], ["M7", 345.08, 10], ["M7", 348.68, 10], ["M7", 352.28, 10],
+  ["M7", 355.88, 10], ["M7", 395.48, 10], ["M7", 399.08, 10], ["M7", 402.68, 10], ["M7", 406.28, 10], ["M7", 442.28, 10],
+  ["M7", 445.88, 10], ["M7", 449.48, 10], ["M7", 453.08, 10], ["M7", 456.68, 10], ["M7", 492.68, 10], ["M7", 496.28, 10],
+  ["M7", 499.88, 10], ["M7", 503.48, 10], ["M7", 507.08, 10], ["M7", 543.08, 10], ["M7", 546.68, 10], ["M7", 550.28, 10],
+  ["M7", 553.88, 10], ["M7", 557.48, 10], ["M7", 593.48, 10], ["M7", 597.08, 10], ["M7", 600.68, 10], ["M7", 604.28, 10],
+  ["M7", 607.88, 10], ["M7", 42.68, 60], ["M7", 46.28, 60], ["M7", 49.88, 60], ["M7", 53.48, 60], ["M7", 57.08, 60],
+  ["M7", 93.08, 60], ["M7", 96.68, 60], ["M7", 100.28, 60], ["M7", 103.88, 60], ["M7", 107.48, 60], ["M7", 143.48, 60],
+  ["M7", 147.08, 60], ["M7", 150.68, 60], ["M7", 154.28, 60], ["M7", 157.88, 60], ["M7", 193.88, 60], ["M7", 197.48, 60],
+  ["M7", 201.08, 60], ["M7", 204.68, 60], ["M7", 244.28, 60], ["M7", 247.88, 60], ["M7", 251.48, 60], ["M7", 255.08, 60],
+  ["M7", 294.68, 60], ["M7", 298.28, 60], ["M7", 301.88, 60], ["M7", 305.48, 60], ["M7", 345.08, 60], ["M7", 348.68, 60],
+  ["M7", 352.28, 60], ["M7", 355.88, 60], ["M7", 395.48, 60], ["M7", 399.08, 60], ["M7", 402.68, 60], ["M7", 406.28, 60],
+  ["M7", 442.28, 60], ["M7", 445.88, 60], ["M7", 449.48, 60], ["M7", 453.08, 60], ["M7", 456.68, 60], ["M7", 492.68, 60],
+  ["M7", 496.28, 60], ["M7", 499.88, 60], ["M7", 503.48, 60], ["M7", 507.08, 60], ["M7", 543.08, 60], ["M7", 546.68, 60],
+  ["M7", 550.28, 60], ["M7", 553.88, 60], ["M7", 557.48, 60], ["M7", 593.48, 60], ["M7", 597.08, 60], ["M7", 600.68, 60],
+  ["M7", 604.28, 60], ["M7", 607.88, 60], ["M7", 42.68, 110], ["M7", 46.28, 110], ["M7", 49.88, 110], ["M7", 53.48, 110],
+  ["M7", 57.08, 110], ["M7", 93.08, 110], ["M7", 96.68, 110], ["M7", 100.28, 110], ["M7", 103.88, 110], ["M7", 107.48, 110],
+  ["M7", 143.48, 110], ["M7", 147.08, 110], ["M7", 150.68, 110], ["M7", 154.28, 110], ["M7", 157.88, 110], ["M7", 193.88, 110],
+  ["M7", 197.48, 110], ["M7", 201.08, 110], ["M7", 204.68, 110], ["M7", 244.28, 110], ["M7", 247.88, 110], ["M7", 251.48, 110],
+  ["M7", 255.08, 110], ["M7", 294.68, 110], ["M7", 298.28, 110], ["M7", 301.88, 110], ["M7", 305.48, 110], ["M7", 345.08, 110],
+  ["M7", 348.68, 110], ["M7", 352.28, 110], ["M7", 355.88, 110], ["M7", 395.48, 110], ["M7", 399.08, 110], ["M7", 402.68, 110],
+  ["M7", 406.28, 110], ["M7", 442.28, 110], ["M7", 445.88, 110], ["M7", 449.48, 110], ["M7", 453.08, 110], ["M7", 456.68, 110],
+  ["M7", 492.68, 110], ["M7", 496.28, 110], ["M7", 499.88, 110], ["M7", 503.48, 110], ["M7", 507.08, 110], ["M7", 543.08, 110],
+  ["M7", 546.68, 110], ["M7", 550.28, 110], ["M7", 553.88, 110], ["M7", 557.48, 110], ["M7", 593.48, 110], ["M7", 597.08, 110],
+  ["M7", 600.68, 110], ["M7", 604.28, 110], ["M7", 607.88, 110],
 ]

@@ -59,18 +59,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
-# Setup is repaired 40 ps beyond the period: on the rebuild, paths of 500 um
-# and more (the snoop search bus to bank 0) lost up to 30 ps from global
-# routing to the extracted routes. Slew and capacitance are repaired 20%
-# inside their limits, since the same routes left 348 pins over 150 ps that
-# repair had met on global route parasitics.
-export SETUP_SLACK_MARGIN = 40
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Antenna repair at global routing found nothing on the first routed top and
 # then left the design without global routes (EST-0005 at the next parasitics

@@ -331,6 +331,25 @@ while {$core_arrival - $cfg_arrival > $step / 2 && $count < 60} {
 }
 puts [format "clk_cfg after %d delay buffers: %.1f ps" $count $cfg_arrival]
 
+# The delay chain of clk_cfg is all cell delay and the trunk of clk_core is
+# partly wire, so balanced at SS, clk_cfg was 59 ps early at FF in sign-off at
+# 4afd856, and 10 of its paths to clk_core missed hold there by up to 16.6 ps.
+# Further buffers split that difference between the corners, since those paths
+# have more than 300 ps of setup slack at SS.
+set fast_offset [expr {[mean_clock_arrival clk_core fast] - [mean_clock_arrival clk_cfg fast]}]
+set extra 0
+while {$extra < 6} {
+  set slow_offset [expr {[mean_clock_arrival clk_cfg slow] - [mean_clock_arrival clk_core slow]}]
+  set fast_offset [expr {[mean_clock_arrival clk_core fast] - [mean_clock_arrival clk_cfg fast]}]
+  if {$slow_offset >= $fast_offset} {
+    break
+  }
+  delay_clk_cfg $location 1
+  incr extra
+}
+puts [format "clk_cfg after %d more buffers: %.1f ps later than clk_core at SS, %.1f ps earlier at FF" \
+  $extra $slow_offset $fast_offset]
+
 # LEAF CHECK
 # No leaf net may reach clock pins on both sides of a channel or in both bands.
 set crossing [clock_trunk::crossing_leaf_nets]

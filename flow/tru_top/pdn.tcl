@@ -12,12 +12,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# The M7 straps carry the partitions' current from the feed points, and at
-# 0.544 um every 10.8 um they gave most of the 3.69% drop of the rebuild. At
-# 1.184 um (37 minimum widths, since an even multiple breaks the deck's width
-# rule) every 5.4 um they take 47% of M7, which the signals hardly use.
-add_pdn_stripe -grid core -layer M7 -width 1.184 -spacing 0.128 -pitch 5.4 -offset 2.0
+# The M6 offset keeps a VDD strap clear of the partitions' halo at the top of
+# the south band: at 0.513 um pdngen dropped it, and the band's top rows hung
+# on the M5 straps.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.459
+# The M7 straps carry the partitions' current from the feed points. Every
+# 10.8 um they gave most of the rebuild's 3.69% drop; every 3.6 um they take
+# 38% of M7, which the signals hardly use. The deck allows M7 no wider than
+# 0.64 um, and no even multiple of the minimum width.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 3.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

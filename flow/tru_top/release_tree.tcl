@@ -31,6 +31,28 @@ proc pin_span {block inst_name pattern} {
   return [list $left $right]
 }
 
+# A gate of the fan-in that also drives another unit's registers directly
+# stays out of a cone: the snoop queue's cone took a gate of the reset logic
+# that the configuration unit shares, 420 um away at the other end of the
+# north band, and the configuration's clock gate enable then ran there and
+# back (-54.4 ps at global routing).
+proc drives_other_unit {inst unit} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set other [$load getInst]
+      set master [$other getMaster]
+      if {([$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]])
+          && ![string match "$unit.*" [$other getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # The region's sides are put on the site grid, since the detailed placer's
 # check finds a cell that crosses a side that lies between sites. With cones
 # set, the region also takes the whole combinational fan-in of the unit's
@@ -69,6 +91,9 @@ proc hold_in_region {block unit left right bottom top {cones 0}} {
       set master [$driver getMaster]
       if {[$driver getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]
           || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {$cones && [drives_other_unit $driver $unit]} {
         continue
       }
       $group addInst $driver
@@ -128,3 +153,33 @@ hold_in_region $block u_receive [expr {$centre - $span}] [expr {$centre + $span}
 # each end.
 lassign [pin_span $block u_bank3 rdata*] left right
 hold_in_region $block u_snoop [expr {$right + $margin}] [$core xMax] $band_bottom $band_top 1
+
+# The receive unit's snoop slot registers feed only the queue's entry enables,
+# so they are held with the queue: in the receive unit's region the enables
+# started 400 ps of wire away from their clock gates (-149.5 ps at global
+# routing).
+set snoop_group [$block findGroup u_snoop]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_receive.snoop_valid*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  [$inst getGroup] removeInst $inst
+  $snoop_group addInst $inst
+  incr moved
+
+  # The gate at D takes the reset, which reaches the queue anyway, so it
+  # moves too and the long wire carries only the slot kinds.
+  set data [[$inst findITerm D] getNet]
+  foreach iterm [$data getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$driver getGroup] ne "NULL" && [llength [$data getITerms]] == 2} {
+      [$driver getGroup] removeInst $driver
+      $snoop_group addInst $driver
+    }
+  }
+}
+if {$moved == 0} {
+  error "Region u_snoop: no snoop slot register of the receive unit found"
+}
+puts "Region u_snoop: $moved snoop slot registers of the receive unit"

@@ -19,15 +19,6 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_cfg}]
 
-# The flow's hold repair on clk_cfg to clk_core paths gets 40 ps of
-# uncertainty in place of 5. From global routing to the extracted routes of
-# the rebuild these paths lost about 32 ps at FF, because the routed trunk of
-# clk_core is later than its estimate and the delay chain of clk_cfg is not,
-# and sign-off then found 10 of them short by up to 16.6 ps.
-if {$mode eq "flow"} {
-  set_clock_uncertainty -hold 40 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-}
-
 # MODE
 # Scan enable and test mode are static within each sign-off mode, so each is
 # held by case analysis. The flow leaves both free, as the partitions' flow

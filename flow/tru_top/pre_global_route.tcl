@@ -115,6 +115,14 @@ puts "Output port buffers: $port_buffers"
 
 detailed_placement
 
+# SETUP MARGIN
+# Repair at global routing works to 40 ps beyond the period, where the tree's
+# repair works to 20: the snoop search bus into u_bank0 lost 29.8 ps from
+# global routing to the extracted routes of the rebuild of 4afd856, and on
+# those of 901e38a five paths into and inside the snoop queue missed by up to
+# 13.9 ps, where global routing had read none under -20.8 ps.
+set ::env(SETUP_SLACK_MARGIN) 40
+
 # LAYER ADJUSTMENT
 # The platform holds back 25% of every layer from global routing. With that,
 # the first route of 29a7961's placement needed 100 congestion passes (30.5

@@ -169,17 +169,19 @@ dict for {k order} $orders {
     $k [llength $order] [ord::dbu_to_microns [scan_path_length $points]]]
 }
 
-# SCAN PORT BUFFERS
+# SCAN OUT BUFFERS
 # Repair does not judge the slew at an output port, so a chain that ends far
 # from its scan_out pin leaves the whole wire on the port: at global routing
-# on the rebuild, scan_out[23] had 622 ps of slew over 230 um. Each scan port
-# gets a buffer at its pin here, and the long wire becomes an inner net that
-# repair buffers.
+# on the rebuild, scan_out[23] had 622 ps of slew over 230 um. Each scan_out
+# port gets a buffer at its pin here, and the long wire becomes an inner net
+# that repair buffers. The scan_in ports need none, and a buffer there cost
+# 26 ps on the scan_in paths into the partitions, which functional mode times
+# with 200 ps outside.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set core [$block getCoreArea]
 set port_buffers 0
 foreach port [$block getBTerms] {
-  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> kind k]} {
+  if {![regexp {^scan_(out)\[(\d+)\]$} [$port getName] -> kind k]} {
     continue
   }
   set box [$port getBBox]

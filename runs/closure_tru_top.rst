@@ -1,0 +1,225 @@
+Top closure after the first sign-off in the new shape
+=====================================================
+
+The top's sign-off run at 4afd856 ended SIGNOFF FAIL on slack, electrical,
+IR drop and DRC (runs/route_tru_top.rst, last sections). We read each miss
+back to its cause on that run's reports and on the flow's databases of the
+same build, and changed the flow and, in one place, the RTL. All runs here
+were made on this machine from the build of 4afd856's partitions, which did
+not change.
+
+Causes found
+------------
+
+- Setup, -49.3 ps on 16 snoop entry clock gates: the gates' enable came from
+  the header bits of the receive unit's first band register (u_receive
+  band1_data), which cross both bands to the queue, and the gates hang on the
+  tap about 210 ps before the registers' mean. The slot kinds are now decoded
+  from the pin register and registered beside band1_data (the RTL change of
+  70fb995), and the placement regions hold those four registers and the gate
+  at their D pin with the snoop queue.
+- Setup, -13.0 ps on the snoop search bus into u_bank0: the same path read
+  +16.8 ps on the global route of that build, so it lost 29.8 ps to the
+  detailed routes. Not treated on its own.
+- Hold, -16.6 ps at FF on 10 clk_cfg to clk_core paths in u_config: clk_cfg
+  was balanced to clk_core at SS only. Its delay chain is all cell delay, so
+  at FF it came 59 ps before clk_core. On the global route the worst of these
+  paths read +15.2 ps at FF with FF loaded alone, and the trunk came 18.6 ps
+  later on the extracted routes. cts_repair.tcl now adds chain buffers until
+  clk_cfg is as late at SS as it is early at FF (one buffer in this build:
+  +29.9 ps at SS, -9.9 ps at FF on placement parasitics).
+- The flow's own timing reports: with no failing path, the worst slack printed
+  for a corner was the worst of the first path group only. The fast corner's
+  hold at global routing read +43.3 ps where the worst path had +15.2 ps. The
+  report now sorts by slack. The figures of earlier records that come from
+  these reports at typical and fast are not corrected.
+- Removal, -83.4 ps in shift mode on rst_cfg_n at the clk_cfg reset
+  synchronizer: the flow's SDC made the reset ports false paths for hold, so
+  no repair saw it. The flow mode now keeps the removal checks of shift mode.
+- Slew, 348 pins over 150 ps at SS, the worst at scan_out[23] (330 ps):
+  repair judges no slew at an output port, and on the global route of that
+  build scan_out[23] already had 622 ps over 230 um of wire from a BUFx16f.
+  Scan ports get a buffer at their pins after the chains are stitched, and
+  every output port whose driver pin stands more than 20 um away gets one
+  before global routing. After setup repair at global routing, repair_design
+  runs again at 20% inside the limits, because setup repair had sized up loads
+  and left 59 pins over (a BUFx5 driving 56 inputs at 208 ps).
+- DRC, 16 width markers (M4.W.3, M6.W.3): the clock trunk's rule was twice
+  the minimum width on M4 and M6. It is three times now, as in the trial of
+  runs/route_tru_top.rst.
+- IR drop, 3.69% on VDD: see the next section.
+- The delay buffers of cts_repair.tcl got net names equal to other instances'
+  names. They are now named apart at the source; net_names.tcl stays as a
+  guard.
+
+IR drop of the top grid
+-----------------------
+
+We rebuilt the top grid of 4afd856's final database with variants of pdn.tcl
+(pdngen on the database with its supply wires taken off) and solved the static
+drop with analyze_power_grid, with the same instance power, layer resistance
+and feed points as that sign-off run. Note that this used a copy of the
+sign-off run's generated IR script, outside the repository, for the what-if.
+Rebuilt as it stood, the grid read 3.69% on VDD and 2.67% on VSS, as in
+sign-off. pdngen skipped no via in any variant, but it ignores the signal
+wires, so the what-if is optimistic where straps now cross routed wires.
+
+On the strap that feeds the VDD hot spot, M7 alone dropped 16.1 mV of the
+25.8 mV. The south band's top rows (y = 18.3 to 24.0 um) also had no VDD M6
+strap: at an offset of 0.513 um it fell 0.04 um from the partitions' halo and
+pdngen dropped it, so those rows hung on the 0.12 um M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 straps
+     - M6 offset (um)
+     - VDD worst
+     - VSS worst
+     - M7 tracks taken
+   * - 0.544 um every 10.8 um (as built)
+     - 0.513
+     - 3.69%
+     - 2.67%
+     - 12.8%
+   * - 1.184 um every 5.4 um
+     - 0.513
+     - 1.83%
+     - 1.64%
+     - 49.2%
+   * - 0.608 um every 5.4 um
+     - 0.459
+     - 2.02%
+     - 2.01%
+     - 27.9%
+   * - 0.544 um every 10.8 um
+     - 0.459
+     - 3.15%
+     - 2.67%
+     - 12.8%
+   * - 0.544 um every 3.6 um (adopted)
+     - 0.459
+     - 1.79%
+     - 1.60%
+     - 38.0%
+   * - 0.544 um every 2.7 um
+     - 0.459
+     - 1.71%
+     - 1.57%
+     - 51.2%
+
+The 1.184 um strap breaks the deck's rule M7.W.2 (no wider than 0.64 um);
+it was in the first global route trial below before the deck was read for it.
+With the adopted grid the worst VDD point is inside u_tx (at 57.8, 62.7 um),
+and the worst top cell reads 1.51%. The feed points of the top and the
+partitions' crossing points were generated again from the new floorplan.
+
+Global route trials
+-------------------
+
+Each trial ran from the floorplan or placement to the end of global routing,
+with repair, on six threads for placement and three for global routing. The
+trials marked "old grid" ran beside them in a second working tree on four
+threads, with M7 at 0.544 um every 10.8 um and the M6 offset at 0.513 um. G is
+the rebuild of 4afd856 (runs/grt_bands_tru_top.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Grid
+     - What changed from the row above
+     - Congestion passes
+     - Wire (um)
+     - Setup at SS (ps)
+     - Failing
+   * - G
+     - old
+     - (the rebuild)
+     - 9
+     - 613,207
+     - -57.6
+     - 17
+   * - 1
+     - M7 1.184 um every 5.4 um
+     - the fixes above, with a setup margin of 40 ps, slew and capacitance margins of 20% at placement, and 40 ps of hold uncertainty on clk_cfg to clk_core in the flow
+     - 30
+     - 639,086
+     - -281.7
+     - 47
+   * - 2
+     - adopted
+     - adopted grid
+     - 26
+     - 623,192
+     - -149.5
+     - 29
+   * - 2'
+     - old
+     - as 2
+     - 19
+     - 603,177
+     - -96.5
+     - 22
+   * - 3
+     - adopted
+     - the snoop slot registers held with the queue
+     - 25
+     - 632,230
+     - -162.7
+     - 21
+   * - 3'
+     - old
+     - as 3
+     - 20
+     - 610,958
+     - -130.2
+     - 6
+   * - 4
+     - adopted
+     - margins as in G, no hold uncertainty, clk_cfg balanced between corners
+     - 23
+     - 617,412
+     - -94.0
+     - 5
+   * - 4'
+     - old
+     - as 4
+     - 12
+     - 605,688
+     - -149.6
+     - 5
+   * - 5'
+     - adopted
+     - the gate at the slot registers' D pin held with them
+     - 38
+     - 662,591
+     - -539.3
+     - 22
+   * - 5
+     - adopted
+     - as 5', and the regions' cones stop at gates that drive other units' registers
+     - 11
+     - 609,444
+     - +7.1
+     - 0
+
+In trial 1 the header bus into the snoop entries ran through the channels
+three times (header_data[3] to entry[3]: 26 buffers, 1,050 ps of wire), and
+in trials 2 and 2' the slot registers, still held in the receive unit's
+region, took 400 ps of wire to the entry clock gates. In trials 3 to 4' the
+worst paths started at top_rst_n: the snoop queue's region, which takes the
+whole fan-in of the queue's registers, had taken a gate of the reset logic
+that the configuration unit and the receive unit share, and their paths ran
+to the east end of the north band and back (u_config's copy gate enable at
+-54.4 ps in trial 4). With the cones stopped at such gates (trial 5) global
+routing needed 11 passes and met setup; hold read +15.1 ps at FF and +23.8 ps
+at SS. Trial 5' shows that the grid change alone did not cause the rest:
+with the adopted grid and the cones as before, it was the worst of all.
+
+Trial 5 left 59 pins over the slew limit after repair (lp_state_req[0] at
+244 ps, an output port driven over 135 um, and a BUFx5 driving 56 inputs at
+208 ps after setup repair had sized them up), which the port buffers and the
+second repair_design are for. A first version of that step ran after the
+incremental start of global routing and stopped with EST-0104 (inconsistent
+parasitics state); the port buffers now go in before global routing.

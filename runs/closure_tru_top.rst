@@ -223,3 +223,52 @@ Trial 5 left 59 pins over the slew limit after repair (lp_state_req[0] at
 second repair_design are for. A first version of that step ran after the
 incremental start of global routing and stopped with EST-0104 (inconsistent
 parasitics state); the port buffers now go in before global routing.
+
+Routed at 901e38a and its sign-off
+----------------------------------
+
+Trial 5's flow with the port buffers before global routing and repair_design
+after setup repair was routed to the end (901e38a; detailed routing 33 min on
+eight threads, 0 violations after its passes). Its flow reports, on global
+route parasitics and on the extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route
+     - Extracted routes
+   * - setup at SS
+     - -20.8 ps (1 endpoint, scan_in[18] into u_bank3)
+     - -25.0 ps (7)
+   * - hold at FF
+     - +7.6 ps
+     - -31.7 ps (21, clk_cfg to clk_core in u_config)
+   * - clk_core mean at SS / FF
+     - 587.7 / 376.1 ps
+     - 592.9 / 397.6 ps
+   * - clock slew at TT
+     - 61.9 ps
+     - 47.6 ps
+   * - standard cells
+     - 29,337
+     - 29,337 (2,033 hold cells)
+
+Its sign-off run (SIGNOFF FAIL, runs/signoff.csv) passes IR drop (1.792% on
+VDD, worst inside u_tx; 1.635% on VSS), DRC (0 markers on the 167 windows
+judged, with the trunk's rule at three times the minimum width), routing,
+LVS and clocks (clock slew 47.6 ps at TT, port registers within 29.7 ps of
+the mean), and the removal of rst_cfg_n in shift mode. Open:
+
+- slack: setup -13.9 ps at SS (6 endpoints, from top_rst_n into the snoop
+  queue's search registers, and u_bank3's scan_out[0] to scan_out[16] at
+  -19.0 ps), hold -31.7 ps at FF (21 endpoints, clk_cfg to clk_core in
+  u_config),
+- electrical: 92 pins over 150 ps at SS, the worst 177.5 ps.
+
+The trunk's routes made the registers of clk_core 21.5 ps later at FF than
+the global route estimate, and clk_cfg did not move; that is the hold miss.
+The next run (f8f90d8) gives hold repair 40 ps of uncertainty on those paths
+in the flow only, repairs setup at global routing to 40 ps, repairs slew
+again at 40% inside the limit after setup repair, and takes the buffers off
+the scan_in ports.

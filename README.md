@@ -6,29 +6,29 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top placed in its new shape](runs/tru_top_placed.png)
 
-The layout is not signed off. Both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` in the sign-off command on their own GDS, and so does stepping B of both partitions. All four were made again from an empty build at d759bd7: the partitions' A repeated their figures, and both B were made with the present ECO script. The top, rebuilt on its new floorplan (633.96 x 126.9 um) with the designed clock trunk, the snoop queue and fab_out pins at the east end of the north band, and 15% of M4 to M7 held back at global routing, routes globally with no overflow and in detail with no violation, and its final database misses setup by 49.3 ps at SS and hold by 16.6 ps at FF. A route ECO on that database made setup worse and left two clock trunk nets open, so it is out of the flow. The top's first sign-off run in this shape, at 4afd856, ends `SIGNOFF FAIL` with 22 checks passed (equivalence, parasitics, benches, coverage and mutants among them; clocks, routing and LVS pass too, and failed only on pending rows that this result made stale, now removed); slack, electrical, IR drop and DRC stay open. What is open stands in signoff/pending and in the list below.
+The layout is not signed off. Both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` in the sign-off command on their own GDS, and so does stepping B of both partitions; all four were signed again at 1f137a7 with the feed points of the top's new grid. The top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) was rebuilt after its first sign-off in this shape, with each miss traced to its cause (runs/closure_tru_top.rst): the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair after setup repair at global routing, the clock trunk's rule at three times the minimum width on M4 and M6, and M7 straps every 3.6 um. Its sign-off run at 901e38a ends `SIGNOFF FAIL` with 25 checks passed, routing, LVS and clocks among them. IR drop (1.79%) and DRC failed only on the pending rows that this result made stale, now removed, and slack (setup -13.9 ps at SS, hold -31.7 ps at FF) and electrical (92 pins over the transition limit) stay open. What is open stands in signoff/pending and in the list below.
 
-RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change was made since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates).
 
 ## Targets and results
 
-Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build, which repeated those of 29b06e1 (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections). Top figures marked "first build" are from the top's sign-off run at f8ad308 on the layout built at ef5375a (runs/route_tru_top.rst); those marked "rebuild" are from the top made from the same empty build (d759bd7 to detailed routing, 4afd856 for the final stage): the flow's own reports at global routing (runs/grt_bands_tru_top.rst, section "G: less held back on M4 to M7") and on the final database (timing_final.rpt, runs/route_tru_top.rst, last section), and its sign-off run at 4afd856 (its figures are the tru_top rows of runs/signoff.csv). Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a are from the flow's own reports of that build at global routing and on its final database, and its sign-off run (runs/closure_tru_top.rst; its figures are the tru_top rows of runs/signoff.csv). Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps; top, first build -1,883.6 ps; top, rebuild: met after the tree, -57.6 ps after repair at global routing (17 endpoints), -49.3 ps on the final database (19 endpoints, the worst at the snoop queue's entry clock gates); sign-off: -49.3 ps (19 of 8,651 endpoints) |
-| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top, first build -271.3 ps at FF; top, rebuild: +100.3 ps at SS and +43.3 ps at FF at global routing, -16.6 ps at FF on the final database (14 endpoints); sign-off: -16.6 ps at FF (10 endpoints, the worst in u_config), and removal -83.4 ps at SS in shift mode on rst_cfg_n into the clk_cfg reset synchronizer |
-| Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 27,948 in the rebuild's final database |
-| tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,434 |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps; top at 4afd856: -49.3 ps (19 endpoints, the snoop queue's entry clock gates); top at 901e38a: -20.8 ps after repair at global routing (1 endpoint), -25.0 ps on the final database, sign-off -13.9 ps (6 endpoints into the snoop queue's search registers) and -19.0 ps on the port scan_out[16] |
+| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps (both at FF); top at 4afd856: -16.6 ps at FF and removal -83.4 ps in shift mode on rst_cfg_n; top at 901e38a: +7.6 ps at FF at global routing, sign-off -31.7 ps at FF (21 endpoints, clk_cfg to clk_core in u_config), and the shift mode's removal passes |
+| Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 29,337 in the final database of 901e38a |
+| tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,525 |
 | Utilization at placement | 53% per partition | 52.3% (tru_bank), 53.2% (tru_tx); 54.1% and 57.7% in the final layouts |
 | Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,663 um2 (tru_tx, 97.2 x 78.84 um), 80,450 um2 (top rebuild, 633.96 x 126.9 um, 5.0 to 1) |
 | Channels between partitions | at most 12 um | 8.1 um in the rebuild's floorplan |
-| Max transition | 150 ps | sign-off electrical passes at both partitions; top, first build: 5,249 pins over, most on its unbuffered scan enable, which the flow now buffers; top, rebuild: sign-off: 348 pins over at SS, 61 at TT and 51 at FF, the worst the scan_out ports (330.4 ps) |
-| Clock slew at registers | 60 ps at TT | 32.7 ps (tru_bank), 32.6 ps (tru_tx); top, rebuild: 30.1 ps on the final database (sign-off's clocks check passes) |
-| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.8 ps (tru_bank), 14.2 ps (tru_tx); top, rebuild: -22.6 to +10.4 ps at SS and -14.7 to +8.5 ps at FF on the final database (register skew 42.4 ps at SS); sign-off's clocks check passes |
-| Static IR drop | 1.0% per partition, 2.0% at the top | 0.75% (tru_bank), 0.54% (tru_tx), fed at the top's M7 crossings; top, first build 55.5% (a band rail with no via, fixed in the grid); rebuild, sign-off: 3.69% on VDD and 2.67% on VSS (static, fed at the 38 and 54 points of power.sources) |
-| DRC, LVS | no errors | 0 and clean at both partitions; top, rebuild: LVS passes (the metal traced to the cells' pins; the kit has no LVS deck), and DRC on 167 of the die's 832 windows finds 16 markers of M4.W.3 and M6.W.3 (a width that is an even multiple of the minimum) in the north band, where the clock trunk's rule is twice the minimum width on M4 and M6 |
-| Hold cells | well under 10% of cell area | 1,142 (6.5%) in tru_bank, 1,449 (3.9%) in tru_tx (flow final reports of the rebuild); top, rebuild: 1,930 (6.1%) after the tree, 1,986 in the final database |
+| Max transition | 150 ps | sign-off electrical passes at both partitions; top at 4afd856: 348 pins over at SS, the worst the scan_out ports (330.4 ps); top at 901e38a: 92 pins over at SS (36 at TT, 44 at FF), the worst 177.5 ps, no port among them |
+| Clock slew at registers | 60 ps at TT | 32.7 ps (tru_bank), 32.6 ps (tru_tx); top at 901e38a: 47.6 ps (sign-off's clocks check passes) |
+| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.8 ps (tru_bank), 14.2 ps (tru_tx); top at 901e38a: within 29.7 ps of the mean at SS (sign-off's clocks check passes) |
+| Static IR drop | 1.0% per partition, 2.0% at the top | 0.74% (tru_bank), 0.53% (tru_tx), fed at the crossings of the top's new grid (sign-off at 1f137a7); top at 4afd856: 3.69%; top at 901e38a: 1.79% on VDD (worst inside u_tx) and 1.64% on VSS, fed at the 116 and 165 points of power.sources |
+| DRC, LVS | no errors | 0 and clean at both partitions; top at 901e38a: DRC finds no marker on the 167 of the die's 832 windows judged (16 width markers at 4afd856, where the clock trunk's rule was twice the minimum width), and LVS passes (the metal traced to the cells' pins; the kit has no LVS deck) |
+| Hold cells | well under 10% of cell area | 1,142 (6.5%) in tru_bank, 1,449 (3.9%) in tru_tx (flow final reports of the rebuild); top at 901e38a: 2,033 in the final database |
 | Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload, in each partition's sign-off run) |
 | Transmit throughput | 1000 flits per kcycle | 1000 |
 | Release throughput | 500 lines per kcycle | 500 |
@@ -46,18 +46,18 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | not run: the ECO reads the parasitics of A's sign-off run of the same database, and the top's A sign-off run on its present layout came too late in this run for an ECO after it; that A misses setup and hold, so B would rest on an A that is not signed off | | | |
+| tru_top | not run: the top's A is not signed off, and a trial of its slew repair at 100 ps on the layout of 4afd856 added 4,299 buffers and resized 925 cells (19% of its instances, against 3%) | | | |
 
-Both partitions' B runs are from an empty build at d759bd7 (`make signoff-tru_bank_b`, `make signoff-tru_tx_b`; runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections), with checks/eco_touch.py's counts. The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched scan input and routed every signal net again, as in earlier rounds. The ECO's own setup figure reads far below sign-off's on the same database (-74.8 ps against +123.3 ps on tru_tx), not traced.
+Both partitions' B runs are from an empty build at d759bd7 (`make signoff-tru_bank_b`, `make signoff-tru_tx_b`; runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections), with checks/eco_touch.py's counts; both were signed again at 1f137a7 with the feed points of the top's new grid (`SIGNOFF PASS`, 29 checks each), on the same databases. The ECO script's own figures were taken from the first path group only; that is corrected, so the ECO stage of both partitions runs again at the next `make signoff`. The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched scan input and routed every signal net again, as in earlier rounds.
 
 ## Open
 
-- The top in its new shape is not signed off. With the snoop queue and its fab_out pins at the east end of the north band (29a7961), the header bus that the queue needs leaves the receive registers eastward in the south band. With 15% of M4 to M7 held back at global routing (61bd397) the beat nets are no longer sent round the strip: -57.6 ps after repair at global routing, on the header bus's paths into the queue's entry clock gates, whose clock is about 220 ps earlier than the receive registers'. The detailed route ends with no violation (34 min on eight threads on this machine), and the final database misses setup by 49.3 ps at SS and hold by 16.6 ps at FF (sign-off at 4afd856; it also misses removal by 83.4 ps in shift mode, has 348 pins over the transition limit, 3.69% of static IR drop on VDD, and 16 DRC markers where the clock trunk's rule is twice the minimum width on M4 and M6 (M4.W.3, M6.W.3); a trial with the rule at three times the width routed clean and left no marker in the windows judged, for 7 ps less hold slack at FF, and is not yet in the flow (runs/route_tru_top.rst)). The route ECO that was to mend the last misses (flow/tru_top/route_eco.tcl) is out of the flow: with a retry on the nets that DRT-1231 names it routed without a full reroute, but its routes left setup at -161.3 ps (a header bus net behind a placement buffer, rerouted with 286.5 ps of wire) and two clock trunk nets open (runs/route_tru_top.rst, last section). A separate header register copy for the queue at the receive unit's east end (an RTL change, FR-10 of the design review) is the fix at the cause that was not tried.
-- Own checks on the finals of 4afd856's sign-off runs: flat timing fails setup at SS (-49.3 ps, and -37.6 ps and -11.1 ps on paths across u_bank0 and u_bank3), hold at FF (-16.6 ps) and hold in shift mode (-83.4 ps at SS, the clk_cfg reset synchronizer's removal as in sign-off, and -53.3 ps at FF), and passes the port registers of all levels (-23.1 to +25.7 ps from the mean at SS) and the head advance (+71.9 ps); the targets script fails only the top's IR drop (3.69%, and 4.22% and 4.43% with each partition's own against 3%); the scan chain report passes at every level (the longest top chain 2,615 um); the scan shift simulation passes at both partitions, and at the top on all three levels' final netlists (24 chains, 2,354 shifts).
-- The count of long nets across the bands (checks/band_tracks.py) still reads 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim; global routing carries the rest on M2.
-- The global route stage no longer allows congestion (5e5e193: its stage run again without it gave the same log and timing); it still skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit, and check_antennas after detailed routing found 0 violations on the rebuild.
+- The top is not signed off. At 901e38a its sign-off misses setup by 13.9 ps at SS (from top_rst_n at the west end into the snoop queue's search registers at the east end, and u_bank3's scan_out[0] to the port scan_out[16]) and hold by 31.7 ps at FF (21 clk_cfg to clk_core paths in u_config, because the routed clock trunk came 21.5 ps later at FF than its global route estimate), and has 92 pins over the transition limit at SS (up to 177.5 ps), which the detailed routes raised from under 150 ps on global route parasitics. The flow of f8f90d8 and its successors repairs hold on those paths with 40 ps of uncertainty, setup at global routing to 40 ps, and slew again after setup repair; the run on it is recorded in runs/closure_tru_top.rst. No route ECO is in the flow: the one of 4afd856 left two clock trunk nets open, and the router moves untouched nets and the trunk.
+- Own checks on the finals of 901e38a's sign-off runs: flat timing fails setup at SS (-30.6 ps, on paths across u_bank0, u_tx and u_bank3, where the top's sign-off with the partitions' views read -13.9 ps) and hold at FF (-31.7 ps), and passes shift mode at SS, the port registers of all levels and the head advance (+120.1 ps); the targets script passes (IR 1.79% at the top, 2.32% and 2.54% with each partition's own against 3%; top hold cells 2,033, 5.7% of cell area); the scan chain report passes at every level. The scan shift simulation was not run on these netlists; it passed on 4afd856's.
+- The count of long nets across the bands (checks/band_tracks.py) was not run again on the new placement; at 4afd856 it read 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim.
+- The global route stage no longer allows congestion; it still skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B: both partitions' B are signed off. The top's B has not been run; it needs a route ECO that leaves the clock trunk alone, and would rest on an A that is not signed off.
+- Stepping B: both partitions' B are signed off. The top's B has not been run: its A is not signed off, its slew repair to 100 ps needed far more than 3% of the instances on the layout of 4afd856, and a route step that keeps the clock trunk's wires (every other net held as special wiring in a session of its own) left 4 corner spacing markers between new and held wires in its trial, which sign-off's routing check failed.
 - `make handoff` builds both steppings' views with a manifest, but needs the top's B, which is not made; it was not run. No release is tagged.
 
 ## Layout of the repository

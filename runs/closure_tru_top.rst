@@ -272,3 +272,17 @@ The next run (f8f90d8) gives hold repair 40 ps of uncertainty on those paths
 in the flow only, repairs setup at global routing to 40 ps, repairs slew
 again at 40% inside the limit after setup repair, and takes the buffers off
 the scan_in ports.
+
+The second repair at 40%, and timing repair after it
+----------------------------------------------------
+
+At f8f90d8 the repair after setup repair ran at 40% inside the slew and
+capacitance limits. It found 2,639 slew misses and inserted 5,020 buffers in
+2,520 nets (33,356 standard cells in all), and with no timing repair after
+it global routing ended at -39.4 ps of setup (10 endpoints, u_bank3's
+notice_requester pins the worst) and -11.9 ps of hold at FF, against -20.8 ps
+and +7.6 ps at 901e38a. The run was stopped in detailed routing. At 52deaf8
+the repair runs at 30% (2,672 buffers in 1,386 nets) and is followed by
+setup and hold repair: global routing then read -1.2 ps of setup at SS (one
+endpoint, scan_in[2] into u_bank3), +15.0 ps of hold at FF, one pin over the
+slew limit (152.6 ps) and 31,037 standard cells.

@@ -338,3 +338,33 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (global route)
      - no marker on the 167 windows judged
      - 3,436.0 cells
+   * - closure_tru_top, global route trials 1 to 5 (and 2' to 5' on the old grid)
+     - tru_top
+     - 70fb995 to 023938f (working tree)
+     - global route with repair
+     - -281.7 to +7.1 (trial 5)
+     - -7,493.7 to 0
+     - +15.1 (FF, trial 5)
+     - 0 after 11 to 38 passes
+     - not run
+     - 3,470 cells at the tree
+   * - closure_tru_top, routed with port buffers and the second repair
+     - tru_top
+     - 901e38a
+     - final database, GDS, sign-off (SIGNOFF FAIL, 25 checks passed)
+     - -13.9 (6 endpoints; -25.0 in the flow's report)
+     - -77.2 (flow)
+     - -31.7 (FF, 21 endpoints)
+     - 0 (global route)
+     - no marker on the 167 windows judged; LVS passes; IR 1.79%
+     - 3,596.1 cells
+   * - closure_tru_top, second repair at 40% with no timing repair after it
+     - tru_top
+     - f8f90d8
+     - global route with repair (stopped in detailed routing)
+     - -39.4 (10 endpoints)
+     - -208.5
+     - -11.9 (FF)
+     - 0 (global route)
+     - not run
+     - 4,036.8 cells

@@ -286,3 +286,65 @@ the repair runs at 30% (2,672 buffers in 1,386 nets) and is followed by
 setup and hold repair: global routing then read -1.2 ps of setup at SS (one
 endpoint, scan_in[2] into u_bank3), +15.0 ps of hold at FF, one pin over the
 slew limit (152.6 ps) and 31,037 standard cells.
+
+Routed at 52deaf8 and its sign-off
+----------------------------------
+
+Detailed routing of 52deaf8's global route took 39 min on eight threads; it
+stood at 6 to 9 violations for about 20 of its later passes and ended at 0.
+Flow reports and sign-off (SIGNOFF FAIL, 26 checks passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 901e38a (sign-off)
+     - 52deaf8 (global route)
+     - 52deaf8 (sign-off)
+   * - setup at SS
+     - -13.9 ps (6 endpoints), -19.0 ps on scan_out[16]
+     - -1.2 ps (1)
+     - +0.4 ps
+   * - hold at FF
+     - -31.7 ps (21)
+     - +15.0 ps
+     - -11.0 ps (12, clk_cfg to clk_core in u_config)
+   * - pins over 150 ps at SS
+     - 92 (up to 177.5 ps)
+     - 1
+     - 11 (up to 171.5 ps)
+   * - clock slew at TT
+     - 47.6 ps
+     - 68.1 ps
+     - 62.8 ps (4 pins over 60 ps)
+   * - IR drop VDD / VSS
+     - 1.79% / 1.64%
+     -
+     - 1.79% / 1.57%
+   * - DRC markers (167 windows), routing, LVS
+     - 0, pass, pass
+     -
+     - 0, pass, pass
+   * - standard cells
+     - 29,337
+     - 31,037
+     - 31,037
+
+The clk_core registers came 32.1 ps later at FF on the routes than on the
+global route (mean 377.9 ps to 410.0 ps), so the 40 ps of hold uncertainty
+that the flow gave the clk_cfg to clk_core paths left them 11.0 ps short.
+Note that the flow's final report reads the stage's written SDC, which
+carries that flow-only uncertainty, so it printed -46.0 ps for the path that
+sign-off times at -11.0 ps. The clock slew miss is a leaf of
+clock_core_north1 whose 15 registers span 86 um of the north band over u_tx;
+the tree builder made it at the tree stage (41.2 ps at TT there). A trial
+with -sink_clustering_max_diameter 40 on the same placement read 58.3 ps at
+the tree stage and was not taken further.
+
+Own checks on the finals of 52deaf8's sign-off runs: flat timing fails setup
+at SS (-19.6 ps across u_bank3, -2.9 ps across u_tx) and hold at FF
+(-11.0 ps, the same paths as sign-off), and passes shift mode at SS, the port
+registers of all levels and the head advance (+125.4 ps); the targets script
+passes (top hold cells 2,125, 5.5% of cell area; IR 2.32% and 2.54% with each
+partition's own). The scan chain report and the scan shift simulation were
+not run on these finals.

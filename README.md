@@ -4,7 +4,7 @@ Manakin-TRU is the transaction-layer ordering and tag reorder unit of one die-to
 It gives each read from the coherent mesh a link tag, packs request and snoop-response headers into 256-bit flits for the die-to-die adapter, reassembles the half-line beats that return out of order into 64-byte lines, and releases the lines to the mesh, ordered-class reads in request order and the rest in turn across four banks.
 It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened partitions, tru_tx once and tru_bank four times, and 14 SRAM macros.
 
-![tru_top placed in its new shape](runs/tru_top_placed.png)
+![tru_top routed at 52deaf8](runs/tru_top_routed.png)
 
 The layout is not signed off. Both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` in the sign-off command on their own GDS, and so does stepping B of both partitions; all four were signed again at 1f137a7 with the feed points of the top's new grid. The top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) was rebuilt after its first sign-off in this shape, with each miss traced to its cause (runs/closure_tru_top.rst): the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width on M4 and M6, and M7 straps every 3.6 um. Its sign-off run at 52deaf8 ends `SIGNOFF FAIL` with 26 checks passed: setup (+0.4 ps at SS), IR drop (1.79%), DRC, routing and LVS now pass, and hold (-11.0 ps at FF on 12 clk_cfg to clk_core paths), electrical (11 pins over the transition limit) and the clock slew at 4 register pins (62.8 ps against 60) stay open. What is open stands in signoff/pending and in the list below.
 

@@ -402,10 +402,12 @@ the pin count) passed.
        repair). With 15% held back on M4 to M7 (run G of the same record) it
        routed with no overflow in 9 passes, and the worst paths at global
        routing (-57.6 ps) and on the extracted detailed route (-49.3 ps) are
-       the header bus into the queue's entry clock gates. The finding
-       stands open: the header bus still crosses both bands' fullest
-       stretches, and a separate header register copy at the receive
-       unit's east end was not tried.
+       the header bus into the queue's entry clock gates. The slot kinds
+       are now registered from the pin register and held with the queue
+       (70fb995), so the gates' enables start at a register beside them,
+       and the top's sign-off at 52deaf8 meets setup (+0.4 ps). The header
+       bus itself still crosses both bands' fullest stretches to the
+       entries' data pins (runs/closure_tru_top.rst).
    * - FR-11 other long nets
      - The header bus is not the only long route the move adds. Snoop
        credits to T now run 464 to 527 um (about 264 before), bank 0's hold

@@ -348,3 +348,9 @@ registers of all levels and the head advance (+125.4 ps); the targets script
 passes (top hold cells 2,125, 5.5% of cell area; IR 2.32% and 2.54% with each
 partition's own). The scan chain report and the scan shift simulation were
 not run on these finals.
+
+The timing report now takes the hold uncertainty between clocks off after it
+reads the SDC in functional mode. Run again on 52deaf8's final database it
+reads -11.0 ps of hold at FF (12 endpoints), as sign-off does; its setup
+figure (-14.5 ps at SS, two paths from scan_in ports into u_bank3) still
+differs from sign-off's +0.4 ps, not traced.

@@ -16,6 +16,15 @@ if {$stage ne "3_place" && $level_sdc ne ""} {
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   source $level_sdc
+  # The stage's own SDC can carry the flow's hold uncertainty between clocks,
+  # which sign-off does not read.
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        unset_clock_uncertainty -from $from -to $to -hold
+      }
+    }
+  }
   puts "Constraints: $level_sdc in functional mode, read again after the tree"
 }
 set_propagated_clock [all_clocks]

@@ -346,8 +346,9 @@ at SS (-19.6 ps across u_bank3, -2.9 ps across u_tx) and hold at FF
 (-11.0 ps, the same paths as sign-off), and passes shift mode at SS, the port
 registers of all levels and the head advance (+125.4 ps); the targets script
 passes (top hold cells 2,125, 5.5% of cell area; IR 2.32% and 2.54% with each
-partition's own). The scan chain report and the scan shift simulation were
-not run on these finals.
+partition's own). The scan chain report passes at every level (the longest
+top chain 1,146 flops over 2,666 um), and the scan shift simulation passes at
+the top on the three levels' final netlists (24 chains, 2,356 shifts).
 
 The timing report now takes the hold uncertainty between clocks off after it
 reads the SDC in functional mode. Run again on 52deaf8's final database it

@@ -53,7 +53,7 @@ Both partitions' B runs are from an empty build at d759bd7 (`make signoff-tru_ba
 ## Open
 
 - The top is not signed off. At 52deaf8 its sign-off meets setup (+0.4 ps at SS) and misses hold by 11.0 ps at FF on 12 clk_cfg to clk_core paths into u_config's copy registers: the flow repairs those paths with 40 ps of uncertainty at global routing, and the routed clock trunk then made clk_core's registers 32.1 ps later at FF than the global route estimate. It also has 11 pins over the transition limit at SS (up to 171.5 ps), which the detailed routes raised from under 150 ps, and a clock leaf of 15 registers spread over 86 um of the north band with 62.8 ps of clock slew at TT on 4 pins. The run before it (901e38a) missed setup by 13.9 ps, hold by 31.7 ps and had 92 pins over the limit, with 47.6 ps of clock slew. No route ECO is in the flow: the one of 4afd856 left two clock trunk nets open, and the router moves untouched nets and the trunk.
-- Own checks on the finals of 52deaf8's sign-off runs: flat timing fails setup at SS (-19.6 ps on paths across u_bank3 and -2.9 ps across u_tx, where the top's sign-off with the partitions' views meets setup) and hold at FF (-11.0 ps), and passes shift mode at SS, the port registers of all levels (-18.3 to +25.9 ps from the mean at SS) and the head advance (+125.4 ps); the targets script passes (IR 1.79% at the top, 2.32% and 2.54% with each partition's own against 3%; top hold cells 2,125, 5.5% of cell area). The scan chain report passed on 901e38a's finals (the longest top chain 2,668 um); it and the scan shift simulation were not run on 52deaf8's.
+- Own checks on the finals of 52deaf8's sign-off runs: flat timing fails setup at SS (-19.6 ps on paths across u_bank3 and -2.9 ps across u_tx, where the top's sign-off with the partitions' views meets setup) and hold at FF (-11.0 ps), and passes shift mode at SS, the port registers of all levels (-18.3 to +25.9 ps from the mean at SS) and the head advance (+125.4 ps); the targets script passes (IR 1.79% at the top, 2.32% and 2.54% with each partition's own against 3%; top hold cells 2,125, 5.5% of cell area). The scan chain report passes at every level (the longest top chain 2,666 um, 1.99 lengths of the die), and the scan shift simulation passes at the top on all three levels' final netlists (24 chains, 2,356 shifts).
 - The count of long nets across the bands (checks/band_tracks.py) was not run again on the new placement; at 4afd856 it read 85% of the M4 and M6 tracks in the south band and 100% in the north band at their fullest points, against the 50% aim.
 - The global route stage no longer allows congestion; it still skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

@@ -1,6 +1,7 @@
 import argparse
 import fcntl
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -29,6 +30,12 @@ def manifest(inputs, settings):
 
 def results(outputs):
     return "".join(f"output {path} {digest(path)}\n" for path in outputs)
+
+
+def dry_run():
+    """Whether make runs with -n: the command then only prints, and no stamp may be written."""
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    return bool(flags) and not flags[0].startswith("-") and "n" in flags[0]
 
 
 def main():
@@ -65,6 +72,9 @@ def main():
         result = subprocess.run(command)
         if result.returncode:
             return result.returncode
+        if dry_run():
+            print(f"{label}: make -n, not stamped", flush=True)
+            return 0
         missing = [path for path in arguments.outputs if not Path(path).is_file()]
         if missing:
             print(f"{label}: the stage wrote no {' '.join(missing)}", flush=True)

@@ -114,6 +114,12 @@ def manifest(level, stage, extra_files):
     return sorted(set(entries))
 
 
+def dry_run():
+    """Whether make runs with -n: the command then only prints, and no stamp may be written."""
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    return bool(flags) and not flags[0].startswith("-") and "n" in flags[0]
+
+
 def main():
     level, stage = sys.argv[1], sys.argv[2]
     split = sys.argv.index("--")
@@ -149,6 +155,9 @@ def main():
         result = subprocess.run(command)
         if result.returncode:
             return result.returncode
+        if dry_run():
+            print(f"{level} {stage}: make -n, not stamped", flush=True)
+            return 0
         stamp.write_text(text + results_text(outputs))
         print(f"{level} {stage}: stamped {hashlib.sha256(text.encode()).hexdigest()[:16]}", flush=True)
         return 0

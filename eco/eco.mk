@@ -52,10 +52,14 @@ ECO_HOLD_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 10
 ECO_SLEW_MARGIN_tru_tx ?= 7
 eco_slew_margin = $(or $(ECO_SLEW_MARGIN_$(1)),$(ECO_SLEW_MARGIN))
+# At the top, nets over 90 ps (B's 100 ps less the top's 10% margin) first get
+# faster drivers by a change of flavor (eco/eco.tcl), which moves no cell.
+ECO_VT_SLEW_TARGET_tru_top := 90
+eco_vt_slew = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1)))
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*))
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
@@ -63,7 +67,7 @@ eco-tru_top: final-tru_top eco-views-tru_top $(call eco_sdc,tru_top)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	@$(call eco_stamp,$*,eco) --inputs $(call eco_inputs,$*) \
-	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) \
+	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) $(call eco_vt_slew,$*) \
 	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
@@ -72,7 +76,7 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(CURDIR)/$(call flow_results,$*)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(call eco_spef_dir,$*) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) ECO_PASS=1
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_vt_slew,$*) ECO_PASS=1
 	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_second \
 	  ECO_START=$(CURDIR)/$(call eco_results,$*)/6_final.odb \

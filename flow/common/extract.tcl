@@ -1,6 +1,7 @@
 # EXTRACTION OF ONE DATABASE
-# For the top's route ECO (flow/tru_top/route_eco.tcl), which the flow does
-# not run at present.
+# For the top's threshold voltage ECO in the final stage
+# (flow/tru_top/vt_eco.tcl), and the route ECO (flow/tru_top/route_eco.tcl),
+# which the flow does not run at present.
 # Reads RESULTS_DIR/EXTRACT_DB.odb and writes RESULTS_DIR/EXTRACT_DB.spef
 # with the platform's extraction rules. It is a session of its own, since a
 # database written after an extraction in the same session once failed

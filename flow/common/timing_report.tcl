@@ -2,6 +2,31 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 
+# PARASITICS
+# The extracted SPEF is read once for each corner, or the fast corner would
+# keep the parasitics of the first. They are read before the SDC is read
+# again and once more after it: the port budgets count from the registers'
+# mean clock arrival, which the SDC measures when it is read. Read after it,
+# on 52deaf8's final database, the report put setup at -14.5 ps (scan_in
+# ports into u_bank3) where sign-off read +0.4 ps; the mean had been taken on
+# the stage SDC's estimate.
+set corners $::env(CORNERS)
+proc stage_parasitics {stage corners} {
+  if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+    }
+    return "extracted"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    return "global route"
+  } else {
+    estimate_parasitics -placement
+    return "placement"
+  }
+}
+set parasitics [stage_parasitics $stage $corners]
+
 # CONSTRAINTS
 # Once the tree is built, the level's SDC is read again in functional mode, as
 # sign-off reads it, so that the port budgets count from this stage's mean
@@ -30,22 +55,8 @@ if {$stage ne "3_place" && $level_sdc ne ""} {
 set_propagated_clock [all_clocks]
 set corners $::env(CORNERS)
 set block [ord::get_db_block]
+set parasitics [stage_parasitics $stage $corners]
 
-# PARASITICS
-# The extracted SPEF is read once for each corner, or the fast corner would
-# keep the parasitics of the first.
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
-  }
-  set parasitics "extracted"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement"
-}
 puts "Stage $stage, $parasitics parasitics"
 
 # AREA

@@ -65,6 +65,79 @@ if {$sync_buffers} {
   global_connect
 }
 
+# FAR CLOCK PINS
+# The tree builder can leave a few registers of a leaf far from its driver:
+# on 52deaf8, clknet_leaf_21_clock_core_north1_root_net drove 11 registers
+# within 30 um and 4 (u_notice_route.bank_notice_valid[1..3],
+# u_link_state.link_up) 55 to 57 um east of it, whose clock slew read 68.1 ps
+# at TT at global routing and 62.8 ps on the extracted routes, against a limit
+# of 60 ps. So on each net that clocks registers, the register clock pins more
+# than 40 um from the driver (the reach used for the synchronizers above) get
+# a clock buffer of their own at their centre, one on each side of the driver.
+# The tree's repair at global routing then times them with the added delay.
+set far_reach [ord::microns_to_dbu 40.0]
+set far_buffers 0
+set far_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
+        || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list [$inst getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  dict for {side pins} $sides {
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set names [lmap pin $pins {lindex $pin 0}]
+    set net_name [$net getName]
+    # One get_pins a name: a list of names with escaped brackets matched
+    # only the names without them.
+    set load_pins [lmap name $names {get_pins $name}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_far_$far_index -net_name clknet_far_$far_index
+    set local [[[$block findInst [file dirname [lindex $names 0]]] findITerm [file tail [lindex $names 0]]] getNet]
+    foreach name $names {
+      set inst [$block findInst [file dirname $name]]
+      if {[[$inst findITerm [file tail $name]] getNet] ne $local || [$local getName] eq $net_name} {
+        error "Far clock pins of $net_name: no clock buffer in front of $name"
+      }
+    }
+    $local setSigType CLOCK
+    puts [format "Far clock pins: %d on the %s of %s's driver %s, buffered on %s" \
+      [llength $names] $side $net_name [[$driver getInst] getName] [$local getName]]
+    incr far_index
+    incr far_buffers
+  }
+}
+puts "Far clock pin buffers: $far_buffers"
+if {$far_buffers} {
+  detailed_placement
+  global_connect
+}
+
 # OUTPUT PORT BUFFERS
 # Repair judges no slew at an output port, so a port whose driver stands far
 # away keeps the whole wire: lp_state_req[0] had 244 ps over 135 um at global

@@ -355,3 +355,102 @@ reads the SDC in functional mode. Run again on 52deaf8's final database it
 reads -11.0 ps of hold at FF (12 endpoints), as sign-off does; its setup
 figure (-14.5 ps at SS, two paths from scan_in ports into u_bank3) still
 differs from sign-off's +0.4 ps, not traced.
+
+Far clock pins, slew repair for stepping B, and a flavor ECO (7725abc)
+----------------------------------------------------------------------
+
+Three changes to the top's flow, each judged at global routing on 52deaf8's
+placement and tree, then routed and signed off.
+
+- Far clock pins (pre_global_route.tcl): the clock slew miss of 52deaf8 was
+  a leaf whose driver stood 55 to 57 um west of 4 of its 15 registers
+  (u_notice_route.bank_notice_valid[1..3], u_link_state.link_up); the global
+  route estimate had already read 68.1 ps at TT there. Register clock pins
+  more than 40 um from their leaf driver now get a BUFx4 of their own at
+  their centre, as the reset synchronizers did. On this tree it found that
+  one leaf only.
+- Slew repair after setup repair at global routing runs 40% inside the
+  limit (90 ps) in place of 30%, for stepping B: on 52deaf8's extracted
+  routes 1,988 input pins on 1,067 nets were over B's 100 ps at SS, and a
+  trial that made each of their drivers faster by flavor (a copy of the
+  final database, /var/cache, not committed) left 491 nets over, where B
+  may touch about 950 instances.
+- Hold repair on clk_cfg to clk_core works to 65 ps of uncertainty at global
+  routing (it was 40 at the tree): the routed trunk made clk_core 32.1 ps
+  later at FF than the estimate at 52deaf8, and B adds 5 ps.
+- The final stage extracts the routed database in a session of its own and
+  runs flow/tru_top/vt_eco.tcl on it: drivers of inputs over 140 ps made
+  faster, setup ends under 10 ps at SS given faster cells, hold ends under
+  8 ps given slower ones, each kept only where its figure improves and the
+  others stay in bounds (flow/common/vt_swap.tcl). A flavor change keeps
+  every outline and pin, so no wire changes. Tried on 52deaf8's final
+  database with its final SPEF, it changed 82 cells and took setup from
+  +1.3 to +15.6 ps at SS, the pins over 150 ps from 11 to 1, and hold at FF
+  from -11.0 to -8.3 ps (the miss is on paths whose cells are mostly R
+  already).
+- The flow's timing report read the SDC again before the parasitics, so the
+  port budgets counted from a mean clock arrival taken on the stage's
+  estimate; it now reads the parasitics first and again after. On 52deaf8's
+  final database it reads +1.3 ps of setup where it read -14.5 ps, and
+  sign-off read +0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 52deaf8 (global route)
+     - 7725abc (global route)
+     - 7725abc (flow, final, after the flavor ECO)
+     - 7725abc (sign-off)
+   * - setup at SS
+     - -1.2 ps
+     - +17.9 ps
+     - +6.7 ps (-13.8 ps before the ECO, 2 ends)
+     - +8.7 ps
+   * - hold at FF
+     - +15.0 ps
+     - +15.1 ps
+     - +3.8 ps
+     - +3.8 ps
+   * - pins over 150 ps at SS
+     - 1
+     - 1 (155.2 ps)
+     - 0
+     - 0
+   * - clock slew at TT
+     - 68.1 ps
+     - 37.1 ps
+     - 34.5 ps
+     - 34.5 ps
+   * - clock skew at SS
+     - 39.6 ps
+     - 59.9 ps
+     - 61.7 ps
+     - 61.7 ps
+   * - standard cells
+     - 31,037
+     - 33,457
+     - 33,457 (10 changed flavor)
+     - 27,448 placed cells without taps
+   * - utilization
+     -
+     - 63.5%
+     -
+     - 63.5%
+
+Global routing took 42 min on three threads, 35 of them in the repair at 40%
+(2,615 slew misses, 5,008 buffers in 2,502 nets, 577 cells resized), with no
+overflow on any layer (18.4% of the resources used). Detailed routing took
+35.5 min on eight threads and ended at 0 violations. The flavor ECO changed
+10 cells (3 for slew, 6 for setup, 1 for hold); the 67 hold ends under 8 ps
+at FF kept their flavors, as no swap improved them within the setup bound.
+The first sign-off run failed only on the three pending rows whose misses had
+gone (slack, clocks, electrical); with the rows removed, the run again: ``SIGNOFF PASS tru_top: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record``. Its figures: setup +8.7 ps at SS
+(+6.27 ns in shift mode), hold +3.8 ps at FF and +32.7 ps at SS, clock slew
+34.5 ps at TT, port registers within 27.0 ps of the mean, IR drop 1.79%
+(12.5 mV), DRC 0 markers, 0 router violations, 567,747 um of wire, power
+129.0 mW (109.5 mW of it the macros). These are the tru_top rows of
+runs/signoff.csv. The pictures runs/tru_top_routed.png and
+runs/tru_top_congestion.png are of this build (the congestion map at global
+routing, after repair).

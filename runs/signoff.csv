@@ -41,19 +41,19 @@ tru_top,bench_rx_flits_per_kcycle,1000
 tru_top,bench_tx_flits_per_kcycle,1000
 tru_top,bench_window_end_ns,4503
 tru_top,bench_window_start_ns,2617
-tru_top,cell_area_um2,3619.83
+tru_top,cell_area_um2,3867.43
 tru_top,core_area_um2,78810.7
 tru_top,die_area_um2,80449.5
 tru_top,excepted_endpoints,12
 tru_top,exceptions,7
-tru_top,hold_slack_ns,-0.010975
+tru_top,hold_slack_ns,0.003784
 tru_top,max_delays_ns,2.829
 tru_top,period_ns,0.943
-tru_top,power_mw,128.5
-tru_top,setup_slack_ns,0.000414
+tru_top,power_mw,128.981
+tru_top,setup_slack_ns,0.008748
 tru_top,synth_cells,11525
 tru_top,timed_endpoints,18494
-tru_top,wire_length_um,566621
+tru_top,wire_length_um,567747
 tru_tx,bench_cycles,2000
 tru_tx,bench_lines_per_kcycle,500
 tru_tx,bench_rx_flits_per_kcycle,1000

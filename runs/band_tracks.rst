@@ -109,3 +109,22 @@ routing of the same trial.
 The north band of the trial is 84.9 rows, not 85: u_tx stands 18 nm higher
 than the banks (y = 24.048 against 24.03 um), after place_macro moved it onto
 the routing tracks. checks/floorplan_check.py reports it.
+
+On 7725abc's placement
+----------------------
+
+``make band-tracks`` on the top's 3_place.odb of 7725abc (the placement of
+52deaf8, which 7725abc kept) reads, for the south band, 718 long nets against
+734 M4 and M6 tracks free of straps at x = 428.5 um over u_bank2 (98%; 219 of
+them by the majority of their pins, 198 local nets beside them), and for the
+north band 546 against 739 at x = 384.5 um (74%). 50% at every cross-section
+would need 171 and 128 rows from the core edge at this net count. The check
+fails its aim (BAND TRACKS FAIL). The count is larger than the trial's above
+(59% and 63%) since this placement carries the buffers that repair at
+placement added to the long nets, each of which splits a net into several.
+
+The same build's global routing ended with no overflow on any layer: 18.4% of
+all resources, 29.3% of M4 and 21.8% of M6 (the bands' share is higher; the
+congestion map is runs/tru_top_congestion.png), and detailed routing ended at
+0 violations. The count here takes only M4 and M6 tracks, where the router
+also laid the bands' wires on M2, M3, M5 and M7.

@@ -13,7 +13,8 @@ eco_stamp = python3 eco/stamp.py build/$(1)/stamps/b-$(2).inputs
 
 # The top is built against B's views of the partitions.
 ECO_TOP_VIEWS := build/tru_top/views_b
-eco_partition_dirs = $(if $(filter tru_top,$(1)),PARTITION_DIRS='$(CURDIR)/$(ECO_TOP_VIEWS)/tru_tx $(CURDIR)/$(ECO_TOP_VIEWS)/tru_bank')
+eco_partition_dirs = $(if $(filter tru_top,$(1)),PARTITION_DIRS='$(CURDIR)/$(ECO_TOP_VIEWS)/tru_tx $(CURDIR)/$(ECO_TOP_VIEWS)/tru_bank' \
+	FASTROUTE_TCL=$(CURDIR)/flow/tru_top/eco_fastroute.tcl)
 
 # ORFS for B of one level: $(call eco_orfs,LEVEL) TARGETS
 eco_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,15 +52,20 @@ ECO_HOLD_MARGIN ?= 3
 # On tru_tx, 10% touched 693 of 22,978 instances (3.02%) and 5% touched 404.
 ECO_SLEW_MARGIN ?= 10
 ECO_SLEW_MARGIN_tru_tx ?= 7
+# At the top, nets over 95 ps first get faster drivers by a change of flavor
+# where that alone mends them (eco/eco.tcl), which moves no cell and is timed
+# exactly on A's extracted routes; repair_design then works 5% inside B's
+# limit on what is left. With 90 ps and 10% on 7725abc's top, 888 drivers
+# changed flavor (each net's driver, mended or not) and repair_design still
+# buffered 486 nets over 90 ps: 1,439 of 33,462 instances touched (4.3%).
+ECO_SLEW_MARGIN_tru_top ?= 5
 eco_slew_margin = $(or $(ECO_SLEW_MARGIN_$(1)),$(ECO_SLEW_MARGIN))
-# At the top, nets over 90 ps (B's 100 ps less the top's 10% margin) first get
-# faster drivers by a change of flavor (eco/eco.tcl), which moves no cell.
-ECO_VT_SLEW_TARGET_tru_top := 90
+ECO_VT_SLEW_TARGET_tru_top := 95
 eco_vt_slew = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1)))
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl)
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl flow/tru_top/eco_fastroute.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)

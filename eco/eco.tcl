@@ -83,15 +83,15 @@ if {$pass == 2} {
 # Slew first, then hold at B's uncertainty, then setup, which the hold
 # buffers may have cut. Clock buffers are left alone: the tree is frozen.
 # At the top, drivers of nets over the slew target are first made faster by
-# a change of flavor (flow/common/vt_swap.tcl), which moves no cell and needs
-# no route: A's top has far more nets between 90 and 150 ps than a partition,
-# and each buffer that repair_design inserts also moves its neighbours, all of
-# which count against B's 3% of touched instances. On the first pass only,
-# with the extracted parasitics, where the timing of a swap is exact.
-# ECO_VT_SLEW_TARGET is that target in ps (eco/eco.mk).
+# a change of flavor (flow/common/vt_swap.tcl, eco/vt_slew.tcl), which moves
+# no cell and needs no route, wherever that alone brings the net under the
+# target: A's top has far more nets between 90 and 150 ps than a partition.
+# On the first pass only, with the extracted parasitics, where the timing of
+# a swap is exact. ECO_VT_SLEW_TARGET is that target in ps (eco/eco.mk).
 if {$pass == 1 && [info exists ::env(ECO_VT_SLEW_TARGET)]} {
   source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
-  set faster [vt_swap::repair_slew $block $::env(ECO_VT_SLEW_TARGET) $::env(CORNERS) $hold_margin]
+  source $::env(PROJECT_DIR)/eco/vt_slew.tcl
+  set faster [vt_swap::mend_slew $block $::env(ECO_VT_SLEW_TARGET) $::env(CORNERS) $hold_margin]
   puts "ECO slew by flavor: $faster drivers made faster"
   timing_figures "after the flavor changes"
 }

@@ -120,8 +120,7 @@ them by the majority of their pins, 198 local nets beside them), and for the
 north band 546 against 739 at x = 384.5 um (74%). 50% at every cross-section
 would need 171 and 128 rows from the core edge at this net count. The check
 fails its aim (BAND TRACKS FAIL). The count is larger than the trial's above
-(59% and 63%) since this placement carries the buffers that repair at
-placement added to the long nets, each of which splits a net into several.
+(59% and 63%); why was not traced.
 
 The same build's global routing ended with no overflow on any layer: 18.4% of
 all resources, 29.3% of M4 and 21.8% of M6 (the bands' share is higher; the

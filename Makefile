@@ -63,24 +63,53 @@ clean:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each (the
 # partitions first, since the top reads their reports), its row in
-# runs/signoff.csv, and our own checks on the final layouts. A level's run that
-# fails does not stop the others; make returns the failure at the end.
+# runs/signoff.csv, our own checks on the final layouts, then stepping B's
+# ECO and sign-off at every level. The steps run side by side as far as their
+# inputs allow: each partition is signed off as soon as its GDS is built, and
+# its B ECO and B sign-off follow while the top is still being built. A step
+# that fails stops only the steps after it; make returns the failure at the
+# end. Sign-off runs are not stamped, so the signoff-LEVEL targets below,
+# meant for one level's built layout, have no prerequisites, and the release-
+# targets, which make signoff runs, carry the order.
 SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_PARTITION_CORES ?= 4
+signoff_cores = $(if $(filter tru_top,$(1)),$(SIGNOFF_RUN_CORES),$(SIGNOFF_PARTITION_CORES))
+signoff_run = signoff run signoff/$(1).toml -j $(call signoff_cores,$(1)) --out build/signoff/$(1) --record
 .PHONY: signoff layouts handoff $(foreach level,$(LEVELS),signoff-$(level) handoff-$(level))
+.PHONY: release $(foreach level,$(LEVELS),release-signoff-$(level) release-b-$(level)) release-checks
 
 layouts: gds-tru_bank gds-tru_tx gds-tru_top
 
-signoff: layouts
-	status=0; \
-	for level in tru_bank tru_tx tru_top; do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k scan-chains scan-shift flat-timing targets || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
-	exit $$status
+signoff:
+	$(MAKE) --no-print-directory -k -j 8 release
+
+release: release-checks release-b-tru_top
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* --record
+	$(call signoff_run,$*)
+
+release-signoff-tru_bank release-signoff-tru_tx: release-signoff-%: gds-%
+	$(call signoff_run,$*)
+
+release-signoff-tru_top: gds-tru_top release-signoff-tru_bank release-signoff-tru_tx
+	$(call signoff_run,tru_top)
+
+release-checks: release-signoff-tru_top
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-chains scan-shift flat-timing || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
+
+# B of a partition needs A's sign-off run on the same database (eco/start_check.py);
+# the top's B ECO reads the partitions' B views.
+release-b-tru_bank release-b-tru_tx: release-b-%: release-signoff-%
+	$(MAKE) --no-print-directory eco-abstract-$* $(call eco_results,$*)/power.toml
+	$(call eco_signoff_run,$*)
+
+release-b-tru_top: release-signoff-tru_top release-b-tru_bank release-b-tru_tx
+	$(MAKE) --no-print-directory eco-gds-tru_top $(call eco_results,tru_top)/power.toml
+	$(call eco_signoff_run,tru_top)
+	$(eco_touch_report)
 
 # HAND-OFF VIEWS
 # What each level hands on, from its final database, in build/handoff/LEVEL

@@ -5,6 +5,10 @@
 # are stamped like A's, in build/LEVEL/stamps/b-STAGE.inputs.
 ECO_LEVELS := tru_bank tru_tx tru_top
 ECO_CORES ?= 4
+# The top's ECO routes every signal net again (eco/procs.tcl) and takes the
+# eight threads of the top's own detailed routing.
+ECO_CORES_tru_top ?= 8
+eco_cores = $(or $(ECO_CORES_$(1)),$(ECO_CORES))
 ECO_SIGNOFF_CORES ?= 3
 
 eco_results = build/$(1)/results/asap7/$(1)/b
@@ -21,7 +25,7 @@ eco_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	FLOW_VARIANT=b \
-	NUM_CORES=$(ECO_CORES) \
+	NUM_CORES=$(call eco_cores,$(1)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SDC_FILE=$(CURDIR)/$(call eco_sdc,$(1)) \
 	$(call eco_partition_dirs,$(1))
@@ -61,11 +65,13 @@ ECO_SLEW_MARGIN_tru_tx ?= 7
 ECO_SLEW_MARGIN_tru_top ?= 5
 eco_slew_margin = $(or $(ECO_SLEW_MARGIN_$(1)),$(ECO_SLEW_MARGIN))
 ECO_VT_SLEW_TARGET_tru_top := 95
-eco_vt_slew = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1)))
+ECO_FULL_ROUTE_tru_top := 1
+eco_level_settings = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1))) \
+	$(if $(ECO_FULL_ROUTE_$(1)),ECO_FULL_ROUTE=$(ECO_FULL_ROUTE_$(1)))
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl flow/tru_top/eco_fastroute.tcl)
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl eco/full_route.tcl flow/tru_top/eco_fastroute.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
@@ -73,7 +79,7 @@ eco-tru_top: final-tru_top eco-views-tru_top $(call eco_sdc,tru_top)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	@$(call eco_stamp,$*,eco) --inputs $(call eco_inputs,$*) \
-	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) $(call eco_vt_slew,$*) \
+	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) \
 	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
@@ -82,12 +88,12 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(CURDIR)/$(call flow_results,$*)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(call eco_spef_dir,$*) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_vt_slew,$*) ECO_PASS=1
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=1
 	grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco.log
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_second \
 	  ECO_START=$(CURDIR)/$(call eco_results,$*)/6_final.odb \
 	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) ECO_PASS=2
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=2
 	grep -q "^ECO second pass\|^ECO after" build/$*/logs/asap7/$*/b/eco_second.log
 
 # GDS
@@ -164,19 +170,22 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_power_rule,$(level))))
 
 signoff-tru_top_b: signoff-tru_bank_b signoff-tru_tx_b
 
+eco_signoff_run = signoff run signoff/$(1)_b.toml -j $(ECO_SIGNOFF_CORES) --out build/signoff/$(1)_b --record
+eco_touch_report = openroad -python -no_splash -exit -threads $(ECO_CORES) checks/eco_touch.py \
+	  $(foreach level,$(ECO_LEVELS),$(level)=$(call flow_results,$(level))/6_final.odb,$(call eco_results,$(level))/6_final.odb)
+
 $(foreach level,$(ECO_LEVELS),signoff-$(level)_b): signoff-%_b:
-	signoff run signoff/$*_b.toml -j $(ECO_SIGNOFF_CORES) --out build/signoff/$*_b --record
+	$(call eco_signoff_run,$*)
 
 signoff-b: signoff-tru_top_b
-	openroad -python -no_splash -exit -threads $(ECO_CORES) checks/eco_touch.py \
-	  $(foreach level,$(ECO_LEVELS),$(level)=$(call flow_results,$(level))/6_final.odb,$(call eco_results,$(level))/6_final.odb)
+	$(eco_touch_report)
 
 # HAND-OFF VIEWS
 # B's views of each level in build/handoff/LEVEL_b, made as A's are (see the
 # Makefile) from B's database, SDC and sign-off run, with the ECO's scripts
 # and eco_touch.py's count of the instances that the ECO touched.
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
-ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
+ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/full_route.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl eco/stepping_b.sdc
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 

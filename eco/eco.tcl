@@ -97,7 +97,15 @@ if {$pass == 1 && [info exists ::env(ECO_VT_SLEW_TARGET)]} {
 }
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# Where every signal net is routed again (the top), eco/full_route.tcl
+# replaces the incremental global route.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+if {$full_route} {
+  source [file join [file dirname [info script]] full_route.tcl]
+  full_route_parasitics
+} else {
+  global_route -start_incremental
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $slew_margin -verbose
 
@@ -111,7 +119,11 @@ if {$pass == 1} {
 }
 legalize $block $start
 set touched [touched_cells $block $start [expr {$pass == 1 ? "touched" : "second pass touched"}]]
-if {[llength $touched]} {
+if {$full_route} {
+  if {[llength $touched]} {
+    route_signal_nets $block
+  }
+} elseif {[llength $touched]} {
   route_touched $block $touched
 } else {
   global_route -end_incremental

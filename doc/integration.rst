@@ -2,60 +2,94 @@ Manakin-TRU integration notes
 =============================
 
 Manakin-TRU is the transaction-layer ordering and tag reorder unit of one
-die-to-die coherent link, built for ASAP7 at 943 ps.
-It is a 5:1 strip that stands between the die-to-die adapter (south edge) and
-the coherent mesh (north edge), with AXI4-Lite, clocks, resets and scan on the
-west edge.
-Inside it are one tru_tx, four tru_bank and the top's own logic, 14 SRAM
+die-to-die coherent link, built for ASAP7 with clk_core at 943 ps.
+It is a 5:1 strip, 633.96 x 126.9 um at commit 7725abc, that stands between
+the die-to-die adapter (south edge) and the coherent mesh (north edge), with
+AXI4-Lite, clocks, resets and scan on the west edge.
+Inside it are one tru_tx, four tru_bank and the logic of the top, 14 SRAM
 macros in all.
-These notes give the chip integrator what the block needs from its
-surroundings and what it hands over.
 What each port means, cycle by cycle, is in the interface specification
-(Manakin-TRU interface), and the notes do not repeat it.
+(*Manakin-TRU interface*), and these notes do not repeat it.
 
-The block is not signed off.
-The partitions, rebuilt 78.84 um tall, pass sign-off.
-The top has been rebuilt on its changed floorplan (633.96 x 126.9 um) but is
-not signed off, so every top-level layout figure below except the pin
-positions is from its first build, whose outline is 582.66 x 120.96 um, and
-will change with the rebuild.
+Stepping A is signed off at every level.
+Both partitions and the top end SIGNOFF PASS, the top at 7725abc.
+In stepping B both partitions end SIGNOFF PASS, but the top's B ECO has not
+completed, so the top has no B layout and no B sign-off.
+No ``make signoff`` from a clean checkout has run at the current commit, and
+each figure below names the run or commit that made it.
 
-Figures and their runs
-----------------------
+Sign-off runs
+-------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Level
      - Folder
      - Commit
      - Verdict
-   * - tru_bank sign-off
+     - Setup at SS
+     - Hold at FF
+   * - tru_bank, A
      - build/signoff/tru_bank
-     - layout of the 78.84 um rebuild (e48c908), signed off at 29b06e1
+     - d759bd7, signed again at 1f137a7 with the feed points of the top's grid
      - SIGNOFF PASS
-   * - tru_tx sign-off
+     - +104.2 ps
+     - +7.4 ps
+   * - tru_tx, A
      - build/signoff/tru_tx
-     - layout of the 78.84 um rebuild (e48c908), signed off at 29b06e1
+     - d759bd7, signed again at 1f137a7
      - SIGNOFF PASS
-   * - tru_top sign-off
+     - +122.9 ps
+     - +9.0 ps
+   * - tru_top, A
      - build/signoff/tru_top
-     - sign-off at f8ad308 on the layout built at ef5375a
-     - SIGNOFF FAIL
-   * - Scan shift simulation of the top
-     - build/checks/scan_shift/tru_top
-     - the final netlists of the three sign-off runs above
-     - SCAN SHIFT PASS, 24 chains
+     - 7725abc
+     - SIGNOFF PASS, 29 checks
+     - +8.7 ps
+     - +3.8 ps
+   * - tru_bank, B
+     - build/signoff/tru_bank_b
+     - d759bd7, signed again at 1f137a7
+     - SIGNOFF PASS, 29 checks
+     - +97.1 ps
+     - +3.6 ps
+   * - tru_tx, B
+     - build/signoff/tru_tx_b
+     - d759bd7, signed again at 1f137a7
+     - SIGNOFF PASS, 29 checks
+     - +123.3 ps
+     - +3.5 ps
+   * - tru_top, B
+     - build/signoff/tru_top_b
+     - not run
+     - no layout yet
+     - not measured
+     - not measured
+
+The B runs time hold with B's 10 ps of uncertainty.
+The top's run at 7725abc also reads 34.5 ps of clock slew at TT, no pin over
+the 150 ps transition limit, no DRC marker on the 167 of the die's 832 windows
+judged, and a passing LVS (the metal traced to the cells' pins, since the kit
+has no LVS deck).
+Its record is the last section of the run record *Top closure after the
+first sign-off in the new shape*.
+The partitions' runs are recorded in the last sections of *tru_bank stepping
+B, first ECO trial* and *tru_tx stepping B, first ECO trial*.
+Our checks beside sign-off (flat timing, targets, scan chains and scan shift)
+ran on the final netlists of 7725abc's top run and the partitions' runs.
+Of these, flat timing is the one that stands as a miss (see Misses that
+stand).
 
 Pins
 ----
 
-Every port is registered next to its pin, except pl_trdy, which enables the
-transmit head register in the same cycle (Manakin-TRU interface, first
+Every port is registered next to its pin, except pl_trdy, which advances the
+transmit register in the same cycle (*Manakin-TRU interface*, first
 section).
 The north and south pins are on M5 and the west pins on M4.
-The positions are from the placed database of the rebuild at commit 29a7961
-(x from the west edge of the 633.96 um strip).
+The positions were read on the placed database of 29a7961, and the pin script
+has not changed since (x from the west edge of the 633.96 um strip).
 
 .. list-table::
    :header-rows: 1
@@ -157,47 +191,40 @@ Clocks
 The two clocks are timed as one synchronous pair, with no clock groups.
 The configuration copies (clk_cfg to clk_core) and the status (clk_core to
 clk_cfg) cross as ordinary timed paths.
-The SDC defines both clocks at their own pins with rising edges at time zero
-and the same uncertainty (setup 28 ps, hold 5 ps).
-The integrator must therefore guarantee the following.
+The SDC (flow/tru_top/tru_top.sdc) defines each clock at its pin with
+rising edges at time zero and the same uncertainty (setup 28 ps, hold 5 ps in
+A and 10 ps in B).
+The chip must therefore provide the following:
 
-- clk_cfg is exactly half the frequency of clk_core, and every rising edge of
-  clk_cfg coincides with a rising edge of clk_core at the block's pins.
-- The two pins are skew-free, since the SDC gives the pair no skew allowance
-  beyond the clock uncertainty, which also has to cover jitter.
-  The allowed skew of the pair is not yet stated in the specification, and
-  the design review asks for a figure with a check (finding FR-5).
-- In shift mode both clocks run at 100 MHz with the same phase.
+- clk_cfg at half the frequency of clk_core, with each rising edge of clk_cfg
+  on a rising edge of clk_core at the block's pins.
+- The two pins without skew between them, since the SDC allows none beyond
+  the clock uncertainty, which also has to cover jitter.
+- In shift mode, both clocks at 100 MHz with the same phase.
+
+Inside the block, the clock tree step delays clk_cfg until it is as late
+against clk_core at SS as it is early at FF, and hold repair on the clk_cfg to
+clk_core paths works to 65 ps of uncertainty at global routing, in the flow
+only.
+Sign-off at 7725abc meets hold on these paths with the pins taken as
+skew-free.
+How much skew at the pins those paths would tolerate was not measured, and
+the specification states no allowed skew for the pair.
+The design review asks for a figure with a check of it (*Design review*,
+finding FR-5), which has not been made.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pins, so the chip's clock tree has to allow for the
-block's own insertion delay.
-In the top's sign-off run (f8ad308) the mean arrivals were:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - clk_core
-     - 858.4 ps
-     - 672.6 ps
-     - 567.7 ps
-   * - clk_cfg
-     - 746.9 ps
-     - 552.9 ps
-     - 438.0 ps
-
-The plan's designed clock trunk is meant to bring these well below the first
-build's, so they will change.
-Note that clk_cfg's registers sit 111.5 ps earlier than clk_core's at SS in
-this build.
-In that run the worst hold path from a clk_cfg register into a clk_core
-register (u_config.credit_limit[11] to u_config.copy_credit_limit[11]) misses
-by 207.2 ps at SS and 257.1 ps at FF, with the pins taken as skew-free.
-Any skew that puts clk_cfg ahead of clk_core at the pins adds to that miss.
+not from the clock pins, and the chip's clock tree has to allow for the
+insertion delay inside the block.
+The last recorded mean arrivals of clk_core are 592.9 ps at SS and 397.6 ps at
+FF on the extracted routes of 901e38a, and 410.0 ps at FF on the routes of
+52deaf8.
+7725abc was built on 52deaf8's placement and clock tree, with buffers added at
+far clock pins, and its mean arrivals are not recorded.
+Its clock skew is 61.7 ps at SS.
+The hand-off SDC names the register pin nearest the mean arrival at each
+corner (see Views handed over), so it carries the arrival of the layout it was
+written from.
 
 Resets
 ------
@@ -234,7 +261,7 @@ After that, either can be asserted alone.
 
 These behaviours are specified in Clocks and resets and in Link state of the
 interface specification.
-What the chip must do around them:
+The chip must do the following around them:
 
 - The mesh must clear its fab_* credit state while rst_core_n is asserted.
   After a core reset it holds no fab_req or fab_srsp credit, and it grants
@@ -249,8 +276,9 @@ What the chip must do around them:
   take effect at the next core reset or while the link is down.
 
 The testbench resets each domain alone in mid-traffic and accesses the ports
-in the first cycle after the reset (runs test=core_reset and test=cfg_reset).
-Both passed in the top's sign-off run at f8ad308, together with test=link_drop.
+in the first cycle after the reset (test=core_reset and test=cfg_reset).
+Both are in the bench of the top's sign-off run at 7725abc, together with
+test=link_drop, and that run passed.
 
 Modes and scan
 --------------
@@ -273,14 +301,13 @@ Modes and scan
 
 Every flop is a scan flop except six on the reset path, which are the four
 flops of the two reset synchronizers and the two fan-out flops of the core
-reset (counted in the top's final netlist).
+reset (read in the top's RTL).
 The 24 chains are reached only from the top's pins, and each stays within one
 clock domain.
-The kit's scan flop has only an inverted output, so most chains deliver their
-data inverted.
-The flop counts below are from the scan shift simulation of the top on the
-sign-off runs' final netlists (build/checks/scan_shift/tru_top/scan.log,
-``SCAN SHIFT PASS tru_top: 24 chains, 2354 shifts``).
+The kit's scan flops pass data on from their inverted output, so a chain can
+deliver its data inverted.
+The scan shift simulation reports the polarity of each chain, and the
+polarities on the current netlists are not recorded in these notes.
 
 .. list-table::
    :header-rows: 1
@@ -289,39 +316,36 @@ sign-off runs' final netlists (build/checks/scan_shift/tru_top/scan.log,
      - Through
      - Clock
      - Flops per chain
-     - Delivered inverted
+     - Run
    * - scan_in/scan_out[3:0]
      - tru_tx
      - clk_core
      - 1,099 each
-     - all four
+     - placement at 0bf0335
    * - [4b+7:4b+4] for bank b
      - tru_bank b
      - clk_core
      - 546, 547, 547, 547
-     - all but the first of the four
-   * - [21:20]
+     - placement at 0bf0335
+   * - [23:20]
      - top
-     - clk_core
-     - 1,145 each
-     - both
-   * - [22]
-     - top
-     - clk_cfg
-     - 106
-     - no
-   * - [23]
-     - top
-     - clk_core
-     - 1,144
-     - no
+     - three on clk_core, one on clk_cfg
+     - longest 1,146 (2,666 um of wire) at 52deaf8, the clk_cfg chain 106 at
+       placement in 0bf0335
+     - final netlists of 52deaf8, placement at 0bf0335
 
-That makes 16,684 scan flops, and the longest chain takes 1,145 shift cycles
-(11.45 us at 100 MHz).
-The top's chains have been restitched since (commit c7aa415) and the top is to
-be rebuilt on the changed floorplan, so the top's chain lengths and order on
-the final layout are not measured yet.
-The partitions' chains are as signed off.
+The partitions' lengths were recorded at their first placement and not read
+again on the rebuilt layouts.
+The scan shift simulation passed through the partitions' chains on their
+final netlists of d759bd7, in the checks made with the top at 4afd856.
+7725abc kept 52deaf8's placement, and the scan chain report and the scan shift
+simulation ran again on its final netlists, but the lengths of the top's
+chains at 7725abc are not recorded.
+Which of scan_in[23:20] carries the clk_cfg chain on the current layout is not
+recorded either.
+At 52deaf8 the scan shift simulation passed through all 24 chains (2,356
+shifts), and the longest chain takes 1,146 shift cycles (11.46 us at
+100 MHz).
 
 Port budgets and environment
 ----------------------------
@@ -362,29 +386,36 @@ arrival.
      - 3 ns, timed as ports
 
 pl_trdy has the adapter's 380 ps, although it is used in the same cycle.
-Every input is driven by a BUFx2_ASAP7_75t_R (its Y pin), and every output
+Each input is driven by a BUFx2_ASAP7_75t_R (its Y pin), and each output
 drives 4 fF, both in the SDC and in sign-off.
 A chip-level net with a weaker driver or a larger load needs a buffer beside
 the pin, or the block has to be timed again with it.
 Max transition is 150 ps in stepping A and 100 ps in B.
-Sign-off also holds the port registers within 47.2 ps (5% of the period) of
-the mean arrival.
-In the first build they spread up to 187.0 ps at SS (signoff/pending).
+
+Sign-off holds the port registers within 47.15 ps (5% of the period) of the
+mean arrival.
+They stand within 27.0 ps in the top's run at 7725abc, and within 17.8 ps
+(tru_bank) and 14.2 ps (tru_tx) in the partitions' runs at d759bd7
+(*Manakin-TRU*, Targets and results).
+Flat timing across the three levels on 7725abc's finals passes the port
+registers of all levels.
 
 Power and IR drop
 -----------------
 
 The levels' drops add, so the specification's 3% of static IR drop is shared
 as 1.0% in each partition and 2.0% at the top.
-The top is judged with the chip grid's real feed points, never with every
-strap as a source.
+The top is judged with the chip grid's real feed points, not with all its
+straps as sources.
 We assume bumps on a 50 um lattice for each rail, with VSS offset from VDD by
 25 um in both directions.
 A bump's pad covers the M7 straps of its rail within 8 um of its centre, and
 each such strap is fed at the bump's height.
-On the first build that gave 34 VDD and 48 VSS feed points.
-The partitions are fed where the top's M7 straps, 10.8 um apart, cross their
-M6 straps.
+With the top's M7 straps 0.544 um wide every 3.6 um, that gives 116 VDD and
+165 VSS feed points.
+Each partition is fed where the top's M7 straps pass over the partition's M6
+straps, taken where its first instance (u_tx, u_bank0) stands in the top's
+floorplan.
 A chip grid with other bumps needs the top's sign-off run again.
 
 .. list-table::
@@ -392,33 +423,32 @@ A chip grid with other bumps needs the top's sign-off run again.
 
    * - Level
      - Limit
-     - VDD
-     - VSS
+     - Worst drop
      - Run
    * - tru_bank
      - 1.0%
-     - 0.75% (5.23 mV)
-     - 0.45% (3.18 mV)
-     - build/signoff/tru_bank, 29b06e1
+     - 0.74%
+     - build/signoff/tru_bank, 1f137a7
    * - tru_tx
      - 1.0%
-     - 0.52% (3.66 mV)
-     - 0.54% (3.76 mV)
-     - build/signoff/tru_tx, 29b06e1
+     - 0.53%
+     - build/signoff/tru_tx, 1f137a7
    * - tru_top
      - 2.0%
-     - 5.54% (38.8 mV)
-     - 55.49% (388 mV)
-     - build/signoff/tru_top, f8ad308 on ef5375a
+     - 1.79% on VDD (12.5 mV, worst inside u_tx), 1.52% on VSS
+     - build/signoff/tru_top, 7725abc
 
-The top's VSS drop comes from a rail under u_bank1 that has no via to its M5
-straps where they end at the partitions' grid halo (signoff/pending).
+Added to the drop of each partition, the top's gives 2.32% with tru_tx and
+2.54% with tru_bank, against the 3% in all (targets script on 7725abc's
+finals).
 
-Sign-off's power is taken at TT on the activity of the testbench's sustained
-workload (test=workload, 5,231 ns).
+Sign-off takes power on the activity of the testbench's sustained workload
+(test=workload) at the signed-off period.
+In the same runs the workload carried 1000 received and 1000 sent flits and
+500 released lines per 1000 cycles.
 The SRAMs count with the specification's figures (3 mW per 64x256, 0.5 mW per
-64x28, 1.5 mW per register file), and their Liberty is typical-only, so every
-power figure is an estimate.
+64x28, 1.5 mW per register file), and their Liberty is typical-only, so the
+power figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -428,29 +458,30 @@ power figure is an estimate.
      - Run
    * - tru_bank, each
      - 20.65 mW
-     - build/signoff/tru_bank, 29b06e1
+     - build/signoff/tru_bank, d759bd7
    * - tru_tx
      - 26.91 mW
-     - build/signoff/tru_tx, 29b06e1
-   * - tru_top
-     - 44.65 mW
-     - build/signoff/tru_top, f8ad308 on ef5375a
+     - build/signoff/tru_tx, d759bd7
+   * - tru_top, whole block
+     - 129.0 mW
+     - build/signoff/tru_top, 7725abc
 
-The top's 44.65 mW is its own 17.31 mW plus tru_tx's 27.34 mW from that
-partition's run of the first build.
-The four banks count 0 W in it, and the run notes that tru_bank's power there
-is only what its Liberty states.
-Adding the rebuilt bank's own figure four times gives about 127 mW for the
-block, with the top's figure from its first build.
-That sum has not been measured as one run.
+Of the top's 129.0 mW, 109.5 mW lies in the five partition instances, which is
+four times tru_bank's figure plus tru_tx's, and the logic of the top takes
+the rest.
+In stepping B the partitions read 20.67 mW (tru_bank) and 26.95 mW (tru_tx)
+in their B runs at d759bd7.
+The top's B power has not been measured.
 
 Views handed over
 -----------------
 
-``make handoff`` builds the views of every level in build/handoff/LEVEL from
-its final database.
-They are never committed.
-The table gives what the target builds today.
+``make handoff`` builds the views of both steppings, stepping A's in
+build/handoff/LEVEL and stepping B's in build/handoff/LEVEL_b, from each
+level's final database.
+The views are built, never committed.
+``make handoff`` has not been run at the current commit, so the table gives
+what the targets build, not files that exist.
 
 .. list-table::
    :header-rows: 1
@@ -459,32 +490,42 @@ The table gives what the target builds today.
      - tru_bank, tru_tx
      - tru_top
    * - GDS
-     - final layout
+     - final layout, the partition's cells prefixed with its name
      - final layout, merged with the partitions' GDS
    * - Netlist
      - final netlist
      - final netlist
    * - LEF
-     - abstract
-     - abstract
+     - abstract, as the top reads it
+     - abstract, written by the same script
    * - Liberty
-     - abstract at SS, TT and FF
-     - abstract at SS, TT and FF, written as the partitions' are
+     - abstract at SS, TT and FF, as the top reads it
+     - abstract at SS, TT and FF, one corner a session, without a driving
+       cell
    * - SPEF
-     - SS, TT and FF from the sign-off run's extraction
-     - SS, TT and FF from the sign-off run's extraction
+     - SS, TT and FF, as the level's sign-off run extracted them
+     - SS, TT and FF, as the level's sign-off run extracted them
    * - SDC
      - func and shift at SS, TT and FF
      - func and shift at SS, TT and FF
+   * - Stepping B only
+     - the ECO scripts, B's SDC override and the count of touched instances
+     - the ECO scripts, B's SDC override and the count of touched instances
 
-Each SDC is the level's own SDC read in one mode at one corner with that
-corner's SPEF and written out by OpenSTA, so its port delays name the register
-nearest the mean clock arrival and it needs none of our scripts.
-The target does the same for stepping B and writes a manifest of every file
-with its digest, commit and sign-off verdict.
-Stepping B's views do not exist yet, because no ECO has been run.
+Each SDC is the level's SDC (for B, with eco/stepping_b.sdc read after
+it) read in one mode at one corner with that corner's SPEF and written out by
+OpenSTA.
+Its port delays name the register nearest the mean clock arrival, so it needs
+none of our scripts.
+Each level's rule first checks that its sign-off run judged the same database
+and GDS, and stops otherwise, since the SPEF holds only for that layout.
+The target then writes build/handoff/MANIFEST.csv, with every file's digest,
+the commit and each run's sign-off verdict, and fails on a missing or
+unexpected file.
+The B views of the top need the top's B ECO and its B sign-off, which do not
+exist yet, so ``make handoff`` cannot complete until they do.
 Timing through the SRAMs and register files rests on the kit's typical-only
-Liberty with a 10% derate, so those paths in every view are estimates.
+Liberty with a 10% derate, so those paths are estimates in all views.
 
 Stepping B
 ----------
@@ -493,49 +534,94 @@ Stepping B raises the hold uncertainty from 5 to 10 ps at both corners and
 lowers the max transition from 150 to 100 ps.
 Pins, ports, budgets, loads and drivers stay as in A, and A ships without
 either change.
-B is made by an ECO on each level's routed A database, with macros, pins,
-flops and the clock-tree topology frozen, touching at most 3% of the
-instances of each level.
-The specification's limits for B are locked beside A's, but no sign-off
-configuration of B exists yet.
-No ECO has been run, so the count of instances touched at each level is not
-measured yet.
-
-Misses that stand
------------------
-
-signoff/pending is the current list, and each row there carries its figure
-and cause.
-When these notes were written it held:
+B is made by an ECO on each level's routed A database.
+Its sign-off freezes the ports, their pins and order, the outline, the logic
+(every register keeps its name) and the clock tree against A's final
+database.
+The ECO may add cells, resize them or change their threshold flavor, and it
+may touch at most 3% of the instances of a level.
+For the chip, B keeps A's outline, ports and pins, and changes the netlist,
+the GDS, the SPEF and the timing in the Liberty views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
-     - Figure
-   * - tru_top:slack
-     - setup -1,883.6 ps at SS (558 endpoints), hold -271.3 ps at FF (963
-       endpoints)
-   * - tru_top:clocks
-     - port registers up to 187.0 ps from the mean (limit 47.2 ps), clock slew
-       1,050.1 ps (limit 60 ps)
-   * - tru_top:electrical
-     - 5,249 pins over 150 ps of slew, most on the unbuffered scan_en
-   * - tru_top:ir
-     - 55.5% on VSS, 5.5% on VDD (limit 2%)
-   * - tru_top:routing
-     - 13 router markers over u_bank1
-   * - tru_top:drc
-     - 6 markers of M6.AUX.3 over u_bank3
-   * - tru_top:lvs
-     - not traced, because the top's GDS merge joins a via cell of the same
-       name from both partitions
-   * - locked_cells
-     - the locked planned cell counts are twice the specification's
+   * - Level
+     - Instances touched
+     - SLVT
+     - Hold buffers
+     - Run
+   * - tru_bank
+     - 364 of 12,366 (2.94%), 321 added and 43 resized
+     - 7.1%
+     - 6.36% of cell area
+     - d759bd7
+   * - tru_tx
+     - 554 of 22,978 (2.41%), 532 added and 22 resized
+     - 14.1%
+     - 3.87% of cell area
+     - d759bd7
+   * - tru_top
+     - not measured
+     - not measured
+     - not measured
+     - ECO not completed
 
-Beyond these, tru_tx's utilization is 58.9%, outside the band that the
-targets script allows around the specification's 53%, and the changed
-floorplan and clock trunk are still to be built and checked.
+The partitions' B layouts were signed again at 1f137a7 with the feed points
+of the top's grid, on the same databases (SIGNOFF PASS, 29 checks each).
+The top's B ECO has not completed.
+Its incremental global route of the touched nets and their neighbours ran for
+over 40 minutes without ending and was stopped.
+The ECO now routes all signal nets of the top afresh and keeps the wiring of
+the clock nets (eco/full_route.tcl).
+A run with that routing had not ended when these notes were written, so no
+figure of the top's B is given here.
+
+Misses that stand
+-----------------
+
+The pending list of the sign-off configuration and the open list of the
+project overview (*Manakin-TRU*, Open) are the current record.
+When these notes were written they held the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Run
+   * - Flat timing (our check across the three levels)
+     - Setup -8.8 ps at SS in func mode, from scan_in ports into u_bank3's
+       scan inputs, and -4.4 ps from u_snoop into u_bank0. The top's sign-off
+       with the partitions' views reads +8.7 ps on the same paths or better,
+       and the 17.5 ps between the two readings is not traced. Hold at FF
+       (+3.8 ps), shift mode, the port registers of all levels and the head
+       advance (+81.2 ps) pass.
+     - final netlists of 7725abc's runs
+   * - Long nets across the bands
+     - 98% of the M4 and M6 tracks at the south band's fullest point
+       (x = 428.5 um, over u_bank2) and 74% in the north band, against an aim
+       of 50%. Global routing had no overflow and detailed routing ended with
+       no violation.
+     - placement of 7725abc
+   * - Antennas
+     - Antenna repair is skipped, because the platform has no diode cell,
+       and sign-off's antenna check finds no antenna rules in the kit.
+     - every level
+   * - Feed points of banks 1 to 3
+     - tru_bank is judged at u_bank0's phase of the M7 straps only. Banks 1
+       to 3 stand at other phases, and their drop there has not been judged.
+     - 1f137a7
+   * - Stepping B of the top
+     - ECO not completed, no B sign-off.
+     - not run to the end
+   * - Sign-off from a clean checkout
+     - Not run at the current commit. The figures of each level come from
+       the run named beside them.
+     - none
+   * - Hand-off and release
+     - ``make handoff`` not run, and no release tagged.
+     - none
 
 Bounds the specification leaves open
 ------------------------------------
@@ -567,7 +653,7 @@ from c+3.
      - the last line is picked in c+1, and its beats are on fab_rdata in c+7
        and c+8
    * - lp_valid
-     - can be high, and a flit can be taken, up to c+3; low from c+4, with
+     - can be high, and a flit can be taken, up to c+3, low from c+4, with
        the transmit FIFO emptied
    * - fab_req_credit, fab_srsp_credit
      - last pulse in c+3
@@ -578,9 +664,9 @@ A search that starts in cycle s sees every bank's snoop_hold for it in s+5,
 and the snoop is forwarded in that cycle if no bank holds it and a fab_out
 credit is there.
 The next search can start in s+6.
-So a snoop held in the pin register in cycle c is on fab_out at the earliest
-in c+8, and fab_out carries at most one snoop every six cycles (about 167 in
-1000 cycles).
+A snoop held in the pin register in cycle c is therefore on fab_out at the
+earliest in c+8, and fab_out carries at most one snoop every six cycles
+(about 167 in 1000 cycles).
 The remote holds 16 snoop credits against the 16 entries of the snoop queue,
 so a full queue takes at least 96 cycles to drain.
 A snoop that a bank holds behind a completed, unreleased line keeps every

@@ -185,13 +185,14 @@ signoff-b: signoff-tru_top_b
 # Makefile) from B's database, SDC and sign-off run, with the ECO's scripts
 # and eco_touch.py's count of the instances that the ECO touched.
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
-ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/full_route.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl eco/stepping_b.sdc
+ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
+ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 
 # The scripts and the touch count: $(call handoff_eco,LEVEL)
 define handoff_eco
-cp $(ECO_HANDOFF_SCRIPTS) $(HANDOFF)/$(1)_b/
+cp $(ECO_HANDOFF_SCRIPTS) $(ECO_HANDOFF_SCRIPTS_$(1)) $(HANDOFF)/$(1)_b/
 openroad -python -no_splash -exit -threads 1 checks/eco_touch.py \
   $(1)=$(call flow_results,$(1))/6_final.odb,$(call eco_results,$(1))/6_final.odb \
   > $(HANDOFF)/$(1)_b/touched.txt; status=$$?; cat $(HANDOFF)/$(1)_b/touched.txt; exit $$status

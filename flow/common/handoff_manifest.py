@@ -8,7 +8,8 @@ from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
-ECO_SCRIPTS = ["eco.tcl", "stepping_b.sdc"]
+ECO_SCRIPTS = ["eco.tcl", "procs.tcl", "stepping_b.sdc"]
+TOP_ECO_SCRIPTS = ["full_route.tcl", "vt_slew.tcl", "vt_swap.tcl"]
 
 
 def digest(path):
@@ -32,7 +33,7 @@ def expected(level, stepping):
         for mode in MODES:
             files[f"{level}_{mode}_{corner}.sdc"] = ("sdc", corner, mode)
     if stepping == "B":
-        for name in ECO_SCRIPTS:
+        for name in ECO_SCRIPTS + (TOP_ECO_SCRIPTS if level == "tru_top" else []):
             files[name] = ("eco_script", "", "")
         files["touched.txt"] = ("eco_touched", "", "")
     return files

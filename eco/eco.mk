@@ -5,8 +5,7 @@
 # are stamped like A's, in build/LEVEL/stamps/b-STAGE.inputs.
 ECO_LEVELS := tru_bank tru_tx tru_top
 ECO_CORES ?= 4
-# The top's ECO routes every signal net again (eco/procs.tcl) and takes the
-# eight threads of the top's own detailed routing.
+# The top's ECO takes the eight threads of the top's own detailed routing.
 ECO_CORES_tru_top ?= 8
 eco_cores = $(or $(ECO_CORES_$(1)),$(ECO_CORES))
 ECO_SIGNOFF_CORES ?= 3
@@ -71,7 +70,7 @@ eco_level_settings = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl eco/full_route.tcl flow/tru_top/eco_fastroute.tcl)
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl eco/full_route.tcl eco/top_setup.tcl flow/tru_top/eco_fastroute.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
@@ -95,6 +94,8 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=2
 	grep -q "^ECO second pass\|^ECO after" build/$*/logs/asap7/$*/b/eco_second.log
+	$(if $(filter tru_top,$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/top_setup.tcl RUN_LOG_NAME_STEM=eco_setup)
+	$(if $(filter tru_top,$*),grep -q "^ECO setup by flavor" build/$*/logs/asap7/$*/b/eco_setup.log)
 
 # GDS
 # Made as A's are: a partition's own cells take its name as a prefix, and the
@@ -186,7 +187,7 @@ signoff-b: signoff-tru_top_b
 # and eco_touch.py's count of the instances that the ECO touched.
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
-ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
+ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/top_setup.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 

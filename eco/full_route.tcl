@@ -1,34 +1,22 @@
-# FULL ROUTING OF THE SIGNAL NETS (ECO_FULL_ROUTE, the top)
-# At the top, the incremental global route of the touched nets and their
-# neighbours (7,462 nets on 7725abc's top) ran on one thread for over 40
-# minutes with the platform's layer adjustments and over 10 with the top's
-# own, and had not ended when it was stopped. So there the wires of every
-# signal net are destroyed, global routing runs afresh with the settings of
-# the top's own global route (FASTROUTE_TCL, GLOBAL_ROUTE_ARGS), and the
-# router routes every signal net on its guides, as the routers of both
-# partitions' B did after DRT-1231. Clock nets keep the tree's wiring.
+# ROUTING AT THE TOP (ECO_FULL_ROUTE)
+# eco.tcl calls full_route_parasitics ahead of repair and route_signal_nets
+# after legalization. On 7725abc's top, global_route -start_incremental on the
+# database just read, with no global route in the session, left
+# -end_incremental running on one thread for over 40 minutes with the
+# platform's layer adjustments and over 10 with the top's own, and it had not
+# ended when it was stopped. The top's own flow runs -end_incremental after
+# repair in 6 seconds, after a full global route of 88 seconds in the same
+# session. So a full global route with the top's settings (FASTROUTE_TCL,
+# GLOBAL_ROUTE_ARGS) comes first here. It changes guides only, no wire and no
+# parasitic, so the figures printed after it must equal the ones before.
 # Sourced by eco.tcl, whose procedures and variables these use.
-
-# Without an incremental global route, the nets that repair changes are
-# estimated from placement; the extracted parasitics are then read again over
-# the estimates of all other nets, so the figures printed here must equal the
-# ones printed before.
 proc full_route_parasitics {} {
-  estimate_parasitics -placement
-  read_parasitics
-  timing_figures "before repair, extracted parasitics read again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  timing_figures "after a full global route"
+  global_route -start_incremental
 }
 
+# The touched nets and their neighbours, as in the partitions (eco/procs.tcl).
 proc route_signal_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  puts "ECO full routing: the wires of all $count signal nets destroyed"
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  route_touched $block $::touched
 }

@@ -240,6 +240,22 @@ if {$clocks eq "propagated"} {
 }
 puts "timing $mode at $corner with $clocks clocks"
 
+# BUDGET REFERENCE
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen among every register that the session sees. Flat, that takes in the
+# partitions' own registers, which the top's run with views does not see, so
+# the pins are printed beside the SDC as read here.
+set effective [file normalize [file dirname [info script]]/../build/checks/flat_timing/${mode}_$corner.sdc]
+file mkdir [file dirname $effective]
+write_sdc -no_timestamp $effective
+set source [open $effective]
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $source]]]
+close $source
+foreach reference $references {
+  regexp {\{([^\}]+)\}} $reference -> pin
+  puts "budget reference: $pin"
+}
+
 set text [captured {check_setup -no_clock -unconstrained_endpoints}]
 set unclocked 0
 set unconstrained 0

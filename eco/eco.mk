@@ -171,7 +171,9 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_power_rule,$(level))))
 
 signoff-tru_top_b: signoff-tru_bank_b signoff-tru_tx_b
 
-eco_signoff_run = signoff run signoff/$(1)_b.toml -j $(ECO_SIGNOFF_CORES) --out build/signoff/$(1)_b --record
+# The top's B sign-off takes the threads of A's (SIGNOFF_RUN_CORES).
+eco_signoff_run = signoff run signoff/$(1)_b.toml -j $(if $(filter tru_top,$(1)),$(SIGNOFF_RUN_CORES),$(ECO_SIGNOFF_CORES)) \
+	--out build/signoff/$(1)_b --record
 eco_touch_report = openroad -python -no_splash -exit -threads $(ECO_CORES) checks/eco_touch.py \
 	  $(foreach level,$(ECO_LEVELS),$(level)=$(call flow_results,$(level))/6_final.odb,$(call eco_results,$(level))/6_final.odb)
 

@@ -15,8 +15,10 @@ Stepping A is signed off at every level.
 Both partitions and the top end SIGNOFF PASS, the top at 7725abc.
 In stepping B both partitions end SIGNOFF PASS, but the top's B ECO has not
 completed, so the top has no B layout and no B sign-off.
-No ``make signoff`` from a clean checkout has run at the current commit, and
-each figure below names the run or commit that made it.
+One ``make signoff`` from an empty build folder (run record *Release build
+from an empty build folder*) signed off A at every level and B of both
+partitions again, and reproduced every recorded sign-off figure of the
+earlier runs, so the figures below hold for both.
 
 Sign-off runs
 -------------
@@ -77,7 +79,8 @@ first sign-off in the new shape*.
 The partitions' runs are recorded in the last sections of *tru_bank stepping
 B, first ECO trial* and *tru_tx stepping B, first ECO trial*.
 Our checks beside sign-off (flat timing, targets, scan chains and scan shift)
-ran on the final netlists of 7725abc's top run and the partitions' runs.
+ran on the final netlists of 7725abc's top run and the partitions' runs, and
+again on those of the release build, with the same results.
 Of these, flat timing is the one that stands as a miss (see Misses that
 stand).
 
@@ -306,8 +309,10 @@ The 24 chains are reached only from the top's pins, and each stays within one
 clock domain.
 The kit's scan flops pass data on from their inverted output, so a chain can
 deliver its data inverted.
-The scan shift simulation reports the polarity of each chain, and the
-polarities on the current netlists are not recorded in these notes.
+The scan chain report of the release build gives each chain's polarity.
+In each bank chain 0 delivers its data as shifted in and chains 1 to 3
+inverted, every tru_tx chain inverts, and the top's own four chains deliver
+their data as shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -321,31 +326,23 @@ polarities on the current netlists are not recorded in these notes.
      - tru_tx
      - clk_core
      - 1,099 each
-     - placement at 0bf0335
+     - release build
    * - [4b+7:4b+4] for bank b
      - tru_bank b
      - clk_core
      - 546, 547, 547, 547
-     - placement at 0bf0335
+     - release build
    * - [23:20]
      - top
      - three on clk_core, one on clk_cfg
-     - longest 1,146 (2,666 um of wire) at 52deaf8, the clk_cfg chain 106 at
-       placement in 0bf0335
-     - final netlists of 52deaf8, placement at 0bf0335
+     - 106 on scan_in[20] (clk_cfg), 1,146 on each of [23:21]; the longest
+       has 2,666 um of wire
+     - release build
 
-The partitions' lengths were recorded at their first placement and not read
-again on the rebuilt layouts.
-The scan shift simulation passed through the partitions' chains on their
-final netlists of d759bd7, in the checks made with the top at 4afd856.
-7725abc kept 52deaf8's placement, and the scan chain report and the scan shift
-simulation ran again on its final netlists, but the lengths of the top's
-chains at 7725abc are not recorded.
-Which of scan_in[23:20] carries the clk_cfg chain on the current layout is not
-recorded either.
-At 52deaf8 the scan shift simulation passed through all 24 chains (2,356
-shifts), and the longest chain takes 1,146 shift cycles (11.46 us at
-100 MHz).
+The lengths are from the scan chain report on the final netlists and DEFs of
+the release build. The scan shift simulation passed through all 24 chains of
+the top there (2,356 shifts), and the longest chain takes 1,146 shift cycles
+(11.46 us at 100 MHz).
 
 Port budgets and environment
 ----------------------------
@@ -572,10 +569,12 @@ of the top's grid, on the same databases (SIGNOFF PASS, 29 checks each).
 The top's B ECO has not completed.
 Its incremental global route of the touched nets and their neighbours ran for
 over 40 minutes without ending and was stopped.
-The ECO now routes all signal nets of the top afresh and keeps the wiring of
-the clock nets (eco/full_route.tcl).
-A run with that routing had not ended when these notes were written, so no
-figure of the top's B is given here.
+The ECO now routes only those nets at the top, by a plain global route and
+the router (eco/full_route.tcl), and keeps every other wire.
+In the release build it touched 805 of 33,462 instances (2.41%), and its
+router had come down from 26,165 violations to 20 but not ended when these
+notes were written, so no B figure of the top is given here (run record
+*tru_top stepping B*).
 
 Misses that stand
 -----------------
@@ -593,11 +592,13 @@ When these notes were written they held the following.
    * - Flat timing (our check across the three levels)
      - Setup -8.8 ps at SS in func mode, from scan_in ports into u_bank3's
        scan inputs, and -4.4 ps from u_snoop into u_bank0. The top's sign-off
-       with the partitions' views reads +8.7 ps on the same paths or better,
-       and the 17.5 ps between the two readings is not traced. Hold at FF
-       (+3.8 ps), shift mode, the port registers of all levels and the head
-       advance (+81.2 ps) pass.
-     - final netlists of 7725abc's runs
+       with the partitions' views passes the same paths. Flat, the clk_core
+       port budgets count from a register inside u_bank3 where the top's
+       sign-off counts from one of the top's own, and u_bank0's port
+       registers are clocked 16.4 ps before the mean of all port registers.
+       Hold at FF (+3.8 ps), shift mode, the port registers of all levels and
+       the head advance (+81.2 ps) pass.
+     - final netlists of 7725abc's runs and of the release build
    * - Long nets across the bands
      - 98% of the M4 and M6 tracks at the south band's fullest point
        (x = 428.5 um, over u_bank2) and 74% in the north band, against an aim
@@ -615,10 +616,6 @@ When these notes were written they held the following.
    * - Stepping B of the top
      - ECO not completed, no B sign-off.
      - not run to the end
-   * - Sign-off from a clean checkout
-     - Not run at the current commit. The figures of each level come from
-       the run named beside them.
-     - none
    * - Hand-off and release
      - ``make handoff`` not run, and no release tagged.
      - none

@@ -368,3 +368,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (global route)
      - not run
      - 4,036.8 cells
+   * - release, every level from an empty build (make signoff)
+     - all
+     - a1fdfca to ee68d82
+     - sign-off of A at every level and of both partitions' B
+     - +8.7 (top), +122.9 (tru_tx), +104.2 (tru_bank), as recorded before
+     - 0
+     - +3.8 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - as recorded before
+   * - eco_tru_top, top's B with a plain global route of the touched nets
+     - tru_top
+     - eb374a7
+     - detailed routing of the first pass
+     - -12.3 before repair (ECO's timing, B's SDC and views)
+     - not recorded
+     - -1.2 (FF, B's 10 ps) before repair
+     - 0 (7,460 nets)
+     - 26,165 router violations after the first pass, 20 after twelve, still routing when recorded
+     - not recorded

@@ -1,0 +1,103 @@
+Release build from an empty build folder
+========================================
+
+We ran ``make signoff`` in a clean clone with an empty build folder on
+2026-12-22. The partitions' stages were started first with ``make -j2
+abstract-tru_tx abstract-tru_bank`` at 07c9e41, and ``make signoff`` at
+a1fdfca joined them four minutes later, waiting on the stage locks and
+keeping what the first command had stamped. The clone was moved to caf07bc
+at 17:08 and to ee68d82 at 17:16, before the top's B ECO and our checks had
+started. Those commits change only eco/eco.mk, eco/full_route.tcl,
+eco/top_setup.tcl, the hand-off manifest, the integration notes and the flat
+timing report, none of which a stage that had already run reads, and every
+later stage was judged by the content of its inputs.
+
+The steps ran side by side as the release targets of the Makefile allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - tru_bank to GDS (4 threads)
+     - 16:18
+     - route clean
+   * - tru_tx to GDS (8 threads)
+     - 16:27
+     - route clean
+   * - tru_bank sign-off
+     - 16:28
+     - SIGNOFF PASS, 28 checks
+   * - tru_tx sign-off
+     - 16:41
+     - SIGNOFF PASS, 28 checks
+   * - tru_bank B (ECO, GDS, views, sign-off)
+     - 16:58
+     - SIGNOFF PASS, 29 checks
+   * - tru_top global route (3 threads, 40 min)
+     - 17:17
+     - no overflow, setup +17.9 ps at SS, hold +15.1 ps at FF
+   * - tru_top detailed route (8 threads)
+     - 17:50
+     - 0 violations
+   * - tru_top GDS
+     - 17:56
+     - flavor ECO changed 10 cells, flow setup +6.7 ps
+   * - tru_top sign-off
+     - 18:10
+     - SIGNOFF PASS, 29 checks
+   * - scan shift, flat timing, targets
+     - about 18:30
+     - scan shift PASS, targets PASS, flat timing FAIL (functional mode at SS)
+   * - tru_tx B (ECO, GDS, views, sign-off)
+     - 18:20
+     - SIGNOFF PASS, 29 checks
+   * - tru_top B ECO
+     - stopped
+     - see the top's stepping B record
+
+Every sign-off ran with ``--record`` and left runs/signoff.csv unchanged: all
+five runs reproduced the figures recorded from the earlier builds (A at
+d759bd7 and 7725abc, the partitions' B as re-run on the day before), since
+every level was built at the same thread counts from the same inputs. The
+flow's own reports agree too: the top's global route again read +17.9 ps
+and +15.1 ps, and its flavor ECO again changed 10 cells.
+
+The scan chain report read every chain of every level (4 in tru_bank of 546
+or 547 flops, 4 in tru_tx of 1,099, and 24 at the top, the longest of 1,146
+flops and 2,666 um) and the scan shift simulation passed at every level (the
+top's 24 chains in 2,356 shifts).
+
+The tru_tx B ECO's router stopped with DRT-1231 on an untouched pin and
+routed every signal net again, as in its earlier runs. tru_bank's B routed
+without a stop.
+
+Flat timing
+-----------
+
+Flat timing fails setup in functional mode at SS, as on 7725abc's finals,
+and passes every other item::
+
+    budget reference: u_bank3/u_lines.rdata[247]$_DFF_P_/CLK
+    budget reference: u_config.read_word[0]$_DFFE_PP_/CLK
+    FAIL setup/func/SS: WNS -8.8 ps, TNS -27.2 ps
+    FAIL setup across u_bank0/func/SS: worst -4.4 ps
+              -4.4 ps  u_snoop.search_partial[7]$_DFF_P_/QN -> u_bank0/search_partial_q[7]$_DFF_P_/D
+    FAIL setup across u_bank3/func/SS: worst -8.8 ps
+         u_bank0    352 port registers, arrival 618.2 to 645.9 ps, mean 626.9 ps (-16.4 ps from the mean of all)
+
+The check now prints the registers that its port budgets count from. In the
+flat netlist, the register nearest the mean clock arrival of clk_core is a
+register inside u_bank3; the top's sign-off, which sees the partitions only
+as views, counts from u_release_scheduler.order_tag[2][28] (its
+effective SDC at SS). So the two runs time the scan_in ports against
+different clock references, which accounts for the scan_in paths into
+u_bank3 (-8.8 ps) failing flat only. The second miss is a register path, not
+a budget: u_bank0's port registers are clocked 16.4 ps before the mean of all
+port registers in the flat netlist, while the top balanced u_bank0 by the
+insertion delay of its view, so the path from the snoop queue into u_bank0
+loses that much at capture. Neither is changed by this run. The threshold
+voltage ECO at a 25 ps margin on 7725abc (earlier record) did not close it,
+and closing it needs the partitions' insertion delay and the top's taps
+balanced on the flat netlist, which means rebuilding the levels.

@@ -6,13 +6,13 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 7725abc](runs/tru_top_routed.png)
 
-Stepping A is signed off at every level: both partitions, rebuilt 78.84 um tall for the top's 22.95 um bands, end `SIGNOFF PASS` on their own GDS (signed again at 1f137a7 with the feed points of the top's grid), and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) ends `SIGNOFF PASS` with 29 checks at 7725abc (runs/closure_tru_top.rst, last section): setup +8.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, and a flavor-only ECO on the routed top. Flat timing, our own check across all three levels, still misses setup by 8.8 ps at SS; that and the rest of what is open stand in signoff/pending and in the list below. This was not one `make signoff` from a clean checkout: each level's figures name the commit of its own run.
+Stepping A is signed off at every level, in one `make signoff` from an empty build folder (runs/release.rst): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +8.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. That run reproduced every figure that runs/signoff.csv held from the levels' earlier runs (d759bd7 for the partitions, 7725abc for the top), so the figures below stand for both. Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, and a flavor-only ECO on the routed top. Flat timing, our own check across all three levels, still misses setup by 8.8 ps at SS, for the two causes that runs/release.rst traces; that and the rest of what is open stand in signoff/pending and in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change was made since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates).
 
 ## Targets and results
 
-Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a, 52deaf8 and 7725abc are from the flow's own reports of those builds at global routing and on their final databases, and their sign-off runs (runs/closure_tru_top.rst; the figures of 7725abc's run are the tru_top rows of runs/signoff.csv). The own checks at 7725abc (flat timing, targets, scan chains, scan shift) ran on the finals of that top run and the partitions' runs. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a, 52deaf8 and 7725abc are from the flow's own reports of those builds at global routing and on their final databases, and their sign-off runs (runs/closure_tru_top.rst; the figures of 7725abc's run are the tru_top rows of runs/signoff.csv). The release build of runs/release.rst gave the same figures at every level, and its own checks (flat timing, targets, scan shift) gave the figures quoted for 7725abc's finals again. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -46,17 +46,17 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | not run: the top's A is not signed off, and a trial of its slew repair at 100 ps on the layout of 4afd856 added 4,299 buffers and resized 925 cells (19% of its instances, against 3%) | | | |
+| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 805 of 33,462 (2.41%): 374 added, 2 removed, 429 resized, in the ECO's own count | not reached: the first pass's router still had 20 violations when this was written | not run |
 
-Both partitions' B runs are from an empty build at d759bd7 (`make signoff-tru_bank_b`, `make signoff-tru_tx_b`; runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections), with checks/eco_touch.py's counts; both were signed again at 1f137a7 with the feed points of the top's new grid (`SIGNOFF PASS`, 29 checks each), on the same databases. The ECO script's own figures were taken from the first path group only; that is corrected, so the ECO stage of both partitions runs again at the next `make signoff`. The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched scan input and routed every signal net again, as in earlier rounds.
+Both partitions' B rows are from the release build (runs/release.rst), whose B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round.
 
 ## Open
 
-- Flat timing (checks/flat_timing.tcl, both netlists of every level with their sign-off SPEF) misses setup at SS by 8.8 ps on 7725abc's finals: scan_in ports into u_bank3's scan inputs (-8.8 ps) and u_snoop into u_bank0 (-4.4 ps), paths that the top's sign-off with the partitions' views passes at +8.7 ps or better. Hold at FF (+3.8 ps), shift mode, the port registers of all levels and the head advance (+81.2 ps) pass. The gap between the flat reading and the views' was 20 ps at 52deaf8 and is 17.5 ps here; it is not traced. The flow's flavor ECO at a 25 ps setup margin did not raise the top's worst setup, so flavor changes alone do not close it.
+- Flat timing (checks/flat_timing.tcl, both netlists of every level with their sign-off SPEF) misses setup at SS by 8.8 ps, on 7725abc's finals and again in the release build: scan_in ports into u_bank3's scan inputs (-8.8 ps) and u_snoop into u_bank0 (-4.4 ps), paths that the top's sign-off with the partitions' views passes. Hold at FF (+3.8 ps), shift mode, the port registers of all levels and the head advance (+81.2 ps) pass. The causes are traced in runs/release.rst: flat, the port budgets of clk_core count from a register inside u_bank3, where the top's sign-off counts from one of the top's own; and u_bank0's port registers are clocked 16.4 ps before the mean of all port registers, while the top balanced u_bank0 by its view's insertion delay. The flavor ECO at a 25 ps setup margin did not close it; closing it means balancing the partitions' trees and the top's taps on the flat netlist, a rebuild of every level.
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- No `make signoff` from a clean checkout has run at this commit (it takes over five hours); each figure names the run that made it. `make handoff` was not run, and no release is tagged.
+- Stepping B at the top is not done. In the release build its ECO touched 805 of 33,462 instances (2.41%: 374 added, 2 removed, 429 resized), routed the 7,460 touched and neighbouring nets by a plain global route, and its router went from 26,165 violations after the first pass to 20 after twelve, still working when this was written (runs/eco_tru_top.rst). So the top has no B database, B sign-off or B views, `make handoff` cannot finish, no release is tagged, and the release's `make signoff` returned a failure, for that step and for flat timing. Both partitions' A and B views were built by their hand-off targets in the release build; the top's A hand-off was waiting behind the top's B ECO, which holds the top's stage lock.
 
 ## Layout of the repository
 
@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan chain report and the scan shift, flat timing and targets scripts, then stepping B's ECO and sign-off at every level |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about three hours from an empty build |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

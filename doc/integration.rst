@@ -572,7 +572,7 @@ over 40 minutes without ending and was stopped.
 The ECO now routes only those nets at the top, by a plain global route and
 the router (eco/full_route.tcl), and keeps every other wire.
 In the release build it touched 805 of 33,462 instances (2.41%), and its
-router had come down from 26,165 violations to 20 but not ended when these
+router had come down from 26,165 violations to between 20 and 33 but not ended when these
 notes were written, so no B figure of the top is given here (run record
 *tru_top stepping B*).
 

@@ -123,10 +123,12 @@ and the router's first pass left 26,165 violations. It then came down slowly::
     [INFO DRT-0199]   Number of violations = 29.
     [INFO DRT-0199]   Number of violations = 22.
     [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 27.
 
-At 20 violations (metal spacing on M2 most of them, a few shorts on M4 to
-M6), in the router's guide-tile passes of about three minutes each, the run
-was still going when this record was written, so the second pass, the setup
+From about 20 violations (metal spacing on M2 most of them, a few shorts on M4 to
+M6), it moved between 20 and 33 in the router's guide-tile passes of about three
+minutes each, and the run was still going when this record was written, so the second pass, the setup
 step, B's GDS and B's sign-off of the top have not run. Nothing of the top's
 B is signed off.
 

@@ -386,5 +386,5 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not recorded
      - -1.2 (FF, B's 10 ps) before repair
      - 0 (7,460 nets)
-     - 26,165 router violations after the first pass, 20 after twelve, still routing when recorded
+     - 26,165 router violations after the first pass, 20 to 33 from the twelfth on, still routing when recorded
      - not recorded

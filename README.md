@@ -46,7 +46,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 805 of 33,462 (2.41%): 374 added, 2 removed, 429 resized, in the ECO's own count | not reached: the first pass's router still had 20 violations when this was written | not run |
+| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 805 of 33,462 (2.41%): 374 added, 2 removed, 429 resized, in the ECO's own count | not reached: the first pass's router stayed between 20 and 33 violations and was still running when this was written | not run |
 
 Both partitions' B rows are from the release build (runs/release.rst), whose B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round.
 
@@ -56,7 +56,7 @@ Both partitions' B rows are from the release build (runs/release.rst), whose B s
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B at the top is not done. In the release build its ECO touched 805 of 33,462 instances (2.41%: 374 added, 2 removed, 429 resized), routed the 7,460 touched and neighbouring nets by a plain global route, and its router went from 26,165 violations after the first pass to 20 after twelve, still working when this was written (runs/eco_tru_top.rst). So the top has no B database, B sign-off or B views, `make handoff` cannot finish, no release is tagged, and the release's `make signoff` returned a failure, for that step and for flat timing. Both partitions' A and B views were built by their hand-off targets in the release build; the top's A hand-off was waiting behind the top's B ECO, which holds the top's stage lock.
+- Stepping B at the top is not done. In the release build its ECO touched 805 of 33,462 instances (2.41%: 374 added, 2 removed, 429 resized), routed the 7,460 touched and neighbouring nets by a plain global route, and its router went from 26,165 violations after the first pass to 20 after twelve and then stayed between 20 and 33 in its guide-tile passes, still running when this was written (runs/eco_tru_top.rst). So the top has no B database, B sign-off or B views, `make handoff` cannot finish, no release is tagged, and the release's `make signoff` returned a failure, for that step and for flat timing. Both partitions' A and B views were built by their hand-off targets in the release build; the top's A hand-off was waiting behind the top's B ECO, which holds the top's stage lock.
 
 ## Layout of the repository
 

@@ -6,9 +6,10 @@
 # global route of the session ahead of it, and never ended. A global route
 # routes only the nets that have no wires (on a routed database it reported
 # "Routed nets: 0"), so here no incremental route is opened: the touched nets
-# and their neighbours lose their wires as in the partitions (eco/procs.tcl),
-# and a plain global route with the top's settings (FASTROUTE_TCL,
-# GLOBAL_ROUTE_ARGS) gives guides to just those nets.
+# lose their wires, a plain global route with the top's settings
+# (FASTROUTE_TCL, GLOBAL_ROUTE_ARGS) gives guides to just those nets, the
+# router runs a bounded number of passes, and the nets that its markers name
+# are routed again (route_repair).
 # Sourced by eco.tcl, whose procedures and variables these use.
 
 # Without an incremental global route, the nets that repair changes are
@@ -21,43 +22,21 @@ proc full_route_parasitics {} {
   timing_figures "before repair, extracted parasitics read again"
 }
 
-# The nets of the touched cells, and those of the cells beside each in its
-# row and the rows above and below, clock nets aside.
+# The nets of the touched cells, clock nets aside. Unlike in the partitions
+# (eco/procs.tcl), the nets of the cells beside them keep their wires: at the
+# top legalization moves no unchanged cell (the release build's ECO moved
+# none), pin_access gives every pin of the block its access points, and
+# DRT-1231 is met near the named pins (eco/router_retry.tcl). In the release
+# build the neighbours took the nets to route to 7,460, whose plain global
+# route ignores the wires that stay; the router started from
+# 26,165 violations and still had 20 to 33 after 21 passes (2 h 10 min).
 proc touched_nets {block touched} {
   set nets {}
   foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
         dict set nets [$net getName] $net
-      }
-    }
-  }
-  set halo [ord::microns_to_dbu 1.0]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![is_fill $inst] && ![[$inst getMaster] isBlock]} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach touched_inst $touched {
-    set area [$touched_inst getBBox]
-    foreach y [list [expr {[$area yMin] - $row_height}] [$area yMin] [expr {[$area yMin] + $row_height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach inst [dict get $rows $y] {
-        set box [$inst getBBox]
-        if {[$box xMax] < [$area xMin] - $halo || [$box xMin] > [$area xMax] + $halo} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-            dict set nets [$net getName] $net
-          }
-        }
       }
     }
   }
@@ -75,25 +54,91 @@ proc destroy_wires {nets} {
   return $count
 }
 
-# Should the router stop with DRT-1231, every signal net loses its wires and
-# is routed again, as in the partitions.
+# ROUTER PASSES
+# The router's passes after the first few mend few markers at the top, and
+# each took 1.5 to 2 minutes in the release build's ECO (20 violations from
+# pass 11 to pass 21), so each run stops after ECO_ROUTE_PASSES passes and
+# what is left is mended by route_repair.
+set ::eco_route_passes 20
+source $::env(PROJECT_DIR)/eco/router_retry.tcl
+
+# The markers of a router report: a list of {type nets} with one entry a
+# marker. A report that cannot be read, or a marker without type, fails.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    error "ECO routing: no router report $report"
+  }
+  set file [open $report]
+  set markers {}
+  set type ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> found]} {
+      set type $found
+      lappend markers [list $type {}]
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      if {$type eq ""} {
+        close $file
+        error "ECO routing: sources before any marker type in $report: $line"
+      }
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+      set names {}
+      foreach {match name} $nets {
+        lappend names $name
+      }
+      lset markers end 1 $names
+    }
+  }
+  close $file
+  return $markers
+}
+
+# ROUTER REPAIR
+# Where the router ends with markers, the wires of the nets that each names
+# (supplies aside, clock nets included: they are routed again on their own
+# guides and keep their non-default rule) are destroyed and the router runs
+# again, at most twice. What is left after that is printed, and sign-off's
+# rules judge it.
+proc route_repair {block report} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set markers [route_markers $report]
+    if {![llength $markers]} {
+      puts "ECO routing: no marker left before repair round $round"
+      return
+    }
+    set nets {}
+    foreach marker $markers {
+      foreach name [lindex $marker 1] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "ECO routing: no net $name named in $report"
+        }
+        if {![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+    puts "ECO routing repair round $round: [llength $markers] markers, the wires of [destroy_wires [dict values $nets]] of their [dict size $nets] nets destroyed"
+    route_with_retry detailed_route "ECO routing repair round $round" -no_pin_access -output_drc $report \
+      -droute_end_iter $::eco_route_passes -verbose 1
+  }
+  puts "ECO routing: [llength [route_markers $report]] markers left after repair"
+}
+
+# The touched nets lose their wires, a plain global route gives them guides,
+# and the router runs on them; the database before the router is kept as
+# eco_pass1_pre_route.odb (eco_pass2_... for the second pass). A DRT-1231 stop
+# is met by route_with_retry; an error that it passes on stops the ECO.
 proc route_signal_nets {block} {
   set nets [touched_nets $block $::touched]
   puts "ECO nets to route: [llength $nets], [destroy_wires $nets] of them with wires"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  write_db $::env(RESULTS_DIR)/eco_pass${::pass}_pre_route.odb
   pin_access -verbose 0
-  if {[catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set signal_nets {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-        lappend signal_nets $net
-      }
-    }
-    puts "ECO routing stopped with DRT-1231: the wires of all [destroy_wires $signal_nets] signal nets destroyed"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  }
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  route_with_retry detailed_route "ECO routing" -no_pin_access -output_drc $report \
+    -droute_end_iter $::eco_route_passes -drc_report_iter_step 5 -verbose 1
+  route_repair $block $report
 }

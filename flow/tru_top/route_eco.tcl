@@ -31,77 +31,13 @@ set ::eco_label [expr {$pass == 1 ? "Route ECO" : "Route ECO second pass"}]
 file copy -force $results/6_1_fill.odb $results/[expr {$pass == 1 ? "6_1_fill_pre_eco" : "6_1_fill_pass1"}].odb
 
 # ROUTER STOPS
-# The router stops with DRT-1231 ("Pin ... does not have access point") when
-# it rips up a net that it was not given, whose pins then have no access
-# points. In this top's first route ECO, route_touched's fallback then
-# rerouted all 21,536 signal nets on their old guides (2 h 7 min), which laid
-# the header bus longer and took setup from -49.3 to -180.5 ps. So here the
-# router is wrapped: on DRT-1231 the wires of the named pins' nets, and of the
-# nets of every cell within 2 um of their cells, are destroyed, and the router
-# runs again with its own pin access, at most four runs in all, before the error goes
-# on to that fallback. The pins are read from this run's log, since the error
-# that reaches Tcl holds only its code.
+# On DRT-1231 the router runs again after the wires near the named pins are
+# destroyed (eco/router_retry.tcl); route_touched's own fallback follows only
+# after four runs.
+source $::env(PROJECT_DIR)/eco/router_retry.tcl
 rename detailed_route eco_detailed_route
 proc detailed_route {args} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  set own_access [lsearch -all -inline -not -exact $args -no_pin_access]
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 2.0]
-  set handled {}
-  for {set attempt 1} {1} {incr attempt} {
-    set started [clock seconds]
-    set failed [catch {eco_detailed_route {*}[expr {$attempt == 1 ? $args : $own_access}]} message]
-    puts "$::eco_label: router attempt $attempt [expr {$failed ? "stopped with $message" : "ended"}] after [expr {[clock seconds] - $started}] s"
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 4} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set insts {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      if {$pin in $handled} {
-        continue
-      }
-      lappend handled $pin
-      regsub {/[^/]*$} $pin {} name
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "route ECO: no instance for the pin $pin named by DRT-1231"
-      }
-      lappend insts $inst
-    }
-    if {![llength $insts]} {
-      error "route ECO: DRT-1231 named no new pin in $log"
-    }
-    set nets {}
-    foreach named $insts {
-      set area [$named getBBox]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[is_fill $inst] || [$box xMax] < [$area xMin] - $reach || [$box xMin] > [$area xMax] + $reach
-            || [$box yMax] < [$area yMin] - $reach || [$box yMin] > [$area yMax] + $reach} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "$::eco_label: DRT-1231 on [llength $insts] pins; the wires of [dict size $nets] nets of their cells and those within 2 um destroyed"
-  }
+  route_with_retry eco_detailed_route $::eco_label {*}$args
 }
 
 read_db $results/6_1_fill.odb

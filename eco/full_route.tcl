@@ -10,29 +10,72 @@
 # (FASTROUTE_TCL, GLOBAL_ROUTE_ARGS) gives guides to just those nets, the
 # router runs a bounded number of passes, and the nets that its markers name
 # are routed again (route_repair).
-# Sourced by eco.tcl, whose procedures and variables these use.
+# Sourced by eco.tcl, whose procedures and variables (start, pass, touched)
+# these use.
+source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 
 # Without an incremental global route, the nets that repair changes are
 # estimated from placement; the extracted parasitics are then read again over
 # the estimates of all other nets, so the figures printed here must equal the
-# ones printed before.
+# ones printed before. The pins of every net are noted here, before repair,
+# for touched_nets.
 proc full_route_parasitics {} {
   estimate_parasitics -placement
   read_parasitics
   timing_figures "before repair, extracted parasitics read again"
+  set ::net_pins_before [net_pins [ord::get_db_block]]
 }
 
-# The nets of the touched cells, clock nets aside. Unlike in the partitions
-# (eco/procs.tcl), the nets of the cells beside them keep their wires: at the
-# top legalization moves no unchanged cell (the release build's ECO moved
-# none), pin_access gives every pin of the block its access points, and
-# DRT-1231 is met near the named pins (eco/router_retry.tcl). In the release
-# build the neighbours took the nets to route to 7,460, whose plain global
-# route ignores the wires that stay; the router started from
-# 26,165 violations and still had 20 to 33 after 21 passes (2 h 10 min).
+# Each signal net's pins (instance/pin and port names), sorted, by net name.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The nets to route again: those of the touched cells, and every net whose
+# pins differ from those noted before repair (a buffer that repair removed
+# joins its two nets, and pins may be swapped on a cell that keeps its
+# master), clock nets aside. A cell that only changed flavor (vt_swap.tcl)
+# keeps its outline and pins, so its nets keep their wires unless their pins
+# changed. In the first run with the touched cells' nets alone, the two nets
+# of the two buffers that setup repair removed kept their old wires and the
+# router stopped with DRT-0206 (a pin not reached).
+# Unlike in the partitions (eco/procs.tcl), the nets of the cells beside them
+# keep their wires: at the top legalization moves no unchanged cell (the
+# release build's ECO moved none), pin_access gives every pin of the block
+# its access points, and DRT-1231 is met near the named pins
+# (eco/router_retry.tcl). In the release build the neighbours took the nets
+# to route to 7,460, whose plain global route ignores the wires that stay;
+# the router started from 26,165 violations and still had 20 to 33 after 21
+# passes (2 h 10 min).
 proc touched_nets {block touched} {
   set nets {}
+  set flavor_only 0
   foreach inst $touched {
+    set name [$inst getName]
+    if {[dict exists $::start $name]} {
+      lassign [dict get $::start $name] master x y orient
+      set before [vt_swap::flavor $master]
+      set now [vt_swap::flavor [[$inst getMaster] getName]]
+      if {[llength $before] && [lindex $before 0] eq [lindex $now 0]
+          && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr flavor_only
+        continue
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
@@ -40,6 +83,17 @@ proc touched_nets {block touched} {
       }
     }
   }
+  set of_cells [dict size $nets]
+  set changed 0
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $::net_pins_before $name] || [dict get $::net_pins_before $name] ne $pins} {
+      if {![dict exists $nets $name]} {
+        dict set nets $name [$block findNet $name]
+        incr changed
+      }
+    }
+  }
+  puts "ECO nets of touched cells: $of_cells (cells that only changed flavor: $flavor_only); other nets whose pins changed: $changed"
   return [dict values $nets]
 }
 

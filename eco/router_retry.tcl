@@ -9,6 +9,11 @@
 # are destroyed, and the router runs again with its own pin access, at most
 # four runs in all, before the error goes on to the caller. The pins are read
 # from the run's log, since the error that reaches Tcl holds only its code.
+# The router's check at the end of its passes stops it with DRT-0206 where a
+# net's wires leave a pin unreached ("checkConnectivity break, net NAME"); the
+# top's B ECO met it on nets whose old wires stayed after repair joined them
+# (eco/full_route.tcl). Those nets lose their wires too, and the router runs
+# again within the same four runs.
 # Sourced by eco/full_route.tcl (the top's B) and flow/tru_top/route_eco.tcl;
 # they need eco/procs.tcl's is_fill.
 #
@@ -27,12 +32,41 @@ proc route_with_retry {router label args} {
     if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message] || $attempt == 4} {
+    if {!([string match *DRT-1231* $message] || [string match *DRT-0206* $message]) || $attempt == 4} {
       error $message
     }
     set file [open $log]
     set text [read $file]
     close $file
+    if {[string match *DRT-0206* $message]} {
+      set nets {}
+      foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        if {$name in $handled} {
+          continue
+        }
+        lappend handled $name
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "$label: no net $name named by DRT-0206"
+        }
+        dict set nets $name $net
+      }
+      if {![dict size $nets]} {
+        error "$label: DRT-0206 named no new net in $log"
+      }
+      set destroyed 0
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "$label: DRT-0206 on [dict size $nets] nets ([join [dict keys $nets] {, }]); the wires of $destroyed of them destroyed"
+      continue
+    }
     set insts {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
       if {$pin in $handled} {

@@ -17,12 +17,18 @@ source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 # Without an incremental global route, the nets that repair changes are
 # estimated from placement; the extracted parasitics are then read again over
 # the estimates of all other nets, so the figures printed here must equal the
-# ones printed before. The pins of every net are noted here, before repair,
-# for touched_nets.
+# ones printed before. In the second pass, on the first pass's written
+# database, the same estimate stopped repair_design with EST-0104
+# (inconsistent parasitics state) in the top's route ECO
+# (flow/tru_top/route_eco.tcl), which then repaired on the extracted
+# parasitics alone; the second pass here does the same. The pins of every net
+# are noted here, before repair, for touched_nets.
 proc full_route_parasitics {} {
-  estimate_parasitics -placement
-  read_parasitics
-  timing_figures "before repair, extracted parasitics read again"
+  if {$::pass == 1} {
+    estimate_parasitics -placement
+    read_parasitics
+    timing_figures "before repair, extracted parasitics read again"
+  }
   set ::net_pins_before [net_pins [ord::get_db_block]]
 }
 

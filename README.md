@@ -52,7 +52,7 @@ Both partitions' B rows are from the release build (runs/release.rst), whose B s
 
 ## Open
 
-- Flat timing (checks/flat_timing.tcl, both netlists of every level with their sign-off SPEF) misses setup at SS by 8.8 ps, on 7725abc's finals and again in the release build: scan_in ports into u_bank3's scan inputs (-8.8 ps) and u_snoop into u_bank0 (-4.4 ps), paths that the top's sign-off with the partitions' views passes. Hold at FF (+3.8 ps), shift mode, the port registers of all levels and the head advance (+81.2 ps) pass. The causes are traced in runs/release.rst: flat, the port budgets of clk_core count from a register inside u_bank3, where the top's sign-off counts from one of the top's own; and u_bank0's port registers are clocked 16.4 ps before the mean of all port registers, while the top balanced u_bank0 by its view's insertion delay. The flavor ECO at a 25 ps setup margin did not close it; closing it means balancing the partitions' trees and the top's taps on the flat netlist, a rebuild of every level.
+- Flat timing (checks/flat_timing.tcl, both netlists of every level with their sign-off SPEF) misses setup at SS by 8.8 ps, on 7725abc's finals and again in the release build: scan_in ports into u_bank3's scan inputs (-8.8 ps) and u_snoop into u_bank0 (-4.4 ps), paths that the top's sign-off with the partitions' views passes. Hold at FF (+3.8 ps), shift mode, the port registers of all levels and the head advance (+81.2 ps) pass. The causes are traced in runs/release.rst: flat, the port budgets of clk_core count from a register inside u_bank3, where the top's sign-off counts from one of the top's own; and u_bank0's port registers are clocked 16.4 ps before the mean of all port registers, while the top balanced u_bank0 by its view's insertion delay. The flavor ECO at a 25 ps setup margin did not close it. A probe on the release build's finals (runs/flat_timing_probe.rst) splits the scan_in gap of 17.5 ps between flat and sign-off: 1.8 ps from the budget reference, 0.8 ps at the bank's clock pin, and 15.0 ps because the tru_bank view holds the bank's own scan input path (with a 104 ps hold buffer) and clock tree at nominal delay, without the 5% derate; about 10 ps more clock delay on u_bank0's own branch closes the u_bank0 crossing (+5.1 ps) but not the scan_in path. Closing it means a later u_bank0 branch, faster scan input paths into the banks and views that carry the derate, changes to A's layout at a partition and the top.
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

@@ -5,8 +5,10 @@
 # are stamped like A's, in build/LEVEL/stamps/b-STAGE.inputs.
 ECO_LEVELS := tru_bank tru_tx tru_top
 ECO_CORES ?= 4
-# The top's ECO takes the eight threads of the top's own detailed routing.
-ECO_CORES_tru_top ?= 8
+# The top's ECO runs alone once the partitions' B is done, and takes twelve
+# threads: its router's first two passes sweep the whole top (about 9 minutes
+# each on eight threads in the release build).
+ECO_CORES_tru_top ?= 12
 eco_cores = $(or $(ECO_CORES_$(1)),$(ECO_CORES))
 ECO_SIGNOFF_CORES ?= 3
 

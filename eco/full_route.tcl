@@ -115,15 +115,17 @@ proc destroy_wires {nets} {
 }
 
 # ROUTER PASSES
-# The router's passes after the first few mend few markers at the top, and
-# each took 1.5 to 2 minutes in the release build's ECO (20 violations from
-# pass 11 to pass 21), so each run stops after ECO_ROUTE_PASSES passes and
-# what is left is mended by route_repair.
-set ::eco_route_passes 20
+# The router runs A's 64 passes (the top's own route needed 43 to clear its
+# last markers, on the clock trunk's wide wires). With 20 passes, the release
+# build's B ended with 10 markers, all on three clock trunk nets (Rect Only on
+# M2 to M4, one M2 spacing to VSS), and routing those three nets again left
+# the same 10 markers at the same places.
+set ::eco_route_passes 64
 source $::env(PROJECT_DIR)/eco/router_retry.tcl
 
-# The markers of a router report: a list of {type nets} with one entry a
-# marker. A report that cannot be read, or a marker without type, fails.
+# The markers of a router report: a list of {type nets box layer} with one
+# entry a marker, the box in microns. A report that cannot be read, or a
+# marker without type, sources or box, fails.
 proc route_markers {report} {
   if {![file exists $report]} {
     error "ECO routing: no router report $report"
@@ -134,31 +136,45 @@ proc route_markers {report} {
   while {[gets $file line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> found]} {
       set type $found
-      lappend markers [list $type {}]
+      lappend markers [list $type {} {} {}]
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
       if {$type eq ""} {
         close $file
         error "ECO routing: sources before any marker type in $report: $line"
       }
-      set nets [regexp -all -inline {net:(\S+)} $sources]
       set names {}
-      foreach {match name} $nets {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend names $name
       }
       lset markers end 1 $names
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} {
+        close $file
+        error "ECO routing: a box before any marker type in $report: $line"
+      }
+      lset markers end 2 [list $x1 $y1 $x2 $y2]
+      lset markers end 3 $layer
     }
   }
   close $file
+  foreach marker $markers {
+    if {![llength [lindex $marker 2]]} {
+      error "ECO routing: a marker without box in $report: $marker"
+    }
+  }
   return $markers
 }
 
 # ROUTER REPAIR
 # Where the router ends with markers, the wires of the nets that each names
-# (supplies aside, clock nets included: they are routed again on their own
-# guides and keep their non-default rule) are destroyed and the router runs
-# again, at most twice. What is left after that is printed, and sign-off's
-# rules judge it.
+# (supplies aside; clock nets included: they are routed again on their own
+# guides and keep their non-default rule), and of the signal nets of every
+# cell within 3 um of the marker, are destroyed and the router runs again, at
+# most twice, so that it finds the place changed and not only the named nets
+# without wires. What is left after that is printed, and sign-off's rules
+# judge it.
 proc route_repair {block report} {
+  set reach [ord::microns_to_dbu 3.0]
   for {set round 1} {$round <= 2} {incr round} {
     set markers [route_markers $report]
     if {![llength $markers]} {
@@ -166,6 +182,7 @@ proc route_repair {block report} {
       return
     }
     set nets {}
+    set near {}
     foreach marker $markers {
       foreach name [lindex $marker 1] {
         set net [$block findNet $name]
@@ -179,8 +196,26 @@ proc route_repair {block report} {
           dict set nets $name $net
         }
       }
+      lassign [lindex $marker 2] x1 y1 x2 y2
+      set x1 [expr {[ord::microns_to_dbu $x1] - $reach}]
+      set y1 [expr {[ord::microns_to_dbu $y1] - $reach}]
+      set x2 [expr {[ord::microns_to_dbu $x2] + $reach}]
+      set y2 [expr {[ord::microns_to_dbu $y2] + $reach}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[is_fill $inst] || [$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set near [$net getName] $net
+          }
+        }
+      }
     }
-    puts "ECO routing repair round $round: [llength $markers] markers, the wires of [destroy_wires [dict values $nets]] of their [dict size $nets] nets destroyed"
+    set all [dict merge $near $nets]
+    puts "ECO routing repair round $round: [llength $markers] markers on [dict size $nets] nets, [dict size $near] signal nets of cells within 3 um; the wires of [destroy_wires [dict values $all]] of them destroyed"
     route_with_retry detailed_route "ECO routing repair round $round" -no_pin_access -output_drc $report \
       -droute_end_iter $::eco_route_passes -verbose 1
   }

@@ -132,8 +132,77 @@ minutes each, and the run was still going when this record was written, so the s
 step, B's GDS and B's sign-off of the top have not run. Nothing of the top's
 B is signed off.
 
-What is left to try, in order: give the plain global route the usage of the
-wires that stay (for example by routing the touched nets with the others'
-wires as blockages), so that the router's first pass starts near A's count;
-and, if the router still ends with violations, a scripted repair stage that
-runs the router once more on the routed B database.
+That run was stopped at landing, still in the router's guide-tile passes.
+
+Touched nets alone, a bounded router and a repair stage
+--------------------------------------------------------
+
+In the next session the routing step was changed (eco/full_route.tcl,
+eco/router_retry.tcl), each change run on the release build's top with the
+recipe of the release target, from A's routed database as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Nets routed again
+     - Router
+     - End
+   * - 9a6b682: nets of the touched cells only, 20 passes, markers' nets routed again
+     - 1,463 (1,089 with wires)
+     - 13,371 violations after the first pass, 336 after the third
+     - stopped with DRT-0206 after 1,312 s: net22006 and net21722 "1 pin not visited"
+   * - 86f0f18, 21b2a86: as above, and every net whose pins changed in repair; cells that only changed flavor keep their wires
+     - 864 (490 with wires): 862 of touched cells, 317 flavor-only cells left out, 2 nets whose pins changed
+     - 7,348 after the first pass, 41 after the third, 7 from pass 8 to 16, 10 after pass 20 (1,704 s)
+     - repair round 1 destroyed the 3 named nets' wires and routed again (924 s): the same 10 markers at the same places; stopped in round 2
+
+The two nets of DRT-0206 were those that setup repair had joined when it
+removed two buffers: they kept their old wires and took new pins, and no
+touched cell named them. Their drivers, wire22007 and place21723, are A's
+buffers. So every net whose pins differ from those before repair is now
+routed again, and the router wrapper meets DRT-0206 by routing the named nets
+again.
+
+Global routing of the 864 nets took 9 s, against 1 min 50 s for 7,460. The
+first two router passes still sweep the whole top (9 min 33 s and 8 min 45 s
+on eight threads); the later passes took 14 s to 1 min 44 s each.
+
+All 10 markers left after 20 passes are on three clock trunk nets, which no
+step of the ECO destroyed: the router ripped and laid them again to make room::
+
+    violation type: Metal Spacing  srcs: net:VSS net:clock_trunk_6_net  (433.8940, 114.4890) - (433.9310, 114.5160) on Layer M2
+    violation type: Rect Only      srcs: net:clock_trunk_pin_net        (74.0640, 114.5040) - (74.0880, 114.5520) on Layer M4   (3 markers)
+    violation type: Rect Only      srcs: net:clock_trunk_4_net          (390.5280, 117.9540) - (390.5460, 117.9900) on Layer M3  (3 markers)
+    violation type: Rect Only      srcs: net:clock_trunk_pin_net        (2.8500, 117.8910) - (2.8680, 117.9180) on Layer M2     (3 markers)
+
+Rect Only is the technology LEF's LEF58_RECTONLY rule, which the trunk's
+wide non-default rule breaks where its wires meet vias. The top's own route
+met the same kind of marker on the trunk (clock_trunk_6_net, clock_trunk_pin_net,
+clock_tap_u_bank1_6_net after 20 passes) and cleared them only at pass 43 of 64.
+Destroying the three nets' wires and routing them again gave the same 10
+markers at the same coordinates, so the repair round now also destroys the
+signal nets of every cell within 3 um of each marker, and the router runs
+A's 64 passes (7b5b832, twelve threads).
+
+Checks written here were seen to fail on bad input: the report reader stops
+on a source line before any marker and on a marker without box, and on a
+missing report.
+
+With 64 passes and twelve threads (7b5b832), from the same first pass
+(7,348 violations, the same count as on eight threads), the router cleared
+its last markers at its 27th pass, 1,309 s in all (the first two passes
+6 min 16 s and 5 min 26 s)::
+
+    [INFO DRT-0199]   Number of violations = 7348.
+    [INFO DRT-0199]   Number of violations = 426.
+    ...
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO routing: router attempt 1 ended after 1309 s
+    ECO routing: no marker left before repair round 1
+    ECO after slow: setup WNS -6.7 ps, hold WNS 21.2 ps
+    ECO after fast: setup WNS 235.9 ps, hold WNS 4.6 ps
+    ECO after: 50 pins over the transition limit, 0 over capacitance

@@ -13,8 +13,11 @@ What each port means, cycle by cycle, is in the interface specification
 
 Stepping A is signed off at every level.
 Both partitions and the top end SIGNOFF PASS, the top at 7725abc.
-In stepping B both partitions end SIGNOFF PASS, but the top's B ECO has not
-completed, so the top has no B layout and no B sign-off.
+In stepping B both partitions end SIGNOFF PASS. The top's B ECO completed on
+the release build's top, and its B sign-off fails on the clock trunk
+(routing, DRC, LVS and parasitics) and on 23 pins over the 100 ps transition
+limit, so the top's B views are not signed off (run record *tru_top stepping
+B*).
 One ``make signoff`` from an empty build folder (run record *Release build
 from an empty build folder*) signed off A at every level and B of both
 partitions again, and reproduced every recorded sign-off figure of the
@@ -64,10 +67,11 @@ Sign-off runs
      - +3.5 ps
    * - tru_top, B
      - build/signoff/tru_top_b
-     - not run
-     - no layout yet
-     - not measured
-     - not measured
+     - release build's top, scripts of 7b5b832
+     - SIGNOFF FAIL, 25 checks passed; routing, DRC, LVS, parasitics and
+       electrical fail
+     - +18.4 ps
+     - +4.9 ps
 
 The B runs time hold with B's 10 ps of uncertainty.
 The top's run at 7725abc also reads 34.5 ps of clock slew at TT, no pin over
@@ -468,7 +472,8 @@ four times tru_bank's figure plus tru_tx's, and the logic of the top takes
 the rest.
 In stepping B the partitions read 20.67 mW (tru_bank) and 26.95 mW (tru_tx)
 in their B runs at d759bd7.
-The top's B power has not been measured.
+The top's B sign-off run on a layout that is not signed off read 129.21 mW
+(release build's top with the scripts of 7b5b832).
 
 Views handed over
 -----------------
@@ -477,8 +482,9 @@ Views handed over
 build/handoff/LEVEL and stepping B's in build/handoff/LEVEL_b, from each
 level's final database.
 The views are built, never committed.
-``make handoff`` has not been run at the current commit, so the table gives
-what the targets build, not files that exist.
+On the release build, with the scripts of 7b5b832, ``make handoff`` built
+every view of both steppings at every level; the top's B views come from the
+B layout that its sign-off did not pass, and the manifest gives that verdict.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +525,6 @@ and GDS, and stops otherwise, since the SPEF holds only for that layout.
 The target then writes build/handoff/MANIFEST.csv, with every file's digest,
 the commit and each run's sign-off verdict, and fails on a missing or
 unexpected file.
-The B views of the top need the top's B ECO and its B sign-off, which do not
-exist yet, so ``make handoff`` cannot complete until they do.
 Timing through the SRAMs and register files rests on the kit's typical-only
 Liberty with a 10% derate, so those paths are estimates in all views.
 
@@ -559,22 +563,23 @@ the GDS, the SPEF and the timing in the Liberty views.
      - 3.87% of cell area
      - d759bd7
    * - tru_top
-     - not measured
-     - not measured
-     - not measured
-     - ECO not completed
+     - 919 of 33,462 (2.75%), 470 added, 2 removed and 447 resized
+     - 11.0%
+     - 5.73% of cell area
+     - release build's top, scripts of 7b5b832
 
 The partitions' B layouts were signed again at 1f137a7 with the feed points
 of the top's grid, on the same databases (SIGNOFF PASS, 29 checks each).
-The top's B ECO has not completed.
-Its incremental global route of the touched nets and their neighbours ran for
-over 40 minutes without ending and was stopped.
-The ECO now routes only those nets at the top, by a plain global route and
-the router (eco/full_route.tcl), and keeps every other wire.
-In the release build it touched 805 of 33,462 instances (2.41%), and its
-router had come down from 26,165 violations to between 20 and 33 but not ended when these
-notes were written, so no B figure of the top is given here (run record
-*tru_top stepping B*).
+At the top, the ECO routes again only the touched cells' nets and the nets
+whose pins changed in repair, with the router's 64 passes (eco/full_route.tcl).
+On the release build's top it touched 919 of 33,462 instances (2.75%: 470
+added, 2 removed, 447 resized), SLVT is 11.0% of cells and hold buffers 5.73%
+of cell area. B's sign-off of the top reads setup +18.4 ps at SS and hold
++4.9 ps at FF with 10 ps of uncertainty, and fails routing, DRC, LVS and
+parasitics on the clock trunk (clock_trunk_5_net open, 19 spacing and area
+markers each on a trunk or tap net, four M4 width markers) and electrical on
+23 pins up to 117.7 ps. The router moved trunk nets that the ECO had not
+given it (run record *tru_top stepping B*). The top's B is not signed off.
 
 Misses that stand
 -----------------
@@ -596,6 +601,12 @@ When these notes were written they held the following.
        port budgets count from a register inside u_bank3 where the top's
        sign-off counts from one of the top's own, and u_bank0's port
        registers are clocked 16.4 ps before the mean of all port registers.
+       A probe on the release build's finals puts 15.0 ps of the scan_in
+       path's 17.5 ps between flat timing and sign-off on the tru_bank view,
+       which holds the bank's own scan input path and tree without the 5%
+       derate, and 1.8 ps on the budget reference (run record *Flat timing
+       probe*); on that path the top's sign-off with views reads 15.0 ps
+       more slack than the flat run for that reason.
        Hold at FF (+3.8 ps), shift mode, the port registers of all levels and
        the head advance (+81.2 ps) pass.
      - final netlists of 7725abc's runs and of the release build
@@ -614,10 +625,13 @@ When these notes were written they held the following.
        to 3 stand at other phases, and their drop there has not been judged.
      - 1f137a7
    * - Stepping B of the top
-     - ECO not completed, no B sign-off.
-     - not run to the end
-   * - Hand-off and release
-     - ``make handoff`` not run, and no release tagged.
+     - SIGNOFF FAIL: clock_trunk_5_net open, 19 routing markers and four
+       M4 width markers on clock trunk and tap nets, 23 pins over 100 ps
+       (worst 117.7 ps at SS); slack, frozen, equivalence, clocks and IR
+       pass.
+     - release build's top, scripts of 7b5b832
+   * - Release
+     - No release is tagged.
      - none
 
 Bounds the specification leaves open

@@ -206,3 +206,90 @@ its last markers at its 27th pass, 1,309 s in all (the first two passes
     ECO after slow: setup WNS -6.7 ps, hold WNS 21.2 ps
     ECO after fast: setup WNS 235.9 ps, hold WNS 4.6 ps
     ECO after: 50 pins over the transition limit, 0 over capacitance
+
+That database still had two clock nets open. A session that read the first
+pass's database and SPEF (6_final.odb and 6_final.spef of B, copied before
+the second pass overwrote them) and ran report_parasitic_annotation found::
+
+    Found 2 partially unannotated drivers.
+     clock_tap_u_bank1_6/Y
+      clock_tap_u_bank1_7/A
+     clock_trunk_6/Y
+      clock_tap_u_bank2_7/A
+
+The router had ripped and laid again parts of these trunk nets, which the ECO
+had not given it, and ended with no marker and no message; the top's route
+ECO at 7725abc had left two other trunk nets open the same way
+(runs/route_tru_top.rst). The second pass's router found them::
+
+    ECO second pass touched: added 96, removed 0, resized 5, moved 0 of 33834 instances
+    ECO nets to route: 194, 98 of them with wires
+    ECO routing: router attempt 1 stopped with DRT-0206 after 748 s
+    ECO routing: DRT-0206 on 1 nets (clock_tap_u_bank1_6_net); the wires of 1 of them destroyed
+    ECO routing: router attempt 2 stopped with DRT-0206 after 694 s
+    ECO routing: DRT-0206 on 1 nets (clock_trunk_6_net); the wires of 1 of them destroyed
+    ECO routing: router attempt 3 ended after 1410 s
+    ECO routing repair round 1: 81 markers on 18 nets, 2539 signal nets of cells within 3 um; the wires of 2551 of them destroyed
+
+Laid again from its guides with its wide rule, clock_trunk_6_net brought 108
+markers (54 Rect Only on M3 and M4), and 64 passes left 81.
+
+The same 81 markers came back after each of the two repair rounds (984 s and
+817 s), each of which had destroyed the wires of 2,551 nets (the 18 named nets
+and the signal nets of every cell within 3 um of a marker), so the router
+laid the same place the same way again. The second pass then wrote B::
+
+    ECO routing: 81 markers left after repair
+    ECO after slow: setup WNS -1.0 ps, hold WNS 27.0 ps
+    ECO after fast: setup WNS 249.6 ps, hold WNS -5.5 ps
+    ECO after: 23 pins over the transition limit, 0 over capacitance
+
+and the setup step by flavor found one path end under its 5 ps margin
+(u_bank3/rst_n, -1.0 ps on its own reading) and made 17 cells faster::
+
+    ECO setup before: setup WNS -1.0 ps at slow; hold WNS 27.0 ps at slow, 4.9 ps at fast; 23 pins over the transition limit
+    ECO setup after: setup WNS 18.3 ps at slow; hold WNS 27.0 ps at slow, 4.9 ps at fast; 23 pins over the transition limit
+    ECO setup by flavor: 17 cells made faster
+
+B's sign-off of the top (eight threads, build/signoff/tru_top_b of the
+release build, scripts of 7b5b832; its figures are the tru_top_b rows of
+runs/signoff.csv)::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 23 pins over; worst u_bank2/beat_data[125] 0.1177 ns (at most 0.1), load_slew22490/A 0.1176 ns (at most 0.1)
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 1 of 29737 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_5_net
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 29770 nets open: clock_trunk_5_net (clock_tap_u_bank1_6/A on M1 at 385.749 114.345 um does not reach clock_trunk_6/A)
+    FAIL  routing      3 of 7 items passed
+            fail rules/Metal_Spacing/M4: 15 ... clock_tap_u_bank0_5_net and net19814 at 284.772 116.328 um, ...
+            fail rules/Metal_Spacing/M6: 2 ... clock_tap_u_bank0_5_net and net19260 at 284.580 116.384 um, clock_trunk_1_net and net17753 at 130.840 112.576 um
+            fail rules/Min_Area/M4: 2 ... clock_trunk_5_net at 397.953 114.348 um, clock_trunk_5_net at 401.733 114.348 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.5: 4 of 'Min. horizontal width of M4 : 44nm' at (397.93, 114.35) in tru_top, ...
+    SIGNOFF FAIL tru_top_b (not signed off): 25 passed; failed: routing, drc, lvs, parasitics, electrical
+
+Setup is +18.4 ps at SS and hold +4.9 ps at FF with B's 10 ps of
+uncertainty; frozen, equiv, clocks, ir and the rest pass. The ECO touched 919
+of 33,462 instances (2.75%: 470 added, 2 removed, 447 resized), SLVT is 11.0%
+of cells and hold buffers 5.73% of cell area (checks/eco_touch.py: ECO TOUCH
+PASS). Every routing, DRC, LVS and parasitics marker is on a clock trunk or
+tap net, or between one and a signal net; the router's Rect Only markers do
+not appear among sign-off's rules. The 23 slew pins are what the second
+pass's routing left.
+
+Diagnosis and next attempt
+--------------------------
+
+The touched nets alone route cleanly at the top (0 markers after 27 passes),
+so the routing step itself is now sound. What fails is the clock trunk: the
+router rips and lays again parts of the trunk's wide-rule nets that the ECO
+never gave it, and either leaves them open without a message (first pass) or,
+once told to lay a whole trunk net again, leaves spacing, width and area
+markers that neither 64 passes nor two repair rounds clear. The next attempt
+holds every clock net as fixed wiring while the ECO routes (in a session of
+its own, the clock nets made special with their shapes as special wires, the
+touched nets routed, and their wiring taken back into B's database), so that
+the router cannot move the trunk; and it runs a third repair pass on the
+extracted routes for the pins left over 100 ps. Neither was run.

@@ -388,3 +388,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (7,460 nets)
      - 26,165 router violations after the first pass, 20 to 33 from the twelfth on, still routing when recorded
      - not recorded
+   * - eco_tru_top, top's B: touched nets alone, 64 router passes, two passes and the setup step
+     - tru_top
+     - 7b5b832
+     - B's sign-off (SIGNOFF FAIL: routing, DRC, LVS, parasitics on the clock trunk; electrical, 23 pins)
+     - +18.4 (sign-off, B)
+     - not recorded
+     - +4.9 (FF, B's 10 ps)
+     - 0 (864 nets)
+     - first pass 0 router markers; after the second, one clock net open, 19 routing and 4 M4.W.5 markers on clock nets
+     - 3,915.9 (cells)
+   * - flat_timing_probe, u_bank0's clock later by 0 to 15 ps
+     - all three
+     - 6a25479
+     - flat timing of the release build's finals
+     - -8.8 to -13.5 (flat, func SS)
+     - -18.5 to -38.4
+     - +22.0 (SS)
+     - not run
+     - not run
+     - as built

@@ -101,3 +101,31 @@ loses that much at capture. Neither is changed by this run. The threshold
 voltage ECO at a 25 ps margin on 7725abc (earlier record) did not close it,
 and closing it needs the partitions' insertion delay and the top's taps
 balanced on the flat netlist, which means rebuilding the levels.
+
+A later probe on these finals (runs/flat_timing_probe.rst) measured the
+split of the scan_in path's 17.5 ps between flat timing and the top's
+sign-off: 1.8 ps come from the budget reference, 0.8 ps from the bank's clock
+pin, and 15.0 ps from the tru_bank view, which holds the bank's own scan
+input path and clock tree at nominal delay, without the 5% derate. So the
+budget reference is the smaller cause of the scan_in miss; the u_bank0 miss
+is as written above (about 10 ps more on u_bank0's branch closes it).
+
+Top's B and the hand-off, next session
+--------------------------------------
+
+On this build, with the scripts of 7b5b832 (only the top's B scripts
+changed), the recipe of release-b-tru_top ran the top's B ECO, its GDS and B's
+sign-off (SIGNOFF FAIL on the clock trunk and 23 slew pins; runs/eco_tru_top.rst),
+and the touch report (ECO TOUCH PASS: tru_top 919 of 33,462, 2.75%). Every A
+stage and both partitions' B stages were kept by their stamps. ``make
+handoff`` then built every view of both steppings, its parts as they became
+possible: the partitions' A and B and the top's A while the top's B ran
+(``make -o gds-tru_top handoff-tru_bank handoff-tru_tx handoff-tru_bank_b
+handoff-tru_tx_b handoff-tru_top``, since the top's B held the top's stage
+lock), then ``make handoff`` with those targets marked done (``-o``), which
+built the top's B views and wrote the manifest::
+
+    build/handoff/MANIFEST.csv: 107 files of 6 levels and steppings, at 7b5b832
+
+No ``make signoff`` was run again at this commit, and no release is tagged.
+

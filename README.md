@@ -46,9 +46,9 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 805 of 33,462 (2.41%): 374 added, 2 removed, 429 resized, in the ECO's own count | not reached: the first pass's router stayed between 20 and 33 violations and was still running when this was written | not run |
+| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 919 of 33,462 (2.75%): 470 added, 2 removed, 447 resized; SLVT 11.0%, hold buffers 5.73% of cell area | after two passes and the setup step by flavor: setup +18.3 ps at SS, hold +4.9 ps at FF, 23 pins over 100 ps | SIGNOFF FAIL, 25 checks passed (setup +18.4 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty); routing, DRC, LVS and parasitics fail on the clock trunk (one open net, 19 rule markers, 4 M4 width markers), electrical on 23 pins up to 117.7 ps |
 
-Both partitions' B rows are from the release build (runs/release.rst), whose B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round.
+Both partitions' B rows are from the release build (runs/release.rst), whose B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round. The top's B row is from the release build's top with the scripts of 7b5b832 (runs/eco_tru_top.rst): at the top only the touched cells' nets and the nets whose pins changed in repair are routed again (864 in the first pass), with A's 64 router passes; the first pass ended with no marker but left two clock trunk nets open, and laying them again in the second pass left the markers that fail B's sign-off. B rests on an A that is signed off at every level; the top's B is not signed off.
 
 ## Open
 
@@ -56,7 +56,7 @@ Both partitions' B rows are from the release build (runs/release.rst), whose B s
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B at the top is not done. In the release build its ECO touched 805 of 33,462 instances (2.41%: 374 added, 2 removed, 429 resized), routed the 7,460 touched and neighbouring nets by a plain global route, and its router went from 26,165 violations after the first pass to 20 after twelve and then stayed between 20 and 33 in its guide-tile passes, still running when this was written (runs/eco_tru_top.rst). So the top has no B database, B sign-off or B views, `make handoff` cannot finish, no release is tagged, and the release's `make signoff` returned a failure, for that step and for flat timing. Both partitions' A and B views were built by their hand-off targets in the release build; the top's A hand-off was waiting behind the top's B ECO, which holds the top's stage lock.
+- Stepping B at the top is not signed off (signoff/pending rows tru_top_b:*): B's sign-off passes slack (+18.4 ps setup, +4.9 ps hold), frozen, equivalence, clocks and IR, and fails routing, DRC, LVS and parasitics on the clock trunk (clock_trunk_5_net open; 19 spacing and area markers, each on a trunk or tap net; four M4.W.5 markers) and electrical on 23 pins up to 117.7 ps. The router, on a routed top, rips and lays again trunk nets that the ECO never gave it; the next attempt holds the clock nets as fixed wiring while the ECO routes, and adds a third repair pass (runs/eco_tru_top.rst). `make handoff` built both steppings' views of every level, the top's B views from this database that is not signed off (its manifest gives each run's verdict). No release is tagged, since B is not signed off at the top and flat timing fails.
 
 ## Layout of the repository
 

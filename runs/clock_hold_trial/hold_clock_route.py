@@ -44,19 +44,27 @@ for net in block.getNets():
             box = shape.getBox()
             odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
         shapes += 1
+    guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(), g.isConnectedToTerm())
+              for g in net.getGuides()]
+    net.clearGuides()
     wire.detach()
     net.setSpecial()
-    held.append((net, wire, swire))
+    held.append((net, wire, swire, guides))
 print(f"TRIAL held {len(held)} clock nets as special wiring, {shapes} shapes", flush=True)
 
+design.evalTclString("set_thread_count 12")
 design.evalTclString("set_routing_layers -signal M2-M7")
-design.evalTclString(f"detailed_route -output_drc {out}/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1")
+routed = design.evalTclString(f"if {{[catch {{detailed_route -output_drc {out}/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1}} message]}} {{puts \"TRIAL router stopped: $message\"; exit 1}}")
 
-for net, wire, swire in held:
+for net, wire, swire, guides in held:
     odb.dbSWire_destroy(swire)
     net.clearSpecial()
     wire.attach(net)
-changed = sum(1 for net, wire, swire in held if net.getWire() is None)
+    for layer, via_layer, box, congested, jumper, to_term in guides:
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(to_term)
+changed = sum(1 for net, wire, swire, guides in held if net.getWire() is None)
 print(f"TRIAL clock wires attached again; nets left without a wire: {changed}", flush=True)
 design.writeDb(f"{out}/routed.odb")
 print("TRIAL written", flush=True)

@@ -8,8 +8,10 @@
 # "Routed nets: 0"), so here no incremental route is opened: the touched nets
 # lose their wires, a plain global route with the top's settings
 # (FASTROUTE_TCL, GLOBAL_ROUTE_ARGS) gives guides to just those nets, the
-# router runs a bounded number of passes, and the nets that its markers name
-# are routed again (route_repair).
+# router runs a bounded number of passes in a session of its own that holds
+# the clock wiring fixed (eco/held_route.tcl), the nets that its markers name
+# are routed again there (route_repair), and its wires are spliced back
+# (splice_routes).
 # Sourced by eco.tcl, whose procedures and variables (start, pass, touched)
 # these use.
 source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
@@ -61,8 +63,8 @@ proc net_pins {block} {
 # router stopped with DRT-0206 (a pin not reached).
 # Unlike in the partitions (eco/procs.tcl), the nets of the cells beside them
 # keep their wires: at the top legalization moves no unchanged cell (the
-# release build's ECO moved none), pin_access gives every pin of the block
-# its access points, and DRT-1231 is met near the named pins
+# release build's ECO moved none), the router's own pin access gives every
+# pin of the block its access points, and DRT-1231 is met near the named pins
 # (eco/router_retry.tcl). In the release build the neighbours took the nets
 # to route to 7,460, whose plain global route ignores the wires that stay;
 # the router started from 26,165 violations and still had 20 to 33 after 21
@@ -222,18 +224,132 @@ proc route_repair {block report} {
   puts "ECO routing: [llength [route_markers $report]] markers left after repair"
 }
 
+# Each shape of a wire, in order: a via's name and place, or a segment's layer
+# and box.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [$via getName] {*}[$shape getViaXY]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# SPLICE
+# The held route's DEF is read as a second chip of this database, and every
+# net that is not special there (the held clock nets and the supplies are)
+# takes its wire from it where the shapes differ; each copy is compared shape
+# by shape with its source. A net missing on either side, a net that had a
+# wire and has none, or a copy that differs from its source stops the ECO.
+# The clock nets keep the wires of this database, which the held route could
+# not change. The second chip is destroyed before anything is written.
+proc splice_routes {block def} {
+  set db [ord::get_db]
+  set chip [odb::dbChip_create $db [$db getTech] eco_held_route]
+  read_def -chip eco_held_route $def
+  set routed [$chip getBlock]
+  set copied 0
+  set kept 0
+  set held 0
+  foreach net [$routed getNets] {
+    set name [$net getName]
+    set target [$block findNet $name]
+    if {$target eq "NULL"} {
+      error "ECO routing splice: net $name of the held route is not in the ECO's database"
+    }
+    if {[$net isSpecial]} {
+      if {![$target isSpecial]} {
+        if {[$target getSigType] ne "CLOCK" || [$target getWire] eq "NULL"} {
+          error "ECO routing splice: net $name is special in the held route only, and is no clock net with wires"
+        }
+        incr held
+      }
+      continue
+    }
+    set wire [$net getWire]
+    set old [$target getWire]
+    if {$wire eq "NULL"} {
+      if {$old ne "NULL"} {
+        error "ECO routing splice: net $name lost its wire in the held route"
+      }
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    if {$old ne "NULL"} {
+      if {[wire_shapes $old] eq $shapes} {
+        incr kept
+        continue
+      }
+      odb::dbWire_destroy $old
+    }
+    set new [odb::dbWire_create $target]
+    $new append $wire
+    if {[wire_shapes $new] ne $shapes} {
+      error "ECO routing splice: the copy of net $name differs from the held route's wire"
+    }
+    incr copied
+  }
+  set nets [llength [$routed getNets]]
+  odb::dbChip_destroy $chip
+  if {$nets != [llength [$block getNets]]} {
+    error "ECO routing splice: $nets nets in the held route, [llength [$block getNets]] in the ECO's database"
+  }
+  puts "ECO routing spliced: $copied nets with new wires, $kept unchanged, $held clock nets held"
+}
+
 # The touched nets lose their wires, a plain global route gives them guides,
-# and the router runs on them; the database before the router is kept as
-# eco_pass1_pre_route.odb (eco_pass2_... for the second pass). A DRT-1231 stop
-# is met by route_with_retry; an error that it passes on stops the ECO.
+# and the database before the router is kept as eco_pass1_pre_route.odb
+# (eco_pass2_... for the second pass), with its DEF and guides. The router
+# then runs in a session of its own with every clock net's wiring held fixed
+# (eco/held_route.tcl, which meets DRT-1231 and DRT-0206 by route_with_retry
+# and repairs its markers by route_repair), and its wires are spliced in here.
+# An error of that session stops the ECO.
 proc route_signal_nets {block} {
   set nets [touched_nets $block $::touched]
   puts "ECO nets to route: [llength $nets], [destroy_wires $nets] of them with wires"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  write_db $::env(RESULTS_DIR)/eco_pass${::pass}_pre_route.odb
-  pin_access -verbose 0
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  route_with_retry detailed_route "ECO routing" -no_pin_access -output_drc $report \
-    -droute_end_iter $::eco_route_passes -drc_report_iter_step 5 -verbose 1
-  route_repair $block $report
+  set stem $::env(RESULTS_DIR)/eco_pass${::pass}_pre_route
+  write_db $stem.odb
+  write_def $stem.def
+  write_guides $stem.guide
+  set stem_name eco_held_route_pass$::pass
+  set log $::env(LOG_DIR)/$stem_name.log
+  set saved $::env(RUN_LOG_NAME_STEM)
+  set ::env(RUN_LOG_NAME_STEM) $stem_name
+  set ::env(HELD_DEF) $stem.def
+  set ::env(HELD_GUIDES) $stem.guide
+  set ::env(HELD_OUT) $::env(RESULTS_DIR)/eco_pass${::pass}_routed.def
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set started [clock seconds]
+  set failed [catch {exec $openroad -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/eco/held_route.tcl >& $log} message]
+  set ::env(RUN_LOG_NAME_STEM) $saved
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "ECO *" $line] || [string match "*DRT-0199*" $line]} {
+      puts "held route: $line"
+    }
+  }
+  close $file
+  if {$failed} {
+    error "ECO routing: the held route stopped after [expr {[clock seconds] - $started}] s ($log): $message"
+  }
+  puts "ECO routing: the held route ended after [expr {[clock seconds] - $started}] s"
+  splice_routes $block $::env(HELD_OUT)
+  puts "ECO routing: [llength [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]] markers in the router's report"
 }

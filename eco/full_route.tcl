@@ -252,18 +252,20 @@ proc wire_shapes {wire} {
 
 # SPLICE
 # The held route's DEF is read as a second chip of this database, and every
-# net that is not special there (the held clock nets and the supplies are)
-# takes its wire from it where the shapes differ; each copy is compared shape
-# by shape with its source. A net missing on either side, a net that had a
-# wire and has none, or a copy that differs from its source stops the ECO.
-# The clock nets keep the wires of this database, which the held route could
-# not change. The second chip is destroyed before anything is written.
+# net that is not special there (the supplies are) takes its wire from it
+# where the shapes differ; each copy is compared shape by shape with its
+# source. A net missing on either side, a net that had a wire and has none, a
+# net special in the held route alone that is not a clock net with wires, or
+# a copy that differs from its source stops the ECO. Clock nets are counted
+# apart: the held route's last router run, with every net free, may change
+# them. The second chip is destroyed before anything is written.
 proc splice_routes {block def} {
   set db [ord::get_db]
   set chip [odb::dbChip_create $db [$db getTech] eco_held_route]
   read_def -chip eco_held_route $def
   set routed [$chip getBlock]
   set copied 0
+  set clocks 0
   set kept 0
   set held 0
   foreach net [$routed getNets] {
@@ -303,24 +305,58 @@ proc splice_routes {block def} {
       error "ECO routing splice: the copy of net $name differs from the held route's wire"
     }
     incr copied
+    if {[$target getSigType] eq "CLOCK"} {
+      incr clocks
+    }
   }
   set nets [llength [$routed getNets]]
   odb::dbChip_destroy $chip
   if {$nets != [llength [$block getNets]]} {
     error "ECO routing splice: $nets nets in the held route, [llength [$block getNets]] in the ECO's database"
   }
-  puts "ECO routing spliced: $copied nets with new wires, $kept unchanged, $held clock nets held"
+  puts "ECO routing spliced: $copied nets with new wires ($clocks of them clock nets), $kept unchanged, $held still held"
 }
 
 # The touched nets lose their wires, a plain global route gives them guides,
 # and the database before the router is kept as eco_pass1_pre_route.odb
 # (eco_pass2_... for the second pass), with its DEF and guides. The router
-# then runs in a session of its own with every clock net's wiring held fixed
-# (eco/held_route.tcl, which meets DRT-1231 and DRT-0206 by route_with_retry
-# and repairs its markers by route_repair), and its wires are spliced in here.
+# then runs in a session of its own with every clock net's wiring held fixed,
+# and once more with the clock nets free (eco/held_route.tcl, which meets
+# DRT-1231 and DRT-0206 by route_with_retry and repairs its markers by
+# route_repair), and its wires are spliced in here.
 # An error of that session stops the ECO.
+# CLOCK NETS OVER THE TARGET
+# B may change clock buffers by resizing only. In A's sign-off of the release
+# build one clock net was over B's 100 ps: clock_tap_u_bank3_delay_net23187,
+# 110.0 ps at SS, from a BUFx12f to u_snoop's 16 entry gates and a root of the
+# north band, 47 um of it on M4. With its wires as they were, every size of
+# its driver (up to BUFx24) and of its gates, timed on A's extracted routes,
+# left it at 100.5 to 110 ps: its wire sets its slew. So a clock net with an
+# input over the target (ECO_VT_SLEW_TARGET, ps) and no routing rule of its
+# own takes the trunk's rule (double width and spacing, which halves the
+# wire's resistance) and loses its wire, to be routed again with the touched
+# nets; no cell of the tree changes.
+proc wide_clock_nets {block} {
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "ECO routing: no routing rule clock_trunk in the database"
+  }
+  set nets {}
+  dict for {name slew} [vt_swap::slow_nets $block $::env(ECO_VT_SLEW_TARGET)] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    $net setNonDefaultRule $rule
+    lappend nets $net
+    puts [format "ECO routing: clock net %s at %.1f ps takes the trunk's rule" $name $slew]
+  }
+  return $nets
+}
+
 proc route_signal_nets {block} {
   set nets [touched_nets $block $::touched]
+  lappend nets {*}[wide_clock_nets $block]
   puts "ECO nets to route: [llength $nets], [destroy_wires $nets] of them with wires"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   set stem $::env(RESULTS_DIR)/eco_pass${::pass}_pre_route

@@ -29,6 +29,22 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_parasitics
 
+# OPEN NETS
+# A net whose extracted parasitics reach only some of its pins is open: the
+# first pass at 7b5b832 left two clock trunk nets so, without a message of
+# the router, and report_parasitic_annotation named both. Any such net stops
+# the ECO here, as does a report without its count.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "ECO setup: report_parasitic_annotation printed no count of partially unannotated drivers"
+}
+if {$partial > 0} {
+  error "ECO setup: $partial drivers have parasitics on part of their net (open nets):\n$annotation"
+}
+puts "ECO setup: no driver with parasitics on part of its net"
+
 set setup_margin 5.0
 proc figures {label} {
   puts [format "ECO setup %s: setup WNS %.1f ps at slow; hold WNS %.1f ps at slow, %.1f ps at fast; %d pins over the transition limit" \

@@ -42,3 +42,35 @@ crash and the return of the wires are what remain to be made to work (for
 example by the route of the guide, in a session of its own from the DEF, with
 the held nets' wiring taken back afterwards). The trial changes no file of
 the flow.
+
+From the DEF (d8fdfb5)
+----------------------
+
+The same holding, written as eco/held_route.tcl, ran in an openroad session
+(Tcl, twelve threads) that read the platform's and the partitions' LEFs, the
+same first-pass database written as DEF, and its guides (write_guides), in
+place of the .odb; the script was run by hand on the release build's
+eco_pass1_pre_route.odb (environment as the ECO gives it). It held the same
+569 clock nets (27,704 shapes), and the router ended::
+
+    [INFO DRT-0199]   Number of violations = 7613.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO routing: router attempt 1 ended after 992 s
+    ECO routing: no marker left before repair round 1
+    ECO held routing: written /tmp/t/held/routed.def
+
+with no crash. The splice (splice_routes in eco/full_route.tcl), in a
+session that read eco_pass1_pre_route.odb and the routed DEF as a second
+chip, took 13 s::
+
+    ECO routing spliced: 1196 nets with new wires, 27876 unchanged, 569 clock nets held
+
+and left no net of two or more pins without a wire. Before that, the same
+session read the unrouted DEF back as a second chip and compared every
+net's wire shape by shape with the database's: 28,777 equal, none
+different, none missing, so the DEF round trip itself changes no wire. The
+copy of a wire between the two chips (dbWire append) was checked shape by
+shape on every copied net. The router's connectivity check at its end is
+the held session's; sign-off's routing, LVS and parasitics checks judge the
+result in B's run (runs/eco_tru_top.rst).

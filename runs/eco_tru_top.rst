@@ -293,3 +293,70 @@ its own, the clock nets made special with their shapes as special wires, the
 touched nets routed, and their wiring taken back into B's database), so that
 the router cannot move the trunk; and it runs a third repair pass on the
 extracted routes for the pins left over 100 ps. Neither was run.
+
+The clock held while the ECO routes (d8fdfb5)
+----------------------------------------------
+
+The same release build's top (A as above), with the scripts of d8fdfb5: the
+router runs in a session of its own read from DEF, with the 569 clock nets
+with wires held as special wiring (eco/held_route.tcl), and its wires are
+spliced back shape by shape (splice_routes in eco/full_route.tcl). The first
+pass repaired as before (the same 805 touched cells and 864 nets); then::
+
+    held route: ECO held routing: 569 clock nets held as special wiring (27704 shapes)
+    held route: ECO routing: router attempt 1 ended after 881 s
+    held route: ECO routing: no marker left before repair round 1
+    ECO routing spliced: 1196 nets with new wires, 27876 unchanged, 569 clock nets held
+    ECO after slow: setup WNS 0.9 ps, hold WNS 31.1 ps
+    ECO after fast: setup WNS 227.2 ps, hold WNS 2.8 ps
+    ECO after: 53 pins over the transition limit, 0 over capacitance
+
+and the second::
+
+    ECO second pass touched: added 97, removed 0, resized 5, moved 0 of 33834 instances
+    held route: ECO routing: router attempt 1 ended after 801 s
+    ECO routing spliced: 293 nets with new wires, 28876 unchanged, 569 clock nets held
+    ECO after: 19 pins over the transition limit, 0 over capacitance
+    ECO setup after: setup WNS 14.7 ps at slow; hold WNS 31.1 ps at slow, 3.4 ps at fast; 19 pins over the transition limit
+    ECO setup by flavor: 17 cells made faster
+
+Each router run ended with no marker, with no DRT-1231 or DRT-0206 stop and
+no crash, in under 15 minutes. B's sign-off (eight threads)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       6 of 6 items passed
+    OPEN  routing      4 of 8 items passed
+            fail rules/Corner_Spacing/M2: 1 ... _02630_ and clknet_4_5__leaf_clock_core_south3_root_net at 376.049 11.673 um
+            fail rules/Corner_Spacing/M3: 24 ... _00255_ and clknet_leaf_27_clock_core_north1_root_net at 132.723 107.161 um, ...
+            fail rules/Lef58EolKeepOut/M4: 3 ... clock_tap_u_bank1_7_net and net31620 at 304.601 114.000 um, ...
+            fail rules/Lef58SpacingEndOfLine/M4: 1 ... clock_tap_u_bank1_7_net and net31620 at 304.601 114.012 um
+    OPEN  drc          3 of 6 items passed
+            fail rule/M2.S.6: 1 ...; fail rule/M3.S.6: 21 ...; fail rule/M4.S.2: 2 ...
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 19 pins over; worst load_slew22490/A 0.1273 ns (at most 0.1), u_bank2/beat_data[125] 0.1271 ns (at most 0.1)
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row tru_top_b:lvs: remove the row
+    FAIL  parasitics   3 of 4 items passed
+            fail pending/*: nothing fails under the pending row tru_top_b:parasitics: remove the row
+    SIGNOFF FAIL tru_top_b (not signed off): 25 passed; failed: lvs, parasitics; open: routing, drc, electrical
+
+So no net is open any more (LVS and parasitics pass, and fail only because
+their pending rows are now empty), setup is +11.1 ps at SS and hold +3.4 ps
+at FF with B's 10 ps, and the ECO touched 920 of 33,462 instances (2.75%).
+Every routing and DRC marker lies between a new signal wire and a held clock
+wire: the router, which ended with no marker, judges its wires against
+special wiring without the corner spacing and end-of-line rules that it
+applies between nets. The 19 slew pins are 11 sinks of one clock net,
+clock_tap_u_bank3_delay_net23187 (110.0 ps at SS in A's sign-off too, to
+u_snoop's 16 entry gates and a north root; the ECO never repairs clock
+nets), and 8 signal nets that repair had buffered (up to 127.3 ps). Timed on
+A's extracted routes with masters swapped, every size of that clock net's
+driver (BUFx12f to BUFx24, L and SL) and of its gates left it at 100.5 to
+110 ps, so its wire sets its slew.
+
+Next attempt (7c88d64): the held route gives the clock nets their wires
+back and runs the router once more with every net free, so that it sees and
+mends those markers; a clock net over the slew target takes the trunk's rule
+(double width and spacing) and is routed again; a third pass repairs what
+the second pass's routes leave; and top_setup.tcl stops the ECO on any net
+whose parasitics reach only part of its pins.

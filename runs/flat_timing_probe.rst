@@ -108,3 +108,48 @@ input paths into the banks in functional mode (the bank's 104 ps hold buffer
 behind scan_in, or the top's 461.5 ps from the port), with the views written
 so that they carry the derate. Each changes A's layout at a partition and the
 top, and none was made.
+
+Closing it by flavor (65faf32)
+------------------------------
+
+A further probe on the same finals and SPEF, through a copy of the check
+that swaps masters (replace_cell) before the SDC is read, tried flavors on
+the top's cells alone. Every top cell on scan_in[17]'s path was already
+SLVT, so the scan_in path could move only with the clock of u_bank3. The
+set that passed: in the chain of buffers that drives a bank's clock pin
+alone, the two nearest u_bank0's pin and the three nearest u_bank3's go from
+BUFx4 L to R (15.7 ps later at u_bank0's pin and 23.4 ps at u_bank3's, at
+SS). Worst setup and hold, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat run
+     - Before
+     - After
+   * - func SS
+     - -8.8 / +22.0 (FAIL)
+     - +3.5 / +22.0
+   * - func FF
+     - +223.1 / +3.8
+     - +221.7 / +3.8
+   * - shift SS
+     - +6248.2 / +22.0
+     - +6265.2 / +22.0
+   * - shift FF
+     - +6485.0 / +3.8
+     - +6490.3 / +3.8
+
+The crossing into u_bank0 went from -4.4 to +10.2 ps and scan_in[17] into
+u_bank3 from -8.8 to +8.2 ps; the worst path became fab_srsp_hdr[52] into
+u_tx (+3.5 ps), since the mean clock arrival that the input budgets count
+from moved 5.2 ps later. The top's own timing on the views, in the same
+probe: setup +8.7 to +20.7 ps at SS, hold +3.8 ps at FF unchanged, no pin
+over the transition limit. Other sets: one at u_bank0 and two at u_bank3
+passed by +2.2 ps; all four at both banks missed by 1.3 ps (into u_tx); all
+four at u_bank3 alone missed by 4.4 ps and broke port clock skew.
+
+These five changes are now part of the top's final stage
+(flow/tru_top/bank_clock.tcl, after the flavor ECO). A sign-off run of a
+top built with them was cut off by a machine restart before it ended, so
+these figures are the probe's only.

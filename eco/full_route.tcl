@@ -174,8 +174,11 @@ proc route_markers {report} {
 # cell within 3 um of the marker, are destroyed and the router runs again, at
 # most twice, so that it finds the place changed and not only the named nets
 # without wires. What is left after that is printed, and sign-off's rules
-# judge it.
-proc route_repair {block report} {
+# judge it. With KEEP_CLOCK (the held route's release, eco/held_route.tcl),
+# clock nets keep their wires: routed afresh with their rule, trunk nets
+# were left with markers that neither 64 passes nor two rounds cleared
+# (7b5b832).
+proc route_repair {block report {keep_clock 0}} {
   set reach [ord::microns_to_dbu 3.0]
   for {set round 1} {$round <= 2} {incr round} {
     set markers [route_markers $report]
@@ -194,7 +197,7 @@ proc route_repair {block report} {
         if {$net eq "NULL"} {
           error "ECO routing: no net $name named in $report"
         }
-        if {![$net isSpecial]} {
+        if {![$net isSpecial] && !($keep_clock && [$net getSigType] eq "CLOCK")} {
           dict set nets $name $net
         }
       }
@@ -320,10 +323,11 @@ proc splice_routes {block def} {
 # The touched nets lose their wires, a plain global route gives them guides,
 # and the database before the router is kept as eco_pass1_pre_route.odb
 # (eco_pass2_... for the second pass), with its DEF and guides. The router
-# then runs in a session of its own with every clock net's wiring held fixed,
-# and once more with the clock nets free (eco/held_route.tcl, which meets
-# DRT-1231 and DRT-0206 by route_with_retry and repairs its markers by
-# route_repair), and its wires are spliced in here.
+# then runs in a session of its own with every clock net's wiring held fixed
+# (eco/held_route.tcl), and from the second pass on once more in another with
+# the clock nets free (eco/release_route.tcl), each meeting DRT-1231 and
+# DRT-0206 by route_with_retry and repairing its markers by route_repair; the
+# wires of the last result are spliced in here.
 # An error of that session stops the ECO.
 # CLOCK NETS OVER THE TARGET
 # B may change clock buffers by resizing only. In A's sign-off of the release
@@ -363,29 +367,48 @@ proc route_signal_nets {block} {
   write_db $stem.odb
   write_def $stem.def
   write_guides $stem.guide
-  set stem_name eco_held_route_pass$::pass
-  set log $::env(LOG_DIR)/$stem_name.log
-  set saved $::env(RUN_LOG_NAME_STEM)
-  set ::env(RUN_LOG_NAME_STEM) $stem_name
   set ::env(HELD_DEF) $stem.def
   set ::env(HELD_GUIDES) $stem.guide
   set ::env(HELD_OUT) $::env(RESULTS_DIR)/eco_pass${::pass}_routed.def
+  # The release (eco/held_route.tcl, RELEASE) runs from the second pass on:
+  # its router sweeps the whole block and meets every marker left so far,
+  # those of earlier passes too, and at d8fdfb5 the first pass left 53 pins
+  # over the transition limit, so the second pass routes again.
+  if {$::pass >= 2} {
+    set ::env(RELEASE_DEF) $::env(RESULTS_DIR)/eco_pass${::pass}_release.def
+  } else {
+    unset -nocomplain ::env(RELEASE_DEF)
+  }
+  route_session held_route eco_held_route_pass$::pass "held route"
+  if {$::pass >= 2} {
+    route_session release_route eco_release_route_pass$::pass "release route"
+  }
+  splice_routes $block $::env(HELD_OUT)
+  puts "ECO routing: [llength [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]] markers in the held router's report"
+}
+
+# An openroad session of its own on SCRIPT (eco/SCRIPT.tcl), its log STEM.log
+# in the flow's log folder; its lines that start with "ECO " and the router's
+# marker counts are repeated here after LABEL. An error of that session
+# stops the ECO.
+proc route_session {script stem label} {
+  set log $::env(LOG_DIR)/$stem.log
+  set saved $::env(RUN_LOG_NAME_STEM)
+  set ::env(RUN_LOG_NAME_STEM) $stem
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   set started [clock seconds]
   set failed [catch {exec $openroad -no_splash -exit -threads $::env(NUM_CORES) \
-    $::env(PROJECT_DIR)/eco/held_route.tcl >& $log} message]
+    $::env(PROJECT_DIR)/eco/$script.tcl >& $log} message]
   set ::env(RUN_LOG_NAME_STEM) $saved
   set file [open $log]
   foreach line [split [read $file] "\n"] {
     if {[string match "ECO *" $line] || [string match "*DRT-0199*" $line]} {
-      puts "held route: $line"
+      puts "$label: $line"
     }
   }
   close $file
   if {$failed} {
-    error "ECO routing: the held route stopped after [expr {[clock seconds] - $started}] s ($log): $message"
+    error "ECO routing: the $label stopped after [expr {[clock seconds] - $started}] s ($log): $message"
   }
-  puts "ECO routing: the held route ended after [expr {[clock seconds] - $started}] s"
-  splice_routes $block $::env(HELD_OUT)
-  puts "ECO routing: [llength [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]] markers in the router's report"
+  puts "ECO routing: the $label ended after [expr {[clock seconds] - $started}] s"
 }

@@ -360,3 +360,31 @@ mends those markers; a clock net over the slew target takes the trunk's rule
 (double width and spacing) and is routed again; a third pass repairs what
 the second pass's routes leave; and top_setup.tcl stops the ECO on any net
 whose parasitics reach only part of its pins.
+
+The release in a session of its own (trial on the platform's example)
+----------------------------------------------------------------------
+
+Before the top's A database of this build existed, the routing sessions of
+7c88d64 were tried on the platform's gcd example routed by the flow, with
+every tenth signal net's wire destroyed and globally routed again (scripts in
+runs/release_route_trial). The held route routed the 42 nets with no marker;
+the release, in the same session, then stopped with DRT-0218 ("Guide is not
+connected to design") on all six clock nets with the guides that the session
+had noted given back, and with no guides it ended clean but wrote the clock
+nets without wires. The count of connected parts then written
+(eco/net_parts.tcl) had skipped nets without wires and called them whole;
+it now counts a net's pins too, and named all six nets open in that DEF
+(clk 2 parts, clknet_0_clk 5, the leaves 8 to 13), while the flow's own
+routed database and the router's results counted none open. Moving one clock
+buffer by 2 um in a routed database made both its nets two parts.
+
+So the release now runs in a session of its own (eco/release_route.tcl) on
+the held route's result with the clock nets given back their wires and the
+guides of the database before the router, as the flow's own router reads
+them. On gcd: the held route ended with no marker, the release with every
+clock net whole before and after its router (two of them changed), the
+release's DEF replaced the held one, and its splice into the database before
+the router gave 46 nets new wires (2 clock nets) with no net open. With
+clkbuf_0_clk moved in the DEF before the held route, the release found clk
+and clknet_0_clk open before its router and left the held route's result,
+byte for byte. The release runs from the second ECO pass on.

@@ -9,7 +9,7 @@ from pathlib import Path
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 ECO_SCRIPTS = ["eco.tcl", "procs.tcl", "stepping_b.sdc"]
-TOP_ECO_SCRIPTS = ["full_route.tcl", "held_route.tcl", "router_retry.tcl", "top_setup.tcl", "vt_slew.tcl", "vt_swap.tcl"]
+TOP_ECO_SCRIPTS = ["full_route.tcl", "held_route.tcl", "release_route.tcl", "net_parts.tcl", "router_retry.tcl", "top_setup.tcl", "vt_slew.tcl", "vt_swap.tcl"]
 
 
 def digest(path):

@@ -12,16 +12,16 @@ What each port means, cycle by cycle, is in the interface specification
 (*Manakin-TRU interface*), and these notes do not repeat it.
 
 Stepping A is signed off at every level.
-Both partitions and the top end SIGNOFF PASS, the top at 7725abc.
+Both partitions and the top end SIGNOFF PASS, the top at 7725abc and again, with the bank clock stage, at 58f87ef.
 In stepping B both partitions end SIGNOFF PASS. The top's B ECO completed on
-the release build's top, and its B sign-off fails on the clock trunk
-(routing, DRC, LVS and parasitics) and on 23 pins over the 100 ps transition
-limit, so the top's B views are not signed off (run record *tru_top stepping
-B*).
-One ``make signoff`` from an empty build folder (run record *Release build
-from an empty build folder*) signed off A at every level and B of both
-partitions again, and reproduced every recorded sign-off figure of the
-earlier runs, so the figures below hold for both.
+the release build's top, and its B sign-off fails on two routing markers and
+one DRC marker, each between a signal wire and a clock wire, and on 22 pins
+over the 100 ps transition limit, so the top's B views are not signed off
+(run record *tru_top stepping B*, last section).
+One ``make signoff`` from an empty build folder at 58f87ef (run record
+*Release build from an empty build folder*, last section) signed off A at
+every level and B of both partitions, and our checks passed on its finals.
+Release 1.0 is that state, with the top's B not signed off.
 
 Sign-off runs
 -------------
@@ -49,9 +49,9 @@ Sign-off runs
      - +9.0 ps
    * - tru_top, A
      - build/signoff/tru_top
-     - 7725abc
+     - 58f87ef (release build); 7725abc before the bank clock stage
      - SIGNOFF PASS, 29 checks
-     - +8.7 ps
+     - +20.7 ps (+8.7 ps at 7725abc)
      - +3.8 ps
    * - tru_bank, B
      - build/signoff/tru_bank_b
@@ -67,14 +67,13 @@ Sign-off runs
      - +3.5 ps
    * - tru_top, B
      - build/signoff/tru_top_b
-     - release build's top, scripts of 7b5b832
-     - SIGNOFF FAIL, 25 checks passed; routing, DRC, LVS, parasitics and
-       electrical fail
-     - +18.4 ps
-     - +4.9 ps
+     - 58f87ef (release build), scripts of 5d87ac3
+     - SIGNOFF FAIL, 27 checks passed; routing, DRC and electrical fail
+     - +5.8 ps
+     - +3.1 ps
 
 The B runs time hold with B's 10 ps of uncertainty.
-The top's run at 7725abc also reads 34.5 ps of clock slew at TT, no pin over
+The top's runs at 7725abc and 58f87ef also read 34.5 ps of clock slew at TT, no pin over
 the 150 ps transition limit, no DRC marker on the 167 of the die's 832 windows
 judged, and a passing LVS (the metal traced to the cells' pins, since the kit
 has no LVS deck).
@@ -83,10 +82,13 @@ first sign-off in the new shape*.
 The partitions' runs are recorded in the last sections of *tru_bank stepping
 B, first ECO trial* and *tru_tx stepping B, first ECO trial*.
 Our checks beside sign-off (flat timing, targets, scan chains and scan shift)
-ran on the final netlists of 7725abc's top run and the partitions' runs, and
-again on those of the release build, with the same results.
-Of these, flat timing is the one that stands as a miss (see Misses that
-stand).
+ran on the final netlists of the release build at 58f87ef and all passed
+(run record *Release build from an empty build folder*, last section).
+Flat timing, which had missed setup by 8.8 ps at SS on 7725abc's finals,
+passes there at SS and FF in both modes (setup +3.5 ps at SS, hold +3.8 ps
+at FF), since the top's final stage now makes the clock later at u_bank0 and
+u_bank3 by five buffers one flavor slower (run record *Flat timing probe*,
+last section).
 
 Pins
 ----
@@ -398,8 +400,8 @@ mean arrival.
 They stand within 27.0 ps in the top's run at 7725abc, and within 17.8 ps
 (tru_bank) and 14.2 ps (tru_tx) in the partitions' runs at d759bd7
 (*Manakin-TRU*, Targets and results).
-Flat timing across the three levels on 7725abc's finals passes the port
-registers of all levels.
+Flat timing across the three levels on the finals of 58f87ef passes the port
+registers of all levels (2,948 at SS within -19.7 to +41.4 ps of their mean).
 
 Power and IR drop
 -----------------
@@ -472,8 +474,8 @@ four times tru_bank's figure plus tru_tx's, and the logic of the top takes
 the rest.
 In stepping B the partitions read 20.67 mW (tru_bank) and 26.95 mW (tru_tx)
 in their B runs at d759bd7.
-The top's B sign-off run on a layout that is not signed off read 129.21 mW
-(release build's top with the scripts of 7b5b832).
+The top's B sign-off run on a layout that is not signed off read 129.23 mW
+(release build at 58f87ef).
 
 Views handed over
 -----------------
@@ -482,9 +484,9 @@ Views handed over
 build/handoff/LEVEL and stepping B's in build/handoff/LEVEL_b, from each
 level's final database.
 The views are built, never committed.
-On the release build, with the scripts of 7b5b832, ``make handoff`` built
-every view of both steppings at every level; the top's B views come from the
-B layout that its sign-off did not pass, and the manifest gives that verdict.
+On the release build at 58f87ef, ``make handoff`` built every view of both
+steppings at every level; the top's B views come from the B layout that its
+sign-off did not pass, and the manifest gives that verdict.
 
 .. list-table::
    :header-rows: 1
@@ -563,23 +565,22 @@ the GDS, the SPEF and the timing in the Liberty views.
      - 3.87% of cell area
      - d759bd7
    * - tru_top
-     - 919 of 33,462 (2.75%), 470 added, 2 removed and 447 resized
-     - 11.0%
-     - 5.73% of cell area
-     - release build's top, scripts of 7b5b832
+     - 971 of 33,462 (2.90%), 539 added and 432 resized
+     - 10.9%
+     - 5.84% of cell area
+     - 58f87ef (release build), scripts of 5d87ac3
 
 The partitions' B layouts were signed again at 1f137a7 with the feed points
 of the top's grid, on the same databases (SIGNOFF PASS, 29 checks each).
-At the top, the ECO routes again only the touched cells' nets and the nets
-whose pins changed in repair, with the router's 64 passes (eco/full_route.tcl).
-On the release build's top it touched 919 of 33,462 instances (2.75%: 470
-added, 2 removed, 447 resized), SLVT is 11.0% of cells and hold buffers 5.73%
-of cell area. B's sign-off of the top reads setup +18.4 ps at SS and hold
-+4.9 ps at FF with 10 ps of uncertainty, and fails routing, DRC, LVS and
-parasitics on the clock trunk (clock_trunk_5_net open, 19 spacing and area
-markers each on a trunk or tap net, four M4 width markers) and electrical on
-23 pins up to 117.7 ps. The router moved trunk nets that the ECO had not
-given it (run record *tru_top stepping B*). The top's B is not signed off.
+At the top, the ECO routes again only the touched cells' nets, in three
+passes, with every clock net held as fixed wiring and, from the second pass
+on, once more with the clock nets free where that leaves every clock net
+whole (eco/full_route.tcl, eco/held_route.tcl, eco/release_route.tcl).
+In the release build at 58f87ef it touched 971 of 33,462 instances (2.90%).
+B's sign-off of the top reads setup +5.8 ps at SS and hold +3.1 ps at FF with
+10 ps of uncertainty, and fails routing and DRC on three markers between
+signal and clock wires, and electrical on 22 pins up to 193.1 ps (run record
+*tru_top stepping B*, last section). The top's B is not signed off.
 
 Misses that stand
 -----------------
@@ -594,22 +595,6 @@ When these notes were written they held the following.
    * - Miss
      - Figure
      - Run
-   * - Flat timing (our check across the three levels)
-     - Setup -8.8 ps at SS in func mode, from scan_in ports into u_bank3's
-       scan inputs, and -4.4 ps from u_snoop into u_bank0. The top's sign-off
-       with the partitions' views passes the same paths. Flat, the clk_core
-       port budgets count from a register inside u_bank3 where the top's
-       sign-off counts from one of the top's own, and u_bank0's port
-       registers are clocked 16.4 ps before the mean of all port registers.
-       A probe on the release build's finals puts 15.0 ps of the scan_in
-       path's 17.5 ps between flat timing and sign-off on the tru_bank view,
-       which holds the bank's own scan input path and tree without the 5%
-       derate, and 1.8 ps on the budget reference (run record *Flat timing
-       probe*); on that path the top's sign-off with views reads 15.0 ps
-       more slack than the flat run for that reason.
-       Hold at FF (+3.8 ps), shift mode, the port registers of all levels and
-       the head advance (+81.2 ps) pass.
-     - final netlists of 7725abc's runs and of the release build
    * - Long nets across the bands
      - 98% of the M4 and M6 tracks at the south band's fullest point
        (x = 428.5 um, over u_bank2) and 74% in the north band, against an aim
@@ -625,14 +610,16 @@ When these notes were written they held the following.
        to 3 stand at other phases, and their drop there has not been judged.
      - 1f137a7
    * - Stepping B of the top
-     - SIGNOFF FAIL: clock_trunk_5_net open, 19 routing markers and four
-       M4 width markers on clock trunk and tap nets, 23 pins over 100 ps
-       (worst 117.7 ps at SS); slack, frozen, equivalence, clocks and IR
-       pass.
-     - release build's top, scripts of 7b5b832
+     - SIGNOFF FAIL: two corner spacing markers (M3, M4) and one M3.S.6
+       marker, each between a signal wire and a clock wire; 22 pins over
+       100 ps at SS, 17 of them on clock_tap_u_bank3_delay_net23187 (up to
+       141.5 ps) and five on signal nets (up to 193.1 ps). Slack, LVS,
+       parasitics, frozen, equivalence, clocks and IR pass, and 2.90% of
+       instances are touched. Third attempt, after 7b5b832 and d8fdfb5.
+     - release build at 58f87ef, scripts of 5d87ac3
    * - Release
-     - No release is tagged.
-     - none
+     - v1.0 is tagged, with the top's B not signed off.
+     - 58f87ef
 
 Bounds the specification leaves open
 ------------------------------------

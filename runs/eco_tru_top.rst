@@ -388,3 +388,96 @@ the router gave 46 nets new wires (2 clock nets) with no net open. With
 clkbuf_0_clk moved in the DEF before the held route, the release found clk
 and clknet_0_clk open before its router and left the held route's result,
 byte for byte. The release runs from the second ECO pass on.
+
+Held route, release and a third pass, in the release build at 58f87ef
+---------------------------------------------------------------------
+
+The top's B in the release build of 58f87ef (runs/release.rst, last
+section), with the scripts of 5d87ac3: three ECO passes, each routing its
+touched nets with the 569 clock nets held (eco/held_route.tcl), the second
+and third then routing once more with the clock nets free
+(eco/release_route.tcl), and the setup step. Twelve threads, from 07:12 to
+08:46. The first pass repaired as before and gave one clock net the trunk's
+rule::
+
+    ECO touched: added 374, removed 0, resized 429, moved 0 of 33462 instances
+    ECO routing: clock net clock_tap_u_bank3_delay_net23187 at 110.0 ps takes the trunk's rule
+    held route: ECO routing: router attempt 1 ended after 876 s
+    ECO routing spliced: 1235 nets with new wires (1 of them clock nets), 27840 unchanged, 568 still held
+    ECO after slow: setup WNS -2.3 ps, hold WNS 31.1 ps
+    ECO after fast: setup WNS 209.9 ps, hold WNS 3.3 ps
+    ECO after: 64 pins over the transition limit, 0 over capacitance
+
+The second pass (94 buffers added, 4 cells resized) held the clock nets while
+it routed (680 s, no marker), then released them: the release's router found
+45 markers on its first iteration, where the held router had seen none, and
+ended with none after 1,489 s, with every clock net whole before and after::
+
+    release route: ECO release routing: 569 clock nets whole before the router
+    release route: ECO release routing: 569 clock nets whole after the router
+    ECO routing spliced: 859 nets with new wires (55 of them clock nets), 28878 unchanged, 0 still held
+    ECO after slow: setup WNS 6.4 ps, hold WNS 9.9 ps
+    ECO after fast: setup WNS 233.5 ps, hold WNS -0.7 ps
+    ECO after: 23 pins over the transition limit, 0 over capacitance
+
+The 55 clock nets that the release laid again moved hold at FF from +3.3 to
+-0.7 ps. The third pass mended that with 50 hold buffers and buffered 22 slew
+nets (71 cells added); its held route ended with no marker (575 s), and its
+release began with 28 markers and ended with none after 1,785 s, but left a
+trunk net open, so the check kept the held route's result::
+
+    ECO release routing: 1 clock nets open after the router (net, parts: clock_trunk_3_net 2); the held route's result stands
+    ECO after slow: setup WNS 5.8 ps, hold WNS 10.6 ps
+    ECO after fast: setup WNS 235.1 ps, hold WNS 3.1 ps
+    ECO after: 22 pins over the transition limit, 0 over capacitance
+    ECO setup by flavor: 0 cells made faster
+
+B's sign-off (eight threads)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 22 pins over; worst wire22404/A 0.1931 ns (at most 0.1), wire31867/Y 0.1579 ns (at most 0.1)
+            fail slew/func/FF: 20 pins over; worst u_snoop.g_entry[9].u_entry_gate.u_icg/CLK 0.1463 ns (at most 0.1), ...
+    FAIL  routing
+            fail rules/Corner_Spacing/M3: 1 ...: clknet_0_clock_gate5_north3_root_net and net28252 at 440.091 106.733 um
+            fail rules/Corner_Spacing/M4: 1 ...: clknet_2_1__leaf_clock_gate19_north4_root_net and u_snoop.lane[85] at 608.191 115.668 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (440.09, 106.73) in tru_top
+    SIGNOFF FAIL tru_top_b (not signed off): 27 passed; failed: routing, drc, electrical
+
+Setup is +5.8 ps at SS and hold +3.1 ps at FF with B's 10 ps; LVS,
+parasitics, frozen and equivalence pass. The touch report::
+
+    PASS touched tru_top: 971 of 33462 instances, 2.90% (limit 3%): added 539, removed 0, resized 432, moved 0
+    PASS slvt tru_top: 10.9% SLVT in B (3064 of 27987 cells; A 9.4%), limit 35%
+    PASS hold tru_top: hold buffers 5.84% of cell area in B (2336 cells; A 5.62%, 2222 cells), limit 10%
+
+What is left, and why:
+
+- Routing and DRC: the two corner spacing markers lie between a signal wire
+  of the third pass and a clock wire that its router held as special wiring,
+  the kind of marker that the release mends (45 to none in the second
+  pass). The third pass's release mended them too, but its router left
+  clock_trunk_3_net in two parts, the third time that this router has opened
+  a trunk net it was given free (7725abc, 7b5b832), so the held result
+  stood, with these markers.
+- Electrical: 17 of the 22 pins are the sinks of
+  clock_tap_u_bank3_delay_net23187 (u_snoop's 16 entry gates and
+  clock_core_north4_root_delay23202), which was at 110.0 ps at SS in A and
+  after the trunk's rule and a new route in the first pass reads 141.5 ps at
+  SS and 146.3 ps at FF. Its new route was not traced. The other five are
+  signal nets that every pass buffers on placement estimates and finds over
+  the limit again once routed (wire22404/A 193.1 ps, wire31867/Y 157.9 ps,
+  load_slew22490/A 131.3 ps, u_bank2/beat_data[125] 130.8 ps, place19811/A
+  104.1 ps at SS); load_slew22490 and u_bank2/beat_data[125] were among the
+  eight of d8fdfb5 too.
+
+This was the third attempt at the top's B (after 7b5b832 and d8fdfb5), each
+with a different routing of the touched nets; each ended with slack, LVS and
+the touch limit met and a few routing markers and slew pins left. The
+misses stand in signoff/pending with these figures. Not tried: a route of
+that clock net on upper layers alone, or its driver moved toward u_snoop;
+repair of the five signal nets on extracted routes of their own; and the
+release's router given only the nets near its first markers, so that it
+leaves the trunk alone.

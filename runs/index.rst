@@ -408,3 +408,33 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not run
      - not run
      - as built
+   * - eco_tru_top, top's B with the clock nets held while it routes (two passes)
+     - tru_top
+     - d8fdfb5
+     - B's sign-off (SIGNOFF FAIL: routing 29 and DRC 24 markers between signal and clock wires; electrical, 19 pins)
+     - +11.1 (sign-off, B)
+     - not recorded
+     - +3.4 (FF, B's 10 ps)
+     - 0 (864 nets)
+     - 29 routing markers; no net open
+     - not recorded
+   * - release, every level from an empty build (make signoff)
+     - all
+     - 58f87ef (d19ec4a at the top's B sign-off)
+     - sign-off of A at every level and of both partitions' B; flat timing, scan shift and targets pass
+     - +20.7 (top), +122.9 (tru_tx), +104.2 (tru_bank)
+     - 0
+     - +3.8 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 3,867.4 cells (top)
+   * - eco_tru_top, top's B: clock nets held, then released from the second pass, three passes
+     - tru_top
+     - 58f87ef (scripts of 5d87ac3)
+     - B's sign-off (SIGNOFF FAIL: routing 2, DRC 1; electrical, 22 pins)
+     - +5.8 (sign-off, B)
+     - not recorded
+     - +3.1 (FF, B's 10 ps)
+     - 0 (863 nets in the first pass)
+     - 2 routing markers, 1 DRC; release left clock_trunk_3_net open in the third pass, held result kept
+     - not recorded

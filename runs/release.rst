@@ -129,3 +129,104 @@ built the top's B views and wrote the manifest::
 
 No ``make signoff`` was run again at this commit, and no release is tagged.
 
+
+Release build at 58f87ef
+------------------------
+
+The machine was replaced between sessions, and its build folders with it, so
+every level was built again from an empty build folder: ``make signoff`` in
+a clean clone, started at 04:40 on 2026-12-23 at 3bc2caf. The clone moved to
+5d87ac3 at 04:57 and 58f87ef at 04:59, which change only the top's B
+scripts (eco/) and signoff/pending, and to d19ec4a at 07:14, which changes
+only signoff/pending, after the top's A sign-off and before the top's B
+sign-off; no stage that had run reads those files. The stage is judged by the
+content of its inputs, so each stage ran once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - tru_bank to GDS (4 threads)
+     - 05:01
+     - route clean
+   * - tru_tx to GDS (8 threads)
+     - 05:09
+     - route clean
+   * - tru_bank sign-off
+     - 05:10
+     - SIGNOFF PASS, 28 checks
+   * - tru_tx sign-off
+     - 05:21
+     - SIGNOFF PASS, 28 checks
+   * - tru_bank B (ECO, GDS, views, sign-off)
+     - 05:42
+     - SIGNOFF PASS, 29 checks
+   * - tru_top global route (3 threads)
+     - 06:02
+     - no overflow; hold +15.1 ps at FF after repair
+   * - tru_top detailed route (8 threads)
+     - 06:38
+     - 0 violations
+   * - tru_top GDS
+     - 06:46
+     - flavor ECO changed 10 cells (flow setup -13.8 to +6.7 ps), then the
+       bank clock stage: 5 buffers one flavor slower
+   * - tru_top sign-off
+     - 07:01
+     - SIGNOFF PASS, 29 checks
+   * - flat timing
+     - 07:06
+     - FLAT TIMING PASS in func and shift mode at SS and FF
+   * - tru_tx B (ECO, GDS, views, sign-off)
+     - 07:08
+     - SIGNOFF PASS, 29 checks
+   * - scan chains, scan shift, targets
+     - about 07:25
+     - scan shift PASS at every level, TARGETS PASS
+   * - tru_top B ECO (12 threads, three passes)
+     - 08:46
+     - 971 of 33,462 instances touched; 22 pins over 100 ps
+   * - tru_top B sign-off
+     - about 09:05
+     - SIGNOFF FAIL, 27 checks passed; routing, DRC and electrical fail
+
+The partitions' sign-off figures and both partitions' B figures are those of
+the earlier release build, digit for digit (runs/signoff.csv unchanged in
+their rows). The top's sign-off differs from 7725abc's only where the bank
+clock stage acts: setup +20.7 ps at SS (+8.7 ps before), power 128.979 mW
+(128.981), with hold +3.8 ps at FF, clock slew 34.5 ps at TT, port registers
+within 27.0 ps of the mean (FF), IR drop 1.79% (VDD) and 1.52% (VSS), DRC 0
+markers on the 167 windows judged, and LVS with 0 of 29,302 nets open, as
+before.
+
+Flat timing now passes every item::
+
+    FLAT TIMING PASS func SS   setup +3.5 ps, hold +22.0 ps
+    FLAT TIMING PASS func FF   setup +221.7 ps, hold +3.8 ps
+    FLAT TIMING PASS shift SS
+    FLAT TIMING PASS shift FF
+    PASS setup across u_bank0/func/SS: worst +10.2 ps
+    PASS port clock/SS: 2948 port registers of all levels at a mean clock
+         arrival of 648.5 ps, -19.7 to +41.4 ps from it (skew 61.1 ps)
+
+These are the figures that the probe of runs/flat_timing_probe.rst measured
+on the earlier finals with the same five flavor changes. The targets script
+gave the figures of the README's table again (hold cells 1,142, 1,449 and
+2,222; SLVT 6.4%, 13.9% and 9.4%; IR sums 2.32% and 2.54%; tag return at most
+6 cycles; head advance +81.2 ps). The top's scan shift passed its 24 chains
+in 2,356 shifts.
+
+The top's B is recorded in the last section of runs/eco_tru_top.rst. Its
+sign-off failed, so the recipe stopped before the touch report, which was run
+by hand on the same databases (ECO TOUCH PASS: tru_bank 2.94%, tru_tx 2.41%,
+tru_top 2.90%). ``make handoff`` then built every view, its parts as they
+became possible (the partitions' A and B and the top's A while the top's B
+ran), and wrote the manifest::
+
+    build/handoff/MANIFEST.csv: 110 files of 6 levels and steppings, at d19ec4a-dirty
+
+(the clone's runs/signoff.csv held the sign-off runs' new rows). The runs'
+rows are in runs/signoff.csv: the top's A rows changed in setup
+(+0.020744 ns) and power (128.979 mW), and the top's B rows are this run's.

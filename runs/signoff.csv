@@ -49,8 +49,8 @@ tru_top,exceptions,7
 tru_top,hold_slack_ns,0.003784
 tru_top,max_delays_ns,2.829
 tru_top,period_ns,0.943
-tru_top,power_mw,128.981
-tru_top,setup_slack_ns,0.008748
+tru_top,power_mw,128.979
+tru_top,setup_slack_ns,0.020744
 tru_top,synth_cells,11525
 tru_top,timed_endpoints,18494
 tru_top,wire_length_um,567747
@@ -60,19 +60,19 @@ tru_top_b,bench_rx_flits_per_kcycle,1000
 tru_top_b,bench_tx_flits_per_kcycle,1000
 tru_top_b,bench_window_end_ns,4503
 tru_top_b,bench_window_start_ns,2617
-tru_top_b,cell_area_um2,3915.93
+tru_top_b,cell_area_um2,3922.54
 tru_top_b,core_area_um2,78810.7
 tru_top_b,die_area_um2,80449.5
 tru_top_b,excepted_endpoints,12
 tru_top_b,exceptions,7
-tru_top_b,hold_slack_ns,0.00493
+tru_top_b,hold_slack_ns,0.003113
 tru_top_b,max_delays_ns,2.829
 tru_top_b,period_ns,0.943
-tru_top_b,power_mw,129.212
-tru_top_b,setup_slack_ns,0.018401
+tru_top_b,power_mw,129.232
+tru_top_b,setup_slack_ns,0.005772
 tru_top_b,synth_cells,11525
 tru_top_b,timed_endpoints,18494
-tru_top_b,wire_length_um,568770
+tru_top_b,wire_length_um,568684
 tru_tx,bench_cycles,2000
 tru_tx,bench_lines_per_kcycle,500
 tru_tx,bench_rx_flits_per_kcycle,1000

@@ -6,18 +6,18 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 7725abc](runs/tru_top_routed.png)
 
-Stepping A is signed off at every level, in one `make signoff` from an empty build folder (runs/release.rst): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +8.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. That run reproduced every figure that runs/signoff.csv held from the levels' earlier runs (d759bd7 for the partitions, 7725abc for the top), so the figures below stand for both. Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, and a flavor-only ECO on the routed top. Flat timing, our own check across all three levels, still misses setup by 8.8 ps at SS, for the two causes that runs/release.rst traces; that and the rest of what is open stand in signoff/pending and in the list below.
+Stepping A is signed off at every level, in one `make signoff` from an empty build folder at 58f87ef (runs/release.rst, last section): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +20.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Flat timing, our own check across all three levels, passes at SS and FF in both modes in that run (setup +3.5 ps at SS, hold +3.8 ps at FF), since the top's final stage makes the clock later at u_bank0 and u_bank3 (flow/tru_top/bank_clock.tcl, runs/flat_timing_probe.rst). The partitions' figures in that run equal those of their earlier runs (d759bd7), and the top's equal those of 7725abc except setup (+8.7 ps there, before the bank clock stage). Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, a flavor-only ECO on the routed top, and the bank clock stage for flat timing. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change was made since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates).
 
 ## Targets and results
 
-Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a, 52deaf8 and 7725abc are from the flow's own reports of those builds at global routing and on their final databases, and their sign-off runs (runs/closure_tru_top.rst; the figures of 7725abc's run are the tru_top rows of runs/signoff.csv). The release build of runs/release.rst gave the same figures at every level, and its own checks (flat timing, targets, scan shift) gave the figures quoted for 7725abc's finals again. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a, 52deaf8 and 7725abc are from the flow's own reports of those builds at global routing and on their final databases, and their sign-off runs (runs/closure_tru_top.rst; the figures of 7725abc's run are the tru_top rows of runs/signoff.csv). Both release builds of runs/release.rst gave the same figures at every level, except the top's setup and flat timing, which the bank clock stage of 65faf32 changed (58f87ef), and their own checks (targets, scan shift) gave the figures quoted for 7725abc's finals again. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps, tru_top +8.7 ps at 7725abc (+17.9 ps after repair at global routing; the flow's final report +6.7 ps after the flavor ECO); earlier top runs: 4afd856 -49.3 ps, 901e38a -13.9 ps, 52deaf8 +0.4 ps; flat timing at 7725abc -8.8 ps (scan_in ports into u_bank3, u_snoop into u_bank0) |
-| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps, tru_top +3.8 ps at FF and +32.7 ps at SS at 7725abc (both modes); earlier top runs: 4afd856 -16.6 ps, 901e38a -31.7 ps, 52deaf8 -11.0 ps at FF; flat timing at 7725abc +3.8 ps at FF |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps, tru_top +20.7 ps at 58f87ef (+17.9 ps after repair at global routing; the flow's report +6.7 ps after the flavor ECO, before the bank clock stage); earlier top runs: 4afd856 -49.3 ps, 901e38a -13.9 ps, 52deaf8 +0.4 ps, 7725abc +8.7 ps; flat timing at 58f87ef +3.5 ps (-8.8 ps at 7725abc, before the bank clock stage) |
+| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps, tru_top +3.8 ps at FF and +32.7 ps at SS at 58f87ef and 7725abc (both modes); earlier top runs: 4afd856 -16.6 ps, 901e38a -31.7 ps, 52deaf8 -11.0 ps at FF; flat timing at 58f87ef +3.8 ps at FF |
 | Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 33,457 in the final database of 7725abc (27,448 without taps) |
 | tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,525 |
 | Utilization at placement | 53% per partition | 52.3% (tru_bank), 53.2% (tru_tx); 54.1% and 57.7% in the final layouts; top 62.1% at placement and 63.5% final (the target applies to partitions) |
@@ -46,17 +46,16 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 919 of 33,462 (2.75%): 470 added, 2 removed, 447 resized; SLVT 11.0%, hold buffers 5.73% of cell area | after two passes and the setup step by flavor: setup +18.3 ps at SS, hold +4.9 ps at FF, 23 pins over 100 ps | SIGNOFF FAIL, 25 checks passed (setup +18.4 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty); routing, DRC, LVS and parasitics fail on the clock trunk (one open net, 19 rule markers, 4 M4 width markers), electrical on 23 pins up to 117.7 ps |
+| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 971 of 33,462 (2.90%): 539 added, 432 resized; SLVT 10.9%, hold buffers 5.84% of cell area | after three passes and the setup step by flavor: setup +5.8 ps at SS, hold +3.1 ps at FF, 22 pins over 100 ps | SIGNOFF FAIL, 27 checks passed (setup +5.8 ps at SS, hold +3.1 ps at FF with 10 ps of uncertainty; LVS, parasitics, frozen and equivalence pass); routing fails on 2 corner spacing markers and DRC on 1, each between a signal wire and a clock wire, and electrical on 22 pins up to 193.1 ps |
 
-Both partitions' B rows are from the release build (runs/release.rst), whose B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round. The top's B row is from the release build's top with the scripts of 7b5b832 (runs/eco_tru_top.rst): at the top only the touched cells' nets and the nets whose pins changed in repair are routed again (864 in the first pass), with A's 64 router passes; the first pass ended with no marker but left two clock trunk nets open, and laying them again in the second pass left the markers that fail B's sign-off. B rests on an A that is signed off at every level; the top's B is not signed off.
+Every B row is from the release build at 58f87ef (runs/release.rst, last section), whose partition B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst, last section). B rests on an A that is signed off at every level. The top's B is not signed off: this was the third attempt, after 7b5b832 and d8fdfb5, and its misses stand in signoff/pending.
 
 ## Open
 
-- Flat timing (checks/flat_timing.tcl, both netlists of every level with their sign-off SPEF) misses setup at SS by 8.8 ps, on 7725abc's finals and again in the release build: scan_in ports into u_bank3's scan inputs (-8.8 ps) and u_snoop into u_bank0 (-4.4 ps), paths that the top's sign-off with the partitions' views passes. Hold at FF (+3.8 ps), shift mode, the port registers of all levels and the head advance (+81.2 ps) pass. The causes are traced in runs/release.rst: flat, the port budgets of clk_core count from a register inside u_bank3, where the top's sign-off counts from one of the top's own; and u_bank0's port registers are clocked 16.4 ps before the mean of all port registers, while the top balanced u_bank0 by its view's insertion delay. The flavor ECO at a 25 ps setup margin did not close it. A probe on the release build's finals (runs/flat_timing_probe.rst) splits the scan_in gap of 17.5 ps between flat and sign-off: 1.8 ps from the budget reference, 0.8 ps at the bank's clock pin, and 15.0 ps because the tru_bank view holds the bank's own scan input path (with a 104 ps hold buffer) and clock tree at nominal delay, without the 5% derate; about 10 ps more clock delay on u_bank0's own branch closes the u_bank0 crossing (+5.1 ps) but not the scan_in path. Closing it means a later u_bank0 branch, faster scan input paths into the banks and views that carry the derate, changes to A's layout at a partition and the top.
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B at the top is not signed off (signoff/pending rows tru_top_b:*): B's sign-off passes slack (+18.4 ps setup, +4.9 ps hold), frozen, equivalence, clocks and IR, and fails routing, DRC, LVS and parasitics on the clock trunk (clock_trunk_5_net open; 19 spacing and area markers, each on a trunk or tap net; four M4.W.5 markers) and electrical on 23 pins up to 117.7 ps. The router, on a routed top, rips and lays again trunk nets that the ECO never gave it; the next attempt holds the clock nets as fixed wiring while the ECO routes, and adds a third repair pass (runs/eco_tru_top.rst). `make handoff` built both steppings' views of every level, the top's B views from this database that is not signed off (its manifest gives each run's verdict). No release is tagged, since B is not signed off at the top and flat timing fails.
+- Stepping B at the top is not signed off (signoff/pending rows tru_top_b:*). In the release build at 58f87ef its sign-off passes slack (+5.8 ps setup at SS, +3.1 ps hold at FF with 10 ps), LVS, parasitics, frozen, equivalence, clocks and IR, and the touch report passes (2.90%). It fails routing on two corner spacing markers and DRC on one M3.S.6 marker at the same place, each between a signal wire of the third ECO pass and a clock wire that its router held fixed; the release route that mends such markers (45 to none in the second pass) left clock_trunk_3_net open in the third pass, so the held result stood. Electrical fails on 22 pins over 100 ps: the 17 sinks of clock_tap_u_bank3_delay_net23187 (110.0 ps in A, 141.5 ps at SS after it took the trunk's rule and was routed again) and five signal nets that each pass buffers on placement estimates and finds over again once routed (worst wire22404/A, 193.1 ps). Three attempts (7b5b832, d8fdfb5, 5d87ac3) each ended with a few such markers and pins; the best figures are 2 routing markers (this run) and 19 pins up to 127.3 ps (d8fdfb5). `make handoff` built both steppings' views of every level, the top's B views from this database that is not signed off (its manifest gives each run's verdict). v1.0 is tagged on this state, with the top's B not signed off.
 
 ## Layout of the repository
 

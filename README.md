@@ -6,7 +6,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 7725abc](runs/tru_top_routed.png)
 
-Stepping A is signed off at every level, in one `make signoff` from an empty build folder at 58f87ef (runs/release.rst, last section): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +20.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Flat timing, our own check across all three levels, passes at SS and FF in both modes in that run (setup +3.5 ps at SS, hold +3.8 ps at FF), since the top's final stage makes the clock later at u_bank0 and u_bank3 (flow/tru_top/bank_clock.tcl, runs/flat_timing_probe.rst). The partitions' figures in that run equal those of their earlier runs (d759bd7), and the top's equal those of 7725abc except setup (+8.7 ps there, before the bank clock stage). Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, a flavor-only ECO on the routed top, and the bank clock stage for flat timing. What is open stands in the list below.
+Stepping A is signed off at every level, in one `make signoff` from an empty build folder at 58f87ef (runs/release.rst, last section): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +20.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Flat timing, our own check across all three levels, passes at SS and FF in both modes in that run (setup +3.5 ps at SS, hold +3.8 ps at FF), since the top's final stage makes the clock later at u_bank0 and u_bank3 (flow/tru_top/bank_clock.tcl, runs/flat_timing_probe.rst). The partitions' figures in that run equal those of their earlier runs (d759bd7), and the top's equal those of 7725abc except setup (+8.7 ps there, before the bank clock stage). Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, a flavor-only ECO on the routed top, and the bank clock stage for flat timing. Stepping B is signed off at both partitions and not at the top (Stepping B and Open below); release v1.0 is tagged on this state. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change was made since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates).
 
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about three hours from an empty build |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about four and a half hours from an empty build (04:40 to 09:05 at 58f87ef, on 15 cores) |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

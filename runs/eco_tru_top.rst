@@ -466,7 +466,13 @@ What is left, and why:
   clock_tap_u_bank3_delay_net23187 (u_snoop's 16 entry gates and
   clock_core_north4_root_delay23202), which was at 110.0 ps at SS in A and
   after the trunk's rule and a new route in the first pass reads 141.5 ps at
-  SS and 146.3 ps at FF. Its new route was not traced. The other five are
+  SS and 146.3 ps at FF. Read from both databases, its wire in A had 63 um
+  at the minimum width (47.3 um on M4, 9.1 on M5, 4.9 on M3) and 59 vias; in
+  B it has 71 um at the rule's double width (23.9 um on M4, 23.5 on M6, 12.9
+  on M3, 9.6 on M5) and 81 vias. Its driver is the same BUFx12f at the same
+  place. So the new route is longer, with more vias and more of it on M3,
+  and the wider wire did not make it faster; the parasitics of the two
+  routes were not compared. The other five are
   signal nets that every pass buffers on placement estimates and finds over
   the limit again once routed (wire22404/A 193.1 ps, wire31867/Y 157.9 ps,
   load_slew22490/A 131.3 ps, u_bank2/beat_data[125] 130.8 ps, place19811/A

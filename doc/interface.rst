@@ -41,6 +41,9 @@ Clocks and resets
      - asynchronous active-low configuration reset, synchronized to clk_cfg
 
 Both resets are asserted together at power-up.
+From the second rising edge of clk_core at which rst_core_n is low until the
+reset ends, lp_valid, fab_rdata_valid, fab_out_valid and the credit outputs are
+low and lp_state_req is 0.
 After rst_core_n is deasserted, the fourth rising edge of clk_core is the last
 one in reset, and every core input is sampled from the fifth on.
 After rst_cfg_n is deasserted, the second rising edge of clk_cfg is the last one
@@ -272,7 +275,9 @@ lp_data of a read in an idle unit.
 A read leaves its queue when all of these hold: the link is active, its class
 is enabled, the remote credit count of its class is above zero, a tag is free,
 no writeback to the same line is in the writeback table and not yet sent, an
-ordered read also has a free order queue entry, and the transmit FIFO has room.
+ordered read also has a free order queue entry (an entry of the 64-entry order
+queue frees when its line is picked, six cycles before the line's first beat is
+on fab_rdata), and the transmit FIFO has room.
 A writeback leaves when the link is active, writebacks are enabled and the
 remote writeback credit count is above zero.
 A snoop response leaves when the link is active, its remote credit count is
@@ -357,7 +362,8 @@ A slot of any other kind is dropped and sets ERRORS.BAD_HEADER.
 Snoops are forwarded to fab_out in the order received (slot 0 first within a
 flit), one for each fab_out credit.
 The unit grants the remote 16 snoop credits when the link becomes active, in a
-credit grant slot, and returns one for each snoop forwarded to fab_out.
+credit grant slot, which is on lp_data six cycles after the first active cycle,
+later only while pl_trdy holds flits back. It returns one for each snoop forwarded to fab_out.
 The snoop queue holds 16 snoops.
 A snoop that arrives when the snoop queue is full is dropped and sets
 ERRORS.SNOOP_OVERFLOW.
@@ -389,9 +395,12 @@ Link state
      - 1 means active; any other value means not active
 
 During a core reset lp_state_req is 0.
-After the reset it stays 0 until CTRL.LINK_EN is 1, and then becomes 1.
-The link is active from the cycle after pl_state_sts reads 1 while
-lp_state_req is 1.
+While the link is not active and not stopped, lp_state_req follows the core's
+copy of CTRL.LINK_EN one cycle later, first at the fifth rising edge of
+clk_core after rst_core_n is deasserted.
+The link is active from the cycle after the one in which pl_state_sts is 1 on
+its pins while lp_state_req is 1, and inputs on the pins in that later cycle
+are the first taken.
 While the link is not active, received flits and sideband returns are dropped
 (flits counted in DROP_LINK_DOWN), lp_valid stays low and no fabric credit is
 returned.
@@ -519,11 +528,21 @@ writes there change nothing. Every other access answers OKAY.
 
 ERRORS bits: [0] LINK_DROP, [1] REMOTE_CREDIT, [2] FAB_REQ, [3] FAB_SRSP,
 [4] SNOOP_OVERFLOW, [5] BAD_HEADER, [6] COMPLETION (a pl_wbc ID that names no
-sent writeback; the entry is left as it was), [7] FAB_CREDIT.
+sent writeback, where a writeback counts as sent once its header is packed into
+a flit, before that flit leaves lp_data; the entry is left as it was),
+[7] FAB_CREDIT.
+A write of 1 clears a flag set by an event on the pins eight or more clk_core
+cycles before the cycle of the write's last handshake (address or data), and
+never one set by an event in or after that cycle.
+Between the two the flag may be either.
 
 The core reads CTRL, TAG_LIMIT and the credit limits through its copies, so a
 write to them takes effect only while the core is in reset or the link is not
-active. In particular a class cannot be disabled under traffic.
+active.
+A write whose last handshake is in the four clk_core cycles before the cycle in
+which pl_state_sts is first 1 on the pins may or may not be in the copies; an
+earlier write is, and a later one is not.
+In particular a class cannot be disabled under traffic.
 
 INFO, STATUS, ERRORS and the counters belong to the core and are reset by a
 core reset. CTRL, TAG_LIMIT and the credit limits belong to the configuration

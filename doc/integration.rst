@@ -203,13 +203,16 @@ clk_cfg) cross as ordinary timed paths.
 The SDC (flow/tru_top/tru_top.sdc) defines each clock at its pin with
 rising edges at time zero and the same uncertainty (setup 28 ps, hold 5 ps in
 A and 10 ps in B).
+Paths between the two clocks take 25 ps more uncertainty for setup and for
+hold, in both directions, which is the skew allowed between the pins.
 The chip must therefore provide the following:
 
 - clk_cfg at half the frequency of clk_core, with each rising edge of clk_cfg
   on a rising edge of clk_core at the block's pins.
-- The two pins without skew between them, since the SDC allows none beyond
-  the clock uncertainty, which also has to cover jitter.
-- In shift mode, both clocks at 100 MHz with the same phase.
+- Each rising edge of clk_cfg within 25 ps of its clk_core edge at the pins,
+  earlier or later, beside the jitter that the uncertainty covers.
+- In shift mode, both clocks at 100 MHz with the same phase, within the same
+  25 ps.
 
 Inside the block, the clock tree step delays clk_cfg until it is as late
 against clk_core at SS as it is early at FF, and hold repair on the clk_cfg to

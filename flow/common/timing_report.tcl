@@ -40,9 +40,9 @@ foreach name {LEVEL_SDC_FILE TOP_SDC_FILE} {
 if {$stage ne "3_place" && $level_sdc ne ""} {
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
-  source $level_sdc
+
   # The stage's own SDC can carry the flow's hold uncertainty between clocks,
-  # which sign-off does not read.
+  # which sign-off does not read, so it goes before the level's SDC sets its own.
   foreach from [all_clocks] {
     foreach to [all_clocks] {
       if {$from ne $to} {
@@ -50,6 +50,7 @@ if {$stage ne "3_place" && $level_sdc ne ""} {
       }
     }
   }
+  source $level_sdc
   puts "Constraints: $level_sdc in functional mode, read again after the tree"
 }
 set_propagated_clock [all_clocks]

@@ -19,6 +19,15 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_cfg}]
 
+# The chip may deliver each clk_cfg edge up to 25 ps before or after its
+# clk_core edge at the pins. Paths between the two clocks add that skew to the
+# uncertainty for setup and hold in both directions, so either sign is covered.
+set clock_pair_skew 25
+foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+  set_clock_uncertainty -setup [expr {28 + $clock_pair_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {5 + $clock_pair_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # MODE
 # Scan enable and test mode are static within each sign-off mode, so each is
 # held by case analysis. The flow leaves both free, as the partitions' flow

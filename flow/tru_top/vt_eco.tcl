@@ -15,9 +15,9 @@
 # 100 ps faster left 491 of them over 100 ps and took the flow's setup from
 # -14.5 to -2.7 ps.
 #
-# Timing is read as sign-off reads it (functional mode, no flow-only hold
-# uncertainty between the clocks), at the slow corner for setup and slew and
-# at the slow and fast corners for hold.
+# Timing is read as sign-off reads it (functional mode, the flow-only hold
+# uncertainty between the clocks taken off before the SDC is read), at the
+# slow corner for setup and slew and at the slow and fast corners for hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 set results $::env(RESULTS_DIR)
@@ -33,7 +33,6 @@ proc read_parasitics {} {
 read_parasitics
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
 foreach from [all_clocks] {
   foreach to [all_clocks] {
     if {$from ne $to} {
@@ -41,6 +40,7 @@ foreach from [all_clocks] {
     }
   }
 }
+source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_parasitics
 

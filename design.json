@@ -151,7 +151,9 @@
       "+test=cfg_reset +seed=7",
       "+test=link_drop +seed=8",
       "+test=errors +seed=9",
-      "+test=cases"
+      "+test=cases",
+      "+test=fairness +seed=10",
+      "+test=late_arrivals +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

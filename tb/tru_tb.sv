@@ -1861,6 +1861,391 @@ module tru_tb;
     final_checks("errors");
   endtask
 
+  // RELEASE FAIRNESS
+  // Shared picks between the order queue head and the bank offers give the only
+  // other line a pick within a few releases. The bound leaves room for lines
+  // picked ahead of it and for an uneven share.
+  localparam int ORDERED_SHARE_BOUND = 32;
+  // With every tag of every bank complete and waiting, a line can wait for each
+  // other line of its bank once, plus a few that leave while it becomes a
+  // candidate. Banks taken in turn add at most one line of each other bank per
+  // line of its own.
+  localparam int RELEASE_BOUND_BANK = 68;
+  localparam int RELEASE_BOUND_TOTAL = 4 * RELEASE_BOUND_BANK;
+  // A forwarded snoop follows the last beat of the line it waits for by this many cycles at most.
+  localparam int SNOOP_FOLLOW_BOUND = 32;
+
+  // One other line complete while ordered lines keep coming, and a snoop to its line.
+  task automatic test_ordered_stream();
+    logic [33:0] line_a = {rnd.next()[21:0], 12'hA5A};
+    read_record  held;
+    longint      start;
+    longint      grant_cycle;
+    longint      released_before;
+    longint      snoop_out = -1;
+    int          snoops_before;
+    int          ordered_released;
+    int          window = 1000;
+    bit          reported = 0;
+
+    bring_up(0);
+    mesh.grant_out(FABRIC_CREDIT_MAX, cycle + 1);
+    remote.turnaround = 2;
+    mesh.partial_pool.delete();
+    for (int n = 1; n <= 4; n++) begin
+      mesh.partial_pool.push_back(12'(12'h100 * n));
+    end
+    mesh.script_request(CLASS_OTHER, line_a, cycle + 1, 0);
+    wait_cycles(3);
+    held = sb.last_read;
+    start = cycle;
+    while (held == null || !held.complete()) begin
+      @(negedge clk_core);
+      if (cycle - start > 200) begin
+        report::fail("other read to line A never completed");
+        return;
+      end
+    end
+    $display("line A %h requester %h tag %0d complete in cycle %0d", held.line, held.requester, held.tag,
+             held.complete_cycle());
+
+    // ordered reads in every cycle with a credit, fab_rdata credits held back
+    mesh.weight[CLASS_ORDERED] = 100;
+    mesh.weight[CLASS_OTHER] = 0;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.request_percent = 100;
+    mesh.generate_requests = 1;
+    wait_cycles(200);
+
+    // fab_rdata credits returned at once, and a snoop to line A
+    mesh.rdata_delay_min = 1;
+    mesh.rdata_delay_max = 1;
+    mesh.grant_rdata(FABRIC_CREDIT_MAX, cycle + 1);
+    snoops_before = sb.total_snoops;
+    remote.snoop_pending.push_back(remote.new_snoop(line_a));
+    grant_cycle = cycle;
+    released_before = sb.lines_released;
+    while (cycle - grant_cycle < window) begin
+      @(negedge clk_core);
+      if (held.last_out < 0 && !reported && sb.lines_released - released_before >= ORDERED_SHARE_BOUND) begin
+        report::fail($sformatf("other line A of requester %h (tag %0d, complete in cycle %0d) still held after %0d lines left fab_rdata (bound %0d) while ordered lines kept coming",
+                               held.requester, held.tag, held.complete_cycle(), sb.lines_released - released_before,
+                               ORDERED_SHARE_BOUND));
+        reported = 1;
+      end
+      if (snoop_out < 0 && sb.total_snoops > snoops_before && sb.snoops.size() == 0) begin
+        snoop_out = cycle - 1;
+      end
+    end
+    ordered_released = int'(sb.lines_released - released_before) - (held.last_out >= 0 ? 1 : 0);
+    $display("in %0d cycles after the fab_rdata grant: %0d ordered lines released, line A last beat in cycle %0d, snoop to line A forwarded by cycle %0d",
+             window, ordered_released, held.last_out, snoop_out);
+    if (ordered_released < window * 2 / 5) begin
+      report::fail($sformatf("only %0d ordered lines released in %0d cycles; the ordered stream stalled", ordered_released, window));
+    end
+    if (held.last_out < 0) begin
+      report::fail($sformatf("other line A of requester %h never released in %0d cycles of ordered traffic", held.requester, window));
+    end
+    if (snoop_out < 0) begin
+      report::fail($sformatf("snoop to line A %h never reached fab_out in %0d cycles", line_a, window));
+    end else if (held.last_out >= 0 && (snoop_out <= held.last_out || snoop_out > held.last_out + SNOOP_FOLLOW_BOUND)) begin
+      report::fail($sformatf("snoop to line A forwarded by cycle %0d, line A's last beat in cycle %0d (expected after it, within %0d cycles)",
+                             snoop_out, held.last_out, SNOOP_FOLLOW_BOUND));
+    end
+
+    mesh.generate_requests = 0;
+    mesh.partial_pool.delete();
+    drain(2000, "ordered stream");
+    final_checks("ordered stream");
+    remote.turnaround = 0;
+  endtask
+
+  // Other reads only, with a steady backlog and fab_rdata credits granted one
+  // every credit_spacing cycles. Every complete line must leave within the bound.
+  task automatic test_backlog(int credit_spacing);
+    longint complete_total [int];
+    longint complete_bank [int];
+    bit     reported [int];
+    int     stuck = 0;
+    longint worst_total = 0;
+    longint worst_bank = 0;
+    longint released_before;
+    int     length = 3000;
+
+    remote.delay_min = 0;
+    remote.delay_max = 3;
+    bring_up(0);
+    mesh.grant_out(FABRIC_CREDIT_MAX, cycle + 1);
+    mesh.rdata_hold = 1;
+    mesh.rdata_release = 0;
+    mesh.grant_rdata(FABRIC_CREDIT_MAX, cycle + 1);
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 100;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.request_percent = 100;
+    mesh.generate_requests = 1;
+    released_before = sb.lines_released;
+    for (int n = 0; n < length; n++) begin
+      @(negedge clk_core);
+      if (n % credit_spacing == 0) begin
+        mesh.rdata_release = 1;
+      end
+      foreach (sb.live_reads[id]) begin
+        read_record r = sb.live_reads[id];
+        longint total;
+        longint bank;
+        if (!r.complete()) begin
+          continue;
+        end
+        if (!complete_total.exists(id)) begin
+          complete_total[id] = sb.lines_released;
+          complete_bank[id] = sb.bank_lines_released[r.tag / 64];
+          continue;
+        end
+        total = sb.lines_released - complete_total[id];
+        bank = sb.bank_lines_released[r.tag / 64] - complete_bank[id];
+        if (total > worst_total) worst_total = total;
+        if (bank > worst_bank) worst_bank = bank;
+        if (!reported.exists(id) && (total >= RELEASE_BOUND_TOTAL || bank >= RELEASE_BOUND_BANK)) begin
+          reported[id] = 1;
+          stuck++;
+          if (stuck <= 4) begin
+            report::fail($sformatf("credit every %0d cycles: line of tag %h (requester %h), complete in cycle %0d, still held after %0d lines of its bank and %0d in all left (bounds %0d and %0d)",
+                                   credit_spacing, 8'(r.tag), r.requester, r.complete_cycle(), bank, total,
+                                   RELEASE_BOUND_BANK, RELEASE_BOUND_TOTAL));
+          end
+        end
+      end
+    end
+    $display("credit every %0d cycles: %0d lines released in %0d cycles, longest wait %0d lines of its bank and %0d in all, %0d lines past the bound",
+             credit_spacing, sb.lines_released - released_before, length, worst_bank, worst_total, stuck);
+    if (stuck > 4) begin
+      report::fail($sformatf("credit every %0d cycles: %0d complete lines in all were held past the bound", credit_spacing, stuck));
+    end
+    if (sb.lines_released - released_before < length / (2 * credit_spacing) - FABRIC_CREDIT_MAX) begin
+      report::fail($sformatf("credit every %0d cycles: only %0d lines released in %0d cycles", credit_spacing,
+                             sb.lines_released - released_before, length));
+    end
+    drain(3000, $sformatf("backlog with a credit every %0d cycles", credit_spacing));
+    final_checks($sformatf("backlog with a credit every %0d cycles", credit_spacing));
+    remote.delay_min = 4;
+    remote.delay_max = 40;
+  endtask
+
+  task automatic test_fairness();
+    test_ordered_stream();
+    core_reset(8);
+    test_backlog(2);
+    core_reset(8);
+    test_backlog(3);
+  endtask
+
+  // STRAY BEATS ON A REUSED TAG
+  // One tag a bank. The line of tag 0x40 completes while a read waits for a tag,
+  // and a second beat for one of its halves follows its last fab_rdata beat by
+  // offset cycles. Up to TAG_FREE_BOUND cycles it must be dropped and counted,
+  // and the waiting read, which takes tag 0x40, must carry its own beats alone.
+  task automatic test_stray_beats();
+    localparam logic [7:0] TAG = 8'h40;
+    int latency = -1;
+
+    set_tag_limit(1);
+    core_reset(8);
+    sb.tag_limit = 1;
+    bring_up();
+    remote.hold_all = 1;
+    for (int n = 0; n < 4; n++) begin
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1 + 2 * n, 0);
+    end
+    wait_cycles(60);
+    if (tags_in_use() != 4) begin
+      report::fail($sformatf("%0d of 4 tags in use before the stray beats", tags_in_use()));
+      return;
+    end
+
+    for (int offset = -1; offset <= TAG_FREE_BOUND; offset++) begin
+      read_record old_line;
+      read_record waiting;
+      read_record next_line;
+      longint complete_at;
+      longint start;
+      longint own_at;
+      bit half = offset & 1;
+      logic [31:0] unallocated_before;
+      logic [31:0] duplicate_before;
+      logic [31:0] unallocated_after;
+      logic [31:0] duplicate_after;
+      int added;
+      string outcome;
+
+      // tag 0x40 held by an incomplete line, and one read waiting for a tag
+      if (sb.tag_owner[TAG] == null) begin
+        mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+        wait_cycles(40);
+      end
+      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(3);
+      waiting = sb.last_read;
+      wait_cycles(30);
+      old_line = sb.tag_owner[TAG];
+      if (old_line == null || remote.take_held_in_bank(1) != old_line || waiting.link_cycle >= 0) begin
+        report::fail($sformatf("offset %0d: tag %h not held with a read waiting", offset, TAG));
+        break;
+      end
+      register_read(REG_DROP_UNALLOCATED, unallocated_before);
+      register_read(REG_DROP_DUPLICATE, duplicate_before);
+
+      // the old line, then the stray; the first pass measures the release
+      complete_at = cycle + 3;
+      remote.script_beat(old_line, !half, complete_at - 1);
+      remote.script_beat(old_line, half, complete_at);
+      if (latency >= 0) begin
+        remote.script_stray_beat(TAG, half, rnd.wide(), complete_at + latency + offset);
+      end
+
+      // the waiting read takes the tag, and its own beats follow its flit and the drop window
+      start = cycle;
+      while (waiting.link_cycle < 0 && cycle - start < 100) begin
+        @(negedge clk_core);
+      end
+      if (waiting.tag != TAG || old_line.last_out < 0) begin
+        report::fail($sformatf("offset %0d: the waiting read took tag %h, line of tag %h released in cycle %0d",
+                               offset, 8'(waiting.tag), TAG, old_line.last_out));
+        break;
+      end
+      next_line = remote.take_held_in_bank(1);
+      if (next_line != waiting) begin
+        report::fail($sformatf("offset %0d: the read that took tag %h is not held by the remote", offset, TAG));
+        break;
+      end
+      own_at = (waiting.link_cycle + 1 > old_line.last_out + TAG_FREE_BOUND + 1) ? waiting.link_cycle + 1
+                                                                                  : old_line.last_out + TAG_FREE_BOUND + 1;
+      if (own_at <= cycle) own_at = cycle + 1;
+      remote.script_beat(waiting, half, own_at);
+      remote.script_beat(waiting, !half, own_at + 1);
+      wait_cycles(60);
+      if (latency < 0) begin
+        latency = int'(old_line.last_out - complete_at);
+        $display("line of tag %h: last beat on pl_data in cycle %0d, last on fab_rdata %0d cycles later, next read on lp_data %0d cycles after that",
+                 TAG, complete_at, latency, waiting.link_cycle - old_line.last_out);
+        continue;
+      end
+
+      register_read(REG_DROP_UNALLOCATED, unallocated_after);
+      register_read(REG_DROP_DUPLICATE, duplicate_after);
+      added = int'(unallocated_after[15:0] - unallocated_before[15:0]) + int'(duplicate_after[15:0] - duplicate_before[15:0]);
+      outcome = "released with its own data";
+      if (waiting.last_out < 0) outcome = "not released";
+      else if (waiting.data_wrong) outcome = "released with the wrong data";
+      $display("stray beat %0d cycles after the last fab_rdata beat of tag %h (aimed at %0d): next read on lp_data %0d cycles after it, %0d beats dropped, line %s",
+               complete_at + latency + offset - old_line.last_out, TAG, offset, waiting.link_cycle - old_line.last_out, added,
+               outcome);
+      if (complete_at + latency + offset - old_line.last_out != offset) begin
+        report::fail($sformatf("stray beat aimed at %0d cycles after the last beat landed %0d cycles after it", offset,
+                               complete_at + latency + offset - old_line.last_out));
+      end
+      if (added != 1) begin
+        report::fail($sformatf("stray beat %0d cycles after the last beat of tag %h: %0d beats dropped and counted, expected 1 (the stray alone)",
+                               offset, TAG, added));
+      end
+      if (waiting.last_out < 0 || waiting.data_wrong) begin
+        report::fail($sformatf("stray beat %0d cycles after the last beat of tag %h: the next read on that tag (requester %h) %s",
+                               offset, TAG, waiting.requester, outcome));
+      end
+    end
+    remote.hold_all = 0;
+    drain(1000, "stray beats");
+    final_checks("stray beats");
+    set_tag_limit(tags_per_bank);
+  endtask
+
+  // WRITEBACKS ACCEPTED AFTER A HEADER
+  // One remote writeback credit, returned every 40 cycles. W1 waits for it, a read
+  // and a snoop response to its line follow, and younger writebacks to the line
+  // keep coming every 20 cycles. The read and the response wait for W1 alone.
+  localparam int WRITEBACK_FOLLOW_BOUND = 32;  // cycles from W1's flit to the headers behind it
+
+  task automatic writeback_age_round(int read_class);
+    logic [33:0] line_a = rnd.next()[33:0];
+    logic [33:0] line_b = rnd.next()[33:0];
+    longint start;
+    writeback_record first;
+    read_record read;
+    response_record response;
+    int younger = 0;
+    int length = 600;
+
+    remote.credit_hold[CLASS_WRITEBACK] = 1;
+    start = cycle;
+    mesh.script_request(CLASS_WRITEBACK, line_b, start + 1, 0);
+    mesh.script_request(CLASS_WRITEBACK, line_a, start + 20, 0);
+    mesh.script_request(read_class, line_a, start + 25, 0);
+    mesh.script_response(line_a, start + 25, 0);
+    for (longint due = start + 30; due < start + length; due += 20) begin
+      mesh.script_request(CLASS_WRITEBACK, line_a, due, 0);
+      younger++;
+    end
+    wait_cycles(27);
+    foreach (sb.writeback_queue[i]) begin
+      if (sb.writeback_queue[i].line == line_a && sb.writeback_queue[i].fabric_cycle == start + 20) first = sb.writeback_queue[i];
+    end
+    read = sb.last_read;
+    response = (sb.response_queue.size() > 0) ? sb.response_queue[$] : null;
+    if (first == null || read == null || read.line != line_a || response == null || response.line != line_a) begin
+      report::fail($sformatf("class %0d: W1, the read or the snoop response to line A was not accepted", read_class));
+      return;
+    end
+
+    while (cycle - start < length) begin
+      @(negedge clk_core);
+      if (cycle - start >= 60 && (cycle - start - 60) % 40 == 0) begin
+        void'(remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1));
+      end
+      if (first.link_cycle >= 0 && cycle > first.link_cycle + WRITEBACK_FOLLOW_BOUND) begin
+        break;
+      end
+    end
+    $display("class %0d: W1 on the link in cycle %0d, read in %0d, snoop response in %0d (cycles from the start of the round)",
+             read_class, first.link_cycle - start, (read.link_cycle < 0) ? -1 : read.link_cycle - start,
+             (response.link_cycle < 0) ? -1 : response.link_cycle - start);
+    if (first.link_cycle < 0) begin
+      report::fail($sformatf("class %0d: W1 to line A never reached the link", read_class));
+    end else begin
+      if (read.link_cycle < 0) begin
+        report::fail($sformatf("class %0d: read to line A, accepted after W1, not on the link %0d cycles after W1 (cycle %0d) while younger writebacks to the line kept coming",
+                               read_class, WRITEBACK_FOLLOW_BOUND, first.link_cycle));
+      end else if (read.link_cycle <= first.link_cycle) begin
+        report::fail($sformatf("class %0d: read to line A on the link in cycle %0d, not after W1's flit of cycle %0d",
+                               read_class, read.link_cycle, first.link_cycle));
+      end
+      if (response.link_cycle < 0) begin
+        report::fail($sformatf("class %0d: snoop response to line A, accepted after W1, not on the link %0d cycles after W1 (cycle %0d) while younger writebacks to the line kept coming",
+                               read_class, WRITEBACK_FOLLOW_BOUND, first.link_cycle));
+      end else if (response.link_cycle <= first.link_cycle) begin
+        report::fail($sformatf("class %0d: snoop response to line A on the link in cycle %0d, not after W1's flit of cycle %0d",
+                               read_class, response.link_cycle, first.link_cycle));
+      end
+    end
+    mesh.request_script.delete();
+    drain(1500, "writebacks accepted after a header");
+  endtask
+
+  task automatic test_writeback_age();
+    remote.grant_total[CLASS_WRITEBACK] = 1;
+    bring_up();
+    writeback_age_round(CLASS_OTHER);
+    writeback_age_round(CLASS_ORDERED);
+    final_checks("writebacks accepted after a header");
+    remote.grant_total[CLASS_WRITEBACK] = 32;
+  endtask
+
+  task automatic test_late_arrivals();
+    test_stray_beats();
+    core_reset(8);
+    sb.tag_limit = tags_per_bank;
+    test_writeback_age();
+  endtask
+
   // MODEL CASES
   logic [127:0] case_stim [STIM_WORDS];
   logic [127:0] case_link [LIST_WORDS];
@@ -2069,6 +2454,12 @@ module tru_tb;
       "link_drop":  begin cycle_limit = 12000; test_link_drop(); end
       "errors":     begin cycle_limit = 14000; test_errors(); end
       "cases":      begin cycle_limit = 30000; test_cases(); end
+      "ordered_stream": begin cycle_limit = 6000; test_ordered_stream(); end
+      "backlog":    begin cycle_limit = 12000; test_backlog(2); end
+      "fairness":   begin cycle_limit = 16000; test_fairness(); end
+      "stray_beats": begin cycle_limit = 4000; test_stray_beats(); end
+      "writeback_age": begin cycle_limit = 4000; test_writeback_age(); end
+      "late_arrivals": begin cycle_limit = 6000; test_late_arrivals(); end
       default: report::fail($sformatf("unknown test %s", test_name));
     endcase
     end_run("");

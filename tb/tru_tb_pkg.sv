@@ -189,6 +189,7 @@ package tru_tb_pkg;
     bit           released [2];
     longint       first_out = -1;
     longint       last_out = -1;
+    bit           data_wrong;              // a released half differed from the beat accepted for it
 
     function bit complete();
       return received[0] && received[1];
@@ -282,6 +283,7 @@ package tru_tb_pkg;
     read_record late_duplicates [$];         // duplicates judged once their line starts
     longint     late_duplicate_cycles [$];
     longint lines_released;
+    longint bank_lines_released [4];
     bit [7:0] expected_errors;
 
     int next_requester = 1;
@@ -344,6 +346,7 @@ package tru_tb_pkg;
       late_duplicates.delete();
       late_duplicate_cycles.delete();
       lines_released = 0;
+      foreach (bank_lines_released[b]) bank_lines_released[b] = 0;
       expected_errors = 0;
       reuse_deadlines.delete();
       reuse_freed.delete();
@@ -668,6 +671,15 @@ package tru_tb_pkg;
       owner.receive_cycle[half] = cycle;
     endfunction
 
+    // A beat that the test aims inside a tag's drop window, which no line may take
+    // whichever read holds the tag by then.
+    function void note_stray();
+      if (flit_dropped_link_down()) begin
+        return;
+      end
+      drops_either++;
+    endfunction
+
     // Lines that a snoop received now must wait for.
     function void snapshot(snoop_record s);
       foreach (live_reads[id]) begin
@@ -714,6 +726,7 @@ package tru_tb_pkg;
       if (!r.complete() || r.complete_cycle() >= now) begin
         report::fail($sformatf("requester %h tag %0d released before its line was complete", r.requester, r.tag));
       end else if (o.fab_rdata !== r.data[half]) begin
+        r.data_wrong = 1;
         report::fail($sformatf("requester %h tag %0d half %0d released with data %h, remote sent %h",
                                r.requester, r.tag, half, o.fab_rdata, r.data[half]));
       end
@@ -765,6 +778,7 @@ package tru_tb_pkg;
         end
       end
       lines_released++;
+      bank_lines_released[r.tag / 64]++;
       if (window_open) begin
         count_lines++;
       end

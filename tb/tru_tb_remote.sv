@@ -20,6 +20,7 @@ package tru_tb_remote_pkg;
     logic [255:0] data;
     logic [63:0]  slots [4];
     bit           without_credit;
+    bit           stray;                       // inside its tag's drop window
   endclass
 
   class sideband_item;
@@ -405,6 +406,11 @@ package tru_tb_remote_pkg;
       script.push_back(f);
     endfunction
 
+    function void script_stray_beat(int tag, bit half, logic [255:0] data, longint due);
+      script_raw_beat(tag, half, data, due, 0);
+      script[$].stray = 1;
+    endfunction
+
     function void script_header(logic [63:0] slot0, logic [63:0] slot1, logic [63:0] slot2, logic [63:0] slot3,
                                 longint due, bit any_state, bit without_credit);
       scripted_flit f = new;
@@ -566,7 +572,11 @@ package tru_tb_remote_pkg;
             d.pl_tag = 8'(f.tag);
             d.pl_half = f.half;
             d.pl_data = f.data;
-            sb.note_beat(f.tag, f.half, f.data, cycle);
+            if (f.stray) begin
+              sb.note_stray();
+            end else begin
+              sb.note_beat(f.tag, f.half, f.data, cycle);
+            end
           end
           FLIT_HEADER: send_header(d, f.slots, f.without_credit);
         endcase

@@ -143,12 +143,12 @@ separately. Data and index buses are shared.
 Beat write path
 ---------------
 
-A beat held in the top's pin register in cycle c passes two south band
-registers (c+1 and c+2) and is held in the bank's beat input register in
-cycle c+3.
-In that cycle the bank decides whether to accept it (the tag is allocated and
-the half has not been received) and sets its flags, which read as set from
-cycle c+4.
+A beat sent on pl_data in cycle c-1 is held in the top's pin register in
+cycle c, passes two south band registers (c+1 and c+2) and is held in the
+bank's beat input register in cycle c+3.
+In that cycle the bank decides whether to accept it (the tag is open to beats,
+as described under Allocation notice, and the half has not been received) and
+sets its flags, which read as set from cycle c+4.
 An accepted beat is held in the bank's write register in cycle c+4 and is
 written into the SRAM of its half at the end of cycle c+4.
 A dropped beat writes nothing.
@@ -181,22 +181,31 @@ Tag return
 The cycle in which a line's last beat is in the fab_rdata register is cycle 0.
 The top's tag return register holds the tag in cycle 1 and T's input register
 in cycle 2. The free map shows the tag in cycle 3 and T can allocate it in
-cycle 4.
+cycle 4, so the notice of the next read of the tag is in T's notice register in
+cycle 5 at the earliest.
 
 Allocation notice
 -----------------
 
-T's notice register holds a notice in cycle n.
-The top's notice register holds it in n+1, where an ordered read is also
-pushed into the order queue, and the bank's notice input register in n+2.
-The bank sets the tag's flags at the end of n+2 and writes the requester and
-class into the 64x28 in the first cycle without a release read, holding at most
-two notices in its buffer.
+T's notice register holds a notice in cycle n, and the read's flit is in the
+transmit FIFO's input register in the same cycle, so the flit is on lp_data in
+n+1 at the earliest.
+The top's notice register holds the notice in n+1, where an ordered read is
+also pushed into the order queue, and the bank's notice input register in n+2.
+The bank loads the tag's class and partial address at the end of n+2 and
+writes the requester and class into the 64x28 in the first cycle without a
+release read, holding at most two notices in its buffer.
 T allocates from any one bank at most once every two cycles, so the buffer
 never overflows.
-A read's flit never reaches lp_data before its notice is in T's notice
-register, so a bank is always allocated before the first beat for the tag can
-arrive.
+
+The notice passes three more bank registers, and the tag is open to beats
+from n+6.
+The remote sends the read's first beat in n+2 at the earliest, and that beat is
+in the bank's beat input register in n+6, so it is accepted.
+A beat in the beat input register before n+6 was sent in n+1 or earlier.
+With n at least 5 (Tag return), every beat sent up to six cycles after the
+last beat of the tag's previous line is dropped, also when the tag is
+allocated again at once.
 
 Snoop search
 ------------

@@ -38,7 +38,12 @@ module tru_bank_tags
   logic [TAGS_PER_BANK-1:0] releasing_q;
   logic [PARTIAL_BITS-1:0]  partial_q [TAGS_PER_BANK];
 
+  localparam int OPEN_DELAY = 3;                    // notice input register to the tag's opening
+  logic                     open_valid_q [OPEN_DELAY];
+  logic [INDEX_BITS-1:0]    open_index_q [OPEN_DELAY];
+
   logic [TAGS_PER_BANK-1:0] notice_select;
+  logic [TAGS_PER_BANK-1:0] open_select;
   logic [TAGS_PER_BANK-1:0] beat_position;
   logic [TAGS_PER_BANK-1:0] release_select;
   logic [TAGS_PER_BANK-1:0] beat_hit;
@@ -57,8 +62,33 @@ module tru_bank_tags
   always_comb begin
     for (int i = 0; i < TAGS_PER_BANK; i++) begin
       notice_select[i] = notice_valid && notice_index == INDEX_BITS'(i);
+      open_select[i] = open_valid_q[OPEN_DELAY-1] && open_index_q[OPEN_DELAY-1] == INDEX_BITS'(i);
       beat_position[i] = beat_index == INDEX_BITS'(i);
       release_select[i] = release_valid && release_index == INDEX_BITS'(i);
+    end
+  end
+
+  // OPENING DELAY
+  // A notice opens its tag to beats three cycles after the notice input register, the first cycle
+  // in which a beat sent after the read's flit left lp_data can be in the beat input register.
+  // Earlier beats for the tag are strays of its previous line and are dropped as unallocated.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int s = 0; s < OPEN_DELAY; s++) begin
+        open_valid_q[s] <= 1'b0;
+      end
+    end else begin
+      open_valid_q[0] <= notice_valid;
+      for (int s = 1; s < OPEN_DELAY; s++) begin
+        open_valid_q[s] <= open_valid_q[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_index_q[0] <= notice_index;
+    for (int s = 1; s < OPEN_DELAY; s++) begin
+      open_index_q[s] <= open_index_q[s-1];
     end
   end
 
@@ -87,7 +117,7 @@ module tru_bank_tags
       completed_q <= '0;
       releasing_q <= '0;
     end else begin
-      allocated_q <= (allocated_q | notice_select) & ~clear_select;
+      allocated_q <= (allocated_q | open_select) & ~clear_select;
       received0_q <= received0_next & ~clear_select;
       received1_q <= received1_next & ~clear_select;
       completed_q <= received0_next & received1_next & ~clear_select;

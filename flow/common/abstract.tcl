@@ -40,6 +40,104 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
 }
 
+# DERATE OF THE CHECK ARCS
+# write_timing_model leaves out set_timing_derate: views written with and
+# without the SDC's derates are equal. The top's derate reaches the view's
+# delay arcs, which it reads as cell delays, but not its setup and hold arcs,
+# which are timing checks. So the delay arcs stay nominal, and each check arc
+# is moved by what the derate changes in its port's worst path inside the
+# block: the data path late and the tree early for setup, the reverse for
+# hold. Paths are searched only once the view is written, because a search
+# ahead of write_timing_model changed the view's clock-to-output (12 ps at SS).
+proc check_margins {} {
+  set margins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach transition {rise fall} {
+      foreach side {max min} {
+        foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 1] {
+          if {![$path_end is_check] || [$path_end target_clk] eq "NULL"} {
+            continue
+          }
+          set start [get_property [lindex [get_property $path_end points] 0] arrival]
+          set inside [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
+          set capture [sta::time_sta_ui [expr {[$path_end target_clk_delay] + [$path_end margin]}]]
+          set margin [expr {$side eq "max" ? $inside - $capture : $capture - $inside}]
+          set clock_port [get_full_name [lindex [get_property [$path_end target_clk] sources] 0]]
+          set key [list [get_full_name $port] $clock_port $side $transition]
+          if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+            dict set margins $key $margin
+          }
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+set derated [check_margins]
+unset_timing_derate
+set nominal [check_margins]
+
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set checks 0
+set moved 0
+set largest 0.0
+set patched {}
+set pin ""
+set related ""
+set side ""
+set transition ""
+set in_values 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} {
+    set related ""
+  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set related ""
+    set side ""
+  } elseif {[regexp {^\s*related_pin : "(.+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (setup|recovery)_} $line]} {
+    set side max
+  } elseif {[regexp {^\s*timing_type : (hold|removal)_} $line]} {
+    set side min
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> transition]} {
+  } elseif {[regexp {^\s*(cell|rise|fall)_\w+\(} $line]} {
+    set transition ""
+  }
+  if {$side ne "" && $transition ne "" && [string match *values(* $line]} {
+    set in_values 1
+  }
+  if {$in_values} {
+    incr checks
+    set key [list $pin $related $side $transition]
+    if {[dict exists $derated $key] && [dict exists $nominal $key]} {
+      set shift [expr {[dict get $derated $key] - [dict get $nominal $key]}]
+      set numbers {}
+      foreach quoted [regexp -all -inline {"[^"]*"} $line] {
+        set values [lmap value [split [string trim $quoted \"] ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+        lappend numbers $quoted "\"[join $values ,]\""
+      }
+      set line [string map $numbers $line]
+      incr moved
+      set largest [expr {max($largest, abs($shift))}]
+    }
+    if {[string match *)\;* $line]} {
+      set in_values 0
+      set transition ""
+    }
+  }
+  lappend patched $line
+}
+set file [open $view w]
+puts -nonewline $file [join $patched "\n"]
+close $file
+puts "Check tables moved by the derate: $moved of $checks, at most [format %.1f $largest] ps"
+if {$checks > 0 && $moved == 0} {
+  error "no check arc of $view was moved by the derate"
+}
+
 # CONSTANT OUTPUTS
 # An output that a tie cell drives, through buffers at most, has no arc in the
 # view, and the top would read it as an unclocked start point. The view gives

@@ -106,9 +106,14 @@ release-b-tru_bank release-b-tru_tx: release-b-%: release-signoff-%
 	$(MAKE) --no-print-directory eco-abstract-$* $(call eco_results,$*)/power.toml
 	$(call eco_signoff_run,$*)
 
+# B's flat timing reads the SPEF of every level's B sign-off run, so it runs
+# once the top's B run has ended, whatever that run's verdict.
 release-b-tru_top: release-signoff-tru_top release-b-tru_bank release-b-tru_tx
 	$(MAKE) --no-print-directory eco-gds-tru_top $(call eco_results,tru_top)/power.toml
-	$(call eco_signoff_run,tru_top)
+	status=0; \
+	$(call eco_signoff_run,tru_top) || status=1; \
+	$(MAKE) --no-print-directory flat-timing-b || status=1; \
+	exit $$status
 	$(eco_touch_report)
 
 # HAND-OFF VIEWS
@@ -187,7 +192,7 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-b
 FINAL_NETLIST = build/signoff/$(1)/layout/final.v
 FLAT_NETLISTS = $(foreach level,tru_top tru_tx tru_bank,$(call FINAL_NETLIST,$(level)))
 
-.PHONY: scan-chains scan-shift flat-timing targets $(foreach level,$(LEVELS),scan-shift-$(level))
+.PHONY: scan-chains scan-shift flat-timing flat-timing-b targets $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # Flops and wire of every chain at every level, from the final netlists and DEFs.
 scan-chains:
@@ -202,20 +207,31 @@ scan-shift-tru_tx scan-shift-tru_bank: scan-shift-%:
 scan-shift-tru_top:
 	checks/scan_shift.sh tru_top $(FLAT_NETLISTS)
 
+# Flat timing of one stepping: $(call flat_timing,SUFFIX,SDC), where SUFFIX is
+# empty for A and _b for B. Each stepping's logs and the SDC as read go to
+# build/checks/flat_timing$(SUFFIX).
+define flat_timing
+mkdir -p build/checks/flat_timing$(1)
+status=0; \
+for mode in func shift; do \
+  for corner in SS FF; do \
+    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2) FLAT_DIR=build/checks/flat_timing$(1) \
+    FLAT_NETLISTS="$(foreach level,tru_top tru_tx tru_bank,$(call FINAL_NETLIST,$(level)$(1)))" \
+    FLAT_SPEF="$(foreach level,tru_top tru_tx tru_bank,$(level)=build/signoff/$(level)$(1)/parasitics/$$corner.spef)" \
+    sta -no_splash -threads 4 -exit checks/flat_timing.tcl \
+      > build/checks/flat_timing$(1)/$${mode}_$$corner.log || status=1; \
+    cat build/checks/flat_timing$(1)/$${mode}_$$corner.log; \
+  done; \
+done; \
+exit $$status
+endef
+
 flat-timing:
-	mkdir -p build/checks/flat_timing
-	status=0; \
-	for mode in func shift; do \
-	  for corner in SS FF; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=flow/tru_top/tru_top.sdc \
-	    FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-	    FLAT_SPEF="$(foreach level,tru_top tru_tx tru_bank,$(level)=build/signoff/$(level)/parasitics/$$corner.spef)" \
-	    sta -no_splash -threads 4 -exit checks/flat_timing.tcl \
-	      > build/checks/flat_timing/$${mode}_$$corner.log || status=1; \
-	    cat build/checks/flat_timing/$${mode}_$$corner.log; \
-	  done; \
-	done; \
-	exit $$status
+	$(call flat_timing,,flow/tru_top/tru_top.sdc)
+
+# B's finals and the SPEF of B's sign-off runs, with B's SDC of the top.
+flat-timing-b: $(call eco_sdc,tru_top)
+	$(call flat_timing,_b,$(call eco_sdc,tru_top))
 
 targets:
 	openroad -python -no_splash -exit -threads 4 checks/targets.py \

@@ -44,6 +44,7 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_NETLISTS FLAT_SDC FLOW_HOME} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "usage: FLAT_MODE=func|shift FLAT_CORNER=SS|FF FLAT_SDC=TOP_SDC\
       FLAT_NETLISTS='TOP.v TX.v BANK.v' \[FLAT_SPEF='tru_top=TOP.spef tru_tx=TX.spef tru_bank=BANK.spef'\]\
+      \[FLAT_DIR=FOLDER\]\
       sta -no_splash -threads 4 -exit checks/flat_timing.tcl"
     stop inputs "$name is not set"
   }
@@ -57,6 +58,11 @@ if {$mode ni {func shift}} {
 }
 if {$corner ni {SS FF}} {
   stop inputs "unknown corner $corner"
+}
+# Folder of the SDC as read
+set output_dir [file normalize [file dirname [info script]]/../build/checks/flat_timing]
+if {[info exists ::env(FLAT_DIR)] && $::env(FLAT_DIR) ne ""} {
+  set output_dir [file normalize $::env(FLAT_DIR)]
 }
 set spef_of {}
 if {[info exists ::env(FLAT_SPEF)]} {
@@ -245,7 +251,7 @@ puts "timing $mode at $corner with $clocks clocks"
 # chosen among every register that the session sees. Flat, that takes in the
 # partitions' own registers, which the top's run with views does not see, so
 # the pins are printed beside the SDC as read here.
-set effective [file normalize [file dirname [info script]]/../build/checks/flat_timing/${mode}_$corner.sdc]
+set effective $output_dir/${mode}_$corner.sdc
 file mkdir [file dirname $effective]
 write_sdc -no_timestamp $effective
 set source [open $effective]

@@ -530,6 +530,24 @@ unexpected file.
 Timing through the SRAMs and register files rests on the kit's typical-only
 Liberty with a 10% derate, so those paths are estimates in all views.
 
+Each Liberty view holds the level's own part of every path that crosses its
+edge.
+Its setup and hold arcs include the 5% derate of that part (the input path
+late and the tree early for setup, the reverse for hold), since the reading
+level's set_timing_derate does not reach timing checks.
+Its clock-to-output and clock tree arcs are nominal, and the reading level
+must derate them as cell delays, as our SDCs do with set_timing_derate
+-cell_delay.
+Each check arc is one figure for a port, a transition and a corner, taken from
+the port's worst path, so paths to other registers behind the same port are
+timed against that worst one.
+The top's sign-off reads the partitions through these views, and only flat
+timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
+``make flat-timing-b`` for B) times each path across a partition edge from
+the netlists.
+The release build at 58f87ef and its sign-off figures predate the derate in
+the views, and B has not been timed flat.
+
 Stepping B
 ----------
 

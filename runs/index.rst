@@ -438,3 +438,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (863 nets in the first pass)
      - 2 routing markers, 1 DRC; release left clock_trunk_3_net open in the third pass, held result kept
      - not recorded
+   * - view_derate, tru_bank's views with and without the derate
+     - tru_bank
+     - 3d63372
+     - views of the final database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as built

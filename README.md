@@ -53,6 +53,7 @@ Every B row is from the release build at 58f87ef (runs/release.rst, last section
 ## Open
 
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
+- The partitions' Liberty views, which the top's sign-off reads in both steppings, carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. The top's sign-off figures above were read with views written at nominal delay, whose setup arcs stood 9.3 to 21.0 ps and hold arcs 11.2 to 17.9 ps below the derated figure at SS on tru_bank's ports (runs/view_derate.rst), and they have not been read again with the new views. Flat timing, which reads every level's netlist and rests on no view, passed on A at 58f87ef. B's flat timing (`make flat-timing-b`, run by `make signoff`) has not run yet and stands in signoff/pending as flat_timing_b. The top's own views, written by the same script, were not rebuilt on this machine.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
 - Stepping B at the top is not signed off (signoff/pending rows tru_top_b:*). In the release build at 58f87ef its sign-off passes slack (+5.8 ps setup at SS, +3.1 ps hold at FF with 10 ps), LVS, parasitics, frozen, equivalence, clocks and IR, and the touch report passes (2.90%). It fails routing on two corner spacing markers and DRC on one M3.S.6 marker at the same place, each between a signal wire of the third ECO pass and a clock wire that its router held fixed; the release route that mends such markers (45 to none in the second pass) left clock_trunk_3_net open in the third pass, so the held result stood. Electrical fails on 22 pins over 100 ps: the 17 sinks of clock_tap_u_bank3_delay_net23187 (110.0 ps in A, 141.5 ps at SS after it took the trunk's rule and was routed again) and five signal nets that each pass buffers on placement estimates and finds over again once routed (worst wire22404/A, 193.1 ps). Three attempts (7b5b832, d8fdfb5, 5d87ac3) each ended with a few such markers and pins; the best figures are 2 routing markers (this run) and 19 pins up to 127.3 ps (d8fdfb5). `make handoff` built both steppings' views of every level, the top's B views from this database that is not signed off (its manifest gives each run's verdict). v1.0 is tagged on this state, with the top's B not signed off.
@@ -83,7 +84,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about four and a half hours from an empty build (04:40 to 09:05 at 58f87ef, on 15 cores) |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about four and a half hours from an empty build (04:40 to 09:05 at 58f87ef, on 15 cores) |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

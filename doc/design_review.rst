@@ -156,7 +156,7 @@ Bench runs are named by their plusargs.
        credits could return the old memory copy.
      - high
      - Reads search the writeback table too, and wait while it holds an unsent
-       writeback to their line.
+       writeback to their line that was accepted before them.
      - message model, test=writebacks
    * - R2-6 link drop
      - A link drop without a core reset left tags and credits that never

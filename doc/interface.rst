@@ -271,19 +271,23 @@ lp_data of a read in an idle unit.
 
 A read leaves its queue when all of these hold: the link is active, its class
 is enabled, the remote credit count of its class is above zero, a tag is free,
-no writeback to the same line is in the writeback table and not yet sent, an
-ordered read also has a free order queue entry, and the transmit FIFO has room.
+no writeback to the same line that was sampled at the pins before the read is
+still unsent, an ordered read also has a free order queue entry, and the
+transmit FIFO has room.
 A writeback leaves when the link is active, writebacks are enabled and the
 remote writeback credit count is above zero.
 A snoop response leaves when the link is active, its remote credit count is
-above zero, and no writeback to the same line is in the writeback table and not
-yet sent.
+above zero, and no writeback to the same line that was sampled at the pins
+before the response is still unsent.
 Within each class headers leave in arrival order.
 Between classes the order is free, except for the writeback rule above.
 A writeback is in the writeback table from the cycle after it is sampled at
 the pins, so a read or snoop response sampled in a later cycle waits for it.
 For a writeback and a snoop response sampled in the same cycle the order is
 free.
+A writeback sampled after a read or snoop response to its line never holds
+that header back, however long the header waits in its queue, and the two may
+reach the link in either order.
 A writeback and a later read or snoop response to its line are never in the
 same flit.
 

@@ -133,7 +133,13 @@ A writeback takes no tag.
 It holds an entry of the 32-entry writeback table from its acceptance until its
 completion returns, and the entry's index is its link ID.
 Reads and snoop responses at the head of their queues wait while the table
-holds an unsent writeback to the same line.
+holds an unsent writeback to the same line that was accepted before them.
+Each table entry keeps the tail of every header queue at its acceptance, and a
+sticky flag marks it older than every header of a queue once that queue has
+loaded its head buffer up to that tail, so an entry keeps its age however
+often a queue wraps while it waits.
+A header takes its matches as it enters its head buffer, and later writebacks,
+which are younger, never join them.
 T's packer puts up to four headers a cycle into a flit, against per-class
 remote credits, into a four-flit FIFO whose head register drives lp_data.
 

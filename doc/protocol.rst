@@ -90,13 +90,14 @@ the unit grants, and completes writebacks on the sideband.
 
 The rules follow the interface specification (Link transmit, Link receive and
 Link state).
-A read leaves its queue with a remote credit and a free tag, while the table
-holds no unsent writeback to its line, and its header goes straight into the
-transmit order.
+A read leaves its queue with a remote credit and a free tag, while no
+writeback to its line that was accepted before it is unsent, and its header goes
+straight into the transmit order.
 A writeback leaves its queue with its credit for the packer's stage register
 and counts as sent when it enters the transmit order.
-A snoop response leaves its queue with its credit while the table holds no
-unsent writeback to its line, older or younger.
+A snoop response leaves its queue with its credit while no writeback to its
+line that was accepted before it is unsent. A writeback accepted later never
+holds it.
 Snoops are searched one at a time, every complete and held line with the
 snoop's partial address is recorded, and the snoop is forwarded once every
 recorded line has had its last beat on fab_rdata.
@@ -295,9 +296,8 @@ Each finding below has a counterexample in the last section.
 * The remote must return a writeback's link credit when it takes the header
   from its buffer, even while it holds the writeback for a snoop response.
   With the credit returned at completion, a snoop response that waits for an
-  unsent writeback to its line deadlocks against the home
-  (credit-at-completion). A run in which the response waits only for older
-  writebacks deadlocks as well, so the waiting rule cannot avoid it.
+  older unsent writeback to its line deadlocks against the home
+  (credit-at-completion), so the waiting rule cannot avoid it.
 * The ordered class must stay restricted to reads that the remote completes
   without a snoop response from this die (ordered-snoop).
 * After a link drop the unit must stop until rst_core_n. If it resumes when
@@ -317,8 +317,10 @@ Each finding below has a counterexample in the last section.
   beats of c-1, while S0 in c+2 does not (search-from-pin).
 * The tag return has two cycles of margin, and three more stages break DR-11
   (return-three-stages).
-* A writeback accepted after a read to the same line may reach the link before
-  that read. That order is free.
+* A writeback accepted after a read or snoop response to the same line may
+  reach the link before that header. That order is free, so a header waits
+  only for the writebacks accepted before it, and a stream of later writebacks
+  to its line cannot hold it.
 
 What the models leave out
 -------------------------
@@ -332,6 +334,9 @@ The message model leaves out:
   queue overflow), which are errors in the model
 * fab_out and fab_rdata credits, response codes and snoop types
 * banks and pipeline timing, which the pipeline model covers
+* the queue positions by which T tells an older writeback from a younger one
+  (each queued header keeps the set of unsent writebacks to its line that were
+  accepted before it)
 * the configuration reset, and more than one reset in a run
 
 The pipeline model leaves out:

@@ -49,6 +49,7 @@ type
   RequesterQueue : record
     valid : boolean;
     requester : Requester;
+    wait : array [Entry] of boolean;       -- writebacks to its line accepted before it
   end;
 
   EntryQueue : record
@@ -128,6 +129,7 @@ var
   other_queue : RequesterQueue;
   writeback_queue : EntryQueue;
   response_queue : SnoopQueue;
+  response_wait : array [SnoopId] of array [Entry] of boolean;
   table : array [Entry] of TableEntry;
   staged : boolean;
   staged_entry : Entry;
@@ -171,11 +173,20 @@ begin
   return lines[t].received[0] & lines[t].received[1];
 end;
 
-function unsent_writeback(l : Line) : boolean;
+function unsent_writeback(i : Entry; l : Line) : boolean;
 begin
-  return exists i : Entry do
-    table[i].valid & table[i].line = l & (!table[i].sent | FAULT = WAIT_COMPLETED)
-  end;
+  return table[i].valid & table[i].line = l & (!table[i].sent | FAULT = WAIT_COMPLETED);
+end;
+
+-- A header waits only for the writebacks to its line that were accepted before it.
+function older_unsent(wait : array [Entry] of boolean; l : Line) : boolean;
+begin
+  return exists i : Entry do wait[i] & unsent_writeback(i, l) end;
+end;
+
+function any_unsent(l : Line) : boolean;
+begin
+  return exists i : Entry do unsent_writeback(i, l) end;
 end;
 
 -- A writeback is local from its acceptance until the remote takes it from the link.
@@ -283,6 +294,22 @@ procedure return_credit(c : Class);
 begin
   assert credits[c] < LINK_CREDITS "remote credit above the grant";
   credits[c] := credits[c] + 1;
+end;
+
+-- An entry leaves the table, and a later writeback in it is younger than every queued header.
+procedure clear_waits(e : Entry);
+begin
+  if ordered_queue.valid then
+    ordered_queue.wait[e] := false;
+  end;
+  if other_queue.valid then
+    other_queue.wait[e] := false;
+  end;
+  for s : SnoopId do
+    if !isundefined(response_wait[s][e]) then
+      response_wait[s][e] := false;
+    end;
+  end;
 end;
 
 -- Unit side of a received snoop: queue it and note the lines it must not overtake.
@@ -407,14 +434,17 @@ begin
   end;
   for s : SnoopId do
     undefine response_older[s];
+    undefine response_wait[s];
     undefine snoop_before[s];
   end;
   ordered_list.count := 0;
   undefine ordered_list.item;
   ordered_queue.valid := false;
   undefine ordered_queue.requester;
+  undefine ordered_queue.wait;
   other_queue.valid := false;
   undefine other_queue.requester;
+  undefine other_queue.wait;
   writeback_queue.count := 0;
   undefine writeback_queue.item;
   response_queue.count := 0;
@@ -479,6 +509,9 @@ ruleset r : Requester; l : Line do
     end;
     ordered_queue.valid := true;
     ordered_queue.requester := r;
+    for i : Entry do
+      ordered_queue.wait[i] := unsent_writeback(i, l);
+    end;
     ordered_list.item[ordered_list.count] := r;
     ordered_list.count := ordered_list.count + 1;
   end;
@@ -496,6 +529,9 @@ ruleset r : Requester; l : Line do
     end;
     other_queue.valid := true;
     other_queue.requester := r;
+    for i : Entry do
+      other_queue.wait[i] := unsent_writeback(i, l);
+    end;
   end;
 end;
 
@@ -521,7 +557,9 @@ ruleset t : Tag; c : Class do
     link = ACTIVE & (c = ORDERED | c = OTHER) & free[t] & credits[c] > 0
     & (c = ORDERED -> ordered_queue.valid)
     & (c = OTHER -> other_queue.valid)
-    & (FAULT = READ_NO_WAIT | !unsent_writeback(mesh[queue_head(c)].line))
+    & (FAULT = READ_NO_WAIT
+       | (c = ORDERED & !older_unsent(ordered_queue.wait, mesh[queue_head(c)].line))
+       | (c = OTHER & !older_unsent(other_queue.wait, mesh[queue_head(c)].line)))
   ==>
   var h : LinkHeader;
   begin
@@ -536,9 +574,11 @@ ruleset t : Tag; c : Class do
     if c = ORDERED then
       ordered_queue.valid := false;
       undefine ordered_queue.requester;
+      undefine ordered_queue.wait;
     else
       other_queue.valid := false;
       undefine other_queue.requester;
+      undefine other_queue.wait;
     end;
   end;
 end;
@@ -576,6 +616,7 @@ begin
     table[staged_entry].valid := false;
     undefine table[staged_entry].line;
     undefine table[staged_entry].sent;
+    clear_waits(staged_entry);
     mesh_credits[WRITEBACK] := mesh_credits[WRITEBACK] + 1;
   end;
   staged := false;
@@ -584,12 +625,14 @@ end;
 
 rule "snoop response leaves its queue for the link"
   link = ACTIVE & response_queue.count > 0 & credits[RESPONSE] > 0
-  & (FAULT = RESPONSE_NO_WAIT | !unsent_writeback(remote_snoops[response_queue.item[0]].line))
+  & (FAULT = RESPONSE_NO_WAIT
+     | !older_unsent(response_wait[response_queue.item[0]], remote_snoops[response_queue.item[0]].line))
 ==>
 var h : LinkHeader;
 begin
   h.kind := RESPONSE;
   h.snoop := response_queue.item[0];
+  undefine response_wait[h.snoop];
   h.line := remote_snoops[h.snoop].line;
   send(h);
   credits[RESPONSE] := credits[RESPONSE] - 1;
@@ -635,6 +678,7 @@ begin
   mesh_credits[RESPONSE] := mesh_credits[RESPONSE] - 1;
   push_snoop(response_queue, s);
   for i : Entry do
+    response_wait[s][i] := unsent_writeback(i, remote_snoops[s].line);
     response_older[s][i] := local_writeback(i, remote_snoops[s].line);
   end;
 end;
@@ -827,6 +871,7 @@ ruleset i : Entry do
     table[i].valid := false;
     undefine table[i].line;
     undefine table[i].sent;
+    clear_waits(i);
     if FAULT != ENTRY_FREE_AT_SEND then
       mesh_credits[WRITEBACK] := mesh_credits[WRITEBACK] + 1;
     end;
@@ -885,11 +930,20 @@ liveness "every read is released"
 
 -- SITUATIONS THAT MUST BE REACHED
 
-cover "a snoop response waits for an unsent writeback to its line"
-  response_queue.count > 0 & unsent_writeback(remote_snoops[response_queue.item[0]].line);
+cover "a snoop response waits for an older unsent writeback to its line"
+  response_queue.count > 0
+  & older_unsent(response_wait[response_queue.item[0]], remote_snoops[response_queue.item[0]].line);
 
-cover "a read waits for an unsent writeback to its line"
-  ordered_queue.valid & unsent_writeback(mesh[ordered_queue.requester].line);
+cover "a read waits for an older unsent writeback to its line"
+  ordered_queue.valid & older_unsent(ordered_queue.wait, mesh[ordered_queue.requester].line);
+
+cover "a snoop response may pass a younger unsent writeback to its line"
+  response_queue.count > 0 & any_unsent(remote_snoops[response_queue.item[0]].line)
+  & !older_unsent(response_wait[response_queue.item[0]], remote_snoops[response_queue.item[0]].line);
+
+cover "a read may pass a younger unsent writeback to its line"
+  other_queue.valid & any_unsent(mesh[other_queue.requester].line)
+  & !older_unsent(other_queue.wait, mesh[other_queue.requester].line);
 
 cover "the remote holds a writeback for a snoop response"
   exists i : Entry do

@@ -127,16 +127,19 @@ def test_read_never_passes_an_older_writeback_to_its_line():
     assert ("R", "W") in outcome.link_after and ("S", "W") in outcome.link_after
 
 
-def test_younger_unsent_writeback_also_holds_a_queued_read():
+def test_younger_unsent_writeback_never_holds_a_queued_read():
     outcome = scenario(
         "link up",
         "req R other 5 0x4000",
+        "srsp S 1 0x21 0x4000",
         "req W writeback 9 0x4000",
         "credit other 1",
+        "credit snoop_response 1",
         "read STATUS",
         "credit writeback 1")
     assert outcome.link_names(tm.KIND_OTHER) == ["R"]
-    assert link_entry(outcome, "R")["cycle"] > link_entry(outcome, "W")["cycle"]
+    assert link_entry(outcome, "R")["cycle"] < link_entry(outcome, "W")["cycle"]
+    assert link_entry(outcome, "S")["cycle"] < link_entry(outcome, "W")["cycle"]
 
 
 def test_writeback_and_later_read_to_its_line_never_share_a_flit():

@@ -158,6 +158,7 @@ class Request:
         self.address = address
         self.identity = identity
         self.sent = False
+        self.older_writebacks = []
 
 
 class Snoop:
@@ -246,9 +247,9 @@ class Unit:
                 if (tag & ((1 << INDEX_BITS) - 1)) < limit
                 and self.tags[tag] is None and self.tag_free_at[tag] <= self.cycle]
 
-    def unsent_writeback(self, address):
-        return any(entry is not None and not entry.sent and entry.address == address
-                   for entry in self.writebacks)
+    def unsent_writebacks(self, address):
+        return [entry for entry in self.writebacks
+                if entry is not None and not entry.sent and entry.address == address]
 
     def held_lines(self):
         return [line for line in self.tags if line is not None]
@@ -271,7 +272,9 @@ class Unit:
             return True
         if len(self.request_queues[code]) >= REQUEST_QUEUE_DEPTHS[code]:
             return self.drop_request(token, f"{CLASS_NAMES[code]} queue full")
-        self.request_queues[code].append(Request(token, code, requester, address))
+        read = Request(token, code, requester, address)
+        read.older_writebacks = self.unsent_writebacks(address)
+        self.request_queues[code].append(read)
         return True
 
     def drop_request(self, token, reason):
@@ -287,7 +290,9 @@ class Unit:
             return False
         code = header >> 62 & 3
         snoop_id = header >> 36 & 0xFF
-        self.response_queue.append(Request(token, code, 0, header & LINE_MASK, identity=snoop_id))
+        response = Request(token, code, 0, header & LINE_MASK, identity=snoop_id)
+        response.older_writebacks = self.unsent_writebacks(response.address)
+        self.response_queue.append(response)
         return True
 
     def fab_rdata_credit(self):
@@ -556,14 +561,16 @@ class Unit:
             return None
         head = queue[0]
 
-        # A writeback and a later read or response to its line never share a flit.
-        if cls != WRITEBACK and (self.unsent_writeback(head.address) or head.address in written):
+        # A read or response waits only for the writebacks to its line accepted before it,
+        # and never shares a flit with one of them.
+        if cls != WRITEBACK and any(not entry.sent or entry in written
+                                    for entry in head.older_writebacks):
             return None
 
         if cls == WRITEBACK:
             queue.popleft()
             head.sent = True
-            written.add(head.address)
+            written.add(head)
             self.remote_credits[cls] -= 1
             slot = link_slot(KIND_WRITEBACK, head.identity, head.address)
             return slot, {"kind": KIND_WRITEBACK, "token": head.token, "identity": head.identity}

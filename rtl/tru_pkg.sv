@@ -28,6 +28,12 @@ package tru_pkg;
   localparam int SNOOP_QUEUE_DEPTH = 16;
   localparam int OUTPUT_FIFO_DEPTH = 4;
 
+  // HEADER COUNTS
+  // Queue positions with a wrap bit, which tell a full queue from an empty one
+  localparam int ORDERED_COUNT_BITS = 6;
+  localparam int OTHER_COUNT_BITS = 7;
+  localparam int RESPONSE_COUNT_BITS = 7;
+
   // FABRIC REQUEST CLASSES
   localparam logic [1:0] CLASS_ORDERED = 2'd0;
   localparam logic [1:0] CLASS_OTHER = 2'd1;

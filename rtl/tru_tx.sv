@@ -121,15 +121,18 @@ module tru_tx
   logic [LINE_BITS-1:0]      cam_alloc_line;
   logic                      cam_free_valid;
   logic [WB_ID_BITS-1:0]     cam_free_id;
-  logic [WB_ENTRIES-1:0]     cam_alloc_select;
-  logic [WB_ENTRIES-1:0]     cam_last_alloc_select;
   logic [WB_ENTRIES-1:0]     cam_unsent;
+  logic [ORDERED_COUNT_BITS-1:0]  ordered_tail;
+  logic [OTHER_COUNT_BITS-1:0]    other_tail;
+  logic [RESPONSE_COUNT_BITS-1:0] response_tail;
+  logic                      ordered_loaded;
+  logic                      other_loaded;
+  logic                      response_loaded;
   logic [LINE_BITS-1:0]      request_line;
+  logic                      request_ordered;
   logic [LINE_BITS-1:0]      response_line;
   logic [WB_ENTRIES-1:0]     request_match;
-  logic                      request_alloc_hit;
   logic [WB_ENTRIES-1:0]     response_match;
-  logic                      response_alloc_hit;
   logic                      writeback_completed;
   logic                      pop_writeback;
   logic [WRITEBACK_BITS-1:0] writeback_data;
@@ -144,17 +147,20 @@ module tru_tx
     .sent_id           (writeback_data[LINE_BITS +: WB_ID_BITS]),
     .completion_valid  (completion_valid_q),
     .completion_id     (completion_id_q),
+    .ordered_tail      (ordered_tail),
+    .other_tail        (other_tail),
+    .response_tail     (response_tail),
+    .ordered_loaded    (ordered_loaded),
+    .other_loaded      (other_loaded),
+    .response_loaded   (response_loaded),
     .request_line      (request_line),
+    .request_ordered   (request_ordered),
     .response_line     (response_line),
     .free_valid        (cam_free_valid),
     .free_id           (cam_free_id),
-    .alloc_select      (cam_alloc_select),
-    .last_alloc_select (cam_last_alloc_select),
     .unsent            (cam_unsent),
     .request_match     (request_match),
-    .request_alloc_hit (request_alloc_hit),
     .response_match    (response_match),
-    .response_alloc_hit(response_alloc_hit),
     .completed         (writeback_completed),
     .error_completion  (error_completion)
   );
@@ -180,12 +186,14 @@ module tru_tx
     .cam_free_id          (cam_free_id),
     .cam_alloc_valid      (cam_alloc_valid),
     .cam_alloc_line       (cam_alloc_line),
-    .cam_alloc_select     (cam_alloc_select),
-    .cam_last_alloc_select(cam_last_alloc_select),
     .cam_unsent           (cam_unsent),
+    .ordered_tail         (ordered_tail),
+    .other_tail           (other_tail),
+    .ordered_loaded       (ordered_loaded),
+    .other_loaded         (other_loaded),
     .search_line          (request_line),
+    .search_ordered       (request_ordered),
     .search_match         (request_match),
-    .search_alloc_hit     (request_alloc_hit),
     .pop_ordered          (pop_ordered),
     .pop_other            (pop_other),
     .pop_writeback        (pop_writeback),
@@ -211,14 +219,11 @@ module tru_tx
     .header_valid         (fab_srsp_valid_q),
     .header               (fab_srsp_hdr_q),
     .error_fab_srsp       (error_fab_srsp),
-    .cam_alloc_valid      (cam_alloc_valid),
-    .cam_alloc_line       (cam_alloc_line),
-    .cam_alloc_select     (cam_alloc_select),
-    .cam_last_alloc_select(cam_last_alloc_select),
     .cam_unsent           (cam_unsent),
+    .tail                 (response_tail),
+    .loaded               (response_loaded),
     .search_line          (response_line),
     .search_match         (response_match),
-    .search_alloc_hit     (response_alloc_hit),
     .pop                  (pop_response),
     .head_valid           (response_valid),
     .head_busy            (response_busy),

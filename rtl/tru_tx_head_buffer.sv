@@ -12,14 +12,9 @@ module tru_tx_head_buffer
   input  logic                  push,
   input  logic [DATA_BITS-1:0]  push_data,
   input  logic [WB_ENTRIES-1:0] push_match,
-  input  logic                  push_alloc_hit,
   input  logic                  pop,
 
   input  logic [WB_ENTRIES-1:0] unsent,
-  input  logic                  alloc_valid,
-  input  logic [WB_ENTRIES-1:0] alloc_select,
-  input  logic [WB_ENTRIES-1:0] last_alloc_select,
-  input  logic [LINE_BITS-1:0]  alloc_line,
 
   output logic [DEPTH-1:0]      filled,              // thermometer
   output logic                  head_valid,
@@ -87,28 +82,21 @@ module tru_tx_head_buffer
   if (TRACK) begin : g_track
 
     logic [WB_ENTRIES-1:0] match_q [DEPTH];
-    logic [DEPTH-1:0]      late_hit_q;
     logic                  head_busy_q;
-    logic [DEPTH-1:0]      alloc_hit;
     logic [WB_ENTRIES-1:0] match_aged [DEPTH];
     logic [1:0]            busy_aged;                // head and the entry behind it
     logic [WB_ENTRIES-1:0] match_above [DEPTH];
 
-    // A match ends when its writeback is sent, and a writeback accepted now is added.
-    // A header pushed in the cycle its line's writeback is accepted takes that writeback
-    // into its match vector one cycle later, through late_hit_q, and into its busy flag at
-    // once. This keeps the pushed line's compare off the wide match registers.
+    // A header takes the older unsent writebacks of its line as it is pushed, and each
+    // match ends when its writeback is sent.
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
-        alloc_hit[i] = alloc_valid && alloc_line == data_q[i][LINE_BITS-1:0];
-        match_aged[i] = (match_q[i] & unsent)
-                      | (alloc_hit[i] ? alloc_select : '0)
-                      | (late_hit_q[i] ? last_alloc_select : '0);
+        match_aged[i] = match_q[i] & unsent;
       end
     end
 
-    assign busy_aged[0] = |(match_q[0] & unsent) || alloc_hit[0] || late_hit_q[0];
-    assign busy_aged[1] = |(match_q[1] & unsent) || alloc_hit[1] || late_hit_q[1];
+    assign busy_aged[0] = |match_aged[0];
+    assign busy_aged[1] = |match_aged[1];
 
     always_comb begin
       for (int i = 0; i < DEPTH - 1; i++) begin
@@ -129,22 +117,12 @@ module tru_tx_head_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        late_hit_q <= '0;
-      end else begin
-        for (int i = 0; i < DEPTH; i++) begin
-          late_hit_q[i] <= take_push[i] && push_alloc_hit;
-        end
-      end
-    end
-
     // The head's busy flag is registered so that the packer starts from flops.
     always_ff @(posedge clk) begin
       if (take_next[0]) begin
         head_busy_q <= busy_aged[1];
       end else if (take_push[0]) begin
-        head_busy_q <= |push_match || push_alloc_hit;
+        head_busy_q <= |push_match;
       end else begin
         head_busy_q <= busy_aged[0];
       end

@@ -16,12 +16,14 @@ module tru_tx_request_queue
   input  logic [WB_ID_BITS-1:0]  cam_free_id,
   output logic                   cam_alloc_valid,
   output logic [LINE_BITS-1:0]   cam_alloc_line,
-  input  logic [WB_ENTRIES-1:0]  cam_alloc_select,
-  input  logic [WB_ENTRIES-1:0]  cam_last_alloc_select,
   input  logic [WB_ENTRIES-1:0]  cam_unsent,
+  output logic [ORDERED_COUNT_BITS-1:0] ordered_tail,
+  output logic [OTHER_COUNT_BITS-1:0]   other_tail,
+  output logic                   ordered_loaded,
+  output logic                   other_loaded,
   output logic [LINE_BITS-1:0]   search_line,
+  output logic                   search_ordered,
   input  logic [WB_ENTRIES-1:0]  search_match,
-  input  logic                   search_alloc_hit,
 
   input  logic                   pop_ordered,
   input  logic                   pop_other,
@@ -82,8 +84,8 @@ module tru_tx_request_queue
 
   // QUEUE WRITE
   // A writeback is stored with its table index in place of the requester.
-  logic [ORDERED_BITS-1:0]       ordered_tail_q;
-  logic [OTHER_BITS-1:0]         other_tail_q;
+  logic [ORDERED_BITS:0]         ordered_tail_q;   // with a wrap bit for the writeback table
+  logic [OTHER_BITS:0]           other_tail_q;
   logic [WRITEBACK_PTR_BITS-1:0] writeback_tail_q;
   logic                          write_valid_q;
   logic [1:0]                    write_class_q;
@@ -95,9 +97,9 @@ module tru_tx_request_queue
   always_comb begin
     write_data = header;
     if (header_class == CLASS_ORDERED) begin
-      write_address = 7'(ordered_tail_q);
+      write_address = 7'(ordered_tail_q[ORDERED_BITS-1:0]);
     end else if (header_class == CLASS_OTHER) begin
-      write_address = OTHER_BASE + 7'(other_tail_q);
+      write_address = OTHER_BASE + 7'(other_tail_q[OTHER_BITS-1:0]);
     end else begin
       write_address = WRITEBACK_BASE + 7'(writeback_tail_q);
       write_data[HDR_ID_LSB +: WB_ID_BITS] = cam_free_id;
@@ -130,6 +132,9 @@ module tru_tx_request_queue
     write_address_q <= write_address;
     write_data_q <= write_data;
   end
+
+  assign ordered_tail = ordered_tail_q;
+  assign other_tail = other_tail_q;
 
   // STORED COUNTS
   // A word counts as stored from the cycle after its write, so it is never read in the cycle it is written.
@@ -275,10 +280,14 @@ module tru_tx_request_queue
   end
 
   // HEAD BUFFERS
-  // The registered word is searched in the writeback table as it enters its buffer.
+  // The registered word is searched in the writeback table as it enters its buffer, and
+  // the table counts the words loaded into each buffer.
   logic [WRITEBACK_BITS-1:0] writeback_fields;
 
   assign search_line = loaded_q[LINE_BITS-1:0];
+  assign search_ordered = loaded[0];
+  assign ordered_loaded = loaded[0];
+  assign other_loaded = loaded[1];
   assign writeback_fields = loaded_q[WRITEBACK_BITS-1:0];
 
   tru_tx_head_buffer #(
@@ -290,13 +299,8 @@ module tru_tx_request_queue
     .push             (loaded[0]),
     .push_data        (loaded_q),
     .push_match       (search_match),
-    .push_alloc_hit   (search_alloc_hit),
     .pop              (pop_ordered),
     .unsent           (cam_unsent),
-    .alloc_valid      (cam_alloc_valid),
-    .alloc_select     (cam_alloc_select),
-    .last_alloc_select(cam_last_alloc_select),
-    .alloc_line       (cam_alloc_line),
     .filled           (filled[0]),
     .head_valid       (ordered_valid),
     .head_data        (ordered_data),
@@ -312,13 +316,8 @@ module tru_tx_request_queue
     .push             (loaded[1]),
     .push_data        (loaded_q),
     .push_match       (search_match),
-    .push_alloc_hit   (search_alloc_hit),
     .pop              (pop_other),
     .unsent           (cam_unsent),
-    .alloc_valid      (cam_alloc_valid),
-    .alloc_select     (cam_alloc_select),
-    .last_alloc_select(cam_last_alloc_select),
-    .alloc_line       (cam_alloc_line),
     .filled           (filled[1]),
     .head_valid       (other_valid),
     .head_data        (other_data),
@@ -334,13 +333,8 @@ module tru_tx_request_queue
     .push             (loaded[2]),
     .push_data        (writeback_fields),
     .push_match       ('0),
-    .push_alloc_hit   (1'b0),
     .pop              (pop_writeback),
     .unsent           ('0),
-    .alloc_valid      (1'b0),
-    .alloc_select     ('0),
-    .last_alloc_select('0),
-    .alloc_line       ('0),
     .filled           (filled[2]),
     .head_valid       (writeback_valid),
     .head_data        (writeback_data),

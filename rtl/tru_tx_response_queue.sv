@@ -11,14 +11,11 @@ module tru_tx_response_queue
   input  logic [HDR_BITS-1:0]   header,
   output logic                  error_fab_srsp,
 
-  input  logic                  cam_alloc_valid,
-  input  logic [LINE_BITS-1:0]  cam_alloc_line,
-  input  logic [WB_ENTRIES-1:0] cam_alloc_select,
-  input  logic [WB_ENTRIES-1:0] cam_last_alloc_select,
   input  logic [WB_ENTRIES-1:0] cam_unsent,
+  output logic [RESPONSE_COUNT_BITS-1:0] tail,
+  output logic                  loaded,
   output logic [LINE_BITS-1:0]  search_line,
   input  logic [WB_ENTRIES-1:0] search_match,
-  input  logic                  search_alloc_hit,
 
   input  logic                  pop,
   output logic                  head_valid,
@@ -51,7 +48,7 @@ module tru_tx_response_queue
   assign error_fab_srsp = error_q;
 
   // QUEUE WRITE
-  logic [POINTER_BITS-1:0] tail_q;
+  logic [POINTER_BITS:0]   tail_q;                  // with a wrap bit for the writeback table
   logic                    write_valid_q;
   logic [POINTER_BITS-1:0] write_address_q;
   logic [HDR_BITS-1:0]     write_data_q;
@@ -69,9 +66,11 @@ module tru_tx_response_queue
   end
 
   always_ff @(posedge clk) begin
-    write_address_q <= tail_q;
+    write_address_q <= tail_q[POINTER_BITS-1:0];
     write_data_q <= header;
   end
+
+  assign tail = tail_q;
 
   // READ
   // The queue is read only while its head buffer has room for this read and the two in flight.
@@ -132,6 +131,7 @@ module tru_tx_response_queue
 
   // HEAD BUFFER
   assign search_line = loaded_q[LINE_BITS-1:0];
+  assign loaded = loaded_valid_q;
 
   tru_tx_head_buffer #(
     .DATA_BITS(RESPONSE_BITS),
@@ -142,13 +142,8 @@ module tru_tx_response_queue
     .push             (loaded_valid_q),
     .push_data        (loaded_q),
     .push_match       (search_match),
-    .push_alloc_hit   (search_alloc_hit),
     .pop              (pop),
     .unsent           (cam_unsent),
-    .alloc_valid      (cam_alloc_valid),
-    .alloc_select     (cam_alloc_select),
-    .last_alloc_select(cam_last_alloc_select),
-    .alloc_line       (cam_alloc_line),
     .filled           (filled),
     .head_valid       (head_valid),
     .head_data        (head_data),

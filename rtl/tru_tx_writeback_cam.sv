@@ -13,18 +13,22 @@ module tru_tx_writeback_cam
   input  logic                  completion_valid,
   input  logic [WB_ID_BITS-1:0] completion_id,
 
+  input  logic [ORDERED_COUNT_BITS-1:0]  ordered_tail,
+  input  logic [OTHER_COUNT_BITS-1:0]    other_tail,
+  input  logic [RESPONSE_COUNT_BITS-1:0] response_tail,
+  input  logic                  ordered_loaded,
+  input  logic                  other_loaded,
+  input  logic                  response_loaded,
+
   input  logic [LINE_BITS-1:0]  request_line,
+  input  logic                  request_ordered,
   input  logic [LINE_BITS-1:0]  response_line,
 
   output logic                  free_valid,
   output logic [WB_ID_BITS-1:0] free_id,
-  output logic [WB_ENTRIES-1:0] alloc_select,
-  output logic [WB_ENTRIES-1:0] last_alloc_select,
   output logic [WB_ENTRIES-1:0] unsent,
   output logic [WB_ENTRIES-1:0] request_match,
-  output logic                  request_alloc_hit,
   output logic [WB_ENTRIES-1:0] response_match,
-  output logic                  response_alloc_hit,
   output logic                  completed,
   output logic                  error_completion
 );
@@ -36,8 +40,8 @@ module tru_tx_writeback_cam
   logic [WB_ID_BITS-1:0] free_id_q;
   logic                  completed_q;
   logic                  error_completion_q;
-  logic [WB_ENTRIES-1:0] last_alloc_select_q;
 
+  logic [WB_ENTRIES-1:0] alloc_select;
   logic [WB_ENTRIES-1:0] sent_select;
   logic [WB_ENTRIES-1:0] completion_select;
   logic [WB_ENTRIES-1:0] release_select;
@@ -76,19 +80,74 @@ module tru_tx_writeback_cam
     end
   end
 
-  // The entry offered last cycle is kept for the head buffers, which add a late hit on it.
+  // LOAD COUNTS
+  // Headers of each queue that have entered its head buffer, with a wrap bit.
+  logic [ORDERED_COUNT_BITS-1:0]  ordered_load_q;
+  logic [OTHER_COUNT_BITS-1:0]    other_load_q;
+  logic [RESPONSE_COUNT_BITS-1:0] response_load_q;
+  logic [ORDERED_COUNT_BITS-1:0]  ordered_load_next;
+  logic [OTHER_COUNT_BITS-1:0]    other_load_next;
+  logic [RESPONSE_COUNT_BITS-1:0] response_load_next;
+
+  assign ordered_load_next = ordered_load_q + ORDERED_COUNT_BITS'(ordered_loaded);
+  assign other_load_next = other_load_q + OTHER_COUNT_BITS'(other_loaded);
+  assign response_load_next = response_load_q + RESPONSE_COUNT_BITS'(response_loaded);
+
   always_ff @(posedge clk) begin
-    last_alloc_select_q <= alloc_select;
+    if (!reset_n) begin
+      ordered_load_q <= '0;
+      other_load_q <= '0;
+      response_load_q <= '0;
+    end else begin
+      ordered_load_q <= ordered_load_next;
+      other_load_q <= other_load_next;
+      response_load_q <= response_load_next;
+    end
   end
 
-  assign last_alloc_select = last_alloc_select_q;
+  // ENTRY AGE
+  // An entry keeps each queue's tail at its allocation. Once that queue's load count
+  // reaches it, every header loaded from then on was sampled after the writeback, and the
+  // sticky older flag says so for good, however often the queue wraps while the
+  // writeback waits. The flag is set from the next load count, so the search reads it
+  // from a flop.
+  logic [WB_ENTRIES-1:0] ordered_older_q;
+  logic [WB_ENTRIES-1:0] other_older_q;
+  logic [WB_ENTRIES-1:0] response_older_q;
+  logic [WB_ENTRIES-1:0] ordered_reached;
+  logic [WB_ENTRIES-1:0] other_reached;
+  logic [WB_ENTRIES-1:0] response_reached;
+  logic                  ordered_empty;
+  logic                  other_empty;
+  logic                  response_empty;
 
-  // LINE REGISTERS
-  // Each entry's line register has its own clock gate, as it loads only at allocation.
+  assign ordered_empty = ordered_load_next == ordered_tail;
+  assign other_empty = other_load_next == other_tail;
+  assign response_empty = response_load_next == response_tail;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      if (alloc_valid && alloc_select[i]) begin
+        ordered_older_q[i] <= ordered_empty;
+        other_older_q[i] <= other_empty;
+        response_older_q[i] <= response_empty;
+      end else begin
+        ordered_older_q[i] <= ordered_older_q[i] || ordered_reached[i];
+        other_older_q[i] <= other_older_q[i] || other_reached[i];
+        response_older_q[i] <= response_older_q[i] || response_reached[i];
+      end
+    end
+  end
+
+  // LINE AND TAIL REGISTERS
+  // Each entry's registers have their own clock gate, as they load only at allocation.
   for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_line
 
-    logic                 gated_clk;
-    logic [LINE_BITS-1:0] line_q;
+    logic                           gated_clk;
+    logic [LINE_BITS-1:0]           line_q;
+    logic [ORDERED_COUNT_BITS-1:0]  ordered_tail_q;
+    logic [OTHER_COUNT_BITS-1:0]    other_tail_q;
+    logic [RESPONSE_COUNT_BITS-1:0] response_tail_q;
 
     tru_clock_gate u_gate (
       .clk        (clk),
@@ -99,9 +158,15 @@ module tru_tx_writeback_cam
 
     always_ff @(posedge gated_clk) begin
       line_q <= alloc_line;
+      ordered_tail_q <= ordered_tail;
+      other_tail_q <= other_tail;
+      response_tail_q <= response_tail;
     end
 
     assign entry_line[i] = line_q;
+    assign ordered_reached[i] = ordered_load_next == ordered_tail_q;
+    assign other_reached[i] = other_load_next == other_tail_q;
+    assign response_reached[i] = response_load_next == response_tail_q;
 
   end
 
@@ -137,15 +202,17 @@ module tru_tx_writeback_cam
   end
 
   // LINE SEARCH
-  // The entry being allocated this cycle is reported apart, as a hit on the incoming line.
-  assign request_alloc_hit = alloc_valid && alloc_line == request_line;
-  assign response_alloc_hit = alloc_valid && alloc_line == response_line;
+  // A header entering its head buffer matches only the unsent writebacks older than it.
+  // Later writebacks are younger, so the buffer adds none.
+  logic [WB_ENTRIES-1:0] request_older;
+
   assign unsent = valid_q & ~sent_q;
+  assign request_older = request_ordered ? ordered_older_q : other_older_q;
 
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      request_match[i] = unsent[i] && entry_line[i] == request_line;
-      response_match[i] = unsent[i] && entry_line[i] == response_line;
+      request_match[i] = unsent[i] && request_older[i] && entry_line[i] == request_line;
+      response_match[i] = unsent[i] && response_older_q[i] && entry_line[i] == response_line;
     end
   end
 

@@ -532,6 +532,8 @@ active. In particular a class cannot be disabled under traffic.
 INFO, STATUS, ERRORS and the counters belong to the core and are reset by a
 core reset. CTRL, TAG_LIMIT and the credit limits belong to the configuration
 domain and are reset by a configuration reset.
+A write of ones to ERRORS that is performed in the clk_cfg cycle in which
+rst_cfg_n is asserted still clears those bits.
 A TAG_LIMIT above TAGS_PER_BANK acts as TAGS_PER_BANK, and a TAG_LIMIT of 0
 leaves no tags, so reads wait.
 

@@ -216,9 +216,10 @@ module tru_config
 
   // Error clear
   // A write is performed for one clk_cfg cycle, which spans two core cycles. The clear is applied
-  // in the first of them only, so an error set in the second stays set. A write cut off by a
-  // configuration reset clears nothing.
-  assign errors_clear_request = cfg_rst_n && write_perform && write_byte_enable && write_word == WORD_ERRORS;
+  // in the first of them only, so an error set in the second stays set. The request leaves out
+  // cfg_rst_n, which rst_cfg_n clears asynchronously, so no reset edge reaches these core flops.
+  // A write performed in the cycle in which the reset is asserted still clears.
+  assign errors_clear_request = write_perform && write_byte_enable && write_word == WORD_ERRORS;
   assign errors_cleared = (errors_clear_request && !errors_clear_seen) ? write_byte : 8'h00;
 
   // Status, errors and counters

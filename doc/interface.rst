@@ -274,21 +274,24 @@ lp_data of a read in an idle unit.
 
 A read leaves its queue when all of these hold: the link is active, its class
 is enabled, the remote credit count of its class is above zero, a tag is free,
-no writeback to the same line is in the writeback table and not yet sent, an
-ordered read also has a free order queue entry (an entry of the 64-entry order
-queue frees when its line is picked, six cycles before the line's first beat is
-on fab_rdata), and the transmit FIFO has room.
+no writeback to the same line that was sampled at the pins before the read is
+still unsent, an ordered read also has a free order queue entry (an entry of
+the 64-entry order queue frees when its line is picked, six cycles before the
+line's first beat is on fab_rdata), and the transmit FIFO has room.
 A writeback leaves when the link is active, writebacks are enabled and the
 remote writeback credit count is above zero.
 A snoop response leaves when the link is active, its remote credit count is
-above zero, and no writeback to the same line is in the writeback table and not
-yet sent.
+above zero, and no writeback to the same line that was sampled at the pins
+before the response is still unsent.
 Within each class headers leave in arrival order.
 Between classes the order is free, except for the writeback rule above.
 A writeback is in the writeback table from the cycle after it is sampled at
 the pins, so a read or snoop response sampled in a later cycle waits for it.
 For a writeback and a snoop response sampled in the same cycle the order is
 free.
+A writeback sampled after a read or snoop response to its line never holds
+that header back, however long the header waits in its queue, and the two may
+reach the link in either order.
 A writeback and a later read or snoop response to its line are never in the
 same flit.
 
@@ -547,6 +550,8 @@ In particular a class cannot be disabled under traffic.
 INFO, STATUS, ERRORS and the counters belong to the core and are reset by a
 core reset. CTRL, TAG_LIMIT and the credit limits belong to the configuration
 domain and are reset by a configuration reset.
+A write of ones to ERRORS that is performed in the clk_cfg cycle in which
+rst_cfg_n is asserted still clears those bits.
 A TAG_LIMIT above TAGS_PER_BANK acts as TAGS_PER_BANK, and a TAG_LIMIT of 0
 leaves no tags, so reads wait.
 

@@ -274,7 +274,6 @@ module tru_tb;
       player.observe(o);
       player.drive(remote_next, mesh_next);
     end else begin
-      sb.mark_queued(remote.unit_credit);
       remote.observe(o);
       mesh.observe(o);
       sb.check_deadlines();
@@ -997,12 +996,13 @@ module tru_tb;
     end
   endtask
 
-  // YOUNGER WRITEBACKS
-  // A header waiting for a remote credit of its class has not left its queue, so a
-  // writeback to its line that arrives meanwhile must go first. The header stands
-  // behind zero to four others of its class, and the writeback comes a few cycles
-  // after it (for a snoop response also before it).
-  task automatic younger_writebacks();
+  // WRITEBACK AGE
+  // A header waiting for a remote credit of its class is held only by a writeback
+  // to its line sampled before it. The header stands behind zero to four others of
+  // its class, and the writeback comes a few cycles after it (for a snoop response
+  // also before it). A younger writeback, which has no credit yet, must not hold
+  // the header once the header's credit comes.
+  task automatic writeback_age();
     int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
     longint start = cycle;
 
@@ -1073,16 +1073,19 @@ module tru_tb;
             report::fail($sformatf("remote holds too few class %0d returns", credit_class));
           end
           wait_cycles(30);
-          if ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle >= 0 : r.link_cycle >= 0) begin
-            report::fail($sformatf("class %0d header %0d deep left ahead of the writeback to its line sampled %0d cycles after it",
+          if (offset < 0 && s.link_cycle >= 0) begin
+            report::fail($sformatf("snoop response %0d deep left ahead of the writeback to its line sampled %0d cycles before it",
+                                   ahead, -offset));
+          end
+          if (offset > 0 && ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle < 0 : r.link_cycle < 0)) begin
+            report::fail($sformatf("class %0d header %0d deep held back by the writeback to its line sampled %0d cycles after it",
                                    credit_class, ahead, offset));
           end
           if (remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1) != 1) begin
             report::fail("remote holds no writeback return");
           end
           wait_cycles(30);
-          if (w.link_cycle < 0 || ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle <= w.link_cycle
-                                                                         : r.link_cycle <= w.link_cycle)) begin
+          if (w.link_cycle < 0 || (offset < 0 && s.link_cycle <= w.link_cycle)) begin
             report::fail($sformatf("class %0d header %0d deep and the writeback %0d cycles after it: writeback on the link in cycle %0d, header in %0d",
                                    credit_class, ahead, offset, w.link_cycle,
                                    (credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle : r.link_cycle));
@@ -1093,7 +1096,48 @@ module tru_tb;
     for (int c = 0; c < 4; c++) begin
       remote.credit_hold[c] = 0;
     end
-    drain(1000, "younger writebacks");
+    drain(1000, "writeback age");
+  endtask
+
+  // OLD WRITEBACK ACROSS QUEUE WRAPS
+  // A writeback that waits for a remote credit while each header queue goes round
+  // several times still holds a read and a snoop response to its line sampled
+  // after all that traffic.
+  task automatic writeback_across_wraps();
+    logic [33:0] line = rnd.next()[33:0];
+    read_record r;
+    response_record s;
+    longint start = cycle;
+
+    remote.credit_hold[CLASS_WRITEBACK] = 1;
+    while (remote.unit_credit[CLASS_WRITEBACK] != 0) begin
+      mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 0);
+      wait_cycles(12);
+      if (cycle - start > 1000) begin
+        report::fail("remote writeback credits of the unit not spent");
+        return;
+      end
+    end
+    mesh.script_request(CLASS_WRITEBACK, line, cycle + 1, 0);
+    wait_cycles(20);
+    for (int n = 0; n < 300; n++) begin
+      mesh.script_request((n % 2) ? CLASS_OTHER : CLASS_ORDERED, rnd.next()[33:0], cycle + 1 + n, 0);
+      mesh.script_response(rnd.next()[33:0], cycle + 1 + n, 0);
+    end
+    wait_cycles(900);
+    mesh.script_request(CLASS_OTHER, line, cycle + 1, 0);
+    mesh.script_response(line, cycle + 1, 0);
+    wait_cycles(200);
+    r = sb.last_read;
+    s = (sb.response_queue.size() > 0) ? sb.response_queue[$] : null;
+    if (r == null || r.line != line || s == null || s.line != line) begin
+      report::fail("read and snoop response to the waiting writeback's line were not accepted");
+    end else if (r.link_cycle >= 0 || s.link_cycle >= 0) begin
+      report::fail($sformatf("after 300 headers of each class, a read (cycle %0d) or response (cycle %0d) passed the older unsent writeback to its line",
+                             r.link_cycle, s.link_cycle));
+    end
+    remote.credit_hold[CLASS_WRITEBACK] = 0;
+    drain(2000, "writeback across queue wraps");
   endtask
 
   // WRITEBACKS
@@ -1177,7 +1221,8 @@ module tru_tb;
     remote.credit_hold[CLASS_WRITEBACK] = 0;
     drain(800, "writeback pool");
 
-    younger_writebacks();
+    writeback_age();
+    writeback_across_wraps();
 
     // random mix over few lines, with writeback credits and completions throttled
     mesh.address_pool.delete();

@@ -180,7 +180,6 @@ package tru_tb_pkg;
     logic [25:0]  requester;
     logic [33:0]  line;
     longint       fabric_cycle;
-    longint       queued_until = -1;       // last cycle in which it provably had not left its queue
     int           tag = -1;
     longint       link_cycle = -1;
     logic [255:0] data [2];
@@ -212,7 +211,6 @@ package tru_tb_pkg;
     logic [7:0]  snoop_id;
     logic [33:0] line;
     longint      fabric_cycle;
-    longint      queued_until = -1;
     longint      link_cycle = -1;
   endclass
 
@@ -433,51 +431,24 @@ package tru_tb_pkg;
 
     // WRITEBACK RULE
     // A read or snoop response may not leave before, or in the same flit as, a
-    // writeback to its line that entered the writeback table while the header was
-    // still queued. That is every writeback sampled in an earlier cycle, and every
-    // writeback sampled while the header provably waited for a remote credit. A
-    // response sampled in the same cycle as the writeback is free.
-    function bit writeback_ahead(writeback_record w, logic [33:0] line, longint fabric_cycle, longint queued_until,
-                                 bit response);
-      if (w.line != line) begin
-        return 0;
-      end
-      if (w.fabric_cycle < fabric_cycle) begin
-        return 1;
-      end
-      if (response && w.fabric_cycle == fabric_cycle) begin
-        return 0;
-      end
-      return w.fabric_cycle < queued_until;
+    // writeback to its line sampled in an earlier cycle. A writeback sampled in
+    // the same cycle as a response, or after the header, may go either way.
+    function bit writeback_ahead(writeback_record w, logic [33:0] line, longint fabric_cycle);
+      return w.line == line && w.fabric_cycle < fabric_cycle;
     endfunction
 
-    function void check_writeback_order(string what, logic [33:0] line, longint fabric_cycle, longint queued_until,
-                                        bit response);
+    function void check_writeback_order(string what, logic [33:0] line, longint fabric_cycle);
       foreach (writeback_queue[i]) begin
-        if (writeback_ahead(writeback_queue[i], line, fabric_cycle, queued_until, response)) begin
-          report::fail($sformatf("%s to line %h (mesh cycle %0d, queued at least until %0d) sent before the writeback of mesh cycle %0d",
-                                 what, line, fabric_cycle, queued_until, writeback_queue[i].fabric_cycle));
+        if (writeback_ahead(writeback_queue[i], line, fabric_cycle)) begin
+          report::fail($sformatf("%s to line %h (mesh cycle %0d) sent before the writeback of mesh cycle %0d",
+                                 what, line, fabric_cycle, writeback_queue[i].fabric_cycle));
         end
       end
       foreach (flit_writebacks[i]) begin
-        if (writeback_ahead(flit_writebacks[i], line, fabric_cycle, queued_until, response)) begin
-          report::fail($sformatf("%s to line %h (mesh cycle %0d, queued at least until %0d) in the same flit as the writeback of mesh cycle %0d",
-                                 what, line, fabric_cycle, queued_until, flit_writebacks[i].fabric_cycle));
+        if (writeback_ahead(flit_writebacks[i], line, fabric_cycle)) begin
+          report::fail($sformatf("%s to line %h (mesh cycle %0d) in the same flit as the writeback of mesh cycle %0d",
+                                 what, line, fabric_cycle, flit_writebacks[i].fabric_cycle));
         end
-      end
-    endfunction
-
-    // Headers behind as many others of their class as the unit holds remote
-    // credits for cannot have left their queue by now.
-    function void mark_queued(int credits [4]);
-      for (int i = (credits[CLASS_ORDERED] > 0) ? credits[CLASS_ORDERED] : 0; i < read_queue_ordered.size(); i++) begin
-        read_queue_ordered[i].queued_until = now;
-      end
-      for (int i = (credits[CLASS_OTHER] > 0) ? credits[CLASS_OTHER] : 0; i < read_queue_other.size(); i++) begin
-        read_queue_other[i].queued_until = now;
-      end
-      for (int i = (credits[CLASS_SNOOP_RESPONSE] > 0) ? credits[CLASS_SNOOP_RESPONSE] : 0; i < response_queue.size(); i++) begin
-        response_queue[i].queued_until = now;
       end
     endfunction
 
@@ -513,7 +484,7 @@ package tru_tb_pkg;
       if (!class_enable[request_class]) begin
         report::fail($sformatf("class %0d read sent while the class is disabled", request_class));
       end
-      check_writeback_order("read", r.line, r.fabric_cycle, r.queued_until, 0);
+      check_writeback_order("read", r.line, r.fabric_cycle);
       if (int'(tag[5:0]) >= tag_limit || int'(tag[5:0]) >= tags_per_bank) begin
         report::fail($sformatf("tag %0d (index %0d) is at or above the tag limit %0d", tag, tag[5:0], tag_limit));
       end
@@ -626,7 +597,7 @@ package tru_tb_pkg;
         report::fail($sformatf("snoop response to line %h changed: link has code %0d ID %h, mesh sent code %0d ID %h",
                                line, code, snoop_id, s.code, s.snoop_id));
       end
-      check_writeback_order("snoop response", s.line, s.fabric_cycle, s.queued_until, 1);
+      check_writeback_order("snoop response", s.line, s.fabric_cycle);
       s.link_cycle = now;
       return s;
     endfunction

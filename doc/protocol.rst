@@ -161,6 +161,8 @@ A notice is in T's notice register in n, in the top's in n+1 (where an ordered
 read enters the order queue) and in the bank's input register in n+2, and
 waits in the two-entry buffer for a cycle without a release read of the
 64x28.
+The read's flit is on lp_data in n+1 at the earliest, and the bank takes beats
+for the tag from n+6, after three more registers.
 A snoop in the pin register in c enters the snoop queue from the first band
 register, the search register loads at the earliest in c+3 and the bank's
 search input register (S0) holds it in c+4.
@@ -174,7 +176,7 @@ cycle 4.
 In every cycle T may allocate one free tag, ordered or other, from a bank that
 it did not allocate from in the previous cycle, and the remote may put one
 flit into the pin register: a snoop, or a half not yet sent of a read whose
-notice left T's register at least two cycles earlier.
+flit was on lp_data at least two cycles earlier.
 The model runs in two configurations.
 
 .. list-table::
@@ -268,9 +270,10 @@ Release model:
 * The top registers every bank output (offer, done, snoop_hold) once.
 * T allocates a tag "in cycle 4" when its notice is in T's notice register in
   cycle 4.
-* The read's flit leaves lp_data no earlier than the cycle in which its notice
-  is in T's notice register, so the first beat is in the pin register two
-  cycles after the notice at the earliest.
+* The read's flit is on lp_data a cycle after its notice is in T's notice
+  register at the earliest, so the first beat is in the pin register in n+3
+  and in the bank's beat input register in n+6, the first cycle in which the
+  bank takes beats for the tag.
 * The scheduler counts every beat in the band registers as a write, since it
   cannot know whether the bank will accept it.
 * The bank offers its lowest-index candidate, and the scheduler may take any
@@ -317,6 +320,8 @@ Each finding below has a counterexample in the last section.
   beats of c-1, while S0 in c+2 does not (search-from-pin).
 * The tag return has two cycles of margin, and three more stages break DR-11
   (return-three-stages).
+* The bank takes a tag's beats from n+6 with no margin. A remote that sends
+  one cycle earlier than the rule allows loses its beat (beat-at-notice).
 * A writeback accepted after a read to the same line may reach the link before
   that read. That order is free.
 
@@ -342,6 +347,9 @@ The pipeline model leaves out:
 * the link state, resets, T's queues and the remote credits
 * dropped beats, which are errors in the model because the remote sends each
   half of a read once
+* stray beats of a tag's previous line, which the bank drops because it takes
+  beats for the tag only from n+6 (Partition interfaces and pipeline timing,
+  Allocation notice)
 * the requester and class values, of which the model keeps only whether the
   64x28 word was written for the current read
 
@@ -496,3 +504,10 @@ trace, counted from the end of reset.
        fab_rdata register in 17, T allocates t2 again (notice register in 21),
        both halves arrive in 23 and 24, and from 30 t2 is offered to the top
        and masked by the pick of cycle 10.
+   * - beat-at-notice
+     - data
+     - Ordered t0 is in T's notice register in n (2). Under the broken rule the
+       remote sends half 0 in n+1, while the read's flit is on lp_data, one
+       cycle before the rule allows. The beat is in the pin register in n+2
+       (4) and in the bank's beat input register in n+5 (7), a cycle before
+       the bank takes beats for t0, and it is dropped.

@@ -10,6 +10,7 @@ const
   RETURN_THREE_STAGES : 6;
   NO_PICK_MASK : 7;
   MASK_UNTIL_NEXT_PICK : 8;
+  BEAT_AT_NOTICE : 9;
 
   -- SIZES
   -- The Makefile runs both configurations. WIDE_BANK 0 has tags 0 and 1 in bank 0 and tag 2
@@ -25,6 +26,7 @@ const
   SNOOP_DEPTH : 1;
   RETURN_STAGES : 2;           -- tag return register, T's input register
   EXTRA_STAGES : 3;            -- added by the broken tag return
+  OPEN_DELAY : 3;              -- bank notice input register to the opening of the tag to beats
 
 type
   Tag : 0..TAGS-1;
@@ -61,6 +63,7 @@ type
 
   Line : record
     allocated : boolean;       -- also held for snoops
+    open : boolean;            -- takes beats
     ordered : boolean;
     received : array [Half] of boolean;
     releasing : boolean;
@@ -76,6 +79,7 @@ type
     -- T
     free : array [Tag] of boolean;
     notice : Notice;                       -- T's notice register
+    link : Pending;                        -- the read's flit on lp_data
     last_bank_valid : boolean;             -- T allocated in the previous cycle
     last_bank : Bank;
     returning : array [0..RETURN_STAGES+EXTRA_STAGES-1] of Pending;
@@ -99,6 +103,7 @@ type
     requester_ram : array [Tag] of boolean;
     top_notice : Notice;
     bank_notice : Notice;
+    opening : array [0..OPEN_DELAY-1] of Pending;
     buffer : array [Bank] of record count : 0..NOTICE_BUFFER; item : array [0..NOTICE_BUFFER-1] of Tag; end;
     offer : array [Bank] of Pending;       -- bank offer register
     top_offer : array [Bank] of Pending;   -- top input register
@@ -217,6 +222,7 @@ end;
 procedure clear_line(var l : Line);
 begin
   l.allocated := false;
+  l.open := false;
   undefine l.ordered;
   undefine l.received;
   undefine l.releasing;
@@ -266,6 +272,7 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
     picked : boolean;
     pick : Tag;
     accept : boolean;
+    opened : Pending;
   begin
     o := u;
 
@@ -308,7 +315,7 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
     if o.input.valid then
       t := o.input.tag;
       h := o.input.half;
-      accept := o.lines[t].allocated & !o.lines[t].received[h];
+      accept := o.lines[t].open & !o.lines[t].received[h];
       assert accept "beat dropped";
       u.lines[t].received[h] := true;
       u.write := o.input;
@@ -411,7 +418,17 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
       u.last_bank_valid := true;
       u.last_bank := bank_of(t);
     end;
+    -- The flit is in the transmit FIFO's input register with the notice and on lp_data a
+    -- cycle later. The remote's first beat is in the pin register two cycles after that.
     if o.notice.valid then
+      set_pending(u.link, o.notice.tag);
+    else
+      clear_pending(u.link);
+    end;
+    if o.link.valid then
+      u.asked[o.link.tag] := true;
+    end;
+    if o.notice.valid & FAULT = BEAT_AT_NOTICE then
       u.asked[o.notice.tag] := true;
     end;
     u.top_notice := o.notice;
@@ -437,6 +454,24 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
       u.lines[t].received[1] := false;
       u.lines[t].releasing := false;
     end;
+
+    -- BANK OPENING
+    -- The bank takes beats for a tag from n+6, when the first beat of its read can be in the
+    -- beat input register, so strays of the tag's previous line are dropped until then. The
+    -- shorter write path of the broken rule opens a cycle earlier, to keep its beats.
+    if o.bank_notice.valid then
+      set_pending(u.opening[0], o.bank_notice.tag);
+    else
+      clear_pending(u.opening[0]);
+    end;
+    for i := 1 to OPEN_DELAY - 1 do
+      u.opening[i] := o.opening[i - 1];
+    end;
+    opened := o.opening[FAULT = WRITE_LATENCY_THREE ? OPEN_DELAY - 2 : OPEN_DELAY - 1];
+    if opened.valid then
+      u.lines[opened.tag].open := true;
+    end;
+
     for x : Bank do
       if !(o.stages[0].valid & bank_of(o.stages[0].tag) = x) then
         if o.buffer[x].count > 0 then
@@ -649,6 +684,7 @@ begin
     u.requester_ram[t] := false;
   end;
   clear_notice(u.notice);
+  clear_pending(u.link);
   u.last_bank_valid := false;
   for i := 0 to RETURN_STAGES + EXTRA_STAGES - 1 do
     clear_pending(u.returning[i]);
@@ -661,6 +697,9 @@ begin
   clear_beat(u.write);
   clear_notice(u.top_notice);
   clear_notice(u.bank_notice);
+  for i := 0 to OPEN_DELAY - 1 do
+    clear_pending(u.opening[i]);
+  end;
   for b : Bank do
     u.buffer[b].count := 0;
     clear_pending(u.offer[b]);

@@ -18,11 +18,11 @@ module tru_bank_offer
   localparam int INDEX_COUNT = 1 << INDEX_BITS;
 
   logic [INDEX_COUNT-1:0] candidate;
-  logic [INDEX_COUNT-1:0] after_last;
-  logic [INDEX_COUNT-1:0] candidate_after;
-  logic                   found_after;
+  logic [INDEX_COUNT-1:0] from_offer;
+  logic [INDEX_COUNT-1:0] candidate_from;
+  logic                   found_from;
   logic                   found_any;
-  logic [INDEX_BITS-1:0]  index_after;
+  logic [INDEX_BITS-1:0]  index_from;
   logic [INDEX_BITS-1:0]  index_any;
 
   // CANDIDATES
@@ -36,21 +36,24 @@ module tru_bank_offer
     end
   end
 
+  // The search starts at the line on offer, so the offer stays on a line until its release
+  // reaches R0. The scheduler takes a bank only in some cycles, and an offer that moved on
+  // every cycle could miss them indefinitely.
   always_comb begin
     for (int i = 0; i < INDEX_COUNT; i++) begin
-      after_last[i] = INDEX_BITS'(i) > offer_index;
+      from_offer[i] = INDEX_BITS'(i) >= offer_index;
     end
   end
 
   // PICK
-  assign candidate_after = candidate & after_last;
+  assign candidate_from = candidate & from_offer;
 
   tru_bank_find_first #(
     .WIDTH(INDEX_COUNT)
-  ) u_after (
-    .request(candidate_after),
-    .found  (found_after),
-    .index  (index_after)
+  ) u_from (
+    .request(candidate_from),
+    .found  (found_from),
+    .index  (index_from)
   );
 
   tru_bank_find_first #(
@@ -69,7 +72,7 @@ module tru_bank_offer
     end else begin
       offer_valid <= found_any;
       if (found_any) begin
-        offer_index <= found_after ? index_after : index_any;
+        offer_index <= found_from ? index_from : index_any;
       end
     end
   end

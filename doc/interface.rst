@@ -188,6 +188,12 @@ At most one line starts every two cycles.
 Lines of ordered reads leave in the order in which their requests were
 accepted on fab_req.
 Other lines leave in any order; the unit takes the banks in turn.
+After the last beat of an other line is on pl_data, at most 65 other lines of
+its bank, and at most 517 lines in all plus one for every later cycle in which
+pl_data carries a beat for the same bank and half as the beat of the cycle
+before, start on fab_rdata before it.
+Two such beats in a row keep their bank's lines back for one pick, because a
+line's reads would meet their writes in either half order.
 
 Link transmit
 -------------

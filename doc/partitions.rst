@@ -171,6 +171,16 @@ from beats held in the second and first band registers in cycle d. The
 scheduler reads both, and chooses the half order so that neither read meets a
 write to the same SRAM, or picks another line.
 
+The order queue head and the banks' offers take turns while both are ready,
+and the banks take turns from a pointer that passes a bank when its offer is
+picked.
+When writes in flight block the line whose turn it is, another line may go,
+and neither turn moves.
+
+A bank offers one line until its release command is in R0, and then the next
+complete other line after it in index order.
+So the offers of one bank alone give at most one line every four cycles, and
+a line every two cycles needs a second bank or the order queue head.
 A released line stops being offered from R0.
 It stays held for snoops, and its tag stays allocated in the bank, until the
 end of R0+5, the cycle in which its last beat is in the fab_rdata register.

@@ -146,9 +146,11 @@ Remote credits and writeback completions travel on the receive sideband and go
 to T.
 Snoops from header flits wait in the top's snoop queue.
 
-The top's release scheduler picks one line every two cycles, the head of the
-64-entry order queue when that line is complete and otherwise the banks' offers
-in turn.
+The top's release scheduler picks one line every two cycles from the head of
+the 64-entry order queue and the banks' offers.
+The head and the offers take turns while both are ready, and the banks'
+offers take turns among themselves.
+Each bank keeps offering one complete other line until it is picked.
 The two beats of a line leave on fab_rdata in consecutive cycles through a mux
 tree along the north band, and the line's tag returns to T.
 

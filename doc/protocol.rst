@@ -20,7 +20,7 @@ cover that is never reached fails the run.
 Results
 -------
 
-The times were taken on a shared machine under a load of about 18.
+The times were taken on a shared machine with rumur's search on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +28,22 @@ The times were taken on a shared machine under a load of about 18.
    * - Run
      - States
      - Rules fired
-     - Time on four threads
+     - Time on two threads
      - Result
    * - messages
-     - 4,183,870
-     - 23,185,372
-     - 189 s
+     - 4,194,070
+     - 23,274,634
+     - 191 s
      - no error, every cover reached
    * - release
-     - 4,322,740
-     - 12,130,063
-     - 112 s
+     - 7,769,304
+     - 22,356,368
+     - 291 s
      - no error, every cover reached
    * - release, wide bank
-     - 1,578,111
-     - 3,913,647
-     - 33 s
+     - 3,883,464
+     - 10,088,610
+     - 132 s
      - no error, every cover reached
 
 Nearly three quarters of the message model's time is rumur's liveness pass,
@@ -100,8 +100,8 @@ unsent writeback to its line, older or younger.
 Snoops are searched one at a time, every complete and held line with the
 snoop's partial address is recorded, and the snoop is forwarded once every
 recorded line has had its last beat on fab_rdata.
-The top picks the order queue head when it is complete and otherwise any
-complete other line.
+The top picks the order queue head when it is complete, or any complete other
+line, in either order.
 A core reset clears both ends, and the link returns with fresh credits.
 A link drop stops everything until the core reset.
 
@@ -150,7 +150,9 @@ from the write register at the end of c+4.
 The bank's offer register and done register are followed by one input register
 in the top, so the scheduler sees a line two cycles after its flags.
 The scheduler picks in cycle d, never in the cycle after a pick, the order
-queue head when its done flag is set and otherwise any bank's offer.
+queue head when its done flag is set or any bank's offer.
+A bank's offer stays on a line until its release is in R0 and then moves to
+the next candidate in index order.
 It chooses the half order from the two band registers so that neither read
 (end of d+2 and end of d+3) meets a write, and passes over a line when both
 orders collide.
@@ -273,8 +275,6 @@ Release model:
   cycles after the notice at the earliest.
 * The scheduler counts every beat in the band registers as a write, since it
   cannot know whether the bank will accept it.
-* The bank offers its lowest-index candidate, and the scheduler may take any
-  bank's offer, which covers every round-robin position.
 * The top's mask of its last pick lasts from d+1 to d+3, the cycles in which
   its offer input registers can still show the picked line.
 * "Complete when the snoop was received" means that both beats were in the
@@ -344,6 +344,8 @@ The pipeline model leaves out:
   half of a read once
 * the requester and class values, of which the model keeps only whether the
   64x28 word was written for the current read
+* the scheduler's turns, since any line that can go may be picked, so the
+  model does not bound how long a line waits
 
 Counterexamples
 ---------------

@@ -662,7 +662,7 @@ end;
 ruleset t : Tag do
   rule "pick an offered line"
     link = ACTIVE & !release_valid & lines[t].allocated & !lines[t].ordered & lines[t].stage = 0
-    & complete(t) & !(order_queue.count > 0 & complete(order_queue.item[0]))
+    & complete(t)
   ==>
     pick(t);
   end;

@@ -101,6 +101,7 @@ type
     bank_notice : Notice;
     buffer : array [Bank] of record count : 0..NOTICE_BUFFER; item : array [0..NOTICE_BUFFER-1] of Tag; end;
     offer : array [Bank] of Pending;       -- bank offer register
+    offer_position : array [Bank] of Tag;  -- index kept by the offer register
     top_offer : array [Bank] of Pending;   -- top input register
     done : Pending;                        -- bank done register
     top_done : Pending;
@@ -178,6 +179,12 @@ begin
          & pickable(o, o.top_offer[b].tag);
 end;
 
+function candidate(o : Unit; t : Tag) : boolean;
+begin
+  return o.lines[t].allocated & !o.lines[t].ordered & complete(o.lines[t])
+         & !o.lines[t].releasing & !(o.stages[0].valid & o.stages[0].tag = t);
+end;
+
 procedure clear_flit(var f : Flit);
 begin
   f.valid := false;
@@ -244,7 +251,7 @@ end;
 
 -- One rule fires per cycle. Its parameters are the inputs of the cycle: the read that T
 -- allocates (0 for none) and the flit that the remote puts into the pin register.
-ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
+ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
   rule "clock"
     -- T allocates a free tag, from one bank at most every other cycle
     (allocation = 0
@@ -254,9 +261,10 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
     -- the remote sends a snoop against its credits, or a beat of a read it has received
     & (flit <= 1 -> (flit = 1 -> u.snoop_credits > 0))
     & (flit >= 2 -> (u.asked[(flit - 2) / 2] & !u.sent[(flit - 2) / 2][(flit - 2) % 2]))
-    -- the scheduler takes the head when it can, else an offer from the bank that choice names
-    & (u.picked_last | head_ready(u) | !exists x : Bank do offered(u, x) end
-       ? choice = 0 : offered(u, choice))
+    -- the scheduler takes the head (choice 0) or the offer of bank choice - 1, whichever can go
+    & (u.picked_last | !(head_ready(u) | exists x : Bank do offered(u, x) end)
+       ? choice = 0
+       : (choice = 0 ? head_ready(u) : offered(u, choice - 1)))
   ==>
   var
     o : Unit;
@@ -463,13 +471,17 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
     end;
 
     -- OFFER AND DONE REGISTERS
+    -- The search starts at the kept index, so an offer stays until its line reaches R0. Only
+    -- bank 0 has more than one tag, so only it keeps an index.
     for x : Bank do
       clear_pending(u.offer[x]);
-      for y : Tag do
-        t := y;
-        if bank_of(t) = x & !u.offer[x].valid & o.lines[t].allocated & !o.lines[t].ordered & complete(o.lines[t])
-           & !o.lines[t].releasing & !(o.stages[0].valid & o.stages[0].tag = t) then
+      for i := 0 to TAGS - 1 do
+        t := (o.offer_position[x] + i) % TAGS;
+        if bank_of(t) = x & !u.offer[x].valid & candidate(o, t) then
           set_pending(u.offer[x], t);
+          if x = 0 then
+            u.offer_position[x] := t;
+          end;
         end;
       end;
     end;
@@ -499,11 +511,12 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
     end;
 
     -- SCHEDULER
-    -- The ordered head goes when it is done; otherwise any offered line, from the bank
-    -- the parameter names. The half order keeps both reads clear of the band's writes.
+    -- Any line that can go may be taken, which covers the RTL's turns between the head and
+    -- the offers and between the banks. The half order keeps both reads clear of the band's
+    -- writes.
     picked := false;
     if !o.picked_last then
-      if head_ready(o) then
+      if choice = 0 & head_ready(o) then
         pick := o.order.item[0];
         picked := true;
         for q := 0 to TAGS - 2 do
@@ -515,8 +528,8 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : Bank do
         undefine u.order.item[u.order.count - 1];
         undefine u.order.done[u.order.count - 1];
         u.order.count := u.order.count - 1;
-      elsif offered(o, choice) then
-        pick := o.top_offer[choice].tag;
+      elsif choice != 0 then
+        pick := o.top_offer[choice - 1].tag;
         picked := true;
       end;
     end;
@@ -664,6 +677,7 @@ begin
   for b : Bank do
     u.buffer[b].count := 0;
     clear_pending(u.offer[b]);
+    u.offer_position[b] := 0;
     clear_pending(u.top_offer[b]);
     u.hold[b] := false;
     u.top_hold[b] := false;

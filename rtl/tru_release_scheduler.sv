@@ -189,12 +189,18 @@ module tru_release_scheduler
   logic [TAG_BITS-1:0] pick_tag_q [1:PICK_STAGES];
 
   // OFFER MASK AND ROUND ROBIN
+  // The turn belongs to the first live offer from the pointer. When writes in flight block
+  // that bank, another bank's offer may go, but the pointer stays, so a bank that the writes
+  // block never loses its turn.
   logic [BANKS-1:0] offer_masked;
+  logic [BANKS-1:0] offer_live;
   logic [BANKS-1:0] offer_eligible;
   logic [BANK_BITS-1:0] rr_pointer;
   logic [BANK_BITS-1:0] rr_candidate;
   logic [BANK_BITS-1:0] rr_bank;
+  logic [BANK_BITS-1:0] turn_bank;
   logic rr_found;
+  logic turn_found;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -202,13 +208,16 @@ module tru_release_scheduler
       for (int k = 1; k <= MASK_STAGES; k++)
         offer_masked[b] = offer_masked[b]
                        || (pick_valid_q[k] && pick_tag_q[k] == {BANK_BITS'(b), offer_index_q[b]});
-      offer_eligible[b] = offer_valid_q[b] && !offer_masked[b] && read_clear[b];
+      offer_live[b] = offer_valid_q[b] && !offer_masked[b];
+      offer_eligible[b] = offer_live[b] && read_clear[b];
     end
   end
 
   always_comb begin
     rr_found = 1'b0;
     rr_bank = rr_pointer;
+    turn_found = 1'b0;
+    turn_bank = rr_pointer;
     rr_candidate = rr_pointer;
     for (int i = 0; i < BANKS; i++) begin
       rr_candidate = rr_pointer + BANK_BITS'(i);
@@ -216,29 +225,48 @@ module tru_release_scheduler
         rr_found = 1'b1;
         rr_bank = rr_candidate;
       end
+      if (!turn_found && offer_live[rr_candidate]) begin
+        turn_found = 1'b1;
+        turn_bank = rr_candidate;
+      end
     end
   end
 
   // PICK
+  // The order queue head and the offers take turns while both are ready. An offer goes in the
+  // head's turn when the head cannot, the head goes in the offers' turn when no offer can, and
+  // neither moves the turn. Only ordered_allowed, which is early, joins the ordered head advance.
   logic rdata_credit_available;
   logic can_pick;
+  logic ordered_turn;
+  logic ordered_allowed;
   logic pick_ordered;
   logic pick_offer;
+  logic pick_offer_in_turn;
   logic pick;
   logic [TAG_BITS-1:0] pick_tag;
 
   assign can_pick = link_active && !pick_valid_q[1] && rdata_credit_available;
-  assign pick_ordered = can_pick && head_valid && head_done && read_clear[head_bank];
+  assign ordered_allowed = ordered_turn || !rr_found;
+  assign pick_ordered = can_pick && head_valid && head_done && read_clear[head_bank] && ordered_allowed;
   assign pick_offer = can_pick && !pick_ordered && rr_found;
+  assign pick_offer_in_turn = pick_offer && rr_bank == turn_bank;
   assign pick = pick_ordered || pick_offer;
   assign pick_tag = pick_ordered ? head_tag : {rr_bank, offer_index_q[rr_bank]};
   assign order_pop = pick_ordered;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_n) begin
       rr_pointer <= '0;
-    else if (pick_offer)
-      rr_pointer <= rr_bank + 1'b1;
+      ordered_turn <= 1'b1;
+    end else begin
+      if (pick_offer_in_turn)
+        rr_pointer <= rr_bank + 1'b1;
+      if (pick_ordered)
+        ordered_turn <= 1'b0;
+      else if (pick_offer_in_turn)
+        ordered_turn <= 1'b1;
+    end
   end
 
   tru_fab_credit #(

@@ -1293,8 +1293,12 @@ module tru_tb;
     if (sb.total_reads == 0 || sb.read_queue_ordered.size() + sb.read_queue_other.size() != sb.live_reads.num()) begin
       report::fail($sformatf("with TAG_LIMIT 0: %0d reads open, %0d still queued", sb.live_reads.num(), sb.queued_reads()));
     end
-    if (sb.writeback_queue.size() > 8 || sb.response_queue.size() > 8) begin
-      report::fail("writebacks or snoop responses stopped while reads waited for tags");
+    // a burst can queue several, so the age of the oldest tells a stop
+    if ((sb.writeback_queue.size() > 0 && cycle - sb.writeback_queue[0].fabric_cycle > 64)
+        || (sb.response_queue.size() > 0 && cycle - sb.response_queue[0].fabric_cycle > 64)) begin
+      report::fail($sformatf("writebacks or snoop responses stopped while reads waited for tags: oldest queued since cycles %0d and %0d",
+                             sb.writeback_queue.size() > 0 ? sb.writeback_queue[0].fabric_cycle : -1,
+                             sb.response_queue.size() > 0 ? sb.response_queue[0].fabric_cycle : -1));
     end
     stop_traffic();
     wait_cycles(50);
@@ -1911,12 +1915,11 @@ module tru_tb;
   // other line a pick within a few releases. The bound leaves room for lines
   // picked ahead of it and for an uneven share.
   localparam int ORDERED_SHARE_BOUND = 32;
-  // With every tag of every bank complete and waiting, a line can wait for each
-  // other line of its bank once, plus a few that leave while it becomes a
-  // candidate. Banks taken in turn add at most one line of each other bank per
-  // line of its own.
-  localparam int RELEASE_BOUND_BANK = 68;
-  localparam int RELEASE_BOUND_TOTAL = 4 * RELEASE_BOUND_BANK;
+  // The interface's bound on other lines: at most 65 of its bank and 517 in all
+  // start before a complete line, plus one for each later beat on pl_data of the
+  // same bank and half as the beat before it.
+  localparam int RELEASE_BOUND_BANK = 65;
+  localparam int RELEASE_BOUND_TOTAL = 517;
   // A forwarded snoop follows the last beat of the line it waits for by this many cycles at most.
   localparam int SNOOP_FOLLOW_BOUND = 32;
 
@@ -2010,6 +2013,9 @@ module tru_tb;
   task automatic test_backlog(int credit_spacing);
     longint complete_total [int];
     longint complete_bank [int];
+    longint complete_pairs [int];
+    longint same_half_pairs = 0;
+    int     last_beat_slot = -1;
     bit     reported [int];
     int     stuck = 0;
     longint worst_total = 0;
@@ -2035,6 +2041,14 @@ module tru_tb;
       if (n % credit_spacing == 0) begin
         mesh.rdata_release = 1;
       end
+      if (pl_valid && pl_beat) begin
+        if ({pl_tag[7:6], pl_half} == last_beat_slot) begin
+          same_half_pairs++;
+        end
+        last_beat_slot = {pl_tag[7:6], pl_half};
+      end else begin
+        last_beat_slot = -1;
+      end
       foreach (sb.live_reads[id]) begin
         read_record r = sb.live_reads[id];
         longint total;
@@ -2045,13 +2059,15 @@ module tru_tb;
         if (!complete_total.exists(id)) begin
           complete_total[id] = sb.lines_released;
           complete_bank[id] = sb.bank_lines_released[r.tag / 64];
+          complete_pairs[id] = same_half_pairs;
           continue;
         end
         total = sb.lines_released - complete_total[id];
         bank = sb.bank_lines_released[r.tag / 64] - complete_bank[id];
         if (total > worst_total) worst_total = total;
         if (bank > worst_bank) worst_bank = bank;
-        if (!reported.exists(id) && (total >= RELEASE_BOUND_TOTAL || bank >= RELEASE_BOUND_BANK)) begin
+        if (!reported.exists(id)
+            && (total > RELEASE_BOUND_TOTAL + same_half_pairs - complete_pairs[id] || bank > RELEASE_BOUND_BANK)) begin
           reported[id] = 1;
           stuck++;
           if (stuck <= 4) begin

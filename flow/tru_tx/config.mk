@@ -21,8 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # width puts the standard cells (synthesized, plus the scan swap, taps and
 # repair buffers of placement, 3 to 8% more) and the two register files at 53%
 # of the core.
-export DIE_AREA = 0 0 97.2 78.84
-export CORE_AREA = 1.08 1.08 96.12 77.76
+export DIE_AREA = 0 0 98.874 78.84
+export CORE_AREA = 1.08 1.08 97.794 77.76
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6

@@ -26,9 +26,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach dir,$(PARTITION_DIRS),
 # FLOORPLAN
 # A 22.95 um band (85 rows) runs along each long edge, and the 78.84 um
 # partitions stand in one row between them with channels of 8.1 um, T at the
-# west end: 8.1 + 97.2 + 4 x (8.1 + 121.5) + 8.1 um across the core.
-export DIE_AREA = 0 0 633.96 126.9
-export CORE_AREA = 1.08 1.08 632.88 125.82
+# west end: 8.1 + 98.928 + 4 x (8.1 + 121.5) + 8.1 um across the core.
+export DIE_AREA = 0 0 635.688 126.9
+export CORE_AREA = 1.08 1.08 634.608 125.82
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7

@@ -17,12 +17,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # FLOORPLAN
-# Every partition is 78.84 um tall (292 rows), with a core of 284 rows. The
-# width puts the standard cells (synthesized, plus the scan swap, taps and
-# repair buffers of placement, 3 to 8% more) and the two register files at 53%
-# of the core.
-export DIE_AREA = 0 0 98.874 78.84
-export CORE_AREA = 1.08 1.08 97.794 77.76
+# Every partition is 78.84 um tall (292 rows). T's writeback table keeps the
+# queue positions of each writeback, which took its placed cells and register
+# files to 56.6% of the 284-row core, so T takes the widest die that the
+# specification's 7,800 um2 allows (1,832 sites) and a core 0.54 um inside it
+# (288 rows): 54.2% at placement.
+export DIE_AREA = 0 0 98.928 78.84
+export CORE_AREA = 0.54 0.54 98.388 78.3
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6

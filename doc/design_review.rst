@@ -198,9 +198,10 @@ says so.
        the strip's die-area limit.
      - medium
      - Partitions 78.84 um tall (292 rows) at the first build's core areas, a
-       bank 121.5 um and T 97.2 um wide, bands of 22.95 um (85 rows) and
-       channels of 8.1 um. The strip is 633.96 x 126.9 um (80,450 um2, 5.0 to
-       1), inside the die-area limits of 9,750, 7,800 and 84,000 um2.
+       bank 121.5 um and T 98.928 um wide (97.2 um until its writeback table
+       grew), bands of 22.95 um (85 rows) and channels of 8.1 um. The strip is
+       635.688 x 126.9 um (80,669 um2, 5.0 to 1), inside the die-area limits
+       of 9,750, 7,800 and 84,000 um2.
      - floorplan check of the outline, its ratio, the channels and the rows,
        and sign-off's die_area_um2 goal at every level. Both are still to be
        run on the new outline.

@@ -247,18 +247,22 @@ To keep the 5:1 outline with the taller bands, the partitions become shorter
 and wider at the same core areas.
 At 78.84 um (292 rows) and with the same margin, the core is 76.68 um tall.
 A bank then needs a core 119.24 um wide for its 9,143 um2, so it is 121.5 um
-wide (2,250 sites), and T needs 94.92 um for its 7,278 um2, so it is 97.2 um
-wide (1,800 sites).
+wide (2,250 sites).
+T needed 94.92 um for its first 7,278 um2 and was 97.2 um wide.
+Since its writeback table keeps the queue positions of each writeback, its
+placed cells and register files grew to 4,124 um2, and T is now the widest die
+that its area limit allows, 98.928 um (1,832 sites), with a core 0.54 um
+inside the die (288 rows), which puts it at 54.2% at placement.
 The strip has a margin of 1.08 um at each end, six channels of 8.1 um (west of
 T, between the partitions and east of bank 3), T and four banks, so it is
-633.96 um long.
+635.688 um long.
 It is 126.9 um tall (the margins, two bands and a partition), which gives
-80,450 um2 and a ratio of 5.0 to 1.
+80,669 um2 and a ratio of 5.0 to 1.
 
 At RTL freeze the die areas became the specification's limits (Targets), with
 2% for rounding to rows and sites over what 53% at placement gives.
-The outlines above are inside them (9,579 um2 for a bank, 7,663 um2 for T),
-and the strip has about 3,550 um2 (4.4%) to spare.
+The outlines above are inside them (9,579 um2 for a bank, 7,799 um2 for T),
+and the strip has about 3,330 um2 (4.0%) to spare.
 
 Hold budget.
 Stepping B keeps hold cells within 10% of cell area and may touch at most 3%
@@ -350,7 +354,7 @@ Floorplan
 ---------
 
 The block is a 5:1 strip between the die-to-die adapter (south) and the
-coherent mesh (north), 633.96 um by 126.9 um.
+coherent mesh (north), 635.688 um by 126.9 um.
 The partitions stand in one row, T at the west end and banks 0 to 3 eastward,
 all 78.84 um tall, with channels of 8.1 um (the limit is 12 um).
 A top-level band of 22.95 um runs along each long edge and carries the top's

@@ -203,8 +203,7 @@ says so.
        635.688 x 126.9 um (80,669 um2, 5.0 to 1), inside the die-area limits
        of 9,750, 7,800 and 84,000 um2.
      - floorplan check of the outline, its ratio, the channels and the rows,
-       and sign-off's die_area_um2 goal at every level. Both are still to be
-       run on the new outline.
+       and sign-off's die_area_um2 goal at every level.
    * - FR-2 hold budget
      - Five buffers on each of the 264 inputs of both 64x256 make 2,640 BUFx2
        in a bank, 10.9% of its cell area before any port path is repaired.

@@ -8,7 +8,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 Stepping A is signed off at every level, in one `make signoff` from an empty build folder at 58f87ef (runs/release.rst, last section): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +20.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Flat timing, our own check across all three levels, passes at SS and FF in both modes in that run (setup +3.5 ps at SS, hold +3.8 ps at FF), since the top's final stage makes the clock later at u_bank0 and u_bank3 (flow/tru_top/bank_clock.tcl, runs/flat_timing_probe.rst). The partitions' figures in that run equal those of their earlier runs (d759bd7), and the top's equal those of 7725abc except setup (+8.7 ps there, before the bank clock stage). Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, a flavor-only ECO on the routed top, and the bank clock stage for flat timing. Stepping B is signed off at both partitions and not at the top (Stepping B and Open below); release v1.0 is tagged on this state. What is open stands in the list below.
 
-RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change was made since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates).
+RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic).
 
 ## Targets and results
 

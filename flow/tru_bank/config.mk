@@ -29,3 +29,4 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl

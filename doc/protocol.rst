@@ -20,7 +20,8 @@ cover that is never reached fails the run.
 Results
 -------
 
-The times were taken on a shared machine with rumur's search on two threads.
+The times were taken on a shared machine with rumur's search on two threads,
+half of what ``make model`` uses.
 
 .. list-table::
    :header-rows: 1
@@ -31,24 +32,26 @@ The times were taken on a shared machine with rumur's search on two threads.
      - Time on two threads
      - Result
    * - messages
-     - 4,194,070
-     - 23,274,634
-     - 191 s
+     - 5,372,130
+     - 30,119,696
+     - 267 s
      - no error, every cover reached
    * - release
-     - 7,769,304
-     - 22,356,368
-     - 291 s
+     - 6,131,612
+     - 17,767,216
+     - 260 s
      - no error, every cover reached
    * - release, wide bank
-     - 3,883,464
-     - 10,088,610
-     - 132 s
+     - 2,034,826
+     - 5,281,726
+     - 71 s
      - no error, every cover reached
 
 Nearly three quarters of the message model's time is rumur's liveness pass,
 which follows the search and runs mostly on one thread.
-All 22 broken rules fail as expected.
+The nine broken rules of the pipeline model fail as expected on two threads.
+The slowest is mask-until-next-pick, whose counterexample is the longest (33
+cycles) and is found after 12,460,762 states in 510 s.
 
 Message model
 -------------
@@ -359,6 +362,11 @@ The pipeline model leaves out:
   64x28 word was written for the current read
 * the scheduler's turns, since any line that can go may be picked, so the
   model does not bound how long a line waits
+* three register values that cannot change the outcome, which more than
+  doubled the states. These are the offer register's index while no line is
+  offered (it decides only between two candidates, and then one of them is on
+  offer), the half order after R0+1, and the tag return stages past T's input
+  register, which only the broken rule return-three-stages uses.
 
 Counterexamples
 ---------------

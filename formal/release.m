@@ -106,7 +106,6 @@ type
     opening : array [0..OPEN_DELAY-1] of Pending;
     buffer : array [Bank] of record count : 0..NOTICE_BUFFER; item : array [0..NOTICE_BUFFER-1] of Tag; end;
     offer : array [Bank] of Pending;       -- bank offer register
-    offer_position : array [Bank] of Tag;  -- index kept by the offer register
     top_offer : array [Bank] of Pending;   -- top input register
     done : Pending;                        -- bank done register
     top_done : Pending;
@@ -281,6 +280,7 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     pick : Tag;
     accept : boolean;
     opened : Pending;
+    start : Tag;
   begin
     o := u;
 
@@ -361,6 +361,10 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     for i := 1 to 5 do
       u.stages[i] := o.stages[i - 1];
     end;
+    -- the half order is read in R0 and R0+1 only
+    for i := 2 to 5 do
+      undefine u.stages[i].first;
+    end;
     if o.stages[0].valid then
       t := o.stages[0].tag;
       u.lines[t].releasing := true;
@@ -398,6 +402,12 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     end;
     for i := 1 to RETURN_STAGES + EXTRA_STAGES - 1 do
       u.returning[i] := o.returning[i - 1];
+    end;
+    -- the extra stages are used by the broken rule only
+    if FAULT != RETURN_THREE_STAGES then
+      for i := RETURN_STAGES to RETURN_STAGES + EXTRA_STAGES - 1 do
+        clear_pending(u.returning[i]);
+      end;
     end;
     for i := 0 to RETURN_STAGES + EXTRA_STAGES - 1 do
       if o.returning[i].valid
@@ -506,17 +516,20 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     end;
 
     -- OFFER AND DONE REGISTERS
-    -- The search starts at the kept index, so an offer stays until its line reaches R0. Only
-    -- bank 0 has more than one tag, so only it keeps an index.
+    -- The search starts at the offered index, so an offer stays until its line reaches R0.
+    -- The RTL also keeps the index while nothing is offered, but the model drops it there
+    -- to save states. It matters only with two candidates, and then one of them is already
+    -- in the offer register, because at most one line completes in a cycle.
     for x : Bank do
       clear_pending(u.offer[x]);
+      start := 0;
+      if o.offer[x].valid then
+        start := o.offer[x].tag;
+      end;
       for i := 0 to TAGS - 1 do
-        t := (o.offer_position[x] + i) % TAGS;
+        t := (start + i) % TAGS;
         if bank_of(t) = x & !u.offer[x].valid & candidate(o, t) then
           set_pending(u.offer[x], t);
-          if x = 0 then
-            u.offer_position[x] := t;
-          end;
         end;
       end;
     end;
@@ -716,7 +729,6 @@ begin
   for b : Bank do
     u.buffer[b].count := 0;
     clear_pending(u.offer[b]);
-    u.offer_position[b] := 0;
     clear_pending(u.top_offer[b]);
     u.hold[b] := false;
     u.top_hold[b] := false;

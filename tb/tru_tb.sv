@@ -893,13 +893,17 @@ module tru_tb;
     mesh.out_delay_max = 20;
     wait_cycles(2000);
     drain(3000, "random snoops");
-    snoop_every_tag();
+    snoop_every_tag(12'h000);
+    snoop_every_tag(12'hFFF);
     final_checks("snoops");
   endtask
 
   // Every tag in turn holds the only complete line, waiting for fab_rdata credits,
-  // and a snoop to its partial address arrives right behind its last beat.
-  task automatic snoop_every_tag();
+  // and a snoop to its partial address arrives right behind its last beat. The
+  // reads take the tags in request order after the reset, so a second pass with
+  // the partial addresses inverted gives every partial address bit of every tag
+  // both values.
+  task automatic snoop_every_tag(logic [11:0] invert);
     longint start;
     core_reset(8);
     bring_up(0);
@@ -907,7 +911,7 @@ module tru_tb;
     mesh.rdata_hold = 1;
     remote.hold_all = 1;
     for (int n = 0; n < TAG_COUNT; n++) begin
-      mesh.script_request(CLASS_OTHER, {rnd.next()[21:0], 12'(n)}, cycle + 1, 0);
+      mesh.script_request(CLASS_OTHER, {rnd.next()[21:0], 12'(n) ^ invert}, cycle + 1, 0);
     end
     start = cycle;
     while (tags_in_use() != 4 * sb.tag_limit) begin
@@ -996,25 +1000,19 @@ module tru_tb;
     end
   endtask
 
-  // WRITEBACK AGE
-  // A header waiting for a remote credit of its class is held only by a writeback
-  // to its line sampled before it. The header stands behind zero to four others of
-  // its class, and the writeback comes a few cycles after it (for a snoop response
-  // also before it). A younger writeback, which has no credit yet, must not hold
-  // the header once the header's credit comes.
-  task automatic writeback_age();
-    int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
+  // Spend the unit's remote credits of every class and hold the returns back.
+  task automatic spend_remote_credits();
     longint start = cycle;
-
-    // spend the unit's remote credits and hold the returns back
+    int held [4];
     for (int c = 0; c < 4; c++) begin
       remote.credit_hold[c] = 1;
+      held[c] = remote.unit_credit[c];
     end
     for (int n = 0; n < 32; n++) begin
-      mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 0);
-      mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
-      mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 0);
-      mesh.script_response(rnd.next()[33:0], cycle + 1, 0);
+      if (n < held[CLASS_ORDERED]) mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 1, 0);
+      if (n < held[CLASS_OTHER]) mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+      if (n < held[CLASS_WRITEBACK]) mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 0);
+      if (n < held[CLASS_SNOOP_RESPONSE]) mesh.script_response(rnd.next()[33:0], cycle + 1, 0);
     end
     while (remote.unit_credit[CLASS_ORDERED] + remote.unit_credit[CLASS_OTHER] + remote.unit_credit[CLASS_WRITEBACK]
            + remote.unit_credit[CLASS_SNOOP_RESPONSE] != 0 || mesh.request_script.size() != 0) begin
@@ -1025,11 +1023,23 @@ module tru_tb;
       end
     end
     wait_cycles(60);
+  endtask
 
+  // WRITEBACK AGE
+  // A header waiting for a remote credit of its class is held only by a writeback
+  // to its line sampled before it. The header stands behind zero to four others of
+  // its class, which fill the head buffer's entries in front of it, and the
+  // writeback comes two cycles before it or up to six after it. An older writeback
+  // must hold the header while the header stands still in the buffer, and a younger
+  // one, which has no credit yet, must not hold it once its credit comes.
+  task automatic writeback_age();
+    int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
+
+    spend_remote_credits();
     foreach (classes[i]) begin
       int credit_class = classes[i];
       for (int ahead = 0; ahead <= 4; ahead++) begin
-        for (int offset = (credit_class == CLASS_SNOOP_RESPONSE) ? -2 : 1; offset <= 6; offset++) begin
+        for (int offset = -2; offset <= 6; offset++) begin
           logic [33:0] line = rnd.next()[33:0];
           writeback_record w;
           read_record r;
@@ -1053,6 +1063,10 @@ module tru_tb;
             if (offset > 0) begin
               mesh.script_request(CLASS_WRITEBACK, line, first + ahead + offset, 0);
             end
+          end else if (offset < 0) begin
+            // one fab_req header a cycle, so the writeback follows the reads ahead
+            mesh.script_request(CLASS_WRITEBACK, line, first + ahead, 0);
+            mesh.script_request(credit_class, line, first + ahead - offset - 1, 0);
           end else begin
             mesh.script_request(credit_class, line, first + ahead, 0);
             mesh.script_request(CLASS_WRITEBACK, line, first + ahead + offset, 0);
@@ -1073,9 +1087,9 @@ module tru_tb;
             report::fail($sformatf("remote holds too few class %0d returns", credit_class));
           end
           wait_cycles(30);
-          if (offset < 0 && s.link_cycle >= 0) begin
-            report::fail($sformatf("snoop response %0d deep left ahead of the writeback to its line sampled %0d cycles before it",
-                                   ahead, -offset));
+          if (offset < 0 && ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle >= 0 : r.link_cycle >= 0)) begin
+            report::fail($sformatf("class %0d header %0d deep left ahead of the writeback to its line sampled %0d cycles before it",
+                                   credit_class, ahead, -offset));
           end
           if (offset > 0 && ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle < 0 : r.link_cycle < 0)) begin
             report::fail($sformatf("class %0d header %0d deep held back by the writeback to its line sampled %0d cycles after it",
@@ -1085,7 +1099,7 @@ module tru_tb;
             report::fail("remote holds no writeback return");
           end
           wait_cycles(30);
-          if (w.link_cycle < 0 || (offset < 0 && s.link_cycle <= w.link_cycle)) begin
+          if (w.link_cycle < 0 || (offset < 0 && ((credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle : r.link_cycle) <= w.link_cycle)) begin
             report::fail($sformatf("class %0d header %0d deep and the writeback %0d cycles after it: writeback on the link in cycle %0d, header in %0d",
                                    credit_class, ahead, offset, w.link_cycle,
                                    (credit_class == CLASS_SNOOP_RESPONSE) ? s.link_cycle : r.link_cycle));
@@ -1097,6 +1111,137 @@ module tru_tb;
       remote.credit_hold[c] = 0;
     end
     drain(1000, "writeback age");
+  endtask
+
+  // OLDER WRITEBACK BEHIND QUEUED HEADERS
+  // With no remote credits, each round queues five or six headers of every class,
+  // the last of each to line X, then a writeback W to X, then one more header of
+  // each class to X. The head buffers take four, so one or two wait in each queue
+  // when W takes its entry. Completions are held, so the rounds of a pass take the
+  // writeback table's entries in turn, with the queues' tails at W's allocation
+  // moving from round to round. Once each class has its credits, the headers
+  // sampled before W must leave and those sampled after it must wait for W.
+  task automatic writeback_behind_queues();
+    int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
+    int held = 0;
+
+    spend_remote_credits();
+    for (int pass = 0; pass < 4; pass++) begin
+      longint start = cycle;
+      remote.completion_hold = 0;
+      while (sb.writebacks_open != 0 && cycle - start < 1000) begin
+        @(negedge clk_core);
+      end
+      remote.completion_hold = 1;
+      for (int round = 0; round < WRITEBACK_IDS - 1; round++) begin
+        logic [33:0] line = rnd.next()[33:0];
+        int ahead [3];
+        writeback_record w;
+        read_record older_read [2];
+        read_record younger_read [2];
+        response_record older_response;
+        response_record younger_response;
+        longint first = cycle + 1;
+
+        w = null;
+        older_response = null;
+        younger_response = null;
+        foreach (older_read[c]) begin
+          older_read[c] = null;
+          younger_read[c] = null;
+        end
+
+        // headers ahead and W, in this order on fab_req
+        foreach (classes[i]) begin
+          ahead[i] = 5 + (round + pass + i) % 2;
+          for (int n = 0; n < ahead[i]; n++) begin
+            logic [33:0] target = (n == ahead[i] - 1) ? line : rnd.next()[33:0];
+            if (classes[i] == CLASS_SNOOP_RESPONSE) begin
+              mesh.script_response(target, first + n, 0);
+            end else begin
+              mesh.script_request(classes[i], target, first + n, 0);
+            end
+          end
+        end
+        mesh.script_request(CLASS_WRITEBACK, line, first, 0);
+        start = cycle;
+        while (mesh.request_script.size() != 0 || mesh.response_script.size() != 0) begin
+          @(negedge clk_core);
+          if (cycle - start > 200) begin
+            report::fail($sformatf("pass %0d round %0d: headers ahead of W not accepted", pass, round));
+            return;
+          end
+        end
+        wait_cycles(2);
+        mesh.script_request(CLASS_ORDERED, line, cycle + 1, 0);
+        mesh.script_request(CLASS_OTHER, line, cycle + 2, 0);
+        mesh.script_response(line, cycle + 1, 0);
+        wait_cycles(12);
+
+        foreach (sb.writeback_queue[i]) if (sb.writeback_queue[i].line == line) w = sb.writeback_queue[i];
+        for (int c = 0; c < 2; c++) begin
+          read_record queue [$] = (c == 0) ? sb.read_queue_ordered : sb.read_queue_other;
+          foreach (queue[i]) begin
+            if (queue[i].line == line && older_read[c] == null) older_read[c] = queue[i];
+            else if (queue[i].line == line) younger_read[c] = queue[i];
+          end
+        end
+        foreach (sb.response_queue[i]) begin
+          if (sb.response_queue[i].line == line && older_response == null) older_response = sb.response_queue[i];
+          else if (sb.response_queue[i].line == line) younger_response = sb.response_queue[i];
+        end
+        if (w == null || older_read[0] == null || older_read[1] == null || younger_read[0] == null || younger_read[1] == null
+            || older_response == null || younger_response == null) begin
+          report::fail($sformatf("pass %0d round %0d: W and the headers to its line are not all queued", pass, round));
+          return;
+        end
+
+        // credits for every header queued, none for W
+        foreach (classes[i]) begin
+          if (remote.release_credits(classes[i], ahead[i] + 1, cycle + 1) != ahead[i] + 1) begin
+            report::fail($sformatf("remote holds too few class %0d returns", classes[i]));
+          end
+        end
+        wait_cycles(24);
+        for (int c = 0; c < 2; c++) begin
+          if (older_read[c].link_cycle < 0) begin
+            report::fail($sformatf("pass %0d round %0d: class %0d read %0d deep, sampled before W to its line, held by W",
+                                   pass, round, c, ahead[c]));
+          end
+          if (younger_read[c].link_cycle >= 0) begin
+            report::fail($sformatf("pass %0d round %0d: class %0d read sampled after W, behind %0d of its class, left before W",
+                                   pass, round, c, ahead[c]));
+          end
+        end
+        if (older_response.link_cycle < 0) begin
+          report::fail($sformatf("pass %0d round %0d: snoop response %0d deep, sampled before W to its line, held by W",
+                                 pass, round, ahead[2]));
+        end
+        if (younger_response.link_cycle >= 0) begin
+          report::fail($sformatf("pass %0d round %0d: snoop response sampled after W, behind %0d others, left before W",
+                                 pass, round, ahead[2]));
+        end
+
+        // W, then the headers behind it
+        if (remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1) != 1) begin
+          report::fail("remote holds no writeback return");
+        end
+        wait_cycles(24);
+        if (w.link_cycle < 0 || younger_read[0].link_cycle <= w.link_cycle || younger_read[1].link_cycle <= w.link_cycle
+            || younger_response.link_cycle <= w.link_cycle) begin
+          report::fail($sformatf("pass %0d round %0d: W on the link in cycle %0d, the later ordered read in %0d, other read in %0d, snoop response in %0d",
+                                 pass, round, w.link_cycle, younger_read[0].link_cycle, younger_read[1].link_cycle,
+                                 younger_response.link_cycle));
+        end
+        held++;
+      end
+    end
+    $display("older writeback behind queued headers: %0d rounds", held);
+    remote.completion_hold = 0;
+    for (int c = 0; c < 4; c++) begin
+      remote.credit_hold[c] = 0;
+    end
+    drain(2000, "older writeback behind queued headers");
   endtask
 
   // OLD WRITEBACK ACROSS QUEUE WRAPS
@@ -1222,6 +1367,7 @@ module tru_tb;
     drain(800, "writeback pool");
 
     writeback_age();
+    writeback_behind_queues();
     writeback_across_wraps();
 
     // random mix over few lines, with writeback credits and completions throttled
@@ -1241,6 +1387,39 @@ module tru_tb;
     final_checks("writebacks");
   endtask
 
+  // BEATS FOR FREE TAGS
+  // Two reads hold their tags, so their notices have passed through the banks,
+  // and every other tag gets one beat, which must be dropped and counted as
+  // unallocated. The beat must leave nothing behind in its tag: every tag then
+  // carries a line of its own.
+  task automatic beats_for_free_tags();
+    int sent = 0;
+    longint start;
+
+    remote.hold_all = 1;
+    mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1, 0);
+    mesh.script_request(CLASS_ORDERED, rnd.next()[33:0], cycle + 2, 0);
+    wait_cycles(40);
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      if (sb.tag_owner[t] == null) begin
+        remote.script_raw_beat(t, (t / 2) % 2, rnd.wide(), cycle + 1 + sent, 0);
+        sent++;
+      end
+    end
+    start = cycle;
+    while (remote.script.size() != 0 && cycle - start < 2 * TAG_COUNT) begin
+      @(negedge clk_core);
+    end
+    check_counters($sformatf("%0d beats for free tags", sent));
+    remote.hold_all = 0;
+    remote.release_held(remote.held_reads.size(), 1);
+    fill_tags(0);
+    remote.hold_all = 0;
+    remote.release_held(remote.held_reads.size(), 1);
+    drain(2000, "every tag after beats for free tags");
+    check_counters("every tag after beats for free tags");
+  endtask
+
   // BANKS
   task automatic test_banks();
     int ordered_seen;
@@ -1249,8 +1428,10 @@ module tru_tb;
     longint other_before;
     int other_released;
 
-    // order queue full, other reads still flowing
     bring_up();
+    beats_for_free_tags();
+
+    // order queue full, other reads still flowing
     remote.hold_ordered = 1;
     remote.delay_min = 2;
     remote.delay_max = 30;
@@ -1473,7 +1654,53 @@ module tru_tb;
     mixed_traffic(6);
     wait_cycles(800);
     drain(3000, "after core reset");
+    reset_during_notices();
     final_checks("core_reset");
+  endtask
+
+  // CORE RESET WITH NOTICES ON THEIR WAY
+  // Four reads, one a bank, are accepted and a core reset comes zero to fifteen
+  // cycles later, so that in some pass each bank's notice is in its opening delay
+  // at the reset. After the reset no tag is allocated, and a beat for any of the
+  // reads' tags must be dropped and counted as unallocated. A first pass without
+  // a reset finds the tags, which the unit gives in the same order after every
+  // reset.
+  task automatic reset_during_notices();
+    int tags [$];
+
+    for (int delay = -1; delay < 16; delay++) begin
+      assert_core_reset();
+      stop_traffic();
+      wait_cycles(8);
+      release_core_reset();
+      bring_up();
+      foreach (tags[n]) begin
+        remote.script_raw_beat(tags[n], n % 2, rnd.wide(), cycle + 1 + n, 0);
+      end
+      wait_cycles(10);
+      if (delay >= 0) begin
+        check_counters($sformatf("beats for the tags of reads accepted %0d cycles before the core reset", delay));
+      end
+      remote.hold_all = 1;
+      for (int n = 0; n < 4; n++) begin
+        mesh.script_request(CLASS_OTHER, rnd.next()[33:0], cycle + 1 + n, 0);
+      end
+      if (delay < 0) begin
+        wait_cycles(40);
+        foreach (sb.tag_owner[t]) if (sb.tag_owner[t] != null) tags.push_back(t);
+        if (tags.size() != 4) begin
+          report::fail($sformatf("%0d tags in use for four reads after the core reset", tags.size()));
+        end
+      end else begin
+        wait_cycles(delay);
+      end
+    end
+    assert_core_reset();
+    stop_traffic();
+    wait_cycles(8);
+    release_core_reset();
+    remote.hold_all = 0;
+    bring_up();
   endtask
 
   // CONFIGURATION RESET
@@ -2507,7 +2734,7 @@ module tru_tb;
     case (test_name)
       "workload":   begin cycle_limit = 14000; test_workload(); end
       "stalls":     begin cycle_limit = 12000; test_stalls(); end
-      "snoops":     begin cycle_limit = 24000; test_snoops(); end
+      "snoops":     begin cycle_limit = 34000; test_snoops(); end
       "writebacks": begin cycle_limit = 40000; test_writebacks(); end
       "banks":      begin cycle_limit = 16000; test_banks(); end
       "core_reset": begin cycle_limit = 12000; test_core_reset(); end

@@ -1244,6 +1244,84 @@ module tru_tb;
     drain(2000, "older writeback behind queued headers");
   endtask
 
+  // MATCHES OF A SENT WRITEBACK
+  // A header waits in head buffer entry 0 to 3 of its class for a remote credit,
+  // matched to an older writeback W1 to its line. W1 is sent and completed, and W2
+  // to another line takes W1's table entry and waits for a remote credit. The
+  // header must then leave on its credit, as its match ended when W1 was sent.
+  task automatic stale_matches();
+    int classes [3] = '{CLASS_ORDERED, CLASS_OTHER, CLASS_SNOOP_RESPONSE};
+
+    spend_remote_credits();
+    foreach (classes[i]) begin
+      for (int ahead = 0; ahead <= 3; ahead++) begin
+        logic [33:0] line = rnd.next()[33:0];
+        writeback_record first;
+        writeback_record second;
+        read_record r;
+        response_record s;
+        longint start = cycle;
+        longint sent;
+
+        while (sb.writebacks_open != 0 && cycle - start < 1000) begin
+          @(negedge clk_core);
+        end
+        for (int n = 0; n < ahead; n++) begin
+          if (classes[i] == CLASS_SNOOP_RESPONSE) begin
+            mesh.script_response(rnd.next()[33:0], cycle + 1 + n, 0);
+          end else begin
+            mesh.script_request(classes[i], rnd.next()[33:0], cycle + 1 + n, 0);
+          end
+        end
+        mesh.script_request(CLASS_WRITEBACK, line, cycle + 1 + ahead, 0);
+        if (classes[i] == CLASS_SNOOP_RESPONSE) begin
+          mesh.script_response(line, cycle + 3 + ahead, 0);
+        end else begin
+          mesh.script_request(classes[i], line, cycle + 3 + ahead, 0);
+        end
+        wait_cycles(ahead + 12);
+        first = (sb.writeback_queue.size() > 0) ? sb.writeback_queue[$] : null;
+        r = sb.last_read;
+        s = (sb.response_queue.size() > 0) ? sb.response_queue[$] : null;
+        if (first == null || first.line != line || ((classes[i] == CLASS_SNOOP_RESPONSE) ? (s == null || s.line != line)
+                                                                                     : (r == null || r.line != line))) begin
+          report::fail($sformatf("class %0d header %0d deep and W1 to its line were not accepted", classes[i], ahead));
+          return;
+        end
+
+        // W1 sent and completed, then W2 in its entry
+        void'(remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1));
+        start = cycle;
+        while (!(first.link_cycle >= 0 && sb.writebacks_open == 0) && cycle - start < 400) begin
+          @(negedge clk_core);
+        end
+        wait_cycles(8);
+        mesh.script_request(CLASS_WRITEBACK, rnd.next()[33:0], cycle + 1, 0);
+        wait_cycles(12);
+        second = (sb.writeback_queue.size() > 0) ? sb.writeback_queue[$] : null;
+        if (first.link_cycle < 0 || second == null || second.link_cycle >= 0) begin
+          report::fail($sformatf("class %0d header %0d deep: W1 not sent and completed, or W2 not waiting", classes[i], ahead));
+        end
+
+        if (remote.release_credits(classes[i], ahead + 1, cycle + 1) != ahead + 1) begin
+          report::fail($sformatf("remote holds too few class %0d returns", classes[i]));
+        end
+        wait_cycles(30);
+        sent = (classes[i] == CLASS_SNOOP_RESPONSE) ? s.link_cycle : r.link_cycle;
+        if (sent < 0) begin
+          report::fail($sformatf("class %0d header %0d deep still held after W1 to its line was sent, with W2 to another line in W1's entry",
+                                 classes[i], ahead));
+        end
+        void'(remote.release_credits(CLASS_WRITEBACK, 1, cycle + 1));
+        wait_cycles(20);
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      remote.credit_hold[c] = 0;
+    end
+    drain(1000, "matches of a sent writeback");
+  endtask
+
   // OLD WRITEBACK ACROSS QUEUE WRAPS
   // A writeback that waits for a remote credit while each header queue goes round
   // several times still holds a read and a snoop response to its line sampled
@@ -1368,6 +1446,7 @@ module tru_tb;
 
     writeback_age();
     writeback_behind_queues();
+    stale_matches();
     writeback_across_wraps();
 
     // random mix over few lines, with writeback credits and completions throttled

@@ -448,3 +448,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - not run
      - not run
      - as built
+   * - release, every level from an empty build with the mended RTL (make signoff, partitions' and top's sign-off by hand)
+     - all
+     - c9445b8 (2b2ce91 and b74854b for tru_bank and the feeds)
+     - sign-off of A at both partitions and of tru_bank's B pass; the top's sign-off fails slack
+     - -143.7 (top), +120.9 (tru_tx), +114.7 (tru_bank)
+     - -568.0 (top, flow's final report)
+     - -0.7 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 3,992.8 cells (top)

@@ -230,3 +230,154 @@ ran), and wrote the manifest::
 (the clone's runs/signoff.csv held the sign-off runs' new rows). The runs'
 rows are in runs/signoff.csv: the top's A rows changed in setup
 (+0.020744 ns) and power (128.979 mW), and the top's B rows are this run's.
+
+
+Build of the mended RTL at c9445b8
+----------------------------------
+
+The machine had been replaced, so the build folder was empty. The RTL had
+changed at all three levels since 58f87ef: the release scheduler shares
+picks between the order queue head and the banks' offers, a bank's offer
+stays on a line until it is picked, a bank opens a reused tag to beats only
+from the cycle in which the new read's first legal beat can arrive, the
+writeback table holds a header only behind writebacks sampled before it, and
+the ERRORS clear no longer takes the configuration reset. The partitions'
+views carry the 5% derate in their setup and hold arcs (runs/view_derate.rst),
+and the top's SDC gives the paths between clk_core and clk_cfg 25 ps more
+uncertainty. ``make signoff`` was started in a clean clone at c9445b8 at
+21:57 on 2026-12-23.
+
+The writeback table's queue positions made tru_tx larger: at the old outline
+its placement reached 56.6% (the floorplan check's band is 51 to 55%), so
+c9445b8 gives T the widest die under its 7,800 um2 limit and a core 0.54 um
+inside it (54.2% at placement, floorplan check PASS), and the strip grows to
+635.688 um.
+
+Two faults stopped the first pass, and each was mended at its cause:
+
+- tru_bank's sign-off failed electrical with 9 pins over 150 ps at SS
+  (worst place3513/A, 160.3 ps), all on the net of notice_partial_q[9], a
+  flop's QN that drives the 64 tag registers of one partial address bit.
+  Global routing had left it under the limit. 2b2ce91 runs repair_design
+  again 20% inside the limit after the repair at global routing (8 nets found,
+  14 buffers), then timing repair, in flow/tru_bank/post_global_route.tcl.
+  The make was stopped, and the bank was built again from global routing.
+- tru_tx's sign-off stopped in ir: ``power.sources: ['M6', 1.736, 2.233] lies
+  on no wire of VDD``. The partitions' feed points are generated from the
+  top's floorplan, and T's new core moved its M6 straps, while the banks moved
+  1.728 um east under the top's M7 straps. b74854b generates them again from
+  the new top floorplan (the top's own bump feeds came out unchanged), and
+  both partitions were signed off again by hand (``make signoff-tru_bank``,
+  ``make signoff-tru_tx``), since the stopped make had marked their sign-off
+  failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - tru_tx to GDS (8 threads)
+     - 22:42
+     - route clean
+   * - tru_bank to GDS again from global routing (4 threads)
+     - 23:09
+     - route clean
+   * - tru_bank sign-off
+     - 23:27
+     - SIGNOFF PASS, 28 checks
+   * - tru_tx sign-off
+     - 23:32
+     - SIGNOFF PASS, 28 checks
+   * - tru_bank B (ECO, GDS, views, sign-off)
+     - 00:04
+     - SIGNOFF PASS, 29 checks
+   * - tru_top global route (3 threads)
+     - 00:17
+     - no overflow; setup -162.7 ps at SS on 4 endpoints after repair, hold
+       +10.0 ps at FF
+   * - tru_top detailed route (8 threads)
+     - 00:48
+     - 0 violations
+   * - tru_top final and GDS
+     - 00:53
+     - flavor ECO changed 231 cells (setup -143.7 ps unchanged, hold at FF
+       -2.6 to -0.7 ps), then the bank clock stage: 5 buffers one flavor
+       slower
+   * - tru_top sign-off
+     - 01:17
+     - SIGNOFF FAIL, 28 checks passed; slack fails: setup -143.7 ps at SS (4 endpoints), output setup -1.6 ps (scan_out[16]), hold -0.7 ps at FF (2 endpoints, clk_cfg to clk_core)
+
+The partitions' figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tru_bank
+     - tru_tx
+   * - setup at SS
+     - +114.7 ps
+     - +120.9 ps
+   * - hold at FF
+     - +9.8 ps
+     - +8.7 ps
+   * - IR drop
+     - 0.67%
+     - 0.57%
+   * - clock slew at TT
+     - 33.3 ps
+     - 33.1 ps
+   * - port registers against the mean
+     - 17.2 ps
+     - 15.5 ps
+   * - cells synthesized, placed
+     - 9,226, 11,538
+     - 19,968, 22,927
+
+tru_bank's B (ECO of eco/eco.tcl on that database) found 499 pins over
+100 ps at SS and touched 427 of 12,537 instances (348 added, 79 resized),
+which is 3.41% and over the 3% limit; its B sign-off passed 29 checks (setup
++111.2 ps at SS, hold +2.9 ps at FF with 10 ps of uncertainty). tru_tx's B
+found 842 pins and touched 415 of 23,941 (1.73%); its first pass left 5 pins over 100 ps and hold -0.8 ps at FF, and its second pass and B sign-off had not ended when this record was written.
+
+The top misses setup at SS on the four snoop slot registers of u_receive
+(band1_snoop, the registers behind snoop_valid), and the flow's final report
+reads::
+
+    u_receive.snoop_valid[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1501.62 1645.33 -143.72 (VIOLATED)
+    u_receive.snoop_valid[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1501.82 1641.62 -139.81 (VIOLATED)
+    scan_out[16] (output)                1369.55 1373.26   -3.71 (VIOLATED)
+
+The path, read on the global route database with placement parasitics,
+starts at u_link_state.link_active in the north band (x = 239.8 um), goes to
+the gate of flit_accepted beside the receive pin register in the south band
+(x = 308.1 um), and ends at the registers' AND gate at x = 589.3 um in the
+north band, beside the snoop queue, whose clock root (north4) clocks them.
+It crosses both bands through 14 buffers. The RTL of this path did not
+change; the placement did, with T's new width, the derated views and the
+clock pair's uncertainty. 58f87ef's database is gone, so its placement of
+these registers was not compared. The mend needs a new top placement (for
+example a placement region that keeps the snoop kind registers beside the
+pin register, or link_active registered beside them), which was not tried.
+
+The top's sign-off (``make signoff-tru_top`` by hand, since the stopped make
+had marked the partitions' runs failed) reads::
+
+    FAIL  slack        38 of 42 items passed, 93 s
+        fail setup/func/SS: -0.14372 ns (at least 0), u_link_state.link_active$_SDFF_PN0_/QN to u_receive.snoop_valid[1]$_SDFF_PN0_/D; 4 of 8661 endpoints miss
+        fail output_setup/func/SS: -0.001595 ns (at least 0), u_bank3/scan_out[0] to scan_out[16]; 2 of 583 endpoints miss
+        fail hold/func/FF: -0.000681 ns (at least 0), u_config.credit_limit[18]$_SDFFE_PN0P_/QN to u_config.copy_credit_limit[18]$_DFF_P_/D; 2 of 8659 endpoints miss
+    SIGNOFF FAIL tru_top (not signed off): 28 passed; failed: slack
+
+Every other check passed, DRC, LVS, IR drop (1.70%), electrical and clocks
+(clock slew 38.5 ps at TT) among them. The hold miss is on a path from
+clk_cfg to clk_core, timed with the 25 ps of allowed skew between the clocks
+on top of the 5 ps of uncertainty; the flow repaired these paths to 65 ps at
+global routing, and the routed trunk and the flavor ECO took 0.7 ps more.
+An own timing session on the flow's final database and SPEF at SS (``sta``
+with the top's SDC in func mode; not the sign-off's parasitics) read the
+worst paths between the clocks at SS as: clk_core to clk_cfg setup +267.8 ps,
+hold +60.5 ps; clk_cfg to clk_core setup +93.0 ps, hold +133.9 ps. The top's
+flat timing, scan shift and targets scripts were not run on this build, nor
+any part of the top's stepping B. The runs' rows are in runs/signoff.csv.

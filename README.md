@@ -6,35 +6,34 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 7725abc](runs/tru_top_routed.png)
 
-Stepping A is signed off at every level, in one `make signoff` from an empty build folder at 58f87ef (runs/release.rst, last section): tru_bank, tru_tx and the top (633.96 x 126.9 um, the designed clock trunk, the snoop queue at the east end of the north band) each end `SIGNOFF PASS`, the top with 29 checks: setup +20.7 ps at SS, hold +3.8 ps at FF, clock slew 34.5 ps at TT, no pin over the transition limit, IR drop 1.79%, DRC 0 markers, LVS clean. Flat timing, our own check across all three levels, passes at SS and FF in both modes in that run (setup +3.5 ps at SS, hold +3.8 ps at FF), since the top's final stage makes the clock later at u_bank0 and u_bank3 (flow/tru_top/bank_clock.tcl, runs/flat_timing_probe.rst). The partitions' figures in that run equal those of their earlier runs (d759bd7), and the top's equal those of 7725abc except setup (+8.7 ps there, before the bank clock stage). Each earlier miss of the top was traced to its cause: the snoop slot kinds registered ahead of the queue's entry clock gates (an RTL change), placement regions whose cones no longer take logic shared with other units, clk_cfg balanced between SS and FF, scan_out and far-driven output ports buffered, repair again after setup repair at global routing, the clock trunk's rule at three times the minimum width, M7 straps every 3.6 um, register clock pins far from their leaf driver given a buffer of their own, a flavor-only ECO on the routed top, and the bank clock stage for flat timing. Stepping B is signed off at both partitions and not at the top (Stepping B and Open below); release v1.0 is tagged on this state. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below), and one `make signoff` from an empty build folder at c9445b8, with the bank and feed fixes of 2b2ce91 and b74854b, built every level again (runs/release.rst, last section). tru_bank and tru_tx end `SIGNOFF PASS` in A (setup +114.7 and +120.9 ps at SS, hold +9.8 and +8.7 ps at FF), and tru_bank also in B. The top of that build is not signed off: its sign-off passes 28 checks (DRC, LVS, IR drop 1.70%, electrical, clocks, bench, equivalence among them) and fails slack: setup -143.7 ps at SS on the four snoop slot registers of u_receive, whose placement took their path across both bands (Open, below), -1.6 ps on scan_out[16], and hold -0.7 ps at FF on two configuration copies, paths from clk_cfg that carry the 25 ps of allowed clock skew. The last build in which every A level passed is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic).
 
 ## Targets and results
 
-Partition figures are from their sign-off runs at commit d759bd7 on layouts made from an empty build (runs/route_tru_bank.rst, runs/route_tru_tx.rst, runs/eco_tru_bank.rst and runs/eco_tru_tx.rst, last sections), and their IR drop from the runs at 1f137a7 on the same layouts with the top's new grid. Top figures marked 4afd856 are from the sign-off run of the rebuild (runs/route_tru_top.rst); those marked 901e38a, 52deaf8 and 7725abc are from the flow's own reports of those builds at global routing and on their final databases, and their sign-off runs (runs/closure_tru_top.rst; the figures of 7725abc's run are the tru_top rows of runs/signoff.csv). Both release builds of runs/release.rst gave the same figures at every level, except the top's setup and flat timing, which the bank clock stage of 65faf32 changed (58f87ef), and their own checks (targets, scan shift) gave the figures quoted for 7725abc's finals again. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Figures are from the build at c9445b8 (runs/release.rst, last section): the partitions' sign-off runs, the top's flow reports and the top's sign-off run. Figures of the last build that passed at every level, 58f87ef on the RTL before the changes, are in the sections before it, and in runs/signoff.csv's history. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +104.2 ps, tru_tx +122.9 ps, tru_top +20.7 ps at 58f87ef (+17.9 ps after repair at global routing; the flow's report +6.7 ps after the flavor ECO, before the bank clock stage); earlier top runs: 4afd856 -49.3 ps, 901e38a -13.9 ps, 52deaf8 +0.4 ps, 7725abc +8.7 ps; flat timing at 58f87ef +3.5 ps (-8.8 ps at 7725abc, before the bank clock stage) |
-| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +7.4 ps, tru_tx +9.0 ps, tru_top +3.8 ps at FF and +32.7 ps at SS at 58f87ef and 7725abc (both modes); earlier top runs: 4afd856 -16.6 ps, 901e38a -31.7 ps, 52deaf8 -11.0 ps at FF; flat timing at 58f87ef +3.8 ps at FF |
-| Cells placed | about 109,000 | 11,367 in each tru_bank and 21,978 in tru_tx in layout (with taps, trees and hold cells); top 33,457 in the final database of 7725abc (27,448 without taps) |
-| tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,282 / 9,057 / 11,525 |
-| Utilization at placement | 53% per partition | 52.3% (tru_bank), 53.2% (tru_tx); 54.1% and 57.7% in the final layouts; top 62.1% at placement and 63.5% final (the target applies to partitions) |
-| Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,663 um2 (tru_tx, 97.2 x 78.84 um), 80,450 um2 (top rebuild, 633.96 x 126.9 um, 5.0 to 1) |
-| Channels between partitions | at most 12 um | 8.1 um in the rebuild's floorplan |
-| Max transition | 150 ps | sign-off electrical passes at every level; top at 7725abc: no pin over 150 ps (the flow's flavor ECO made 3 drivers faster); earlier top runs: 4afd856 348 pins over, 901e38a 92, 52deaf8 11 (up to 171.5 ps) |
-| Clock slew at registers | 60 ps at TT | 32.7 ps (tru_bank), 32.6 ps (tru_tx), 34.5 ps (tru_top at 7725abc; 62.8 ps at 52deaf8, on a leaf whose 4 far registers now have a buffer of their own) |
-| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.8 ps (tru_bank), 14.2 ps (tru_tx); top at 7725abc: within 27.0 ps of the mean in sign-off (clock skew 61.7 ps at SS) |
-| Static IR drop | 1.0% per partition, 2.0% at the top | 0.74% (tru_bank), 0.53% (tru_tx), fed at the crossings of the top's new grid (sign-off at 1f137a7); top at 7725abc: 1.79% on VDD (worst inside u_tx) and 1.52% on VSS, fed at the 116 and 165 points of power.sources; 2.32% and 2.54% with each partition's own (targets script, limit 3%) |
-| DRC, LVS | no errors | 0 and clean at both partitions; top at 7725abc: DRC finds no marker on the 167 of the die's 832 windows judged, and LVS passes (the metal traced to the cells' pins; the kit has no LVS deck) |
-| Hold cells | well under 10% of cell area | 1,142 (6.4%) in tru_bank, 1,449 (3.9%) in tru_tx, 2,222 (5.4%) in tru_top at 7725abc (targets script) |
-| Receive throughput | 1000 flits per kcycle | 1000 (bench, test=workload, in each partition's sign-off run) |
-| Transmit throughput | 1000 flits per kcycle | 1000 |
-| Release throughput | 500 lines per kcycle | 500 |
-| Tag return | at most 6 cycles | at most 6 cycles (targets script on the bench logs of the top's sign-off run at 4afd856) |
-| Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100% (sign-off runs at 29b06e1); top 100% / 99.2% (sign-off run at 4afd856) |
-| Mutants | 85% of 30, 70% of 20 in control | tru_tx 28 of 30 and 20 of 20, tru_bank 26 of 30 and 18 of 20 (sign-off runs at 29b06e1); top 29 of 30 and 20 of 20 (sign-off run at 4afd856) |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +114.7 ps, tru_tx +120.9 ps; top -143.7 ps (4 of 8,661 endpoints, the snoop slot registers; the rest at least -1.6 ps, on scan_out[16]) |
+| Hold at SS and FF | 5 ps uncertainty | sign-off: tru_bank +9.8 ps, tru_tx +8.7 ps at FF; top -0.7 ps at FF on 2 endpoints (clk_cfg to clk_core, with 25 ps of allowed skew), +24.3 ps at SS |
+| Cells placed | about 109,000 | 11,538 in each tru_bank and 22,927 in tru_tx in layout (with taps, trees and hold cells); top 27,846 in the sign-off run |
+| tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,968 / 9,226 / 11,495 |
+| Utilization at placement | 53% per partition | 52.5% (tru_bank), 54.2% (tru_tx, on the widest die its area limit allows); top 63.6% at global routing (the target applies to partitions) |
+| Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,799 um2 (tru_tx, 98.928 x 78.84 um), 80,669 um2 (top, 635.688 x 126.9 um, 5.0 to 1) |
+| Channels between partitions | at most 12 um | 8.1 um |
+| Max transition | 150 ps | sign-off electrical passes at both partitions (tru_bank after the repair of 2b2ce91); top: electrical passes |
+| Clock slew at registers | 60 ps at TT | 33.3 ps (tru_bank), 33.1 ps (tru_tx); 38.5 ps (tru_top) |
+| Port registers against the clock mean | 5% of the period, 47.15 ps | 17.2 ps (tru_bank), 15.5 ps (tru_tx); top within 35.3 ps of the mean (clock skew 55.8 ps) |
+| Static IR drop | 1.0% per partition, 2.0% at the top | 0.67% (tru_bank), 0.57% (tru_tx), fed at the crossings of the top's grid; top 1.70%, fed at the bumps of power.sources |
+| DRC, LVS | no errors | 0 and clean at both partitions; top: DRC and LVS pass |
+| Hold cells | well under 10% of cell area | not counted in this build (the targets script runs after the top's sign-off passes) |
+| Receive, transmit and release throughput | 1000 flits, 1000 flits and 500 lines per kcycle | 1000, 1000 and 500 (bench, test=workload, in each partition's sign-off run) |
+| Tag return | at most 6 cycles | at most 6 cycles in the bench's runs (tag reuse, longest 6 cycles); see Open for a case the bench does not run |
+| Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100% (sign-off runs of c9445b8) |
+| Mutants | 85% of 30, 70% of 20 in control | tru_tx 90% and 100%, tru_bank 90% and 90% (sign-off runs of c9445b8); with the bench of 240eebb in a CI run: tru_tx 96.7% and 100%, tru_bank 100% and 90%, top 100% and 100% |
+| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; the top's sign-off misses hold by 0.7 ps at FF on 2 of these paths (clk_cfg to clk_core), and the rest pass at SS and FF; B's SDC adds it to 10 ps, and B was not run |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).
 
@@ -44,19 +43,25 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 
 | Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
 |---|---|---|---|---|
-| tru_bank | 410 at SS | 364 of 12,366 (2.94%): 321 added, 43 resized; SLVT 7.1%, hold buffers 6.36% of cell area | setup +27.5 ps at SS, hold +3.6 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +97.1 ps at SS, hold +3.6 ps at FF with 10 ps of uncertainty) |
-| tru_tx | 1,093 at SS | 554 of 22,978 (2.41%): 532 added, 22 resized; SLVT 14.1%, hold buffers 3.87% of cell area | setup -74.8 ps at SS, hold -0.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +123.3 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_top | 721 at SS (484 after 341 drivers changed flavor) | 971 of 33,462 (2.90%): 539 added, 432 resized; SLVT 10.9%, hold buffers 5.84% of cell area | after three passes and the setup step by flavor: setup +5.8 ps at SS, hold +3.1 ps at FF, 22 pins over 100 ps | SIGNOFF FAIL, 27 checks passed (setup +5.8 ps at SS, hold +3.1 ps at FF with 10 ps of uncertainty; LVS, parasitics, frozen and equivalence pass); routing fails on 2 corner spacing markers and DRC on 1, each between a signal wire and a clock wire, and electrical on 22 pins up to 193.1 ps |
+| tru_bank | 499 at SS | 427 of 12,537 (3.41%, over the 3% limit): 348 added, 79 resized | setup +31.0 ps at SS, hold +2.9 ps at FF, no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +111.2 ps at SS, hold +2.9 ps at FF with 10 ps of uncertainty) |
+| tru_tx | 842 at SS | 415 of 23,941 (1.73%): 385 added, 30 resized | setup -3.7 ps at SS, hold -0.8 ps at FF, 5 pins over 100 ps; a second pass followed | had not ended when this build was recorded |
+| tru_top | not run on this build | | | not run: the top's A did not pass |
 
-Every B row is from the release build at 58f87ef (runs/release.rst, last section), whose partition B sign-offs gave exactly the figures of the earlier runs at d759bd7 and 1f137a7 (runs/eco_tru_bank.rst, runs/eco_tru_tx.rst, last sections). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first; tru_bank then routed without a router stop, while tru_tx's router still stopped with DRT-1231 on an untouched pin and routed every signal net again, as in every earlier round. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst, last section). B rests on an A that is signed off at every level. The top's B is not signed off: this was the third attempt, after 7b5b832 and d8fdfb5, and its misses stand in signoff/pending.
+Every B row is from the build at c9445b8 (runs/release.rst, last section). The touch counts are the ECO's own lines (added and resized against the instances of A's final database); checks/eco_touch.py, which reads all three levels, did not run, since the top's B was not built. The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst, last section); three attempts on the earlier RTL (7b5b832, d8fdfb5, 5d87ac3) each ended with a few routing markers and slew pins, and the best figures are in that record.
 
 ## Open
 
+- The top of c9445b8 is not signed off. Its sign-off misses setup at SS by 143.7 ps on the four snoop slot registers of u_receive (band1_snoop): they were placed beside the snoop queue at the east end of the north band (x = 589 um), while their cone starts at link_active in the north band (x = 240 um) and passes the receive pin register in the south band (x = 308 um), crossing both bands through 14 buffers. The RTL of that path did not change. It also misses scan_out[16]'s output budget by 1.6 ps and hold at FF by 0.7 ps on two configuration copies, which carry the 25 ps of allowed skew between the clocks. A new top placement that keeps these registers beside the pin register is needed and was not tried (runs/release.rst, last section).
+- Stepping B of the top was not built on this RTL, and B's flat timing (`make flat-timing-b`) has not run; both stand in signoff/pending.
+- tru_bank's B ECO touched 427 of 12,537 instances (3.41%), over the 3% that the requirements allow. A's repair at global routing now works 20% inside the transition limit, which B's 100 ps still cuts through on 499 pins.
+- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. The top of c9445b8 was built and timed with these views. Flat timing, which reads every level's netlist and rests on no view, has not run on this build.
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
-- The partitions' Liberty views, which the top's sign-off reads in both steppings, carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. The top's sign-off figures above were read with views written at nominal delay, whose setup arcs stood 9.3 to 21.0 ps and hold arcs 11.2 to 17.9 ps below the derated figure at SS on tru_bank's ports (runs/view_derate.rst), and they have not been read again with the new views. Flat timing, which reads every level's netlist and rests on no view, passed on A at 58f87ef. B's flat timing (`make flat-timing-b`, run by `make signoff`) has not run yet and stands in signoff/pending as flat_timing_b. The top's own views, written by the same script, were not rebuilt on this machine.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
-- The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py); tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- Stepping B at the top is not signed off (signoff/pending rows tru_top_b:*). In the release build at 58f87ef its sign-off passes slack (+5.8 ps setup at SS, +3.1 ps hold at FF with 10 ps), LVS, parasitics, frozen, equivalence, clocks and IR, and the touch report passes (2.90%). It fails routing on two corner spacing markers and DRC on one M3.S.6 marker at the same place, each between a signal wire of the third ECO pass and a clock wire that its router held fixed; the release route that mends such markers (45 to none in the second pass) left clock_trunk_3_net open in the third pass, so the held result stood. Electrical fails on 22 pins over 100 ps: the 17 sinks of clock_tap_u_bank3_delay_net23187 (110.0 ps in A, 141.5 ps at SS after it took the trunk's rule and was routed again) and five signal nets that each pass buffers on placement estimates and finds over again once routed (worst wire22404/A, 193.1 ps). Three attempts (7b5b832, d8fdfb5, 5d87ac3) each ended with a few such markers and pins; the best figures are 2 routing markers (this run) and 19 pins up to 127.3 ps (d8fdfb5). `make handoff` built both steppings' views of every level, the top's B views from this database that is not signed off (its manifest gives each run's verdict). v1.0 is tagged on this state, with the top's B not signed off.
+- The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
+- rtl/tru_tx_tag_map.sv marks the tag in its offer register as offered without looking at the register's valid bit. When no tag is free, that register holds index 63 of the pointer's bank with valid low, and if that tag is then the only one returned, its bank does not offer it until another tag comes back, so it can stay unallocatable for longer than the six cycles that the specification allows. A bench step written for a mutant survivor showed it in the banks run (seed 5): tag 191 was not taken for over 100 cycles after its line left, with 64 reads waiting. The RTL is not mended in this build and that step is not in the bench, which would fail; the mutant of tru_tx_tag_map.sv line 80 (bit 44 of ~offered) survives for the same reason.
+- Two control mutants of tru_bank survive: the resets of u_lines.load_valid_q (rtl/tru_bank_lines.sv line 126) and u_requesters.held_valid_q (rtl/tru_bank_requesters.sv line 50). Both flops are loaded from flops that are reset, so they differ only while the reset is held, where fab_rdata's data may change while fab_rdata_valid is low; the interface does not define fab_rdata then, and no test catches them. This rests on reasoning, not on a proof.
+- One bank's offers alone give at most one line every four cycles, since a bank keeps offering a line until its release command reaches it; a line every two cycles needs a second bank or the order queue head. The workload run measures 500 lines per kcycle with tags spread over the banks.
+- The release model runs in 260 s on two threads (make model uses four), close to the five-minute limit of the models.
 
 ## Layout of the repository
 

@@ -279,8 +279,11 @@ says so.
        17 ps at SS on the 22.95 um band placement); the skew at FF and a
        check of it are not made yet.
      - sign-off setup and hold of the paths between clk_cfg and clk_core at
-       SS and FF, with the pair's skew at the crossing registers and the count
-       of hold cells on those paths. Still to be run.
+       SS and FF, with 25 ps of allowed skew at the pins in either direction
+       as uncertainty between the clocks in the top's SDC (the integration
+       notes, Clocks). Run in the top's sign-off of c9445b8: hold misses by
+       0.7 ps at FF on two clk_cfg to clk_core paths, setup passes; B not
+       run. Open.
    * - FR-6 B slew fixes
      - B lowers the max transition from 150 to 100 ps, and its fixes share
        the 3% touch limit with the hold fixes (FR-2), but the plan budgets

@@ -218,12 +218,12 @@ Inside the block, the clock tree step delays clk_cfg until it is as late
 against clk_core at SS as it is early at FF, and hold repair on the clk_cfg to
 clk_core paths works to 65 ps of uncertainty at global routing, in the flow
 only.
-Sign-off at 7725abc meets hold on these paths with the pins taken as
-skew-free.
-How much skew at the pins those paths would tolerate was not measured, and
-the specification states no allowed skew for the pair.
-The design review asks for a figure with a check of it (*Design review*,
-finding FR-5), which has not been made.
+The top's sign-off times the paths between the clocks with the 25 ps of
+allowed skew at SS and FF.
+In the build of c9445b8 two clk_cfg to clk_core paths miss hold by 0.7 ps at
+FF with it (runs/release.rst, last section), so the 25 ps is not yet met by
+the layout, and stepping B, which adds it to 10 ps, has not been timed on
+this RTL.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins, and the chip's clock tree has to allow for the
@@ -548,8 +548,8 @@ The top's sign-off reads the partitions through these views, and only flat
 timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
 ``make flat-timing-b`` for B) times each path across a partition edge from
 the netlists.
-The release build at 58f87ef and its sign-off figures predate the derate in
-the views, and B has not been timed flat.
+The build of c9445b8 is the first whose top was built and timed with these
+views, and B has not been timed flat.
 
 Stepping B
 ----------

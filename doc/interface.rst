@@ -407,9 +407,9 @@ During a core reset lp_state_req is 0.
 While the link is not active and not stopped, lp_state_req follows the core's
 copy of CTRL.LINK_EN one cycle later, first at the fifth rising edge of
 clk_core after rst_core_n is deasserted.
-The link is active from the cycle after the one in which pl_state_sts is 1 on
-its pins while lp_state_req is 1, and inputs on the pins in that later cycle
-are the first taken.
+The link is active from the first cycle in which lp_state_req is 1 on its pins
+and pl_state_sts was 1 on its pins in the cycle before, and inputs on the pins
+in that cycle are the first taken.
 While the link is not active, received flits and sideband returns are dropped
 (flits counted in DROP_LINK_DOWN), lp_valid stays low and no fabric credit is
 returned.

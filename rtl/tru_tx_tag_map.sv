@@ -73,7 +73,7 @@ module tru_tx_tag_map
     always_comb begin
       for (int i = 0; i < TAGS_PER_BANK; i++) begin
         returned[i] = return_valid && return_bank == 2'(b) && return_index == INDEX_BITS'(i);
-        offered[i] = offer_bank_q == 2'(b) && offer_index_q == INDEX_BITS'(i);
+        offered[i] = offer_valid_q && offer_bank_q == 2'(b) && offer_index_q == INDEX_BITS'(i);
       end
     end
 

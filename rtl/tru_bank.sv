@@ -34,6 +34,8 @@ module tru_bank
 
   output logic                      offer_valid,
   output logic [INDEX_BITS-1:0]     offer_index,
+  output logic                      offer_next_valid,
+  output logic [INDEX_BITS-1:0]     offer_next_index,
   output logic                      done_valid,
   output logic [INDEX_BITS-1:0]     done_index,
   output logic                      snoop_hold,
@@ -199,15 +201,17 @@ module tru_bank
 
   // OFFERS
   tru_bank_offer u_offer (
-    .clk          (clk_core),
-    .reset_n      (reset_n),
-    .completed    (completed),
-    .ordered      (ordered),
-    .releasing    (releasing),
-    .release_valid(release_valid_q),
-    .release_index(release_index_q),
-    .offer_valid  (offer_valid),
-    .offer_index  (offer_index)
+    .clk             (clk_core),
+    .reset_n         (reset_n),
+    .completed       (completed),
+    .ordered         (ordered),
+    .releasing       (releasing),
+    .release_valid   (release_valid_q),
+    .release_index   (release_index_q),
+    .offer_valid     (offer_valid),
+    .offer_index     (offer_index),
+    .offer_next_valid(offer_next_valid),
+    .offer_next_index(offer_next_index)
   );
 
   // SNOOP HOLD

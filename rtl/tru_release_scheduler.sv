@@ -13,6 +13,8 @@ module tru_release_scheduler
   // BANK OFFERS AND COMPLETIONS
   input  logic [BANKS-1:0] offer_valid,
   input  logic [BANKS-1:0][INDEX_BITS-1:0] offer_index,
+  input  logic [BANKS-1:0] offer_next_valid,
+  input  logic [BANKS-1:0][INDEX_BITS-1:0] offer_next_index,
   input  logic [BANKS-1:0] done_valid,
   input  logic [BANKS-1:0][INDEX_BITS-1:0] done_index,
 
@@ -44,21 +46,26 @@ module tru_release_scheduler
   // BANK INPUT REGISTERS
   logic [BANKS-1:0] offer_valid_q;
   logic [BANKS-1:0][INDEX_BITS-1:0] offer_index_q;
+  logic [BANKS-1:0] offer_next_valid_q;
+  logic [BANKS-1:0][INDEX_BITS-1:0] offer_next_index_q;
   logic [BANKS-1:0] done_valid_q;
   logic [BANKS-1:0][INDEX_BITS-1:0] done_index_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       offer_valid_q <= '0;
+      offer_next_valid_q <= '0;
       done_valid_q <= '0;
     end else begin
       offer_valid_q <= offer_valid;
+      offer_next_valid_q <= offer_next_valid;
       done_valid_q <= done_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
     offer_index_q <= offer_index;
+    offer_next_index_q <= offer_next_index;
     done_index_q <= done_index;
   end
 
@@ -189,10 +196,16 @@ module tru_release_scheduler
   logic [TAG_BITS-1:0] pick_tag_q [1:PICK_STAGES];
 
   // OFFER MASK AND ROUND ROBIN
+  // A bank's offered line stays in its offer register until the line's release reaches the
+  // bank, so the last picks are masked. While the offered line is masked the bank's second
+  // candidate goes in its place.
   // The turn belongs to the first live offer from the pointer. When writes in flight block
   // that bank, another bank's offer may go, but the pointer stays, so a bank that the writes
   // block never loses its turn.
   logic [BANKS-1:0] offer_masked;
+  logic [BANKS-1:0] offer_next_masked;
+  logic [BANKS-1:0] offer_first_live;
+  logic [BANKS-1:0][INDEX_BITS-1:0] offer_pick_index;
   logic [BANKS-1:0] offer_live;
   logic [BANKS-1:0] offer_eligible;
   logic [BANK_BITS-1:0] rr_pointer;
@@ -205,10 +218,16 @@ module tru_release_scheduler
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       offer_masked[b] = 1'b0;
-      for (int k = 1; k <= MASK_STAGES; k++)
+      offer_next_masked[b] = 1'b0;
+      for (int k = 1; k <= MASK_STAGES; k++) begin
         offer_masked[b] = offer_masked[b]
                        || (pick_valid_q[k] && pick_tag_q[k] == {BANK_BITS'(b), offer_index_q[b]});
-      offer_live[b] = offer_valid_q[b] && !offer_masked[b];
+        offer_next_masked[b] = offer_next_masked[b]
+                       || (pick_valid_q[k] && pick_tag_q[k] == {BANK_BITS'(b), offer_next_index_q[b]});
+      end
+      offer_first_live[b] = offer_valid_q[b] && !offer_masked[b];
+      offer_pick_index[b] = offer_first_live[b] ? offer_index_q[b] : offer_next_index_q[b];
+      offer_live[b] = offer_first_live[b] || (offer_next_valid_q[b] && !offer_next_masked[b]);
       offer_eligible[b] = offer_live[b] && read_clear[b];
     end
   end
@@ -252,7 +271,7 @@ module tru_release_scheduler
   assign pick_offer = can_pick && !pick_ordered && rr_found;
   assign pick_offer_in_turn = pick_offer && rr_bank == turn_bank;
   assign pick = pick_ordered || pick_offer;
-  assign pick_tag = pick_ordered ? head_tag : {rr_bank, offer_index_q[rr_bank]};
+  assign pick_tag = pick_ordered ? head_tag : {rr_bank, offer_pick_index[rr_bank]};
   assign order_pop = pick_ordered;
 
   always_ff @(posedge clk_core) begin
@@ -293,7 +312,7 @@ module tru_release_scheduler
 
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < BANKS; b++) begin
-      release_index[b] <= pick_ordered ? head_tag[INDEX_BITS-1:0] : offer_index_q[b];
+      release_index[b] <= pick_ordered ? head_tag[INDEX_BITS-1:0] : offer_pick_index[b];
       release_first_half[b] <= !half0_first_clear[b];
     end
   end

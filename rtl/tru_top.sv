@@ -339,6 +339,8 @@ module tru_top
   // RELEASE SCHEDULER
   logic [BANKS-1:0] offer_valid;
   logic [BANKS-1:0][INDEX_BITS-1:0] offer_index;
+  logic [BANKS-1:0] offer_next_valid;
+  logic [BANKS-1:0][INDEX_BITS-1:0] offer_next_index;
   logic [BANKS-1:0] done_valid;
   logic [BANKS-1:0][INDEX_BITS-1:0] done_index;
   logic [BANKS-1:0] release_valid;
@@ -354,6 +356,8 @@ module tru_top
     .order_push_tag    (order_push_tag),
     .offer_valid       (offer_valid),
     .offer_index       (offer_index),
+    .offer_next_valid  (offer_next_valid),
+    .offer_next_index  (offer_next_index),
     .done_valid        (done_valid),
     .done_index        (done_index),
     .pin_beat_valid    (pin_beat_valid),
@@ -404,6 +408,8 @@ module tru_top
     .rdata_requester   (rdata_requester[0]),
     .offer_valid       (offer_valid[0]),
     .offer_index       (offer_index[0]),
+    .offer_next_valid  (offer_next_valid[0]),
+    .offer_next_index  (offer_next_index[0]),
     .done_valid        (done_valid[0]),
     .done_index        (done_index[0]),
     .snoop_hold        (snoop_hold[0]),
@@ -438,6 +444,8 @@ module tru_top
     .rdata_requester   (rdata_requester[1]),
     .offer_valid       (offer_valid[1]),
     .offer_index       (offer_index[1]),
+    .offer_next_valid  (offer_next_valid[1]),
+    .offer_next_index  (offer_next_index[1]),
     .done_valid        (done_valid[1]),
     .done_index        (done_index[1]),
     .snoop_hold        (snoop_hold[1]),
@@ -472,6 +480,8 @@ module tru_top
     .rdata_requester   (rdata_requester[2]),
     .offer_valid       (offer_valid[2]),
     .offer_index       (offer_index[2]),
+    .offer_next_valid  (offer_next_valid[2]),
+    .offer_next_index  (offer_next_index[2]),
     .done_valid        (done_valid[2]),
     .done_index        (done_index[2]),
     .snoop_hold        (snoop_hold[2]),
@@ -506,6 +516,8 @@ module tru_top
     .rdata_requester   (rdata_requester[3]),
     .offer_valid       (offer_valid[3]),
     .offer_index       (offer_index[3]),
+    .offer_next_valid  (offer_next_valid[3]),
+    .offer_next_index  (offer_next_index[3]),
     .done_valid        (done_valid[3]),
     .done_index        (done_index[3]),
     .snoop_hold        (snoop_hold[3]),

@@ -6,6 +6,7 @@ module tru_receive
   input  logic rst_n,
   input  logic scan_en,
   input  logic link_active,
+  input  logic snoop_link_active,      // copy of link_active at the snoop queue
 
   // LINK RECEIVE PINS
   input  logic pl_valid,
@@ -190,7 +191,7 @@ module tru_receive
       band1_snoop <= '0;
     end else begin
       for (int j = 0; j < SLOTS; j++)
-        band1_snoop[j] <= flit_accepted && !pin_beat
+        band1_snoop[j] <= pin_valid && snoop_link_active && !pin_beat
                        && pin_data[j*HDR_BITS + SLOT_KIND_LSB +: KIND_BITS] == KIND_SNOOP;
     end
   end

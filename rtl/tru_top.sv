@@ -113,6 +113,7 @@ module tru_top
 
   // CONFIGURATION
   logic link_active;
+  logic snoop_link_active;
   logic link_up;
   logic link_stopped;
   logic copy_link_enable;
@@ -171,6 +172,7 @@ module tru_top
     .lp_state_req   (lp_state_req),
     .pl_state_sts   (pl_state_sts),
     .link_active    (link_active),
+    .snoop_link_active(snoop_link_active),
     .link_up        (link_up),
     .link_stopped   (link_stopped),
     .error_link_drop(error_link_drop)
@@ -255,6 +257,7 @@ module tru_top
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
     .link_active     (link_active),
+    .snoop_link_active(snoop_link_active),
     .pl_valid        (pl_valid),
     .pl_data         (pl_data),
     .pl_beat         (pl_beat),

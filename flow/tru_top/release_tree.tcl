@@ -183,3 +183,21 @@ if {$moved == 0} {
   error "Region u_snoop: no snoop slot register of the receive unit found"
 }
 puts "Region u_snoop: $moved snoop slot registers of the receive unit"
+
+# The slot registers take the link state from a copy of link_active held here
+# too. Through link_active itself, which stays by the scheduler at the west end
+# of the band, their path crossed both bands by way of the receive pin
+# register (-143.7 ps at SS in the sign-off of c9445b8).
+set copies 0
+foreach inst [$block getInsts] {
+  if {[string match {u_link_state.snoop_link_active*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $snoop_group addInst $inst
+    incr copies
+  }
+}
+if {$copies != 1} {
+  error "Region u_snoop: $copies copies of link_active found, not one"
+}

@@ -366,13 +366,13 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold repair on clk_cfg to clk_core paths works to 40 ps of uncertainty in
-# place of 5, in the flow only: the routed trunk of clk_core came 21.5 ps
-# later at FF than its global route estimate, and the delay chain of clk_cfg
-# did not move, so 21 of these paths missed hold by up to 31.7 ps on the
-# extracted routes of 901e38a. The written SDC of this stage carries it to
-# global routing.
-set_clock_uncertainty -hold 40 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Hold repair on clk_cfg to clk_core paths works to 35 ps more uncertainty
+# than the SDC's (5 ps and the allowed skew between the clocks), in the flow
+# only: the routed trunk of clk_core came 21.5 ps later at FF than its global
+# route estimate, and the delay chain of clk_cfg did not move, so 21 of these
+# paths missed hold by up to 31.7 ps on the extracted routes of 901e38a. The
+# written SDC of this stage carries it to global routing.
+set_clock_uncertainty -hold [expr {40 + $clock_pair_skew}] -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # TIMING REPAIR
 # The platform bars the HB delay cells together with the weak *xp* cells. The

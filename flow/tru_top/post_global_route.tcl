@@ -21,15 +21,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 # HOLD FROM CLK_CFG TO CLK_CORE
-# The tree's repair works to 40 ps of hold uncertainty on these paths
+# The tree's repair works to 65 ps of hold uncertainty on these paths
 # (cts_repair.tcl). The routed clock trunk of 52deaf8 made clk_core's
 # registers 32.1 ps later at FF than the global route estimate (mean latency
 # 377.9 ps at global routing, 410.0 ps on the extracted routes) while the
 # delay chain of clk_cfg kept its delay, and 12 of the 45 endpoints missed
-# hold by up to 11.0 ps in sign-off. Here repair works to 65 ps: that miss,
-# stepping B's 5 ps more uncertainty and 9 ps to spare. These paths have
-# 237.8 ps of setup slack at SS.
-set_clock_uncertainty -hold 65 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# hold by up to 11.0 ps in sign-off. Here repair works to 90 ps: the tree's
+# 65 ps, which holds the allowed skew between the clocks, that miss, stepping
+# B's 5 ps more uncertainty and 9 ps to spare. At 65 ps, set before the skew
+# was allowed, two of these paths missed hold by 0.7 ps at FF in the sign-off
+# of c9445b8. They have 267.8 ps of setup slack at SS there.
+set_clock_uncertainty -hold 90 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

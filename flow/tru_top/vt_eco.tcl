@@ -46,12 +46,14 @@ read_parasitics
 
 # SETTINGS
 # Slew to 140 ps, inside the 150 ps limit by what the flow and sign-off were
-# seen to differ on one pin. Setup to 10 ps at SS, since the flow read the
-# scan input paths into u_bank3 14.9 ps worse than sign-off did on 52deaf8.
+# seen to differ on one pin. Setup to 20 ps at SS: the flow read the scan
+# input paths into u_bank3 14.9 ps worse than sign-off did on 52deaf8, and the
+# path from u_bank3's scan_out[0] to the scan_out[16] pin, which it read at
+# 10 ps or more, missed by 1.6 ps in the sign-off of c9445b8.
 # Hold to 8 ps at SS and FF: stepping B adds 5 ps of uncertainty. No swap
 # may take hold under 3 ps, or setup under 0, where they were above.
 set slew_target 140.0
-set setup_margin 10.0
+set setup_margin 20.0
 set hold_margin 8.0
 set hold_floor 3.0
 set setup_floor 0.0

@@ -130,6 +130,9 @@ separately. Data and index buses are shared.
    * - offer_valid, offer_index[5:0]
      - out
      - a completed unordered line that is not being released
+   * - offer_next_valid, offer_next_index[5:0]
+     - out
+     - the next such line after the offered one
    * - done_valid, done_index[5:0]
      - out
      - an ordered line has just completed
@@ -179,8 +182,12 @@ and neither turn moves.
 
 A bank offers one line until its release command is in R0, and then the next
 complete other line after it in index order.
-So the offers of one bank alone give at most one line every four cycles, and
-a line every two cycles needs a second bank or the order queue head.
+Beside it the bank offers the second candidate, the next complete other line
+after the offered one, with the index order wrapping.
+The scheduler masks its picks of the last three cycles, so the offered line
+is masked from its pick until the offer registers move on, and the bank's
+second candidate goes in its place while it is.
+So one bank alone can give a line every two cycles.
 A released line stops being offered from R0.
 It stays held for snoops, and its tag stays allocated in the bank, until the
 end of R0+5, the cycle in which its last beat is in the fab_rdata register.

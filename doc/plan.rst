@@ -156,7 +156,9 @@ The top's release scheduler picks one line every two cycles from the head of
 the 64-entry order queue and the banks' offers.
 The head and the offers take turns while both are ready, and the banks'
 offers take turns among themselves.
-Each bank keeps offering one complete other line until it is picked.
+Each bank keeps offering one complete other line until it is picked, and
+offers the next one beside it, which goes while the first is on its way to
+release.
 The two beats of a line leave on fab_rdata in consecutive cycles through a mux
 tree along the north band, and the line's tag returns to T.
 

@@ -8,7 +8,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 The RTL was changed at every level since the last signed-off build (RTL freeze, below), and one `make signoff` from an empty build folder at c9445b8, with the bank and feed fixes of 2b2ce91 and b74854b, built every level again (runs/release.rst, last section). tru_bank and tru_tx end `SIGNOFF PASS` in A (setup +114.7 and +120.9 ps at SS, hold +9.8 and +8.7 ps at FF), and tru_bank also in B. The top of that build is not signed off: its sign-off passes 28 checks (DRC, LVS, IR drop 1.70%, electrical, clocks, bench, equivalence among them) and fails slack: setup -143.7 ps at SS on the four snoop slot registers of u_receive, whose placement took their path across both bands (Open, below), -1.6 ps on scan_out[16], and hold -0.7 ps at FF on two configuration copies, paths from clk_cfg that carry the 25 ps of allowed clock skew. The last build in which every A level passed is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
-RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic).
+RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
 ## Targets and results
 
@@ -58,9 +58,7 @@ Every B row is from the build at c9445b8 (runs/release.rst, last section). The t
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (18.4% of all resources, the bands' wires also on M2, M3, M5 and M7) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
-- rtl/tru_tx_tag_map.sv marks the tag in its offer register as offered without looking at the register's valid bit. When no tag is free, that register holds index 63 of the pointer's bank with valid low, and if that tag is then the only one returned, its bank does not offer it until another tag comes back, so it can stay unallocatable for longer than the six cycles that the specification allows. A bench step written for a mutant survivor showed it in the banks run (seed 5): tag 191 was not taken for over 100 cycles after its line left, with 64 reads waiting. The RTL is not mended in this build and that step is not in the bench, which would fail; the mutant of tru_tx_tag_map.sv line 80 (bit 44 of ~offered) survives for the same reason.
 - Two control mutants of tru_bank survive: the resets of u_lines.load_valid_q (rtl/tru_bank_lines.sv line 126) and u_requesters.held_valid_q (rtl/tru_bank_requesters.sv line 50). Both flops are loaded from flops that are reset, so they differ only while the reset is held, where fab_rdata's data may change while fab_rdata_valid is low; the interface does not define fab_rdata then, and no test catches them. This rests on reasoning, not on a proof.
-- One bank's offers alone give at most one line every four cycles, since a bank keeps offering a line until its release command reaches it; a line every two cycles needs a second bank or the order queue head. The workload run measures 500 lines per kcycle with tags spread over the banks.
 - The release model runs in 260 s on two threads (make model uses four), close to the five-minute limit of the models.
 
 ## Layout of the repository

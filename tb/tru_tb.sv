@@ -1499,6 +1499,111 @@ module tru_tb;
     check_counters("every tag after beats for free tags");
   endtask
 
+  // TAGS FREED ALONE
+  // Every tag is held and reads wait, and one line at a time is answered, so its
+  // tag is the only free one and the next read must carry it within 6 + L - 1
+  // cycles of the line's last fab_rdata beat. The first pass frees every tag in
+  // allocation order. The second frees the last index of each bank right after a
+  // tag of each bank was taken again, so that it meets every position of the
+  // allocation rotation.
+  task automatic tags_freed_alone();
+    int capacity = 4 * sb.tag_limit;
+    int order [$];
+    int judged = 0;
+    int skipped = 0;
+    int misses = 0;
+    int worst = -1;
+    int worst_tag = -1;
+    string missed = "";
+
+    fill_tags(4);
+    mesh.generate_requests = 1;
+    foreach (remote.held_reads[i]) order.push_back(remote.held_reads[i].tag);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int previous = 0; previous < 4; previous++) begin
+        order.push_back(64 * previous + 4 * bank + previous);
+        order.push_back(64 * bank + sb.tag_limit - 1);
+      end
+    end
+
+    foreach (order[n]) begin
+      int tag = order[n];
+      read_record r;
+      read_record next;
+      longint start = cycle;
+      longint deadline;
+      int waiting;
+      bit alone;
+
+      while (tags_in_use() != capacity && cycle - start < 40) begin
+        @(negedge clk_core);
+      end
+      alone = tags_in_use() == capacity;
+      r = remote.take_held_tag(tag);
+      if (r == null) begin
+        report::fail($sformatf("tag %h is not held by a read, so it cannot be freed alone", 8'(tag)));
+        break;
+      end
+      remote.script_beat(r, 0, cycle + 1);
+      remote.script_beat(r, 1, cycle + 2);
+      start = cycle;
+      while (r.last_out < 0 && cycle - start < 200) begin
+        @(negedge clk_core);
+      end
+      if (r.last_out < 0) begin
+        report::fail($sformatf("line of tag %h not released within 200 cycles of its beats", 8'(tag)));
+        break;
+      end
+
+      // A read that reached fab_req late can take the tag no earlier than L after it.
+      waiting = sb.read_queue_other.size();
+      deadline = r.last_out + sb.reuse_bound;
+      if (waiting > 0 && sb.read_queue_other[0].fabric_cycle + sb.idle_latency > deadline) begin
+        deadline = sb.read_queue_other[0].fabric_cycle + sb.idle_latency;
+      end
+      while (sb.tag_owner[tag] == null && cycle <= deadline + 60) begin
+        @(negedge clk_core);
+      end
+      next = sb.tag_owner[tag];
+      if (!alone) begin
+        skipped++;
+        continue;
+      end
+      judged++;
+      if (waiting == 0) begin
+        report::fail($sformatf("no read waited when tag %h was freed alone", 8'(tag)));
+      end
+      if (next == null || next.link_cycle > deadline) begin
+        misses++;
+        missed = {missed, $sformatf(" %h", 8'(tag))};
+        if (misses <= 4) begin
+          report::fail($sformatf("tag %h (bank %0d index %0d) freed alone, %0d reads waiting: last beat on fab_rdata in cycle %0d, %s, bound cycle %0d (6 + L - 1 after it, L %0d)",
+                                 8'(tag), tag / 64, tag % 64, waiting, r.last_out,
+                                 (next == null) ? $sformatf("no read with it on lp_data by cycle %0d", cycle - 1)
+                                                : $sformatf("on lp_data again in cycle %0d", next.link_cycle),
+                                 deadline, sb.idle_latency));
+        end
+      end else if (int'(next.link_cycle - r.last_out) > worst) begin
+        worst = int'(next.link_cycle - r.last_out);
+        worst_tag = tag;
+      end
+    end
+    mesh.generate_requests = 0;
+    $display("tags freed alone: %0d judged, %0d past the bound%s, longest in bound %0d cycles (tag %h) from the last fab_rdata beat to lp_data, bound %0d",
+             judged, misses, (misses > 0) ? {" (", missed.substr(1, missed.len() - 1), ")"} : "", worst, 8'(worst_tag),
+             sb.reuse_bound);
+    if (misses > 4) begin
+      report::fail($sformatf("%0d of %0d tags freed alone were not on lp_data again within %0d cycles:%s", misses, judged,
+                             sb.reuse_bound, missed));
+    end
+    if (skipped > misses) begin
+      report::fail($sformatf("%0d tags were freed while another was still free, after %0d misses", skipped, misses));
+    end
+    remote.hold_all = 0;
+    remote.release_held(remote.held_reads.size(), 1);
+    drain(3000, "tags freed alone");
+  endtask
+
   // BANKS
   task automatic test_banks();
     int ordered_seen;
@@ -1542,6 +1647,8 @@ module tru_tb;
     remote.hold_ordered = 0;
     remote.release_held(remote.held_reads.size(), 2);
     drain(2000, "order queue full");
+    measure_idle_latency();
+    tags_freed_alone();
 
     // no tags: reads wait while the other classes flow
     set_tag_limit(0);
@@ -2399,12 +2506,105 @@ module tru_tb;
     remote.delay_max = 40;
   endtask
 
+  // ONE BANK ALONE
+  // Banks 1 to 3 fill with held reads, so every new tag comes from bank 0, and
+  // the remote answers each bank 0 read in the two cycles after it leaves
+  // lp_data. Half 0 always goes first, because two beats in a row for one bank
+  // and half would hold the bank back for a pick. At one line every two cycles
+  // the window holds 2000 lines. The limit lets 20 picks go unused, while one
+  // line every four cycles gives 250 per kcycle.
+  localparam int ONE_BANK_WINDOW = 4000;
+  localparam int ONE_BANK_LINES_MIN = 495;
+
+  task automatic test_one_bank_rate();
+    longint complete_bank [int];
+    longint start;
+    longint released_before;
+    longint bank_before;
+    longint reads_before;
+    longint worst_bank = 0;
+    int     late = 0;
+    int     lines;
+    int     rate;
+
+    bring_up();
+    mesh.rdata_delay_min = 1;
+    mesh.rdata_delay_max = 1;
+    remote.turnaround = 2;
+    remote.first_half = 0;
+    remote.hold_bank_mask = 4'b1110;
+    mesh.weight[CLASS_ORDERED] = 0;
+    mesh.weight[CLASS_OTHER] = 100;
+    mesh.weight[CLASS_WRITEBACK] = 0;
+    mesh.request_percent = 100;
+    mesh.generate_requests = 1;
+    start = cycle;
+    while (remote.held_reads.size() < 3 * sb.tag_limit) begin
+      @(negedge clk_core);
+      if (cycle - start > 3000) begin
+        report::fail($sformatf("banks 1 to 3 hold %0d reads after 3000 cycles, expected %0d", remote.held_reads.size(),
+                               3 * sb.tag_limit));
+        break;
+      end
+    end
+    $display("banks 1 to 3 full of held reads %0d cycles after the reads started", cycle - start);
+    wait_cycles(200);
+
+    // lines of bank 0 over the window, each within its bank's wait bound
+    released_before = sb.lines_released;
+    bank_before = sb.bank_lines_released[0];
+    reads_before = sb.total_reads;
+    for (int n = 0; n < ONE_BANK_WINDOW; n++) begin
+      @(negedge clk_core);
+      foreach (sb.live_reads[id]) begin
+        read_record r = sb.live_reads[id];
+        longint bank;
+        if (!r.complete() || r.tag / 64 != 0) begin
+          continue;
+        end
+        if (!complete_bank.exists(id)) begin
+          complete_bank[id] = sb.bank_lines_released[0];
+          continue;
+        end
+        bank = sb.bank_lines_released[0] - complete_bank[id];
+        if (bank > worst_bank) worst_bank = bank;
+        if (bank == RELEASE_BOUND_BANK + 1) begin
+          late++;
+          if (late <= 4) begin
+            report::fail($sformatf("bank 0 alone: line of tag %h (requester %h), complete in cycle %0d, still held after %0d lines of its bank left (bound %0d)",
+                                   8'(r.tag), r.requester, r.complete_cycle(), bank, RELEASE_BOUND_BANK));
+          end
+        end
+      end
+    end
+    lines = int'(sb.lines_released - released_before);
+    rate = lines * 1000 / ONE_BANK_WINDOW;
+    $display("bank 0 alone: %0d lines released in %0d cycles (%0d of bank 0), %0d lines per kcycle, %0d reads accepted, longest wait %0d lines of its bank",
+             lines, ONE_BANK_WINDOW, sb.bank_lines_released[0] - bank_before, rate, sb.total_reads - reads_before,
+             worst_bank);
+    if (rate < ONE_BANK_LINES_MIN) begin
+      report::fail($sformatf("bank 0 alone released %0d lines per kcycle, expected one line every two cycles (at least %0d)",
+                             rate, ONE_BANK_LINES_MIN));
+    end
+    if (late > 4) begin
+      report::fail($sformatf("bank 0 alone: %0d complete lines were held past the bound", late));
+    end
+
+    mesh.generate_requests = 0;
+    drain(3000, "bank 0 alone");
+    final_checks("bank 0 alone");
+    remote.turnaround = 0;
+    remote.first_half = -1;
+  endtask
+
   task automatic test_fairness();
     test_ordered_stream();
     core_reset(8);
     test_backlog(2);
     core_reset(8);
     test_backlog(3);
+    core_reset(8);
+    test_one_bank_rate();
   endtask
 
   // STRAY BEATS ON A REUSED TAG
@@ -2815,7 +3015,7 @@ module tru_tb;
       "stalls":     begin cycle_limit = 12000; test_stalls(); end
       "snoops":     begin cycle_limit = 34000; test_snoops(); end
       "writebacks": begin cycle_limit = 40000; test_writebacks(); end
-      "banks":      begin cycle_limit = 16000; test_banks(); end
+      "banks":      begin cycle_limit = 24000; test_banks(); end
       "core_reset": begin cycle_limit = 12000; test_core_reset(); end
       "cfg_reset":  begin cycle_limit = 12000; test_cfg_reset(); end
       "link_drop":  begin cycle_limit = 12000; test_link_drop(); end
@@ -2823,7 +3023,7 @@ module tru_tb;
       "cases":      begin cycle_limit = 30000; test_cases(); end
       "ordered_stream": begin cycle_limit = 6000; test_ordered_stream(); end
       "backlog":    begin cycle_limit = 12000; test_backlog(2); end
-      "fairness":   begin cycle_limit = 16000; test_fairness(); end
+      "fairness":   begin cycle_limit = 24000; test_fairness(); end
       "stray_beats": begin cycle_limit = 4000; test_stray_beats(); end
       "writeback_age": begin cycle_limit = 4000; test_writeback_age(); end
       "late_arrivals": begin cycle_limit = 6000; test_late_arrivals(); end

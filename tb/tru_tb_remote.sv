@@ -61,6 +61,7 @@ package tru_tb_remote_pkg;
 
     // READ ANSWERS
     int  turnaround;                           // fixed: last beat this many cycles after lp_data
+    int  first_half = -1;                      // half sent first at a fixed turnaround, -1 for either
     int  delay_min = 4, delay_max = 40;        // otherwise each beat independently
     bit  hold_all;
     int  hold_bank_mask;
@@ -272,6 +273,9 @@ package tru_tb_remote_pkg;
       if (turnaround > 0) begin
         bit first = rnd.chance(50);
         longint last = r.link_cycle + turnaround;
+        if (first_half >= 0) begin
+          first = first_half[0];
+        end
         if (last - 1 < earliest) begin
           last = earliest + 1;
         end
@@ -312,6 +316,17 @@ package tru_tb_remote_pkg;
     function read_record take_held_in_bank(int bank);
       foreach (held_reads[i]) begin
         if (held_reads[i].tag / 64 == bank) begin
+          read_record r = held_reads[i];
+          held_reads.delete(i);
+          return r;
+        end
+      end
+      return null;
+    endfunction
+
+    function read_record take_held_tag(int tag);
+      foreach (held_reads[i]) begin
+        if (held_reads[i].tag == tag) begin
           read_record r = held_reads[i];
           held_reads.delete(i);
           return r;

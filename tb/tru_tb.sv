@@ -1605,9 +1605,14 @@ module tru_tb;
   endtask
 
   // BANKS
+  // The order queue fills in about 250 cycles from an idle unit.
+  localparam int ORDER_FULL_WAIT = 1500;
+
   task automatic test_banks();
     int ordered_seen;
     int ordered_last;
+    int ordered_queued;
+    longint step_start;
     longint quiet_since;
     longint other_before;
     int other_released;
@@ -1616,6 +1621,7 @@ module tru_tb;
     beats_for_free_tags();
 
     // order queue full, other reads still flowing
+    step_start = cycle;
     remote.hold_ordered = 1;
     remote.delay_min = 2;
     remote.delay_max = 30;
@@ -1633,9 +1639,15 @@ module tru_tb;
         ordered_last = ordered_seen;
         quiet_since = cycle;
       end
-      if (cycle > 6000) break;
+      if (cycle - step_start > ORDER_FULL_WAIT) break;
     end
-    $display("ordered reads sent and held when they stopped: %0d", ordered_seen);
+    ordered_queued = sb.read_queue_ordered.size();
+    $display("ordered reads sent and held when they stopped: %0d, %0d more queued, %0d cycles into the step",
+             ordered_seen, ordered_queued, cycle - step_start);
+    if (ordered_seen != ORDER_QUEUE_ENTRIES || ordered_queued == 0) begin
+      report::fail($sformatf("order queue not full: %0d ordered reads held and %0d queued behind them %0d cycles into the step, expected %0d held and more queued",
+                             ordered_seen, ordered_queued, cycle - step_start, ORDER_QUEUE_ENTRIES));
+    end
     other_before = sb.lines_released;
     wait_cycles(400);
     other_released = int'(sb.lines_released - other_before);

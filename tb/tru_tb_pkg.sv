@@ -9,6 +9,7 @@ package tru_tb_pkg;
   localparam int POOL_OTHER = 64;
   localparam int POOL_WRITEBACK = 32;
   localparam int POOL_SNOOP_RESPONSE = 64;
+  localparam int ORDER_QUEUE_ENTRIES = 64;
 
   // LINK SLOT KINDS
   localparam logic [2:0] KIND_EMPTY = 3'd0;

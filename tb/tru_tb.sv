@@ -2530,6 +2530,7 @@ module tru_tb;
 
   task automatic test_one_bank_rate();
     longint complete_bank [int];
+    bit     reported [int];
     longint start;
     longint released_before;
     longint bank_before;
@@ -2580,7 +2581,8 @@ module tru_tb;
         end
         bank = sb.bank_lines_released[0] - complete_bank[id];
         if (bank > worst_bank) worst_bank = bank;
-        if (bank == RELEASE_BOUND_BANK + 1) begin
+        if (bank > RELEASE_BOUND_BANK && !reported.exists(id)) begin
+          reported[id] = 1;
           late++;
           if (late <= 4) begin
             report::fail($sformatf("bank 0 alone: line of tag %h (requester %h), complete in cycle %0d, still held after %0d lines of its bank left (bound %0d)",
@@ -2591,9 +2593,9 @@ module tru_tb;
     end
     lines = int'(sb.lines_released - released_before);
     rate = lines * 1000 / ONE_BANK_WINDOW;
-    $display("bank 0 alone: %0d lines released in %0d cycles (%0d of bank 0), %0d lines per kcycle, %0d reads accepted, longest wait %0d lines of its bank",
+    $display("bank 0 alone: %0d lines released in %0d cycles (%0d of bank 0), %0d lines per kcycle, %0d reads accepted, longest wait %0d lines of its bank, %0d lines past the bound",
              lines, ONE_BANK_WINDOW, sb.bank_lines_released[0] - bank_before, rate, sb.total_reads - reads_before,
-             worst_bank);
+             worst_bank, late);
     if (rate < ONE_BANK_LINES_MIN) begin
       report::fail($sformatf("bank 0 alone released %0d lines per kcycle, expected one line every two cycles (at least %0d)",
                              rate, ONE_BANK_LINES_MIN));

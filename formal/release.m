@@ -11,6 +11,8 @@ const
   NO_PICK_MASK : 7;
   MASK_UNTIL_NEXT_PICK : 8;
   BEAT_AT_NOTICE : 9;
+  SECOND_KEEPS_R0 : 10;
+  HELD_ONLY : 11;
 
   -- SIZES
   -- The Makefile runs both configurations. WIDE_BANK 0 has tags 0 and 1 in bank 0 and tag 2
@@ -105,8 +107,10 @@ type
     bank_notice : Notice;
     opening : array [0..OPEN_DELAY-1] of Pending;
     buffer : array [Bank] of record count : 0..NOTICE_BUFFER; item : array [0..NOTICE_BUFFER-1] of Tag; end;
-    offer : array [Bank] of Pending;       -- bank offer register
-    top_offer : array [Bank] of Pending;   -- top input register
+    offer : array [Bank] of Pending;       -- bank offer register, the held line
+    offer_next : array [Bank] of Pending;  -- bank second candidate register
+    top_offer : array [Bank] of Pending;   -- top input registers
+    top_next : array [Bank] of Pending;
     done : Pending;                        -- bank done register
     top_done : Pending;
     stages : array [0..5] of Command;      -- R0 to R0+5 in the bank and the top
@@ -152,20 +156,20 @@ begin
 end;
 
 -- Writes that the scheduler can see meet the reads of a pick in this cycle.
-function collides(o : Unit; t : Tag; first : Half) : boolean;
+function collides(o : Unit; b : Bank; first : Half) : boolean;
 begin
-  return (o.band2.valid & bank_of(o.band2.tag) = bank_of(t) & o.band2.half = first)
-       | (o.band1.valid & !o.band1.snoop & bank_of(o.band1.tag) = bank_of(t) & o.band1.half != first);
+  return (o.band2.valid & bank_of(o.band2.tag) = b & o.band2.half = first)
+       | (o.band1.valid & !o.band1.snoop & bank_of(o.band1.tag) = b & o.band1.half != first);
 end;
 
-function pickable(o : Unit; t : Tag) : boolean;
+function pickable(o : Unit; b : Bank) : boolean;
 begin
-  return !collides(o, t, 0) | !collides(o, t, 1);
+  return !collides(o, b, 0) | !collides(o, b, 1);
 end;
 
-function first_half(o : Unit; t : Tag) : Half;
+function first_half(o : Unit; b : Bank) : Half;
 begin
-  if !collides(o, t, 0) then
+  if !collides(o, b, 0) then
     return 0;
   end;
   return 1;
@@ -173,20 +177,41 @@ end;
 
 function head_ready(o : Unit) : boolean;
 begin
-  return o.order.count > 0 & o.order.done[0] & pickable(o, o.order.item[0]);
+  return o.order.count > 0 & o.order.done[0] & pickable(o, bank_of(o.order.item[0]));
 end;
 
+function live(o : Unit; p : Pending) : boolean;
+begin
+  return p.valid & (FAULT = NO_PICK_MASK | !(o.mask.valid & o.mask.tag = p.tag));
+end;
+
+-- the held line unless the mask hides it, then the second candidate
 function offered(o : Unit; b : Bank) : boolean;
 begin
-  return o.top_offer[b].valid
-         & (FAULT = NO_PICK_MASK | !(o.mask.valid & o.mask.tag = o.top_offer[b].tag))
-         & pickable(o, o.top_offer[b].tag);
+  return (live(o, o.top_offer[b]) | (FAULT != HELD_ONLY & live(o, o.top_next[b])))
+         & pickable(o, b);
+end;
+
+-- the state in which a picked line may still be offered to the top
+function picked_earlier(o : Unit; t : Tag) : boolean;
+begin
+  return (o.lines[t].allocated & o.lines[t].releasing)
+         | (o.stages[0].valid & o.stages[0].tag = t)
+         | (o.release.valid & o.release.tag = t);
 end;
 
 function candidate(o : Unit; t : Tag) : boolean;
 begin
   return o.lines[t].allocated & !o.lines[t].ordered & complete(o.lines[t])
          & !o.lines[t].releasing & !(o.stages[0].valid & o.stages[0].tag = t);
+end;
+
+-- the broken rule's second candidate, which keeps a line whose release is in R0
+function second_candidate(o : Unit; t : Tag) : boolean;
+begin
+  return candidate(o, t)
+         | (FAULT = SECOND_KEEPS_R0 & o.lines[t].allocated & !o.lines[t].ordered
+            & complete(o.lines[t]) & !o.lines[t].releasing);
 end;
 
 procedure clear_flit(var f : Flit);
@@ -516,12 +541,14 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     end;
 
     -- OFFER AND DONE REGISTERS
-    -- The search starts at the offered index, so an offer stays until its line reaches R0.
+    -- The search starts at the offered index, so an offer stays until its line reaches R0,
+    -- and the second candidate is the next one after it in round-robin order.
     -- The RTL also keeps the index while nothing is offered, but the model drops it there
     -- to save states. It matters only with two candidates, and then one of them is already
     -- in the offer register, because at most one line completes in a cycle.
     for x : Bank do
       clear_pending(u.offer[x]);
+      clear_pending(u.offer_next[x]);
       start := 0;
       if o.offer[x].valid then
         start := o.offer[x].tag;
@@ -532,8 +559,17 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
           set_pending(u.offer[x], t);
         end;
       end;
+      if u.offer[x].valid then
+        for i := 1 to TAGS - 1 do
+          t := (u.offer[x].tag + i) % TAGS;
+          if bank_of(t) = x & !u.offer_next[x].valid & second_candidate(o, t) then
+            set_pending(u.offer_next[x], t);
+          end;
+        end;
+      end;
     end;
     u.top_offer := o.offer;
+    u.top_next := o.offer_next;
     u.top_done := o.done;
     if o.top_done.valid then
       for q := 0 to TAGS - 1 do
@@ -547,13 +583,13 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
 
     -- A masked offer must be the stale offer of the last pick, or a reused tag would wait
     -- behind the mask for as long as nothing else is picked.
-    for x : Bank do
-      if o.top_offer[x].valid & o.mask.valid then
-        if o.top_offer[x].tag = o.mask.tag then
-          assert (o.lines[o.mask.tag].allocated & o.lines[o.mask.tag].releasing)
-                 | (o.stages[0].valid & o.stages[0].tag = o.mask.tag)
-                 | (o.release.valid & o.release.tag = o.mask.tag)
-            "offer of a waiting line masked";
+    if o.mask.valid then
+      for x : Bank do
+        if o.top_offer[x].valid & o.top_offer[x].tag = o.mask.tag then
+          assert picked_earlier(o, o.mask.tag) "offer of a waiting line masked";
+        end;
+        if o.top_next[x].valid & o.top_next[x].tag = o.mask.tag then
+          assert picked_earlier(o, o.mask.tag) "offer of a waiting line masked";
         end;
       end;
     end;
@@ -577,7 +613,11 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
         undefine u.order.done[u.order.count - 1];
         u.order.count := u.order.count - 1;
       elsif choice != 0 then
-        pick := o.top_offer[choice - 1].tag;
+        if live(o, o.top_offer[choice - 1]) then
+          pick := o.top_offer[choice - 1].tag;
+        else
+          pick := o.top_next[choice - 1].tag;
+        end;
         picked := true;
       end;
     end;
@@ -594,7 +634,7 @@ ruleset allocation : 0..2*TAGS; flit : 0..2*TAGS+1; choice : 0..BANKS do
     if picked then
       u.release.valid := true;
       u.release.tag := pick;
-      u.release.first := first_half(o, pick);
+      u.release.first := first_half(o, bank_of(pick));
       set_pending(u.mask, pick);
       u.mask_age := 1;
       if o.lines[pick].ordered then
@@ -729,7 +769,9 @@ begin
   for b : Bank do
     u.buffer[b].count := 0;
     clear_pending(u.offer[b]);
+    clear_pending(u.offer_next[b]);
     clear_pending(u.top_offer[b]);
+    clear_pending(u.top_next[b]);
     u.hold[b] := false;
     u.top_hold[b] := false;
   end;
@@ -757,7 +799,20 @@ cover "a pick reads half 1 first"
   u.release.valid & u.release.first = 1;
 
 cover "an offer waits because both half orders meet a write"
-  WIDE_BANK = 0 | !u.picked_last & exists b : Bank do u.top_offer[b].valid & !pickable(u, u.top_offer[b].tag) end;
+  WIDE_BANK = 0 | !u.picked_last & exists b : Bank do u.top_offer[b].valid & !pickable(u, b) end;
+
+cover "a bank's second candidate can go two cycles after its held line"
+  !u.picked_last & u.mask.valid & u.mask_age = 2
+  & exists b : Bank do
+      u.top_offer[b].valid & u.top_offer[b].tag = u.mask.tag & offered(u, b)
+    end;
+
+cover "three lines of one bank go two cycles apart"
+  WIDE_BANK = 0
+  | !u.picked_last & u.mask.valid & u.mask_age = 2 & u.stages[2].valid
+    & !u.lines[u.stages[2].tag].ordered & bank_of(u.stages[2].tag) = bank_of(u.mask.tag)
+    & u.top_offer[bank_of(u.mask.tag)].valid & u.top_offer[bank_of(u.mask.tag)].tag = u.mask.tag
+    & offered(u, bank_of(u.mask.tag));
 
 cover "a notice waits in the buffer"
   exists b : Bank do u.buffer[b].count = 1 end;

@@ -20,8 +20,9 @@ cover that is never reached fails the run.
 Results
 -------
 
-The times were taken on a shared machine with rumur's search on two threads,
-half of what ``make model`` uses.
+The figures below come from ``make -C formal messages release release-wide``,
+which runs each model on four threads as ``make model`` does.
+The machine was shared, with a load average of about 18 on its 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -29,29 +30,33 @@ half of what ``make model`` uses.
    * - Run
      - States
      - Rules fired
-     - Time on two threads
+     - Time on four threads
      - Result
    * - messages
      - 5,372,130
      - 30,119,696
-     - 267 s
+     - 206 s
      - no error, every cover reached
    * - release
-     - 6,131,612
-     - 17,767,216
-     - 260 s
+     - 6,145,526
+     - 17,789,978
+     - 184 s
      - no error, every cover reached
    * - release, wide bank
-     - 2,034,826
-     - 5,281,726
-     - 71 s
+     - 2,045,833
+     - 5,297,965
+     - 57 s
      - no error, every cover reached
 
 Nearly three quarters of the message model's time is rumur's liveness pass,
 which follows the search and runs mostly on one thread.
-The nine broken rules of the pipeline model fail as expected on two threads.
-The slowest is mask-until-next-pick, whose counterexample is the longest (33
-cycles) and is found after 12,460,762 states in 510 s.
+The eleven broken rules of the pipeline model fail as expected in
+``make -C formal faults ONLY=release``.
+Each runs on four threads except second-keeps-r0, which runs on one so that
+its saved trace is the shortest (18 cycles, 5,046,999 states, 511 s).
+The longest counterexample is that of mask-until-next-pick (33 cycles, found
+after 10,016,717 states in 267 s).
+held-only fails because a cover is never reached, so it leaves no trace.
 
 Message model
 -------------
@@ -151,18 +156,25 @@ with only the stalls and bypasses stated there.
 A beat in the pin register in cycle c passes the two south band registers, is
 accepted in the bank's input register in c+3 (flags set from c+4) and written
 from the write register at the end of c+4.
-The bank's offer register and done register are followed by one input register
-in the top, so the scheduler sees a line two cycles after its flags.
+The bank's two offer registers and its done register are followed by one
+input register in the top, so the scheduler sees a line two cycles after its
+flags.
+A bank offers two of its complete other lines that are not being released.
+The held offer is the first of them in index order from the index already on
+offer, wrapping round, so it stays on a line until that line's release is in
+R0.
+The second candidate is the next of them after the held offer in the same
+order.
 The scheduler picks in cycle d, never in the cycle after a pick, the order
-queue head when its done flag is set or any bank's offer.
-A bank's offer stays on a line until its release is in R0 and then moves to
-the next candidate in index order.
-It chooses the half order from the two band registers so that neither read
-(end of d+2 and end of d+3) meets a write, and passes over a line when both
-orders collide.
+queue head when its done flag is set or a line of any bank.
+A bank's line is its held offer, or its second candidate while the held offer
+is masked.
+The scheduler chooses the half order from the two band registers so that
+neither read (end of d+2 and end of d+3) meets a write, and passes over a line
+when both orders collide.
 The line stops being offered from R0 = d+2, its beats are in the fab_rdata
 register in d+6 and d+7, and it is cleared at the end of R0+5.
-The top masks its last pick from d+1 to d+3.
+The top masks its last pick in both candidates from d+1 to d+3.
 A notice is in T's notice register in n, in the top's in n+1 (where an ordered
 read enters the order queue) and in the bank's input register in n+2, and
 waits in the two-entry buffer for a cycle without a release read of the
@@ -240,8 +252,8 @@ orders collide.
      - Ordered lines are picked in allocation order, and no line is picked
        twice.
    * - Mask
-     - An offer that the top masks is the stale offer of a line that is being
-       released.
+     - A held offer or second candidate that the top masks is the stale offer
+       of a line that is being released.
 
 Decisions
 ---------
@@ -273,7 +285,7 @@ Message model:
 
 Release model:
 
-* The top registers every bank output (offer, done, snoop_hold) once.
+* The top registers every bank output (both candidates, done, snoop_hold) once.
 * T allocates a tag "in cycle 4" when its notice is in T's notice register in
   cycle 4.
 * The read's flit is on lp_data a cycle after its notice is in T's notice
@@ -314,6 +326,18 @@ Each finding below has a counterexample in the last section.
   hides the next line of a reused tag while nothing else is picked
   (mask-until-next-pick). That line then waits for an unrelated pick, and a
   snoop held behind it can block the very read whose answer would give one.
+* A bank's second candidate can go two cycles after its held line, while the
+  mask still hides the held line, and in the wide bank three lines of one bank
+  go two cycles apart. So one bank alone can give a line every two cycles.
+  With the held offer alone the model reaches neither (held-only).
+* The second candidate must leave out the line whose release is in R0, as the
+  held offer does. Otherwise it shows that line once the held offer has moved
+  on, the mask has ended by the time the top sees it, and the line is picked
+  twice (second-keeps-r0).
+* The mask of the second candidate never changes a pick. Both configurations
+  reach the same states, with no error, when it is left out. In a cycle in
+  which the scheduler can pick, the mask holds one line, and when that line is
+  the second candidate the held offer is another line, which goes first.
 * The notice buffer never holds more than one notice, because a bank has a
   release read at most every other cycle and a notice at most every other
   cycle. The second entry is margin.
@@ -360,13 +384,16 @@ The pipeline model leaves out:
   Allocation notice)
 * the requester and class values, of which the model keeps only whether the
   64x28 word was written for the current read
-* the scheduler's turns, since any line that can go may be picked, so the
-  model does not bound how long a line waits
+* the scheduler's turns between the order queue head and the banks and among
+  the banks, since any of them that can go may be picked, so the model does
+  not bound how long a line waits. The choice between a bank's held offer
+  and its second candidate follows the RTL.
 * three register values that cannot change the outcome, which more than
   doubled the states. These are the offer register's index while no line is
-  offered (it decides only between two candidates, and then one of them is on
-  offer), the half order after R0+1, and the tag return stages past T's input
-  register, which only the broken rule return-three-stages uses.
+  offered (it decides the order only when two lines can be offered, and then
+  one of them is already on offer), the half order after R0+1, and the tag
+  return stages past T's input register, which only the broken rule
+  return-three-stages uses.
 
 Counterexamples
 ---------------
@@ -526,3 +553,12 @@ trace, counted from the end of reset.
        cycle before the rule allows. The beat is in the pin register in n+2
        (4) and in the bank's beat input register in n+5 (7), a cycle before
        the bank takes beats for t0, and it is dropped.
+   * - second-keeps-r0
+     - order
+     - Other t0 and t1 (bank 0) have their beats in the pin register from 5
+       to 8. The top picks the held t0 in d (12) and the second candidate t1
+       in d+2 (14), while the mask hides t0. In R0 of t0 (14) the held offer
+       moves to t1, and the broken rule keeps t0 as the second candidate. The
+       top sees both in d+4 (16), when the mask hides only t1, so t0 is
+       picked again, and its second R0 (18) finds the line already being
+       released.

@@ -59,7 +59,8 @@ Every B row is from the build at c9445b8 (runs/release.rst, last section). The t
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.
 - Two control mutants of tru_bank survive: the resets of u_lines.load_valid_q (rtl/tru_bank_lines.sv line 126) and u_requesters.held_valid_q (rtl/tru_bank_requesters.sv line 50). Both flops are loaded from flops that are reset, so they differ only while the reset is held, where fab_rdata's data may change while fab_rdata_valid is low; the interface does not define fab_rdata then, and no test catches them. This rests on reasoning, not on a proof.
-- The release model runs in 260 s on two threads (make model uses four), close to the five-minute limit of the models.
+- The release model runs in 184 s on four threads on a shared machine (doc/protocol.rst, Results), within the five-minute limit of the models but not far from it.
+- The scheduler's mask of a bank's second candidate never changes a pick: in a cycle in which the scheduler can pick, the mask holds one line, and when that line is the second candidate the held offer is another line, which goes first. The release model reaches the same states without it (doc/protocol.rst, Findings). The compare stays in the RTL of this build.
 
 ## Layout of the repository
 

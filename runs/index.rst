@@ -458,3 +458,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (top global route)
      - no marker; LVS passes at every level
      - 3,992.8 cells (top)
+   * - release, every level from an empty build with the second offer, tag map and link_active copy (make signoff; the top's B and the release checks by hand)
+     - all
+     - df71d20
+     - sign-off of A at both partitions and of tru_bank's B pass; the top's A fails electrical (1 pin) and slack (2 pins); tru_tx's B fails electrical (13 pins); scan shift and targets pass, flat timing fails
+     - +4.5 (top, registers; -3.4 on scan_out[17]), +99.4 (tru_tx), +11.7 (tru_bank)
+     - -3.4 (top, sign-off)
+     - -9.6 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 4,127.4 cells (top)

@@ -381,3 +381,155 @@ worst paths between the clocks at SS as: clk_core to clk_cfg setup +267.8 ps,
 hold +60.5 ps; clk_cfg to clk_core setup +93.0 ps, hold +133.9 ps. The top's
 flat timing, scan shift and targets scripts were not run on this build, nor
 any part of the top's stepping B. The runs' rows are in runs/signoff.csv.
+
+Build of the offer, tag map and link state mends at df71d20
+-----------------------------------------------------------
+
+We ran ``make signoff`` in a clean worktree at df71d20 with an empty build
+folder, on a machine shared with the model and bench runs (load average 12 to
+20 on 15 cores). The worktree was moved to b5fc899 and then 7db6a25 before the
+partitions' sign-off runs began; those commits change only the bench, the
+documents and the release model, so every stage's inputs are df71d20's and
+the sign-off runs read the final bench. The build carries the tag map mend
+(bf88607), the bank's second offer (ca9ad7a), the copy of link_active for the
+snoop slot registers (afad4cd, 1d03cfb), hold repair between the clocks that
+holds the allowed skew (f05e8ff), the flavor ECO's setup margin of 20 ps
+(6ec1998) and tru_bank's slew repair at 90 ps (df71d20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - tru_bank to GDS and views (4 threads)
+     - 03:08
+     - global route: setup +22.8 ps at SS, hold +15.1 ps at FF; final +11.7 ps
+   * - tru_tx to GDS and views (4 threads)
+     - 03:18
+     - global route: setup +84.1 ps at SS, hold +13.7 ps at FF; final +99.9 ps
+   * - tru_bank sign-off
+     - 03:18
+     - SIGNOFF PASS, 28 checks
+   * - tru_tx sign-off
+     - 03:28
+     - SIGNOFF PASS, 28 checks
+   * - tru_bank B (ECO, GDS, views, sign-off)
+     - 04:18
+     - SIGNOFF PASS, 29 checks; 152 of 13,853 instances touched (1.10%)
+   * - tru_top global route (3 threads)
+     - 04:18
+     - no overflow (19.2% of all resources); setup +30.7 ps at SS, hold
+       +1.8 ps at FF after repair
+   * - tru_top detailed route (8 threads)
+     - 04:52
+     - 0 violations
+   * - tru_top final and GDS
+     - 05:00
+     - flavor ECO changed 133 cells; setup -9.5 ps unchanged (scan_out[17]),
+       hold at FF -13.5 to -11.0 ps (pl_trdy), one pin at 152.9 ps left
+   * - tru_top sign-off
+     - 05:19
+     - SIGNOFF FAIL, 27 checks passed; electrical fails, slack open
+
+The partitions' figures from their sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tru_bank
+     - tru_tx
+   * - setup at SS
+     - +11.7 ps
+     - +99.4 ps
+   * - hold at FF
+     - +9.2 ps
+     - +10.3 ps
+   * - IR drop
+     - 0.88%
+     - 0.51%
+   * - clock slew at TT
+     - 35.6 ps
+     - 40.5 ps
+   * - port registers against the mean
+     - 16.7 ps
+     - 13.2 ps
+   * - cells synthesized, placed
+     - 10,050, 12,854
+     - 19,868, 22,855
+   * - mutants, control mutants
+     - 93.3%, 85.0%
+     - 96.7%, 100%
+
+tru_bank's worst path is new: u_offer.offer_next_index, the second
+candidate, whose search clears the lowest candidate bit (a 64-bit decrement)
+ahead of a find-first; the bank's setup at SS fell from +114.7 ps at c9445b8
+to +11.7 ps, and its synthesized cells rose by 824. tru_bank's B found 30 pins
+over 100 ps at SS (499 at c9445b8, where A's repair worked to 120 ps) and
+touched 1.10% of its instances; its B sign-off passed with setup +12.9 ps at
+SS and hold +3.5 ps at FF with 10 ps of uncertainty.
+
+The top's sign-off reads::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst _13932_/A2 0.1529 ns (at most 0.15)
+    setup/func/SS pass 0.004542 ns (at least 0), u_bank3/offer_valid to u_release_scheduler.offer_valid_q[3]$_SDFF_PN0_/D
+    output_setup/func/SS fail -0.003403 ns (at least 0), u_bank3/scan_out[1] to scan_out[17]; 1 of 583 endpoints miss
+    hold/func/FF fail -0.009609 ns (at least 0), pl_trdy to u_tx/pl_trdy; 1 of 8717 endpoints miss
+    SIGNOFF FAIL tru_top (not signed off): 27 passed; failed: electrical; open: slack
+
+The copy of link_active took the snoop slot registers off the worst paths:
+the register paths at SS pass by 4.5 ps, the worst now from u_bank3's offer
+to the scheduler's input register at the west end of the north band. The
+hold paths from clk_cfg to clk_core, repaired to 90 ps at global routing,
+pass at FF with the 25 ps of allowed skew. Three pins still miss, each by
+little, and each read in a session of our own on the flow's final database
+and SPEF (``openroad`` with the top's SDC in func mode, the flow's extraction):
+
+* _13932_/A2 at 152.9 ps: a BUFx3 in SLVT (place18074) drives 81 um of wire
+  (24.1 fF) to one OAI22 input. Global routing's repair worked to 90 ps; the
+  detailed route took the net longer, and the flavor ECO has no faster
+  flavor for it.
+* pl_trdy to u_tx/pl_trdy at FF, -9.6 ps: the pin's path holds one hold
+  buffer and the port buffer (both RVT), and has 57.4 ps of setup slack at
+  SS. Repair at global routing left it at +1.8 ps against its 15 ps margin
+  (RSZ-0064), and the routes took 13 ps more.
+* scan_out[17] in func mode, -3.4 ps: u_bank3's chain output crosses the strip
+  to the west pins through 13 buffers. The flavor ECO found it at -9.5 ps and
+  had nothing left to swap on it in its second round.
+
+Each needs a changed cell and a route: a larger driver, a delay cell, a
+faster buffer of another size. The flavor ECO cannot do any of them, and the
+top has no routed ECO stage of A.
+
+Every other check passed, DRC, LVS, IR drop (1.71%), clocks (clock slew
+30.9 ps at TT, port registers within 22.2 ps of the mean), crossings,
+equivalence, bench, coverage (100% lines, 99.2% branches) and mutants (96.7%,
+100% in control) among them. The top has 11,733 cells synthesized and 27,592
+in the sign-off run, and 130.4 mW at the workload.
+
+The release checks ran on A's layouts by hand (``make -o release-signoff-tru_top
+release-checks``, since make skips them once the top's sign-off fails):
+
+* scan-chains and scan-shift pass at every level (tru_top: 24 chains, 2,620
+  shifts, every bit delivered);
+* targets pass (utilization at placement 53.4% and 54.3%, SLVT 6.9%, 11.0%
+  and 9.4%, hold cells 6.1%, 4.5% and 5.0% of cell area, IR drop 2.59% and
+  2.23% added up, tag return at most 6 cycles, ordered head advance +56.8 ps);
+* flat timing fails by little::
+
+      FAIL setup/func/SS: WNS -1.5 ps, TNS -1.5 ps
+          -1.5 ps  u_bank3/u_offer.offer_valid$_SDFF_PN0_/QN -> u_release_scheduler.offer_valid_q[3]$_SDFF_PN0_/D
+      FAIL hold/func/FF: WNS -0.1 ps, TNS -0.1 ps
+          -0.1 ps  u_config.copy_credit_limit[3]$_DFF_P_/QN -> u_tx/credit_limit_q[3]$_DFF_P_/D
+
+  Flat timing reads pl_trdy's hold and scan_out[17] (+5.1 ps) as met, where
+  the top's sign-off through the views fails them, and the offer path 6.0 ps
+  worse than the views do.
+
+tru_tx's B sign-off fails electrical on 13 scan enable pins of
+u_cam.g_line[14] at up to 105.2 ps (one net of 36 loads behind a BUFx10);
+its second pass had buffered that net and routed it again, and read 13 pins
+over on its own extraction, as sign-off did. Its setup (+98.8 ps at SS) and
+hold (+4.3 ps at FF with 10 ps) pass.

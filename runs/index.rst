@@ -467,4 +467,4 @@ clocks and placement parasitics. Area is standard cells and macros.
      - -9.6 (top, FF)
      - 0 (top global route)
      - no marker; LVS passes at every level
-     - 4,127.4 cells (top)
+     - 3,952.2 cells (top)

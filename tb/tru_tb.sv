@@ -1661,6 +1661,7 @@ module tru_tb;
     drain(2000, "order queue full");
     measure_idle_latency();
     tags_freed_alone();
+    second_candidate_patterns();
 
     // no tags: reads wait while the other classes flow
     set_tag_limit(0);
@@ -2611,6 +2612,91 @@ module tru_tb;
     remote.first_half = -1;
   endtask
 
+  // SECOND CANDIDATE
+  // Every tag is held by a read, and one bank gets the lines of a pattern at one
+  // beat a cycle, half 0 first. The first line becomes the offer and is the only
+  // one at or above it, so the second candidate of the next pick lies below the
+  // offer and that of the pick after comes from the wrap of the search. Pairs of
+  // indices under 63 walk through every position of both. The bank releases
+  // alone, so its lines must start one every two cycles.
+  localparam int PATTERN_TOP = 63;
+
+  task automatic second_candidate_pattern(int bank, int indices [$], inout int rounds, inout int slow);
+    read_record lines [$];
+    longint first;
+    longint last;
+    longint start;
+    string starts = "";
+    int missing = 0;
+    bit done;
+
+    fill_tags(0);
+    foreach (indices[k]) begin
+      read_record r = remote.take_held_tag(64 * bank + indices[k]);
+      if (r == null) begin
+        report::fail($sformatf("tag %h is not held by a read, so the pattern cannot be set up", 8'(64 * bank + indices[k])));
+        return;
+      end
+      remote.script_beat(r, 0, cycle + 1 + 2 * k);
+      remote.script_beat(r, 1, cycle + 2 + 2 * k);
+      lines.push_back(r);
+    end
+
+    start = cycle;
+    done = 0;
+    while (!done && cycle - start < 100) begin
+      @(negedge clk_core);
+      done = 1;
+      foreach (lines[k]) if (lines[k].last_out < 0) done = 0;
+    end
+    rounds++;
+
+    // one line every two cycles, none left behind
+    first = -1;
+    last = -1;
+    foreach (lines[k]) begin
+      if (lines[k].first_out < 0) begin
+        missing++;
+        starts = {starts, $sformatf(" %0d:none", indices[k])};
+        continue;
+      end
+      if (first < 0 || lines[k].first_out < first) first = lines[k].first_out;
+      if (lines[k].first_out > last) last = lines[k].first_out;
+      starts = {starts, $sformatf(" %0d:%0d", indices[k], lines[k].first_out)};
+    end
+    if (missing > 0 || last - first != 2 * (lines.size() - 1)) begin
+      slow++;
+      if (slow <= 4) begin
+        report::fail($sformatf("bank %0d alone released pattern %p with %0d lines missing in %0d cycles, expected one line every two cycles (%0d); starts (index:cycle)%s",
+                               bank, indices, missing, last - first + 2, 2 * lines.size(), starts));
+      end
+    end
+  endtask
+
+  task automatic second_candidate_patterns();
+    int rounds = 0;
+    int slow = 0;
+    longint released_before = sb.lines_released;
+    longint step_start = cycle;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index + 1 < PATTERN_TOP; index++) begin
+        second_candidate_pattern(bank, '{PATTERN_TOP, index, index + 1}, rounds, slow);
+      end
+      second_candidate_pattern(bank, '{PATTERN_TOP, 24}, rounds, slow);
+      second_candidate_pattern(bank, '{40, 10, 25}, rounds, slow);
+      second_candidate_pattern(bank, '{60, 40, 49}, rounds, slow);
+    end
+    $display("second candidate: %0d patterns, %0d lines in %0d cycles, %0d patterns slower than one line every two cycles",
+             rounds, sb.lines_released - released_before, cycle - step_start, slow);
+    if (slow > 4) begin
+      report::fail($sformatf("%0d of %0d patterns were slower than one line every two cycles", slow, rounds));
+    end
+    remote.hold_all = 0;
+    remote.release_held(remote.held_reads.size(), 1);
+    drain(3000, "second candidate");
+  endtask
+
   task automatic test_fairness();
     test_ordered_stream();
     core_reset(8);
@@ -3029,7 +3115,7 @@ module tru_tb;
       "stalls":     begin cycle_limit = 12000; test_stalls(); end
       "snoops":     begin cycle_limit = 34000; test_snoops(); end
       "writebacks": begin cycle_limit = 40000; test_writebacks(); end
-      "banks":      begin cycle_limit = 24000; test_banks(); end
+      "banks":      begin cycle_limit = 40000; test_banks(); end
       "core_reset": begin cycle_limit = 12000; test_core_reset(); end
       "cfg_reset":  begin cycle_limit = 12000; test_cfg_reset(); end
       "link_drop":  begin cycle_limit = 12000; test_link_drop(); end

@@ -533,3 +533,14 @@ u_cam.g_line[14] at up to 105.2 ps (one net of 36 loads behind a BUFx10);
 its second pass had buffered that net and routed it again, and read 13 pins
 over on its own extraction, as sign-off did. Its setup (+98.8 ps at SS) and
 hold (+4.3 ps at FF with 10 ps) pass.
+
+The mutant draws of the sign-off runs left three survivors in the second
+offer's logic: tru_bank 19 (a stuck index bit of u_offer.u_second_any) and 27
+(bit 24 of candidate_below), and the top's 4 (a stuck index bit of
+u_bank2.u_offer.u_second_any). The bench of d6d54d5 adds patterns of one
+bank's lines that reach both paths (the only line at or after the offer, the
+rest below it, at every index) while the bank releases alone. On that bench
+``signoff run --only bench,mutants`` caught all three: tru_bank 30 of 30 and
+18 of 20 in control (98 and 103, the two resets named in the README, still
+survive), the top 30 of 30 and 20 of 20. Those runs are not the build's
+sign-off runs, whose figures stand above.

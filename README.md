@@ -33,7 +33,7 @@ Figures are from the build at df71d20 (runs/release.rst, last section): the sign
 | Receive, transmit and release throughput | 1000 flits, 1000 flits and 500 lines per kcycle | 1000, 1000 and 500 (bench, test=workload, in each sign-off run); one bank alone 500 lines per kcycle (test=fairness) |
 | Tag return | at most 6 cycles | at most 6 cycles (targets script, 30 samples of test=banks, longest 6; a tag freed alone while reads wait, 288 cases in test=banks, longest 6) |
 | Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100%, top 100% / 99.2% |
-| Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 93.3% and 85.0%, top 96.7% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 93.3% and 85.0%, top 96.7% and 100% (sign-off runs of df71d20); with the bench of d6d54d5, which kills the three survivors in the second offer's logic: tru_bank 100% and 90%, top 100% and 100% (`signoff run --only bench,mutants`) |
 | Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).

@@ -281,9 +281,11 @@ says so.
      - sign-off setup and hold of the paths between clk_cfg and clk_core at
        SS and FF, with 25 ps of allowed skew at the pins in either direction
        as uncertainty between the clocks in the top's SDC (the integration
-       notes, Clocks). Run in the top's sign-off of c9445b8: hold misses by
-       0.7 ps at FF on two clk_cfg to clk_core paths, setup passes; B not
-       run. Open.
+       notes, Clocks). Run in the top's A sign-off of df71d20 (runs/release.rst,
+       last section): setup and hold pass at SS and FF on every path between
+       the clocks, with flow hold repair to the skew on top of its margins.
+       B's sign-off with 10 ps plus the skew had not run at that build. Open
+       for B.
    * - FR-6 B slew fixes
      - B lowers the max transition from 150 to 100 ps, and its fixes share
        the 3% touch limit with the hold fixes (FR-2), but the plan budgets

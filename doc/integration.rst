@@ -216,14 +216,13 @@ The chip must therefore provide the following:
 
 Inside the block, the clock tree step delays clk_cfg until it is as late
 against clk_core at SS as it is early at FF, and hold repair on the clk_cfg to
-clk_core paths works to 65 ps of uncertainty at global routing, in the flow
+clk_core paths works to 90 ps of uncertainty at global routing, in the flow
 only.
 The top's sign-off times the paths between the clocks with the 25 ps of
 allowed skew at SS and FF.
-In the build of c9445b8 two clk_cfg to clk_core paths miss hold by 0.7 ps at
-FF with it (runs/release.rst, last section), so the 25 ps is not yet met by
-the layout, and stepping B, which adds it to 10 ps, has not been timed on
-this RTL.
+In the build of df71d20 every such path passes at SS and FF in A
+(runs/release.rst, last section); stepping B, which adds the skew to 10 ps,
+had not been signed off on that build.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins, and the chip's clock tree has to allow for the
@@ -548,8 +547,9 @@ The top's sign-off reads the partitions through these views, and only flat
 timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
 ``make flat-timing-b`` for B) times each path across a partition edge from
 the netlists.
-The build of c9445b8 is the first whose top was built and timed with these
-views, and B has not been timed flat.
+In the build of df71d20 the views read pl_trdy's hold at FF 9.5 ps worse
+than flat timing does, and the path from u_bank3's offer 6.0 ps better;
+B has not been timed flat.
 
 Stepping B
 ----------

@@ -56,7 +56,7 @@ Every B row is from the build at df71d20 (runs/release.rst, last section). The t
 - Flat timing of A (`make flat-timing`) fails by 1.5 ps of setup at SS, from u_bank3's offer_valid to the scheduler's input register at the west end of the north band (+4.5 ps in the top's sign-off through the views), and by 0.1 ps of hold at FF, from u_config.copy_credit_limit[3] to tru_tx's register of it. Flat timing reads pl_trdy's hold and scan_out[17] as met.
 - tru_tx's B fails electrical: 13 scan enable pins of u_cam.g_line[14] at up to 105.2 ps against 100 ps, on one net of 36 loads behind a BUFx10. The ECO's second pass buffered that net and routed it again, and its own extraction still read 13 pins over.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
-- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On this build they read pl_trdy's hold 9.5 ps worse than flat timing does.
+- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On this build they read pl_trdy's hold at least 9.5 ps worse than flat timing does (flat timing's worst hold across tru_tx is -0.1 ps, on another path), and the offer path from u_bank3 6.0 ps better.
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (19.2% of all resources at df71d20) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

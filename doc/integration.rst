@@ -547,9 +547,9 @@ The top's sign-off reads the partitions through these views, and only flat
 timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
 ``make flat-timing-b`` for B) times each path across a partition edge from
 the netlists.
-In the build of df71d20 the views read pl_trdy's hold at FF at least 9.5 ps worse
-than flat timing does, and the path from u_bank3's offer 6.0 ps better;
-B has not been timed flat.
+In the build of df71d20 the views read pl_trdy's hold at FF at least 9.5 ps
+worse than flat timing does, and the path from u_bank3's offer 6.0 ps
+better; B has not been timed flat.
 
 Stepping B
 ----------

@@ -544,3 +544,27 @@ rest below it, at every index) while the bank releases alone. On that bench
 18 of 20 in control (98 and 103, the two resets named in the README, still
 survive), the top 30 of 30 and 20 of 20. Those runs are not the build's
 sign-off runs, whose figures stand above.
+
+The top's B ran by hand (``make -o release-signoff-tru_top -o
+release-b-tru_bank -o release-b-tru_tx release-b-tru_top``), from 05:20, on
+A's database and the sign-off parasitics of its failed A run. From the ECO's
+own lines::
+
+    ECO before: 692 pins over the transition limit, 0 over capacitance
+    ECO slew by flavor: 320 drivers made faster
+    ECO touched: added 356, removed 1, resized 396, moved 0 of 33606 instances
+    ECO after slow: setup WNS 6.4 ps, hold WNS 31.8 ps
+    ECO after fast: setup WNS 240.4 ps, hold WNS -20.2 ps
+    ECO after: 54 pins over the transition limit, 0 over capacitance
+    ECO second pass touched: added 84, removed 0, resized 1, moved 0 of 33961 instances
+    ECO before slow: setup WNS -6.4 ps, hold WNS 31.8 ps        (third pass)
+    ECO before fast: setup WNS 232.2 ps, hold WNS -6.4 ps
+    ECO before: 36 pins over the transition limit, 0 over capacitance
+    ECO second pass touched: added 37, removed 0, resized 6, moved 0 of 34045 instances
+    ECO routing repair round 1: 57 markers on 43 nets, 5168 signal nets of cells within 3 um; the wires of 5183 of them destroyed
+
+The third pass's held route stayed at 57 markers through its last passes
+(761 s), and its first repair round was running at 07:02, when this record
+was written; B's sign-off, flat timing of B and the touch report did not run.
+The first pass touched 2.24% of the instances, under the 3% limit, and the
+passes after it add to that.

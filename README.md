@@ -46,7 +46,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 644 at SS | 398 of 23,869 (1.67%): 381 added, 17 resized; a second pass added 19 | 13 pins over 100 ps, hold +3.6 ps at FF | SIGNOFF FAIL, 28 checks passed; electrical: 13 pins at up to 105.2 ps (setup +98.8 ps at SS, hold +4.3 ps at FF) |
-| tru_top | 692 at SS | 753 of 33,606 (2.24%): 356 added, 1 removed, 396 resized (291 of them by flavor alone); a second pass added 84 | not ended when this was written | not run when this was written |
+| tru_top | 692 at SS | 753 of 33,606 (2.24%): 356 added, 1 removed, 396 resized (291 of them by flavor alone); a second pass added 84, a third added 37 and resized 6 | after the first pass: setup +6.4 ps at SS, hold -20.2 ps at FF, 54 pins over 100 ps; before the third: setup -6.4 ps, hold -6.4 ps, 36 pins | not run: the third pass was still repairing 57 routing markers when this was written |
 
 Every B row is from the build at df71d20 (runs/release.rst, last section). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst). The top's B was built on A's database although A's sign-off failed (the recipe skips it then; it was started by hand with the same make target).
 

@@ -564,7 +564,9 @@ own lines::
     ECO routing repair round 1: 57 markers on 43 nets, 5168 signal nets of cells within 3 um; the wires of 5183 of them destroyed
 
 The third pass's held route stayed at 57 markers through its last passes
-(761 s), and its first repair round was running at 07:02, when this record
-was written; B's sign-off, flat timing of B and the touch report did not run.
+(761 s). Its first repair round stopped with DRT-1231 on 2 pins after 739 s,
+destroyed the wires of 159 nets around them and was routing again at 07:15,
+when this record was written; B's sign-off, flat timing of B and the touch
+report did not run.
 The first pass touched 2.24% of the instances, under the 3% limit, and the
 passes after it add to that.

@@ -548,9 +548,9 @@ Between the two the flag may be either.
 The core reads CTRL, TAG_LIMIT and the credit limits through its copies, so a
 write to them takes effect only while the core is in reset or the link is not
 active.
-A write whose last handshake is in the four clk_core cycles before the cycle in
-which pl_state_sts is first 1 on the pins may or may not be in the copies; an
-earlier write is, and a later one is not.
+A write whose last handshake is two to five clk_core cycles before the first
+active cycle (Link state) may or may not be in the copies; an earlier write is,
+and a later one is not.
 In particular a class cannot be disabled under traffic.
 
 INFO, STATUS, ERRORS and the counters belong to the core and are reset by a

@@ -69,10 +69,16 @@ ECO_VT_SLEW_TARGET_tru_top := 95
 ECO_FULL_ROUTE_tru_top := 1
 eco_level_settings = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1))) \
 	$(if $(ECO_FULL_ROUTE_$(1)),ECO_FULL_ROUTE=$(ECO_FULL_ROUTE_$(1)))
+# After the passes, drivers of nets still over 95 ps are made faster by
+# flavor where that mends the net, and at the top setup paths under 5 ps get
+# faster cells the same way (eco/finish.tcl).
+ECO_FINISH_tru_tx := ECO_FINISH_SLEW=95
+ECO_FINISH_tru_top := ECO_FINISH_SLEW=95 ECO_FINISH_SETUP=1
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) flow/common/vt_swap.tcl eco/vt_slew.tcl eco/full_route.tcl eco/held_route.tcl eco/release_route.tcl eco/net_parts.tcl eco/router_retry.tcl eco/top_setup.tcl flow/tru_top/eco_fastroute.tcl)
+	$(if $(ECO_FINISH_$(1)),eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl) \
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) eco/full_route.tcl eco/held_route.tcl eco/release_route.tcl eco/net_parts.tcl eco/router_retry.tcl flow/tru_top/eco_fastroute.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
@@ -80,7 +86,7 @@ eco-tru_top: final-tru_top eco-views-tru_top $(call eco_sdc,tru_top)
 
 $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	@$(call eco_stamp,$*,eco) --inputs $(call eco_inputs,$*) \
-	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) \
+	  --settings hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) $(ECO_FINISH_$*) \
 	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
@@ -108,8 +114,8 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=3)
 	$(if $(filter tru_top,$*),grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco_third.log)
-	$(if $(filter tru_top,$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/top_setup.tcl RUN_LOG_NAME_STEM=eco_setup)
-	$(if $(filter tru_top,$*),grep -q "^ECO setup by flavor" build/$*/logs/asap7/$*/b/eco_setup.log)
+	$(if $(ECO_FINISH_$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish $(ECO_FINISH_$*))
+	$(if $(ECO_FINISH_$*),grep -q "^ECO finish by flavor" build/$*/logs/asap7/$*/b/eco_finish.log)
 
 # GDS
 # Made as A's are: a partition's own cells take its name as a prefix, and the
@@ -203,7 +209,8 @@ signoff-b: signoff-tru_top_b
 # and eco_touch.py's count of the instances that the ECO touched.
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
-ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/held_route.tcl eco/release_route.tcl eco/net_parts.tcl eco/router_retry.tcl eco/top_setup.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
+ECO_HANDOFF_SCRIPTS_tru_tx := eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
+ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/held_route.tcl eco/release_route.tcl eco/net_parts.tcl eco/router_retry.tcl eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 

@@ -248,10 +248,11 @@ run-cts-tru_top:
 # The bands are judged here, on the congestion report and map, before
 # detailed routing starts.
 grt-tru_top: cts-tru_top
-	@$(call stage,tru_top,grt,flow/tru_top/channel_buffers.tcl)
+	@$(call stage,tru_top,grt,flow/tru_top/channel_buffers.tcl flow/tru_top/bank_clock.tcl)
 
 run-grt-tru_top:
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_grt) do-5_1_grt
+	grep -q "^Bank clock: 5 buffers one flavor slower" $(call flow_logs,tru_top)/5_1_grt.log
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_grt REPORT_STAGE=5_1_grt CORNERS='slow typical fast'
 	cp $(call flow_logs,tru_top)/timing_grt.log $(call flow_reports,tru_top)/timing_grt.rpt
@@ -271,14 +272,12 @@ run-route-tru_top:
 # The fill step's database, with the nets that the tree's delay buffers left
 # with an instance's name renamed (flow/tru_top/net_names.tcl), then the
 # threshold voltage ECO on its extracted routes (flow/tru_top/vt_eco.tcl:
-# flavor changes only, so no cell moves and no wire changes), then a later
-# clock at u_bank0 and u_bank3 for flat timing by the same means
-# (flow/tru_top/bank_clock.tcl), then the final report. The route ECO
+# flavor changes only, so no cell moves and no wire changes), then the final
+# report. The route ECO
 # (flow/tru_top/route_eco.tcl) is not run: on the rebuild its first pass left
 # two clock trunk nets open and setup at -161.3 ps against -49.3 ps before it
 # (runs/route_tru_top.rst).
-TOP_FINAL_SCRIPTS := flow/tru_top/net_names.tcl flow/common/extract.tcl flow/tru_top/vt_eco.tcl flow/common/vt_swap.tcl \
-	flow/tru_top/bank_clock.tcl
+TOP_FINAL_SCRIPTS := flow/tru_top/net_names.tcl flow/common/extract.tcl flow/tru_top/vt_eco.tcl flow/common/vt_swap.tcl
 final-tru_top: route-tru_top
 	@$(call stage,tru_top,final,$(TOP_FINAL_SCRIPTS))
 
@@ -291,8 +290,6 @@ run-final-tru_top:
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) run RUN_SCRIPT=$(CURDIR)/flow/tru_top/vt_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_vt_eco CORNERS='slow fast'
 	grep -q "^VT ECO: .* cells changed flavor" $(call flow_logs,tru_top)/6_1_vt_eco.log
-	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/tru_top/bank_clock.tcl RUN_LOG_NAME_STEM=6_1_bank_clock
-	grep -q "^Bank clock: 5 buffers one flavor slower" $(call flow_logs,tru_top)/6_1_bank_clock.log
 	$(call orfs,tru_top) NUM_CORES=$(FLOW_CORES_tru_top_route) do-6_final.sdc do-6_report
 	$(call orfs,tru_top) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_final REPORT_STAGE=6_final CORNERS='slow typical fast'

@@ -9,7 +9,11 @@ from pathlib import Path
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 ECO_SCRIPTS = ["eco.tcl", "procs.tcl", "stepping_b.sdc"]
-TOP_ECO_SCRIPTS = ["full_route.tcl", "held_route.tcl", "release_route.tcl", "net_parts.tcl", "router_retry.tcl", "top_setup.tcl", "vt_slew.tcl", "vt_swap.tcl"]
+FINISH_SCRIPTS = ["finish.tcl", "vt_slew.tcl", "vt_swap.tcl"]
+LEVEL_ECO_SCRIPTS = {
+    "tru_tx": FINISH_SCRIPTS,
+    "tru_top": ["full_route.tcl", "held_route.tcl", "release_route.tcl", "net_parts.tcl", "router_retry.tcl"] + FINISH_SCRIPTS,
+}
 
 
 def digest(path):
@@ -33,7 +37,7 @@ def expected(level, stepping):
         for mode in MODES:
             files[f"{level}_{mode}_{corner}.sdc"] = ("sdc", corner, mode)
     if stepping == "B":
-        for name in ECO_SCRIPTS + (TOP_ECO_SCRIPTS if level == "tru_top" else []):
+        for name in ECO_SCRIPTS + LEVEL_ECO_SCRIPTS.get(level, []):
             files[name] = ("eco_script", "", "")
         files["touched.txt"] = ("eco_touched", "", "")
     return files

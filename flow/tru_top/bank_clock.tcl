@@ -1,7 +1,7 @@
 # LATER CLOCK AT u_bank0 AND u_bank3
-# Runs in the final stage after flow/tru_top/vt_eco.tcl, on 6_1_fill.odb, and
-# writes it in place (the database before it is kept as
-# 6_1_fill_pre_bank_clock.odb).
+# Sourced by flow/tru_top/post_global_route.tcl on the globally routed top,
+# ahead of its repair, so that repair and every later stage time the banks'
+# ports with this clock.
 #
 # Why: flat timing (checks/flat_timing.tcl) missed setup at SS by 8.8 ps on
 # the release build's finals at 7b5b832, on scan_in ports into u_bank3's scan
@@ -12,6 +12,12 @@
 # scan input path and tree at nominal delay, without the 5% derate that flat
 # timing applies (runs/flat_timing_probe.rst). Every top cell on the scan_in
 # path is already SLVT, so the fix is a later clock at those two banks.
+#
+# The change was first made in the final stage, after repair. There it cost
+# the paths out of u_bank3 what it gave the paths into it: in the build of
+# df71d20 the flow read scan_out[17] from u_bank3's chain at -1.5 ps and
+# u_bank3's offer at the scheduler at +4.5 ps (-1.5 ps in flat timing), both
+# over 39 ps at global routing.
 #
 # What: the chain of buffers that drives a bank's clock pin alone (each net
 # with one driver and one sink) is found by query from the pin, and its
@@ -28,9 +34,6 @@
 # all four at u_bank3 alone missed by 4.4 ps and broke port clock skew.
 set bank_clock_slower {u_bank0 2 u_bank3 3}
 
-set results $::env(RESULTS_DIR)
-read_db $results/6_1_fill.odb
-file copy -force $results/6_1_fill.odb $results/6_1_fill_pre_bank_clock.odb
 set block [ord::get_db_block]
 set slower {L R SL L}
 set changed 0
@@ -81,5 +84,4 @@ foreach {part count} $bank_clock_slower {
     incr changed
   }
 }
-write_db $results/6_1_fill.odb
 puts "Bank clock: $changed buffers one flavor slower"

@@ -1,3 +1,6 @@
+# LATER CLOCK AT TWO BANKS
+source [file join [file dirname [info script]] bank_clock.tcl]
+
 # AFTER REPAIR AT GLOBAL ROUTING
 # Setup repair sizes up loads after repair_design, which left 59 pins over the
 # limit at global routing (a BUFx5 driving 56 inputs at 208 ps), so
@@ -33,6 +36,24 @@ estimate_parasitics -global_routing
 # of c9445b8. They have 267.8 ps of setup slack at SS there.
 set_clock_uncertainty -hold 90 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 repair_timing_helper
+
+# HOLD AT 25 PS
+# The repair above may not take setup under its 40 ps margin, so in the build
+# of df71d20 it left pl_trdy into u_tx at +2.1 ps of hold at FF (RSZ-0064),
+# with 57 ps of setup, and sign-off read that path at -9.6 ps on the routed
+# top: the routed trunk moves u_tx's clock against the registers' mean, from
+# which the port budgets count. Hold is repaired again to 25 ps, that loss
+# with stepping B's 5 ps more uncertainty and 4 ps to spare, down to 20 ps of
+# setup, the tree's own margin. Between the clocks the tree's 65 ps of
+# uncertainty comes back, so that these paths are repaired to the same 90 ps.
+set_clock_uncertainty -hold 65 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+repair_timing -hold -hold_margin 25 -setup_margin 20 -verbose
+
+# SLEW AFTER TIMING REPAIR
+# Timing repair resizes and buffers after repair_design. In the build of
+# df71d20 it left net18073 (a BUFx3 driving 81 um) at 117 ps here, over the
+# 90 ps target, and its routed wire took the load pin to 152.9 ps.
+repair_design -slew_margin 40 -cap_margin 30 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

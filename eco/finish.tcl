@@ -1,18 +1,25 @@
-# SETUP BY FLAVOR ON THE TOP'S ROUTED B
+# SLEW AND SETUP BY FLAVOR ON A ROUTED B
 # Runs in the level's ORFS environment for B, after the ECO's passes, on B's
 # database with the parasitics extracted from it, and writes B's database,
-# DEF, netlist and SPEF again.
+# DEF, netlist and SPEF again. Only flavors change, which keeps every outline
+# and pin, so no wire changes and the timing read here on the extracted
+# routes stays exact (flow/common/vt_swap.tcl). No swap may take hold under
+# 3 ps where it was above.
 #
-# The top has about 9 ps of setup to spare at A's sign-off, and a touched
-# net's new route, or the router's reroute of every signal net after
-# DRT-1231, can take more (routing every net again cost tru_bank's worst path
-# 58 ps in a trial). Paths under the margin get faster cells by flavor only
-# (flow/common/vt_swap.tcl), which keeps every outline and pin, so no wire
-# changes and the timing read here on the extracted routes stays exact. No
-# swap may take hold under 3 ps where it was above.
+# Slew (ECO_FINISH_SLEW, a target in ps): the ECO's repair_design times its
+# new nets without wires (EST-0027), and tru_tx's second pass at df71d20 left
+# 13 scan enable pins of one net (a BUFx10 in LVT driving 36 loads) at up to
+# 105.2 ps in sign-off. A net's driver is made faster only where that brings
+# every load of the net under the target (eco/vt_slew.tcl).
+#
+# Setup (ECO_FINISH_SETUP=1, the top): the top has about 9 ps of setup to
+# spare at A's sign-off, and a touched net's new route, or the router's
+# reroute of every signal net after DRT-1231, can take more (routing every
+# net again cost tru_bank's worst path 58 ps in a trial).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
+source $::env(PROJECT_DIR)/eco/vt_slew.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/6_final.odb
 set block [ord::get_db_block]
@@ -38,16 +45,15 @@ sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "ECO setup: report_parasitic_annotation printed no count of partially unannotated drivers"
+  error "ECO finish: report_parasitic_annotation printed no count of partially unannotated drivers"
 }
 if {$partial > 0} {
-  error "ECO setup: $partial drivers have parasitics on part of their net (open nets):\n$annotation"
+  error "ECO finish: $partial drivers have parasitics on part of their net (open nets):\n$annotation"
 }
-puts "ECO setup: no driver with parasitics on part of its net"
+puts "ECO finish: no driver with parasitics on part of its net"
 
-set setup_margin 5.0
 proc figures {label} {
-  puts [format "ECO setup %s: setup WNS %.1f ps at slow; hold WNS %.1f ps at slow, %.1f ps at fast; %d pins over the transition limit" \
+  puts [format "ECO finish %s: setup WNS %.1f ps at slow; hold WNS %.1f ps at slow, %.1f ps at fast; %d pins over the transition limit" \
     $label [vt_swap::worst max slow] [vt_swap::worst min slow] [vt_swap::worst min fast] [sta::max_slew_violation_count]]
 }
 figures before
@@ -56,8 +62,14 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set faster [vt_swap::repair_setup $block slow $setup_margin $::env(CORNERS) 3.0]
-figures after
+if {[info exists ::env(ECO_FINISH_SLEW)]} {
+  vt_swap::mend_slew $block $::env(ECO_FINISH_SLEW) $::env(CORNERS) 3.0
+  figures "after slew"
+}
+if {[info exists ::env(ECO_FINISH_SETUP)] && $::env(ECO_FINISH_SETUP)} {
+  vt_swap::repair_setup $block slow 5.0 $::env(CORNERS) 3.0
+  figures "after setup"
+}
 
 # Every change is a change of flavor of one cell, and none moved.
 set changed 0
@@ -66,15 +78,15 @@ foreach inst [$block getInsts] {
   set now [[$inst getMaster] getName]
   if {$before ne $now} {
     if {[lindex [vt_swap::flavor $before] 0] ne [lindex [vt_swap::flavor $now] 0]} {
-      error "ECO setup: [$inst getName] changed from $before to $now, not a flavor"
+      error "ECO finish: [$inst getName] changed from $before to $now, not a flavor"
     }
     incr changed
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
-  error "ECO setup: the instance count changed"
+  error "ECO finish: the instance count changed"
 }
-puts "ECO setup by flavor: $changed cells made faster"
+puts "ECO finish by flavor: $changed cells made faster"
 if {$changed == 0} {
   exit
 }

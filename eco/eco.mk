@@ -90,13 +90,16 @@ $(foreach level,$(ECO_LEVELS),eco-$(level)): eco-%:
 	  --outputs $(addprefix $(call eco_results,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
-# The top runs a third pass on the second's routes and parasitics: with the
-# clock wiring held (d8fdfb5, release build), the second pass still left 8
-# signal nets over 100 ps on its own extraction, each on a net that repair had
-# buffered (up to 127.3 ps). eco.tcl prints every pass after the first as the
-# second in its "touched" line, and only the second ends early when nothing
-# is over its limits; a third pass that finds nothing touches nothing and
-# writes B's files again.
+# The top and tru_tx run a third pass on the second's routes and parasitics.
+# At the top, with the clock wiring held (d8fdfb5, release build), the second
+# pass still left 8 signal nets over 100 ps on its own extraction, each on a
+# net that repair had buffered (up to 127.3 ps). tru_tx's second pass at
+# df71d20 left one scan enable net of 36 loads at 105.2 ps, which a third
+# repair_design on its routes split (a probe on that database: 6 nets, 9
+# buffers). eco.tcl prints every pass after the first as the second in its
+# "touched" line, and a pass after the first ends early when nothing is over
+# B's limits.
+ECO_THIRD_PASS := tru_top tru_tx
 $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	python3 eco/start_check.py build/signoff/$*/report.json $(call flow_results,$*)/6_final.odb
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -109,11 +112,11 @@ $(foreach level,$(ECO_LEVELS),run-eco-$(level)): run-eco-%:
 	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=2
 	grep -q "^ECO second pass\|^ECO after" build/$*/logs/asap7/$*/b/eco_second.log
-	$(if $(filter tru_top,$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_third \
+	$(if $(filter $(ECO_THIRD_PASS),$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_third \
 	  ECO_START=$(CURDIR)/$(call eco_results,$*)/6_final.odb \
 	  ECO_SPEF=$(CURDIR)/$(call eco_results,$*)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(call eco_slew_margin,$*) $(call eco_level_settings,$*) ECO_PASS=3)
-	$(if $(filter tru_top,$*),grep -q "^ECO after" build/$*/logs/asap7/$*/b/eco_third.log)
+	$(if $(filter $(ECO_THIRD_PASS),$*),grep -q "^ECO second pass\|^ECO after" build/$*/logs/asap7/$*/b/eco_third.log)
 	$(if $(ECO_FINISH_$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish $(ECO_FINISH_$*))
 	$(if $(ECO_FINISH_$*),grep -q "^ECO finish by flavor" build/$*/logs/asap7/$*/b/eco_finish.log)
 

@@ -65,8 +65,10 @@ set start [cell_state $block]
 # tru_bank's database written after an extraction in the same session failed
 # sign-off's routing rules by the thousand, where the same routes written
 # before it had passed, so the second pass is a run of its own on the first
-# pass's written database and parasitics.
-if {$pass == 2} {
+# pass's written database and parasitics. A later pass works as the second
+# does on the routes before it, and any of them ends here once B's limits are
+# met.
+if {$pass >= 2} {
   set misses [sta::max_slew_violation_count]
   foreach corner $::env(CORNERS) {
     if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack] < 0} {
@@ -74,7 +76,7 @@ if {$pass == 2} {
     }
   }
   if {$misses == 0} {
-    puts "ECO second pass: B's limits are met on the first pass's routes, nothing to repair"
+    puts "ECO second pass: B's limits are met on the routes of the pass before, nothing to repair"
     exit
   }
 }

@@ -1,7 +1,6 @@
 # LATER CLOCK AT u_bank0 AND u_bank3
-# Sourced by flow/tru_top/post_global_route.tcl on the globally routed top,
-# ahead of its repair, so that repair and every later stage time the banks'
-# ports with this clock.
+# Sourced by flow/tru_top/pre_global_route.tcl, so that repair at global
+# routing and every later stage time the banks' ports with this clock.
 #
 # Why: flat timing (checks/flat_timing.tcl) missed setup at SS by 8.8 ps on
 # the release build's finals at 7b5b832, on scan_in ports into u_bank3's scan

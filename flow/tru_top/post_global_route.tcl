@@ -1,9 +1,3 @@
-# LATER CLOCK AT TWO BANKS
-# The flavor changes are made in the database, so the parasitics are
-# estimated again before repair (EST-0104 otherwise).
-source [file join [file dirname [info script]] bank_clock.tcl]
-estimate_parasitics -global_routing
-
 # AFTER REPAIR AT GLOBAL ROUTING
 # Setup repair sizes up loads after repair_design, which left 59 pins over the
 # limit at global routing (a BUFx5 driving 56 inputs at 208 ps), so

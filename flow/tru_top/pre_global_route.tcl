@@ -1,3 +1,8 @@
+# LATER CLOCK AT TWO BANKS
+# Made ahead of any parasitics estimate in this session: after one, the
+# changes of flavor in the database stop repair_design with EST-0104.
+source [file join [file dirname [info script]] bank_clock.tcl]
+
 # BEFORE GLOBAL ROUTING
 source [file join [file dirname [info script]] channel_buffers.tcl]
 

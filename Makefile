@@ -107,14 +107,15 @@ release-b-tru_bank release-b-tru_tx: release-b-%: release-signoff-%
 	$(call eco_signoff_run,$*)
 
 # B's flat timing reads the SPEF of every level's B sign-off run, so it runs
-# once the top's B run has ended, whatever that run's verdict.
+# once the top's B run has ended, whatever that run's verdict, and so does the
+# touch report.
 release-b-tru_top: release-signoff-tru_top release-b-tru_bank release-b-tru_tx
 	$(MAKE) --no-print-directory eco-gds-tru_top $(call eco_results,tru_top)/power.toml
 	status=0; \
 	$(call eco_signoff_run,tru_top) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-b || status=1; \
+	$(eco_touch_report) || status=1; \
 	exit $$status
-	$(eco_touch_report)
 
 # HAND-OFF VIEWS
 # What each level hands on, from its final database, in build/handoff/LEVEL

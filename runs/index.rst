@@ -468,3 +468,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (top global route)
      - no marker; LVS passes at every level
      - 3,952.2 cells (top)
+   * - release, every level from an empty build with the top's repair mends (make signoff; the top from global routing, its sign-off, tru_tx's B and the release checks by hand)
+     - all
+     - 1fb3322 to 08d2d58
+     - sign-off of A at both partitions and of B at both partitions pass; the top's A fails one hold pin (and the stale pending row of electrical); flat timing, scan chains and targets pass; the top's B not run
+     - +22.1 (top), +99.4 (tru_tx), +11.7 (tru_bank)
+     - 0 (top, sign-off)
+     - -11.3 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 4,117 cells (top)

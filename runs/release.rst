@@ -570,3 +570,120 @@ when this record was written; B's sign-off, flat timing of B and the touch
 report did not run.
 The first pass touched 2.24% of the instances, under the 3% limit, and the
 passes after it add to that.
+
+Build of the top's repair mends at 1fb3322 to 08d2d58
+------------------------------------------------------
+
+We ran ``make signoff`` in a clean worktree at 1fb3322 with an empty build
+folder from 09:12. The partitions were built and signed off as before (no
+partition input changed since df71d20). The top's global route stopped at
+EST-0104: the bank clock's flavor changes, made in the database after a
+parasitics estimate, stop repair_design even when the estimate is made again.
+358dcb2 makes them ahead of global routing, and the top was built again from
+global routing with ``make -o abstract-tru_tx -o abstract-tru_bank
+gds-tru_top`` (10:51 to 12:29) and signed off with ``make -o gds-tru_top -o
+release-signoff-tru_bank -o release-signoff-tru_tx release-signoff-tru_top``.
+tru_tx's B had started on the make of 1fb3322, before its third pass was
+added (4e120ec); it was built again with ``make eco-tru_tx`` and signed off
+with ``make signoff-tru_tx_b`` at 08d2d58 and 6e688ef. The commits after
+358dcb2 change only stepping B's recipes, the Makefile's touch report and
+the pending list, so the top's stages are 358dcb2's.
+
+What changed for the top, each from the sign-off of df71d20:
+
+* The later clock at u_bank0 and u_bank3 is made before global routing, in
+  place of the final stage, so repair sees it. At df71d20 it had taken
+  scan_out[17] from over +39 ps at global routing to -3.4 ps in sign-off,
+  and u_bank3's offer to the scheduler to -1.5 ps in flat timing.
+* A hold pass to 25 ps with a setup floor of 20 ps after the timing repair at
+  global routing, for pl_trdy into u_tx (-9.6 ps at df71d20).
+* repair_design once more after timing repair at global routing, since
+  timing repair had left net18073 at 117 ps against the 90 ps target, and
+  its route took the load to 152.9 ps.
+
+From the flow's own lines::
+
+    [INFO RSZ-0046] Found 1979 endpoints with hold violations.      (the hold pass to 25 ps)
+            0 |       0 |       0 |            0 |    +0.0% |   1.674 |   0.000 | u_tx/pl_trdy
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    [INFO RSZ-0034] Found 115 slew violations.                       (repair_design after it)
+    [INFO RSZ-0038] Inserted 209 buffers in 110 nets.
+    Total          5329984       1026919           19.27%             0 /  0 /  0
+    VT ECO before: setup WNS 2.9 ps at slow; hold WNS 34.5 ps at slow, -16.5 ps at fast; 0 pins over the transition limit
+    VT ECO after: setup WNS 21.0 ps at slow; hold WNS 39.6 ps at slow, -14.0 ps at fast; 0 pins over the transition limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - df71d20
+     - 358dcb2
+   * - setup at global routing, after repair
+     - +30.7 ps
+     - +31.1 ps
+   * - flow's setup on the extracted routes, after the flavor ECO
+     - -9.5 ps (scan_out[17])
+     - +21.0 ps
+   * - pins over 150 ps in sign-off
+     - 1 (152.9 ps)
+     - 0
+   * - scan_out[17] output setup in sign-off
+     - -3.4 ps
+     - met
+   * - pl_trdy hold at FF in sign-off
+     - -9.6 ps
+     - -11.3 ps
+
+The hold pass's worst stayed at +1.7 ps on pl_trdy through every
+iteration, and it kept 12 hold buffers elsewhere. Its log does not say what
+stopped it on that path, and we did not read the path's setup at global
+routing (57.4 ps at SS in the sign-off of df71d20). tru_tx's view asks
+108.1 ps of hold at that pin at FF, with u_tx's clock pin 67 ps earlier
+than the registers' mean from which the port's budget counts. So pl_trdy is
+the top's one miss in A after two attempts (repair at global routing to
+15 ps, then to 25 ps). A delay on pl_trdy inside tru_tx, whose own hold
+repair sees its registers' late clock, was not tried.
+
+tru_tx's B, with the third pass and the flavor finish, from the ECO's own
+lines::
+
+    ECO touched: added 381, removed 0, resized 17, moved 0 of 23869 instances
+    ECO second pass touched: added 19, removed 0, resized 0, moved 0 of 24250 instances
+    ECO after: 13 pins over the transition limit, 0 over capacitance         (second pass)
+    ECO second pass touched: added 9, removed 0, resized 0, moved 0 of 24269 instances   (third pass)
+    ECO after: 0 pins over the transition limit, 0 over capacitance
+    VT swap, slew: 2 nets with inputs over 95 ps; 2 drivers made faster mend theirs, 0 nets left to repair
+    ECO finish by flavor: 2 cells made faster
+
+The third pass split the scan enable net of 36 loads that the second left at
+105.2 ps; 429 of 23,869 instances were touched in all (1.80%).
+
+The top's A sign-off reads::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row tru_top:electrical: remove the row
+    OPEN  slack        40 of 42 items passed
+            fail hold/func/FF: -0.01129 ns (at least 0), pl_trdy to u_tx/pl_trdy; 1 of 8717 endpoints miss
+    SIGNOFF FAIL tru_top (not signed off): 27 passed; failed: electrical; open: slack
+
+Its setup at SS is +22.1 ps, IR drop 1.71%, clock slew 27.9 ps at TT, port
+registers within 29.1 ps of the mean, mutants 100% and 100% in control, and
+29,733 cells in the sign-off run (27,592 at df71d20). The electrical fail is
+the pending row of the old transition miss, which this build no longer has;
+the row is removed. tru_tx's B sign-off ended ``SIGNOFF FAIL`` for the same
+reason on its electrical row, which was removed, and then ``SIGNOFF PASS
+tru_tx_b: 29 passed`` (setup +97.5 ps at SS, hold +4.4 ps at FF).
+
+Flat timing of A (``make flat-timing``) passes in both modes::
+
+    PASS setup/func/SS: WNS +2.4 ps, TNS +0.0 ps
+    PASS hold/func/FF: WNS +5.2 ps, TNS +0.0 ps
+    PASS hold/shift/FF: WNS +5.2 ps, TNS +0.0 ps
+
+So flat timing reads pl_trdy's hold as met where tru_tx's view reads it at
+-11.3 ps. The targets script passes (``TARGETS PASS``); the top's hold cells
+are now 8.1% of its cell area (5.0% at df71d20), SLVT 8.8%. Scan chains pass
+at every level, and scan shift at both partitions; scan shift of the top
+SCANTOP. The top's stepping B, B's flat timing and the touch report across
+the levels did not run on this build.

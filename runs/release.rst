@@ -683,7 +683,6 @@ Flat timing of A (``make flat-timing``) passes in both modes::
 
 So flat timing reads pl_trdy's hold as met where tru_tx's view reads it at
 -11.3 ps. The targets script passes (``TARGETS PASS``); the top's hold cells
-are now 8.1% of its cell area (5.0% at df71d20), SLVT 8.8%. Scan chains pass
-at every level, and scan shift at both partitions; scan shift of the top
-SCANTOP. The top's stepping B, B's flat timing and the touch report across
+are now 8.1% of its cell area (5.0% at df71d20), SLVT 8.8%. Scan chains and
+scan shift pass at every level (the top: 24 chains, 2,620 shifts). The top's stepping B, B's flat timing and the touch report across
 the levels did not run on this build.

@@ -6,7 +6,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 358dcb2](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at 1fb3322 built every level again, with the top resumed from global routing at 358dcb2 and tru_tx's B built again at 08d2d58 (runs/release.rst, last section). tru_bank and tru_tx end `SIGNOFF PASS` in A, and in B; the scan shift and targets scripts TARGETSRESULT. This build is not signed off. The top's A sign-off fails one pin: hold at FF on pl_trdy into tru_tx, by 11.3 ps; its transition and output misses of the build before are gone. The top's stepping B did not run on this build. The last build in which every A level passed is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at 1fb3322 built every level again, with the top resumed from global routing at 358dcb2 and tru_tx's B built again at 08d2d58 (runs/release.rst, last section). tru_bank and tru_tx end `SIGNOFF PASS` in A, and in B; flat timing, the scan shift and the targets scripts pass. This build is not signed off. The top's A sign-off fails one pin: hold at FF on pl_trdy into tru_tx, by 11.3 ps; its transition and output misses of the build before are gone. The top's stepping B did not run on this build. The last build in which every A level passed is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 

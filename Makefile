@@ -80,19 +80,26 @@ signoff_run = signoff run signoff/$(1).toml -j $(call signoff_cores,$(1)) --out 
 
 layouts: gds-tru_bank gds-tru_tx gds-tru_top
 
+# A failed sign-off run is listed in SIGNOFF_MISSES, so that the steps after
+# it still run (stepping B starts from A's routed database whatever A's
+# verdict), and the release fails at its end.
+SIGNOFF_MISSES := build/signoff/misses.txt
+
 signoff:
+	mkdir -p build/signoff && rm -f $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -k -j 8 release
 
 release: release-checks release-b-tru_top
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "sign-off did not pass at: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(call signoff_run,$*)
 
 release-signoff-tru_bank release-signoff-tru_tx: release-signoff-%: gds-%
-	$(call signoff_run,$*)
+	$(call signoff_run,$*) || echo $* >> $(SIGNOFF_MISSES)
 
 release-signoff-tru_top: gds-tru_top release-signoff-tru_bank release-signoff-tru_tx
-	$(call signoff_run,tru_top)
+	$(call signoff_run,tru_top) || echo tru_top >> $(SIGNOFF_MISSES)
 
 release-checks: release-signoff-tru_top
 	status=0; \
@@ -104,7 +111,7 @@ release-checks: release-signoff-tru_top
 # the top's B ECO reads the partitions' B views.
 release-b-tru_bank release-b-tru_tx: release-b-%: release-signoff-%
 	$(MAKE) --no-print-directory eco-abstract-$* $(call eco_results,$*)/power.toml
-	$(call eco_signoff_run,$*)
+	$(call eco_signoff_run,$*) || echo $*_b >> $(SIGNOFF_MISSES)
 
 # B's flat timing reads the SPEF of every level's B sign-off run, so it runs
 # once the top's B run has ended, whatever that run's verdict, and so does the

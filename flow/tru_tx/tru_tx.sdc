@@ -80,20 +80,19 @@ if {$mode eq "shift"} {
   set link_budget 410
   set budget 470
 }
-# The top aligns T's clock pin with its own registers at SS. At FF T's
-# registers then stand about 70 ps after the top's mean, and the inputs that
-# come straight from the top's pins have only the top's port hold of 0 ps to
-# cover that. For pl_trdy the top has too little setup room to add the delay
-# (57 ps at SS), so T adds 40 ps of it on each of these inputs itself.
-set pin_hold -40
-
 set_input_delay {*}$outside -max $fabric_budget $fabric_inputs
-set_input_delay {*}$outside -min $pin_hold $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
 
+# The top aligns T's clock pin with its own registers at SS. At FF the pin is
+# then only about 67 ps ahead of the top's mean, against about 138 ps of T's
+# own tree, so an input straight from a top pin needs about 70 ps more delay
+# than its budget says. The top adds it in its band, except on pl_trdy, whose
+# path at the top has too little setup room (57 ps at SS), so T delays pl_trdy
+# by 40 ps of it itself.
 set_input_delay {*}$outside -max $link_budget $link_inputs
-set_input_delay {*}$outside -min $pin_hold $link_inputs
+set_input_delay {*}$outside -min -40 $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

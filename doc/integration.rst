@@ -547,9 +547,13 @@ The top's sign-off reads the partitions through these views, and only flat
 timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
 ``make flat-timing-b`` for B) times each path across a partition edge from
 the netlists.
-In the build of df71d20 the views read pl_trdy's hold at FF at least 9.5 ps
-worse than flat timing does, and the path from u_bank3's offer 6.0 ps
-better; B has not been timed flat.
+The check arcs are scalar, taken at the view's own input transition, so a
+slow transition at a partition pin lengthens the first cells behind it only
+in flat timing.
+In the build of 3503b66 the views read the path from
+u_snoop.search_partial[9] into u_bank0 at least 31.8 ps better than flat
+timing does (a 108.7 ps transition into a hold cell), and flat timing fails
+it by 11.1 ps at SS.
 
 Stepping B
 ----------

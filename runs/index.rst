@@ -478,3 +478,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (top global route)
      - no marker; LVS passes at every level
      - 4,117 cells (top)
+   * - release, every level from an empty build with every top-pin input of tru_tx delayed (make signoff, stopped before tru_tx's and the top's B)
+     - all
+     - cf12b43
+     - sign-off of A passes every timing item at every level (the top failed only on a stale pending row); flat timing, scan shift and targets pass
+     - +9.2 (top), +51.5 (tru_tx), +11.7 (tru_bank)
+     - 0
+     - +6.7 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 4,111 cells (top)
+   * - release, every level from an empty build with pl_trdy delayed inside tru_tx (make signoff)
+     - all
+     - b8341ee, moved to 3503b66 before the top's sign-off
+     - sign-off of A passes at every level, and of B at both partitions; flat timing fails setup at SS by 11.1 ps into u_bank0; the top's B running at the time of writing
+     - +16.9 (top), +54.1 (tru_tx), +11.7 (tru_bank); flat -11.1
+     - -11.1 (flat timing)
+     - +7.2 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 4,126 cells (top)

@@ -686,3 +686,144 @@ So flat timing reads pl_trdy's hold as met where tru_tx's view reads it at
 are now 8.1% of its cell area (5.0% at df71d20), SLVT 8.8%. Scan chains and
 scan shift pass at every level (the top: 24 chains, 2,620 shifts). The top's stepping B, B's flat timing and the touch report across
 the levels did not run on this build.
+
+Build of pl_trdy's delay inside tru_tx at cf12b43 and b8341ee
+-------------------------------------------------------------
+
+At the build of 358dcb2 the top's one miss in A was pl_trdy's hold at FF
+(-11.3 ps). tru_tx's view asked 108.1 ps of hold at that pin, because the
+top aligns u_tx's clock pin with its own registers at SS, and at FF that pin
+is then only about 67 ps ahead of the top's mean while tru_tx's own tree
+takes about 138 ps. An input straight from a top pin meets tru_tx's
+registers about 70 ps later than its budget of 0 ps assumes. The top adds
+that delay in its band, but pl_trdy has only about 57 ps of setup at SS
+there, and two hold passes at global routing stopped at +1.7 ps
+(RSZ-0064).
+
+The third attempt gives tru_tx the delay instead: a minimum input delay of
+-40 ps in tru_tx's SDC, so that tru_tx's own hold repair adds it inside the
+partition.
+
+First try (cf12b43): every input straight from a top pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+cf12b43 set the -40 ps on pl_trdy and on the fab_req and fab_srsp inputs.
+``make signoff`` ran in a clean worktree with an empty build folder from
+21:20. tru_tx's hold repair after the tree started at -73.0 ps on the fab
+header registers and ended at +9.0 ps, mostly with HB4xp67 delay cells::
+
+        0 |       0 |       0 |            0 |    +0.0% | -72.961 | -12853.578 | fab_srsp_hdr_q[5]$_DFF_P_/D
+    final |       1 |      12 |            0 |    +4.2% |   8.952 |   0.000 | fab_req_hdr_q[16]$_DFF_P_/D
+
+Those cells take about 127 ps at SS for about 40 ps at FF, so the view's
+setup arc of fab_req_hdr[5] grew to 126.9 ps at SS, and at the top's global
+routing the worst setup after repair was on those pins::
+
+    final |       0 |     195 |       11 |      0 |     2 |    +0.0% |   -5.306 |   -46291.2 |      -16.0 |     86 | u_tx/fab_req_hdr[5]
+
+pl_trdy's hold arc in tru_tx's fast view fell from 108.1 to 64.8 ps. The
+top's A sign-off on the routed top then passed every timing item (setup
++9.2 ps at SS, scan_in[18] into u_bank3, then fab_req_hdr[5] into u_tx at
++11.1 ps and pl_trdy at +15.9 ps; hold +6.7 ps at FF) and failed only on the
+stale pending row::
+
+    FAIL  slack        42 of 43 items passed, 70 s
+            fail pending/*: nothing fails under the pending row tru_top:slack: remove the row
+
+Flat timing, scan shift (24 chains at the top, 2,620 shifts) and the
+targets script passed on that build (hold cells 7.6% at the top, 4.8% in
+tru_tx). The top's B of that build did not run: tru_tx's B ECO lost its
+routes to DRT-1231 in its second pass and was routing every signal net
+again when we stopped it, to give the cores to the second try.
+
+Second try (b8341ee): pl_trdy alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric inputs have the setup room at the top to take their hold delay
+as ordinary buffers in the band, as in every earlier build, and their
+delay cells inside tru_tx cost the top far more setup at SS than they gave
+hold at FF. b8341ee keeps the -40 ps on pl_trdy alone, the one input whose
+top path has no such room, and ``make signoff`` ran from an empty build
+folder in a second worktree from 22:35, moved at 00:25 to 3503b66, which
+only removes the pending row of the old miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (b8341ee, moved to 3503b66 at 00:25)
+     - Ended
+     - Result
+   * - tru_bank to GDS (4 threads), sign-off
+     - 22:59, 23:11
+     - SIGNOFF PASS, setup +11.7 ps at SS, hold +9.2 ps at FF
+   * - tru_tx to GDS (8 threads), sign-off
+     - 23:11, 23:30
+     - SIGNOFF PASS, setup +54.1 ps at SS (pl_trdy into the output
+       FIFO), hold +9.9 ps at FF
+   * - tru_bank's B (ECO, views, sign-off)
+     - 00:05
+     - SIGNOFF PASS tru_bank_b, 152 of 13,853 instances touched
+   * - the top's global route (3 threads)
+     - 00:32
+     - setup after repair +23.9 ps, worst on u_tx/pl_trdy
+   * - the top to GDS, sign-off
+     - 01:10, 01:25
+     - SIGNOFF PASS tru_top, setup +16.9 ps at SS, hold +7.2 ps at FF
+   * - tru_tx's B (ECO, views, sign-off)
+     - 01:23
+     - SIGNOFF PASS tru_tx_b, 421 of 23,877 instances touched in two passes
+   * - flat timing of A
+     - 01:26
+     - fails setup in func mode at SS by 11.1 ps; passes func at FF and
+       shift at both corners
+
+pl_trdy's hold arc in tru_tx's fast view is now 64.8 ps (108.1 ps at
+358dcb2), and tru_tx's hold repair put its delay on the short branches
+behind pl_trdy (an HB4xp67 after the input buffer, 151 ps at SS).
+tru_tx's own setup fell from +99.4 to +54.1 ps on that path, and the top
+reads it at +17.4 ps flat at SS. The top's A sign-off passes every check::
+
+    SIGNOFF PASS tru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst setup at SS is u_receive.beat_data[48] into u_bank3 (+16.9 ps),
+and its worst hold at FF pl_data[10] into the receive pin register
+(+7.2 ps). IR drop is 1.71%, port registers within 32.3 ps of the mean and
+clock slew 29.9 ps at TT, with 29,656 cells in the sign-off run.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing of A fails one path in func mode at SS::
+
+    FAIL setup across u_bank0/func/SS: worst -11.1 ps over the paths through the pins of u_bank0 (tru_bank)
+             -11.1 ps  u_snoop.search_partial[9]$_DFF_P_/QN -> u_bank0/search_partial_q[9]$_DFF_P_/D
+              +9.8 ps  u_snoop.search_partial[11]$_DFF_P_/QN -> u_bank0/search_partial_q[11]$_DFF_P_/D
+
+The top's sign-off, which reads u_bank0 through tru_bank's view, has that
+path at +20.7 ps or more. The flat path report (an sta session with the
+flat timing script's inputs, func at SS) shows why. The top's last buffer,
+place19238 (BUFx3_ASAP7_75t_SL, 18.5 fF), reaches u_bank0's pin with a
+108.7 ps transition, and the first cell behind the bank's pin is a hold
+cell that tru_bank's repair put ahead of its input buffer::
+
+    108.7   32.0 1343.8 v u_bank0/hold3842/A (HB4xp67_ASAP7_75t_R)
+     36.2  140.5 1484.2 v u_bank0/hold3842/Y (HB4xp67_ASAP7_75t_R)
+     10.3   29.1 1513.5 v u_bank0/input337/Y (BUFx2_ASAP7_75t_L)
+
+The view's setup and hold arcs are one figure for each port and transition
+(scalar tables), taken at the view's own input transition, so the top's
+timing never sees a slow transition at a bank pin lengthen the cells
+behind it. Here the view reads the path at least 31.8 ps better than flat
+timing does. The other bits of the same bus reach their pins faster and
+pass (+9.8 ps and up). This build is therefore not signed off: flat timing
+is one of the scripts that sign-off needs. It is listed under
+flat_timing in signoff/pending.
+
+Stepping B
+~~~~~~~~~~
+
+The top's B started at 01:25 on A's routed database, with twelve threads.
+Its first pass touched 664 of 35,670 instances (1.86%: 280 added and 384
+resized, 327 of them by flavor alone) and left hold at -2.9 ps at FF and 62
+pins over 100 ps on its own extraction; the second pass was running when
+this was written.

@@ -41,19 +41,19 @@ tru_top,bench_rx_flits_per_kcycle,1000
 tru_top,bench_tx_flits_per_kcycle,1000
 tru_top,bench_window_end_ns,4500
 tru_top,bench_window_start_ns,2614
-tru_top,cell_area_um2,4117
+tru_top,cell_area_um2,4126.08
 tru_top,core_area_um2,79026.3
 tru_top,die_area_um2,80668.8
 tru_top,excepted_endpoints,12
 tru_top,exceptions,7
-tru_top,hold_slack_ns,-0.01129
+tru_top,hold_slack_ns,0.007215
 tru_top,max_delays_ns,2.829
 tru_top,period_ns,0.943
-tru_top,power_mw,130.835
-tru_top,setup_slack_ns,0.022131
+tru_top,power_mw,131.093
+tru_top,setup_slack_ns,0.016863
 tru_top,synth_cells,11733
 tru_top,timed_endpoints,18614
-tru_top,wire_length_um,589199
+tru_top,wire_length_um,594530
 tru_top_b,bench_cycles,2000
 tru_top_b,bench_lines_per_kcycle,500
 tru_top_b,bench_rx_flits_per_kcycle,1000
@@ -79,33 +79,33 @@ tru_tx,bench_rx_flits_per_kcycle,1000
 tru_tx,bench_tx_flits_per_kcycle,1000
 tru_tx,bench_window_end_ns,4500
 tru_tx,bench_window_start_ns,2614
-tru_tx,cell_area_um2,3962.65
+tru_tx,cell_area_um2,3963.44
 tru_tx,core_area_um2,7608.66
 tru_tx,die_area_um2,7799.48
 tru_tx,excepted_endpoints,0
 tru_tx,exceptions,4
-tru_tx,hold_slack_ns,0.010339
+tru_tx,hold_slack_ns,0.009903
 tru_tx,period_ns,0.943
-tru_tx,power_mw,26.9847
-tru_tx,setup_slack_ns,0.099396
+tru_tx,power_mw,26.9866
+tru_tx,setup_slack_ns,0.054079
 tru_tx,synth_cells,19868
 tru_tx,timed_endpoints,21326
-tru_tx,wire_length_um,125589
+tru_tx,wire_length_um,125635
 tru_tx_b,bench_cycles,2000
 tru_tx_b,bench_lines_per_kcycle,500
 tru_tx_b,bench_rx_flits_per_kcycle,1000
 tru_tx_b,bench_tx_flits_per_kcycle,1000
 tru_tx_b,bench_window_end_ns,4500
 tru_tx_b,bench_window_start_ns,2614
-tru_tx_b,cell_area_um2,4001.15
+tru_tx_b,cell_area_um2,4000.81
 tru_tx_b,core_area_um2,7608.66
 tru_tx_b,die_area_um2,7799.48
 tru_tx_b,excepted_endpoints,0
 tru_tx_b,exceptions,4
-tru_tx_b,hold_slack_ns,0.00444
+tru_tx_b,hold_slack_ns,0.004918
 tru_tx_b,period_ns,0.943
-tru_tx_b,power_mw,27.0417
-tru_tx_b,setup_slack_ns,0.097465
+tru_tx_b,power_mw,27.0363
+tru_tx_b,setup_slack_ns,0.076472
 tru_tx_b,synth_cells,19868
 tru_tx_b,timed_endpoints,21326
-tru_tx_b,wire_length_um,125507
+tru_tx_b,wire_length_um,125260

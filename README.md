@@ -4,37 +4,37 @@ Manakin-TRU is the transaction-layer ordering and tag reorder unit of one die-to
 It gives each read from the coherent mesh a link tag, packs request and snoop-response headers into 256-bit flits for the die-to-die adapter, reassembles the half-line beats that return out of order into 64-byte lines, and releases the lines to the mesh, ordered-class reads in request order and the rest in turn across four banks.
 It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened partitions, tru_tx once and tru_bank four times, and 14 SRAM macros.
 
-![tru_top routed at 358dcb2](runs/tru_top_routed.png)
+![tru_top routed at 3503b66](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at 1fb3322 built every level again, with the top resumed from global routing at 358dcb2 and tru_tx's B built again at 08d2d58 (runs/release.rst, last section). tru_bank and tru_tx end `SIGNOFF PASS` in A, and in B; flat timing, the scan shift and the targets scripts pass. This build is not signed off. The top's A sign-off fails one pin: hold at FF on pl_trdy into tru_tx, by 11.3 ps; its transition and output misses of the build before are gone. The top's stepping B did not run on this build. The last build in which every A level passed is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at b8341ee, moved to 3503b66 (which changes only the pending list) before the top's sign-off, built every level again (runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 11.1 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's stepping B had not ended when this was written. The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
 ## Targets and results
 
-Figures are from the build at 1fb3322 to 358dcb2 (runs/release.rst, last section): the sign-off runs of every level and the targets script. Figures of the last build that passed at every level, 58f87ef on the RTL before the changes, are in the sections before it, and in runs/signoff.csv's history. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Figures are from the build of 3503b66 (runs/release.rst, last section): the sign-off runs of every level, flat timing and the targets script. Figures of the last build that passed at every level, 58f87ef on the RTL before the changes, are in the sections before it, and in runs/signoff.csv's history. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +11.7 ps, tru_tx +99.4 ps, top +22.1 ps; flat timing +2.4 ps, passes in both modes |
-| Hold at SS and FF | 5 ps uncertainty | sign-off at FF: tru_bank +9.2 ps, tru_tx +10.3 ps, top -11.3 ps on pl_trdy into tru_tx (1 of 8,717 endpoints); flat timing +5.2 ps at FF, passes in both modes (flat timing reads pl_trdy as met) |
-| Cells placed | about 109,000 | 12,854 in each tru_bank and 22,855 in tru_tx in layout (with taps, trees and hold cells); top 29,733 in the sign-off run |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +11.7 ps, tru_tx +54.1 ps, top +16.9 ps; flat timing -11.1 ps in func mode (u_snoop.search_partial[9] into u_bank0), passes in shift mode |
+| Hold at SS and FF | 5 ps uncertainty | sign-off at FF: tru_bank +9.2 ps, tru_tx +9.9 ps, top +7.2 ps; flat timing +9.1 ps at FF, passes in both modes |
+| Cells placed | about 109,000 | 12,854 in each tru_bank and 22,863 in tru_tx in layout (with taps, trees and hold cells); top 29,656 in the sign-off run |
 | tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,868 / 10,050 / 11,733 |
 | Utilization at placement | 53% per partition | 53.4% (tru_bank), 54.3% (tru_tx, on the widest die its area limit allows); top 63.6% at df71d20 (the target applies to partitions) |
 | Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,799 um2 (tru_tx, 98.928 x 78.84 um), 80,669 um2 (top, 635.688 x 126.9 um, 5.0 to 1) |
 | Channels between partitions | at most 12 um | 8.1 um |
 | Max transition | 150 ps | sign-off electrical passes at every level |
-| Clock slew at registers | 60 ps at TT | 35.6 ps (tru_bank), 40.5 ps (tru_tx), 27.9 ps (tru_top) |
-| Port registers against the clock mean | 5% of the period, 47.15 ps | 16.7 ps (tru_bank), 13.2 ps (tru_tx), 29.1 ps (tru_top) |
+| Clock slew at registers | 60 ps at TT | 35.6 ps (tru_bank), 39.8 ps (tru_tx), 29.9 ps (tru_top) |
+| Port registers against the clock mean | 5% of the period, 47.15 ps | 16.7 ps (tru_bank), 12.3 ps (tru_tx), 32.3 ps (tru_top) |
 | Static IR drop | 1.0% per partition, 2.0% at the top | 0.88% (tru_bank), 0.51% (tru_tx), fed at the crossings of the top's grid; top 1.71%, fed at the bumps of power.sources; 2.59% and 2.23% added up |
-| SLVT share | at most 35% | 6.9% (tru_bank), 11.0% (tru_tx), 8.8% (tru_top) |
+| SLVT share | at most 35% | 6.9% (tru_bank), 11.0% (tru_tx), 9.3% (tru_top) |
 | DRC, LVS | no errors | 0 and clean at every level |
-| Hold cells | well under 10% of cell area | 6.1% (tru_bank), 4.5% (tru_tx), 8.1% (tru_top; 5.0% at df71d20) |
+| Hold cells | well under 10% of cell area | 6.1% (tru_bank), 4.5% (tru_tx), 7.8% (tru_top) |
 | Receive, transmit and release throughput | 1000 flits, 1000 flits and 500 lines per kcycle | 1000, 1000 and 500 (bench, test=workload, in each sign-off run); one bank alone 500 lines per kcycle (test=fairness) |
 | Tag return | at most 6 cycles | at most 6 cycles (targets script, 30 samples of test=banks, longest 6; a tag freed alone while reads wait, 288 cases in test=banks, longest 6) |
 | Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100%, top 100% / 99.2% |
 | Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 100% and 90.0%, top 100% and 100% (sign-off runs of this build) |
-| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of 358dcb2 |
+| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of 3503b66 |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).
 
@@ -44,18 +44,19 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 
 | Level | Pins over 100 ps before the ECO | Instances touched | After the ECO (its own timing, B's SDC) | B sign-off |
 |---|---|---|---|---|
-| tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
-| tru_tx | 644 at SS | 429 of 23,869 (1.80%): 381 added and 17 resized in the first pass, 19 added in the second, 9 in the third, 2 faster by flavor after it | no pin over 100 ps, hold +3.6 ps at FF | SIGNOFF PASS, 29 checks (setup +97.5 ps at SS, hold +4.4 ps at FF with 10 ps of uncertainty) |
-| tru_top (df71d20) | 692 at SS | 753 of 33,606 (2.24%): 356 added, 1 removed, 396 resized (291 of them by flavor alone); a second pass added 84, a third added 37 and resized 6 | after the first pass: setup +6.4 ps at SS, hold -20.2 ps at FF, 54 pins over 100 ps; before the third: setup -6.4 ps, hold -6.4 ps, 36 pins | not run: the third pass was still repairing 57 routing markers when this was written |
+| tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
+| tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
+| tru_top | 571 at SS | 664 of 35,670 (1.86%) in the first pass: 280 added, 384 resized (327 drivers by flavor alone); the passes after it were running when this was written | after the first pass: setup -0.9 ps at SS, hold -2.9 ps at FF, 62 pins over 100 ps | not run yet |
 
-The rows of tru_bank and tru_tx are from the build at 1fb3322 to 08d2d58, and the top's from the build at df71d20, since the top's B did not run on the later one (runs/release.rst, its last two sections). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst). The top's B was built on A's database although A's sign-off failed (the recipe skips it then; it was started by hand with the same make target).
+The rows are from the build of 3503b66 (runs/release.rst, last section). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst).
 
 ## Open
 
-- The top's A is not signed off: its one miss is hold at FF on pl_trdy into tru_tx's view, -11.3 ps in the sign-off of 358dcb2 (runs/release.rst, last section). tru_tx's view asks 108.1 ps of hold at that pin, since u_tx's clock pin is 67 ps earlier than the registers' mean from which the port's budget counts. Hold repair at global routing, to 15 ps and then to 25 ps with a setup floor of 20 ps, left the path at +1.7 ps (RSZ-0064) each time, and the routes took 13 ps more. A delay on pl_trdy inside tru_tx was not tried. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
-- The top's stepping B did not run on the build of 358dcb2, so B's top sign-off, B's flat timing and the touch report across the levels have no result. On df71d20 the top's ECO touched 2.24% in its first pass and was still repairing 57 routing markers in its third when that session ended.
+- Flat timing of A fails one path on the build of 3503b66: setup -11.1 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view at +20.7 ps or more (runs/release.rst, last section). The top drives that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair was attempted in this session.
+- The top's stepping B of the build of 3503b66 had not ended when this was written, so B's top sign-off, B's flat timing, the touch report across the levels and design review FR-5's run in B have no result yet.
+- pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
-- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 358dcb2 they read pl_trdy's hold at least 16.5 ps worse than flat timing does (-11.3 ps against flat timing's worst hold of +5.2 ps at FF), so the top's sign-off fails a path that flat timing passes.
+- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 3503b66 they read one setup path into u_bank0 at least 31.8 ps better than flat timing does (the first item of this list).
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (19.2% of all resources at df71d20) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

@@ -819,6 +819,45 @@ pass (+9.8 ps and up). This build is therefore not signed off: flat timing
 is one of the scripts that sign-off needs. It is listed under
 flat_timing in signoff/pending.
 
+Two probes measured how far this reaches. In the flat session at SS, 48 of
+the partitions' scalar input pins were read (the bus pins were not, since
+the probe's net lookup missed their escaped names): 23 had a transition over
+40 ps and 2 over 100 ps (u_bank1/release_first_half 117.1 ps, u_bank2/
+beat_valid 106.2 ps), and the first cell behind every one of the 12 slowest
+was an HB4xp67 hold cell. In tru_bank's own session on its final database
+and SPEF at SS, with the SDC's derates, the worst setup slack from each of
+338 input ports fell with the input transition (a set_input_transition on
+every input but the clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input transition
+     - Median loss
+     - 90th percentile
+     - Largest
+   * - 40 ps
+     - 11.6 ps
+     - 11.6 ps
+     - 15.4 ps
+   * - 60 ps
+     - 18.7 ps
+     - 18.8 ps
+     - 22.8 ps
+   * - 100 ps
+     - 33.7 ps
+     - 33.8 ps
+     - 35.7 ps
+
+So the views read most paths into a bank better than the layout by about a
+third of the transition at the pin, and only the margins of the top's paths
+kept flat timing from failing more of them. A view whose setup arcs are
+taken at a stated transition, with that transition as the pin's limit for
+the top, would remove the gap; with a hold cell as each pin's first cell,
+that costs the top about 19 ps on every path into a bank at 60 ps, so the
+partitions' input pins would first need a cell that a slow edge slows less.
+Neither was built in this session.
+
 Stepping B
 ~~~~~~~~~~
 

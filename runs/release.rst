@@ -862,7 +862,23 @@ Stepping B
 ~~~~~~~~~~
 
 The top's B started at 01:25 on A's routed database, with twelve threads.
-Its first pass touched 664 of 35,670 instances (1.86%: 280 added and 384
-resized, 327 of them by flavor alone) and left hold at -2.9 ps at FF and 62
-pins over 100 ps on its own extraction; the second pass was running when
-this was written.
+From the ECO's own lines::
+
+    ECO before: 571 pins over the transition limit, 0 over capacitance
+    ECO slew by flavor: 327 drivers made faster
+    ECO touched: added 280, removed 0, resized 384, moved 0 of 35670 instances
+    ECO after slow: setup WNS -0.9 ps, hold WNS 37.3 ps
+    ECO after fast: setup WNS 245.7 ps, hold WNS -2.9 ps
+    ECO after: 62 pins over the transition limit, 0 over capacitance
+    ECO second pass touched: added 88, removed 0, resized 2, moved 0 of 35950 instances
+    release route: ECO routing: 3 markers left after repair
+    release route: ECO release routing: 2 clock nets open after the router (net, parts: clock_tap_u_bank3_delay_net22940 2 clock_trunk_2_net 2); the held route's result stands
+    ECO after slow: setup WNS -52.2 ps, hold WNS 37.3 ps
+    ECO after fast: setup WNS 250.6 ps, hold WNS -0.6 ps
+    ECO after: 33 pins over the transition limit, 0 over capacitance
+    ECO second pass touched: added 38, removed 0, resized 5, moved 0 of 36038 instances   (third pass)
+
+The first pass touched 1.86% of the instances. The second pass's release
+route opened two clock nets, as it had on earlier builds, so its held route
+stood, and its own timing read setup at -52.2 ps at SS; the path was not
+read. The third pass was routing when this was written (03:05).

@@ -46,7 +46,7 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 571 at SS | 664 of 35,670 (1.86%) in the first pass: 280 added, 384 resized (327 drivers by flavor alone); the passes after it were running when this was written | after the first pass: setup -0.9 ps at SS, hold -2.9 ps at FF, 62 pins over 100 ps | not run yet |
+| tru_top | 571 at SS | 664 of 35,670 (1.86%) in the first pass: 280 added, 384 resized (327 drivers by flavor alone); 88 added and 2 resized in the second, 38 added and 5 resized in the third, which was routing when this was written | after the first pass: setup -0.9 ps at SS, hold -2.9 ps at FF, 62 pins over 100 ps; after the second: setup -52.2 ps, hold -0.6 ps, 33 pins | not run yet |
 
 The rows are from the build of 3503b66 (runs/release.rst, last section). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst).
 

@@ -284,8 +284,10 @@ says so.
        notes, Clocks). Run in the top's A sign-off of df71d20 (runs/release.rst,
        last section): setup and hold pass at SS and FF on every path between
        the clocks, with flow hold repair to the skew on top of its margins.
-       B's sign-off with 10 ps plus the skew had not run at that build. Open
-       for B.
+       In B's sign-off of the top at 3503b66 (runs/release.rst, last
+       section), with 10 ps plus the skew, the paths of its reports that
+       start or end on clk_cfg hold +17.9 ps at FF and setup +296 ps at SS;
+       that run fails for other reasons, so B is not signed off.
    * - FR-6 B slew fixes
      - B lowers the max transition from 150 to 100 ps, and its fixes share
        the 3% touch limit with the hold fixes (FR-2), but the plan budgets

@@ -491,7 +491,7 @@ clocks and placement parasitics. Area is standard cells and macros.
    * - release, every level from an empty build with pl_trdy delayed inside tru_tx (make signoff)
      - all
      - b8341ee, moved to 3503b66 before the top's sign-off
-     - sign-off of A passes at every level, and of B at both partitions; flat timing fails setup at SS by 11.1 ps into u_bank0; the top's B running at the time of writing
+     - sign-off of A passes at every level, and of B at both partitions; flat timing fails setup at SS by 11.1 ps into u_bank0 (25.3 ps in B); the top's B sign-off fails routing, drc, electrical and slack; the touch report passes
      - +16.9 (top), +54.1 (tru_tx), +11.7 (tru_bank); flat -11.1
      - -11.1 (flat timing)
      - +7.2 (top, FF)

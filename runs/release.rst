@@ -878,7 +878,44 @@ From the ECO's own lines::
     ECO after: 33 pins over the transition limit, 0 over capacitance
     ECO second pass touched: added 38, removed 0, resized 5, moved 0 of 36038 instances   (third pass)
 
-The first pass touched 1.86% of the instances. The second pass's release
-route opened two clock nets, as it had on earlier builds, so its held route
-stood, and its own timing read setup at -52.2 ps at SS; the path was not
-read. The third pass was routing when this was written (03:05).
+The third pass and the finish, from the ECO's own lines::
+
+    release route: ECO release routing: 3 clock nets open after the router (net, parts: clock_tap_u_bank3_delay_net22940 2 clock_tap_u_tx_6_net 2 clock_trunk_2_net 2); the held route's result stands
+    ECO after slow: setup WNS -103.0 ps, hold WNS 37.3 ps
+    ECO after fast: setup WNS 250.3 ps, hold WNS -0.6 ps
+    ECO after: 24 pins over the transition limit, 0 over capacitance
+    ECO finish: no driver with parasitics on part of its net
+    ECO finish after setup: setup WNS -18.1 ps at slow; hold WNS 37.3 ps at slow, -0.6 ps at fast; 24 pins over the transition limit
+    ECO finish by flavor: 26 cells made faster
+
+In both later passes the release route opened clock nets, as on earlier
+builds, so the held routes stood. The ECO's own setup fell from -0.9 to
+-52.2 and -103.0 ps over the passes; the paths were not read, and its finish
+step reports nets without parasitics, so these figures may not be the
+layout's. B's sign-off (04:29)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 24 pins over; worst wire25950/A 0.1431 ns (at most 0.1), wire25758/A 0.1423 ns (at most 0.1)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.018051 ns (at least 0), u_receive.beat_data[222]$_DFF_P_/QN to u_bank0/beat_data[222]; 1 of 8719 endpoints miss
+    FAIL  routing      4 of 8 items passed
+            (20 Corner_Spacing markers on M3 between signal and clock wires, 5 on M4 at clock_tap_u_bank1_7_net)
+    FAIL  drc          3 of 6 items passed
+            (17 of M3.S.6, 2 of M4.S.2, 2 of M7.W.3)
+    SIGNOFF FAIL tru_top_b (not signed off): 26 passed; failed: routing, drc, slack, electrical
+
+Hold passes at FF with B's 10 ps (+1.3 ps). Among the paths of its reports
+that start or end on clk_cfg, the worst hold is +17.9 ps at FF and the worst
+setup +296 ps at SS, with the 25 ps of allowed skew as uncertainty. B's flat
+timing fails setup at SS by 25.3 ps on the same receive bit into u_bank0
+(u_receive.beat_data[222] into u_lines.beat_data_q[222]) and passes hold
+(+3.5 ps at FF) and shift mode. The touch report passes at every level::
+
+    PASS touched tru_bank: 152 of 13853 instances, 1.10% (limit 3%): added 136, removed 0, resized 16, moved 0
+    PASS touched tru_tx: 421 of 23877 instances, 1.76% (limit 3%): added 402, removed 0, resized 19, moved 0
+    PASS touched tru_top: 808 of 35670 instances, 2.27% (limit 3%): added 406, removed 0, resized 402, moved 0
+    PASS hold tru_top: hold buffers 8.12% of cell area in B (3873 cells; A 8.17%, 3859 cells), limit 10%
+    ECO TOUCH PASS
+
+``make signoff`` ended at 04:32 with its failures: flat timing of A and of
+B, and the top's B sign-off.

@@ -6,7 +6,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 3503b66](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at b8341ee, moved to 3503b66 (which changes only the pending list) before the top's sign-off, built every level again (runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 11.1 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's stepping B had not ended when this was written. The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at b8341ee, moved to 3503b66 (which changes only the pending list) before the top's sign-off, built every level again (runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 11.1 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's B sign-off fails routing, DRC, transition and one setup path (-18.1 ps); B's flat timing fails by 25.3 ps, and the touch report passes (the top 2.27%). The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
@@ -46,14 +46,14 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 571 at SS | 664 of 35,670 (1.86%) in the first pass: 280 added, 384 resized (327 drivers by flavor alone); 88 added and 2 resized in the second, 38 added and 5 resized in the third, which was routing when this was written | after the first pass: setup -0.9 ps at SS, hold -2.9 ps at FF, 62 pins over 100 ps; after the second: setup -52.2 ps, hold -0.6 ps, 33 pins | not run yet |
+| tru_top | 571 at SS | 808 of 35,670 (2.27%) over three passes and the finish (checks/eco_touch.py): 406 added, 402 resized | after the finish: setup -18.1 ps at SS, hold -0.6 ps at FF, 24 pins over 100 ps | SIGNOFF FAIL: routing (25 markers between signal and held clock wires), DRC (21), electrical (24 pins, worst 143.1 ps) and setup -18.1 ps at SS into u_bank0; hold +1.3 ps at FF passes |
 
 The rows are from the build of 3503b66 (runs/release.rst, last section). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst).
 
 ## Open
 
 - Flat timing of A fails one path on the build of 3503b66: setup -11.1 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view at +20.7 ps or more (runs/release.rst, last section). The top drives that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair was attempted in this session.
-- The top's stepping B of the build of 3503b66 had not ended when this was written, so B's top sign-off, B's flat timing, the touch report across the levels and design review FR-5's run in B have no result yet.
+- The top's stepping B of 3503b66 fails its sign-off: 25 routing markers and 21 DRC errors between signal wires and the clock wires that the ECO holds while it routes, 24 pins over 100 ps (clock gate pins of u_snoop among them) and setup -18.1 ps at SS from u_receive.beat_data[222] into u_bank0. In its second and third passes the release route opened clock nets, so the held routes stood. B's flat timing fails that path by 25.3 ps. The touch report passes at every level (tru_bank 1.10%, tru_tx 1.76%, the top 2.27%).
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
 - The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 3503b66 they read one setup path into u_bank0 at least 31.8 ps better than flat timing does (the first item of this list).

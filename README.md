@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about four and a half hours from an empty build at 58f87ef (04:40 to 09:05, on 15 cores); at df71d20 every level's A was built and signed off from 02:35 to 05:19, on 15 cores shared with other runs |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about six hours from an empty build at 3503b66 (22:35 to 04:32, on 15 cores shared with a second build for its first three hours) |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

@@ -67,11 +67,15 @@ set start [cell_state $block]
 # before it had passed, so the second pass is a run of its own on the first
 # pass's written database and parasitics. A later pass works as the second
 # does on the routes before it, and any of them ends here once B's limits are
-# met.
+# met (at the top, setup too).
 if {$pass >= 2} {
   set misses [sta::max_slew_violation_count]
   foreach corner $::env(CORNERS) {
     if {[get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack] < 0} {
+      incr misses
+    }
+    if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)
+        && [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack] < 0} {
       incr misses
     }
   }
@@ -116,7 +120,12 @@ repair_design -slew_margin $slew_margin -verbose
 # became 58 of its slew buffers.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
-if {$pass == 1} {
+# Setup is recovered by sizing alone. The partitions do so in the first pass
+# only. At the top every pass does, and a later pass also runs where setup
+# alone is missed: the later passes of 3503b66's top, which repaired slew and
+# hold without it, took setup at SS from -0.9 to -52.2 and -103.0 ps on their
+# own extracted routes.
+if {$pass == 1 || $full_route} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
 }
 legalize $block $start

@@ -19,18 +19,23 @@ source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 # Without an incremental global route, the nets that repair changes are
 # estimated from placement; the extracted parasitics are then read again over
 # the estimates of all other nets, so the figures printed here must equal the
-# ones printed before. In the second pass, on the first pass's written
-# database, the same estimate stopped repair_design with EST-0104
-# (inconsistent parasitics state) in the top's route ECO
-# (flow/tru_top/route_eco.tcl), which then repaired on the extracted
-# parasitics alone; the second pass here does the same. The pins of every net
-# are noted here, before repair, for touched_nets.
+# ones printed before. Every pass does so. Up to the build of 3503b66 the
+# later passes repaired on the extracted parasitics alone, since the same
+# estimate had stopped repair_design with EST-0104 (inconsistent parasitics
+# state) in the top's route ECO (flow/tru_top/route_eco.tcl, which removes
+# the fill after the estimate). Without an estimate the resizer times the
+# nets that it makes with wire load models (EST-0027): on the platform's gcd
+# example routed by the flow, its 6_final.odb read with its SPEF as a later
+# pass reads them and repaired to a 40 ps limit, repair_design inserted 11
+# buffers, after which 24 drivers had no parasitics and 5 had them on part
+# of their net; with the estimate, none that had them before. The later
+# passes of 3503b66's top took setup from -0.9 to -52.2 and -103.0 ps and
+# left 24 pins over 100 ps. The pins of every net are noted here, before
+# repair, for touched_nets.
 proc full_route_parasitics {} {
-  if {$::pass == 1} {
-    estimate_parasitics -placement
-    read_parasitics
-    timing_figures "before repair, extracted parasitics read again"
-  }
+  estimate_parasitics -placement
+  read_parasitics
+  timing_figures "before repair, extracted parasitics read again"
   set ::net_pins_before [net_pins [ord::get_db_block]]
 }
 
@@ -174,10 +179,10 @@ proc route_markers {report} {
 # cell within 3 um of the marker, are destroyed and the router runs again, at
 # most twice, so that it finds the place changed and not only the named nets
 # without wires. What is left after that is printed, and sign-off's rules
-# judge it. With KEEP_CLOCK (the held route's release, eco/held_route.tcl),
-# clock nets keep their wires: routed afresh with their rule, trunk nets
-# were left with markers that neither 64 passes nor two rounds cleared
-# (7b5b832).
+# judge it. With KEEP_CLOCK (eco/release_route.tcl, which the build no
+# longer runs), clock nets keep their wires: routed afresh with their rule,
+# trunk nets were left with markers that neither 64 passes nor two rounds
+# cleared (7b5b832).
 proc route_repair {block report {keep_clock 0}} {
   set reach [ord::microns_to_dbu 3.0]
   for {set round 1} {$round <= 2} {incr round} {
@@ -260,8 +265,9 @@ proc wire_shapes {wire} {
 # source. A net missing on either side, a net that had a wire and has none, a
 # net special in the held route alone that is not a clock net with wires, or
 # a copy that differs from its source stops the ECO. Clock nets are counted
-# apart: the held route's last router run, with every net free, may change
-# them. The second chip is destroyed before anything is written.
+# apart: those that the first pass routes again (slow_clock_nets) are nets,
+# not held wiring, in the held route. The second chip is destroyed before
+# anything is written.
 proc splice_routes {block def} {
   set db [ord::get_db]
   set chip [odb::dbChip_create $db [$db getTech] eco_held_route]
@@ -324,45 +330,63 @@ proc splice_routes {block def} {
 # and the database before the router is kept as eco_pass1_pre_route.odb
 # (eco_pass2_... for the second pass), with its DEF and guides. The router
 # then runs in a session of its own with every clock net's wiring held fixed
-# (eco/held_route.tcl), and from the second pass on once more in another with
-# the clock nets free (eco/release_route.tcl), each meeting DRT-1231 and
-# DRT-0206 by route_with_retry and repairing its markers by route_repair; the
-# wires of the last result are spliced in here.
-# An error of that session stops the ECO.
+# (eco/held_route.tcl), meeting DRT-1231 and DRT-0206 by route_with_retry,
+# repairing its markers by route_repair and those that its own check finds
+# against the held clock wiring by keepout_repair (eco/clock_keepout.tcl);
+# the wires of its result are spliced in here. An error of that session
+# stops the ECO.
+# Up to the build of 3503b66 the passes after the first routed once more
+# with the clock nets free (eco/release_route.tcl), to mend the markers
+# between new signal wires and held clock wires; in that build and in the
+# one of 58f87ef its router left clock nets open in every such pass but
+# one, so the held route's result stood with those markers. The script
+# stays in the tree, outside the build.
 # CLOCK NETS OVER THE TARGET
-# B may change clock buffers by resizing only. In A's sign-off of the release
-# build one clock net was over B's 100 ps: clock_tap_u_bank3_delay_net23187,
-# 110.0 ps at SS, from a BUFx12f to u_snoop's 16 entry gates and a root of the
-# north band, 47 um of it on M4. With its wires as they were, every size of
-# its driver (up to BUFx24) and of its gates, timed on A's extracted routes,
-# left it at 100.5 to 110 ps: its wire sets its slew. So a clock net with an
-# input over the target (ECO_VT_SLEW_TARGET, ps) and no routing rule of its
-# own takes the trunk's rule (double width and spacing, which halves the
-# wire's resistance) and loses its wire, to be routed again with the touched
-# nets; no cell of the tree changes.
-proc wide_clock_nets {block} {
-  set rule [$block findNonDefaultRule clock_trunk]
-  if {$rule eq "NULL"} {
-    error "ECO routing: no routing rule clock_trunk in the database"
-  }
+# B may change clock buffers by resizing only (the frozen clock tree keeps
+# its cells, places and sinks). In A's sign-off one clock net is over B's
+# 100 ps: the net from the last buffer of u_bank3's trunk tap (a BUFx12f) to
+# u_snoop's 16 entry gates and a root of the north band (110.0 ps at SS in
+# the release build's A, 47 um of its 63 um on M4). With its wires as they
+# were, every size of its driver (up to BUFx24) and of its gates, timed on
+# A's extracted routes, left it at 100.5 to 110 ps: its wire sets its slew.
+# Given the trunk's rule (double width and spacing) and routed again on the
+# signal layers, it came out longer, with more vias and more of it on M3,
+# at 141.5 ps at SS (58f87ef), and its double width on M7 broke M7.W.3
+# (3503b66). So such a net, a clock net with an input over the target
+# (ECO_VT_SLEW_TARGET, ps) and no routing rule of its own, loses its wire
+# and is routed again at the default width on ECO_CLOCK_LAYERS, the layers
+# of least resistance that the top routes on (M6 and M7: 11.9 and 12.5 ohm
+# per um in the platform's layer values, against 20.3 on M4 and 36.3 on
+# M3); no cell of the tree changes. Every other clock net keeps its wire,
+# so the clock layers of this global route reach only these nets. Only the
+# first pass does this, on A's extracted routes; a later pass leaves the
+# clock wiring as the first laid it.
+set ::eco_clock_layers M6-M7
+proc slow_clock_nets {block} {
   set nets {}
   dict for {name slew} [vt_swap::slow_nets $block $::env(ECO_VT_SLEW_TARGET)] {
     set net [$block findNet $name]
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
-    $net setNonDefaultRule $rule
     lappend nets $net
-    puts [format "ECO routing: clock net %s at %.1f ps takes the trunk's rule" $name $slew]
+    puts [format "ECO routing: clock net %s at %.1f ps is routed again on %s" $name $slew $::eco_clock_layers]
   }
   return $nets
 }
 
 proc route_signal_nets {block} {
   set nets [touched_nets $block $::touched]
-  lappend nets {*}[wide_clock_nets $block]
+  set clocks [expr {$::pass == 1 ? [slow_clock_nets $block] : {}}]
+  lappend nets {*}$clocks
   puts "ECO nets to route: [llength $nets], [destroy_wires $nets] of them with wires"
+  if {[llength $clocks]} {
+    set_routing_layers -clock $::eco_clock_layers
+  }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {[llength $clocks]} {
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   set stem $::env(RESULTS_DIR)/eco_pass${::pass}_pre_route
   write_db $stem.odb
   write_def $stem.def
@@ -370,19 +394,7 @@ proc route_signal_nets {block} {
   set ::env(HELD_DEF) $stem.def
   set ::env(HELD_GUIDES) $stem.guide
   set ::env(HELD_OUT) $::env(RESULTS_DIR)/eco_pass${::pass}_routed.def
-  # The release (eco/held_route.tcl, RELEASE) runs from the second pass on:
-  # its router sweeps the whole block and meets every marker left so far,
-  # those of earlier passes too, and at d8fdfb5 the first pass left 53 pins
-  # over the transition limit, so the second pass routes again.
-  if {$::pass >= 2} {
-    set ::env(RELEASE_DEF) $::env(RESULTS_DIR)/eco_pass${::pass}_release.def
-  } else {
-    unset -nocomplain ::env(RELEASE_DEF)
-  }
   route_session held_route eco_held_route_pass$::pass "held route"
-  if {$::pass >= 2} {
-    route_session release_route eco_release_route_pass$::pass "release route"
-  }
   splice_routes $block $::env(HELD_OUT)
   puts "ECO routing: [llength [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]] markers in the held router's report"
 }

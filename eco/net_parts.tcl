@@ -1,3 +1,5 @@
+# NOT RUN BY THE BUILD. Sourced only by eco/release_route.tcl, which the top's
+# B ran up to the build of 3503b66; it stays in the tree with that script.
 # NET PARTS (the top's B, eco/held_route.tcl)
 # The connected parts of a net as its wire and its pins lay them out in the
 # database: every segment and every via of its wire, and every pin of an

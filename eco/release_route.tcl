@@ -1,3 +1,7 @@
+# NOT RUN BY THE BUILD. The top's B ran this up to the build of 3503b66
+# (passes two and three); the ECO's routing now keeps the clock nets held and
+# mends the markers against them in the held session (eco/clock_keepout.tcl).
+# It stays in the tree as the script of that build's layout.
 # ROUTING WITH THE CLOCK NETS RELEASED (the top's B, eco/full_route.tcl)
 # A session of its own, started by route_signal_nets after the held route
 # (eco/held_route.tcl): it reads the held route's result with the clock nets

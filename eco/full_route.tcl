@@ -28,7 +28,11 @@ source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 # example routed by the flow, its 6_final.odb read with its SPEF as a later
 # pass reads them and repaired to a 40 ps limit, repair_design inserted 11
 # buffers, after which 24 drivers had no parasitics and 5 had them on part
-# of their net; with the estimate, none that had them before. The later
+# of their net; with the estimate, none that had them before. On tru_bank's
+# B after its first pass (build of 44f89a5, runs/keepout_trial/
+# later_pass_estimate.tcl, limit 70 ps to make repair work), the estimate
+# did not stop repair_design, which inserted 1,352 buffers, and no driver
+# had parasitics on part of its net after it. The later
 # passes of 3503b66's top took setup from -0.9 to -52.2 and -103.0 ps and
 # left 24 pins over 100 ps. The pins of every net are noted here, before
 # repair, for touched_nets.
@@ -357,7 +361,12 @@ proc splice_routes {block def} {
 # and is routed again at the default width on ECO_CLOCK_LAYERS, the layers
 # of least resistance that the top routes on (M6 and M7: 11.9 and 12.5 ohm
 # per um in the platform's layer values, against 20.3 on M4 and 36.3 on
-# M3); no cell of the tree changes. Every other clock net keeps its wire,
+# M3); no cell of the tree changes. A probe on the final database of the
+# build of 44f89a5's top A (runs/keepout_trial/clock_layers.tcl, its own
+# extraction, B's SDC at SS): that net reads 108.3 ps extracted; its wire
+# destroyed and globally routed again, with the parasitics estimated from
+# that route, 107.2 ps on M4 to M7, 87.2 ps on M5 to M7 and 84.2 ps on M6
+# and M7. Every other clock net keeps its wire,
 # so the clock layers of this global route reach only these nets. Only the
 # first pass does this, on A's extracted routes; a later pass leaves the
 # clock wiring as the first laid it.

@@ -74,6 +74,33 @@ eco/eco.tcl runs in the level's ORFS environment:
 Clock buffers are left alone, since ``repair_design`` and ``repair_timing`` do
 not size the clock nets, and no flop, macro or pin is edited.
 
+At the top
+----------
+
+The top's ECO (``ECO_FULL_ROUTE``, eco/full_route.tcl) differs from the
+partitions' in its routing and in three settings:
+
+- Every pass estimates the nets that repair makes from placement and reads
+  the extracted parasitics again over all others, recovers setup by sizing,
+  and a pass after the first also runs where setup alone is missed.
+- The touched nets lose their wires and get guides from a plain global
+  route. The router then runs in a session of its own with every clock net
+  held as special wiring (eco/held_route.tcl), so that it cannot move the
+  clock tree's wires. Since it judges its wires against special wiring
+  without the corner spacing and end-of-line rules, the clock nets then get
+  their wires back, the router's own check judges the block in another
+  session (eco/route_check.tcl), and each marker between a held clock net
+  and a signal net sends that signal net back to the router with the clock
+  net's nearby shapes on M3 and above as obstructions grown by 0.05 um, for
+  up to three rounds (eco/clock_keepout.tcl). The result is spliced into
+  the ECO's database shape by shape.
+- In the first pass, a clock net with an input over 95 ps loses its wire
+  and is routed again at the default width on M6 and M7, the layers of
+  least resistance that the top routes on; no cell of the tree changes.
+- Three passes run, then eco/finish.tcl changes the flavor of drivers of
+  nets still over 95 ps and of cells on setup paths under 5 ps, where that
+  alone mends them.
+
 Frozen design
 -------------
 

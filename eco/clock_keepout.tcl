@@ -41,11 +41,18 @@ set ::keepout_rounds 3
 
 # Each clock net with a wire becomes a special net whose shapes are its
 # wire's: a list of {net swire}, one entry a net, and the count of shapes.
-proc hold_clock_nets {block} {
+# With NAMES, only the nets so named: a clock net that this session routes
+# (one that the first pass routes again on upper layers) has a wire after
+# the router, and is not held again by the check, since HELD_DEF has no wire
+# of it to give back.
+proc hold_clock_nets {block {names {}}} {
   set held {}
   set shapes 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[llength $names] && [$net getName] ni $names} {
       continue
     }
     set wire [$net getWire]
@@ -109,7 +116,7 @@ proc check_held_route {block held_var label} {
   set report $::env(REPORTS_DIR)/eco_check_$::env(RUN_LOG_NAME_STEM)_$label.rpt
   write_def $def
   set count [llength $held]
-  lassign [hold_clock_nets $block] held shapes
+  lassign [hold_clock_nets $block [lmap entry $held {[lindex $entry 0] getName}]] held shapes
   if {[llength $held] != $count} {
     error "ECO held routing: [llength $held] clock nets held again, $count before the check"
   }

@@ -14,11 +14,11 @@
 #    its own (eco/route_check.tcl), where every net is a net;
 # 2. the clock nets are held again;
 # 3. where a marker names a signal net, that net loses its wire; where it
-#    also names a held clock net, the shapes of that clock net on the
-#    marker's layer that reach within KEEPOUT_REACH of the marker become
-#    routing obstructions grown by KEEPOUT_GROW on every side, so that the
-#    router, which keeps its wires off an obstruction, cannot lay the signal
-#    wire within that distance of the clock wire again;
+#    also names a held clock net, the marker's box and the segments of that
+#    clock net on the marker's layer that reach within KEEPOUT_REACH of the
+#    marker become routing obstructions grown by KEEPOUT_GROW on every side,
+#    so that the router, which keeps its wires off an obstruction, cannot
+#    lay the signal wire within that distance of the clock wire there again;
 # 4. the router routes the nets without wires once more, the obstructions
 #    are removed (where the router stops with them in place, it routes
 #    again without them), and the held route's result is written again.
@@ -151,7 +151,15 @@ proc clock_keepouts {block marker} {
   set y1 [expr {[ord::microns_to_dbu $y1] - $reach}]
   set x2 [expr {[ord::microns_to_dbu $x2] + $reach}]
   set y2 [expr {[ord::microns_to_dbu $y2] + $reach}]
-  set made {}
+  # The marker's own box, grown: it holds the corners or ends of both
+  # shapes, so no wire can come within the grown distance of the clock
+  # shape's part that broke the rule, be it a segment or a via's pad. In the
+  # first build with segments alone, 16 of 33 such markers came back at the
+  # same places after the round.
+  lassign $box bx1 by1 bx2 by2
+  set made [list [odb::dbObstruction_create $block $layer \
+    [expr {[ord::microns_to_dbu $bx1] - $grow}] [expr {[ord::microns_to_dbu $by1] - $grow}] \
+    [expr {[ord::microns_to_dbu $bx2] + $grow}] [expr {[ord::microns_to_dbu $by2] + $grow}]]]
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

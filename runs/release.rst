@@ -919,3 +919,59 @@ timing fails setup at SS by 25.3 ps on the same receive bit into u_bank0
 
 ``make signoff`` ended at 04:32 with its failures: flat timing of A and of
 B, and the top's B sign-off.
+
+Build at 81fb9ee with the top's B routing mended (44f89a5 to 2f32809)
+---------------------------------------------------------------------
+
+One ``make signoff`` from an empty build folder in a second worktree, started
+at 11:45 on 81fb9ee. The worktree was moved to 44f89a5 at about 12:15, before
+any stage of stepping B had started, to d5a8bec at 14:25 and to 2f32809 at
+15:10. These commits change only stepping B's scripts of the top
+(eco/full_route.tcl, eco/held_route.tcl, eco/clock_keepout.tcl,
+eco/route_check.tcl, eco/eco.tcl), the ECO's inputs in eco/eco.mk, the list
+of B's hand-off scripts, and records. eco/eco.tcl is read by the partitions'
+B too; its changes act only where ECO_FULL_ROUTE is set (the top), and both
+partitions' B ran on 44f89a5's copy. So every stage of A ran from files
+equal to 81fb9ee's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - tru_bank to GDS, sign-off
+     - 12:17
+     - SIGNOFF PASS, setup +11.7 ps at SS, hold +9.2 ps at FF
+   * - tru_tx to GDS, sign-off
+     - 12:31
+     - SIGNOFF PASS, setup +54.1 ps at SS, hold +9.9 ps at FF
+   * - tru_bank's B (ECO, views, sign-off)
+     - 13:10
+     - SIGNOFF PASS tru_bank_b, 152 of 13,853 instances touched, setup
+       +12.9 ps at SS, hold +3.5 ps at FF
+   * - the top's global route (3 threads)
+     - 13:47
+     -
+   * - the top to GDS
+     - 14:27
+     -
+   * - tru_tx's B (ECO, views, sign-off)
+     - 14:31
+     - SIGNOFF PASS tru_tx_b, 421 of 23,877 instances touched, setup
+       +76.5 ps at SS, hold +4.9 ps at FF
+   * - the top's sign-off
+     - 14:40
+     - SIGNOFF PASS tru_top, setup +14.5 ps at SS, hold +3.8 ps at FF, IR
+       1.71%, port skew 32.0 ps, clock slew 30.0 ps at TT
+   * - flat timing of A, scan shift (the top's from 14:41), targets
+     - 14:45, 15:05, then the targets script
+     - flat timing fails setup in func mode at SS by 8.6 ps
+       (u_snoop.search_partial[9] into u_bank0/search_partial_q[9]) and
+       passes func at FF (hold +9.2 ps) and shift at SS and FF; scan shift
+       passes at every level; the targets script passes
+
+The partitions' figures equal those of the build of 3503b66. The top's
+differ a little (setup +14.5 against +16.9 ps, hold +3.8 against +7.2 ps at
+FF) from the same files; the cause was not looked into. The top's B started
+at 14:42 on d5a8bec's scripts.

@@ -19,9 +19,11 @@
 #    marker become routing obstructions grown by KEEPOUT_GROW on every side,
 #    so that the router, which keeps its wires off an obstruction, cannot
 #    lay the signal wire within that distance of the clock wire there again;
-# 4. the router routes the nets without wires once more, the obstructions
-#    are removed (where the router stops with them in place, it routes
-#    again without them), and the held route's result is written again.
+# 4. the block is written as DEF with the obstructions, the router routes
+#    the nets without wires in a session of its own (eco/keepout_route.tcl;
+#    where it stops with the obstructions in place, it routes again without
+#    them), its wires are spliced back, and the held route's result is
+#    written again.
 #
 # KEEPOUT_GROW is 0.05 um, over the longest reach of the routing layers'
 # corner spacing and end-of-line rules in the technology LEF (M3 and M2:
@@ -37,7 +39,7 @@
 # the result.
 set ::keepout_grow 0.05
 set ::keepout_reach 0.1
-set ::keepout_rounds 3
+set ::keepout_rounds 2
 
 # Each clock net with a wire becomes a special net whose shapes are its
 # wire's: a list of {net swire}, one entry a net, and the count of shapes.
@@ -234,21 +236,37 @@ proc keepout_repair {block held_var} {
       break
     }
     puts "ECO held routing: keep-out round $round: [expr {[llength $markers] - $other}] markers between held clock wiring and signal nets, [dict size $nets] signal nets lose their wires ([destroy_wires [dict values $nets]] had wires), [llength $obstructions] obstructions round held clock shapes; $other other markers"
-    set report $::env(REPORTS_DIR)/eco_keepout_drc_$round.rpt
-    set failed [catch {route_with_retry detailed_route "ECO keep-out round $round" -no_pin_access -output_drc $report \
-      -droute_end_iter $::eco_route_passes -verbose 1} message]
+    # The router reads obstructions only when it first reads the block in a
+    # session, so the round routes in a session of its own
+    # (eco/keepout_route.tcl) on this block written as DEF, and its wires
+    # are spliced back (splice_routes, eco/full_route.tcl).
+    set stem $::env(REPORTS_DIR)/eco_keepout_$::env(RUN_LOG_NAME_STEM)_$round
+    write_def $stem.def
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
-    # Where the router cannot route round the obstructions (a pin left
-    # without access, say), it routes once more without them, and the
-    # markers are left to the next check.
-    if {$failed} {
-      puts "ECO held routing: keep-out round $round stopped ($message); routed again without its obstructions"
-      route_with_retry detailed_route "ECO keep-out round $round, no obstructions" -output_drc $report \
-        -droute_end_iter $::eco_route_passes -verbose 1
+    set ::env(KEEPOUT_DEF) $stem.def
+    set ::env(KEEPOUT_OUT) ${stem}_routed.def
+    set ::env(KEEPOUT_REPORT) $stem.rpt
+    set log $::env(LOG_DIR)/eco_keepout_$::env(RUN_LOG_NAME_STEM)_$round.log
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set saved $::env(RUN_LOG_NAME_STEM)
+    set ::env(RUN_LOG_NAME_STEM) eco_keepout_${saved}_$round
+    set started [clock seconds]
+    set failed [catch {exec $openroad -no_splash -exit -threads $::env(NUM_CORES) \
+      $::env(PROJECT_DIR)/eco/keepout_route.tcl >& $log} message]
+    set ::env(RUN_LOG_NAME_STEM) $saved
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "ECO *" $line]} {
+        puts "keep-out round $round: $line"
+      }
     }
-    route_repair $block $report
+    close $file
+    if {$failed} {
+      error "ECO held routing: the keep-out route of round $round stopped after [expr {[clock seconds] - $started}] s ($log): $message"
+    }
+    splice_routes $block $::env(KEEPOUT_OUT)
     write_def $::env(HELD_OUT)
     set markers [check_held_route $block held check$round]
   }

@@ -78,7 +78,7 @@ eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \
 	$(if $(ECO_FINISH_$(1)),eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl) \
-	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) eco/full_route.tcl eco/held_route.tcl eco/clock_keepout.tcl eco/route_check.tcl eco/router_retry.tcl flow/tru_top/eco_fastroute.tcl)
+	$(if $(filter tru_top,$(1)),$(wildcard $(ECO_TOP_VIEWS)/*/*) eco/full_route.tcl eco/held_route.tcl eco/clock_keepout.tcl eco/route_check.tcl eco/keepout_route.tcl eco/router_retry.tcl flow/tru_top/eco_fastroute.tcl)
 
 eco-tru_bank: final-tru_bank $(call eco_sdc,tru_bank)
 eco-tru_tx: final-tru_tx $(call eco_sdc,tru_tx)
@@ -213,7 +213,7 @@ signoff-b: signoff-tru_top_b
 .PHONY: handoff-b $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 ECO_HANDOFF_SCRIPTS := $(ECO_SCRIPTS) eco/stepping_b.sdc
 ECO_HANDOFF_SCRIPTS_tru_tx := eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
-ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/held_route.tcl eco/clock_keepout.tcl eco/route_check.tcl eco/router_retry.tcl eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
+ECO_HANDOFF_SCRIPTS_tru_top := eco/full_route.tcl eco/held_route.tcl eco/clock_keepout.tcl eco/route_check.tcl eco/keepout_route.tcl eco/router_retry.tcl eco/finish.tcl eco/vt_slew.tcl flow/common/vt_swap.tcl
 
 handoff-b: $(foreach level,$(ECO_LEVELS),handoff-$(level)_b)
 

@@ -487,3 +487,68 @@ that clock net on upper layers alone, or its driver moved toward u_snoop;
 repair of the five signal nets on extracted routes of their own; and the
 release's router given only the nets near its first markers, so that it
 leaves the trunk alone.
+
+Keep-outs round the held clock wiring, and estimates in every pass (81fb9ee's A, scripts of 44f89a5 to 4dd193b)
+-------------------------------------------------------------------------------------------------------------
+
+On the build of 3503b66 the release route of the second and third passes
+left clock nets open, so the held routes stood with 25 routing and 21 DRC
+markers between new signal wires and held clock wires; the later passes
+repaired on the extracted parasitics alone and took setup from -0.9 to
+-103.0 ps on their own routes; and the clock net from u_bank3's tap to
+u_snoop's entry gates, given the trunk's rule and routed again, read up to
+143 ps. The scripts were changed in four ways (eco/full_route.tcl,
+eco/held_route.tcl, eco/clock_keepout.tcl, eco/route_check.tcl, eco/eco.tcl):
+
+- No release route. After the held route the clock nets get their wires
+  back, the router's own check (drt::check_drc) judges the whole block in a
+  session of its own, and each marker between a held clock net and a signal
+  net sends the signal net back to the router with obstructions on the
+  marker's layer (M3 and up): the marker's box and the clock net's nearby
+  segments, grown by 0.05 um. Up to three rounds.
+- Every pass estimates the nets that repair makes from placement, as the
+  first pass did, and recovers setup by sizing.
+- The slow clock net is routed again at the default width on M6 and M7.
+
+Trials before the top's run (runs/keepout_trial):
+
+- On the platform's gcd example routed by the flow, whose router ended with
+  no marker, drt::check_drc found 5 markers (between signal nets or within
+  one). On tru_bank's A final database of this build, which passes
+  sign-off's routing check, it found 134 (86 end-of-line keep-out, 25 metal
+  spacing, 10 corner spacing, 10 end-of-line spacing, 3 minimum width) in
+  120 s on two threads. So only markers that name a held clock net and a
+  signal net together are acted on.
+- keep.tcl: a made-up marker between a held clock shape and a signal net,
+  added to the check's markers on gcd, went through a round (one net, one
+  then two obstructions) and was gone from the next check.
+- obstruction.tcl: three signal nets on gcd, each with an obstruction over
+  one of its M3 segments grown by 0.05 um, were routed again with no shape
+  inside their obstruction. With -no_pin_access in a session whose router
+  had not run, the router stopped with DRT-0218, so the keep-out round falls
+  back to a route without its obstructions where the router stops.
+- later_pass_estimate.tcl on tru_bank's written B after its first pass, with
+  a limit of 70 ps to make repair work: the estimate did not stop
+  repair_design (1,352 buffers) and no driver had parasitics on part of its
+  net after it.
+- clock_layers.tcl on the top's final A database and its own extraction,
+  with B's SDC at SS: clock_tap_u_bank3_delay_net22940 reads 108.3 ps;
+  routed again globally, with parasitics estimated from that route, 107.2 ps
+  on M4 to M7, 87.2 ps on M5 to M7 and 84.2 ps on M6 and M7.
+
+First run of the top's B (d5a8bec), from 14:42: the first pass repaired
+(291 added, 375 resized, 320 drivers made faster by flavor before that), the
+held route ended with no marker after 817 s, and the session then stopped in
+its check: the clock net routed on M6-M7 had a wire after the router and was
+held again with the others, which the check counts (583 against 582).
+2f32809 holds again only the nets that were held.
+
+Second run (2f32809), from 15:13: the held route ended with no marker after
+881 s; the router's check (79 s) found 748 markers, 33 of them between held
+clock wiring and signal nets (27 corner spacing on M3, 2 on M2, 3 end-of-line
+keep-out and 1 end-of-line spacing on M4, all at clock_tap_u_bank1_7_net
+and net19286). The first keep-out round (30 nets, 35 obstructions round
+clock segments, 619 s) left 20, 16 of them at the same places as before:
+those markers lie at corners of the clock wires' via pads, which the
+segments do not cover. The run was stopped in its second round, and 4dd193b
+adds each marker's own box, grown, to the obstructions.

@@ -12,7 +12,7 @@ ECO_SCRIPTS = ["eco.tcl", "procs.tcl", "stepping_b.sdc"]
 FINISH_SCRIPTS = ["finish.tcl", "vt_slew.tcl", "vt_swap.tcl"]
 LEVEL_ECO_SCRIPTS = {
     "tru_tx": FINISH_SCRIPTS,
-    "tru_top": ["full_route.tcl", "held_route.tcl", "clock_keepout.tcl", "route_check.tcl", "router_retry.tcl"] + FINISH_SCRIPTS,
+    "tru_top": ["full_route.tcl", "held_route.tcl", "clock_keepout.tcl", "route_check.tcl", "keepout_route.tcl", "router_retry.tcl"] + FINISH_SCRIPTS,
 }
 
 

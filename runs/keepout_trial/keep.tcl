@@ -5,6 +5,8 @@
 # clock nets and routes as eco/held_route.tcl does, then adds one made-up
 # marker between a held clock shape on M3 or above and a routed signal net
 # whose pins span it to the first check's markers, and runs keepout_repair.
+# The round routes in a session of its own (eco/keepout_route.tcl); the last
+# lines count the made-up marker's signal net's shapes inside the grown marker box after it.
 # Run with the environment of eco/held_route.tcl (TECH_LEF, SC_LEF,
 # ADDITIONAL_LEFS, HELD_DEF, HELD_GUIDES, HELD_OUT, NUM_CORES, REPORTS_DIR,
 # LOG_DIR, RUN_LOG_NAME_STEM, PROJECT_DIR).
@@ -53,3 +55,18 @@ proc check_held_route {block held_var label} {
 set obs_before [llength [$block getObstructions]]
 keepout_repair $block held
 puts "obstructions before [set obs_before] after [llength [$block getObstructions]]"
+# the signal net of the made-up marker: its shapes on the marker's layer inside the marker's box grown by 0.05 um
+lassign $fake type names box lay
+set sig [$block findNet [lindex $names 1]]
+lassign $box x1 y1 x2 y2
+set g 50
+set X1 [expr {int($x1*1000)-$g}]; set Y1 [expr {int($y1*1000)-$g}]; set X2 [expr {int($x2*1000)+$g}]; set Y2 [expr {int($y2*1000)+$g}]
+set hits 0
+set itr [odb::dbWirePathItr]; set path [odb::dbWirePath]; set ps [odb::dbWirePathShape]
+$itr begin [$sig getWire]
+while {[$itr getNextPath $path]} { while {[$itr getNextShape $ps]} { set sh [$ps cget -shape]; set b [$sh getBox]
+  if {[$sh isVia]} continue
+  if {[[$sh getTechLayer] getName] ne $lay} continue
+  if {[$b xMax] > $X1 && [$b xMin] < $X2 && [$b yMax] > $Y1 && [$b yMin] < $Y2} {incr hits}
+} }
+puts "TEST [$sig getName]: $hits shapes on $lay inside the grown marker box after the repair"

@@ -598,9 +598,13 @@ the GDS, the SPEF and the timing in the Liberty views.
 The partitions' B layouts were signed again at 1f137a7 with the feed points
 of the top's grid, on the same databases (SIGNOFF PASS, 29 checks each).
 At the top, the ECO routes again only the touched cells' nets, in three
-passes, with every clock net held as fixed wiring and, from the second pass
-on, once more with the clock nets free where that leaves every clock net
-whole (eco/full_route.tcl, eco/held_route.tcl, eco/release_route.tcl).
+passes, with every clock net held as fixed wiring; the router's own check
+then judges the block with every net a net, and the signal nets of its
+markers against held clock wiring are routed again with keep-outs round the
+clock shapes (eco/full_route.tcl, eco/held_route.tcl, eco/clock_keepout.tcl,
+eco/keepout_route.tcl; eco/stepping_b.rst, At the top). Up to the build of
+3503b66 the later passes routed once more with the clock nets free instead
+(eco/release_route.tcl, which the build no longer runs).
 In the release build at 58f87ef it touched 971 of 33,462 instances (2.90%).
 B's sign-off of the top reads setup +5.8 ps at SS and hold +3.1 ps at FF with
 10 ps of uncertainty, and fails routing and DRC on three markers between

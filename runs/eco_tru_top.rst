@@ -505,7 +505,8 @@ eco/held_route.tcl, eco/clock_keepout.tcl, eco/route_check.tcl, eco/eco.tcl):
   session of its own, and each marker between a held clock net and a signal
   net sends the signal net back to the router with obstructions on the
   marker's layer (M3 and up): the marker's box and the clock net's nearby
-  segments, grown by 0.05 um. Up to three rounds.
+  segments, grown by 0.05 um. Two rounds at most, each routed in a session
+  of its own (eco/keepout_route.tcl).
 - Every pass estimates the nets that repair makes from placement, as the
   first pass did, and recovers setup by sizing.
 - The slow clock net is routed again at the default width on M6 and M7.
@@ -527,6 +528,11 @@ Trials before the top's run (runs/keepout_trial):
   inside their obstruction. With -no_pin_access in a session whose router
   had not run, the router stopped with DRT-0218, so the keep-out round falls
   back to a route without its obstructions where the router stops.
+- obstruction_second.tcl: as obstruction.tcl, with the obstructions made
+  after a first run of the router in the same session. Two of the three
+  nets came back with a shape inside their obstruction, with and without
+  -no_pin_access: the router reads obstructions only when it first reads
+  the block in a session.
 - later_pass_estimate.tcl on tru_bank's written B after its first pass, with
   a limit of 70 ps to make repair work: the estimate did not stop
   repair_design (1,352 buffers) and no driver had parasitics on part of its
@@ -552,3 +558,38 @@ clock segments, 619 s) left 20, 16 of them at the same places as before:
 those markers lie at corners of the clock wires' via pads, which the
 segments do not cover. The run was stopped in its second round, and 4dd193b
 adds each marker's own box, grown, to the obstructions.
+
+Third run (4dd193b), from 15:45: the same 33 markers after the held route;
+the first keep-out round, now with the markers' boxes as well (66
+obstructions), again left 20, the same as before. The router had not seen
+the obstructions at all: they were made in the session whose router had
+already run (obstruction_second.tcl above). Stopped in its second round.
+
+Fourth run (c05654f), from 16:17, each keep-out round in a session of its
+own. The first pass, from the ECO's own lines::
+
+    ECO before: 583 pins over the transition limit, 0 over capacitance
+    ECO slew by flavor: 320 drivers made faster
+    ECO touched: added 291, removed 0, resized 375, moved 0 of 35670 instances
+    ECO routing: clock net clock_tap_u_bank3_delay_net22940 at 108.3 ps is routed again on M6-M7
+    ECO nets to route: 641, 350 of them with wires
+    held route: ECO routing: router attempt 1 ended after 893 s
+    held route: ECO held routing: the router's check (check0) found 748 markers
+    held route: ECO held routing: keep-out round 1: 33 markers between held clock wiring and signal nets, 30 signal nets lose their wires (30 had wires), 66 obstructions round held clock shapes; 715 other markers
+    held route: keep-out round 1: ECO keep-out route: router attempt 1 ended after 717 s
+    held route: ECO routing spliced: 167 nets with new wires (0 of them clock nets), 31060 unchanged, 0 still held
+    held route: ECO held routing: the router's check (check1) found 728 markers
+    held route: ECO held routing: keep-out round 2: 4 markers between held clock wiring and signal nets, 4 signal nets lose their wires (4 had wires), 7 obstructions round held clock shapes; 724 other markers
+    held route: keep-out round 2: ECO keep-out route: router attempt 1 ended after 620 s
+    held route: ECO held routing: after the keep-out repair the router's check finds 2 markers between held clock wiring and signal nets, 724 others
+    ECO routing: the held route ended after 2517 s
+    ECO after slow: setup WNS 0.3 ps, hold WNS 37.0 ps
+    ECO after fast: setup WNS 247.1 ps, hold WNS -1.2 ps
+    ECO after: 32 pins over the transition limit, 0 over capacitance
+
+The two markers left are a corner spacing on M2 (no obstruction is made
+there) and one on M3 at u_snoop's entry gates. A probe on the first pass's
+database and SPEF with B's SDC listed the nets over 100 ps: 28 signal nets
+from 100.3 to 117.2 ps (24 of them driven by buffers named place* with one
+or two loads; the worst, beat_data[138], from an INVx4), and no clock net.
+The first pass of 3503b66 left 62 pins over.

@@ -498,3 +498,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (top global route)
      - no marker; LVS passes at every level
      - 4,126 cells (top)
+   * - release, every level from an empty build on 81fb9ee's files for A (make signoff; the top's B restarted by hand after mends of its scripts)
+     - all
+     - 81fb9ee (A), scripts of B from 44f89a5 to c05654f
+     - sign-off of A passes at every level, and of B at both partitions; flat timing fails setup at SS by 8.6 ps into u_bank0; scan shift and targets pass
+     - +14.5 (top), +54.1 (tru_tx), +11.7 (tru_bank); flat -8.6
+     - -8.6 (flat timing)
+     - +3.8 (top, FF)
+     - 0 (top global route)
+     - no marker; LVS passes at every level
+     - 4,126 cells (top)
+   * - eco_tru_top, top's B with keep-outs from the router's check, estimates and setup repair in every pass, the slow clock net on M6-M7 (first pass)
+     - tru_top
+     - 81fb9ee (scripts of c05654f)
+     - first pass of the ECO
+     - +0.3 (ECO's own extraction, B)
+     - not recorded
+     - -1.2 (FF, B's 10 ps, ECO's own extraction)
+     - 0 (641 nets)
+     - 2 markers against held clock wiring left by the router's check (33 before the keep-out rounds)
+     - not recorded

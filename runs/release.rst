@@ -973,5 +973,12 @@ equal to 81fb9ee's.
 
 The partitions' figures equal those of the build of 3503b66. The top's
 differ a little (setup +14.5 against +16.9 ps, hold +3.8 against +7.2 ps at
-FF) from the same files; the cause was not looked into. The top's B started
-at 14:42 on d5a8bec's scripts.
+FF) from the same files; the cause was not looked into.
+
+The top's B started at 14:42 on d5a8bec's scripts and stopped in its first
+pass on a fault of the new check (mended by 2f32809); it was run again by
+hand (``make -o release-signoff-tru_top -o release-b-tru_bank -o
+release-b-tru_tx release-b-tru_top``, which keeps every stage of A), stopped
+twice more while its keep-out rounds were mended (4dd193b, c05654f), and
+started for the fourth time at 16:17 on c05654f's scripts. The runs and the
+first pass of the fourth are in runs/eco_tru_top.rst, last section.

@@ -4,28 +4,28 @@ Manakin-TRU is the transaction-layer ordering and tag reorder unit of one die-to
 It gives each read from the coherent mesh a link tag, packs request and snoop-response headers into 256-bit flits for the die-to-die adapter, reassembles the half-line beats that return out of order into 64-byte lines, and releases the lines to the mesh, ordered-class reads in request order and the rest in turn across four banks.
 It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened partitions, tru_tx once and tru_bank four times, and 14 SRAM macros.
 
-![tru_top routed at 3503b66](runs/tru_top_routed.png)
+![tru_top routed at 81fb9ee](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). One `make signoff` from an empty build folder at b8341ee, moved to 3503b66 (which changes only the pending list) before the top's sign-off, built every level again (runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 11.1 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's B sign-off fails routing, DRC, transition and one setup path (-18.1 ps); B's flat timing fails by 25.3 ps, and the touch report passes (the top 2.27%). The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). The last `make signoff` from an empty build folder ran on 81fb9ee's files for every stage of A (its worktree was moved to later commits that change only stepping B's scripts of the top and records, runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 8.6 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's stepping B, by ECO on this build's routed top, is described under Stepping B below. The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
 ## Targets and results
 
-Figures are from the build of 3503b66 (runs/release.rst, last section): the sign-off runs of every level, flat timing and the targets script. Figures of the last build that passed at every level, 58f87ef on the RTL before the changes, are in the sections before it, and in runs/signoff.csv's history. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
+Figures are from the build of 81fb9ee (runs/release.rst, last section): the sign-off runs of every level, flat timing and the targets script. Figures of the last build that passed at every level, 58f87ef on the RTL before the changes, are in the sections before it, and in runs/signoff.csv's history. Paths through the SRAMs and register files rest on the kit's typical-only Liberty with a 10% derate, so their slack is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +11.7 ps, tru_tx +54.1 ps, top +16.9 ps; flat timing -11.1 ps in func mode (u_snoop.search_partial[9] into u_bank0), passes in shift mode |
-| Hold at SS and FF | 5 ps uncertainty | sign-off at FF: tru_bank +9.2 ps, tru_tx +9.9 ps, top +7.2 ps; flat timing +9.1 ps at FF, passes in both modes |
+| clk_core setup at SS, 5% OCV | 943 ps | sign-off: tru_bank +11.7 ps, tru_tx +54.1 ps, top +14.5 ps; flat timing -8.6 ps in func mode (u_snoop.search_partial[9] into u_bank0), passes in shift mode |
+| Hold at SS and FF | 5 ps uncertainty | sign-off at FF: tru_bank +9.2 ps, tru_tx +9.9 ps, top +3.8 ps; flat timing +9.2 ps at FF, passes in both modes |
 | Cells placed | about 109,000 | 12,854 in each tru_bank and 22,863 in tru_tx in layout (with taps, trees and hold cells); top 29,656 in the sign-off run |
 | tru_tx / tru_bank / tru_top cells synthesized | 21,000 / 19,000 / 12,000 | 19,868 / 10,050 / 11,733 |
 | Utilization at placement | 53% per partition | 53.4% (tru_bank), 54.3% (tru_tx, on the widest die its area limit allows); top 63.6% at df71d20 (the target applies to partitions) |
 | Die area | at most 9,750 / 7,800 / 84,000 um2 | 9,579 um2 (tru_bank, 121.5 x 78.84 um), 7,799 um2 (tru_tx, 98.928 x 78.84 um), 80,669 um2 (top, 635.688 x 126.9 um, 5.0 to 1) |
 | Channels between partitions | at most 12 um | 8.1 um |
 | Max transition | 150 ps | sign-off electrical passes at every level |
-| Clock slew at registers | 60 ps at TT | 35.6 ps (tru_bank), 39.8 ps (tru_tx), 29.9 ps (tru_top) |
-| Port registers against the clock mean | 5% of the period, 47.15 ps | 16.7 ps (tru_bank), 12.3 ps (tru_tx), 32.3 ps (tru_top) |
+| Clock slew at registers | 60 ps at TT | 35.6 ps (tru_bank), 39.8 ps (tru_tx), 30.0 ps (tru_top) |
+| Port registers against the clock mean | 5% of the period, 47.15 ps | 16.7 ps (tru_bank), 12.3 ps (tru_tx), 32.0 ps (tru_top) |
 | Static IR drop | 1.0% per partition, 2.0% at the top | 0.88% (tru_bank), 0.51% (tru_tx), fed at the crossings of the top's grid; top 1.71%, fed at the bumps of power.sources; 2.59% and 2.23% added up |
 | SLVT share | at most 35% | 6.9% (tru_bank), 11.0% (tru_tx), 9.3% (tru_top) |
 | DRC, LVS | no errors | 0 and clean at every level |
@@ -34,7 +34,7 @@ Figures are from the build of 3503b66 (runs/release.rst, last section): the sign
 | Tag return | at most 6 cycles | at most 6 cycles (targets script, 30 samples of test=banks, longest 6; a tag freed alone while reads wait, 288 cases in test=banks, longest 6) |
 | Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100%, top 100% / 99.2% |
 | Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 100% and 90.0%, top 100% and 100% (sign-off runs of this build) |
-| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of 3503b66 |
+| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of this build |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).
 
@@ -46,14 +46,14 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 571 at SS | 808 of 35,670 (2.27%) over three passes and the finish (checks/eco_touch.py): 406 added, 402 resized | after the finish: setup -18.1 ps at SS, hold -0.6 ps at FF, 24 pins over 100 ps | SIGNOFF FAIL: routing (25 markers between signal and held clock wires), DRC (21), electrical (24 pins, worst 143.1 ps) and setup -18.1 ps at SS into u_bank0; hold +1.3 ps at FF passes |
+| tru_top | 583 at SS | first pass of the build of 81fb9ee with the scripts of c05654f: 666 of 35,670 (291 added, 375 resized); the second and third passes, the finish and the touch report had not ended when this was committed | after the first pass: setup +0.3 ps at SS, hold -1.2 ps at FF, 32 pins over 100 ps (28 signal nets up to 117.2 ps, no clock net); 2 markers between held clock wiring and signal nets left by the router's own check (33 before the keep-out rounds) | not run on this build yet. On the build of 3503b66 with the scripts before (the release route): SIGNOFF FAIL, routing (25 markers between signal and held clock wires), DRC (21), electrical (24 pins, worst 143.1 ps) and setup -18.1 ps at SS into u_bank0; hold +1.3 ps at FF passed |
 
-The rows are from the build of 3503b66 (runs/release.rst, last section). The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring, and from the second pass on once more with the clock nets free, which stands only if every clock net is still whole (runs/eco_tru_top.rst).
+The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, last section); the top's from runs/eco_tru_top.rst, last section. The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build.
 
 ## Open
 
-- Flat timing of A fails one path on the build of 3503b66: setup -11.1 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view at +20.7 ps or more (runs/release.rst, last section). The top drives that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair was attempted in this session.
-- The top's stepping B of 3503b66 fails its sign-off: 25 routing markers and 21 DRC errors between signal wires and the clock wires that the ECO holds while it routes, 24 pins over 100 ps (clock gate pins of u_snoop among them) and setup -18.1 ps at SS from u_receive.beat_data[222] into u_bank0. In its second and third passes the release route opened clock nets, so the held routes stood. B's flat timing fails that path by 25.3 ps. The touch report passes at every level (tru_bank 1.10%, tru_tx 1.76%, the top 2.27%).
+- Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view as met (runs/release.rst, last section; -11.1 ps on the build of 3503b66). On 3503b66's build the top drove that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair has been attempted.
+- The top's stepping B has no sign-off on a finished ECO of the current scripts yet. Its last finished run, on the build of 3503b66, failed its sign-off: 25 routing markers and 21 DRC errors between signal wires and the clock wires that the ECO holds while it routes, 24 pins over 100 ps (clock gate pins of u_snoop among them) and setup -18.1 ps at SS from u_receive.beat_data[222] into u_bank0; B's flat timing failed that path by 25.3 ps, and the touch report passed at every level (tru_bank 1.10%, tru_tx 1.76%, the top 2.27%). The scripts now keep the clock nets held, find the markers against them by the router's own check and route their signal nets again with keep-outs, estimate the nets that repair makes in every pass, recover setup in every pass, and route the clock net over 100 ps on M6 and M7 (eco/stepping_b.rst, At the top). On the build of 81fb9ee their first pass left 2 such markers of 33, 32 pins over 100 ps (no clock net) and setup +0.3 ps at SS on its own extraction (runs/eco_tru_top.rst, last section).
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
 - The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 3503b66 they read one setup path into u_bank0 at least 31.8 ps better than flat timing does (the first item of this list).
@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about six hours from an empty build at 3503b66 (22:35 to 04:32, on 15 cores shared with a second build for its first three hours) |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about six hours from an empty build at 3503b66 (22:35 to 04:32, on 15 cores shared with a second build for its first three hours); on 81fb9ee's files, every level's A with its sign-off and the checks took from 11:45 to 15:06 |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

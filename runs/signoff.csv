@@ -46,14 +46,14 @@ tru_top,core_area_um2,79026.3
 tru_top,die_area_um2,80668.8
 tru_top,excepted_endpoints,12
 tru_top,exceptions,7
-tru_top,hold_slack_ns,0.007215
+tru_top,hold_slack_ns,0.003818
 tru_top,max_delays_ns,2.829
 tru_top,period_ns,0.943
 tru_top,power_mw,131.093
-tru_top,setup_slack_ns,0.016863
+tru_top,setup_slack_ns,0.014536
 tru_top,synth_cells,11733
 tru_top,timed_endpoints,18614
-tru_top,wire_length_um,594530
+tru_top,wire_length_um,594505
 tru_top_b,bench_cycles,2000
 tru_top_b,bench_lines_per_kcycle,500
 tru_top_b,bench_rx_flits_per_kcycle,1000

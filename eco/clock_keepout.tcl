@@ -190,10 +190,16 @@ proc clock_keepouts {block marker} {
   return $made
 }
 
-# The signal nets of a marker that names a held clock net and a signal net
-# together; an empty list for any other marker.
+# The nets that this session routes (not special: signal nets, and the clock
+# net that the first pass routes on upper layers) of a marker that names a
+# held clock net and such a net together; an empty list for any other
+# marker. With signal nets alone, B's sign-off of the second pass of
+# 81fb9ee's build (scripts of c05654f) found a corner spacing marker on M3
+# between held clock_gate15_driver_net and clock_tap_u_bank3_delay_net22940,
+# the clock net routed on M6-M7, which the check had counted among the
+# others.
 proc clock_marker_nets {block marker} {
-  set signal {}
+  set routed {}
   set clock 0
   foreach name [lindex $marker 1] {
     set net [$block findNet $name]
@@ -203,13 +209,13 @@ proc clock_marker_nets {block marker} {
     if {$net eq "NULL"} {
       error "ECO held routing: no net $name named by the router's check"
     }
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      lappend signal $net
-    } elseif {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    if {![$net isSpecial]} {
+      lappend routed $net
+    } elseif {[$net getSigType] eq "CLOCK"} {
       set clock 1
     }
   }
-  return [expr {$clock ? $signal : {}}]
+  return [expr {$clock ? $routed : {}}]
 }
 
 # The repair of KEEPOUT_ROUNDS rounds; HELD_VAR is the caller's list of held

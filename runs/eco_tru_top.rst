@@ -593,3 +593,65 @@ database and SPEF with B's SDC listed the nets over 100 ps: 28 signal nets
 from 100.3 to 117.2 ps (24 of them driven by buffers named place* with one
 or two loads; the worst, beat_data[138], from an INVx4), and no clock net.
 The first pass of 3503b66 left 62 pins over.
+
+The second pass (83 buffers added, none resized; its held route made no new
+marker against held clock wiring, and its keep-out rounds took the two left
+by the first pass to one, the corner spacing on M2)::
+
+    ECO second pass touched: added 83, removed 0, resized 0, moved 0 of 35961 instances
+    held route: ECO held routing: after the keep-out repair the router's check finds 1 markers between held clock wiring and signal nets, 730 others
+    ECO routing spliced: 248 nets with new wires (0 of them clock nets), 31061 unchanged, 583 still held
+    ECO after slow: setup WNS -1.3 ps, hold WNS 37.0 ps
+    ECO after fast: setup WNS 252.4 ps, hold WNS -1.6 ps
+    ECO after: 4 pins over the transition limit, 0 over capacitance
+
+The third pass (20 added, 1 removed) held-routed and found that marker
+again; its keep-out route, a second openroad session of about 18 GB beside
+the held session's own, was killed by the kernel for want of memory after
+179 s (dmesg: "Out of memory: Killed process ... openroad.bin", 19 GB),
+while B's sign-off of the second pass's database ran beside it (below). The
+ECO stopped there, so B has no finished database from make on this build,
+and the finish step, B's flat timing and the touch report did not run.
+
+B's sign-off of the second pass's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run by hand while the third pass ran: the second pass's 6_final.odb, .def,
+.v and .spef, copied at 17:47 with B's SDC and power.toml into the build
+folder of a third worktree at 9178bab (whose B scripts equal c05654f's),
+with A's top results, the partitions' B views and their B sign-off reports
+copied from the build; the GDS made there with ``make run-eco-gds-tru_top``;
+then ``signoff run signoff/tru_top_b.toml -j 3``. From its summary::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst wire21855/A 0.1054 ns (at most 0.1), place18550/A 0.1047 ns (at most 0.1)
+            fail slew/shift/SS: 4 pins over; worst wire21855/A 0.1054 ns (at most 0.1), place18550/A 0.1047 ns (at most 0.1)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.001286 ns (at least 0), u_receive.beat_data[48]$_DFF_P_/QN to u_bank3/beat_data[48]; 1 of 8719 endpoints miss, by 0.001286 ns in all
+    FAIL  routing      4 of 6 items passed
+            fail rules/Corner_Spacing/M2: 1 ...: _02012_ and clknet_2_0__leaf_clock_gate14_north4_root_net at 601.878 110.367 um
+            fail rules/Corner_Spacing/M3: 1 ...: clock_gate15_driver_net and clock_tap_u_bank3_delay_net22940 at 593.667 117.979 um
+    PASS  ir           2 of 2 items passed
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (601.88, 110.37) in tru_top
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (593.67, 117.98) in tru_top
+    SIGNOFF FAIL tru_top_b (not signed off): 27 passed; failed: routing, drc, slack, electrical; not applicable: antenna, rebuilt, faults
+
+Hold at FF is +0.2 ps with B's 10 ps (the ECO's own extraction read
+-1.6 ps). The run's frozen figures count 374 cells added, 375 resized and 37
+moved against A's database; checks/eco_touch.py did not run on it. The two
+DRC errors lie at the two routing markers.
+
+Against the B sign-off of 3503b66 (24 pins up to 143.1 ps, setup -18.1 ps,
+25 routing markers and 21 DRC errors), the second pass leaves 4 pins up to
+105.4 ps at SS, setup -1.3 ps on one endpoint, 2 routing markers and 2 DRC
+errors; hold passes at every corner with B's 10 ps. The M2 marker is the one that the
+keep-out rounds do not cover (no obstruction on M1 and M2). The M3 marker
+lies between a held clock net and the clock net that the first pass routed
+on M6-M7, which the check had counted among the others, since only signal
+nets were sent back; the commit after 9178bab sends back every net that the
+session routes. That mend is not in a built layout.

@@ -518,3 +518,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (641 nets)
      - 2 markers against held clock wiring left by the router's check (33 before the keep-out rounds)
      - not recorded
+   * - eco_tru_top, the same ECO's second pass, signed off by hand (the third pass killed for want of memory)
+     - tru_top
+     - 81fb9ee (scripts of c05654f; sign-off in a worktree at 9178bab)
+     - B's sign-off of the second pass's database (SIGNOFF FAIL: routing 2, DRC 2, electrical 4 pins up to 105.4 ps, setup -1.3 ps)
+     - -1.3 (sign-off, B)
+     - -1.3
+     - +0.2 (FF, B's 10 ps)
+     - 0 (164 nets in the second pass)
+     - 2 routing markers, 2 DRC
+     - not recorded

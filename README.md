@@ -46,14 +46,14 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 583 at SS | first pass of the build of 81fb9ee with the scripts of c05654f: 666 of 35,670 (291 added, 375 resized); the second and third passes, the finish and the touch report had not ended when this was committed | after the first pass: setup +0.3 ps at SS, hold -1.2 ps at FF, 32 pins over 100 ps (28 signal nets up to 117.2 ps, no clock net); 2 markers between held clock wiring and signal nets left by the router's own check (33 before the keep-out rounds) | not run on this build yet. On the build of 3503b66 with the scripts before (the release route): SIGNOFF FAIL, routing (25 markers between signal and held clock wires), DRC (21), electrical (24 pins, worst 143.1 ps) and setup -18.1 ps at SS into u_bank0; hold +1.3 ps at FF passed |
+| tru_top | 583 at SS | two passes of the build of 81fb9ee with the scripts of c05654f: 291 added and 375 resized in the first, 83 added in the second (sign-off's frozen figures: 374 added, 375 resized, 37 moved); the third pass was killed for want of memory, so the finish step and the touch report did not run | after the second pass: setup -1.3 ps at SS, hold -1.6 ps at FF, 4 pins over 100 ps (ECO's own extraction) | SIGNOFF FAIL on the second pass's database, signed off by hand: electrical (4 pins, worst 105.4 ps at SS), setup -1.3 ps at SS (u_receive.beat_data[48] into u_bank3, 1 endpoint), routing (2 markers) and DRC (2, at the same places); hold +0.2 ps at FF, LVS, frozen and equivalence pass. On the build of 3503b66 with the scripts before: routing 25, DRC 21, electrical 24 pins up to 143.1 ps, setup -18.1 ps |
 
-The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, last section); the top's from runs/eco_tru_top.rst, last section. The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build.
+The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, last section); the top's from runs/eco_tru_top.rst, last section, where the sign-off by hand is described. The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build.
 
 ## Open
 
 - Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view as met (runs/release.rst, last section; -11.1 ps on the build of 3503b66). On 3503b66's build the top drove that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair has been attempted.
-- The top's stepping B has no sign-off on a finished ECO of the current scripts yet. Its last finished run, on the build of 3503b66, failed its sign-off: 25 routing markers and 21 DRC errors between signal wires and the clock wires that the ECO holds while it routes, 24 pins over 100 ps (clock gate pins of u_snoop among them) and setup -18.1 ps at SS from u_receive.beat_data[222] into u_bank0; B's flat timing failed that path by 25.3 ps, and the touch report passed at every level (tru_bank 1.10%, tru_tx 1.76%, the top 2.27%). The scripts now keep the clock nets held, find the markers against them by the router's own check and route their signal nets again with keep-outs, estimate the nets that repair makes in every pass, recover setup in every pass, and route the clock net over 100 ps on M6 and M7 (eco/stepping_b.rst, At the top). On the build of 81fb9ee their first pass left 2 such markers of 33, 32 pins over 100 ps (no clock net) and setup +0.3 ps at SS on its own extraction (runs/eco_tru_top.rst, last section).
+- The top's stepping B is not signed off. On the build of 81fb9ee, with the scripts of c05654f (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, estimates and setup repair in every pass, the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), the ECO's third pass was killed by the kernel for want of memory: its keep-out route, a second openroad session of about 18 GB beside the held session, ran while a sign-off of the second pass's database ran beside it by hand. That sign-off (runs/eco_tru_top.rst, last section) fails electrical (4 pins up to 105.4 ps at SS), setup (-1.3 ps at SS, one endpoint into u_bank3), routing (2 markers) and DRC (2); hold, LVS, frozen and equivalence pass. One marker is a corner spacing on M2, where the keep-outs make no obstruction; the other lies between a held clock net and the clock net that the first pass routed on M6-M7, which the check did not send back (mended in the scripts after 9178bab, not in a built layout). B's flat timing and the touch report did not run on this build; on the build of 3503b66 B's flat timing failed by 25.3 ps and the touch report passed (the top 2.27%).
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
 - The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 3503b66 they read one setup path into u_bank0 at least 31.8 ps better than flat timing does (the first item of this list).

@@ -90,7 +90,7 @@ partitions' in its routing and in three settings:
   without the corner spacing and end-of-line rules, the clock nets then get
   their wires back, the router's own check judges the block in another
   session (eco/route_check.tcl), and each marker between a held clock net
-  and a signal net sends that signal net back to the router with the clock
+  and a net that the session routed sends that net back to the router with the clock
   net's nearby shapes on M3 and above and the marker's own box as
   obstructions grown by 0.05 um, routed in a session of its own
   (eco/keepout_route.tcl), since the router reads obstructions only when it

@@ -653,5 +653,5 @@ errors; hold passes at every corner with B's 10 ps. The M2 marker is the one tha
 keep-out rounds do not cover (no obstruction on M1 and M2). The M3 marker
 lies between a held clock net and the clock net that the first pass routed
 on M6-M7, which the check had counted among the others, since only signal
-nets were sent back; the commit after 9178bab sends back every net that the
-session routes. That mend is not in a built layout.
+nets were sent back; 7b08a0b sends back every net that the session routes.
+That mend is not in a built layout.

@@ -284,10 +284,13 @@ says so.
        notes, Clocks). Run in the top's A sign-off of df71d20 (runs/release.rst,
        last section): setup and hold pass at SS and FF on every path between
        the clocks, with flow hold repair to the skew on top of its margins.
-       In B's sign-off of the top at 3503b66 (runs/release.rst, last
-       section), with 10 ps plus the skew, the paths of its reports that
-       start or end on clk_cfg hold +17.9 ps at FF and setup +296 ps at SS;
-       that run fails for other reasons, so B is not signed off.
+       In B's sign-off of the top at 3503b66 (runs/release.rst), with 10 ps
+       plus the skew, the paths of its reports that start or end on clk_cfg
+       hold +17.9 ps at FF and setup +296 ps at SS. In B's sign-off of the
+       second pass of the top's ECO on the build of 81fb9ee (by hand;
+       runs/eco_tru_top.rst, last section) they hold +17.0 ps at FF and
+       +49.1 ps at SS, and setup +290 ps at SS and +460 ps at FF. Both runs
+       fail for other reasons, so B is not signed off.
    * - FR-6 B slew fixes
      - B lowers the max transition from 150 to 100 ps, and its fixes share
        the 3% touch limit with the hold fixes (FR-2), but the plan budgets

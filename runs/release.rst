@@ -980,5 +980,9 @@ pass on a fault of the new check (mended by 2f32809); it was run again by
 hand (``make -o release-signoff-tru_top -o release-b-tru_bank -o
 release-b-tru_tx release-b-tru_top``, which keeps every stage of A), stopped
 twice more while its keep-out rounds were mended (4dd193b, c05654f), and
-started for the fourth time at 16:17 on c05654f's scripts. The runs and the
-first pass of the fourth are in runs/eco_tru_top.rst, last section.
+started for the fourth time at 16:17 on c05654f's scripts. Its third pass
+was killed for want of memory at about 18:28, while the second pass's
+database was signed off by hand beside it (SIGNOFF FAIL: electrical 4 pins
+up to 105.4 ps, setup -1.3 ps at SS, routing 2, DRC 2). So this build has no
+finished B of the top, and B's flat timing and the touch report did not run.
+The runs are in runs/eco_tru_top.rst, last section.

@@ -981,7 +981,7 @@ hand (``make -o release-signoff-tru_top -o release-b-tru_bank -o
 release-b-tru_tx release-b-tru_top``, which keeps every stage of A), stopped
 twice more while its keep-out rounds were mended (4dd193b, c05654f), and
 started for the fourth time at 16:17 on c05654f's scripts. Its third pass
-was killed for want of memory at about 18:28, while the second pass's
+was killed for want of memory at about 18:01, while the second pass's
 database was signed off by hand beside it (SIGNOFF FAIL: electrical 4 pins
 up to 105.4 ps, setup -1.3 ps at SS, routing 2, DRC 2). So this build has no
 finished B of the top, and B's flat timing and the touch report did not run.

@@ -76,7 +76,7 @@ SIGNOFF_PARTITION_CORES ?= 4
 signoff_cores = $(if $(filter tru_top,$(1)),$(SIGNOFF_RUN_CORES),$(SIGNOFF_PARTITION_CORES))
 signoff_run = signoff run signoff/$(1).toml -j $(call signoff_cores,$(1)) --out build/signoff/$(1) --record
 .PHONY: signoff layouts handoff $(foreach level,$(LEVELS),signoff-$(level) handoff-$(level))
-.PHONY: release $(foreach level,$(LEVELS),release-signoff-$(level) release-b-$(level)) release-checks
+.PHONY: release $(foreach level,$(LEVELS),release-signoff-$(level) release-b-$(level)) release-checks release-flat-timing
 
 layouts: gds-tru_bank gds-tru_tx gds-tru_top
 
@@ -101,9 +101,14 @@ release-signoff-tru_bank release-signoff-tru_tx: release-signoff-%: gds-%
 release-signoff-tru_top: gds-tru_top release-signoff-tru_bank release-signoff-tru_tx
 	$(call signoff_run,tru_top) || echo tru_top >> $(SIGNOFF_MISSES)
 
-release-checks: release-signoff-tru_top
+# Flat timing of A is listed as a miss when it fails, so that the top's B,
+# which waits for it, still runs.
+release-flat-timing: release-signoff-tru_top
+	$(MAKE) --no-print-directory flat-timing || echo flat_timing >> $(SIGNOFF_MISSES)
+
+release-checks: release-flat-timing
 	status=0; \
-	$(MAKE) --no-print-directory -k scan-chains scan-shift flat-timing || status=1; \
+	$(MAKE) --no-print-directory -k scan-chains scan-shift || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
@@ -115,8 +120,11 @@ release-b-tru_bank release-b-tru_tx: release-b-%: release-signoff-%
 
 # B's flat timing reads the SPEF of every level's B sign-off run, so it runs
 # once the top's B run has ended, whatever that run's verdict, and so does the
-# touch report.
-release-b-tru_top: release-signoff-tru_top release-b-tru_bank release-b-tru_tx
+# touch report. The top's B waits for the top's sign-off and flat timing of A:
+# its keep-out routes run a second openroad session of about 18 GB beside the
+# first (eco/keepout_route.tcl), and the machine has 48 GiB. The scan shift and
+# the targets script, which are small, run beside it.
+release-b-tru_top: release-flat-timing release-b-tru_bank release-b-tru_tx
 	$(MAKE) --no-print-directory eco-gds-tru_top $(call eco_results,tru_top)/power.toml
 	status=0; \
 	$(call eco_signoff_run,tru_top) || status=1; \

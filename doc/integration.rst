@@ -540,20 +540,28 @@ level's set_timing_derate does not reach timing checks.
 Its clock-to-output and clock tree arcs are nominal, and the reading level
 must derate them as cell delays, as our SDCs do with set_timing_derate
 -cell_delay.
-Each check arc is one figure for a port, a transition and a corner, taken from
-the port's worst path, so paths to other registers behind the same port are
-timed against that worst one.
+The views are written at clock pin transitions of 0, 10, 20 and 40 ps (the
+top's tree reaches the partitions' clock pins at about 17 to 21 ps at SS).
+Each check arc is a table for a port, a transition and a corner over the data
+pin's transition (0 to 200 ps) and the clock pin's, taken from the port's
+worst path, so paths to other registers behind the same port are timed
+against that worst one.
+A figure is the model's own at that clock transition, moved by the derate
+there and by what the data transition adds, derated, to the port's worst
+path; a slow transition into a hold cell ahead of a bank's input buffer, for
+one, lengthens that cell in the view as in flat timing.
+Clock-to-output arcs are tables over the clock pin's transition and the load,
+and the clock tree arcs over the clock pin's transition.
 The top's sign-off reads the partitions through these views, and only flat
 timing (checks/flat_timing.tcl, ``make flat-timing`` for A and
 ``make flat-timing-b`` for B) times each path across a partition edge from
 the netlists.
-The check arcs are scalar, taken at the view's own input transition, so a
-slow transition at a partition pin lengthens the first cells behind it only
-in flat timing.
-In the build of 3503b66 the views read the path from
-u_snoop.search_partial[9] into u_bank0 at least 31.8 ps better than flat
-timing does (a 108.7 ps transition into a hold cell), and flat timing fails
-it by 11.1 ps at SS.
+A view still differs from flat timing by what a lumped model leaves out: the
+clock pin's capacitance is one figure, where the net inside is distributed.
+On the top's sign-off layout of 81fb9ee, a probe read the path from
+u_snoop.search_partial[9] into u_bank0 at -7.2 ps through the new tru_bank
+view at SS, against -8.6 ps flat (+25.2 ps through the view before): 0.9 ps
+of the difference is the clock pin's arrival, 0.5 ps the table's figure.
 
 Stepping B
 ----------

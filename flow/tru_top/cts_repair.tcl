@@ -17,8 +17,11 @@ proc clock_arrival_at {pin clock} {
   return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
-# The middle of a partition's own tree at SS, from its slow view.
-proc view_insertion {master} {
+# The middle of a partition's own tree at SS, from its slow view, at the
+# transition TRANSITION (ps) on its clock pin. The view's clock tree arcs are
+# tables over that transition (flow/common/abstract.tcl), read here by linear
+# interpolation, and beyond the table's ends along its end segments.
+proc view_insertion {master transition} {
   foreach dir $::env(PARTITION_DIRS) {
     set path $dir/${master}_slow.lib
     if {![file exists $path]} {
@@ -29,10 +32,22 @@ proc view_insertion {master} {
     close $file
     set values {}
     foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-        error "no $kind in $path"
+      if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\)\\s*\\S\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\)" \
+          $text -> index row]} {
+        error "no $kind table in $path"
       }
-      lappend values $value
+      set xs [lmap x [split $index ,] {string trim $x}]
+      set ys [lmap y [split $row ,] {string trim $y}]
+      if {[llength $xs] < 2 || [llength $xs] != [llength $ys]} {
+        error "$kind in $path: [llength $xs] transitions and [llength $ys] values"
+      }
+      set segment 0
+      while {$segment < [llength $xs] - 2 && $transition > [lindex $xs [expr {$segment + 1}]]} {
+        incr segment
+      }
+      lassign [lrange $xs $segment [expr {$segment + 1}]] x0 x1
+      lassign [lrange $ys $segment [expr {$segment + 1}]] y0 y1
+      lappend values [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
   }
@@ -115,7 +130,9 @@ proc partition_targets {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set pin [get_pins [$inst getName]/clk_core]
-      dict set found $inst [expr {[clock_arrival_at $pin clk_core] + [view_insertion [[$inst getMaster] getName]]}]
+      set transition [get_property $pin slew_max_rise]
+      dict set found $inst [expr {[clock_arrival_at $pin clk_core] \
+        + [view_insertion [[$inst getMaster] getName] $transition]}]
     }
   }
   return $found

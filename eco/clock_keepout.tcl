@@ -28,9 +28,13 @@
 # KEEPOUT_GROW is 0.05 um, over the longest reach of the routing layers'
 # corner spacing and end-of-line rules in the technology LEF (M3 and M2:
 # corner spacing 0.02, end-to-end 0.031; M4: corner spacing 0.04,
-# end-of-line keep-out extension 0.048). Markers on M1 and M2 get no
-# obstruction, since there one would bar pins of the cells under it; their
-# signal nets are routed again all the same. Only markers that name a held
+# end-of-line keep-out extension 0.048). Markers on M1 get no obstruction,
+# and markers on M2 only that of the marker's own box, since an obstruction
+# along a clock wire there would bar pins of the cells under it; their signal
+# nets are routed again all the same. In the build of 81fb9ee (scripts of
+# c05654f), a corner spacing marker on M2 between _02012_ and a held clock
+# leaf net came back at the same place after each of the three rounds that
+# routed its net again without obstruction. Only markers that name a held
 # clock net and a signal net together are mended here: on the platform's gcd
 # example routed by the flow, whose router ended with no marker, the same
 # check found five between signal nets or within one, which are counted and
@@ -39,7 +43,10 @@
 # the result.
 set ::keepout_grow 0.05
 set ::keepout_reach 0.1
-set ::keepout_rounds 2
+# Three rounds: in that build the first pass's check found 33 such markers,
+# 4 after its first round and 2 after its second; the second pass's, 2, 1
+# and 1.
+set ::keepout_rounds 3
 
 # Each clock net with a wire becomes a special net whose shapes are its
 # wire's: a list of {net swire}, one entry a net, and the count of shapes.
@@ -143,7 +150,7 @@ proc clock_keepouts {block marker} {
   lassign $marker type names box layer_name
   set tech [[ord::get_db] getTech]
   set layer [$tech findLayer $layer_name]
-  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= 2} {
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= 1} {
     return {}
   }
   set reach [ord::microns_to_dbu $::keepout_reach]
@@ -162,6 +169,9 @@ proc clock_keepouts {block marker} {
   set made [list [odb::dbObstruction_create $block $layer \
     [expr {[ord::microns_to_dbu $bx1] - $grow}] [expr {[ord::microns_to_dbu $by1] - $grow}] \
     [expr {[ord::microns_to_dbu $bx2] + $grow}] [expr {[ord::microns_to_dbu $by2] + $grow}]]]
+  if {[$layer getRoutingLevel] == 2} {
+    return $made
+  }
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

@@ -91,10 +91,10 @@ partitions' in its routing and in three settings:
   their wires back, the router's own check judges the block in another
   session (eco/route_check.tcl), and each marker between a held clock net
   and a net that the session routed sends that net back to the router with the clock
-  net's nearby shapes on M3 and above and the marker's own box as
-  obstructions grown by 0.05 um, routed in a session of its own
+  net's nearby shapes on M3 and above and the marker's own box on M2 and
+  above as obstructions grown by 0.05 um, routed in a session of its own
   (eco/keepout_route.tcl), since the router reads obstructions only when it
-  first reads the block; two rounds at most (eco/clock_keepout.tcl). The
+  first reads the block; three rounds at most (eco/clock_keepout.tcl). The
   result is spliced into the ECO's database shape by shape.
 - In the first pass, a clock net with an input over 95 ps loses its wire
   and is routed again at the default width on M6 and M7, the layers of

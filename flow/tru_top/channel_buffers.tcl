@@ -4,8 +4,14 @@
 # from the north band straight down to the south band over a bank, or from the
 # west edge straight across T at mid height, stays on blocked edges through
 # every congestion pass. Such a net gets a buffer where a detour starts: in the
-# nearest channel for a vertical crossing, in the north band for a horizontal
-# one. Either half then has a free L-shaped route.
+# nearest channel for a vertical crossing, in the band nearer to the net's
+# pins for a horizontal one. Either half then has a free L-shaped route.
+# With the north band always, the build of 2cc5068's views placed six of its
+# eight horizontal crossings within 3.5 um of the partitions' south edge, in
+# the channels' mouths: each buffer in the north band took its net about
+# 180 um up and back, and the scan path from scan_in[16] into u_bank3, through
+# two of them, missed setup by 306 ps at global routing and by 130 ps after
+# repair.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set partitions {}
@@ -27,7 +33,9 @@ foreach box $partitions {
 }
 lappend channels [expr {($previous + [$core xMax]) / 2}]
 
-set band_y [expr {([lindex $partitions 0 3] + [$core yMax]) / 2}]
+set north_y [expr {([lindex $partitions 0 3] + [$core yMax]) / 2}]
+set south_y [expr {([lindex $partitions 0 1] + [$core yMin]) / 2}]
+set middle_y [expr {([lindex $partitions 0 1] + [lindex $partitions 0 3]) / 2}]
 set crossings {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -62,6 +70,7 @@ foreach net [$block getNets] {
       break
     }
     if {$bottom > $box_bottom && $top < $box_top && $left < $box_left && $right > $box_right} {
+      set band_y [expr {($bottom + $top) / 2 < $middle_y ? $south_y : $north_y}]
       lappend crossings [list $net [expr {($box_left + $box_right) / 2}] $band_y]
       break
     }

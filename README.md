@@ -52,11 +52,11 @@ The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's 
 
 ## Open
 
-- Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off reads through tru_bank's view as met (runs/release.rst, last section; -11.1 ps on the build of 3503b66). On 3503b66's build the top drove that bank pin at a 108.7 ps transition, and the pin's first cell is a hold cell (HB4xp67, 140.5 ps there) ahead of the bank's input buffer. The views' check arcs are one figure for a port and transition, taken at the view's own input transition, so a slow transition at a partition pin is seen only flat. No repair has been attempted.
+- Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off read through tru_bank's view at +25.2 ps (runs/release.rst, section Build at 81fb9ee with the top's B routing mended; runs/view_tables.rst). The top drives that bank pin at a 108.6 ps transition into a hold cell (HB4xp67, 140.5 ps) ahead of the bank's input buffer, and the views of that build had one figure for each check arc, taken with no transition at the pin. The views are now tables over the data and clock pins' transitions (flow/common/abstract.tcl, from 2cc5068), and read that path at -7.2 ps on that layout. The top built on them has not closed: in three runs its global route stage ended setup repair at -130.1 ps and -223.0 ps on scan paths from the west edge's scan_in ports into u_bank3, whose nets the global router took round the north band since the south band's horizontal tracks are full (runs/release.rst, section The top on the views of 2cc5068). So no layout has been finished on the views of the current commit, from which `make signoff` rebuilds the top.
 - The top's stepping B is not signed off. On the build of 81fb9ee, with the scripts of c05654f (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, estimates and setup repair in every pass, the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), the ECO's third pass was killed by the kernel for want of memory: its keep-out route, a second openroad session of about 18 GB beside the held session, ran while a sign-off of the second pass's database ran beside it by hand. That sign-off (runs/eco_tru_top.rst, last section) fails electrical (4 pins up to 105.4 ps at SS), setup (-1.3 ps at SS, one endpoint into u_bank3), routing (2 markers) and DRC (2); hold, LVS, frozen and equivalence pass. One marker is a corner spacing on M2, where the keep-outs make no obstruction; the other lies between a held clock net and the clock net that the first pass routed on M6-M7, which the check did not send back (mended in the scripts at 7b08a0b, not in a built layout). While a keep-out round routes, the held session keeps its own database of about 18 GB beside the round's session of about 18 GB, on a machine of 48 GiB, so nothing else of that size can run beside the top's B. B's flat timing and the touch report did not run on this build; on the build of 3503b66 B's flat timing failed by 25.3 ps and the touch report passed (the top 2.27%).
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
-- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one figure for each input port, transition and corner, taken from that port's worst path; their clock-to-output and clock tree arcs stay nominal, since the top derates them as cell delays. On the build of 3503b66 they read one setup path into u_bank0 at least 31.8 ps better than flat timing does (the first item of this list).
+- The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one table for each input port, transition and corner over the data and clock pins' transitions, taken from that port's worst path; their clock-to-output and clock tree arcs are nominal tables over the clock pin's transition, since the top derates them as cell delays. A view still reads a path a little differently from flat timing: the clock pin's capacitance is one lumped figure. On the top's sign-off layout of 81fb9ee a probe read u_snoop.search_partial[9] into u_bank0 at -7.2 ps through the new view against -8.6 ps flat (runs/view_tables.rst).
 - The count of long nets across the bands (checks/band_tracks.py), run on 7725abc's placement, fails its 50% aim: 98% of the M4 and M6 tracks at the south band's fullest point (x = 428.5 um, over u_bank2) and 74% in the north band; 50% would need 171 and 128 rows. Global routing had no overflow on any layer (19.2% of all resources at df71d20) and detailed routing ended clean.
 - The global route stage skips antenna repair, since the platform has no diode cell and sign-off's antenna check finds no antenna rules in the kit.
 - The top's feed points and the partitions' crossing points are generated from the top's floorplan (flow/tru_top/power_sources.py, flow/common/partition_sources.py), and were generated again for the floorplan of c9445b8; tru_bank is fed at u_bank0's M7 phase, and the other three banks stand at other phases.

@@ -655,3 +655,106 @@ lies between a held clock net and the clock net that the first pass routed
 on M6-M7, which the check had counted among the others, since only signal
 nets were sent back; 7b08a0b sends back every net that the session routes.
 That mend is not in a built layout.
+
+The top's B on the tables views, with three keep-out rounds (c619404)
+---------------------------------------------------------------------
+
+Run by hand from 21:44 to 23:54 on 2026-12-27, in a worktree at 7d79bab with
+flow/tru_top/cts_repair.tcl and flow/tru_top/channel_buffers.tcl as at
+81fb9ee, whose build folder was a copy of the build of 81fb9ee's files
+(runs/release.rst, section Build at 81fb9ee with the top's B routing
+mended). So every stage of A was kept by its stamp (the top's A views are
+the scalar ones of that build: the partitions' A view stages were held back
+with make's -o), and so were both partitions' B. The partitions' B views
+were written again by abstract.tcl of 2cc5068, as tables over the pins'
+transitions (21:44 to 22:09). The top's B scripts are c619404's: the
+marker's own box as an obstruction on M2, and three keep-out rounds. The
+commands are make's own targets (``make -o abstract-tru_bank -o
+abstract-tru_tx eco-gds-tru_top build/tru_top/results/asap7/tru_top/b/power.toml``),
+then the top's B sign-off as ``make signoff`` runs it (``signoff run
+signoff/tru_top_b.toml -j 8 --out build/signoff/tru_top_b --record``),
+``make flat-timing-b`` and checks/eco_touch.py, one after the other; nothing
+else large ran beside them.
+
+From the ECO's own lines (its own extraction, B's SDC)::
+
+    ECO before slow: setup WNS -7.6 ps, hold WNS 37.0 ps
+    ECO before fast: setup WNS 246.5 ps, hold WNS -3.7 ps
+    ECO before: 583 pins over the transition limit, 0 over capacitance
+    ECO slew by flavor: 320 drivers made faster
+    ECO touched: added 291, removed 0, resized 375, moved 0 of 35670 instances
+    ECO routing: clock net clock_tap_u_bank3_delay_net22940 at 108.3 ps is routed again on M6-M7
+    ECO held routing: keep-out round 1: 34 markers between held clock wiring and signal nets, 31 signal nets lose their wires (31 had wires), 70 obstructions round held clock shapes; 714 other markers
+    ECO held routing: keep-out round 2: 4 markers between held clock wiring and signal nets, 4 signal nets lose their wires (4 had wires), 8 obstructions round held clock shapes; 723 other markers
+    ECO held routing: keep-out round 3: 1 markers between held clock wiring and signal nets, 1 signal nets lose their wires (1 had wires), 2 obstructions round held clock shapes; 723 other markers
+    ECO held routing: after the keep-out repair the router's check finds 0 markers between held clock wiring and signal nets, 723 others
+    ECO after slow: setup WNS -1.3 ps, hold WNS 37.0 ps
+    ECO after fast: setup WNS 247.6 ps, hold WNS -1.1 ps
+    ECO after: 32 pins over the transition limit, 0 over capacitance
+
+    (second pass, ended 23:19)
+    ECO second pass touched: added 83, removed 1, resized 0, moved 0 of 35961 instances
+    ECO held routing: after the keep-out repair the router's check finds 0 markers between held clock wiring and signal nets, 727 others
+    ECO after slow: setup WNS -2.6 ps, hold WNS 37.0 ps
+    ECO after fast: setup WNS 250.3 ps, hold WNS -1.5 ps
+    ECO after: 5 pins over the transition limit, 0 over capacitance
+
+    (third pass, ended 23:33)
+    ECO second pass touched: added 22, removed 1, resized 0, moved 0 of 36043 instances
+    ECO held routing: after the keep-out repair the router's check finds 0 markers between held clock wiring and signal nets, 735 others
+    ECO after slow: setup WNS -12.4 ps, hold WNS 37.0 ps
+    ECO after fast: setup WNS 250.0 ps, hold WNS -1.3 ps
+    ECO after: 2 pins over the transition limit, 0 over capacitance
+
+    (finish, ended 23:35)
+    ECO finish after setup: setup WNS 6.5 ps at slow; hold WNS 37.0 ps at slow, -1.3 ps at fast; 1 pins over the transition limit
+    ECO finish by flavor: 3 cells made faster
+
+The first pass ended at 23:04, its held route's check having found the
+markers of the first round at about 22:25. In the second and third passes
+the held route left no marker against held clock wiring, so no keep-out
+round ran. The held session and a keep-out round's session ran side by
+side at up to 19.9 and 17.3 GB; the machine's memory in use peaked at
+40.2 GB (a sampler of ``free`` every 30 s, 22:48).
+
+B's sign-off, 23:35 to 23:51, from its summary::
+
+    FAIL  electrical
+            fail slew/func/SS: 1 pins over; worst wire25837/A 0.1013 ns (at most 0.1)
+            fail slew/shift/SS: 1 pins over; worst wire25837/A 0.1013 ns (at most 0.1)
+    FAIL  slack
+            fail hold/func/FF: -0.000239 ns (at least 0), pl_trdy to u_tx/pl_trdy; 1 of 8717 endpoints miss, by 0.000239 ns in all
+            fail hold/shift/FF: -0.000239 ns (at least 0), pl_trdy to u_tx/pl_trdy; 1 of 8717 endpoints miss, by 0.000239 ns in all
+    FAIL  routing      5 of 6 items passed
+            fail pending/*: nothing fails under the pending row tru_top_b:routing: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row tru_top_b:drc: remove the row
+    SIGNOFF FAIL tru_top_b (not signed off): 26 passed; failed: routing, drc; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+So routing and DRC are clean; each fails only on a pending row that no
+longer covers a miss. Setup is +6.5 ps at SS, hold -0.24 ps at FF on one
+endpoint (the input port pl_trdy through input484, a BUFx6f_ASAP7_75t_SL,
+into u_tx/pl_trdy), and one pin is over 100 ps: wire25837/A at 101.3 ps,
+a BUFx16f_ASAP7_75t_R at 243.4, 46.7 um in the channel between u_bank0 and
+u_bank1, driven by wire25838, a BUFx12f_ASAP7_75t_R. IR drop 1.72%, port
+skew 30.4 ps, clock slew 30.1 ps at TT. The frozen check counts 395 cells
+added, 1 removed, 376 resized and 37 moved against A's database.
+
+B's flat timing passes in both modes: setup +5.2 ps at SS and hold +3.5 ps
+at FF in func mode, and shift mode at SS and FF. checks/eco_touch.py
+passes: the top 772 of 35,670 instances (2.16%: 395 added, 1 removed, 376
+resized), tru_tx 421 (1.76%), tru_bank 152 (1.10%); SLVT 10.5%, 11.1% and
+7.1%; hold buffers 8.15%, 4.54% and 6.15% of cell area.
+
+runs/crossing_probe/crossing.tcl on this sign-off run's layout, SPEF and SDC
+(B's, with 25 ps of allowed skew between the clocks as uncertainty), in func
+mode::
+
+    SS clk_cfg -> clk_core setup: 45 endpoints, worst +218.3 ps at u_config.errors[4]$_SDFF_PN0_/D
+    SS clk_cfg -> clk_core hold: 45 endpoints, worst +181.9 ps at scan_out[20]
+    SS clk_core -> clk_cfg setup: 33 endpoints, worst +290.0 ps at u_config.axi_rdata[8]$_SDFF_PN0_/D
+    SS clk_core -> clk_cfg hold: 33 endpoints, worst +49.1 ps at u_config.axi_rdata[2]$_SDFF_PN0_/D
+    FF clk_cfg -> clk_core setup: 45 endpoints, worst +606.2 ps at u_config.errors[0]$_SDFF_PN0_/D
+    FF clk_cfg -> clk_core hold: 45 endpoints, worst +26.9 ps at u_config.errors[7]$_SDFF_PN0_/D
+    FF clk_core -> clk_cfg setup: 33 endpoints, worst +459.5 ps at u_config.axi_rdata[31]$_SDFF_PN0_/SI
+    FF clk_core -> clk_cfg hold: 33 endpoints, worst +43.2 ps at u_config.axi_rdata[2]$_SDFF_PN0_/D

@@ -528,3 +528,23 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 (164 nets in the second pass)
      - 2 routing markers, 2 DRC
      - not recorded
+   * - release, the top on the partitions' tables views (three runs, stopped at global routing)
+     - tru_top
+     - 2cc5068, 19df8dd, 7d79bab (partitions kept from the build of 81fb9ee's files)
+     - global route stage's repair; no layout finished
+     - -130.1 and -223.0 (global routing, after the first repair)
+     - -276.1 and -228.9 (endpoint TNS)
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - eco_tru_top, top's B on the tables views with three keep-out rounds, through sign-off, flat timing and the touch report (by hand)
+     - tru_top
+     - 81fb9ee for A (scripts of c619404 for the top's B, views of 2cc5068 for the partitions' B)
+     - B's sign-off (SIGNOFF FAIL: electrical 1 pin at 101.3 ps, hold -0.24 ps at FF; routing and DRC clean); B's flat timing passes; touch 2.16%
+     - +6.5 (sign-off, B); flat +5.2
+     - 0
+     - -0.24 (FF, B's 10 ps); flat +3.5
+     - 0 markers against held clock wiring after three keep-out rounds (34, 4, 1)
+     - no routing marker, no DRC error; LVS passes
+     - 4,170.7 (top, cells)

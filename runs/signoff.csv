@@ -60,19 +60,19 @@ tru_top_b,bench_rx_flits_per_kcycle,1000
 tru_top_b,bench_tx_flits_per_kcycle,1000
 tru_top_b,bench_window_end_ns,4500
 tru_top_b,bench_window_start_ns,2614
-tru_top_b,cell_area_um2,4167.68
+tru_top_b,cell_area_um2,4170.7
 tru_top_b,core_area_um2,79026.3
 tru_top_b,die_area_um2,80668.8
 tru_top_b,excepted_endpoints,12
 tru_top_b,exceptions,7
-tru_top_b,hold_slack_ns,0.001336
+tru_top_b,hold_slack_ns,-0.000239
 tru_top_b,max_delays_ns,2.829
 tru_top_b,period_ns,0.943
-tru_top_b,power_mw,131.278
-tru_top_b,setup_slack_ns,-0.018051
+tru_top_b,power_mw,131.269
+tru_top_b,setup_slack_ns,0.006536
 tru_top_b,synth_cells,11733
 tru_top_b,timed_endpoints,18614
-tru_top_b,wire_length_um,595149
+tru_top_b,wire_length_um,594836
 tru_tx,bench_cycles,2000
 tru_tx,bench_lines_per_kcycle,500
 tru_tx,bench_rx_flits_per_kcycle,1000

@@ -6,7 +6,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 81fb9ee](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). The last `make signoff` from an empty build folder ran on 81fb9ee's files for every stage of A (its worktree was moved to later commits that change only stepping B's scripts of the top and records, runs/release.rst, last section). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. This build is not signed off: flat timing of A fails one path by 8.6 ps at SS (u_snoop.search_partial[9] into u_bank0), which the top's sign-off reads through tru_bank's view as met, and the top's stepping B, by ECO on this build's routed top, is described under Stepping B below. The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). The last `make signoff` from an empty build folder ran on 81fb9ee's files for every stage of A (runs/release.rst, section Build at 81fb9ee with the top's B routing mended). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. The top's B was last run by hand on that build's A, with the partitions' B views of 2cc5068 and the top's B scripts of c619404 (runs/eco_tru_top.rst, last section): its sign-off fails on one pin at 101.3 ps and a hold of -0.24 ps at FF, while its routing and DRC are clean, B's flat timing passes in both modes and the touch report passes. The design is not signed off: flat timing of A fails one path by 8.6 ps at SS (u_snoop.search_partial[9] into u_bank0), the top's B fails those two items, and no single `make signoff` has run through B. The current commit's partition views are tables over the pins' transitions (from 2cc5068), and the top has not yet been closed on them: `make signoff` from a clean checkout rebuilds the top on them, and three such runs stopped at the global route stage with setup misses on scan paths into u_bank3 (runs/release.rst, last section). The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
@@ -34,7 +34,7 @@ Figures are from the build of 81fb9ee (runs/release.rst, last section): the sign
 | Tag return | at most 6 cycles | at most 6 cycles (targets script, 30 samples of test=banks, longest 6; a tag freed alone while reads wait, 288 cases in test=banks, longest 6) |
 | Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100%, top 100% / 99.2% |
 | Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 100% and 90.0%, top 100% and 100% (sign-off runs of this build) |
-| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of this build |
+| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of the build of 81fb9ee, and in B's layout of the top (runs/eco_tru_top.rst, last section) at least +26.9 ps hold at FF and +218.3 ps setup at SS |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).
 
@@ -46,14 +46,14 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 583 at SS | two passes of the build of 81fb9ee with the scripts of c05654f: 291 added and 375 resized in the first, 83 added in the second (sign-off's frozen figures: 374 added, 375 resized, 37 moved); the third pass was killed for want of memory, so the finish step and the touch report did not run | after the second pass: setup -1.3 ps at SS, hold -1.6 ps at FF, 4 pins over 100 ps (ECO's own extraction) | SIGNOFF FAIL on the second pass's database, signed off by hand: electrical (4 pins, worst 105.4 ps at SS), setup -1.3 ps at SS (u_receive.beat_data[48] into u_bank3, 1 endpoint), routing (2 markers) and DRC (2, at the same places); hold +0.2 ps at FF, LVS, frozen and equivalence pass. On the build of 3503b66 with the scripts before: routing 25, DRC 21, electrical 24 pins up to 143.1 ps, setup -18.1 ps |
+| tru_top | 583 at SS | on the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the scripts of c619404, by hand: 291 added and 375 resized in the first pass, 83 added and 1 removed in the second, 22 added and 1 removed in the third, 3 made faster by the finish step; 772 of 35,670 (2.16%: 395 added, 1 removed, 376 resized) | after the finish step: setup +6.5 ps at SS, hold -1.3 ps at FF, 1 pin over 100 ps (ECO's own extraction) | SIGNOFF FAIL: electrical (1 pin, wire25837/A 101.3 ps at SS), hold -0.24 ps at FF (pl_trdy into u_tx, 1 endpoint); setup +6.5 ps at SS; routing and DRC clean (they fail only on pending rows that no longer cover a miss, since removed); LVS, frozen and equivalence pass. B's flat timing passes: setup +5.2 ps at SS, hold +3.5 ps at FF |
 
-The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, last section); the top's from runs/eco_tru_top.rst, last section, where the sign-off by hand is described. The touch counts are the ECO's own lines (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build.
+The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, section Build at 81fb9ee with the top's B routing mended); the top's from runs/eco_tru_top.rst, last section, where the run by hand is described. The touch counts are the ECO's own lines and, for the top, checks/eco_touch.py's (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build; up to c05654f a marker on M2 got no obstruction, and the same M2 marker came back after each of three rounds.
 
 ## Open
 
 - Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off read through tru_bank's view at +25.2 ps (runs/release.rst, section Build at 81fb9ee with the top's B routing mended; runs/view_tables.rst). The top drives that bank pin at a 108.6 ps transition into a hold cell (HB4xp67, 140.5 ps) ahead of the bank's input buffer, and the views of that build had one figure for each check arc, taken with no transition at the pin. The views are now tables over the data and clock pins' transitions (flow/common/abstract.tcl, from 2cc5068), and read that path at -7.2 ps on that layout. The top built on them has not closed: in three runs its global route stage ended setup repair at -130.1 ps and -223.0 ps on scan paths from the west edge's scan_in ports into u_bank3, whose nets the global router took round the north band since the south band's horizontal tracks are full (runs/release.rst, section The top on the views of 2cc5068). So no layout has been finished on the views of the current commit, from which `make signoff` rebuilds the top.
-- The top's stepping B is not signed off. On the build of 81fb9ee, with the scripts of c05654f (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, estimates and setup repair in every pass, the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), the ECO's third pass was killed by the kernel for want of memory: its keep-out route, a second openroad session of about 18 GB beside the held session, ran while a sign-off of the second pass's database ran beside it by hand. That sign-off (runs/eco_tru_top.rst, last section) fails electrical (4 pins up to 105.4 ps at SS), setup (-1.3 ps at SS, one endpoint into u_bank3), routing (2 markers) and DRC (2); hold, LVS, frozen and equivalence pass. One marker is a corner spacing on M2, where the keep-outs make no obstruction; the other lies between a held clock net and the clock net that the first pass routed on M6-M7, which the check did not send back (mended in the scripts at 7b08a0b, not in a built layout). While a keep-out round routes, the held session keeps its own database of about 18 GB beside the round's session of about 18 GB, on a machine of 48 GiB, so nothing else of that size can run beside the top's B. B's flat timing and the touch report did not run on this build; on the build of 3503b66 B's flat timing failed by 25.3 ps and the touch report passed (the top 2.27%).
+- The top's stepping B is not signed off. On the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the top's B scripts of c619404 (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, now also on M2 and for up to three rounds; estimates and setup repair in every pass; the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), run by hand (runs/eco_tru_top.rst, last section), B's sign-off fails two items: one pin at 101.3 ps at SS (wire25837/A, in the channel between u_bank0 and u_bank1), which the finish step's change of flavor did not bring under its 95 ps target, and hold -0.24 ps at FF with B's 10 ps on pl_trdy into u_tx. Its routing and DRC are clean, setup is +6.5 ps at SS, B's flat timing passes in both modes, every path between clk_cfg and clk_core holds at least +26.9 ps at FF and +49.1 ps at SS with the 25 ps of allowed skew (runs/crossing_probe/crossing.tcl), and the touch report passes (the top 2.16%, tru_tx 1.76%, tru_bank 1.10%). While a keep-out round routes, the held session and the round's session run side by side (up to 19.9 and 17.3 GB; the machine's memory in use peaked at 40.2 GB of 48 GiB), so `make signoff` starts the top's B only after the top's sign-off and flat timing of A, with only the scan shift and the targets script beside it. No `make signoff` has yet run that order through B.
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
 - The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one table for each input port, transition and corner over the data and clock pins' transitions, taken from that port's worst path; their clock-to-output and clock tree arcs are nominal tables over the clock pin's transition, since the top derates them as cell delays. A view still reads a path a little differently from flat timing: the clock pin's capacitance is one lumped figure. On the top's sign-off layout of 81fb9ee a probe read u_snoop.search_partial[9] into u_bank0 at -7.2 ps through the new view against -8.6 ps flat (runs/view_tables.rst).
@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command of CI: model tests, lock, design, bench, coverage and mutants at every level, the flow through placement (the top against the placed partitions' views), early sign-off at every level, the four-state check and the floorplan checks |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level, with its placed timing report |
 | `make gds-LEVEL` | one level from its sources to GDS; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), about six hours from an empty build at 3503b66 (22:35 to 04:32, on 15 cores shared with a second build for its first three hours); on 81fb9ee's files, every level's A with its sign-off and the checks took from 11:45 to 15:06 |
+| `make signoff` | every level to GDS, the sign-off command on each (partitions first) with its row in runs/signoff.csv, the scan shift, flat timing and targets scripts, and stepping B's ECO and sign-off at every level with B's flat timing and the touch report; steps run side by side as their inputs allow (each partition's sign-off and B follow its own GDS while the top is built), and the top's B waits for the top's sign-off and flat timing of A, since it needs about 40 GB of the machine's 48 GiB while a keep-out round routes; about six hours from an empty build at 3503b66 (22:35 to 04:32, on 15 cores shared with a second build for its first three hours); on 81fb9ee's files, every level's A with its sign-off and the checks took from 11:45 to 15:06, and the top's B with its sign-off, flat timing and touch report 2 hours 10 minutes (21:44 to 23:54, by hand) |
 | `make signoff-LEVEL` | the sign-off command on one level's built layout |
 | `make eco-LEVEL`, `make signoff-LEVEL_b`, `make signoff-b` | stepping B's ECO on one level's routed A database, its sign-off, and B's sign-off of every level with the touch report |
 | `make handoff` | both steppings' GDS, LEF, Liberty, netlist, SPEF and SDC by mode of each level in build/handoff/, with a manifest |

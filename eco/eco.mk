@@ -70,10 +70,11 @@ ECO_FULL_ROUTE_tru_top := 1
 eco_level_settings = $(if $(ECO_VT_SLEW_TARGET_$(1)),ECO_VT_SLEW_TARGET=$(ECO_VT_SLEW_TARGET_$(1))) \
 	$(if $(ECO_FULL_ROUTE_$(1)),ECO_FULL_ROUTE=$(ECO_FULL_ROUTE_$(1)))
 # After the passes, drivers of nets still over 95 ps are made faster by
-# flavor where that mends the net, and at the top setup paths under 5 ps get
-# faster cells the same way (eco/finish.tcl).
+# flavor where that mends the net; at the top, nets still over B's 100 ps
+# limit are tried again against the limit, setup paths under 5 ps get faster
+# cells the same way, and hold paths under 1 ps slower ones (eco/finish.tcl).
 ECO_FINISH_tru_tx := ECO_FINISH_SLEW=95
-ECO_FINISH_tru_top := ECO_FINISH_SLEW=95 ECO_FINISH_SETUP=1
+ECO_FINISH_tru_top := ECO_FINISH_SLEW=95 ECO_FINISH_SLEW_LIMIT=100 ECO_FINISH_SETUP=1 ECO_FINISH_HOLD=1
 eco_spef_dir = build/signoff/$(1)/parasitics
 eco_inputs = $(call flow_results,$(1))/6_final.odb $(call eco_sdc,$(1)) \
 	$(call eco_spef_dir,$(1))/SS.spef $(call eco_spef_dir,$(1))/FF.spef $(ECO_SCRIPTS) flow/$(1)/config.mk \

@@ -12,6 +12,20 @@
 # 105.2 ps in sign-off. A net's driver is made faster only where that brings
 # every load of the net under the target (eco/vt_slew.tcl).
 #
+# Slew to the limit (ECO_FINISH_SLEW_LIMIT, ps, the top): a net that no
+# faster driver brings under the target is tried again against B's limit
+# itself. In the top's B on the tables views (runs/eco_tru_top.rst, last
+# section) one net stayed over: wire25837/A at 101.3 ps in B's sign-off,
+# behind a BUFx12f_ASAP7_75t_R.
+#
+# Hold (ECO_FINISH_HOLD, a margin in ps, the top): ends under the margin at
+# either corner get their data path's cells one flavor slower, one cell at
+# a time from the end, where that improves the end and keeps setup at slow
+# at least 3 ps or where it was (flow/common/vt_swap.tcl, repair_hold). The
+# ECO's passes repair hold on their own extraction; in that run B's
+# sign-off read -0.24 ps at FF on pl_trdy into u_tx, through input484, a
+# BUFx6f_ASAP7_75t_SL, where the finish step's extraction read -1.3 ps.
+#
 # Setup (ECO_FINISH_SETUP=1, the top): the top has about 9 ps of setup to
 # spare at A's sign-off, and a touched net's new route, or the router's
 # reroute of every signal net after DRT-1231, can take more (routing every
@@ -66,9 +80,17 @@ if {[info exists ::env(ECO_FINISH_SLEW)]} {
   vt_swap::mend_slew $block $::env(ECO_FINISH_SLEW) $::env(CORNERS) 3.0
   figures "after slew"
 }
+if {[info exists ::env(ECO_FINISH_SLEW_LIMIT)]} {
+  vt_swap::mend_slew $block $::env(ECO_FINISH_SLEW_LIMIT) $::env(CORNERS) 3.0
+  figures "after slew to the limit"
+}
 if {[info exists ::env(ECO_FINISH_SETUP)] && $::env(ECO_FINISH_SETUP)} {
   vt_swap::repair_setup $block slow 5.0 $::env(CORNERS) 3.0
   figures "after setup"
+}
+if {[info exists ::env(ECO_FINISH_HOLD)]} {
+  vt_swap::repair_hold $block $::env(CORNERS) $::env(ECO_FINISH_HOLD) slow 3.0
+  figures "after hold"
 }
 
 # Every change is a change of flavor of one cell, and none moved.
@@ -86,7 +108,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "ECO finish: the instance count changed"
 }
-puts "ECO finish by flavor: $changed cells made faster"
+puts "ECO finish by flavor: $changed cells changed flavor"
 if {$changed == 0} {
   exit
 }

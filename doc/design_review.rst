@@ -291,12 +291,13 @@ says so.
        runs/eco_tru_top.rst, section B's sign-off of the second pass's
        database) they hold +17.0 ps at FF and +49.1 ps at SS, and setup
        +290 ps at SS and +460 ps at FF. On the layout of the top's B run by
-       hand on that build with the scripts of c619404 (runs/eco_tru_top.rst,
-       last section), runs/crossing_probe/crossing.tcl, with that sign-off
+       hand on that build with the scripts of c619404 and the finish step of
+       9d9cba5 (runs/eco_tru_top.rst, last section), which ends SIGNOFF PASS
+       tru_top_b, runs/crossing_probe/crossing.tcl, with that sign-off
        run's SPEF and B's SDC, finds every path between the clocks in func
        mode at least +26.9 ps in hold at FF (clk_cfg into clk_core) and
-       +49.1 ps at SS, and +218.3 ps in setup at SS. Every run fails for
-       other reasons, so B is not signed off.
+       +49.1 ps at SS, and +218.3 ps in setup at SS. That B ran by hand, and
+       flat timing of A fails, so the design is not signed off.
    * - FR-6 B slew fixes
      - B lowers the max transition from 150 to 100 ps, and its fixes share
        the 3% touch limit with the hold fixes (FR-2), but the plan budgets

@@ -758,3 +758,48 @@ mode::
     FF clk_cfg -> clk_core hold: 45 endpoints, worst +26.9 ps at u_config.errors[7]$_SDFF_PN0_/D
     FF clk_core -> clk_cfg setup: 33 endpoints, worst +459.5 ps at u_config.axi_rdata[31]$_SDFF_PN0_/SI
     FF clk_core -> clk_cfg hold: 33 endpoints, worst +43.2 ps at u_config.axi_rdata[2]$_SDFF_PN0_/D
+
+The finish step again, with slew to the limit and hold by flavor (9d9cba5)
+--------------------------------------------------------------------------
+
+On the database of the run above, after its finish step, by hand in the same
+worktree (00:00 to 00:41 on 2026-12-28): eco/finish.tcl of 9d9cba5 with
+make's settings for the top (ECO_FINISH_SLEW=95 ECO_FINISH_SLEW_LIMIT=100
+ECO_FINISH_SETUP=1 ECO_FINISH_HOLD=1, RUN_LOG_NAME_STEM=eco_finish_again),
+``make run-eco-gds-tru_top``, B's sign-off, ``make flat-timing-b`` and
+checks/eco_touch.py. A ``make signoff`` from the passes on would run the new
+finish step once, on the third pass's database, in place of the old one and
+this one; that was not run. From the step's lines::
+
+    ECO finish before: setup WNS 6.5 ps at slow; hold WNS 37.0 ps at slow, -1.3 ps at fast; 1 pins over the transition limit
+    VT swap, slew: 4 nets with inputs over 95 ps; 0 drivers made faster mend theirs, 4 nets left to repair
+    VT swap, slew: 1 nets with inputs over 100 ps; 1 drivers made faster mend theirs, 0 nets left to repair
+    ECO finish after slew to the limit: setup WNS 6.5 ps at slow; hold WNS 37.0 ps at slow, -1.3 ps at fast; 0 pins over the transition limit
+    VT swap, hold at fast: 1 ends under 1.0 ps, worst -1.3 ps
+    ECO finish after hold: setup WNS 6.5 ps at slow; hold WNS 37.0 ps at slow, -0.3 ps at fast; 0 pins over the transition limit
+    ECO finish by flavor: 2 cells changed flavor
+
+B's sign-off (00:02 to 00:17) found nothing failing but the four pending rows
+of the run before (tru_top_b's electrical, slack, routing and drc), which
+it asked to be removed. With those rows gone from signoff/pending, B's
+sign-off again (00:25 to 00:41)::
+
+    PASS  electrical   13 of 13 items
+    PASS  slack        42 of 42 items
+    PASS  routing      5 of 5 items
+    PASS  drc          3 of 3 items
+    PASS  lvs          7 of 7 items
+    PASS  frozen       6 of 6 items
+    SIGNOFF PASS tru_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +6.5 ps at SS, hold +0.74 ps at FF with B's 10 ps, IR drop 1.72%,
+port skew 30.4 ps, clock slew 30.1 ps at TT; the frozen check counts 395
+cells added, 1 removed, 378 resized and 37 moved. B's flat timing passes in
+both modes (setup +5.2 ps at SS, hold +3.5 ps at FF in func mode). The
+touch report passes: the top 774 of 35,670 instances (2.17%: 395 added, 1
+removed, 378 resized), tru_tx 1.76%, tru_bank 1.10%.
+
+runs/crossing_probe/crossing.tcl on this sign-off run's layout, SPEF and SDC
+gives the figures of the run above, path for path: between clk_cfg and
+clk_core, hold at least +26.9 ps at FF and +49.1 ps at SS, setup at least
++218.3 ps at SS and +459.5 ps at FF, with 25 ps of allowed skew.

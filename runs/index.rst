@@ -548,3 +548,13 @@ clocks and placement parasitics. Area is standard cells and macros.
      - 0 markers against held clock wiring after three keep-out rounds (34, 4, 1)
      - no routing marker, no DRC error; LVS passes
      - 4,170.7 (top, cells)
+   * - eco_tru_top, the finish step of 9d9cba5 run again on that database, B's sign-off twice (the second without the rows it asked to remove)
+     - tru_top
+     - 81fb9ee for A (scripts of c619404, finish step of 9d9cba5)
+     - SIGNOFF PASS tru_top_b, 30 checks; B's flat timing passes; touch 2.17%
+     - +6.5 (sign-off, B); flat +5.2
+     - 0
+     - +0.74 (FF, B's 10 ps); flat +3.5
+     - 0 markers against held clock wiring
+     - no routing marker, no DRC error; LVS passes
+     - 4,170.7 (top, cells)

@@ -65,7 +65,7 @@ tru_top_b,core_area_um2,79026.3
 tru_top_b,die_area_um2,80668.8
 tru_top_b,excepted_endpoints,12
 tru_top_b,exceptions,7
-tru_top_b,hold_slack_ns,-0.000239
+tru_top_b,hold_slack_ns,0.000744
 tru_top_b,max_delays_ns,2.829
 tru_top_b,period_ns,0.943
 tru_top_b,power_mw,131.269

@@ -6,7 +6,7 @@ It is built for ASAP7 at 943 ps as a top level (tru_top) with two hardened parti
 
 ![tru_top routed at 81fb9ee](runs/tru_top_routed.png)
 
-The RTL was changed at every level since the last signed-off build (RTL freeze, below). The last `make signoff` from an empty build folder ran on 81fb9ee's files for every stage of A (runs/release.rst, section Build at 81fb9ee with the top's B routing mended). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. The top's B was last run by hand on that build's A, with the partitions' B views of 2cc5068 and the top's B scripts of c619404 (runs/eco_tru_top.rst, last section): its sign-off fails on one pin at 101.3 ps and a hold of -0.24 ps at FF, while its routing and DRC are clean, B's flat timing passes in both modes and the touch report passes. The design is not signed off: flat timing of A fails one path by 8.6 ps at SS (u_snoop.search_partial[9] into u_bank0), the top's B fails those two items, and no single `make signoff` has run through B. The current commit's partition views are tables over the pins' transitions (from 2cc5068), and the top has not yet been closed on them: `make signoff` from a clean checkout rebuilds the top on them, and three such runs stopped at the global route stage with setup misses on scan paths into u_bank3 (runs/release.rst, last section). The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
+The RTL was changed at every level since the last signed-off build (RTL freeze, below). The last `make signoff` from an empty build folder ran on 81fb9ee's files for every stage of A (runs/release.rst, section Build at 81fb9ee with the top's B routing mended). Every level ends `SIGNOFF PASS` in A, tru_bank and tru_tx also in B, and scan shift and the targets script pass. The top's B was then run by hand on that build's A, with the partitions' B views of 2cc5068, the top's B scripts of c619404 and the finish step of 9d9cba5 run once more on the finished database (runs/eco_tru_top.rst, last two sections): it ends `SIGNOFF PASS` tru_top_b, B's flat timing passes in both modes, and the touch report passes. The design is not signed off: flat timing of A fails one path by 8.6 ps at SS (u_snoop.search_partial[9] into u_bank0), and no single `make signoff` has run through B; the top's B above was run by hand, in steps that a `make signoff` would run otherwise (the finish step once, with the new settings). The current commit's partition views are tables over the pins' transitions (from 2cc5068), and the top has not yet been closed on them: `make signoff` from a clean checkout rebuilds the top on them, and three such runs stopped at the global route stage with setup misses on scan paths into u_bank3 (runs/release.rst, last section). The last build in which every A level passed with the scripts is 58f87ef, on the RTL before these changes (runs/release.rst, section Release build at 58f87ef); v1.0 is tagged there. What is open stands in the list below.
 
 RTL freeze: the RTL is frozen at commit e123eed. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Changes since: 70fb995 registers the snoop slot kinds from the receive pin register (reason: the top's sign-off at 4afd856, setup -49.3 ps on the snoop queue's entry clock gates); 4d2d0c0 shares release picks between the order queue head and the bank offers, and f58bf70 keeps a bank's offer on a line until it is picked (reason: bench run fairness, in which an other line and the snoop held with it never left under a steady ordered stream, and complete lines waited for thousands of releases under a steady backlog); 33f5ed7 opens a reused tag to beats only from the cycle in which the new read's first legal beat can arrive (reason: bench run late_arrivals, a stray beat up to six cycles after a line's release written into the next read of its tag); 909c1fc holds a read or snoop response only behind writebacks sampled before it (reason: bench run late_arrivals, a read and a response held by a stream of later writebacks); df7fad3 takes the configuration reset out of the ERRORS clear in clk_core (reason: an asynchronous reset reached clk_core flops through logic); bf88607 keeps only the valid content of T's tag offer register out of the free tags it searches (reason: a tag returned alone while no other was free stayed unallocatable for over 100 cycles in a bench step); ca9ad7a gives each bank a second offer, the next complete line, which the scheduler takes while the first is masked as picked (reason: one bank alone released a line every four cycles, half the release rate of the specification); afad4cd adds a copy of link_active for the snoop slot registers (reason: the top's sign-off at c9445b8, setup -143.7 ps on those registers).
 
@@ -34,7 +34,7 @@ Figures are from the build of 81fb9ee (runs/release.rst, last section): the sign
 | Tag return | at most 6 cycles | at most 6 cycles (targets script, 30 samples of test=banks, longest 6; a tag freed alone while reads wait, 288 cases in test=banks, longest 6) |
 | Coverage | 90% of lines and branches | tru_tx 100% / 98.8%, tru_bank 100% / 100%, top 100% / 99.2% |
 | Mutants | 85% of 30, 70% of 20 in control | tru_tx 96.7% and 100%, tru_bank 100% and 90.0%, top 100% and 100% (sign-off runs of this build) |
-| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of the build of 81fb9ee, and in B's layout of the top (runs/eco_tru_top.rst, last section) at least +26.9 ps hold at FF and +218.3 ps setup at SS |
+| Allowed skew between clk_cfg and clk_core at the pins | (stated by the block) | 25 ps either way, in the SDC as uncertainty on the paths between the clocks; every such path passes at SS and FF in the top's A sign-off of the build of 81fb9ee, and in the top's B layout that passed B's sign-off (runs/eco_tru_top.rst, last section) at least +26.9 ps hold at FF and +218.3 ps setup at SS |
 
 TAGS_PER_BANK is 64, the largest value accepted. The first estimate of 109,000 cells was high; the synthesized design is about 67,000 cells and nothing is added to reach a size (the plan gives the reason).
 
@@ -46,14 +46,14 @@ B raises hold uncertainty to 10 ps and lowers the max transition to 100 ps, by a
 |---|---|---|---|---|
 | tru_bank | 30 at SS | 152 of 13,853 (1.10%): 136 added, 16 resized | no pin over 100 ps, hold +3.5 ps at FF | SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty) |
 | tru_tx | 611 at SS | 421 of 23,877 (1.76%): 385 added and 17 resized in the first pass, 17 added and 2 resized in the second; the third found nothing to repair | no pin over 100 ps | SIGNOFF PASS, 29 checks (setup +76.5 ps at SS, hold +4.9 ps at FF with 10 ps of uncertainty) |
-| tru_top | 583 at SS | on the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the scripts of c619404, by hand: 291 added and 375 resized in the first pass, 83 added and 1 removed in the second, 22 added and 1 removed in the third, 3 made faster by the finish step; 772 of 35,670 (2.16%: 395 added, 1 removed, 376 resized) | after the finish step: setup +6.5 ps at SS, hold -1.3 ps at FF, 1 pin over 100 ps (ECO's own extraction) | SIGNOFF FAIL: electrical (1 pin, wire25837/A 101.3 ps at SS), hold -0.24 ps at FF (pl_trdy into u_tx, 1 endpoint); setup +6.5 ps at SS; routing and DRC clean (they fail only on pending rows that no longer cover a miss, since removed); LVS, frozen and equivalence pass. B's flat timing passes: setup +5.2 ps at SS, hold +3.5 ps at FF |
+| tru_top | 583 at SS | on the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the scripts of c619404, by hand: 291 added and 375 resized in the first pass, 83 added and 1 removed in the second, 22 added and 1 removed in the third, 3 made faster by the finish step, and 2 changed in flavor by the finish step of 9d9cba5 run again; 774 of 35,670 (2.17%: 395 added, 1 removed, 378 resized) | after the finish step run again: setup +6.5 ps at SS, hold -0.3 ps at FF, no pin over 100 ps (ECO's own extraction) | SIGNOFF PASS, 30 checks (setup +6.5 ps at SS, hold +0.74 ps at FF with 10 ps of uncertainty; routing, DRC, LVS, frozen and equivalence pass). B's flat timing passes: setup +5.2 ps at SS, hold +3.5 ps at FF |
 
-The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, section Build at 81fb9ee with the top's B routing mended); the top's from runs/eco_tru_top.rst, last section, where the run by hand is described. The touch counts are the ECO's own lines and, for the top, checks/eco_touch.py's (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build; up to c05654f a marker on M2 got no obstruction, and the same M2 marker came back after each of three rounds.
+The partitions' rows are from the build of 81fb9ee, equal to those of 3503b66's (runs/release.rst, section Build at 81fb9ee with the top's B routing mended); the top's from runs/eco_tru_top.rst, last two sections, where the run by hand is described. The touch counts are the ECO's own lines and, for the top, checks/eco_touch.py's (added, removed and resized against the instances of A's final database). The ECO's routing gives the router the nets of the cells beside each touched cell in its row and the rows above and below, and runs pin_access first. At the top only the touched cells' nets are routed again, in a session of their own with every clock net held as fixed wiring; the router's own check then judges the block with every net a net, and the signal nets of its markers against held clock wiring are routed again with keep-outs round the clock shapes (eco/stepping_b.rst, At the top; runs/eco_tru_top.rst). Up to 3503b66 the later passes routed once more with the clock nets free instead, which left clock nets open in both later passes of that build; up to c05654f a marker on M2 got no obstruction, and the same M2 marker came back after each of three rounds.
 
 ## Open
 
 - Flat timing of A fails one path on the build of 81fb9ee: setup -8.6 ps at SS in func mode from u_snoop.search_partial[9] into u_bank0, which the top's own sign-off read through tru_bank's view at +25.2 ps (runs/release.rst, section Build at 81fb9ee with the top's B routing mended; runs/view_tables.rst). The top drives that bank pin at a 108.6 ps transition into a hold cell (HB4xp67, 140.5 ps) ahead of the bank's input buffer, and the views of that build had one figure for each check arc, taken with no transition at the pin. The views are now tables over the data and clock pins' transitions (flow/common/abstract.tcl, from 2cc5068), and read that path at -7.2 ps on that layout. The top built on them has not closed: in three runs its global route stage ended setup repair at -130.1 ps and -223.0 ps on scan paths from the west edge's scan_in ports into u_bank3, whose nets the global router took round the north band since the south band's horizontal tracks are full (runs/release.rst, section The top on the views of 2cc5068). So no layout has been finished on the views of the current commit, from which `make signoff` rebuilds the top.
-- The top's stepping B is not signed off. On the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the top's B scripts of c619404 (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, now also on M2 and for up to three rounds; estimates and setup repair in every pass; the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), run by hand (runs/eco_tru_top.rst, last section), B's sign-off fails two items: one pin at 101.3 ps at SS (wire25837/A, in the channel between u_bank0 and u_bank1), which the finish step's change of flavor did not bring under its 95 ps target, and hold -0.24 ps at FF with B's 10 ps on pl_trdy into u_tx. Its routing and DRC are clean, setup is +6.5 ps at SS, B's flat timing passes in both modes, every path between clk_cfg and clk_core holds at least +26.9 ps at FF and +49.1 ps at SS with the 25 ps of allowed skew (runs/crossing_probe/crossing.tcl), and the touch report passes (the top 2.16%, tru_tx 1.76%, tru_bank 1.10%). While a keep-out round routes, the held session and the round's session run side by side (up to 19.9 and 17.3 GB; the machine's memory in use peaked at 40.2 GB of 48 GiB), so `make signoff` starts the top's B only after the top's sign-off and flat timing of A, with only the scan shift and the targets script beside it. No `make signoff` has yet run that order through B.
+- The top's stepping B passes sign-off only by hand. On the build of 81fb9ee's A, with the partitions' B views of 2cc5068 and the top's B scripts of c619404 (the clock nets held, the markers against them found by the router's own check and their nets routed again with keep-outs, now also on M2 and for up to three rounds; estimates and setup repair in every pass; the clock net over 100 ps routed on M6 and M7; eco/stepping_b.rst, At the top), its sign-off failed on one pin at 101.3 ps and a hold of -0.24 ps at FF; the finish step of 9d9cba5 (slew to B's limit and hold by flavor), run once more on that finished database, mended both, and B's sign-off then ended `SIGNOFF PASS` (runs/eco_tru_top.rst, last two sections). B's flat timing passes in both modes, every path between clk_cfg and clk_core holds at least +26.9 ps at FF and +49.1 ps at SS with the 25 ps of allowed skew (runs/crossing_probe/crossing.tcl), and the touch report passes (the top 2.17%, tru_tx 1.76%, tru_bank 1.10%). These steps ran by hand: a `make signoff` runs the new finish step once, on the third pass's database, and that has not run; nor has a `make signoff` run through B in one go. While a keep-out round routes, the held session and the round's session run side by side (up to 19.9 and 17.3 GB; the machine's memory in use peaked at 40.2 GB of 48 GiB), so `make signoff` starts the top's B only after the top's sign-off and flat timing of A, with only the scan shift and the targets script beside it.
 - pl_trdy's hold at the top, the miss of the build before, is met since tru_tx delays pl_trdy by 40 ps of hold itself (tru_tx's SDC, minimum input delay of -40 ps on pl_trdy): the top's sign-off of 3503b66 reads its setup at +20.7 ps or more, and flat timing at +17.4 ps. The comment beside that constraint gives the lateness of tru_tx's registers at FF as about 70 ps, from the view's reading of the build before; flat timing of 3503b66 places tru_tx's port registers 23.7 ps after the top's at FF, so the figure in that comment is the view's, not the layout's. The route ECO of flow/tru_top/route_eco.tcl, which ran at 3d71d45 (runs/route_tru_top.rst), is not run by the build.
 - tru_bank's worst path at SS is now its second offer (u_offer.offer_next_index, +11.7 ps in sign-off), whose search clears the lowest candidate bit ahead of a find-first.
 - The partitions' Liberty views carry the 5% derate of the partition's own input path and tree in their setup and hold arcs (flow/common/abstract.tcl), one table for each input port, transition and corner over the data and clock pins' transitions, taken from that port's worst path; their clock-to-output and clock tree arcs are nominal tables over the clock pin's transition, since the top derates them as cell delays. A view still reads a path a little differently from flat timing: the clock pin's capacitance is one lumped figure. On the top's sign-off layout of 81fb9ee a probe read u_snoop.search_partial[9] into u_bank0 at -7.2 ps through the new view against -8.6 ps flat (runs/view_tables.rst).

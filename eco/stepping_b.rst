@@ -101,7 +101,9 @@ partitions' in its routing and in three settings:
   least resistance that the top routes on; no cell of the tree changes.
 - Three passes run, then eco/finish.tcl changes the flavor of drivers of
   nets still over 95 ps and of cells on setup paths under 5 ps, where that
-  alone mends them.
+  alone mends them; drivers of nets still over B's 100 ps are tried against
+  that limit, and cells on hold paths under 1 ps go one flavor slower where
+  that helps and keeps setup.
 
 Frozen design
 -------------
